@@ -67,6 +67,32 @@ module port_ingress
   localparam logic [4:0]  REFILL_WAIT  = 5'd31;
   localparam logic [15:0] VLAN_TYPE    = 16'h0081;
 
+  // Pin registers and skid buffer
+  logic                   pin_valid;
+  logic [31:0]            pin_data;
+  logic [3:0]             pin_keep;
+  logic                   pin_last;
+  logic                   pin_user;
+  logic [1:0]             skid_count;
+  logic [1:0][31:0]       skid_data;
+  logic [1:0][3:0]        skid_keep;
+  logic [1:0]             skid_last;
+  logic [1:0]             skid_user;
+  logic                   skid_pop;
+  logic                   skid_push;
+  logic [1:0]             skid_count_next;
+  logic [2:0]             skid_after;
+  logic                   pins_next;
+  logic                   beat_open;
+  logic                   ready_copy;
+
+  // Beat seen by the parser
+  logic                   beat_valid;
+  logic [31:0]            beat_data;
+  logic [3:0]             beat_keep;
+  logic                   beat_last;
+  logic                   beat_user;
+
   // Beat register and running frame state
   logic                   expect_odd;
   logic                   low_valid;
@@ -145,7 +171,7 @@ module port_ingress
   // Word formation rule
   // ==========================================================================
   // The same rule gives the formation of the current cycle and, applied to
-  // the next state, the registered rx_tready. A word may form when the word
+  // the next state, the registered beat_open. A word may form when the word
   // register is empty, the previous frame can go to the record register, the
   // header register is free for a new frame, and a cell-opening word either
   // gets its cell or has waited long enough to drop the frame.
@@ -194,9 +220,74 @@ module port_ingress
                                refill_wait);
 
   // ==========================================================================
+  // Pin registers
+  // ==========================================================================
+  // Every receive input goes straight into a flop at its pin. The parser
+  // sees a beat one cycle after the pins, so rx_tready is decided from the
+  // skid buffer fill instead of the parser state.
+  always_ff @(posedge clk) begin
+    pin_data <= rx_tdata;
+    pin_keep <= rx_tkeep;
+    pin_last <= rx_tlast;
+    pin_user <= rx_tuser;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= rx_tvalid & rx_tready;
+    end
+  end
+
+  // ==========================================================================
+  // Skid buffer
+  // ==========================================================================
+  // A pin beat that the parser cannot take at once waits here, oldest in
+  // entry 0, and the parser takes entry 0 ahead of the pin register.
+  assign beat_valid = (skid_count != 2'd0) | pin_valid;
+  assign beat_data  = (skid_count != 2'd0) ? skid_data[0] : pin_data;
+  assign beat_keep  = (skid_count != 2'd0) ? skid_keep[0] : pin_keep;
+  assign beat_last  = (skid_count != 2'd0) ? skid_last[0] : pin_last;
+  assign beat_user  = (skid_count != 2'd0) ? skid_user[0] : pin_user;
+
+  assign skid_pop  = beat_accept & (skid_count != 2'd0);
+  assign skid_push = pin_valid & ~(beat_accept & (skid_count == 2'd0));
+
+  always_comb begin
+    skid_count_next = skid_count;
+    if (skid_push & ~skid_pop) begin
+      skid_count_next = skid_count + 2'd1;
+    end else if (skid_pop & ~skid_push) begin
+      skid_count_next = skid_count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_pop) begin
+      skid_data[0] <= skid_data[1];
+      skid_keep[0] <= skid_keep[1];
+      skid_last[0] <= skid_last[1];
+      skid_user[0] <= skid_user[1];
+    end
+    if (skid_push && skid_count_next == 2'd1) begin
+      skid_data[0] <= pin_data;
+      skid_keep[0] <= pin_keep;
+      skid_last[0] <= pin_last;
+      skid_user[0] <= pin_user;
+    end
+    if (skid_push && skid_count_next == 2'd2) begin
+      skid_data[1] <= pin_data;
+      skid_keep[1] <= pin_keep;
+      skid_last[1] <= pin_last;
+      skid_user[1] <= pin_user;
+    end
+  end
+
+  // ==========================================================================
   // Beats
   // ==========================================================================
-  assign beat_accept = rx_tvalid & rx_tready;
+  assign beat_accept = beat_valid & beat_open;
   assign take_even   = beat_accept & ~expect_odd;
   assign take_odd    = beat_accept & expect_odd;
 
@@ -204,7 +295,7 @@ module port_ingress
   assign move_last   = low_valid & low_last & form_ready;
 
   assign form        = take_odd | move_last;
-  assign form_last   = ~take_odd | rx_tlast;
+  assign form_last   = ~take_odd | beat_last;
   assign form_store  = form & storing & (~needs_cell | cell_take);
   assign form_drop   = form & needs_cell & ~cell_take;
   assign form_first  = form & (index_seen == '0);
@@ -212,7 +303,7 @@ module port_ingress
 
   always_comb begin
     if (take_odd) begin
-      form_bytes = 4'd4 + 4'(rx_tkeep[0]) + 4'(rx_tkeep[1]) + 4'(rx_tkeep[2]) + 4'(rx_tkeep[3]);
+      form_bytes = 4'd4 + 4'(beat_keep[0]) + 4'(beat_keep[1]) + 4'(beat_keep[2]) + 4'(beat_keep[3]);
     end else begin
       form_bytes = 4'(low_keep[0]) + 4'(low_keep[1]) + 4'(low_keep[2]) + 4'(low_keep[3]);
     end
@@ -220,9 +311,9 @@ module port_ingress
 
   always_ff @(posedge clk) begin
     if (take_even) begin
-      low_data  <= rx_tdata;
-      low_keep  <= rx_tkeep;
-      low_error <= rx_tuser;
+      low_data  <= beat_data;
+      low_keep  <= beat_keep;
+      low_error <= beat_user;
     end
   end
 
@@ -230,17 +321,17 @@ module port_ingress
   // Header
   // ==========================================================================
   assign header_set = (form_first & form_last) | form_second;
-  assign vlan_tagged     = form_second & take_odd & (rx_tdata[15:0] == VLAN_TYPE);
+  assign vlan_tagged     = form_second & take_odd & (beat_data[15:0] == VLAN_TYPE);
 
   always_ff @(posedge clk) begin
     if (form_first) begin
       header_destination <= {low_data[7:0], low_data[15:8], low_data[23:16], low_data[31:24],
-                             rx_tdata[7:0], rx_tdata[15:8]};
+                             beat_data[7:0], beat_data[15:8]};
     end
     if (header_set) begin
-      header_vid      <= vlan_tagged ? {rx_tdata[19:16], rx_tdata[31:24]} : default_vid;
-      header_priority <= vlan_tagged ? rx_tdata[23:21] : default_priority;
-      header_short    <= form_last & ~(form_second & take_odd & rx_tkeep[3]);
+      header_vid      <= vlan_tagged ? {beat_data[19:16], beat_data[31:24]} : default_vid;
+      header_priority <= vlan_tagged ? beat_data[23:21] : default_priority;
+      header_short    <= form_last & ~(form_second & take_odd & beat_keep[3]);
     end
   end
 
@@ -249,7 +340,7 @@ module port_ingress
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (form_store) begin
-      word_data <= {rx_tdata, low_data};
+      word_data <= {beat_data, low_data};
       word_bank <= next_bank;
       word_cell <= cell_take ? cell_id : current_cell;
     end
@@ -280,7 +371,7 @@ module port_ingress
     end
     if (form && form_last) begin
       last_bytes <= form_bytes;
-      last_error <= take_odd ? rx_tuser : low_error;
+      last_error <= take_odd ? beat_user : low_error;
     end
   end
 
@@ -316,7 +407,7 @@ module port_ingress
   always_comb begin
     expect_odd_next = expect_odd;
     if (beat_accept) begin
-      expect_odd_next = ~expect_odd & ~rx_tlast;
+      expect_odd_next = ~expect_odd & ~beat_last;
     end
   end
 
@@ -372,12 +463,19 @@ module port_ingress
 
   assign ready_next = enable & (next_form_ready | (~expect_odd_next & ~low_valid_next));
 
+  // The pins stay open while the skid buffer can take every beat that may
+  // still arrive with the parser closed for two cycles. The beat now in the
+  // pin register is counted as if rx_tvalid had been high.
+  assign skid_after = 3'(skid_count_next) + 3'(ready_copy);
+  assign pins_next  = enable & (skid_after <= 3'd1 + 3'(ready_next));
+
   // ==========================================================================
   // Control registers
   // ==========================================================================
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_tready            <= 1'b0;
+      beat_open            <= 1'b0;
+      skid_count           <= '0;
       expect_odd           <= 1'b0;
       low_valid            <= 1'b0;
       low_last             <= 1'b0;
@@ -399,7 +497,8 @@ module port_ingress
       record_parity        <= 1'b0;
       bank_parity          <= '0;
     end else begin
-      rx_tready    <= ready_next;
+      beat_open    <= ready_next;
+      skid_count   <= skid_count_next;
       expect_odd   <= expect_odd_next;
       low_valid    <= low_valid_next;
       word_valid   <= word_valid_next;
@@ -414,7 +513,7 @@ module port_ingress
       record_full  <= record_full_next;
 
       if (take_even) begin
-        low_last <= rx_tlast;
+        low_last <= beat_last;
       end
 
       if (form_store) begin
@@ -441,6 +540,26 @@ module port_ingress
         record_words_pending <= record_words_pending & ~(word_valid & word_ready);
         record_link_pending  <= record_link_pending & ~(link_valid & link_ready);
       end
+    end
+  end
+
+  // The rx_tready flop drives only its pin and the pin register, and a
+  // copy serves the logic. The keep stops synthesis from merging the two.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_tready <= 1'b0;
+    end else begin
+      rx_tready <= pins_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_copy <= 1'b0;
+    end else begin
+      ready_copy <= pins_next;
     end
   end
 
