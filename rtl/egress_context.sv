@@ -19,7 +19,8 @@ module egress_context
   // Head fields of the frame, valid with start
   input  logic                    start,
   input  logic [CELL_BITS-1:0]    start_first_cell,
-  input  logic [LEN_BITS-1:0]     start_length,
+  input  logic [7:0]              start_words,
+  input  logic [2:0]              start_tail,
   input  logic [BANK_BITS-1:0]    start_bank,
   input  logic                    start_single,
   input  logic                    start_chained,
@@ -70,11 +71,9 @@ module egress_context
   // ==========================================================================
   // Frame fields at the start
   // ==========================================================================
-  logic [WORD_BITS-1:0] start_words;
   logic [4:0]           start_cells;
 
-  assign start_words = start_length[LEN_BITS-1:3] + WORD_BITS'(start_length[2:0] != 3'd0);
-  assign start_cells = start_length[LEN_BITS-1:6] + 5'(start_length[5:0] != 6'd0);
+  assign start_cells = start_words[WORD_BITS-1:3] + 5'(start_words[2:0] != 3'd0);
 
   // ==========================================================================
   // Read state
@@ -98,6 +97,12 @@ module egress_context
   logic [2:0]           fill_pointer;
   logic [2:0]           drain_pointer;
 
+  // Reads issued and words stored, kept as counts so that the read and
+  // beat tests decode flops instead of pointer differences
+  logic [2:0]           outstanding;
+  logic [2:0]           stored;
+  logic [1:0]           drain_select;
+
   logic                 record_waiting;
   logic                 record_pending;
   logic [2:0]           record_slot;
@@ -117,12 +122,11 @@ module egress_context
   assign current_bank       = start ? start_bank : bank;
   assign current_left       = start ? start_words : words_left;
   assign current_offset     = start ? 3'd0 : word_offset;
-  assign current_tail       = start ? start_length[2:0] : length_tail;
+  assign current_tail       = start ? start_tail : length_tail;
 
   // ==========================================================================
   // Read requests
   // ==========================================================================
-  logic [2:0]           outstanding;
   logic                 last_word;
   logic                 record_busy;
   logic                 leave_cell;
@@ -132,7 +136,6 @@ module egress_context
   logic                 moved_cell;
   logic                 walk_following;
 
-  assign outstanding = issue_pointer - drain_pointer;
   assign last_word   = start ? start_single : (words_left == WORD_BITS'(1));
   assign record_busy = record_waiting | record_pending;
 
@@ -150,7 +153,8 @@ module egress_context
 
   assign words_after = read_accept ? current_left - WORD_BITS'(1) : current_left;
   assign walk_after  = read_accept ? (words_left > WORD_BITS'(9)) : (words_left > WORD_BITS'(8));
-  assign leave_cell  = read_accept & (current_offset == 3'd7) & ~last_word;
+  // No cell is left at a start, whose offset is 0
+  assign leave_cell  = read_accept & ~start & (word_offset == 3'd7) & (words_left != WORD_BITS'(1));
   assign move_cell   = next_valid & (leave_cell | (reading & ~cell_valid));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -208,7 +212,7 @@ module egress_context
     if (start) begin
       first_cell  <= start_first_cell;
       frame_cells <= start_cells;
-      length_tail <= start_length[2:0];
+      length_tail <= start_tail;
     end
     if (start | read_accept) begin
       words_left  <= words_after;
@@ -239,9 +243,11 @@ module egress_context
   logic [FIFO_DEPTH-1:0]       slot_last;
   logic [FIFO_DEPTH-1:0][2:0]  slot_tail;
 
-  // Tags are written at the read, the word when it returns
+  // Tags are written at the read, the word when it returns. The issue slot
+  // is free while fewer than four reads are out, so its tags are rewritten
+  // every such cycle, which keeps the late read grant off their enables.
   always_ff @(posedge clk) begin
-    if (read_accept) begin
+    if (!outstanding[2]) begin
       slot_last[issue_pointer[1:0]] <= last_word;
       slot_tail[issue_pointer[1:0]] <= current_tail;
     end
@@ -270,7 +276,6 @@ module egress_context
   // ==========================================================================
   // Beats
   // ==========================================================================
-  logic [2:0]  stored;
   logic [63:0] word;
   logic        word_last;
   logic [2:0]  word_tail;
@@ -280,9 +285,8 @@ module egress_context
   logic        start_ready;
   logic        word_done;
 
-  assign stored    = fill_pointer - drain_pointer;
   // A word arriving at an empty FIFO is passed on in the same cycle
-  assign word      = (stored == 3'd0) ? data : slot_word[drain_pointer[1:0]];
+  assign word      = (stored == 3'd0) ? data : slot_word[drain_select];
   assign word_last = slot_last[drain_pointer[1:0]];
   assign word_tail = slot_tail[drain_pointer[1:0]];
 
@@ -322,11 +326,23 @@ module egress_context
     if (!rst_n) begin
       fill_pointer  <= '0;
       drain_pointer <= '0;
+      stored        <= '0;
+      outstanding   <= '0;
       beat_high     <= 1'b0;
       frame_start   <= 1'b1;
     end else begin
       if (data_valid) begin
         fill_pointer <= fill_pointer + 1'b1;
+      end
+      if (data_valid & ~word_done) begin
+        stored <= stored + 3'd1;
+      end else if (word_done & ~data_valid) begin
+        stored <= stored - 3'd1;
+      end
+      if (read_accept & ~word_done) begin
+        outstanding <= outstanding + 3'd1;
+      end else if (word_done & ~read_accept) begin
+        outstanding <= outstanding - 3'd1;
       end
       if (beat_take) begin
         beat_high <= ~beat_high & ~beat_last;
@@ -335,6 +351,17 @@ module egress_context
         drain_pointer <= drain_pointer + 1'b1;
         frame_start   <= word_last;
       end
+    end
+  end
+
+  // Copy of the drain slot for the word multiplexer, kept apart from the
+  // pointer so that the 64-bit select does not load the control logic
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_select <= '0;
+    end else if (word_done) begin
+      drain_select <= drain_select + 2'd1;
     end
   end
 

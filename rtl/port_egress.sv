@@ -73,17 +73,23 @@ module port_egress
   // ==========================================================================
   // The queue manager sits across the die, so the heads of this port are
   // copied here and a selection multiplexes local flops only. The word
-  // count tests of the first read are made at the load for the same reason.
-  logic [QUEUES-1:0][LEN_BITS-1:0]   head_length;
+  // count and its tests for the first read are made at the load for the
+  // same reason.
+  logic [QUEUES-1:0][7:0]            head_words;
+  logic [QUEUES-1:0][2:0]            head_tail;
   logic [QUEUES-1:0][CELL_BITS-1:0]  head_first_cell;
   logic [QUEUES-1:0][BANK_BITS-1:0]  head_start_bank;
   logic [QUEUES-1:0]                 head_single;
   logic [QUEUES-1:0]                 head_chained;
+  logic [7:0]                        load_words;
+
+  assign load_words = head_load_length[LEN_BITS-1:3] + 8'(head_load_length[2:0] != 3'd0);
 
   always_ff @(posedge clk) begin
     for (int queue = 0; queue < QUEUES; queue++) begin
       if (head_load_valid & (head_load_queue == QUEUE_BITS'(queue))) begin
-        head_length[queue]     <= head_load_length;
+        head_words[queue]      <= load_words;
+        head_tail[queue]       <= head_load_length[2:0];
         head_first_cell[queue] <= head_load_cell;
         head_start_bank[queue] <= head_load_bank;
         head_single[queue]     <= (head_load_length != '0) & (head_load_length <= LEN_BITS'(8));
@@ -97,13 +103,12 @@ module port_egress
   // ==========================================================================
   // The head of a selected queue holds until its dequeue, which is issued
   // express first. A preemptable selection in the same cycle as an express
-  // one therefore takes its fields a cycle later through the same
-  // multiplexer, while the express frame has the read port anyway.
+  // one therefore starts a cycle later, while the express frame has the
+  // read port anyway.
   logic [1:0]                  start;
   logic                        deferred;
   logic [QUEUES-1:0]           deferred_pick;
   logic [1:0][QUEUE_BITS-1:0]  frame_queue;
-  logic [QUEUE_BITS-1:0]       head_queue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,50 +125,39 @@ module port_egress
   assign start[EXPRESS]     = select_valid[EXPRESS];
   assign start[PREEMPTABLE] = (select_valid[PREEMPTABLE] & ~select_valid[EXPRESS]) | deferred;
 
-  always_comb begin
-    if (select_valid[EXPRESS]) begin
-      head_queue = select_queue[EXPRESS];
-    end else if (deferred) begin
-      head_queue = frame_queue[PREEMPTABLE];
-    end else begin
-      head_queue = select_queue[PREEMPTABLE];
-    end
-  end
+  // Each context has its own decoded and-or selection of the head fields,
+  // driven by its queue number only. The select valid bits then gate just
+  // the start multiplexers in the contexts, and no select bit drives every
+  // field bit.
+  logic [1:0][QUEUES-1:0]     head_pick;
+  logic [1:0][CELL_BITS-1:0]  start_first_cell;
+  logic [1:0][7:0]            start_words;
+  logic [1:0][2:0]            start_tail;
+  logic [1:0][BANK_BITS-1:0]  start_bank;
+  logic [1:0]                 start_single;
+  logic [1:0]                 start_chained;
 
-  // The fields of the first read go through a decoded and-or selection, so
-  // that no select bit drives every field bit. The length only loads flops
-  // and keeps the plain multiplexer.
-  logic [QUEUES-1:0]     head_pick;
-  logic [CELL_BITS-1:0]  start_first_cell;
-  logic [LEN_BITS-1:0]   start_length;
-  logic [BANK_BITS-1:0]  start_bank;
-  logic                  start_single;
-  logic                  start_chained;
+  assign head_pick[EXPRESS]     = QUEUES'(1) << select_queue[EXPRESS];
+  assign head_pick[PREEMPTABLE] = deferred ? deferred_pick : QUEUES'(1) << select_queue[PREEMPTABLE];
 
   always_comb begin
-    if (select_valid[EXPRESS]) begin
-      head_pick = QUEUES'(1) << select_queue[EXPRESS];
-    end else if (deferred) begin
-      head_pick = deferred_pick;
-    end else begin
-      head_pick = QUEUES'(1) << select_queue[PREEMPTABLE];
+    for (int c = 0; c < 2; c++) begin
+      start_first_cell[c] = '0;
+      start_words[c]      = '0;
+      start_tail[c]       = '0;
+      start_bank[c]       = '0;
+      start_single[c]     = 1'b0;
+      start_chained[c]    = 1'b0;
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        start_first_cell[c] = start_first_cell[c] | ({CELL_BITS{head_pick[c][queue]}} & head_first_cell[queue]);
+        start_words[c]      = start_words[c] | ({8{head_pick[c][queue]}} & head_words[queue]);
+        start_tail[c]       = start_tail[c] | ({3{head_pick[c][queue]}} & head_tail[queue]);
+        start_bank[c]       = start_bank[c] | ({BANK_BITS{head_pick[c][queue]}} & head_start_bank[queue]);
+        start_single[c]     = start_single[c] | (head_pick[c][queue] & head_single[queue]);
+        start_chained[c]    = start_chained[c] | (head_pick[c][queue] & head_chained[queue]);
+      end
     end
   end
-
-  always_comb begin
-    start_first_cell = '0;
-    start_bank       = '0;
-    start_single     = 1'b0;
-    start_chained    = 1'b0;
-    for (int queue = 0; queue < QUEUES; queue++) begin
-      start_first_cell = start_first_cell | ({CELL_BITS{head_pick[queue]}} & head_first_cell[queue]);
-      start_bank       = start_bank | ({BANK_BITS{head_pick[queue]}} & head_start_bank[queue]);
-      start_single     = start_single | (head_pick[queue] & head_single[queue]);
-      start_chained    = start_chained | (head_pick[queue] & head_chained[queue]);
-    end
-  end
-
-  assign start_length = head_length[head_queue];
 
   // ==========================================================================
   // Contexts
@@ -214,11 +208,12 @@ module port_egress
       .queue_busy         (context_queue_busy[c]),
       .queue_transmitting (context_queue_transmitting[c]),
       .start              (start[c]),
-      .start_first_cell   (start_first_cell),
-      .start_length       (start_length),
-      .start_bank         (start_bank),
-      .start_single       (start_single),
-      .start_chained      (start_chained),
+      .start_first_cell   (start_first_cell[c]),
+      .start_words        (start_words[c]),
+      .start_tail         (start_tail[c]),
+      .start_bank         (start_bank[c]),
+      .start_single       (start_single[c]),
+      .start_chained      (start_chained[c]),
       .dequeue_request    (dequeue_request[c]),
       .dequeue_accept     (dequeue_accept[c]),
       .read_request       (read_request[c]),
@@ -378,7 +373,9 @@ module port_egress
   // ==========================================================================
   // A start never reads a head copy in the cycle of its load
   always_ff @(posedge clk) begin
-    assert (!((|start) && head_load_valid && head_pick[head_load_queue]));
+    for (int c = 0; c < 2; c++) begin
+      assert (!(start[c] && head_load_valid && head_pick[c][head_load_queue]));
+    end
   end
 
 endmodule

@@ -47,22 +47,29 @@ module transmit_mux (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tx_tvalid  <= 1'b0;
+      tx_tvalid <= 1'b0;
+    end else if (load_free) begin
+      tx_tvalid <= send_express | send_preemptable;
+    end
+  end
+
+  // The beat fields load whenever the register is free, so their enable is
+  // one gate from tx_tready. Without a beat they are ignored with
+  // tx_tvalid low.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       tx_tkeep   <= '0;
       tx_tlast   <= 1'b0;
       tx_express <= 1'b0;
     end else if (load_free) begin
-      tx_tvalid <= send_express | send_preemptable;
-      if (send_express | send_preemptable) begin
-        tx_tkeep   <= send_express ? express_keep : preemptable_keep;
-        tx_tlast   <= send_express ? express_last : preemptable_last;
-        tx_express <= send_express;
-      end
+      tx_tkeep   <= send_express ? express_keep : preemptable_keep;
+      tx_tlast   <= send_express ? express_last : preemptable_last;
+      tx_express <= send_express;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (express_take | preemptable_take) begin
+    if (load_free) begin
       tx_tdata <= send_express ? express_data : preemptable_data;
     end
   end
