@@ -322,6 +322,18 @@ module egress_context
   assign at_pins       = beat_high | ~frame_start;
   assign word_done   = beat_take & (beat_high | beat_last);
 
+  // Both outcomes of a drain are formed ahead, so word_done, which follows
+  // tx_tready within the cycle, only selects between them
+  logic [2:0] stored_kept;
+  logic [2:0] stored_drained;
+  logic [2:0] outstanding_kept;
+  logic [2:0] outstanding_drained;
+
+  assign stored_kept         = data_valid ? stored + 3'd1 : stored;
+  assign stored_drained      = data_valid ? stored : stored - 3'd1;
+  assign outstanding_kept    = read_accept ? outstanding + 3'd1 : outstanding;
+  assign outstanding_drained = read_accept ? outstanding : outstanding - 3'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_pointer  <= '0;
@@ -334,16 +346,8 @@ module egress_context
       if (data_valid) begin
         fill_pointer <= fill_pointer + 1'b1;
       end
-      if (data_valid & ~word_done) begin
-        stored <= stored + 3'd1;
-      end else if (word_done & ~data_valid) begin
-        stored <= stored - 3'd1;
-      end
-      if (read_accept & ~word_done) begin
-        outstanding <= outstanding + 3'd1;
-      end else if (word_done & ~read_accept) begin
-        outstanding <= outstanding - 3'd1;
-      end
+      stored      <= word_done ? stored_drained : stored_kept;
+      outstanding <= word_done ? outstanding_drained : outstanding_kept;
       if (beat_take) begin
         beat_high <= ~beat_high & ~beat_last;
       end
