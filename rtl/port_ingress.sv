@@ -464,8 +464,8 @@ module port_ingress
   assign ready_next = enable & (next_form_ready | (~expect_odd_next & ~low_valid_next));
 
   // The pins stay open while the skid buffer can take every beat that may
-  // still arrive with the parser closed for two cycles. The beat now in the
-  // pin register is counted as if rx_tvalid had been high.
+  // still arrive with the parser closed for two cycles. A beat is counted in
+  // every cycle with rx_tready high, as if rx_tvalid had been high too.
   assign skid_after = 3'(skid_count_next) + 3'(ready_copy);
   assign pins_next  = enable & (skid_after <= 3'd1 + 3'(ready_next));
 
