@@ -138,10 +138,14 @@ Each bank has a station holding one staging register per ingress port (a
 multiplexer, a write register that drives the macro's data pins and the read
 capture register inside the SRAM wrapper. An ingress
 port sends each word once, to the station of its bank, so two banks can take
-two words of one port in the same cycle. ``rx<p>_tready`` falls only when the
-word to be handed over finds its staging register still full, while
-initialisation runs, or while the header or frame-end handover to the filter
-is stalled.
+two words of one port in the same cycle. Every ``rx<p>_*`` input is captured
+in a register at its pin, and the header parse and word assembly see a beat
+one cycle after the pins. A two-beat skid buffer holds the beats that cannot
+be taken at once. ``rx<p>_tready`` comes from a register and stays high while
+the skid buffer has room for every beat that can still arrive, so it falls
+only when the word to be handed over finds its staging register still full,
+while initialisation runs, or while the header or frame-end handover to the
+filter is stalled.
 
 A port hands its frame-end record to the filter only once every word of the
 frame has been written into its bank. A staged write can wait behind reads for
