@@ -165,6 +165,28 @@ for {set pair 0} {$pair < 4} {incr pair} {
   puts [format "FLOW soft blockage over bank channel %d: %.2f %.2f %.2f %.2f" $pair $x0 $y0 $x1 $y1]
 }
 
+# ============================================================================
+# Bank row keep-out
+# ============================================================================
+# The free pockets beside the bank row are kept empty at global placement
+# too. Left open, they drew the ingress and staging registers of every bank
+# to the west and the egress to the east, so that each bank's data crossed
+# the other banks on Metal5, where the banks' supply vias leave almost no
+# tracks. The port logic then sits north of the row and reaches each bank
+# only down its own channel.
+set row_top 0
+foreach role [dict keys $roles] {
+  if {[string match BANK* $role]} {
+    set row_top [expr {max($row_top, [[[dict get $roles $role] getBBox] yMax])}]
+  }
+}
+set x0 [expr {[$core xMin] / $units}]
+set x1 [expr {[$core xMax] / $units}]
+set y0 [expr {[$core yMin] / $units}]
+set y1 [expr {$row_top / $units + $macro_halo}]
+create_blockage -region [list $x0 $y0 $x1 $y1] -soft
+puts [format "FLOW soft blockage over the bank row: %.2f %.2f %.2f %.2f" $x0 $y0 $x1 $y1]
+
 set placed [expr {[dict size $plan] - [llength $missing]}]
 puts "FLOW placed $placed of [dict size $plan] macros"
 if {[llength $missing]} {
