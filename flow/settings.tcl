@@ -193,7 +193,9 @@ set hold_buffer_percent    10
 # ============================================================================
 set congestion_iterations  10
 set antenna_diode          sg13g2_antennanp
-set antenna_iterations     3
+# Each round of antenna repair reroutes every net near a diode, about 20
+# minutes a round at this size, so one round is run and the rest is listed.
+set antenna_iterations     1
 
 # ============================================================================
 # 9 Detailed route and fill
