@@ -144,7 +144,24 @@ module descriptor_free_list
   logic [LISTS-1:0] appending;
   logic [LISTS-1:0] emptied;
 
+  // The count steps are formed from the count alone, and the late append and
+  // pop only choose between them.
+  logic [LISTS-1:0][DESC_BITS-1:0] list_step;
+
   for (genvar list = 0; list < LISTS; list++) begin : gen_list
+    logic [DESC_BITS-1:0] count_up;
+    logic [DESC_BITS-1:0] count_down;
+
+    assign count_up   = list_count[list] + 1'b1;
+    assign count_down = list_count[list] - 1'b1;
+
+    always_comb begin
+      case ({appending[list], popping[list]})
+        2'b10:   list_step[list] = count_up;
+        2'b01:   list_step[list] = count_down;
+        default: list_step[list] = list_count[list];
+      endcase
+    end
 
     assign popping[list]   = pop & (pop_list == list);
     assign appending[list] = append & (append_list == list);
@@ -157,8 +174,7 @@ module descriptor_free_list
         fetch_issued[list]   <= 1'b0;
         fetch_returned[list] <= 1'b0;
       end else begin
-        list_count[list]     <= list_count[list] + DESC_BITS'(appending[list])
-                              - DESC_BITS'(popping[list]);
+        list_count[list]     <= list_step[list];
         fetch_issued[list]   <= popping[list] & ~emptied[list];
         fetch_returned[list] <= fetch_issued[list];
       end

@@ -124,27 +124,32 @@ module queue_manager
   // selected in the following cycle, when DESC is read. This keeps the
   // round robin search away from the macro address pins.
   logic [PORTS-1:0][QUEUES-1:0]  picked;
+  logic [PORTS-1:0][QUEUES-1:0]  issued;
+  logic [PORTS-1:0][QUEUES-1:0]  returned;
   logic                          load_picked;
-  logic [PORT_BITS-1:0]          picked_port;
   logic [QUEUE_BITS-1:0]         picked_queue;
   logic [DESC_BITS-1:0]          picked_descriptor;
   logic                          load_issued;
-  logic [PORT_BITS-1:0]          issued_port;
   logic [QUEUE_BITS-1:0]         issued_queue;
   logic [DESC_BITS-1:0]          issued_descriptor;
   logic                          load_returned;
-  logic [PORT_BITS-1:0]          returned_port;
   logic [QUEUE_BITS-1:0]         returned_queue;
   logic [DESC_BITS-1:0]          returned_descriptor;
 
+  // The pick travels one-hot with the load, so that every queue sees its
+  // own load from a flop of its own instead of from a shared decode.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       picked        <= '0;
+      issued        <= '0;
+      returned      <= '0;
       load_picked   <= 1'b0;
       load_issued   <= 1'b0;
       load_returned <= 1'b0;
     end else begin
       picked        <= pick;
+      issued        <= picked;
+      returned      <= issued;
       load_picked   <= pick_valid;
       load_issued   <= load_picked;
       load_returned <= load_issued;
@@ -152,12 +157,10 @@ module queue_manager
   end
 
   always_comb begin
-    picked_port       = '0;
     picked_queue      = '0;
     picked_descriptor = '0;
     for (int port = 0; port < PORTS; port++) begin
       for (int queue = 0; queue < QUEUES; queue++) begin
-        picked_port       = picked_port | ({PORT_BITS{picked[port][queue]}} & PORT_BITS'(port));
         picked_queue      = picked_queue | ({QUEUE_BITS{picked[port][queue]}} & QUEUE_BITS'(queue));
         picked_descriptor = picked_descriptor
                           | ({DESC_BITS{picked[port][queue]}} & next_descriptor[port][queue]);
@@ -166,10 +169,8 @@ module queue_manager
   end
 
   always_ff @(posedge clk) begin
-    issued_port         <= picked_port;
     issued_queue        <= picked_queue;
     issued_descriptor   <= picked_descriptor;
-    returned_port       <= issued_port;
     returned_queue      <= issued_queue;
     returned_descriptor <= issued_descriptor;
   end
@@ -186,21 +187,54 @@ module queue_manager
   // Decoded and-or selection of the tail, so that no enqueue bit drives
   // every tail bit on its way to the DESC write address
   logic [PORTS-1:0][QUEUES-1:0]     enqueue_hit;
+  logic [DESC_BITS-1:0]             stored_tail;
 
   always_comb begin
-    enqueue_tail = '0;
+    stored_tail = '0;
     for (int port = 0; port < PORTS; port++) begin
       for (int queue = 0; queue < QUEUES; queue++) begin
         enqueue_hit[port][queue] = (enqueue_port == PORT_BITS'(port))
                                  & (enqueue_queue == QUEUE_BITS'(queue));
-        enqueue_tail = enqueue_tail
-                     | ({DESC_BITS{enqueue_hit[port][queue]}} & tail_descriptor[port][queue]);
+        stored_tail = stored_tail
+                    | ({DESC_BITS{enqueue_hit[port][queue]}} & tail_descriptor[port][queue]);
       end
     end
   end
 
   assign enqueue_ready  = descriptor_available;
   assign enqueue_accept = enqueue_valid & descriptor_available;
+
+  // Tail moves are registered and land a cycle after the enqueue, so that
+  // the late accept drives a few flops instead of every tail enable. Each
+  // port takes its own copy of the new tail, kept apart from the others.
+  // An enqueue to the queue moved in the cycle before takes its tail from
+  // the copy, and need_load sees the move a cycle late, which only delays
+  // a head load.
+  logic [PORTS-1:0][QUEUES-1:0]     tail_move;
+  logic                             tail_pending;
+  logic [PORT_BITS-1:0]             tail_port;
+  logic [QUEUE_BITS-1:0]            tail_queue;
+  logic [DESC_BITS-1:0]             tail_latest;
+  logic                             tail_bypass;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_move    <= '0;
+      tail_pending <= 1'b0;
+    end else begin
+      tail_move    <= enqueue_hit & {(PORTS * QUEUES){enqueue_accept}};
+      tail_pending <= enqueue_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tail_port   <= enqueue_port;
+    tail_queue  <= enqueue_queue;
+    tail_latest <= new_descriptor;
+  end
+
+  assign tail_bypass  = tail_pending & (enqueue_port == tail_port) & (enqueue_queue == tail_queue);
+  assign enqueue_tail = tail_bypass ? tail_latest : stored_tail;
 
   // Dequeue requests come from the port slices across the die as one-cycle
   // pulses, so each is held here until granted and the grant goes back as
@@ -239,24 +273,28 @@ module queue_manager
     .grant   (dequeue_grant)
   );
 
+  for (genvar port = 0; port < PORTS; port++) begin : gen_tail_copy
+    (* keep *)
+    logic [DESC_BITS-1:0] tail_copy;
+
+    always_ff @(posedge clk) begin
+      tail_copy <= new_descriptor;
+    end
+  end
+
   // ==========================================================================
   // Queue registers
   // ==========================================================================
   for (genvar port = 0; port < PORTS; port++) begin : gen_port
     for (genvar queue = 0; queue < QUEUES; queue++) begin : gen_queue
 
-      logic enqueued;
       logic dequeued;
       logic loaded;
-
-      assign enqueued = enqueue_accept & enqueue_hit[port][queue];
       assign dequeued = dequeue_grant[port] & (dequeue_held_queue[port] == queue);
-      assign loaded   = load_returned & (returned_port == port) & (returned_queue == queue);
+      assign loaded   = returned[port][queue];
 
       // A queue is read once per load, so it waits while one is in flight
-      assign loading[port][queue]   = picked[port][queue]
-                                    | (load_issued & (issued_port == port) & (issued_queue == queue))
-                                    | loaded;
+      assign loading[port][queue]   = picked[port][queue] | issued[port][queue] | loaded;
       assign need_load[port][queue] = ~head_valid[port][queue] & ~loading[port][queue]
                                     & (next_descriptor[port][queue] != tail_descriptor[port][queue]);
 
@@ -274,8 +312,8 @@ module queue_manager
           if (loaded) begin
             next_descriptor[port][queue] <= desc_read_data[8:0];
           end
-          if (enqueued) begin
-            tail_descriptor[port][queue] <= new_descriptor;
+          if (tail_move[port][queue]) begin
+            tail_descriptor[port][queue] <= gen_tail_copy[port].tail_copy;
           end
         end
       end
@@ -300,7 +338,7 @@ module queue_manager
       head_load_valid <= '0;
     end else begin
       for (int port = 0; port < PORTS; port++) begin
-        head_load_valid[port] <= load_returned & (returned_port == PORT_BITS'(port));
+        head_load_valid[port] <= |returned[port];
       end
     end
   end
