@@ -274,9 +274,9 @@ module queue_manager
   );
 
   for (genvar port = 0; port < PORTS; port++) begin : gen_tail_copy
-    (* keep *)
     logic [DESC_BITS-1:0] tail_copy;
 
+    (* keep *)
     always_ff @(posedge clk) begin
       tail_copy <= new_descriptor;
     end
