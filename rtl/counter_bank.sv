@@ -25,9 +25,12 @@ module counter_bank
 
   // A counter carries out of its low part at most once in 64 events. The scan
   // visits every counter within COUNTERS cycles plus one stalled cycle for
-  // each register read, and its update follows one cycle later, so a pending
-  // carry is always taken before the next.
+  // each register read, and its update follows two cycles later, so a
+  // pending carry is always taken before the next.
   localparam int LOW_BITS   = 6;
+  localparam int HIGH_BITS  = 32 - LOW_BITS;
+  localparam int SPLIT_ONE  = LOW_BITS + 9;
+  localparam int SPLIT_TWO  = LOW_BITS + 18;
 
   logic [INDEX_BITS-1:0]              scan_index;
   logic [COUNTERS-1:0]                read_select;
@@ -43,7 +46,10 @@ module counter_bank
   logic [31:LOW_BITS]                 snapshot_high;
   logic [LOW_BITS-1:0]                snapshot_low;
   logic                               snapshot_pending;
+  logic                               snapshot_ones_low;
+  logic                               snapshot_ones_middle;
   logic [31:LOW_BITS]                 high_sum;
+  logic [COUNTERS-1:0]                update_late;
 
   // ==========================================================================
   // Scan and read selection
@@ -91,17 +97,39 @@ module counter_bank
 
   // The carry stays pending until its update, so a counter served twice in a
   // row reads whole and writes the same upper part twice.
+  // The incrementer is cut into three parts, whose carries come from the
+  // all-ones flags taken with the snapshot.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snapshot_high    <= '0;
-      snapshot_low     <= '0;
-      snapshot_pending <= 1'b0;
-      update           <= '0;
+      snapshot_high        <= '0;
+      snapshot_low         <= '0;
+      snapshot_pending     <= 1'b0;
+      snapshot_ones_low    <= 1'b0;
+      snapshot_ones_middle <= 1'b0;
+      update               <= '0;
+      update_late          <= '0;
     end else begin
-      snapshot_high    <= selected_high;
-      snapshot_low     <= selected_low;
-      snapshot_pending <= selected_pending;
-      update           <= selected & carry_pending;
+      snapshot_high        <= selected_high;
+      snapshot_low         <= selected_low;
+      snapshot_pending     <= selected_pending;
+      snapshot_ones_low    <= &selected_high[SPLIT_ONE-1:LOW_BITS];
+      snapshot_ones_middle <= &selected_high[SPLIT_TWO-1:SPLIT_ONE];
+      update               <= selected & carry_pending;
+      update_late          <= update;
+    end
+  end
+
+  // ==========================================================================
+  // Sum broadcast
+  // ==========================================================================
+  // The sum is registered before it goes out, one copy for each port's five
+  // counters, and the counters load it with the update a cycle late.
+  for (genvar p = 0; p < PORTS; p++) begin : gen_sum_copy
+    logic [31:LOW_BITS] sum_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      sum_copy <= high_sum;
     end
   end
 
@@ -119,8 +147,8 @@ module counter_bank
         .rst_n         (rst_n),
         .test_enable   (test_enable),
         .event_pulse   (events[k][p]),
-        .update        (update[C]),
-        .high_sum      (high_sum),
+        .update        (update_late[C]),
+        .high_sum      (gen_sum_copy[p].sum_copy),
         .high          (high[C]),
         .low           (low[C]),
         .carry_pending (carry_pending[C])
@@ -131,7 +159,15 @@ module counter_bank
   // ==========================================================================
   // Shared incrementer
   // ==========================================================================
-  assign high_sum  = snapshot_high + (32 - LOW_BITS)'(snapshot_pending);
+  logic carry_middle;
+  logic carry_high;
+
+  assign carry_middle = snapshot_pending & snapshot_ones_low;
+  assign carry_high   = carry_middle & snapshot_ones_middle;
+
+  assign high_sum[SPLIT_ONE-1:LOW_BITS]  = snapshot_high[SPLIT_ONE-1:LOW_BITS] + 9'(snapshot_pending);
+  assign high_sum[SPLIT_TWO-1:SPLIT_ONE] = snapshot_high[SPLIT_TWO-1:SPLIT_ONE] + 9'(carry_middle);
+  assign high_sum[31:SPLIT_TWO]          = snapshot_high[31:SPLIT_TWO] + 8'(carry_high);
   assign read_data = {high_sum, snapshot_low};
 
 endmodule
