@@ -168,6 +168,7 @@ module register_file
   logic [PORTS-1:0]           port_write;
   logic [PORTS-1:0][7:2]      port_offset;
   logic [PORTS-1:0][31:0]     port_read_data;
+  logic [PORTS-1:0][31:0]     port_read_word;
   logic                       port_word_clk;
   logic [31:0]                port_word_next;
   logic [31:0]                port_word;
@@ -480,16 +481,31 @@ module register_file
   for (genvar p = 0; p < PORTS; p++) begin : gen_port
     assign port_write[p] = access_strobe & port_select[p];
 
-    // Each port takes its own copy of the offset, loaded only when it is
-    // addressed, to split the fanout into the word multiplexers. The load
-    // enables differ, so synthesis does not merge the copies.
+    // Each port takes its own copy of the offset, loaded only when its index
+    // is addressed, to split the fanout into the word multiplexers. The load
+    // enables differ, so synthesis does not merge the copies. The copy is
+    // taken from the request in the capture cycle, like the access address,
+    // so that the word can be read in the decode cycle.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         port_offset[p] <= '0;
-      end else if ((state == DECODE) && port_decode[p]) begin
-        port_offset[p] <= access_address[7:2];
+      end else if (capture && (request_address[10:8] == 3'(p))) begin
+        port_offset[p] <= request_address[7:2];
       end
     end
+
+    // The word is registered beside the port's own registers, so that only
+    // a flop crosses the die to the access cycle's OR.
+    gated_register #(
+      .WIDTH (32)
+    ) u_read_word (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .load        (state == DECODE),
+      .data_in     (port_read_data[p]),
+      .data_out    (port_read_word[p])
+    );
 
     port_registers #(
       .CBS_PER_PORT (CBS_PER_PORT)
@@ -557,9 +573,9 @@ module register_file
     endcase
   end
 
-  // The word of the addressed port is taken in the access cycle and the
-  // groups are joined in the read cycle. Every select is one-hot, so the
-  // words are simply ORed.
+  // The word of the addressed port is taken in the access cycle from the
+  // port's read register and the groups are joined in the read cycle. Every
+  // select is one-hot, so the words are simply ORed.
   clock_gate u_port_word_gate (
     .clk         (clk),
     .enable      (state == ACCESS),
@@ -570,7 +586,7 @@ module register_file
   always_comb begin
     port_word_next = '0;
     for (int p = 0; p < PORTS; p++) begin
-      port_word_next = port_word_next | (port_read_data[p] & {32{port_select[p]}});
+      port_word_next = port_word_next | (port_read_word[p] & {32{port_select[p]}});
     end
   end
 
