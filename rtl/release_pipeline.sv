@@ -55,6 +55,8 @@ module release_pipeline
   logic                  filter_slot_valid;
   operation_t            filter_slot;
   logic                  filter_take;
+  logic [PORTS-1:0]      copy_slot_valid;
+  logic [PORTS-1:0]      copy_take;
   logic [PORTS-1:0]      copy_blocked;
   logic [SOURCES-1:0]    source_valid;
   logic [SOURCES-1:0]    source_grant;
@@ -107,6 +109,37 @@ module release_pipeline
   end
 
   // ==========================================================================
+  // Copy slots
+  // ==========================================================================
+  // Copy releases come from the port slices across the die, so each is
+  // parked in a slot of its own before the arbiter, the same way as the
+  // filter's operation.
+  operation_t [PORTS-1:0] copy_slot;
+
+  assign copy_release_ready = ~copy_slot_valid;
+  assign copy_take          = {PORTS{accept}} & source_grant[PORTS-1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_slot_valid <= '0;
+    end else begin
+      copy_slot_valid <= (copy_slot_valid & ~copy_take) | (copy_release_valid & ~copy_slot_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (~copy_slot_valid[p]) begin
+        copy_slot[p].op    <= REL_COPY_DONE;
+        copy_slot[p].first <= copy_release_first_cell[p];
+        copy_slot[p].last  <= copy_release_last_cell[p];
+        copy_slot[p].count <= '0;
+        copy_slot[p].cells <= copy_release_cells[p];
+      end
+    end
+  end
+
+  // ==========================================================================
   // Input selection
   // ==========================================================================
   // A new operation is taken while the spare register is empty, so that no
@@ -120,11 +153,11 @@ module release_pipeline
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       copy_blocked[p] = filter_slot_valid & (filter_slot.op == REL_SET_COUNT)
-                      & (copy_release_first_cell[p] == filter_slot.first);
+                      & (copy_slot[p].first == filter_slot.first);
     end
   end
 
-  assign source_valid = {filter_slot_valid, copy_release_valid & ~copy_blocked};
+  assign source_valid = {filter_slot_valid, copy_slot_valid & ~copy_blocked};
   assign accept_take  = accept & |source_valid;
 
   round_robin_arbiter #(
@@ -137,8 +170,6 @@ module release_pipeline
     .grant   (source_grant)
   );
 
-  assign copy_release_ready = {PORTS{accept}} & source_grant[PORTS-1:0];
-
   always_comb begin
     selected = '0;
     if (source_grant[FILTER]) begin
@@ -146,10 +177,7 @@ module release_pipeline
     end
     for (int p = 0; p < PORTS; p++) begin
       if (source_grant[p]) begin
-        selected.op    = REL_COPY_DONE;
-        selected.first = selected.first | copy_release_first_cell[p];
-        selected.last  = selected.last | copy_release_last_cell[p];
-        selected.cells = selected.cells | copy_release_cells[p];
+        selected = selected | copy_slot[p];
       end
     end
   end
