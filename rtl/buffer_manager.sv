@@ -175,22 +175,13 @@ module buffer_manager
   assign read_ready   = ~request_valid | request_granted;
   assign request_load = read_valid & read_ready;
 
-  // The bank of a request is kept decoded, one bit per bank station
+  // Only the valid flag takes the late request through logic. The bank is
+  // held decoded beside the cell and gated by the valid flag at the stations.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_valid  <= '0;
-      request_target <= '0;
+      request_valid <= '0;
     end else begin
       request_valid <= request_load | (request_valid & ~request_granted);
-      for (int b = 0; b < BANKS; b++) begin
-        for (int p = 0; p < PORTS; p++) begin
-          if (request_load[p]) begin
-            request_target[b][p] <= read_bank[p] == BANK_BITS'(b);
-          end else if (bank_grant[b][p]) begin
-            request_target[b][p] <= 1'b0;
-          end
-        end
-      end
     end
   end
 
@@ -199,6 +190,7 @@ module buffer_manager
     logic                 request_clk;
     logic [CELL_BITS-1:0] held_cell;
     logic                 held_context;
+    logic [BANKS-1:0]     held_bank;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -210,10 +202,17 @@ module buffer_manager
     always_ff @(posedge request_clk) begin
       held_cell    <= read_cell[p];
       held_context <= read_context[p];
+      for (int b = 0; b < BANKS; b++) begin
+        held_bank[b] <= read_bank[p] == BANK_BITS'(b);
+      end
     end
 
     assign request_cell[p]    = held_cell;
     assign request_context[p] = held_context;
+
+    for (genvar b = 0; b < BANKS; b++) begin : gen_target
+      assign request_target[b][p] = request_valid[p] & held_bank[b];
+    end
   end
 
   // ==========================================================================
