@@ -119,7 +119,6 @@ module stream_filter
   // Header intake and lookup
   logic [PORTS-1:0]                   header_request;
   logic [PORTS-1:0]                   header_grant;
-  logic [PORTS-1:0][60:0]             header_fields;
   logic [47:0]                        chosen_destination;
   logic [11:0]                        chosen_vid;
   logic [PORT_BITS-1:0]               chosen_port;
@@ -139,7 +138,6 @@ module stream_filter
   logic [FORWARD_BITS:0]                   forward_read;
   logic [FORWARD_BITS:0]                   forward_write_next;
   logic [FORWARD_BITS:0]                   forward_read_next;
-  logic [FORWARD_BITS:0]                   forward_count_next;
   logic                                    forward_room;
   logic                                    forward_push;
   logic                                    answer_take;
@@ -299,32 +297,31 @@ module stream_filter
   assign header_ready = header_grant;
   assign lookup_load  = |(header_grant & ~header_short);
 
+  // Every port forms its own table index ahead of the arbiter, and the
+  // fields are taken by the one-hot grant, so that the lookup register and
+  // the macro addresses follow the arbiter through an and-or only.
+  logic [PORTS-1:0][7:0] header_index;
+
   always_comb begin
-    chosen_port = '0;
+    chosen_port        = '0;
+    chosen_destination = '0;
+    chosen_vid         = '0;
+    chosen_slot        = 1'b0;
+    lookup_index       = '0;
     for (int p = 0; p < PORTS; p++) begin
+      header_index[p] = header_destination[p][7:0] ^ header_destination[p][15:8]
+                      ^ header_destination[p][23:16] ^ header_destination[p][31:24]
+                      ^ header_destination[p][39:32] ^ header_destination[p][47:40]
+                      ^ header_vid[p][7:0] ^ {4'b0000, header_vid[p][11:8]};
       if (header_grant[p]) begin
-        chosen_port = chosen_port | PORT_BITS'(p);
+        chosen_port        = chosen_port | PORT_BITS'(p);
+        chosen_destination = chosen_destination | header_destination[p];
+        chosen_vid         = chosen_vid | header_vid[p];
+        chosen_slot        = chosen_slot | entry_tail[p];
+        lookup_index       = lookup_index | header_index[p];
       end
     end
   end
-
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      header_fields[p] = {header_destination[p], header_vid[p], entry_tail[p]};
-    end
-  end
-
-  port_select #(
-    .WIDTH (61)
-  ) u_header_select (
-    .data     (header_fields),
-    .port     (chosen_port),
-    .selected ({chosen_destination, chosen_vid, chosen_slot})
-  );
-
-  assign lookup_index = chosen_destination[7:0] ^ chosen_destination[15:8] ^ chosen_destination[23:16]
-                      ^ chosen_destination[31:24] ^ chosen_destination[39:32] ^ chosen_destination[47:40]
-                      ^ chosen_vid[7:0] ^ {4'b0000, chosen_vid[11:8]};
 
   // ==========================================================================
   // Lookup
@@ -394,12 +391,53 @@ module stream_filter
   assign answer_port = forward_port[forward_read[FORWARD_BITS-1:0]];
   assign answer_slot = forward_slot[forward_read[FORWARD_BITS-1:0]];
 
-  assign forward_write_next = forward_write + (FORWARD_BITS+1)'(forward_push);
-  assign forward_read_next  = forward_read + (FORWARD_BITS+1)'(answer_take);
-  assign forward_count_next = forward_write_next - forward_read_next;
+  // The response pins arrive late, so both outcomes of the read pointer and
+  // of the ready are formed from flops and fwd_rsp_valid only chooses.
+  logic [FORWARD_BITS:0] forward_read_taken;
+  logic [FORWARD_BITS:0] forward_count_idle;
+  logic [FORWARD_BITS:0] forward_count_taken;
+  logic [FORWARD_BITS:0] request_pending;
+  logic                  ready_idle;
+  logic                  ready_taken;
+
+  assign forward_write_next  = forward_write + (FORWARD_BITS+1)'(forward_push);
+  assign forward_read_taken  = forward_read + (FORWARD_BITS+1)'(fwd_rsp_ready);
+  assign forward_read_next   = fwd_rsp_valid ? forward_read_taken : forward_read;
+  assign forward_count_idle  = forward_write_next - forward_read;
+  assign forward_count_taken = forward_write_next - forward_read_taken;
+  assign request_pending     = (FORWARD_BITS+1)'(lookup_state_next == LOOKUP_REQUEST);
+  assign ready_idle          = forward_count_idle > request_pending;
+  assign ready_taken         = forward_count_taken > request_pending;
+
+  // The answer is written into its entry a cycle after it is taken
+  logic                 answer_valid;
+  logic [5:0]           answer_mask;
+  logic [PORT_BITS-1:0] answer_entry_port;
+  logic                 answer_entry_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= answer_take;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (forward_push) begin
+    answer_mask       <= fwd_rsp_mask;
+    answer_entry_port <= answer_port;
+    answer_entry_slot <= answer_slot;
+  end
+
+  // The free entry at the write pointer is written in every compare and hold
+  // cycle with room, so that its enable does not wait for the key compare.
+  // The push that follows stores the same port and slot.
+  logic forward_stage;
+
+  assign forward_stage = ((lookup_state == LOOKUP_COMPARE) | (lookup_state == LOOKUP_HOLD)) & forward_room;
+
+  always_ff @(posedge clk) begin
+    if (forward_stage) begin
       forward_port[forward_write[FORWARD_BITS-1:0]] <= fwd_req_port;
       forward_slot[forward_write[FORWARD_BITS-1:0]] <= lookup_slot;
     end
@@ -416,7 +454,7 @@ module stream_filter
     end else begin
       lookup_state  <= lookup_state_next;
       fwd_req_valid <= (lookup_state_next == LOOKUP_REQUEST);
-      fwd_rsp_ready <= forward_count_next > (FORWARD_BITS+1)'(lookup_state_next == LOOKUP_REQUEST);
+      fwd_rsp_ready <= answer_take ? ready_taken : ready_idle;
       forward_write <= forward_write_next;
       forward_read  <= forward_read_next;
     end
@@ -430,7 +468,8 @@ module stream_filter
       for (int s = 0; s < SLOTS; s++) begin
         entry_allocate[p][s]     = header_grant[p] & (entry_tail[p] == 1'(s));
         entry_hit_write[p][s]    = lookup_hit & (fwd_req_port == PORT_BITS'(p)) & (lookup_slot == 1'(s));
-        entry_answer_write[p][s] = answer_take & (answer_port == PORT_BITS'(p)) & (answer_slot == 1'(s));
+        entry_answer_write[p][s] = answer_valid & (answer_entry_port == PORT_BITS'(p))
+                                 & (answer_entry_slot == 1'(s));
         entry_retire[p][s]       = frame_grant[p] & (entry_head[p] == 1'(s));
       end
       head_resolved[p] = entry_valid[p][entry_head[p]] & entry_resolved[p][entry_head[p]];
@@ -481,7 +520,7 @@ module stream_filter
           entry_queue[p][s]   <= param_read_data[19:17];
           entry_max_sdu[p][s] <= param_read_data[10:0];
         end else if (entry_answer_write[p][s]) begin
-          entry_mask[p][s] <= fwd_rsp_mask & ~6'(1 << p);
+          entry_mask[p][s] <= answer_mask & ~6'(1 << p);
         end
       end
     end
