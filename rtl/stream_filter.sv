@@ -547,47 +547,47 @@ module stream_filter
   assign frame_ready = frame_grant;
   assign select      = |frame_grant;
 
-  always_comb begin
-    selected_port = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      if (frame_grant[p]) begin
-        selected_port = selected_port | PORT_BITS'(p);
-      end
-    end
-  end
+  // Each port's verdict and copy count are formed before the selection, so
+  // that the length compare and the count do not follow the arbiter, and the
+  // fields are taken by the one-hot grant.
+  logic [PORTS-1:0][COUNT_BITS-1:0] head_count;
 
-  // Each port's verdict is formed before the selection, so that the length
-  // compare does not follow the arbiter and the port multiplexer.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      head_mask[p]    = entry_mask[p][entry_head[p]];
-      head_queue[p]   = entry_queue[p][entry_head[p]];
+      head_mask[p]     = entry_mask[p][entry_head[p]];
+      head_queue[p]    = entry_queue[p][entry_head[p]];
       port_filtered[p] = (head_mask[p] == '0)
                        | (entry_hit[p][entry_head[p]] & (frame_length[p] > entry_max_sdu[p][entry_head[p]]));
+      head_count[p]    = '0;
+      for (int d = 0; d < PORTS; d++) begin
+        head_count[p] = head_count[p] + COUNT_BITS'(head_mask[p][d]);
+      end
       frame_fields[p] = {frame_first_cell[p], frame_last_cell[p], frame_length[p], frame_start_bank[p],
                          frame_error[p], frame_no_buffer[p], frame_has_cells[p], frame_cells[p],
                          port_filtered[p], head_mask[p], head_queue[p]};
     end
   end
 
-  port_select #(
-    .WIDTH (50)
-  ) u_frame_select (
-    .data     (frame_fields),
-    .port     (selected_port),
-    .selected ({selected_first_cell, selected_last_cell, selected_length, selected_start_bank,
-                selected_error, selected_no_buffer, selected_has_cells, selected_cells,
-                filter_drop, selected_mask, selected_queue})
-  );
-
-  assign frame_pass = ~selected_error & ~selected_no_buffer & ~filter_drop;
+  logic [49:0] selected_fields;
 
   always_comb begin
-    copy_count = '0;
+    selected_port   = '0;
+    copy_count      = '0;
+    selected_fields = '0;
     for (int p = 0; p < PORTS; p++) begin
-      copy_count = copy_count + COUNT_BITS'(selected_mask[p]);
+      if (frame_grant[p]) begin
+        selected_port   = selected_port | PORT_BITS'(p);
+        copy_count      = copy_count | head_count[p];
+        selected_fields = selected_fields | frame_fields[p];
+      end
     end
   end
+
+  assign {selected_first_cell, selected_last_cell, selected_length, selected_start_bank,
+          selected_error, selected_no_buffer, selected_has_cells, selected_cells,
+          filter_drop, selected_mask, selected_queue} = selected_fields;
+
+  assign frame_pass = ~selected_error & ~selected_no_buffer & ~filter_drop;
 
   // ==========================================================================
   // Reservation
