@@ -48,7 +48,11 @@ module cell_free_list
   logic [PREFETCH_BITS-1:0]                 queue_read_pointer;
   logic [PREFETCH_BITS:0]                   queue_count;
   logic                                     refill;
+  logic [PORTS-1:0]                         refill_request;
   logic [PORTS-1:0]                         refill_grant;
+  logic [PORTS-1:0]                         refill_pending;
+  logic [CELL_BITS-1:0]                     refill_cell;
+  logic [PORTS-1:0]                         take_seen;
 
   // ==========================================================================
   // Initialisation
@@ -107,7 +111,8 @@ module cell_free_list
   // ==========================================================================
   // Prefetch queue
   // ==========================================================================
-  assign refill = (queue_count != '0) & ~&cell_valid;
+  assign refill_request = ~cell_valid & ~refill_pending;
+  assign refill         = (queue_count != '0) & (|refill_request);
 
   always_ff @(posedge clk) begin
     if (pop_request) begin
@@ -130,28 +135,33 @@ module cell_free_list
   // ==========================================================================
   // Held cells
   // ==========================================================================
+  // A refill is picked in one cycle and lands in the port's register in the
+  // next, so that the held cells across the die load from flops only.
   round_robin_arbiter #(
     .N (PORTS)
   ) u_refill_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (~cell_valid),
+    .request (refill_request),
     .advance (refill),
     .grant   (refill_grant)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cell_valid <= '0;
+      refill_pending <= '0;
+      cell_valid     <= '0;
     end else begin
-      cell_valid <= (cell_valid & ~cell_take) | (refill_grant & {PORTS{refill}});
+      refill_pending <= refill_grant & {PORTS{refill}};
+      cell_valid     <= (cell_valid & ~cell_take) | refill_pending;
     end
   end
 
   always_ff @(posedge clk) begin
+    refill_cell <= queue_cell[queue_read_pointer];
     for (int p = 0; p < PORTS; p++) begin
-      if (refill & refill_grant[p]) begin
-        cell_id[p] <= queue_cell[queue_read_pointer];
+      if (refill_pending[p]) begin
+        cell_id[p] <= refill_cell;
       end
     end
   end
@@ -160,20 +170,23 @@ module cell_free_list
   // Counts
   // ==========================================================================
   // Cells in the prefetch queue and the held registers still count as free.
+  // Takes come from the ports across the die and are counted a cycle late.
   assign returned = append_valid ? COUNT_WIDTH'(append_cells) : '0;
 
   always_comb begin
     taken = '0;
     for (int p = 0; p < PORTS; p++) begin
-      taken = taken + 3'(cell_take[p] & cell_valid[p]);
+      taken = taken + 3'(take_seen[p]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      take_seen  <= '0;
       list_count <= COUNT_WIDTH'(CELLS);
       free_cells <= COUNT_WIDTH'(CELLS);
     end else begin
+      take_seen  <= cell_take & cell_valid;
       list_count <= list_count + returned - COUNT_WIDTH'(pop_request);
       free_cells <= free_cells + returned - COUNT_WIDTH'(taken);
     end
