@@ -636,12 +636,33 @@ module stream_filter
   assign enqueue_last = enqueue_take & ((enqueue_mask & (enqueue_mask - 6'd1)) == '0);
   assign enqueue_move = (decide_state == DECIDE_WAIT) & release_free & (~enqueue_valid | enqueue_last);
 
+  // The port of the next enqueue is a register of its own, loaded with the
+  // lowest port of the mask that the mask register takes, so that the queue
+  // manager's tail decode starts from flops.
+  logic [5:0]           enqueue_rest;
+  logic [PORT_BITS-1:0] move_port;
+  logic [PORT_BITS-1:0] rest_port;
+
+  assign enqueue_rest = enqueue_mask & (enqueue_mask - 6'd1);
+
   always_comb begin
-    enqueue_port = '0;
+    move_port = '0;
+    rest_port = '0;
     for (int p = PORTS - 1; p >= 0; p--) begin
-      if (enqueue_mask[p]) begin
-        enqueue_port = PORT_BITS'(p);
+      if (decide_mask[p]) begin
+        move_port = PORT_BITS'(p);
       end
+      if (enqueue_rest[p]) begin
+        rest_port = PORT_BITS'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enqueue_move) begin
+      enqueue_port <= move_port;
+    end else if (enqueue_take) begin
+      enqueue_port <= rest_port;
     end
   end
 
@@ -653,7 +674,7 @@ module stream_filter
       enqueue_length     <= decide_length;
       enqueue_start_bank <= decide_start_bank;
     end else if (enqueue_take) begin
-      enqueue_mask <= enqueue_mask & (enqueue_mask - 6'd1);
+      enqueue_mask <= enqueue_rest;
     end
   end
 
