@@ -496,16 +496,18 @@ module register_file
 
     // The word is registered beside the port's own registers, so that only
     // a flop crosses the die to the access cycle's OR.
-    gated_register #(
-      .WIDTH (32)
-    ) u_read_word (
+    logic read_word_clk;
+
+    clock_gate u_read_word_gate (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .enable      (state == DECODE),
       .test_enable (test_enable),
-      .load        (state == DECODE),
-      .data_in     (port_read_data[p]),
-      .data_out    (port_read_word[p])
+      .gated_clk   (read_word_clk)
     );
+
+    always_ff @(posedge read_word_clk) begin
+      port_read_word[p] <= port_read_data[p];
+    end
 
     port_registers #(
       .CBS_PER_PORT (CBS_PER_PORT)
