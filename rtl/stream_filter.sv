@@ -82,6 +82,7 @@ module stream_filter
 
   typedef enum logic [2:0] {
     LOOKUP_IDLE,
+    LOOKUP_ISSUE,
     LOOKUP_CAPTURE,
     LOOKUP_COMPARE,
     LOOKUP_HOLD,
@@ -125,6 +126,8 @@ module stream_filter
   logic                               chosen_slot;
   logic                               lookup_load;
   logic [7:0]                         lookup_index;
+  logic [7:0]                         issue_index;
+  logic                               lookup_issue;
   lookup_state_t                      lookup_state;
   lookup_state_t                      lookup_state_next;
   logic                               lookup_slot;
@@ -216,26 +219,29 @@ module stream_filter
     end
   end
 
-  // Lookups own the macros in their cycle, table accesses take the others
-  assign table_ready  = init_done & ~lookup_load;
+  // Lookups own the macros in their issue cycle, table accesses take the
+  // others. The lookup reads the macros a cycle after the header is taken,
+  // from the registered index, so that the macro pins follow flops only.
+  assign lookup_issue = (lookup_state == LOOKUP_ISSUE);
+  assign table_ready  = init_done & ~lookup_issue;
   assign table_access = table_valid & table_ready;
 
-  assign key_enable     = ~init_done | lookup_load | (table_access & ~table_select);
+  assign key_enable     = ~init_done | lookup_issue | (table_access & ~table_select);
   assign key_write      = ~init_done | (table_access & table_write);
   assign key_write_data = table_write_data & {64{init_done}};
-  assign param_enable   = lookup_load | (table_access & table_select);
+  assign param_enable   = lookup_issue | (table_access & table_select);
 
   always_comb begin
     if (!init_done) begin
       key_address = clear_index;
-    end else if (lookup_load) begin
-      key_address = lookup_index;
+    end else if (lookup_issue) begin
+      key_address = issue_index;
     end else begin
       key_address = table_index;
     end
   end
 
-  assign param_address = lookup_load ? lookup_index : table_index;
+  assign param_address = lookup_issue ? issue_index : table_index;
 
   sram_1p_256x64 u_stream_key (
     .clk        (clk),
@@ -277,7 +283,7 @@ module stream_filter
   // Header intake
   // ==========================================================================
   // A short header needs no lookup and only a free slot. Others also need
-  // the lookup register, whose macro read is issued in the same cycle.
+  // the lookup register, whose macro read is issued in the next cycle.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       header_request[p] = header_valid[p] & ~&entry_valid[p] & (header_short[p] | (lookup_state == LOOKUP_IDLE));
@@ -334,6 +340,7 @@ module stream_filter
       fwd_req_vid         <= chosen_vid;
       fwd_req_port        <= chosen_port;
       lookup_slot         <= chosen_slot;
+      issue_index         <= lookup_index;
     end
   end
 
@@ -349,8 +356,11 @@ module stream_filter
     case (lookup_state)
       LOOKUP_IDLE: begin
         if (lookup_load) begin
-          lookup_state_next = LOOKUP_CAPTURE;
+          lookup_state_next = LOOKUP_ISSUE;
         end
+      end
+      LOOKUP_ISSUE: begin
+        lookup_state_next = LOOKUP_CAPTURE;
       end
       LOOKUP_CAPTURE: begin
         lookup_state_next = LOOKUP_COMPARE;
