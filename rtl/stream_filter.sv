@@ -351,46 +351,61 @@ module stream_filter
 
   assign forward_room = (forward_write - forward_read) != (FORWARD_BITS+1)'(FORWARD_DEPTH);
 
+  // The request and response pins arrive late. Every register they reach has
+  // its outcomes formed from flops on kept nets, so that synthesis leaves the
+  // pins a single choice between them.
+  (* keep *) logic          waiting;
+  lookup_state_t            lookup_state_other;
+  (* keep *) logic [2:0]    other_next;
+  (* keep *) logic          other_request;
+  logic                     still_waiting;
+
+  assign waiting = (lookup_state == LOOKUP_REQUEST);
+
   always_comb begin
-    lookup_state_next = lookup_state;
+    lookup_state_other = lookup_state;
     case (lookup_state)
       LOOKUP_IDLE: begin
         if (lookup_load) begin
-          lookup_state_next = LOOKUP_ISSUE;
+          lookup_state_other = LOOKUP_ISSUE;
         end
       end
       LOOKUP_ISSUE: begin
-        lookup_state_next = LOOKUP_CAPTURE;
+        lookup_state_other = LOOKUP_CAPTURE;
       end
       LOOKUP_CAPTURE: begin
-        lookup_state_next = LOOKUP_COMPARE;
+        lookup_state_other = LOOKUP_COMPARE;
       end
       LOOKUP_COMPARE: begin
         if (key_match) begin
-          lookup_state_next = LOOKUP_IDLE;
+          lookup_state_other = LOOKUP_IDLE;
         end else if (forward_room) begin
-          lookup_state_next = LOOKUP_REQUEST;
+          lookup_state_other = LOOKUP_REQUEST;
         end else begin
-          lookup_state_next = LOOKUP_HOLD;
+          lookup_state_other = LOOKUP_HOLD;
         end
       end
       LOOKUP_HOLD: begin
         if (forward_room) begin
-          lookup_state_next = LOOKUP_REQUEST;
+          lookup_state_other = LOOKUP_REQUEST;
         end
       end
       LOOKUP_REQUEST: begin
-        if (fwd_req_ready) begin
-          lookup_state_next = LOOKUP_IDLE;
-        end
+        lookup_state_other = LOOKUP_REQUEST;
       end
       default: begin
-        lookup_state_next = LOOKUP_IDLE;
+        lookup_state_other = LOOKUP_IDLE;
       end
     endcase
   end
 
-  assign forward_push = (lookup_state_next == LOOKUP_REQUEST) & (lookup_state != LOOKUP_REQUEST);
+  // The next state outside REQUEST is masked, and a request not taken
+  // ORs REQUEST back in.
+  assign other_next        = waiting ? 3'(LOOKUP_IDLE) : lookup_state_other;
+  assign other_request     = ~waiting & (lookup_state_other == LOOKUP_REQUEST);
+  assign still_waiting     = waiting & ~fwd_req_ready;
+  assign lookup_state_next = lookup_state_t'(other_next | ({3{still_waiting}} & LOOKUP_REQUEST));
+  assign forward_push      = other_request;
 
   // ==========================================================================
   // Forwarding lookups in flight
@@ -401,23 +416,36 @@ module stream_filter
   assign answer_port = forward_port[forward_read[FORWARD_BITS-1:0]];
   assign answer_slot = forward_slot[forward_read[FORWARD_BITS-1:0]];
 
-  // The response pins arrive late, so both outcomes of the read pointer and
-  // of the ready are formed from flops and fwd_rsp_valid only chooses.
-  logic [FORWARD_BITS:0] forward_read_taken;
-  logic [FORWARD_BITS:0] forward_count_idle;
-  logic [FORWARD_BITS:0] forward_count_taken;
-  logic [FORWARD_BITS:0] request_pending;
-  logic                  ready_idle;
-  logic                  ready_taken;
+  // The ready is formed for both outcomes of the response and of the request
+  // handshake. A request still in the request register is not yet counted as
+  // outstanding.
+  (* keep *) logic [FORWARD_BITS:0] forward_read_taken;
+  logic [FORWARD_BITS:0]            forward_count_idle;
+  logic [FORWARD_BITS:0]            forward_count_taken;
+  logic [1:0]                       idle_ready;
+  logic [1:0]                       taken_ready;
+  logic [1:0]                       held_ready;
+  (* keep *) logic [1:0]            silent_ready;
+  (* keep *) logic [1:0]            answer_ready;
 
   assign forward_write_next  = forward_write + (FORWARD_BITS+1)'(forward_push);
   assign forward_read_taken  = forward_read + (FORWARD_BITS+1)'(fwd_rsp_ready);
   assign forward_read_next   = fwd_rsp_valid ? forward_read_taken : forward_read;
   assign forward_count_idle  = forward_write_next - forward_read;
   assign forward_count_taken = forward_write_next - forward_read_taken;
-  assign request_pending     = (FORWARD_BITS+1)'(lookup_state_next == LOOKUP_REQUEST);
-  assign ready_idle          = forward_count_idle > request_pending;
-  assign ready_taken         = forward_count_taken > request_pending;
+
+  // Index 1 with a request left in the register, index 0 without
+  assign idle_ready[0]  = forward_count_idle > '0;
+  assign idle_ready[1]  = forward_count_idle > (FORWARD_BITS+1)'(1);
+  assign taken_ready[0] = forward_count_taken > '0;
+  assign taken_ready[1] = forward_count_taken > (FORWARD_BITS+1)'(1);
+
+  // Ready without and with a response, for fwd_req_ready low (0) and high (1)
+  assign held_ready      = fwd_rsp_ready ? taken_ready : idle_ready;
+  assign silent_ready[0] = (waiting | other_request) ? idle_ready[1] : idle_ready[0];
+  assign silent_ready[1] = other_request ? idle_ready[1] : idle_ready[0];
+  assign answer_ready[0] = (waiting | other_request) ? held_ready[1] : held_ready[0];
+  assign answer_ready[1] = other_request ? held_ready[1] : held_ready[0];
 
   // The answer is written into its entry a cycle after it is taken
   logic                 answer_valid;
@@ -463,8 +491,8 @@ module stream_filter
       forward_read  <= '0;
     end else begin
       lookup_state  <= lookup_state_next;
-      fwd_req_valid <= (lookup_state_next == LOOKUP_REQUEST);
-      fwd_rsp_ready <= answer_take ? ready_taken : ready_idle;
+      fwd_req_valid <= other_request | still_waiting;
+      fwd_rsp_ready <= fwd_rsp_valid ? answer_ready[fwd_req_ready] : silent_ready[fwd_req_ready];
       forward_write <= forward_write_next;
       forward_read  <= forward_read_next;
     end
