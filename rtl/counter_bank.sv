@@ -28,7 +28,6 @@ module counter_bank
   // each register read, and its update follows two cycles later, so a
   // pending carry is always taken before the next.
   localparam int LOW_BITS   = 6;
-  localparam int HIGH_BITS  = 32 - LOW_BITS;
   localparam int SPLIT_ONE  = LOW_BITS + 9;
   localparam int SPLIT_TWO  = LOW_BITS + 18;
 
@@ -96,9 +95,9 @@ module counter_bank
   end
 
   // The carry stays pending until its update, so a counter served twice in a
-  // row reads whole and writes the same upper part twice.
-  // The incrementer is cut into three parts, whose carries come from the
-  // all-ones flags taken with the snapshot.
+  // row reads whole and writes the same upper part twice. The all-ones flags
+  // of the two lower parts of the upper word are taken with the snapshot and
+  // give the carries of the split incrementer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_high        <= '0;

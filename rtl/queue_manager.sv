@@ -236,6 +236,15 @@ module queue_manager
   assign tail_bypass  = tail_pending & (enqueue_port == tail_port) & (enqueue_queue == tail_queue);
   assign enqueue_tail = tail_bypass ? tail_latest : stored_tail;
 
+  for (genvar port = 0; port < PORTS; port++) begin : gen_tail_copy
+    logic [DESC_BITS-1:0] tail_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      tail_copy <= new_descriptor;
+    end
+  end
+
   // Dequeue requests come from the port slices across the die as one-cycle
   // pulses, so each is held here until granted and the grant goes back as
   // a registered pulse. A port sends its next request only after the grant.
@@ -273,15 +282,6 @@ module queue_manager
     .grant   (dequeue_grant)
   );
 
-  for (genvar port = 0; port < PORTS; port++) begin : gen_tail_copy
-    logic [DESC_BITS-1:0] tail_copy;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      tail_copy <= new_descriptor;
-    end
-  end
-
   // ==========================================================================
   // Queue registers
   // ==========================================================================
@@ -290,6 +290,7 @@ module queue_manager
 
       logic dequeued;
       logic loaded;
+
       assign dequeued = dequeue_grant[port] & (dequeue_held_queue[port] == queue);
       assign loaded   = returned[port][queue];
 
