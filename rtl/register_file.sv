@@ -496,7 +496,8 @@ module register_file
 
     // The word is registered beside the port's own registers, so that only
     // a flop crosses the die to the access cycle's OR.
-    logic read_word_clk;
+    logic        read_word_clk;
+    logic [31:0] read_word;
 
     clock_gate u_read_word_gate (
       .clk         (clk),
@@ -506,8 +507,10 @@ module register_file
     );
 
     always_ff @(posedge read_word_clk) begin
-      port_read_word[p] <= port_read_data[p];
+      read_word <= port_read_data[p];
     end
+
+    assign port_read_word[p] = read_word;
 
     port_registers #(
       .CBS_PER_PORT (CBS_PER_PORT)
