@@ -82,6 +82,7 @@ module stream_filter
 
   typedef enum logic [2:0] {
     LOOKUP_IDLE,
+    LOOKUP_ISSUE,
     LOOKUP_CAPTURE,
     LOOKUP_COMPARE,
     LOOKUP_HOLD,
@@ -119,13 +120,14 @@ module stream_filter
   // Header intake and lookup
   logic [PORTS-1:0]                   header_request;
   logic [PORTS-1:0]                   header_grant;
-  logic [PORTS-1:0][60:0]             header_fields;
   logic [47:0]                        chosen_destination;
   logic [11:0]                        chosen_vid;
   logic [PORT_BITS-1:0]               chosen_port;
   logic                               chosen_slot;
   logic                               lookup_load;
   logic [7:0]                         lookup_index;
+  logic [7:0]                         issue_index;
+  logic                               lookup_issue;
   lookup_state_t                      lookup_state;
   lookup_state_t                      lookup_state_next;
   logic                               lookup_slot;
@@ -139,7 +141,6 @@ module stream_filter
   logic [FORWARD_BITS:0]                   forward_read;
   logic [FORWARD_BITS:0]                   forward_write_next;
   logic [FORWARD_BITS:0]                   forward_read_next;
-  logic [FORWARD_BITS:0]                   forward_count_next;
   logic                                    forward_room;
   logic                                    forward_push;
   logic                                    answer_take;
@@ -218,26 +219,29 @@ module stream_filter
     end
   end
 
-  // Lookups own the macros in their cycle, table accesses take the others
-  assign table_ready  = init_done & ~lookup_load;
+  // Lookups own the macros in their issue cycle, table accesses take the
+  // others. The lookup reads the macros a cycle after the header is taken,
+  // from the registered index, so that the macro pins follow flops only.
+  assign lookup_issue = (lookup_state == LOOKUP_ISSUE);
+  assign table_ready  = init_done & ~lookup_issue;
   assign table_access = table_valid & table_ready;
 
-  assign key_enable     = ~init_done | lookup_load | (table_access & ~table_select);
+  assign key_enable     = ~init_done | lookup_issue | (table_access & ~table_select);
   assign key_write      = ~init_done | (table_access & table_write);
   assign key_write_data = table_write_data & {64{init_done}};
-  assign param_enable   = lookup_load | (table_access & table_select);
+  assign param_enable   = lookup_issue | (table_access & table_select);
 
   always_comb begin
     if (!init_done) begin
       key_address = clear_index;
-    end else if (lookup_load) begin
-      key_address = lookup_index;
+    end else if (lookup_issue) begin
+      key_address = issue_index;
     end else begin
       key_address = table_index;
     end
   end
 
-  assign param_address = lookup_load ? lookup_index : table_index;
+  assign param_address = lookup_issue ? issue_index : table_index;
 
   sram_1p_256x64 u_stream_key (
     .clk        (clk),
@@ -279,7 +283,7 @@ module stream_filter
   // Header intake
   // ==========================================================================
   // A short header needs no lookup and only a free slot. Others also need
-  // the lookup register, whose macro read is issued in the same cycle.
+  // the lookup register, whose macro read is issued in the next cycle.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       header_request[p] = header_valid[p] & ~&entry_valid[p] & (header_short[p] | (lookup_state == LOOKUP_IDLE));
@@ -299,32 +303,31 @@ module stream_filter
   assign header_ready = header_grant;
   assign lookup_load  = |(header_grant & ~header_short);
 
+  // Every port forms its own table index ahead of the arbiter, and the
+  // fields are taken by the one-hot grant, so that the lookup register and
+  // the macro addresses follow the arbiter through an and-or only.
+  logic [PORTS-1:0][7:0] header_index;
+
   always_comb begin
-    chosen_port = '0;
+    chosen_port        = '0;
+    chosen_destination = '0;
+    chosen_vid         = '0;
+    chosen_slot        = 1'b0;
+    lookup_index       = '0;
     for (int p = 0; p < PORTS; p++) begin
+      header_index[p] = header_destination[p][7:0] ^ header_destination[p][15:8]
+                      ^ header_destination[p][23:16] ^ header_destination[p][31:24]
+                      ^ header_destination[p][39:32] ^ header_destination[p][47:40]
+                      ^ header_vid[p][7:0] ^ {4'b0000, header_vid[p][11:8]};
       if (header_grant[p]) begin
-        chosen_port = chosen_port | PORT_BITS'(p);
+        chosen_port        = chosen_port | PORT_BITS'(p);
+        chosen_destination = chosen_destination | header_destination[p];
+        chosen_vid         = chosen_vid | header_vid[p];
+        chosen_slot        = chosen_slot | entry_tail[p];
+        lookup_index       = lookup_index | header_index[p];
       end
     end
   end
-
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      header_fields[p] = {header_destination[p], header_vid[p], entry_tail[p]};
-    end
-  end
-
-  port_select #(
-    .WIDTH (61)
-  ) u_header_select (
-    .data     (header_fields),
-    .port     (chosen_port),
-    .selected ({chosen_destination, chosen_vid, chosen_slot})
-  );
-
-  assign lookup_index = chosen_destination[7:0] ^ chosen_destination[15:8] ^ chosen_destination[23:16]
-                      ^ chosen_destination[31:24] ^ chosen_destination[39:32] ^ chosen_destination[47:40]
-                      ^ chosen_vid[7:0] ^ {4'b0000, chosen_vid[11:8]};
 
   // ==========================================================================
   // Lookup
@@ -337,6 +340,7 @@ module stream_filter
       fwd_req_vid         <= chosen_vid;
       fwd_req_port        <= chosen_port;
       lookup_slot         <= chosen_slot;
+      issue_index         <= lookup_index;
     end
   end
 
@@ -347,43 +351,61 @@ module stream_filter
 
   assign forward_room = (forward_write - forward_read) != (FORWARD_BITS+1)'(FORWARD_DEPTH);
 
+  // The request and response pins arrive late. Every register they reach has
+  // its outcomes formed from flops on kept nets, so that synthesis leaves the
+  // pins a single choice between them.
+  (* keep *) logic          waiting;
+  lookup_state_t            lookup_state_other;
+  (* keep *) logic [2:0]    other_next;
+  (* keep *) logic          other_request;
+  logic                     still_waiting;
+
+  assign waiting = (lookup_state == LOOKUP_REQUEST);
+
   always_comb begin
-    lookup_state_next = lookup_state;
+    lookup_state_other = lookup_state;
     case (lookup_state)
       LOOKUP_IDLE: begin
         if (lookup_load) begin
-          lookup_state_next = LOOKUP_CAPTURE;
+          lookup_state_other = LOOKUP_ISSUE;
         end
       end
+      LOOKUP_ISSUE: begin
+        lookup_state_other = LOOKUP_CAPTURE;
+      end
       LOOKUP_CAPTURE: begin
-        lookup_state_next = LOOKUP_COMPARE;
+        lookup_state_other = LOOKUP_COMPARE;
       end
       LOOKUP_COMPARE: begin
         if (key_match) begin
-          lookup_state_next = LOOKUP_IDLE;
+          lookup_state_other = LOOKUP_IDLE;
         end else if (forward_room) begin
-          lookup_state_next = LOOKUP_REQUEST;
+          lookup_state_other = LOOKUP_REQUEST;
         end else begin
-          lookup_state_next = LOOKUP_HOLD;
+          lookup_state_other = LOOKUP_HOLD;
         end
       end
       LOOKUP_HOLD: begin
         if (forward_room) begin
-          lookup_state_next = LOOKUP_REQUEST;
+          lookup_state_other = LOOKUP_REQUEST;
         end
       end
       LOOKUP_REQUEST: begin
-        if (fwd_req_ready) begin
-          lookup_state_next = LOOKUP_IDLE;
-        end
+        lookup_state_other = LOOKUP_REQUEST;
       end
       default: begin
-        lookup_state_next = LOOKUP_IDLE;
+        lookup_state_other = LOOKUP_IDLE;
       end
     endcase
   end
 
-  assign forward_push = (lookup_state_next == LOOKUP_REQUEST) & (lookup_state != LOOKUP_REQUEST);
+  // The next state outside REQUEST is masked, and a request not taken
+  // ORs REQUEST back in.
+  assign other_next        = waiting ? 3'(LOOKUP_IDLE) : lookup_state_other;
+  assign other_request     = ~waiting & (lookup_state_other == LOOKUP_REQUEST);
+  assign still_waiting     = waiting & ~fwd_req_ready;
+  assign lookup_state_next = lookup_state_t'(other_next | ({3{still_waiting}} & LOOKUP_REQUEST));
+  assign forward_push      = other_request;
 
   // ==========================================================================
   // Forwarding lookups in flight
@@ -394,12 +416,66 @@ module stream_filter
   assign answer_port = forward_port[forward_read[FORWARD_BITS-1:0]];
   assign answer_slot = forward_slot[forward_read[FORWARD_BITS-1:0]];
 
-  assign forward_write_next = forward_write + (FORWARD_BITS+1)'(forward_push);
-  assign forward_read_next  = forward_read + (FORWARD_BITS+1)'(answer_take);
-  assign forward_count_next = forward_write_next - forward_read_next;
+  // The ready is formed for both outcomes of the response and of the request
+  // handshake. A request still in the request register is not yet counted as
+  // outstanding.
+  (* keep *) logic [FORWARD_BITS:0] forward_read_taken;
+  logic [FORWARD_BITS:0]            forward_count_idle;
+  logic [FORWARD_BITS:0]            forward_count_taken;
+  logic [1:0]                       idle_ready;
+  logic [1:0]                       taken_ready;
+  logic [1:0]                       held_ready;
+  (* keep *) logic [1:0]            silent_ready;
+  (* keep *) logic [1:0]            answer_ready;
+
+  assign forward_write_next  = forward_write + (FORWARD_BITS+1)'(forward_push);
+  assign forward_read_taken  = forward_read + (FORWARD_BITS+1)'(fwd_rsp_ready);
+  assign forward_read_next   = fwd_rsp_valid ? forward_read_taken : forward_read;
+  assign forward_count_idle  = forward_write_next - forward_read;
+  assign forward_count_taken = forward_write_next - forward_read_taken;
+
+  // Index 1 with a request left in the register, index 0 without
+  assign idle_ready[0]  = forward_count_idle > '0;
+  assign idle_ready[1]  = forward_count_idle > (FORWARD_BITS+1)'(1);
+  assign taken_ready[0] = forward_count_taken > '0;
+  assign taken_ready[1] = forward_count_taken > (FORWARD_BITS+1)'(1);
+
+  // Ready without and with a response, for fwd_req_ready low (0) and high (1)
+  assign held_ready      = fwd_rsp_ready ? taken_ready : idle_ready;
+  assign silent_ready[0] = (waiting | other_request) ? idle_ready[1] : idle_ready[0];
+  assign silent_ready[1] = other_request ? idle_ready[1] : idle_ready[0];
+  assign answer_ready[0] = (waiting | other_request) ? held_ready[1] : held_ready[0];
+  assign answer_ready[1] = other_request ? held_ready[1] : held_ready[0];
+
+  // The answer is written into its entry a cycle after it is taken
+  logic                 answer_valid;
+  logic [5:0]           answer_mask;
+  logic [PORT_BITS-1:0] answer_entry_port;
+  logic                 answer_entry_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= answer_take;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (forward_push) begin
+    answer_mask       <= fwd_rsp_mask;
+    answer_entry_port <= answer_port;
+    answer_entry_slot <= answer_slot;
+  end
+
+  // The free entry at the write pointer is written in every compare and hold
+  // cycle with room, so that its enable does not wait for the key compare.
+  // The push that follows stores the same port and slot.
+  logic forward_stage;
+
+  assign forward_stage = ((lookup_state == LOOKUP_COMPARE) | (lookup_state == LOOKUP_HOLD)) & forward_room;
+
+  always_ff @(posedge clk) begin
+    if (forward_stage) begin
       forward_port[forward_write[FORWARD_BITS-1:0]] <= fwd_req_port;
       forward_slot[forward_write[FORWARD_BITS-1:0]] <= lookup_slot;
     end
@@ -415,8 +491,8 @@ module stream_filter
       forward_read  <= '0;
     end else begin
       lookup_state  <= lookup_state_next;
-      fwd_req_valid <= (lookup_state_next == LOOKUP_REQUEST);
-      fwd_rsp_ready <= forward_count_next > (FORWARD_BITS+1)'(lookup_state_next == LOOKUP_REQUEST);
+      fwd_req_valid <= other_request | still_waiting;
+      fwd_rsp_ready <= fwd_rsp_valid ? answer_ready[fwd_req_ready] : silent_ready[fwd_req_ready];
       forward_write <= forward_write_next;
       forward_read  <= forward_read_next;
     end
@@ -430,7 +506,8 @@ module stream_filter
       for (int s = 0; s < SLOTS; s++) begin
         entry_allocate[p][s]     = header_grant[p] & (entry_tail[p] == 1'(s));
         entry_hit_write[p][s]    = lookup_hit & (fwd_req_port == PORT_BITS'(p)) & (lookup_slot == 1'(s));
-        entry_answer_write[p][s] = answer_take & (answer_port == PORT_BITS'(p)) & (answer_slot == 1'(s));
+        entry_answer_write[p][s] = answer_valid & (answer_entry_port == PORT_BITS'(p))
+                                 & (answer_entry_slot == 1'(s));
         entry_retire[p][s]       = frame_grant[p] & (entry_head[p] == 1'(s));
       end
       head_resolved[p] = entry_valid[p][entry_head[p]] & entry_resolved[p][entry_head[p]];
@@ -481,7 +558,7 @@ module stream_filter
           entry_queue[p][s]   <= param_read_data[19:17];
           entry_max_sdu[p][s] <= param_read_data[10:0];
         end else if (entry_answer_write[p][s]) begin
-          entry_mask[p][s] <= fwd_rsp_mask & ~6'(1 << p);
+          entry_mask[p][s] <= answer_mask & ~6'(1 << p);
         end
       end
     end
@@ -508,47 +585,47 @@ module stream_filter
   assign frame_ready = frame_grant;
   assign select      = |frame_grant;
 
-  always_comb begin
-    selected_port = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      if (frame_grant[p]) begin
-        selected_port = selected_port | PORT_BITS'(p);
-      end
-    end
-  end
+  // Each port's verdict and copy count are formed before the selection, so
+  // that the length compare and the count do not follow the arbiter, and the
+  // fields are taken by the one-hot grant.
+  logic [PORTS-1:0][COUNT_BITS-1:0] head_count;
 
-  // Each port's verdict is formed before the selection, so that the length
-  // compare does not follow the arbiter and the port multiplexer.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      head_mask[p]    = entry_mask[p][entry_head[p]];
-      head_queue[p]   = entry_queue[p][entry_head[p]];
+      head_mask[p]     = entry_mask[p][entry_head[p]];
+      head_queue[p]    = entry_queue[p][entry_head[p]];
       port_filtered[p] = (head_mask[p] == '0)
                        | (entry_hit[p][entry_head[p]] & (frame_length[p] > entry_max_sdu[p][entry_head[p]]));
+      head_count[p]    = '0;
+      for (int d = 0; d < PORTS; d++) begin
+        head_count[p] = head_count[p] + COUNT_BITS'(head_mask[p][d]);
+      end
       frame_fields[p] = {frame_first_cell[p], frame_last_cell[p], frame_length[p], frame_start_bank[p],
                          frame_error[p], frame_no_buffer[p], frame_has_cells[p], frame_cells[p],
                          port_filtered[p], head_mask[p], head_queue[p]};
     end
   end
 
-  port_select #(
-    .WIDTH (50)
-  ) u_frame_select (
-    .data     (frame_fields),
-    .port     (selected_port),
-    .selected ({selected_first_cell, selected_last_cell, selected_length, selected_start_bank,
-                selected_error, selected_no_buffer, selected_has_cells, selected_cells,
-                filter_drop, selected_mask, selected_queue})
-  );
-
-  assign frame_pass = ~selected_error & ~selected_no_buffer & ~filter_drop;
+  logic [49:0] selected_fields;
 
   always_comb begin
-    copy_count = '0;
+    selected_port   = '0;
+    copy_count      = '0;
+    selected_fields = '0;
     for (int p = 0; p < PORTS; p++) begin
-      copy_count = copy_count + COUNT_BITS'(selected_mask[p]);
+      if (frame_grant[p]) begin
+        selected_port   = selected_port | PORT_BITS'(p);
+        copy_count      = copy_count | head_count[p];
+        selected_fields = selected_fields | frame_fields[p];
+      end
     end
   end
+
+  assign {selected_first_cell, selected_last_cell, selected_length, selected_start_bank,
+          selected_error, selected_no_buffer, selected_has_cells, selected_cells,
+          filter_drop, selected_mask, selected_queue} = selected_fields;
+
+  assign frame_pass = ~selected_error & ~selected_no_buffer & ~filter_drop;
 
   // ==========================================================================
   // Reservation
@@ -597,12 +674,33 @@ module stream_filter
   assign enqueue_last = enqueue_take & ((enqueue_mask & (enqueue_mask - 6'd1)) == '0);
   assign enqueue_move = (decide_state == DECIDE_WAIT) & release_free & (~enqueue_valid | enqueue_last);
 
+  // The port of the next enqueue is a register of its own, loaded with the
+  // lowest port of the mask that the mask register takes, so that the queue
+  // manager's tail decode starts from flops.
+  logic [5:0]           enqueue_rest;
+  logic [PORT_BITS-1:0] move_port;
+  logic [PORT_BITS-1:0] rest_port;
+
+  assign enqueue_rest = enqueue_mask & (enqueue_mask - 6'd1);
+
   always_comb begin
-    enqueue_port = '0;
+    move_port = '0;
+    rest_port = '0;
     for (int p = PORTS - 1; p >= 0; p--) begin
-      if (enqueue_mask[p]) begin
-        enqueue_port = PORT_BITS'(p);
+      if (decide_mask[p]) begin
+        move_port = PORT_BITS'(p);
       end
+      if (enqueue_rest[p]) begin
+        rest_port = PORT_BITS'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enqueue_move) begin
+      enqueue_port <= move_port;
+    end else if (enqueue_take) begin
+      enqueue_port <= rest_port;
     end
   end
 
@@ -614,7 +712,7 @@ module stream_filter
       enqueue_length     <= decide_length;
       enqueue_start_bank <= decide_start_bank;
     end else if (enqueue_take) begin
-      enqueue_mask <= enqueue_mask & (enqueue_mask - 6'd1);
+      enqueue_mask <= enqueue_rest;
     end
   end
 
