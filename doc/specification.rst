@@ -198,9 +198,10 @@ frame. Beyond that an oversize frame is received to its end and discarded
 without storing.
 
 Cells are returned through one release pipeline, which accepts one operation
-per cycle and executes them in order. Operations from the filter enter
-through a one-entry register, and a ``COPY_DONE`` whose first cell matches a
-``SET_COUNT`` held there waits until the ``SET_COUNT`` has been accepted. The
+per cycle and executes them in order. Operations from the filter and each port's ``COPY_DONE`` enter through
+one-entry registers of their own, and a ``COPY_DONE`` whose first cell matches
+a ``SET_COUNT`` held in the filter's register waits until the ``SET_COUNT``
+has been accepted. The
 three operations are listed below.
 
 ==============  ==============================  ==================================================
@@ -259,8 +260,10 @@ the descriptor that an enqueue writes in the same cycle or within the read
 latency, the memory forwards the enqueue's write to the head read, so the
 head state is loaded with the enqueue's own data. A dequeue is registered in the port slice and again in the queue manager,
 so it reaches the queue manager two cycles after the context registers it.
-It is then served within 6 cycles (round robin over the ports), and the head
-state is loaded within 4 more cycles. The grant returns through two
+It is then served within 6 cycles (round robin over the ports), and the
+head state is loaded within 4 more cycles. A frame enqueued in the cycle of
+the grant or later is loaded one cycle later than that, because the tail
+moves in the cycle after the enqueue. The grant returns through two
 registers, and a port issues its next dequeue in the cycle after the grant
 arrives.
 
