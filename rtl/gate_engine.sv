@@ -40,6 +40,8 @@ module gate_engine
 
   localparam int SLOTS        = GCL_LOOKAHEAD;
   localparam int START_BITS   = 16;
+  localparam int UPPER_BITS   = 64 - START_BITS;
+  localparam int RING_SLOTS   = SLOTS - 1;
   // Longer entries are pushed as several slots with the same gates, so two
   // buffered starts never differ by 2^16 ns or more.
   localparam int CHUNK_NS     = 32768;
@@ -64,6 +66,40 @@ module gate_engine
     return total[65];
   endfunction
 
+  // Start less now in 16 bits, clamped to the time to close range
+  function automatic logic [TTC_BITS-1:0] clamped_distance(logic [START_BITS-1:0] start,
+                                                           logic [START_BITS-1:0] now_value);
+    logic [START_BITS-1:0] difference;
+    difference = start - now_value;
+    if (difference[START_BITS-1]) begin
+      return '0;
+    end
+    if (|difference[START_BITS-2:TTC_BITS]) begin
+      return TTC_BITS'(TTC_SATURATED);
+    end
+    return difference[TTC_BITS-1:0];
+  endfunction
+
+  // First closed slot in ring order from the head, with its start
+  function automatic logic [START_BITS:0] first_close(logic [RING_SLOTS-1:0] closed, logic [RING_SLOTS-1:0] ahead,
+                                                      logic [RING_SLOTS-1:0][START_BITS-1:0] starts);
+    logic [RING_SLOTS-1:0]   closed_ahead;
+    logic [RING_SLOTS-1:0]   candidates;
+    logic [RING_SLOTS-1:0]   first;
+    logic [START_BITS-1:0]   start;
+    closed_ahead = closed & ahead;
+    candidates   = (|closed_ahead) ? closed_ahead : closed;
+    first[0]     = candidates[0];
+    for (int i = 1; i < RING_SLOTS; i++) begin
+      first[i] = candidates[i] & ~(|(candidates & ((RING_SLOTS'(1) << i) - 1)));
+    end
+    start = '0;
+    for (int i = 0; i < RING_SLOTS; i++) begin
+      start = start | (first[i] ? starts[i] : '0);
+    end
+    return {|closed, start};
+  endfunction
+
   // ==========================================================================
   // gPTP time
   // ==========================================================================
@@ -75,9 +111,9 @@ module gate_engine
   (* keep *) logic [63:0]           now;
   (* keep *) logic [63:0]           now_window_n;
   (* keep *) logic [START_BITS-1:0] now_start;
-  (* keep *) logic [63:0]           now_switch_n;
+  (* keep *) logic [63:0]           now_gate_n;
   logic [63:0]           now_window;
-  logic [63:0]           now_switch;
+  logic [63:0]           now_gate;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,11 +127,11 @@ module gate_engine
 
   always_ff @(posedge clk) begin
     now_start    <= ptp_time[START_BITS-1:0];
-    now_switch_n <= ~ptp_time;
+    now_gate_n   <= ~ptp_time;
   end
 
   assign now_window = ~now_window_n;
-  assign now_switch = ~now_switch_n;
+  assign now_gate   = ~now_gate_n;
 
   // ==========================================================================
   // Change request
@@ -176,7 +212,7 @@ module gate_engine
   // first of them (head) starts at next_switch, every slot keeps the low bits
   // of its own start and whether they are below those of the slot before,
   // and the last valid slot ends at fetch_start.
-  localparam int RING = SLOTS - 1;
+  localparam int RING = RING_SLOTS;
 
   logic [RING-1:0]                  slot_valid;
   logic [RING-1:0]                  head;
@@ -192,61 +228,48 @@ module gate_engine
   logic [RING-1:0] head_after;
   logic            ring_empty;
   logic            ring_full;
-  logic            ring_single;
 
   assign head_after  = {head[RING-2:0], head[RING-1]};
   assign ring_empty  = ~(|slot_valid);
   assign ring_full   = &slot_valid;
-  assign ring_single = slot_valid == head;
 
   // Head against now, as compares and no subtraction. The same pop is
-  // computed twice from different copies of now, one for next_switch and one
-  // for the ring pointers, to halve its fan-out. Lagging implies the pop.
+  // computed twice from different copies of now, one for the gate state and
+  // one for the ring pointers, to halve its fan-out. Lagging implies the pop.
+  // next_switch follows the head a cycle after the pop, and no pop is taken
+  // in that cycle, so that the pop drives no 64-bit register. An entry
+  // shorter than two cycles therefore takes effect a cycle late.
   logic pop;
-  logic pop_switch;
+  logic pop_gates;
+  logic pop_recent;
   logic lagging;
 
-  assign pop        = ~ring_empty & (now >= next_switch);
-  assign pop_switch = ~ring_empty & (now_switch >= next_switch);
+  assign pop        = ~ring_empty & ~pop_recent & (now >= next_switch);
+  assign pop_gates  = ~ring_empty & ~pop_recent & (now_gate >= next_switch);
   assign lagging    = ~ring_empty & ~before_offset(now, next_switch, LAG_LIMIT_NS);
 
   // List end against now. An entry is pushed once it starts within the
   // horizon, which is also where the list end stops limiting the time to
-  // close.
+  // close. The push takes the horizon test of the cycle before, which holds
+  // while the list end has not moved since, so that the push is known from
+  // registers early in the cycle. A push one cycle late is covered by the
+  // margin of the horizon over the longest frame.
   logic                tail_passed;
   logic                tail_window;
-  logic [TTC_BITS-1:0] tail_distance;
   logic [TTC_BITS-1:0] tail_reach;
+  logic                window_held;
+  logic                start_moved;
 
-  assign tail_passed   = fetch_start < now_window;
-  assign tail_window   = before_offset(fetch_start, now_window, HORIZON_NS);
-  assign tail_distance = fetch_start[TTC_BITS-1:0] - now_window[TTC_BITS-1:0];
+  assign tail_passed = fetch_start < now_window;
+  assign tail_window = before_offset(fetch_start, now_window, HORIZON_NS);
 
   always_comb begin
     if (tail_passed) begin
       tail_reach = '0;
     end else if (tail_window) begin
-      tail_reach = tail_distance;
+      tail_reach = clamped_distance(fetch_start[START_BITS-1:0], now_window[START_BITS-1:0]);
     end else begin
       tail_reach = TTC_BITS'(TTC_SATURATED);
-    end
-  end
-
-  // Buffered starts against now. Valid unless lagging, as every buffered
-  // start lies between next_switch and now + HORIZON_NS.
-  logic [RING-1:0][START_BITS-1:0] start_distance;
-  logic [RING-1:0][TTC_BITS-1:0]   start_clamped;
-
-  always_comb begin
-    for (int i = 0; i < RING; i++) begin
-      start_distance[i] = slot_start[i] - now_start;
-      if (start_distance[i][START_BITS-1]) begin
-        start_clamped[i] = '0;
-      end else if (|start_distance[i][START_BITS-2:TTC_BITS]) begin
-        start_clamped[i] = TTC_BITS'(TTC_SATURATED);
-      end else begin
-        start_clamped[i] = start_distance[i][TTC_BITS-1:0];
-      end
     end
   end
 
@@ -312,42 +335,48 @@ module gate_engine
     end
   end
 
-  // Head entry and the one after it
+  // Head entry
   logic [QUEUES-1:0]     head_gates;
   logic [1:0]            head_operation;
-  logic [START_BITS-1:0] second_start;
-  logic                  second_wraps;
+  logic [START_BITS-1:0] head_start;
+  logic                  head_wraps;
 
   always_comb begin
     head_gates     = '0;
     head_operation = '0;
-    second_start   = '0;
-    second_wraps   = 1'b0;
+    head_start     = '0;
+    head_wraps     = 1'b0;
     for (int i = 0; i < RING; i++) begin
       head_gates     = head_gates | (head[i] ? slot_gates[i] : '0);
       head_operation = head_operation | (head[i] ? slot_operation[i] : '0);
-      second_start   = second_start | (head_after[i] ? slot_start[i] : '0);
-      second_wraps   = second_wraps | (head_after[i] & slot_wraps[i]);
+      head_start     = head_start | (head[i] ? slot_start[i] : '0);
+      head_wraps     = head_wraps | (head[i] & slot_wraps[i]);
     end
   end
 
-  // The second start is less than 2^16 ns after next_switch, so a smaller low
-  // part means a carry into the upper bits. The head's low part is its
-  // slot's start, so the flag registered at the push gives the carry. The
-  // increment runs from the register, beside the search for the second
-  // start. While the ring is empty, or about to be, next_switch follows
-  // fetch_start, where the next push lands.
-  logic [63:START_BITS] switch_upper_plus;
-  logic                 second_carry;
-
-  assign switch_upper_plus = next_switch[63:START_BITS] + 1'b1;
-  assign second_carry      = second_wraps;
+  // The new head starts less than 2^16 ns after the old one, so a smaller
+  // low part means a carry into the upper bits, which the flag registered at
+  // the push gives. The upper part plus one is registered a cycle ahead, so
+  // that no 48-bit increment lies before next_switch. It is always current
+  // when it is taken, because the upper part only changes in the cycle
+  // after a pop or while the ring is empty. While the ring is empty,
+  // next_switch follows fetch_start, where the next push lands.
+  logic [UPPER_BITS-1:0] switch_upper_plus;
 
   always_ff @(posedge clk) begin
-    if (pop_switch) begin
-      next_switch <= ring_single ? fetch_start : {second_carry ? switch_upper_plus : next_switch[63:START_BITS], second_start};
-    end else if (ring_empty) begin
+    if (ring_empty) begin
       next_switch <= fetch_start;
+    end else if (pop_recent) begin
+      next_switch <= {head_wraps ? switch_upper_plus : next_switch[63:START_BITS], head_start};
+    end
+    switch_upper_plus <= next_switch[63:START_BITS] + 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_recent <= 1'b0;
+    end else begin
+      pop_recent <= pop;
     end
   end
 
@@ -358,7 +387,7 @@ module gate_engine
     if (!rst_n) begin
       current_gates <= '1;
       hold_request  <= 1'b0;
-    end else if (pop) begin
+    end else if (pop_gates) begin
       current_gates <= head_gates;
       case (head_operation)
         OP_SET_HOLD:    hold_request <= 1'b1;
@@ -377,32 +406,54 @@ module gate_engine
   // current. If the head is closed, the queue closes at that edge and is not
   // eligible, so the pop needs no search of its own. Ring order runs from
   // the head up (from_head) and then wraps to slot 0.
-  logic [QUEUES-1:0][TTC_BITS-1:0] close_time;
+  //
+  // The first closed slot of every queue and its start are searched a cycle
+  // ahead, from registers, and registered. A push appends after every
+  // buffered slot, so it is only the first close of a queue without one, and
+  // a flush leaves none. Only the subtraction of now is left for the cycle
+  // of the time to close. A pop leaves the search unchanged unless the
+  // popped head was the queue's first close. The queue's gate is then closed
+  // by the pop, and the stale start (in the past, so a time to close of 0)
+  // is only seen with an open gate if the next entry has started as well,
+  // that is for entries shorter than two cycles, where it holds the queue
+  // back for one more cycle.
+  logic [QUEUES-1:0]                 close_found;
+  logic [QUEUES-1:0][START_BITS-1:0] close_start;
+  logic [QUEUES-1:0][START_BITS:0]   close_buffered;
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       logic [RING-1:0] closed;
-      logic [RING-1:0] closed_ahead;
-      logic [RING-1:0] candidates;
-      logic [RING-1:0] first_closed;
-
-      closed       = '0;
       for (int i = 0; i < RING; i++) begin
         closed[i] = slot_valid[i] & ~slot_gates[i][q];
       end
-      closed_ahead = closed & from_head;
-      candidates   = (|closed_ahead) ? closed_ahead : closed;
+      close_buffered[q] = first_close(closed, from_head, slot_start);
+    end
+  end
 
-      // First closed slot ahead
-      first_closed[0] = candidates[0];
-      for (int i = 1; i < RING; i++) begin
-        first_closed[i] = candidates[i] & ~(|(candidates & ((RING'(1) << i) - 1)));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_found <= '0;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        close_found[q] <= ~flush & (close_buffered[q][START_BITS] | (push & ~entry_gates[q]));
       end
+    end
+  end
 
-      close_time[q] = (|closed) ? '0 : tail_reach;
-      for (int i = 0; i < RING; i++) begin
-        close_time[q] = close_time[q] | (first_closed[i] ? start_clamped[i] : '0);
-      end
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      close_start[q] <= close_buffered[q][START_BITS] ? close_buffered[q][START_BITS-1:0] : fetch_start[START_BITS-1:0];
+    end
+  end
+
+  // Buffered starts against now. Valid unless lagging, as every buffered
+  // start lies between next_switch and now + HORIZON_NS.
+  logic [QUEUES-1:0][TTC_BITS-1:0] close_time;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      close_time[q] = close_found[q] ? clamped_distance(close_start[q], now_start) : tail_reach;
     end
   end
 
@@ -480,21 +531,23 @@ module gate_engine
   // the horizon and a slot is free. An entry that now starts at or after a
   // pending change time is abandoned, and an empty entry only advances the
   // index. Pushes wait while a request is checked, because its change time
-  // may fall within the horizon of the cycle after the request.
-  logic        entry_long;
-  logic [31:0] push_duration;
-  logic        abandon;
-  logic        fetch_pushing;
-  logic        push_ready;
-  logic        finish;
+  // may fall within the horizon of the cycle after the request. A push is
+  // never followed by another in the next cycle, because the horizon test
+  // is then stale. A chunk is at most CHUNK_NS long, so it fits the low
+  // part of the list end.
+  logic                  entry_long;
+  logic [START_BITS-1:0] entry_chunk;
+  logic                  abandon;
+  logic                  fetch_pushing;
+  logic                  push_ready;
+  logic                  finish;
 
-  assign entry_long    = entry_duration > 32'(CHUNK_NS);
-  assign push_duration = entry_long ? 32'(CHUNK_NS) : entry_duration;
+  assign entry_chunk   = entry_duration[START_BITS-1:0];
   assign abandon       = (fetch_state == FETCH_PUSH) & change_pending & (past_change | change_due);
   assign fetch_pushing = (fetch_state == FETCH_PUSH) & ~abandon & ~change_checking;
   assign push_ready    = fetch_pushing & entry_present & ~ring_full;
-  assign push          = push_ready & tail_window;
-  assign finish        = fetch_pushing & (~entry_present | (push_ready & ~entry_long & tail_window));
+  assign push          = push_ready & window_held & ~start_moved;
+  assign finish        = fetch_pushing & (~entry_present | (push & ~entry_long));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -525,16 +578,16 @@ module gate_engine
     end
   end
 
-  // Every register that a push changes gets its value with a push and
-  // without one from registers alone, and the horizon test picks between
-  // them last, because it is the latest signal of the cycle.
-  logic        entry_capture;
-  logic [31:0] duration_held;
-  logic [31:0] duration_pushed;
+  // Entry as read, and what is left of it after each chunk. The long flag
+  // follows the duration a cycle later, and the push after a capture waits
+  // that cycle. After a push, the next push waits a cycle in any case.
+  logic entry_capture;
 
-  assign entry_capture   = (fetch_state == FETCH_WAIT) & list_read_done;
-  assign duration_held   = entry_capture ? (read_to_end ? cycle_remaining : 32'(read_interval)) : entry_duration;
-  assign duration_pushed = (push_ready & entry_long) ? entry_duration - 32'(CHUNK_NS) : duration_held;
+  assign entry_capture = (fetch_state == FETCH_WAIT) & list_read_done;
+
+  always_ff @(posedge clk) begin
+    entry_long <= entry_duration > 32'(CHUNK_NS);
+  end
 
   always_ff @(posedge clk) begin
     if (entry_capture) begin
@@ -542,28 +595,46 @@ module gate_engine
       entry_operation <= list_read_data[31:30];
       entry_present   <= read_to_end | (read_interval != '0);
       entry_wraps     <= read_to_end;
+      entry_duration  <= read_to_end ? cycle_remaining : 32'(read_interval);
+    end else if (push && entry_long) begin
+      entry_duration  <= entry_duration - 32'(CHUNK_NS);
     end
-    entry_duration <= tail_window ? duration_pushed : duration_held;
   end
 
-  // List position
-  logic [63:0] fetch_end;
-  logic [63:0] start_held;
-  logic [63:0] start_pushed;
+  // List position. The low part of the end is formed for a full chunk and
+  // for the rest of the entry, and the long flag picks one. Its carry takes
+  // the upper part plus one, which is registered a cycle ahead and is valid
+  // at every push, because the list end never moves in the cycle before.
+  logic [START_BITS:0]   end_chunk;
+  logic [START_BITS:0]   end_entry;
+  logic [START_BITS:0]   end_low;
+  logic [UPPER_BITS-1:0] fetch_upper_plus;
+  logic [63:0]           fetch_end;
 
-  assign fetch_end    = fetch_start + 64'(push_duration);
-  assign start_held   = cut ? change_time : fetch_start;
-  assign start_pushed = push_ready ? fetch_end : start_held;
+  assign end_chunk = {1'b0, fetch_start[START_BITS-1:0]} + (START_BITS + 1)'(CHUNK_NS);
+  assign end_entry = {1'b0, fetch_start[START_BITS-1:0]} + {1'b0, entry_chunk};
+  assign end_low   = entry_long ? end_chunk : end_entry;
+  assign fetch_end = {end_low[START_BITS] ? fetch_upper_plus : fetch_start[63:START_BITS], end_low[START_BITS-1:0]};
+
+  always_ff @(posedge clk) begin
+    fetch_upper_plus <= fetch_start[63:START_BITS] + 1'b1;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_start <= '1;
       fetch_index <= '0;
       change_cut  <= 1'b0;
+      window_held <= 1'b0;
+      start_moved <= 1'b0;
     end else begin
-      fetch_start <= tail_window ? start_pushed : start_held;
+      window_held <= tail_window;
+      start_moved <= cut | push | entry_capture;
       if (cut) begin
+        fetch_start <= change_time;
         change_cut  <= 1'b1;
+      end else if (push) begin
+        fetch_start <= fetch_end;
       end
       if (commit) begin
         fetch_index <= '0;
@@ -577,31 +648,54 @@ module gate_engine
 
   // List end against the change time, registered with the list end. It is
   // only used while a change is pending, which starts at least a cycle after
-  // the change time is taken and has no push in that cycle.
-  logic past_held;
+  // the change time is taken and has no push in that cycle. For a push the
+  // upper parts are compared apart from the low part, for both carries.
+  logic upper_after;
+  logic upper_equal;
+  logic plus_after;
+  logic plus_equal;
+  logic low_reached;
   logic past_pushed;
 
-  assign past_held   = cut | (fetch_start >= change_time);
-  assign past_pushed = push_ready ? fetch_end >= change_time : past_held;
+  assign upper_after = fetch_start[63:START_BITS] > change_time[63:START_BITS];
+  assign upper_equal = fetch_start[63:START_BITS] == change_time[63:START_BITS];
+  assign plus_after  = fetch_upper_plus > change_time[63:START_BITS];
+  assign plus_equal  = fetch_upper_plus == change_time[63:START_BITS];
+  assign low_reached = end_low[START_BITS-1:0] >= change_time[START_BITS-1:0];
+  assign past_pushed = end_low[START_BITS] ? (plus_after | (plus_equal & low_reached))
+                                           : (upper_after | (upper_equal & low_reached));
 
   always_ff @(posedge clk) begin
-    past_change <= tail_window ? past_pushed : past_held;
+    if (push) begin
+      past_change <= past_pushed;
+    end else begin
+      past_change <= cut | (fetch_start >= change_time);
+    end
   end
 
   // Cycle remainder. A commit and a push never meet, as they need different
-  // fetch states.
-  logic [31:0] remaining_held;
-  logic [31:0] remaining_pushed;
+  // fetch states. Both remainders after a push are formed, and the long
+  // flag picks one.
+  logic [31:0] remaining_chunk;
+  logic [31:0] remaining_entry;
 
-  assign remaining_held   = commit ? change_cycle_time
-                          : (fetch_pushing & ~entry_present & entry_wraps) ? oper_cycle_time
-                          : cycle_remaining;
-  assign remaining_pushed = ~push_ready ? remaining_held
-                          : (~entry_long & entry_wraps) ? oper_cycle_time
-                          : cycle_remaining - push_duration;
+  assign remaining_chunk = cycle_remaining - 32'(CHUNK_NS);
+  assign remaining_entry = cycle_remaining - 32'(entry_chunk);
 
   always_ff @(posedge clk) begin
-    cycle_remaining <= tail_window ? remaining_pushed : remaining_held;
+    if (commit) begin
+      cycle_remaining <= change_cycle_time;
+    end else if (push) begin
+      if (entry_long) begin
+        cycle_remaining <= remaining_chunk;
+      end else if (entry_wraps) begin
+        cycle_remaining <= oper_cycle_time;
+      end else begin
+        cycle_remaining <= remaining_entry;
+      end
+    end else if (fetch_pushing && !entry_present && entry_wraps) begin
+      cycle_remaining <= oper_cycle_time;
+    end
   end
 
 endmodule
