@@ -47,8 +47,30 @@ module gate_engine
   localparam int CHUNK_NS     = 32768;
   localparam int LAG_LIMIT_NS = 32768;
 
+  // Carry out of x + y, from a tree of generate and propagate pairs. The
+  // tree is written out because synthesis for area otherwise maps long
+  // compares as ripple chains. Bits above the operands propagate.
+  function automatic logic carry_out(logic [127:0] x, logic [127:0] y);
+    logic [127:0] generated;
+    logic [127:0] propagated;
+    generated  = x & y;
+    propagated = x | y;
+    for (int width = 64; width >= 1; width = width / 2) begin
+      for (int k = 0; k < width; k++) begin
+        generated[k]  = generated[2*k+1] | (propagated[2*k+1] & generated[2*k]);
+        propagated[k] = propagated[2*k+1] & propagated[2*k];
+      end
+    end
+    return generated[0];
+  endfunction
+
+  // Set when left is less than right
+  function automatic logic less_than(logic [63:0] left, logic [63:0] right);
+    return carry_out({64'd0, right}, {{64{1'b1}}, ~left});
+  endfunction
+
   // Sign of time - now - distance through one carry-save row, so that only
-  // one carry chain lies between now and the flag. Set when time is less
+  // one carry tree lies between now and the flag. Set when time is less
   // than now + distance.
   function automatic logic before_offset(logic [63:0] time_value, logic [63:0] now_value, int distance);
     logic [65:0] constant;
@@ -56,14 +78,12 @@ module gate_engine
     logic [65:0] carry;
     logic [65:0] first;
     logic [65:0] second;
-    logic [65:0] total;
     constant = 66'(-(distance - 1)) - (66'd1 << 64);
     first    = {2'b00, time_value};
     second   = {2'b00, ~now_value};
     sum      = first ^ second ^ constant;
     carry    = ((first & second) | (first & constant) | (second & constant)) << 1;
-    total    = sum + carry;
-    return total[65];
+    return sum[65] ^ carry[65] ^ carry_out({63'd0, sum[64:0]}, {{63{1'b1}}, carry[64:0]});
   endfunction
 
   // Start less now in 16 bits, clamped to the time to close range
@@ -80,13 +100,21 @@ module gate_engine
     return difference[TTC_BITS-1:0];
   endfunction
 
+  // Upper part plus one, as two 24-bit increments. The carry between them
+  // comes from a flag registered a cycle before, which is current whenever
+  // the sum is taken, because the upper part never changes in the cycle
+  // before.
+  function automatic logic [UPPER_BITS-1:0] upper_plus(logic [UPPER_BITS-1:0] upper, logic low_ones);
+    return {upper[UPPER_BITS-1:24] + low_ones, upper[23:0] + 1'b1};
+  endfunction
+
   // First closed slot in ring order from the head, with its start
   function automatic logic [START_BITS:0] first_close(logic [RING_SLOTS-1:0] closed, logic [RING_SLOTS-1:0] ahead,
                                                       logic [RING_SLOTS-1:0][START_BITS-1:0] starts);
-    logic [RING_SLOTS-1:0]   closed_ahead;
-    logic [RING_SLOTS-1:0]   candidates;
-    logic [RING_SLOTS-1:0]   first;
-    logic [START_BITS-1:0]   start;
+    logic [RING_SLOTS-1:0] closed_ahead;
+    logic [RING_SLOTS-1:0] candidates;
+    logic [RING_SLOTS-1:0] first;
+    logic [START_BITS-1:0] start;
     closed_ahead = closed & ahead;
     candidates   = (|closed_ahead) ? closed_ahead : closed;
     first[0]     = candidates[0];
@@ -230,7 +258,6 @@ module gate_engine
   logic            ring_full;
 
   assign head_after  = {head[RING-2:0], head[RING-1]};
-  assign ring_empty  = ~(|slot_valid);
   assign ring_full   = &slot_valid;
 
   // Head against now, as compares and no subtraction. The same pop is
@@ -241,11 +268,11 @@ module gate_engine
   // shorter than two cycles therefore takes effect a cycle late.
   logic pop;
   logic pop_gates;
-  logic pop_recent;
+  logic pop_enable;
   logic lagging;
 
-  assign pop        = ~ring_empty & ~pop_recent & (now >= next_switch);
-  assign pop_gates  = ~ring_empty & ~pop_recent & (now_gate >= next_switch);
+  assign pop        = pop_enable & ~less_than(now, next_switch);
+  assign pop_gates  = pop_enable & ~less_than(now_gate, next_switch);
   assign lagging    = ~ring_empty & ~before_offset(now, next_switch, LAG_LIMIT_NS);
 
   // List end against now. An entry is pushed once it starts within the
@@ -260,7 +287,7 @@ module gate_engine
   logic                window_held;
   logic                start_moved;
 
-  assign tail_passed = fetch_start < now_window;
+  assign tail_passed = less_than(fetch_start, now_window);
   assign tail_window = before_offset(fetch_start, now_window, HORIZON_NS);
 
   always_comb begin
@@ -280,13 +307,26 @@ module gate_engine
 
   assign flush = cut & change_due;
 
+  // The empty flag is registered with the valid bits, so that the pop does
+  // not wait for their reduction. The pop itself is enabled by a flag of its
+  // own, which leaves the fan-out of the empty flag off the pop.
+  logic ring_single;
+  logic ring_empty_next;
+
+  assign ring_single     = slot_valid == head;
+  assign ring_empty_next = flush | (~push & (pop ? ring_single : ring_empty));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
       head       <= RING'(1);
       from_head  <= '1;
       tail       <= RING'(1);
+      ring_empty <= 1'b1;
+      pop_enable <= 1'b0;
     end else begin
+      ring_empty <= ring_empty_next;
+      pop_enable <= ~ring_empty_next & ~pop;
       if (pop) begin
         head      <= head_after;
         from_head <= head[RING-1] ? '1 : (from_head & ~head);
@@ -339,45 +379,54 @@ module gate_engine
   logic [QUEUES-1:0]     head_gates;
   logic [1:0]            head_operation;
   logic [START_BITS-1:0] head_start;
-  logic                  head_wraps;
 
   always_comb begin
     head_gates     = '0;
     head_operation = '0;
     head_start     = '0;
-    head_wraps     = 1'b0;
     for (int i = 0; i < RING; i++) begin
       head_gates     = head_gates | (head[i] ? slot_gates[i] : '0);
       head_operation = head_operation | (head[i] ? slot_operation[i] : '0);
       head_start     = head_start | (head[i] ? slot_start[i] : '0);
-      head_wraps     = head_wraps | (head[i] & slot_wraps[i]);
     end
   end
 
   // The new head starts less than 2^16 ns after the old one, so a smaller
   // low part means a carry into the upper bits, which the flag registered at
-  // the push gives. The upper part plus one is registered a cycle ahead, so
-  // that no 48-bit increment lies before next_switch. It is always current
-  // when it is taken, because the upper part only changes in the cycle
-  // after a pop or while the ring is empty. While the ring is empty,
-  // next_switch follows fetch_start, where the next push lands.
-  logic [UPPER_BITS-1:0] switch_upper_plus;
+  // the push gives. The upper part only changes in the cycle after a pop or
+  // while the ring is empty, and a carry needs two buffered slots, so the
+  // upper part has not changed in the cycle before a carry. While the ring
+  // is empty, next_switch follows fetch_start, where the next push lands.
+  //
+  // The steps after a pop are registered with the pop, so that their
+  // selects start at flops. The carry flag of the new head is taken from
+  // its slot, or from the push when the slot is filled at the same edge.
+  logic switch_low_ones;
+  logic switch_step;
+  logic switch_carry;
+  logic next_wraps;
+
+  assign next_wraps = |(head_after & slot_valid & slot_wraps) | (|(head_after & ~slot_valid) & start_wraps);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      switch_step  <= 1'b0;
+      switch_carry <= 1'b0;
+    end else begin
+      switch_step  <= pop & ~ring_empty_next;
+      switch_carry <= pop & ~ring_empty_next & next_wraps;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (ring_empty) begin
       next_switch <= fetch_start;
-    end else if (pop_recent) begin
-      next_switch <= {head_wraps ? switch_upper_plus : next_switch[63:START_BITS], head_start};
+    end else if (switch_carry) begin
+      next_switch <= {upper_plus(next_switch[63:START_BITS], switch_low_ones), head_start};
+    end else if (switch_step) begin
+      next_switch[START_BITS-1:0] <= head_start;
     end
-    switch_upper_plus <= next_switch[63:START_BITS] + 1'b1;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pop_recent <= 1'b0;
-    end else begin
-      pop_recent <= pop;
-    end
+    switch_low_ones <= &next_switch[START_BITS+23:START_BITS];
   end
 
   // Current entry, all gates open until a list takes over
@@ -602,22 +651,27 @@ module gate_engine
   end
 
   // List position. The low part of the end is formed for a full chunk and
-  // for the rest of the entry, and the long flag picks one. Its carry takes
-  // the upper part plus one, which is registered a cycle ahead and is valid
-  // at every push, because the list end never moves in the cycle before.
+  // for the rest of the entry, and the long flag picks one. The list end and
+  // the entry never change in the cycle before a push, so the carry out of
+  // the low part, and the carry inside the upper part plus one, are
+  // registered a cycle ahead.
   logic [START_BITS:0]   end_chunk;
   logic [START_BITS:0]   end_entry;
   logic [START_BITS:0]   end_low;
+  logic                  end_carry;
+  logic                  fetch_low_ones;
   logic [UPPER_BITS-1:0] fetch_upper_plus;
   logic [63:0]           fetch_end;
 
-  assign end_chunk = {1'b0, fetch_start[START_BITS-1:0]} + (START_BITS + 1)'(CHUNK_NS);
-  assign end_entry = {1'b0, fetch_start[START_BITS-1:0]} + {1'b0, entry_chunk};
-  assign end_low   = entry_long ? end_chunk : end_entry;
-  assign fetch_end = {end_low[START_BITS] ? fetch_upper_plus : fetch_start[63:START_BITS], end_low[START_BITS-1:0]};
+  assign end_chunk        = {1'b0, fetch_start[START_BITS-1:0]} + (START_BITS + 1)'(CHUNK_NS);
+  assign end_entry        = {1'b0, fetch_start[START_BITS-1:0]} + {1'b0, entry_chunk};
+  assign end_low          = entry_long ? end_chunk : end_entry;
+  assign fetch_upper_plus = upper_plus(fetch_start[63:START_BITS], fetch_low_ones);
+  assign fetch_end        = {end_carry ? fetch_upper_plus : fetch_start[63:START_BITS], end_low[START_BITS-1:0]};
 
   always_ff @(posedge clk) begin
-    fetch_upper_plus <= fetch_start[63:START_BITS] + 1'b1;
+    end_carry      <= (entry_duration > 32'(CHUNK_NS)) ? end_chunk[START_BITS] : end_entry[START_BITS];
+    fetch_low_ones <= &fetch_start[START_BITS+23:START_BITS];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -662,7 +716,7 @@ module gate_engine
   assign plus_after  = fetch_upper_plus > change_time[63:START_BITS];
   assign plus_equal  = fetch_upper_plus == change_time[63:START_BITS];
   assign low_reached = end_low[START_BITS-1:0] >= change_time[START_BITS-1:0];
-  assign past_pushed = end_low[START_BITS] ? (plus_after | (plus_equal & low_reached))
+  assign past_pushed = end_carry ? (plus_after | (plus_equal & low_reached))
                                            : (upper_after | (upper_equal & low_reached));
 
   always_ff @(posedge clk) begin
