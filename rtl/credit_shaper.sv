@@ -21,25 +21,48 @@ module credit_shaper
   output logic [CREDIT_BITS-1:0]  credit
 );
 
-  localparam int SUM_BITS = CREDIT_BITS + 1;
+  localparam int SUM_BITS   = CREDIT_BITS + 1;
+  localparam int CHECK_BITS = CREDIT_BITS + 2;
+
+  // Sign of a + b + c through one carry-save row
+  function automatic logic sum_negative(logic [CHECK_BITS-1:0] a, logic [CHECK_BITS-1:0] b, logic [CHECK_BITS-1:0] c);
+    logic [CHECK_BITS-1:0] sum;
+    logic [CHECK_BITS-1:0] carry;
+    logic [CHECK_BITS-1:0] total;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    total = sum + carry;
+    return total[CHECK_BITS-1];
+  endfunction
 
   // Candidate credits, one bit wider than the register
   logic signed [SUM_BITS-1:0] credit_wide;
   logic signed [SUM_BITS-1:0] sent;
   logic signed [SUM_BITS-1:0] earned;
-  logic signed [SUM_BITS-1:0] lo_wide;
-  logic signed [SUM_BITS-1:0] hi_wide;
   logic [CREDIT_BITS-1:0]     sent_limited;
   logic [CREDIT_BITS-1:0]     earned_limited;
 
   assign credit_wide = SUM_BITS'($signed(credit));
-  assign lo_wide     = SUM_BITS'($signed(lo_credit));
-  assign hi_wide     = SUM_BITS'($signed(hi_credit));
   assign sent        = credit_wide - $signed(SUM_BITS'(send_slope));
   assign earned      = credit_wide + $signed(SUM_BITS'(idle_slope));
 
-  assign sent_limited   = (sent < lo_wide) ? lo_credit : sent[CREDIT_BITS-1:0];
-  assign earned_limited = (earned > hi_wide) ? hi_credit : earned[CREDIT_BITS-1:0];
+  // Limits against the credit and the slope, beside the sums and not after
+  // them. sent < lo_credit is lo_credit + send_slope + ~credit >= 0, and
+  // earned > hi_credit is credit + idle_slope + ~hi_credit >= 0.
+  logic [CHECK_BITS-1:0] credit_check;
+  logic [CHECK_BITS-1:0] lo_check;
+  logic [CHECK_BITS-1:0] hi_check;
+  logic                  below_lo;
+  logic                  above_hi;
+
+  assign credit_check = CHECK_BITS'($signed(credit));
+  assign lo_check     = CHECK_BITS'($signed(lo_credit));
+  assign hi_check     = CHECK_BITS'($signed(hi_credit));
+  assign below_lo     = ~sum_negative(lo_check, CHECK_BITS'(send_slope), ~credit_check);
+  assign above_hi     = ~sum_negative(credit_check, CHECK_BITS'(idle_slope), ~hi_check);
+
+  assign sent_limited   = below_lo ? lo_credit : sent[CREDIT_BITS-1:0];
+  assign earned_limited = above_hi ? hi_credit : earned[CREDIT_BITS-1:0];
 
   // Credit update
   logic transmitting;

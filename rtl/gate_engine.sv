@@ -243,6 +243,7 @@ module gate_engine
   localparam int RING = RING_SLOTS;
 
   logic [RING-1:0]                  slot_valid;
+  logic [RING-1:0]                  slot_free;
   logic [RING-1:0]                  head;
   logic [RING-1:0]                  from_head;
   logic [RING-1:0]                  tail;
@@ -258,7 +259,6 @@ module gate_engine
   logic            ring_full;
 
   assign head_after  = {head[RING-2:0], head[RING-1]};
-  assign ring_full   = &slot_valid;
 
   // Head against now, as compares and no subtraction. The same pop is
   // computed twice from different copies of now, one for the gate state and
@@ -307,9 +307,10 @@ module gate_engine
 
   assign flush = cut & change_due;
 
-  // The empty flag is registered with the valid bits, so that the pop does
-  // not wait for their reduction. The pop itself is enabled by a flag of its
-  // own, which leaves the fan-out of the empty flag off the pop.
+  // The empty and full flags are registered with the valid bits, so that
+  // the pop and the push do not wait for their reduction. The pop itself is
+  // enabled by a flag of its own, which leaves the fan-out of the empty flag
+  // off the pop. The close search reads an inverted copy of the valid bits.
   logic ring_single;
   logic ring_empty_next;
 
@@ -319,13 +320,16 @@ module gate_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
+      slot_free  <= '1;
       head       <= RING'(1);
       from_head  <= '1;
       tail       <= RING'(1);
       ring_empty <= 1'b1;
+      ring_full  <= 1'b0;
       pop_enable <= 1'b0;
     end else begin
       ring_empty <= ring_empty_next;
+      ring_full  <= ~flush & ~pop & (ring_full | (push & (&(slot_valid | tail))));
       pop_enable <= ~ring_empty_next & ~pop;
       if (pop) begin
         head      <= head_after;
@@ -333,9 +337,11 @@ module gate_engine
       end
       if (flush) begin
         slot_valid <= '0;
+        slot_free  <= '1;
         tail       <= pop ? head_after : head;
       end else begin
         slot_valid <= (slot_valid & ~(pop ? head : '0)) | (push ? tail : '0);
+        slot_free  <= (slot_free | (pop ? head : '0)) & ~(push ? tail : '0);
         if (push) begin
           tail <= {tail[RING-2:0], tail[RING-1]};
         end
@@ -474,7 +480,7 @@ module gate_engine
     for (int q = 0; q < QUEUES; q++) begin
       logic [RING-1:0] closed;
       for (int i = 0; i < RING; i++) begin
-        closed[i] = slot_valid[i] & ~slot_gates[i][q];
+        closed[i] = ~slot_free[i] & ~slot_gates[i][q];
       end
       close_buffered[q] = first_close(closed, from_head, slot_start);
     end
@@ -701,23 +707,31 @@ module gate_engine
   end
 
   // List end against the change time, registered with the list end. It is
-  // only used while a change is pending, which starts at least a cycle after
-  // the change time is taken and has no push in that cycle. For a push the
-  // upper parts are compared apart from the low part, for both carries.
-  logic upper_after;
-  logic upper_equal;
-  logic plus_after;
-  logic plus_equal;
-  logic low_reached;
-  logic past_pushed;
+  // only used while a change is pending, which starts at least two cycles
+  // after the change time is taken and has no push in those cycles. For a
+  // push the upper parts are compared apart from the low part, for both
+  // carries, and the upper part plus one is compared as the upper part
+  // against the change time's upper part less one, registered a cycle
+  // after the change time.
+  logic [UPPER_BITS-1:0] change_upper_less;
+  logic                  upper_after;
+  logic                  upper_below;
+  logic                  upper_equal;
+  logic                  upper_next;
+  logic                  low_reached;
+  logic                  past_pushed;
 
-  assign upper_after = fetch_start[63:START_BITS] > change_time[63:START_BITS];
+  always_ff @(posedge clk) begin
+    change_upper_less <= change_time[63:START_BITS] - 1'b1;
+  end
+
+  assign upper_after = less_than(64'(change_time[63:START_BITS]), 64'(fetch_start[63:START_BITS]));
+  assign upper_below = less_than(64'(fetch_start[63:START_BITS]), 64'(change_time[63:START_BITS]));
   assign upper_equal = fetch_start[63:START_BITS] == change_time[63:START_BITS];
-  assign plus_after  = fetch_upper_plus > change_time[63:START_BITS];
-  assign plus_equal  = fetch_upper_plus == change_time[63:START_BITS];
+  assign upper_next  = fetch_start[63:START_BITS] == change_upper_less;
   assign low_reached = end_low[START_BITS-1:0] >= change_time[START_BITS-1:0];
-  assign past_pushed = end_carry ? (plus_after | (plus_equal & low_reached))
-                                           : (upper_after | (upper_equal & low_reached));
+  assign past_pushed = end_carry ? (~upper_below | (upper_next & low_reached))
+                                 : (upper_after | (upper_equal & low_reached));
 
   always_ff @(posedge clk) begin
     if (push) begin
