@@ -18,7 +18,8 @@ module credit_shaper
   input  logic [QUEUES-1:0]       head_valid,
   input  logic [QUEUES-1:0]       queue_transmitting,
 
-  output logic [CREDIT_BITS-1:0]  credit
+  output logic [CREDIT_BITS-1:0]  credit,
+  output logic                    credit_clear
 );
 
   localparam int SUM_BITS   = CREDIT_BITS + 1;
@@ -73,19 +74,32 @@ module credit_shaper
   assign gate_open    = gate_states[queue];
   assign waiting      = head_valid[queue] | credit[CREDIT_BITS-1];
 
+  logic [CREDIT_BITS-1:0] credit_next;
+
+  always_comb begin
+    if (!enable) begin
+      credit_next = '0;
+    end else if (transmitting) begin
+      credit_next = sent_limited;
+    end else if (!gate_open) begin
+      credit_next = credit;
+    end else if (waiting) begin
+      credit_next = earned_limited;
+    end else begin
+      credit_next = '0;
+    end
+  end
+
+  // The selection reads its own flag of a credit that is not negative, so
+  // that the credit register may sit near the register file, which reads
+  // it. The flag is held inverted, because synthesis merges a plain copy.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credit <= '0;
-    end else if (!enable) begin
-      credit <= '0;
-    end else if (transmitting) begin
-      credit <= sent_limited;
-    end else if (!gate_open) begin
-      credit <= credit;
-    end else if (waiting) begin
-      credit <= earned_limited;
+      credit       <= '0;
+      credit_clear <= 1'b1;
     end else begin
-      credit <= '0;
+      credit       <= credit_next;
+      credit_clear <= ~credit_next[CREDIT_BITS-1];
     end
   end
 

@@ -63,6 +63,7 @@ module egress_scheduler
   // time arithmetic starts next to it and not at the time pins across the die.
   logic [QUEUES-1:0][TTC_BITS-1:0] time_to_close;
   logic                            close_unknown;
+  logic [QUEUES-1:0]               gate_open;
 
   gate_engine u_gate_engine (
     .clk              (clk),
@@ -80,6 +81,7 @@ module egress_scheduler
     .change_done      (change_done),
     .change_error     (change_error),
     .gate_states      (gate_states),
+    .gate_open        (gate_open),
     .hold_request     (hold_request),
     .time_to_close    (time_to_close),
     .close_unknown    (close_unknown),
@@ -94,6 +96,8 @@ module egress_scheduler
   // ==========================================================================
   // Credit-based shapers
   // ==========================================================================
+  logic [CBS_PER_PORT-1:0] credit_clear;
+
   for (genvar s = 0; s < CBS_PER_PORT; s++) begin : g_shaper
     credit_shaper u_shaper (
       .clk                (clk),
@@ -104,10 +108,11 @@ module egress_scheduler
       .send_slope         (cbs_send_slope[s]),
       .hi_credit          (cbs_hi_credit[s]),
       .lo_credit          (cbs_lo_credit[s]),
-      .gate_states        (gate_states),
+      .gate_states        (gate_open),
       .head_valid         (head_valid),
       .queue_transmitting (queue_transmitting),
-      .credit             (cbs_credit[s])
+      .credit             (cbs_credit[s]),
+      .credit_clear       (credit_clear[s])
     );
   end
 
@@ -117,7 +122,7 @@ module egress_scheduler
   always_comb begin
     credit_ok = '1;
     for (int s = 0; s < CBS_PER_PORT; s++) begin
-      if (cbs_enable[s] && cbs_credit[s][CREDIT_BITS-1]) begin
+      if (cbs_enable[s] && !credit_clear[s]) begin
         credit_ok[cbs_queue[s]] = 1'b0;
       end
     end
@@ -131,7 +136,7 @@ module egress_scheduler
     .rst_n         (rst_n),
     .express_mask  (express_mask),
     .mac_latency   (mac_latency),
-    .gate_states   (gate_states),
+    .gate_states   (gate_open),
     .time_to_close (time_to_close),
     .close_unknown (close_unknown),
     .credit_ok     (credit_ok),

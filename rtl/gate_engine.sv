@@ -25,6 +25,7 @@ module gate_engine
 
   // Current entry and closing times
   output logic [QUEUES-1:0]                 gate_states,
+  output logic [QUEUES-1:0]                 gate_open,
   output logic                              hold_request,
   output logic [QUEUES-1:0][TTC_BITS-1:0]   time_to_close,
   output logic                              close_unknown,
@@ -87,10 +88,7 @@ module gate_engine
   endfunction
 
   // Start less now in 16 bits, clamped to the time to close range
-  function automatic logic [TTC_BITS-1:0] clamped_distance(logic [START_BITS-1:0] start,
-                                                           logic [START_BITS-1:0] now_value);
-    logic [START_BITS-1:0] difference;
-    difference = start - now_value;
+  function automatic logic [TTC_BITS-1:0] clamped(logic [START_BITS-1:0] difference);
     if (difference[START_BITS-1]) begin
       return '0;
     end
@@ -98,6 +96,11 @@ module gate_engine
       return TTC_BITS'(TTC_SATURATED);
     end
     return difference[TTC_BITS-1:0];
+  endfunction
+
+  function automatic logic [TTC_BITS-1:0] clamped_distance(logic [START_BITS-1:0] start,
+                                                           logic [START_BITS-1:0] now_value);
+    return clamped(start - now_value);
   endfunction
 
   // Upper part plus one, as two 24-bit increments. The carry between them
@@ -452,7 +455,18 @@ module gate_engine
     end
   end
 
-  assign gate_states = current_gates;
+  // The selection and the shapers read the gate state register. The copy
+  // for the status register follows it a cycle later, so that it may sit
+  // near the register file without a long wire after the pop.
+  assign gate_open = current_gates;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_states <= '1;
+    end else begin
+      gate_states <= current_gates;
+    end
+  end
 
   // ==========================================================================
   // Time to close
@@ -503,12 +517,25 @@ module gate_engine
   end
 
   // Buffered starts against now. Valid unless lagging, as every buffered
-  // start lies between next_switch and now + HORIZON_NS.
-  logic [QUEUES-1:0][TTC_BITS-1:0] close_time;
+  // start lies between next_switch and now + HORIZON_NS. The time to the
+  // first close and the time to the list end are registered apart, and the
+  // registered flag picks one for each queue, so that the list end tests
+  // drive one register and not one for each queue. The time to the first
+  // close is registered before its clamp, so that the sign of the
+  // difference does not wait on the carry chain.
+  logic [QUEUES-1:0]                 close_held;
+  logic [QUEUES-1:0][START_BITS-1:0] close_distance;
+  logic [TTC_BITS-1:0]               tail_held;
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      close_distance[q] <= close_start[q] - now_start;
+    end
+  end
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      close_time[q] = close_found[q] ? clamped_distance(close_start[q], now_start) : tail_reach;
+      time_to_close[q] = close_held[q] ? clamped(close_distance[q]) : tail_held;
     end
   end
 
@@ -517,10 +544,12 @@ module gate_engine
   // of 0, so that the lag compare does not drive every time to close bit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      time_to_close <= {QUEUES{TTC_BITS'(TTC_SATURATED)}};
+      close_held    <= '0;
+      tail_held     <= TTC_BITS'(TTC_SATURATED);
       close_unknown <= 1'b0;
     end else begin
-      time_to_close <= close_time;
+      close_held    <= close_found;
+      tail_held     <= tail_reach;
       close_unknown <= lagging;
     end
   end
