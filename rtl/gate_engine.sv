@@ -269,14 +269,31 @@ module gate_engine
   // next_switch follows the head a cycle after the pop, and no pop is taken
   // in that cycle, so that the pop drives no 64-bit register. An entry
   // shorter than two cycles therefore takes effect a cycle late.
-  logic pop;
-  logic pop_gates;
-  logic pop_enable;
-  logic lagging;
+  //
+  // The upper halves are compared a cycle ahead, from now of the cycle
+  // before and next_switch as it will be, and only the lower halves and the
+  // equality of the upper half of now with its value of the cycle before
+  // are left for the pop. A pop therefore waits one cycle when the upper
+  // half of now has just changed (every 2^32 ns, or a step of the time) or
+  // next_switch has just carried into it.
+  logic        pop;
+  logic        pop_gates;
+  logic        pop_enable;
+  logic        lagging;
+  logic [31:0] now_upper_held;
+  logic        upper_above;
+  logic        upper_level;
+  logic        upper_valid;
+  logic        upper_same;
+  logic        gate_upper_same;
 
-  assign pop        = pop_enable & ~less_than(now, next_switch);
-  assign pop_gates  = pop_enable & ~less_than(now_gate, next_switch);
-  assign lagging    = ~ring_empty & ~before_offset(now, next_switch, LAG_LIMIT_NS);
+  assign upper_same      = now[63:32] == now_upper_held;
+  assign gate_upper_same = now_gate[63:32] == now_upper_held;
+  assign pop             = pop_enable & upper_valid & upper_same
+                         & (upper_above | (upper_level & ~less_than(64'(now[31:0]), 64'(next_switch[31:0]))));
+  assign pop_gates       = pop_enable & upper_valid & gate_upper_same
+                         & (upper_above | (upper_level & ~less_than(64'(now_gate[31:0]), 64'(next_switch[31:0]))));
+  assign lagging         = ~ring_empty & ~before_offset(now, next_switch, LAG_LIMIT_NS);
 
   // List end against now. An entry is pushed once it starts within the
   // horizon, which is also where the list end stops limiting the time to
@@ -425,6 +442,30 @@ module gate_engine
       switch_step  <= pop & ~ring_empty_next;
       switch_carry <= pop & ~ring_empty_next & next_wraps;
     end
+  end
+
+  // Upper half of now against the upper half of next_switch after this
+  // edge, with a copy of the empty flag (held inverted) as the select. A
+  // carry into that half only happens every 2^32 ns, and the valid flag
+  // then holds the pop for a cycle.
+  logic         ring_filled;
+  logic [63:32] switch_upper_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_filled <= 1'b0;
+    end else begin
+      ring_filled <= ~ring_empty_next;
+    end
+  end
+
+  assign switch_upper_next = ring_filled ? next_switch[63:32] : fetch_start[63:32];
+
+  always_ff @(posedge clk) begin
+    now_upper_held <= now[63:32];
+    upper_above    <= less_than(64'(switch_upper_next), 64'(now[63:32]));
+    upper_level    <= switch_upper_next == now[63:32];
+    upper_valid    <= ~ring_filled | ~switch_carry | ~(&next_switch[31:START_BITS]);
   end
 
   always_ff @(posedge clk) begin
