@@ -428,7 +428,7 @@ Register       Bits     Field                 Access  Reset  Description
                                                              change, reads 1 while it is pending
 ``GATE_CTRL``  [1]      ``oper_valid``        RO      0      an operational list is running
 ``GATE_CTRL``  [2]      ``hold``              RO      0      hold request of the gate control list
-``GATE_CTRL``  [15:8]   ``gate_states``       RO      0xFF   current gate state, bit ``q`` open
+``GATE_CTRL``  [15:8]   ``gate_states``       RO      0xFF   gate state of the cycle before, bit ``q`` open
 =============  =======  ====================  ======  =====  ========================================
 
 6.3 Memory windows
@@ -524,7 +524,12 @@ entry hold until the end of the cycle. The gate state of queue ``q`` is bit
 ``q`` of the current entry.
 
 A gate event takes effect at the second rising edge of ``core_clk`` after
-``ptp_time`` first shows a time at or past the event. Entries of at least
+``ptp_time`` first shows a time at or past the event. Two gate events take
+effect at least two cycles apart, so an event that falls due less than two
+cycles after the one before it takes effect late. An event also takes effect
+one cycle late when it falls due in the cycle in which bits [63:32] of
+``ptp_time`` change, or when it falls due within three cycles of the event
+before it and a multiple of 2^32 ns lies between the two. Entries of at least
 512 ns give an exact guard band. A queue that stays open through a window of
 shorter entries is treated as closing at the end of the window.
 

@@ -285,13 +285,15 @@ ever enqueued to only some of its destinations.
 and all gate logic compares 64-bit times with ``now``. A gate event takes effect at the
 second rising edge after ``ptp_time`` first shows a time at or past the event.
 The first edge registers ``now``, and the second loads the gate state register.
+Gate events take effect at least two cycles apart, and the interface
+description, section 8, lists the exceptions.
 The list format, the cycle rules and the configuration change are given in
 the interface description, section 8.
 
 Each port has two lists of 64 entries in the ``GCL`` macro of its pair. One is
 operational and the other is the admin list. The engine keeps a look-ahead
 buffer of 12 entries (the current one and 11 ahead) with their absolute end
-times, and reads at most one entry every second cycle. Entries of 512 ns or
+times, and reads at most one entry every five cycles. Entries of 512 ns or
 more give an exact time to close. Shorter entries are allowed, but a queue
 that is open through the whole buffered window is then treated as closing at
 the end of the window, which is conservative. Section 8.4 derives these
@@ -767,8 +769,8 @@ value.
 The buffer holds 12 entries, the current one and 11 ahead. The current entry
 may be about to end, so only the 11 ahead count. With the shortest exact
 interval of 512 ns they cover 11 x 512 = 5,632 ns, which is more than either
-figure above. The engine reads one entry every second cycle, or one entry in
-16.7 ns, far faster than entries of 512 ns are used up.
+figure above. The engine reads one entry in six cycles (50 ns) when the list memory is
+free, far faster than entries of 512 ns are used up.
 
 A configuration change counts as an entry boundary in the look-ahead. Change
 times closer than the horizon are refused (interface description, section 8),
