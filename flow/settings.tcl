@@ -43,18 +43,18 @@ set port_buffer     {sg13g2_buf_1 A X}
 # 2 Floorplan
 # ============================================================================
 # Core size, fixed here and only checked by the flow. The timing rework of
-# the RTL (commit a532f28) gave 2.582 mm2 of cells at global placement with
-# scan (24,963 flops), against 2.430 mm2 at the first synthesis, so the core
-# is sized again from the measured area.
-#   cells    2.582 mm2 at global placement, with scan
+# the receive pins, queues and gate engine (commit 0ab336a) gave 2.941 mm2 of
+# cells at global placement with scan (run of 0ab336a in the old outline),
+# so the core is sized again from the measured area.
+#   cells    2.941 mm2 at global placement, with scan
 #   macros   8 x 0.1501 + 0.0932 + 4 x 0.0495 + 0.0885 + 0.1507 = 1.731 mm2
-#   core     2.582 / 0.51 + 1.731 = 6.793 mm2
-#   outline  2:1, 488 rows of 3.78 um and 7,680 sites of 0.48 um
-set planned_cell_area_um2  2.582e6
+#   core     2.941 / 0.51 + 1.731 = 7.498 mm2
+#   outline  2:1, 512 rows of 3.78 um and 8,070 sites of 0.48 um
+set planned_cell_area_um2  2.941e6
 set target_utilization     0.51
 set utilization_tolerance  0.03
-set core_width             3686.40
-set core_height            1844.64
+set core_width             3873.60
+set core_height            1935.36
 set core_margin_x          10.08
 set core_margin_y          11.34
 
