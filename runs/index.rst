@@ -105,3 +105,11 @@ tree. A dash marks a figure that the run did not reach.
      - \-
      - \-
      - 3,081,323
+   * - :doc:`r11_bank_row_keepout` (``b41ef80``, before the keep-out)
+     - global route (antenna repair stopped)
+     - -5.990 (after the tree)
+     - -10,100.1
+     - -0.004
+     - 42,352
+     - \-
+     - 3,269,681
