@@ -841,18 +841,20 @@ captured in a register at its pins (section 1.3).
 The outline is sized from the measured cell area, because the units came out
 about four times larger than the plan's estimates (1.3 mm2 of cells at about
 35,000 cells). The cell area at global placement with scan, on the RTL of
-commit ``a532f28``, is 2.582 mm2, and the macros take 1.731 mm2. The core is
-sized as follows.
+commit ``0ab336a`` after the timing rework of the receive pins, queues and
+gate engine, is 2.941 mm2, and the macros take 1.731 mm2. The core is sized
+as follows.
 
 ===============  ===========================================================
 Quantity         Value
 ===============  ===========================================================
-core area        2.582 / 0.51 + 1.731 = 6.793 mm2
-core outline     3,686.40 x 1,844.64 um (7,680 sites of 0.48 um, 488 rows of
-                 3.78 um), 6.800 mm2
-die outline      3,706.56 x 1,867.32 um (10.08 and 11.34 um margins)
-utilization      50.9% of the core less the macros
-north band       449.82 um (119 rows), 0.28 mm2 a port slice
+core area        2.941 / 0.51 + 1.731 = 7.498 mm2
+core outline     3,873.60 x 1,935.36 um (8,070 sites of 0.48 um, 512 rows of
+                 3.78 um), 7.497 mm2
+die outline      3,893.76 x 1,958.04 um (10.08 and 11.34 um margins)
+utilization      51.0% of the core less the macros at global placement
+                 (commit ``70b993b``)
+north band       449.82 um (119 rows), 0.29 mm2 a port slice
 ===============  ===========================================================
 
 Revision B, with about 8% more logic, fills the same outline to about 55%.

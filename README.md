@@ -61,7 +61,7 @@ the following table.
 | hold | >= 0 | -0.630 ns after placement, before the clock tree | R07 |
 | size | 32,000 cells planned, 64,000 ceiling | 138,615 logic cells, 24,963 flops, commit `a532f28` | R07 |
 | starting utilization | 51% | 50.9% at global placement, commit `c266dd5` | R07 |
-| outline | about 2:1 | core 3,686.40 x 1,844.64 um (6.80 mm2), not frozen | R07 |
+| outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.50 mm2), 51.0% at global placement of 70b993b, not frozen | R11 |
 | frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.47 cycles | test=workload, `37c3341` |
 | gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `37c3341` |
 | clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 3.853 ns, 1.302 ns on the placement of `0263ac8` | R08 |
