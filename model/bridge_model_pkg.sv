@@ -380,6 +380,31 @@ package bridge_model_pkg;
     endfunction
   endclass
 
+  // Edges at which the events of one list take effect, for events in time
+  // order. shown[k] is ptp_time as registered at edge origin + k, and must
+  // start at least one edge before the first event falls due.
+  function automatic void event_edges(longint events[$], longint shown[$], longint origin, ref longint edges[$]);
+    longint due, previous_due, effect;
+    bit late;
+    edges.delete();
+    previous_due = 0;
+    foreach (events[i]) begin
+      due = 1;
+      while (due < shown.size() && shown[due] < events[i]) due++;
+
+      // Second edge after the time is first shown, two edges apart at least
+      effect = origin + due + 1;
+      if (i > 0 && effect < edges[i - 1] + 2) effect = edges[i - 1] + 2;
+
+      // One edge late when due as bits [63:32] change, or soon after an
+      // event on the other side of a multiple of 2^32 ns
+      late = shown[due][63:32] != shown[due - 1][63:32];
+      if (i > 0 && due - previous_due < 3 && events[i - 1][63:32] != events[i][63:32]) late = 1;
+      edges.push_back(effect + late);
+      previous_due = due;
+    end
+  endfunction
+
   // Fit test of a head frame of L bytes against a time to close
   function automatic bit frame_fits(int length, int ttc, int mac_latency);
     longint lhs, rhs;
