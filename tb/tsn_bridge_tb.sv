@@ -976,6 +976,7 @@ module tsn_bridge_tb;
     for (int i = 0; i < 2 * PORTS; i++) tx_assembly[i] = new();
     tx_flush();
     if (test_name == "gates") ptp_base = 64'h1_0000_0000 - 45000;
+    else if (test_name == "latency") place_boundary();
     else ptp_base = 64'd1_000_000_000 + 64'(seed) * 1_000_000;
 
     if (test_name == "selftest") begin

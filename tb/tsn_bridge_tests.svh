@@ -133,11 +133,122 @@
   // ==========================================================================
   // Gate opening latency
   // ==========================================================================
+  // The latency run starts 30 us before 2^40 ns, a multiple of 2^32 ns at
+  // which bits [39:32] all carry.
+  localparam longint BOUNDARY = 64'h100_0000_0000;
+
+  // Start of time such that the edges either side of the boundary sample
+  // times at least 3 ns away from it. Events can then be placed in the
+  // cycle before the boundary, in it and after it.
+  function automatic void place_boundary();
+    longint edge_number;
+    ptp_base = BOUNDARY - 30000;
+    forever begin
+      edge_number = edge_reaching(BOUNDARY);
+      if (ptp_at(edge_number - 1) <= BOUNDARY - 3 && ptp_at(edge_number) >= BOUNDARY + 3) return;
+      ptp_base--;
+    end
+  endfunction
+
+  // Queue 3 of every port opens once near the boundary, and a 64-byte frame
+  // waiting behind it must leave 7 edges after the edge that the model gives
+  // for the opening. Each port has its own placement of the opening and of
+  // the event before it (0 for none). Ports 1 and 4 get no frame, because
+  // six first reads within five cycles wait for their banks, which the
+  // 7-edge latency does not allow for.
+  task automatic boundary_openings(inout int worst);
+    gate_schedule lists[PORTS];
+    frame_item frames[PORTS];
+    longint starts[PORTS][4];
+    int count[PORTS];
+    longint first_event[PORTS];
+    longint opening[PORTS];
+    string names[PORTS];
+    bit observed[PORTS];
+    longint boundary_edge, last_below, first_above, list_base, origin, last_edge;
+    longint shown[$];
+    longint events[$];
+    longint edges[$];
+    int latency;
+
+    boundary_edge = edge_reaching(BOUNDARY);
+    last_below = ptp_at(boundary_edge - 1);
+    first_above = ptp_at(boundary_edge);
+    list_base = BOUNDARY - 4000;
+
+    // Placements
+    observed = '{1, 0, 1, 1, 0, 1};
+    first_event = '{0, 0, 0, last_below - 2, last_below - 2, BOUNDARY - 1};
+    opening = '{last_below - 2, BOUNDARY, first_above + 1, first_above + 1, first_above, first_above + 2};
+    names = '{"in the cycle before the boundary", "at the boundary", "in the cycle after the boundary",
+              "two cycles after an event before the boundary", "at the boundary one cycle after an event before it",
+              "one cycle after an event due at the boundary"};
+
+    // Queue 3 closed from the list base, open for 3 us from the opening
+    for (int p = 0; p < PORTS; p++) begin
+      count[p] = 0;
+      starts[p][count[p]++] = list_base;
+      if (first_event[p] != 0) starts[p][count[p]++] = first_event[p];
+      starts[p][count[p]++] = opening[p];
+      starts[p][count[p]++] = opening[p] + 3000;
+      lists[p] = new_schedule(list_base, 10000);
+      for (int k = 0; k < count[p]; k++) begin
+        int interval, gates;
+        interval = (k + 1 < count[p]) ? int'(starts[p][k + 1] - starts[p][k]) : int'(list_base + 10000 - starts[p][k]);
+        if (starts[p][k] == opening[p]) gates = 8'hFF;
+        else if (starts[p][k] == first_event[p]) gates = 8'hF6;
+        else gates = 8'hF7;
+        add_entry(lists[p], interval, gates);
+      end
+      if (time_now() > list_base - HORIZON_NS - 500)
+        fail($sformatf("setup port %0d boundary list requested at %0d, too late for its base %0d", p, time_now(), list_base));
+      load_schedule(p, lists[p]);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_commit(p);
+      timelines[p] = new();
+      timelines[p].add(lists[p]);
+    end
+
+    wait_until_time(list_base + 200);
+    for (int p = 0; p < PORTS; p++) if (observed[p]) frames[p] = send_new((p + 1) % PORTS, 64, unicast_address(port_bit(p), 20 + p), 1, 3, 1);
+
+    // ptp_time at every edge from before the list base to after the last event
+    origin = edge_reaching(list_base) - 2;
+    last_edge = edge_reaching(BOUNDARY + 3100);
+    shown.delete();
+    for (longint e = origin; e <= last_edge; e++) shown.push_back(ptp_at(e));
+
+    for (int p = 0; p < PORTS; p++) begin
+      longint expected;
+      if (!observed[p]) continue;
+      events.delete();
+      for (int k = 0; k < count[p]; k++) events.push_back(starts[p][k]);
+      event_edges(events, shown, origin, edges);
+      expected = edges[count[p] - 2] + 7;
+      wait_delivered(frames[p], p, 3000);
+      if (!frames[p].delivered[p]) begin
+        fail($sformatf("mismatch port %0d frame behind the opening %s not delivered", p, names[p]));
+        continue;
+      end
+      latency = frames[p].first_edge[p] - int'(edges[count[p] - 2]);
+      if (latency > worst) worst = latency;
+      if (frames[p].first_edge[p] != expected)
+        fail($sformatf("mismatch port %0d opening %s at %0d (edge samples %0d and %0d) started its frame at edge %0d expected %0d",
+                       p, names[p], opening[p] - BOUNDARY, last_below - BOUNDARY, first_above - BOUNDARY, frames[p].first_edge[p],
+                       expected));
+      check_close_rule(frames[p], p);
+    end
+  endtask
+
   task automatic test_latency();
     int ports[3] = '{2, 4, 5};
     int worst;
     gate_schedule s;
     longint base;
+
+    worst = 0;
+    boundary_openings(worst);
 
     base = (time_now() / 1000 + 20) * 1000;
     foreach (ports[i]) begin
@@ -153,7 +264,6 @@
     foreach (ports[i]) wait_commit(ports[i]);
 
     // One frame waits in queue 3 behind its closed gate
-    worst = 0;
     foreach (ports[i]) begin
       int port, latency;
       longint cycle_start, opening;
