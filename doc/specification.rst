@@ -878,7 +878,9 @@ Run           Coverage
 ============  ==================================================================
 workload      64-byte frames on all six ports at line rate in the steady state.
               Prints ``FIGURE frame_cycles`` and gives the activity for power
-latency       gate openings with no contention. Prints
+latency       gate openings with no contention, and openings before, at and
+              after 2^40 ns checked against the event rule of the interface
+              description, section 8. Prints
               ``FIGURE gate_latency_cycles`` and checks the 9 cycles from
               ``ptp_time``
 multicast     six ports in lockstep sending multicast to the same banks.
