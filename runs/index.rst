@@ -113,3 +113,19 @@ tree. A dash marks a figure that the run did not reach.
      - 42,352
      - \-
      - 3,269,681
+   * - :doc:`r11_bank_row_keepout` (``a211d3f``, keep-out)
+     - global route (antenna repair stopped)
+     - -9.939 (after the tree)
+     - -12,971.2
+     - 0.012
+     - 101,269
+     - \-
+     - 3,315,631
+   * - :doc:`r12_second_timing_rework` (``70b993b``)
+     - detailed placement
+     - -1.009
+     - -297.9
+     - -0.506
+     - 4,042 (trial)
+     - \-
+     - 3,392,794

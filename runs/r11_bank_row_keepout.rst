@@ -103,8 +103,16 @@ anonymous cells are left there before legalisation), station 0's staging
 registers sit above its channel (x 750 to 1,250 um), and the ingress and
 egress sit in the band north of the row.
 
-4. Open
-=======
+4. After the tree
+=================
 
-The keep-out has not yet been judged after repair and the clock tree, where
-the base overflowed by 42,352. The clock tree misses both of its limits.
+In the outline of R07 the keep-out did not hold after repair and the tree.
+With the RTL of ``a211d3f`` the trial route after placement overflowed by
+22,248 and the global route after the tree by 101,269 (Metal3 33,644,
+Metal5 46,994, Metal4 14,520), against 42,352 without the keep-out. The
+cells it moved north raised the density there to 65.4% after the tree, and
+the overflow moved to the band above the bank row and into the channels
+(x 1,000 to 2,500 um, y 500 to 1,250 um). Antenna checking found 822 nets in
+violation, and the run was stopped in the antenna repair. In the outline of
+R12 (51.0% at global placement) the trial route after placement overflowed
+by 4,042. The clock tree misses both of its limits.
