@@ -13,42 +13,50 @@ express queues in the same outline and pins.
 
 ## Status
 
-Revision A is written at full size, placed, and taken through the clock tree
-on an earlier netlist; nothing is signed off yet. Figures below name their
-run record in `runs/` and the commit they come from. The open items stand in
-`signoff/pending` with their figures.
+Revision A is written at full size and placed on the designed floorplan in
+an outline sized for 51%; the stages after placement have run as far as
+global route on an earlier netlist. Nothing is signed off yet. Figures below
+name their run record in `runs/` and the commit they come from (the newest
+are from commit `70b993b`, R12). The open items stand in `signoff/pending`
+with their figures.
 
 Closed:
 - specification, interface and design review documents (`doc/`)
 - the RTL of every unit, integrated; all twelve testbench runs pass in the
-  sign-off's bench check, with a strict check that fails on any gap inside
-  an egress frame at line rate
-- coverage (98.9% of lines, 98.2% of branches) and mutants (28 of 30 over all
-  modules, 16 of 20 in control logic) pass their bars on commit `b41ef80`;
-  both run in CI, which then takes about 40 minutes against the 20 it aims at
+  sign-off's bench check on commit `e3599d4`, with a strict check that fails
+  on any gap inside an egress frame at line rate and a check of gate openings
+  around a 2^32 ns carry
+- coverage (99.1% of lines, 98.5% of branches) and mutants (26 of 30 over all
+  modules, 16 of 20 in control logic) pass their bars on commit `0ab336a`;
+  both run in CI
 - constraints by mode, passing the early sign-off (`sdc`, `constrained`,
-  `exceptions`) on the global placement
-- the flow through placement on the designed floorplan, and the stages from
-  clock tree to GDS (`make gds`), with `make signoff`
-- the project's own checks, each with a failing case: floorplan and scan,
-  clock insertion delay and skew, scan shift through all eight chains, and
-  the four-state reset simulation of the synthesized netlist
+  `exceptions`) on the placed database of `70b993b`
+- the flow through placement on the designed floorplan, with a keep-out
+  beside the bank row (R11), and the stages from clock tree to GDS
+  (`make gds`), with `make signoff`
+- the project's own checks, each with a failing case: floorplan and scan
+  (8 of 8 on the global placement of `70b993b`), clock insertion delay and
+  skew, scan shift through all eight chains, and the four-state reset
+  simulation of the synthesized netlist
 
 Open:
-- placed timing is 3.27 ns short of the period at the slow corner (R07
-  section 4, RTL of commit `b41ef80`), against -0.42 ns; the worst paths are
-  the gate engine's `next_switch` carry and the egress selection decode
-- the trial global route overflows over the bank row, where only a few
-  Metal5 tracks cross the turned banks (R06, R09)
-- the clock tree reaches 3.85 ns of insertion delay and 1.30 ns of skew
-  against 3.0 and 0.6 ns (R08)
-- the design is over four times the planned size (R05, R07), so the sign-off
+- placed timing is 1.009 ns short at the slow corner (R12, commit `70b993b`),
+  against -0.42 ns; about 400 endpoints in 36 register groups are worse than
+  -0.42 ns, led by the filter's decide stage, the release slot, the gate
+  engine's change-time compare and the `ptp_time` input
+- routing: the global route after the tree overflowed by 42,352 on the
+  placement of `b41ef80` (R11); the placement of `70b993b` overflows its trial
+  route by 4,042 and has not been routed after the tree yet
+- the clock tree reaches 3.855 ns of insertion delay and 1.420 ns of skew
+  against 3.0 and 0.6 ns (R11)
+- the design is over four times the planned size (R05, R12), so the sign-off
   size check fails
-- the first pass from the clock tree stopped at global route with an
-  overflow of 619,939 on the floorplan of R03 (R10); the floorplan of R09
-  cuts the trial route's overflow, but the wiring still needs more tracks
-  than Metal2 to Metal5 give
+- antenna repair at global route did not end within an hour (R11)
 - no routed database or GDS yet, so every layout and decks check is open
+- the gate event rule of interface section 8.1 leaves three cases unstated
+  (a gap of exactly three cycles, a carry cycle on an event already delayed
+  by the spacing, an event exactly at a multiple of 2^32 ns), and the bench
+  does not exercise them or steps of `ptp_time`
 
 ## Targets and results
 
@@ -57,14 +65,15 @@ the following table.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -3.265 ns, TNS -7,061 ns after placement, RTL of `b41ef80` | R07 |
-| hold | >= 0 | -0.630 ns after placement, before the clock tree | R07 |
-| size | 32,000 cells planned, 64,000 ceiling | 138,615 logic cells, 24,963 flops, commit `a532f28` | R07 |
-| starting utilization | 51% | 50.9% at global placement, commit `c266dd5` | R07 |
-| outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.50 mm2), 51.0% at global placement of 70b993b, not frozen | R11 |
-| frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.47 cycles | test=workload, `37c3341` |
-| gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `37c3341` |
-| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 3.853 ns, 1.302 ns on the placement of `0263ac8` | R08 |
+| core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -1.009 ns, TNS -297.9 ns after placement, commit `70b993b` | R12 |
+| hold | >= 0 | -0.506 ns after placement, before the clock tree | R12 |
+| size | 32,000 cells planned, 64,000 ceiling | 149,770 cells (29,513 flops), commit `0ab336a` | R12 |
+| starting utilization | 51% | 51.0% at global placement, commit `70b993b` | R12 |
+| outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.50 mm2), not frozen | R12 |
+| frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.51 cycles | test=workload, `e3599d4` |
+| gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `e3599d4` |
+| global route overflow | 0 | 42,352 after the tree (`b41ef80`); trial route 4,042 after placement (`70b993b`) | R11, R12 |
+| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 3.855 ns, 1.420 ns on the placement of `b41ef80` | R11 |
 | static IR drop | <= 2% per rail | not analysed | |
 
 ## Using the repository
