@@ -129,3 +129,11 @@ tree. A dash marks a figure that the run did not reach.
      - 4,042 (trial)
      - \-
      - 3,392,794
+   * - :doc:`r11_bank_row_keepout` (``70b993b``, keep-out, new outline)
+     - global route (antenna repair running at the stop)
+     - -2.915 (after the tree)
+     - -1,313.2
+     - -0.079
+     - 16,001
+     - \-
+     - 3,556,128

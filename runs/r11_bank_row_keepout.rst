@@ -115,4 +115,12 @@ the overflow moved to the band above the bank row and into the channels
 (x 1,000 to 2,500 um, y 500 to 1,250 um). Antenna checking found 822 nets in
 violation, and the run was stopped in the antenna repair. In the outline of
 R12 (51.0% at global placement) the trial route after placement overflowed
-by 4,042. The clock tree misses both of its limits.
+by 4,042. After the tree (commit ``70b993b``, WNS -2.915 ns with setup repair
+left out, hold -0.079 ns, utilization 61.7%) its global route overflowed by
+16,001 (Metal2 601, Metal3 4,173, Metal4 2,084, Metal5 9,143), against 42,352
+for the base, and 987 nets broke the antenna rule before repair.
+
+The clock tree of ``70b993b`` reaches 3.835 ns of insertion delay and
+1.302 ns of skew. Most register sinks lie between 3.0 and 3.5 ns, 72 come
+before 2.9 ns, and the bank SRAM clock pins are the latest (3.39 to 3.84 ns),
+so the trunk and H-tree themselves must get faster to meet 3.0 ns.

@@ -44,11 +44,11 @@ Open:
   against -0.42 ns; about 400 endpoints in 36 register groups are worse than
   -0.42 ns, led by the filter's decide stage, the release slot, the gate
   engine's change-time compare and the `ptp_time` input
-- routing: the global route after the tree overflowed by 42,352 on the
-  placement of `b41ef80` (R11); the placement of `70b993b` overflows its trial
-  route by 4,042 and has not been routed after the tree yet
-- the clock tree reaches 3.855 ns of insertion delay and 1.420 ns of skew
-  against 3.0 and 0.6 ns (R11)
+- routing: the global route after the tree overflows by 16,001 on commit
+  `70b993b` with the bank row keep-out, from 42,352 on `b41ef80` (R11); no
+  detailed route yet
+- the clock tree reaches 3.835 ns of insertion delay and 1.302 ns of skew
+  against 3.0 and 0.6 ns (R11, `70b993b`)
 - the design is over four times the planned size (R05, R12), so the sign-off
   size check fails
 - antenna repair at global route did not end within an hour (R11)
@@ -72,8 +72,8 @@ the following table.
 | outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.50 mm2), not frozen | R12 |
 | frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.51 cycles | test=workload, `e3599d4` |
 | gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `e3599d4` |
-| global route overflow | 0 | 42,352 after the tree (`b41ef80`); trial route 4,042 after placement (`70b993b`) | R11, R12 |
-| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 3.855 ns, 1.420 ns on the placement of `b41ef80` | R11 |
+| global route overflow | 0 | 16,001 after the tree, commit `70b993b` | R11 |
+| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 3.835 ns, 1.302 ns on the placement of `70b993b` | R11 |
 | static IR drop | <= 2% per rail | not analysed | |
 
 ## Using the repository
