@@ -111,6 +111,18 @@ module gate_engine
     return {upper[UPPER_BITS-1:24] + low_ones, upper[23:0] + 1'b1};
   endfunction
 
+  // Set when left plus one equals right, modulo the width. Bit i of the sum
+  // carries in exactly when bit i-1 of left is set and that of right is
+  // clear, so every bit is checked on its own.
+  function automatic logic plus_one_equal(logic [UPPER_BITS-1:0] left, logic [UPPER_BITS-1:0] right);
+    logic [UPPER_BITS-1:0] match;
+    match[0] = left[0] ^ right[0];
+    for (int i = 1; i < UPPER_BITS; i++) begin
+      match[i] = (left[i] ^ right[i]) == (left[i-1] & ~right[i-1]);
+    end
+    return &match;
+  endfunction
+
   // First closed slot in ring order from the head, with its start
   function automatic logic [START_BITS:0] first_close(logic [RING_SLOTS-1:0] closed, logic [RING_SLOTS-1:0] ahead,
                                                       logic [RING_SLOTS-1:0][START_BITS-1:0] starts);
@@ -136,33 +148,43 @@ module gate_engine
   // ==========================================================================
   // Four copies of now, one per group of comparators, keep the fan-out of
   // every bit low. Synthesis merges identical flops, also across the six
-  // schedulers, which would leave one copy driving the whole die, so the
-  // copies are kept. Two are held inverted and two have no reset. Those two
-  // are only read through valid slots, which come many cycles after reset.
-  (* keep *) logic [63:0]           now;
-  (* keep *) logic [63:0]           now_window_n;
-  (* keep *) logic [START_BITS-1:0] now_start;
-  (* keep *) logic [63:0]           now_gate_n;
+  // schedulers, which would leave one copy driving the whole die, so every
+  // copy has a kept block of its own. The pin goes straight to the flops,
+  // with no gate in front, because the time arrives late in the cycle. The
+  // copies without reset are only read through valid slots, which come many
+  // cycles after reset.
+  logic [63:0]           now;
   logic [63:0]           now_window;
+  logic [START_BITS-1:0] now_start;
   logic [63:0]           now_gate;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      now          <= '0;
-      now_window_n <= '1;
+      now <= '0;
     end else begin
-      now          <= ptp_time;
-      now_window_n <= ~ptp_time;
+      now <= ptp_time;
     end
   end
 
-  always_ff @(posedge clk) begin
-    now_start    <= ptp_time[START_BITS-1:0];
-    now_gate_n   <= ~ptp_time;
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now_window <= '0;
+    end else begin
+      now_window <= ptp_time;
+    end
   end
 
-  assign now_window = ~now_window_n;
-  assign now_gate   = ~now_gate_n;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    now_start <= ptp_time[START_BITS-1:0];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    now_gate <= ptp_time;
+  end
 
   // ==========================================================================
   // Change request
@@ -468,8 +490,21 @@ module gate_engine
     upper_valid    <= ~ring_filled | ~switch_carry | ~(&next_switch[31:START_BITS]);
   end
 
+  // The follow select drives every bit of next_switch, so it is a copy of
+  // the empty flag of its own.
+  logic switch_follows;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      switch_follows <= 1'b1;
+    end else begin
+      switch_follows <= ring_empty_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (ring_empty) begin
+    if (switch_follows) begin
       next_switch <= fetch_start;
     end else if (switch_carry) begin
       next_switch <= {upper_plus(next_switch[63:START_BITS], switch_low_ones), head_start};
@@ -780,25 +815,23 @@ module gate_engine
   // only used while a change is pending, which starts at least two cycles
   // after the change time is taken and has no push in those cycles. For a
   // push the upper parts are compared apart from the low part, for both
-  // carries, and the upper part plus one is compared as the upper part
-  // against the change time's upper part less one, registered a cycle
-  // after the change time.
-  logic [UPPER_BITS-1:0] change_upper_less;
-  logic                  upper_after;
-  logic                  upper_below;
-  logic                  upper_equal;
-  logic                  upper_next;
-  logic                  low_reached;
-  logic                  past_pushed;
+  // carries. Neither the list end nor the change time changes in the cycle
+  // before a push, so the upper compares are registered a cycle ahead, and
+  // the upper part plus one is matched bit by bit with no carry chain.
+  logic upper_after;
+  logic upper_below;
+  logic upper_equal;
+  logic upper_next;
+  logic low_reached;
+  logic past_pushed;
 
   always_ff @(posedge clk) begin
-    change_upper_less <= change_time[63:START_BITS] - 1'b1;
+    upper_after <= less_than(64'(change_time[63:START_BITS]), 64'(fetch_start[63:START_BITS]));
+    upper_below <= less_than(64'(fetch_start[63:START_BITS]), 64'(change_time[63:START_BITS]));
+    upper_equal <= fetch_start[63:START_BITS] == change_time[63:START_BITS];
+    upper_next  <= plus_one_equal(fetch_start[63:START_BITS], change_time[63:START_BITS]);
   end
 
-  assign upper_after = less_than(64'(change_time[63:START_BITS]), 64'(fetch_start[63:START_BITS]));
-  assign upper_below = less_than(64'(fetch_start[63:START_BITS]), 64'(change_time[63:START_BITS]));
-  assign upper_equal = fetch_start[63:START_BITS] == change_time[63:START_BITS];
-  assign upper_next  = fetch_start[63:START_BITS] == change_upper_less;
   assign low_reached = end_low[START_BITS-1:0] >= change_time[START_BITS-1:0];
   assign past_pushed = end_carry ? (~upper_below | (upper_next & low_reached))
                                  : (upper_after | (upper_equal & low_reached));
