@@ -278,6 +278,7 @@ module gate_engine
   logic [RING-1:0]                  slot_wraps;
   logic [63:0]                      next_switch;
   logic [63:0]                      fetch_start;
+  logic [START_BITS-1:0]            start_copy;
 
   logic [RING-1:0] head_after;
   logic            ring_empty;
@@ -407,7 +408,7 @@ module gate_engine
     end
   end
 
-  assign start_wraps = fetch_start[START_BITS-1:0] < last_start;
+  assign start_wraps = start_copy < last_start;
 
   logic [QUEUES-1:0] entry_gates;
   logic [1:0]        entry_operation;
@@ -417,7 +418,7 @@ module gate_engine
       if (!slot_valid[i]) begin
         slot_gates[i]     <= entry_gates;
         slot_operation[i] <= entry_operation;
-        slot_start[i]     <= fetch_start[START_BITS-1:0];
+        slot_start[i]     <= start_copy;
         slot_wraps[i]     <= start_wraps;
       end
     end
@@ -588,7 +589,7 @@ module gate_engine
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
-      close_start[q] <= close_buffered[q][START_BITS] ? close_buffered[q][START_BITS-1:0] : fetch_start[START_BITS-1:0];
+      close_start[q] <= close_buffered[q][START_BITS] ? close_buffered[q][START_BITS-1:0] : start_copy;
     end
   end
 
@@ -785,9 +786,20 @@ module gate_engine
     fetch_low_ones <= &fetch_start[START_BITS+23:START_BITS];
   end
 
+  // Kept, so that its low part is not merged with the copy below
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_start <= '1;
+    end else if (cut) begin
+      fetch_start <= change_time;
+    end else if (push) begin
+      fetch_start <= fetch_end;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       fetch_index <= '0;
       change_cut  <= 1'b0;
       window_held <= 1'b0;
@@ -796,10 +808,7 @@ module gate_engine
       window_held <= tail_window;
       start_moved <= cut | push | entry_capture;
       if (cut) begin
-        fetch_start <= change_time;
         change_cut  <= 1'b1;
-      end else if (push) begin
-        fetch_start <= fetch_end;
       end
       if (commit) begin
         fetch_index <= '0;
@@ -808,6 +817,19 @@ module gate_engine
       if (finish) begin
         fetch_index <= entry_wraps ? '0 : fetch_index + 1'b1;
       end
+    end
+  end
+
+  // The slots and the close search take the low part of the list end from
+  // a copy of their own, so that the list end compares see less load.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_copy <= '1;
+    end else if (cut) begin
+      start_copy <= change_time[START_BITS-1:0];
+    end else if (push) begin
+      start_copy <= end_low[START_BITS-1:0];
     end
   end
 
