@@ -324,22 +324,45 @@ module gate_engine
   // while the list end has not moved since, so that the push is known from
   // registers early in the cycle. A push one cycle late is covered by the
   // margin of the horizon over the longest frame.
+  //
+  // The two flags and the distance are registered apart and the time to the
+  // list end is picked after the flops, so that each compare drives one flop
+  // and not every bit of the time. The horizon flag for the time has a kept
+  // flop of its own, apart from the one for the push.
   logic                tail_passed;
   logic                tail_window;
-  logic [TTC_BITS-1:0] tail_reach;
   logic                window_held;
   logic                start_moved;
+  logic                passed_held;
+  logic                inside_held;
+  logic [TTC_BITS-1:0] tail_distance;
+  logic [TTC_BITS-1:0] tail_held;
 
   assign tail_passed = less_than(fetch_start, now_window);
   assign tail_window = before_offset(fetch_start, now_window, HORIZON_NS);
 
-  always_comb begin
-    if (tail_passed) begin
-      tail_reach = '0;
-    end else if (tail_window) begin
-      tail_reach = clamped_distance(fetch_start[START_BITS-1:0], now_window[START_BITS-1:0]);
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passed_held <= 1'b0;
+      inside_held <= 1'b0;
     end else begin
-      tail_reach = TTC_BITS'(TTC_SATURATED);
+      passed_held <= tail_passed;
+      inside_held <= tail_window;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tail_distance <= clamped_distance(fetch_start[START_BITS-1:0], now_window[START_BITS-1:0]);
+  end
+
+  always_comb begin
+    if (passed_held) begin
+      tail_held = '0;
+    end else if (inside_held) begin
+      tail_held = tail_distance;
+    end else begin
+      tail_held = TTC_BITS'(TTC_SATURATED);
     end
   end
 
@@ -360,6 +383,8 @@ module gate_engine
   assign ring_single     = slot_valid == head;
   assign ring_empty_next = flush | (~push & (pop ? ring_single : ring_empty));
 
+  // Kept, as the empty and full flags have copies of the same value below
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
@@ -602,7 +627,6 @@ module gate_engine
   // difference does not wait on the carry chain.
   logic [QUEUES-1:0]                 close_held;
   logic [QUEUES-1:0][START_BITS-1:0] close_distance;
-  logic [TTC_BITS-1:0]               tail_held;
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
@@ -622,11 +646,9 @@ module gate_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_held    <= '0;
-      tail_held     <= TTC_BITS'(TTC_SATURATED);
       close_unknown <= 1'b0;
     end else begin
       close_held    <= close_found;
-      tail_held     <= tail_reach;
       close_unknown <= lagging;
     end
   end
@@ -700,14 +722,14 @@ module gate_engine
   logic [START_BITS-1:0] entry_chunk;
   logic                  abandon;
   logic                  fetch_pushing;
-  logic                  push_ready;
+  logic                  push_armed;
+  logic                  push_move;
   logic                  finish;
 
   assign entry_chunk   = entry_duration[START_BITS-1:0];
   assign abandon       = (fetch_state == FETCH_PUSH) & change_pending & (past_change | change_due);
   assign fetch_pushing = (fetch_state == FETCH_PUSH) & ~abandon & ~change_checking;
-  assign push_ready    = fetch_pushing & entry_present & ~ring_full;
-  assign push          = push_ready & window_held & ~start_moved;
+  assign push          = push_armed & ~ring_full & window_held & ~(change_pending & change_due);
   assign finish        = fetch_pushing & (~entry_present | (push & ~entry_long));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -757,7 +779,7 @@ module gate_engine
       entry_present   <= read_to_end | (read_interval != '0);
       entry_wraps     <= read_to_end;
       entry_duration  <= read_to_end ? cycle_remaining : 32'(read_interval);
-    end else if (push && entry_long) begin
+    end else if (push_move && entry_long) begin
       entry_duration  <= entry_duration - 32'(CHUNK_NS);
     end
   end
@@ -793,11 +815,12 @@ module gate_engine
       fetch_start <= '1;
     end else if (cut) begin
       fetch_start <= change_time;
-    end else if (push) begin
+    end else if (push_move) begin
       fetch_start <= fetch_end;
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_index <= '0;
@@ -828,7 +851,7 @@ module gate_engine
       start_copy <= '1;
     end else if (cut) begin
       start_copy <= change_time[START_BITS-1:0];
-    end else if (push) begin
+    end else if (push_move) begin
       start_copy <= end_low[START_BITS-1:0];
     end
   end
@@ -858,11 +881,69 @@ module gate_engine
   assign past_pushed = end_carry ? (~upper_below | (upper_next & low_reached))
                                  : (upper_after | (upper_equal & low_reached));
 
+  logic past_reached;
+
+  assign past_reached = fetch_start >= change_time;
+
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (push_move) begin
       past_change <= past_pushed;
     end else begin
-      past_change <= cut | (fetch_start >= change_time);
+      past_change <= cut | past_reached;
+    end
+  end
+
+  // Push terms of the next cycle, registered, so that the push itself waits
+  // only on the ring, the horizon and the due flag. The flag is set only for
+  // a cycle that follows no push, cut or capture. In that cycle past_change
+  // holds the compare above, and a change can only have become pending from
+  // a request under check.
+  logic stay_pushing;
+  logic pending_next;
+
+  assign stay_pushing = (fetch_state == FETCH_PUSH) & ~abandon & ~finish & ~push & entry_present;
+  assign pending_next = change_pending | (change_checking & ~change_refused);
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_armed <= 1'b0;
+    end else begin
+      push_armed <= stay_pushing
+                  & (change_checking | ~change_request | change_pending)
+                  & ~(pending_next & past_reached);
+    end
+  end
+
+  // The list end and entry registers take the push from copies of its
+  // flops, which halves the load on each copy of the push.
+  logic armed_copy;
+  logic full_copy;
+  logic window_copy;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed_copy  <= 1'b0;
+      full_copy   <= 1'b0;
+      window_copy <= 1'b0;
+    end else begin
+      armed_copy  <= stay_pushing
+                   & (change_checking | ~change_request | change_pending)
+                   & ~(pending_next & past_reached);
+      full_copy   <= ~flush & ~pop & (ring_full | (push & (&(slot_valid | tail))));
+      window_copy <= tail_window;
+    end
+  end
+
+  assign push_move = armed_copy & ~full_copy & window_copy & ~(change_pending & change_due);
+
+  // The armed flag matches the push terms it stands for, and both pushes agree
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (push_armed == ((fetch_state == FETCH_PUSH) & entry_present & ~change_checking & ~start_moved
+                             & ~(change_pending & past_change)));
+      assert (push_move == push);
     end
   end
 
@@ -878,7 +959,7 @@ module gate_engine
   always_ff @(posedge clk) begin
     if (commit) begin
       cycle_remaining <= change_cycle_time;
-    end else if (push) begin
+    end else if (push_move) begin
       if (entry_long) begin
         cycle_remaining <= remaining_chunk;
       end else if (entry_wraps) begin
