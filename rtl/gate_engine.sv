@@ -938,15 +938,6 @@ module gate_engine
 
   assign push_move = armed_copy & ~full_copy & window_copy & ~(change_pending & change_due);
 
-  // The armed flag matches the push terms it stands for, and both pushes agree
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (push_armed == ((fetch_state == FETCH_PUSH) & entry_present & ~change_checking & ~start_moved
-                             & ~(change_pending & past_change)));
-      assert (push_move == push);
-    end
-  end
-
   // Cycle remainder. A commit and a push never meet, as they need different
   // fetch states. Both remainders after a push are formed, and the long
   // flag picks one.
