@@ -111,6 +111,18 @@ module gate_engine
     return {upper[UPPER_BITS-1:24] + low_ones, upper[23:0] + 1'b1};
   endfunction
 
+  // Set when left plus one equals right, modulo the width. Bit i of the sum
+  // carries in exactly when bit i-1 of left is set and that of right is
+  // clear, so every bit is checked on its own.
+  function automatic logic plus_one_equal(logic [UPPER_BITS-1:0] left, logic [UPPER_BITS-1:0] right);
+    logic [UPPER_BITS-1:0] match;
+    match[0] = left[0] ^ right[0];
+    for (int i = 1; i < UPPER_BITS; i++) begin
+      match[i] = (left[i] ^ right[i]) == (left[i-1] & ~right[i-1]);
+    end
+    return &match;
+  endfunction
+
   // First closed slot in ring order from the head, with its start
   function automatic logic [START_BITS:0] first_close(logic [RING_SLOTS-1:0] closed, logic [RING_SLOTS-1:0] ahead,
                                                       logic [RING_SLOTS-1:0][START_BITS-1:0] starts);
@@ -136,33 +148,43 @@ module gate_engine
   // ==========================================================================
   // Four copies of now, one per group of comparators, keep the fan-out of
   // every bit low. Synthesis merges identical flops, also across the six
-  // schedulers, which would leave one copy driving the whole die, so the
-  // copies are kept. Two are held inverted and two have no reset. Those two
-  // are only read through valid slots, which come many cycles after reset.
-  (* keep *) logic [63:0]           now;
-  (* keep *) logic [63:0]           now_window_n;
-  (* keep *) logic [START_BITS-1:0] now_start;
-  (* keep *) logic [63:0]           now_gate_n;
+  // schedulers, which would leave one copy driving the whole die, so every
+  // copy has a kept block of its own. The pin goes straight to the flops,
+  // with no gate in front, because the time arrives late in the cycle. The
+  // copies without reset are only read through valid slots, which come many
+  // cycles after reset.
+  logic [63:0]           now;
   logic [63:0]           now_window;
+  logic [START_BITS-1:0] now_start;
   logic [63:0]           now_gate;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      now          <= '0;
-      now_window_n <= '1;
+      now <= '0;
     end else begin
-      now          <= ptp_time;
-      now_window_n <= ~ptp_time;
+      now <= ptp_time;
     end
   end
 
-  always_ff @(posedge clk) begin
-    now_start    <= ptp_time[START_BITS-1:0];
-    now_gate_n   <= ~ptp_time;
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now_window <= '0;
+    end else begin
+      now_window <= ptp_time;
+    end
   end
 
-  assign now_window = ~now_window_n;
-  assign now_gate   = ~now_gate_n;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    now_start <= ptp_time[START_BITS-1:0];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    now_gate <= ptp_time;
+  end
 
   // ==========================================================================
   // Change request
@@ -256,6 +278,7 @@ module gate_engine
   logic [RING-1:0]                  slot_wraps;
   logic [63:0]                      next_switch;
   logic [63:0]                      fetch_start;
+  logic [START_BITS-1:0]            start_copy;
 
   logic [RING-1:0] head_after;
   logic            ring_empty;
@@ -301,22 +324,45 @@ module gate_engine
   // while the list end has not moved since, so that the push is known from
   // registers early in the cycle. A push one cycle late is covered by the
   // margin of the horizon over the longest frame.
+  //
+  // The two flags and the distance are registered apart and the time to the
+  // list end is picked after the flops, so that each compare drives one flop
+  // and not every bit of the time. The horizon flag for the time has a kept
+  // flop of its own, apart from the one for the push.
   logic                tail_passed;
   logic                tail_window;
-  logic [TTC_BITS-1:0] tail_reach;
   logic                window_held;
   logic                start_moved;
+  logic                passed_held;
+  logic                inside_held;
+  logic [TTC_BITS-1:0] tail_distance;
+  logic [TTC_BITS-1:0] tail_held;
 
   assign tail_passed = less_than(fetch_start, now_window);
   assign tail_window = before_offset(fetch_start, now_window, HORIZON_NS);
 
-  always_comb begin
-    if (tail_passed) begin
-      tail_reach = '0;
-    end else if (tail_window) begin
-      tail_reach = clamped_distance(fetch_start[START_BITS-1:0], now_window[START_BITS-1:0]);
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passed_held <= 1'b0;
+      inside_held <= 1'b0;
     end else begin
-      tail_reach = TTC_BITS'(TTC_SATURATED);
+      passed_held <= tail_passed;
+      inside_held <= tail_window;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tail_distance <= clamped_distance(fetch_start[START_BITS-1:0], now_window[START_BITS-1:0]);
+  end
+
+  always_comb begin
+    if (passed_held) begin
+      tail_held = '0;
+    end else if (inside_held) begin
+      tail_held = tail_distance;
+    end else begin
+      tail_held = TTC_BITS'(TTC_SATURATED);
     end
   end
 
@@ -337,6 +383,8 @@ module gate_engine
   assign ring_single     = slot_valid == head;
   assign ring_empty_next = flush | (~push & (pop ? ring_single : ring_empty));
 
+  // Kept, as the empty and full flags have copies of the same value below
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
@@ -385,7 +433,7 @@ module gate_engine
     end
   end
 
-  assign start_wraps = fetch_start[START_BITS-1:0] < last_start;
+  assign start_wraps = start_copy < last_start;
 
   logic [QUEUES-1:0] entry_gates;
   logic [1:0]        entry_operation;
@@ -395,7 +443,7 @@ module gate_engine
       if (!slot_valid[i]) begin
         slot_gates[i]     <= entry_gates;
         slot_operation[i] <= entry_operation;
-        slot_start[i]     <= fetch_start[START_BITS-1:0];
+        slot_start[i]     <= start_copy;
         slot_wraps[i]     <= start_wraps;
       end
     end
@@ -468,8 +516,21 @@ module gate_engine
     upper_valid    <= ~ring_filled | ~switch_carry | ~(&next_switch[31:START_BITS]);
   end
 
+  // The follow select drives every bit of next_switch, so it is a copy of
+  // the empty flag of its own.
+  logic switch_follows;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      switch_follows <= 1'b1;
+    end else begin
+      switch_follows <= ring_empty_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (ring_empty) begin
+    if (switch_follows) begin
       next_switch <= fetch_start;
     end else if (switch_carry) begin
       next_switch <= {upper_plus(next_switch[63:START_BITS], switch_low_ones), head_start};
@@ -553,7 +614,7 @@ module gate_engine
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
-      close_start[q] <= close_buffered[q][START_BITS] ? close_buffered[q][START_BITS-1:0] : fetch_start[START_BITS-1:0];
+      close_start[q] <= close_buffered[q][START_BITS] ? close_buffered[q][START_BITS-1:0] : start_copy;
     end
   end
 
@@ -566,7 +627,6 @@ module gate_engine
   // difference does not wait on the carry chain.
   logic [QUEUES-1:0]                 close_held;
   logic [QUEUES-1:0][START_BITS-1:0] close_distance;
-  logic [TTC_BITS-1:0]               tail_held;
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
@@ -586,11 +646,9 @@ module gate_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_held    <= '0;
-      tail_held     <= TTC_BITS'(TTC_SATURATED);
       close_unknown <= 1'b0;
     end else begin
       close_held    <= close_found;
-      tail_held     <= tail_reach;
       close_unknown <= lagging;
     end
   end
@@ -664,14 +722,14 @@ module gate_engine
   logic [START_BITS-1:0] entry_chunk;
   logic                  abandon;
   logic                  fetch_pushing;
-  logic                  push_ready;
+  logic                  push_armed;
+  logic                  push_move;
   logic                  finish;
 
   assign entry_chunk   = entry_duration[START_BITS-1:0];
   assign abandon       = (fetch_state == FETCH_PUSH) & change_pending & (past_change | change_due);
   assign fetch_pushing = (fetch_state == FETCH_PUSH) & ~abandon & ~change_checking;
-  assign push_ready    = fetch_pushing & entry_present & ~ring_full;
-  assign push          = push_ready & window_held & ~start_moved;
+  assign push          = push_armed & ~ring_full & window_held & ~(change_pending & change_due);
   assign finish        = fetch_pushing & (~entry_present | (push & ~entry_long));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -721,7 +779,7 @@ module gate_engine
       entry_present   <= read_to_end | (read_interval != '0);
       entry_wraps     <= read_to_end;
       entry_duration  <= read_to_end ? cycle_remaining : 32'(read_interval);
-    end else if (push && entry_long) begin
+    end else if (push_move && entry_long) begin
       entry_duration  <= entry_duration - 32'(CHUNK_NS);
     end
   end
@@ -750,9 +808,21 @@ module gate_engine
     fetch_low_ones <= &fetch_start[START_BITS+23:START_BITS];
   end
 
+  // Kept, so that its low part is not merged with the copy below
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_start <= '1;
+    end else if (cut) begin
+      fetch_start <= change_time;
+    end else if (push_move) begin
+      fetch_start <= fetch_end;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       fetch_index <= '0;
       change_cut  <= 1'b0;
       window_held <= 1'b0;
@@ -761,10 +831,7 @@ module gate_engine
       window_held <= tail_window;
       start_moved <= cut | push | entry_capture;
       if (cut) begin
-        fetch_start <= change_time;
         change_cut  <= 1'b1;
-      end else if (push) begin
-        fetch_start <= fetch_end;
       end
       if (commit) begin
         fetch_index <= '0;
@@ -776,40 +843,100 @@ module gate_engine
     end
   end
 
+  // The slots and the close search take the low part of the list end from
+  // a copy of their own, so that the list end compares see less load.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_copy <= '1;
+    end else if (cut) begin
+      start_copy <= change_time[START_BITS-1:0];
+    end else if (push_move) begin
+      start_copy <= end_low[START_BITS-1:0];
+    end
+  end
+
   // List end against the change time, registered with the list end. It is
   // only used while a change is pending, which starts at least two cycles
   // after the change time is taken and has no push in those cycles. For a
   // push the upper parts are compared apart from the low part, for both
-  // carries, and the upper part plus one is compared as the upper part
-  // against the change time's upper part less one, registered a cycle
-  // after the change time.
-  logic [UPPER_BITS-1:0] change_upper_less;
-  logic                  upper_after;
-  logic                  upper_below;
-  logic                  upper_equal;
-  logic                  upper_next;
-  logic                  low_reached;
-  logic                  past_pushed;
+  // carries. Neither the list end nor the change time changes in the cycle
+  // before a push, so the upper compares are registered a cycle ahead, and
+  // the upper part plus one is matched bit by bit with no carry chain.
+  logic upper_after;
+  logic upper_below;
+  logic upper_equal;
+  logic upper_next;
+  logic low_reached;
+  logic past_pushed;
 
   always_ff @(posedge clk) begin
-    change_upper_less <= change_time[63:START_BITS] - 1'b1;
+    upper_after <= less_than(64'(change_time[63:START_BITS]), 64'(fetch_start[63:START_BITS]));
+    upper_below <= less_than(64'(fetch_start[63:START_BITS]), 64'(change_time[63:START_BITS]));
+    upper_equal <= fetch_start[63:START_BITS] == change_time[63:START_BITS];
+    upper_next  <= plus_one_equal(fetch_start[63:START_BITS], change_time[63:START_BITS]);
   end
 
-  assign upper_after = less_than(64'(change_time[63:START_BITS]), 64'(fetch_start[63:START_BITS]));
-  assign upper_below = less_than(64'(fetch_start[63:START_BITS]), 64'(change_time[63:START_BITS]));
-  assign upper_equal = fetch_start[63:START_BITS] == change_time[63:START_BITS];
-  assign upper_next  = fetch_start[63:START_BITS] == change_upper_less;
   assign low_reached = end_low[START_BITS-1:0] >= change_time[START_BITS-1:0];
   assign past_pushed = end_carry ? (~upper_below | (upper_next & low_reached))
                                  : (upper_after | (upper_equal & low_reached));
 
+  logic past_reached;
+
+  assign past_reached = fetch_start >= change_time;
+
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (push_move) begin
       past_change <= past_pushed;
     end else begin
-      past_change <= cut | (fetch_start >= change_time);
+      past_change <= cut | past_reached;
     end
   end
+
+  // Push terms of the next cycle, registered, so that the push itself waits
+  // only on the ring, the horizon and the due flag. The flag is set only for
+  // a cycle that follows no push, cut or capture. In that cycle past_change
+  // holds the compare above, and a change can only have become pending from
+  // a request under check.
+  logic stay_pushing;
+  logic pending_next;
+
+  assign stay_pushing = (fetch_state == FETCH_PUSH) & ~abandon & ~finish & ~push & entry_present;
+  assign pending_next = change_pending | (change_checking & ~change_refused);
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_armed <= 1'b0;
+    end else begin
+      push_armed <= stay_pushing
+                  & (change_checking | ~change_request | change_pending)
+                  & ~(pending_next & past_reached);
+    end
+  end
+
+  // The list end and entry registers take the push from copies of its
+  // flops, which halves the load on each copy of the push.
+  logic armed_copy;
+  logic full_copy;
+  logic window_copy;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed_copy  <= 1'b0;
+      full_copy   <= 1'b0;
+      window_copy <= 1'b0;
+    end else begin
+      armed_copy  <= stay_pushing
+                   & (change_checking | ~change_request | change_pending)
+                   & ~(pending_next & past_reached);
+      full_copy   <= ~flush & ~pop & (ring_full | (push & (&(slot_valid | tail))));
+      window_copy <= tail_window;
+    end
+  end
+
+  assign push_move = armed_copy & ~full_copy & window_copy & ~(change_pending & change_due);
 
   // Cycle remainder. A commit and a push never meet, as they need different
   // fetch states. Both remainders after a push are formed, and the long
@@ -823,7 +950,7 @@ module gate_engine
   always_ff @(posedge clk) begin
     if (commit) begin
       cycle_remaining <= change_cycle_time;
-    end else if (push) begin
+    end else if (push_move) begin
       if (entry_long) begin
         cycle_remaining <= remaining_chunk;
       end else if (entry_wraps) begin
