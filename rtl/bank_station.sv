@@ -74,6 +74,7 @@ module bank_station
   logic [63:0]                     write_data;
   logic [PORTS-1:0]                issued_port;
   logic                            issued_context;
+  logic [PORTS-1:0]                pending_next;
 
   // ==========================================================================
   // Staging registers
@@ -113,8 +114,25 @@ module bank_station
   end
 
   // A word stays pending until the bank has written it, and a port has one
-  // pending word per bank, because the frame parity is kept per bank.
-  assign word_pending = staging_full | (write_port & {PORTS{write_valid}});
+  // pending word per bank, because the frame parity is kept per bank. The
+  // flag is registered from the next staging and write state, so it equals
+  // the staging and write registers exactly but leaves the station as a flop.
+  always_comb begin
+    pending_next = staging_next;
+    if (move) begin
+      pending_next = pending_next | move_grant;
+    end else if (write_valid && !write_issue) begin
+      pending_next = pending_next | write_port;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_pending <= '0;
+    end else begin
+      word_pending <= pending_next;
+    end
+  end
 
   // ==========================================================================
   // Arbitration
@@ -262,6 +280,14 @@ module bank_station
   always_ff @(posedge clk) begin
     issued_context <= |(read_grant & request_context);
     read_context   <= issued_context;
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  // The registered pending flag matches the staging and write registers
+  always_ff @(posedge clk) begin
+    assert (!rst_n || word_pending == (staging_full | (write_port & {PORTS{write_valid}})));
   end
 
 endmodule
