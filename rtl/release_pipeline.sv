@@ -53,11 +53,15 @@ module release_pipeline
   } operation_t;
 
   logic                  filter_slot_valid;
+  logic                  filter_slot_held;
+  logic                  filter_slot_next;
   operation_t            filter_slot;
+  operation_t            filter_slot_load;
   logic                  filter_take;
   logic [PORTS-1:0]      copy_slot_valid;
   logic [PORTS-1:0]      copy_take;
   logic [PORTS-1:0]      copy_blocked;
+  logic [PORTS-1:0]      copy_match;
   logic [SOURCES-1:0]    source_valid;
   logic [SOURCES-1:0]    source_grant;
   logic                  accept;
@@ -90,22 +94,40 @@ module release_pipeline
   assign filter_release_ready = ~filter_slot_valid;
   assign filter_take          = accept & source_grant[FILTER];
 
+  assign filter_slot_next = (filter_slot_valid & ~filter_take) | (filter_release_valid & ~filter_slot_valid);
+
+  always_comb begin
+    filter_slot_load = filter_slot;
+    if (~filter_slot_valid) begin
+      filter_slot_load.op    = filter_release_op;
+      filter_slot_load.first = filter_release_first_cell;
+      filter_slot_load.last  = filter_release_last_cell;
+      filter_slot_load.count = filter_release_count;
+      filter_slot_load.cells = filter_release_cells;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       filter_slot_valid <= 1'b0;
     end else begin
-      filter_slot_valid <= (filter_slot_valid & ~filter_take) | (filter_release_valid & ~filter_slot_valid);
+      filter_slot_valid <= filter_slot_next;
+    end
+  end
+
+  // A copy of the valid flag for the arbitration, so that the ready output
+  // and the slot load enable do not load it. Keep stops the merge.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_slot_held <= 1'b0;
+    end else begin
+      filter_slot_held <= filter_slot_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~filter_slot_valid) begin
-      filter_slot.op    <= filter_release_op;
-      filter_slot.first <= filter_release_first_cell;
-      filter_slot.last  <= filter_release_last_cell;
-      filter_slot.count <= filter_release_count;
-      filter_slot.cells <= filter_release_cells;
-    end
+    filter_slot <= filter_slot_load;
   end
 
   // ==========================================================================
@@ -115,6 +137,7 @@ module release_pipeline
   // parked in a slot of its own before the arbiter, the same way as the
   // filter's operation.
   operation_t [PORTS-1:0] copy_slot;
+  operation_t [PORTS-1:0] copy_slot_load;
 
   assign copy_release_ready = ~copy_slot_valid;
   assign copy_take          = {PORTS{accept}} & source_grant[PORTS-1:0];
@@ -127,16 +150,21 @@ module release_pipeline
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int p = 0; p < PORTS; p++) begin
+      copy_slot_load[p] = copy_slot[p];
       if (~copy_slot_valid[p]) begin
-        copy_slot[p].op    <= REL_COPY_DONE;
-        copy_slot[p].first <= copy_release_first_cell[p];
-        copy_slot[p].last  <= copy_release_last_cell[p];
-        copy_slot[p].count <= '0;
-        copy_slot[p].cells <= copy_release_cells[p];
+        copy_slot_load[p].op    = REL_COPY_DONE;
+        copy_slot_load[p].first = copy_release_first_cell[p];
+        copy_slot_load[p].last  = copy_release_last_cell[p];
+        copy_slot_load[p].count = '0;
+        copy_slot_load[p].cells = copy_release_cells[p];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    copy_slot <= copy_slot_load;
   end
 
   // ==========================================================================
@@ -149,15 +177,17 @@ module release_pipeline
 
   // The frame may already be enqueued while its SET_COUNT waits in the
   // slot, so a copy release of the same first cell is held back until the
-  // SET_COUNT has gone in.
-  always_comb begin
+  // SET_COUNT has gone in. The cell match is registered from the slot
+  // contents as they load, so only the valid flags are late.
+  always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      copy_blocked[p] = filter_slot_valid & (filter_slot.op == REL_SET_COUNT)
-                      & (copy_slot[p].first == filter_slot.first);
+      copy_match[p] <= (filter_slot_load.op == REL_SET_COUNT)
+                     & (copy_slot_load[p].first == filter_slot_load.first);
     end
   end
 
-  assign source_valid = {filter_slot_valid, copy_slot_valid & ~copy_blocked};
+  assign copy_blocked = {PORTS{filter_slot_held}} & copy_match;
+  assign source_valid = {filter_slot_held, copy_slot_valid & ~copy_blocked};
   assign accept_take  = accept & |source_valid;
 
   round_robin_arbiter #(
