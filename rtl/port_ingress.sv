@@ -74,6 +74,8 @@ module port_ingress
   logic                   pin_last;
   logic                   pin_user;
   logic [1:0]             skid_count;
+  logic                   skid_used;
+  logic                   skid_select;
   logic [1:0][31:0]       skid_data;
   logic [1:0][3:0]        skid_keep;
   logic [1:0]             skid_last;
@@ -245,14 +247,34 @@ module port_ingress
   // ==========================================================================
   // A pin beat that the parser cannot take at once waits here, oldest in
   // entry 0, and the parser takes entry 0 ahead of the pin register.
-  assign beat_valid = (skid_count != 2'd0) | pin_valid;
-  assign beat_data  = (skid_count != 2'd0) ? skid_data[0] : pin_data;
-  assign beat_keep  = (skid_count != 2'd0) ? skid_keep[0] : pin_keep;
-  assign beat_last  = (skid_count != 2'd0) ? skid_last[0] : pin_last;
-  assign beat_user  = (skid_count != 2'd0) ? skid_user[0] : pin_user;
+  // The non-empty flag is registered twice beside the count, one copy for
+  // the control and one for the beat multiplexer, kept apart from each other.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_used <= 1'b0;
+    end else begin
+      skid_used <= skid_count_next != 2'd0;
+    end
+  end
 
-  assign skid_pop  = beat_accept & (skid_count != 2'd0);
-  assign skid_push = pin_valid & ~(beat_accept & (skid_count == 2'd0));
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_select <= 1'b0;
+    end else begin
+      skid_select <= skid_count_next != 2'd0;
+    end
+  end
+
+  assign beat_valid = skid_used | pin_valid;
+  assign beat_data  = skid_select ? skid_data[0] : pin_data;
+  assign beat_keep  = skid_select ? skid_keep[0] : pin_keep;
+  assign beat_last  = skid_select ? skid_last[0] : pin_last;
+  assign beat_user  = skid_select ? skid_user[0] : pin_user;
+
+  assign skid_pop  = beat_accept & skid_used;
+  assign skid_push = pin_valid & ~(beat_accept & ~skid_used);
 
   always_comb begin
     skid_count_next = skid_count;
@@ -569,6 +591,11 @@ module port_ingress
   // An odd beat is accepted only when its word can form
   always_ff @(posedge clk) begin
     assert (!take_odd || form_ready);
+  end
+
+  // Both skid flags follow the count
+  always_ff @(posedge clk) begin
+    assert (!rst_n || (skid_used == (skid_count != 2'd0) && skid_select == skid_used));
   end
 
 endmodule

@@ -226,13 +226,37 @@ module stream_filter
   assign table_ready  = init_done & ~lookup_issue;
   assign table_access = table_valid & table_ready;
 
-  assign key_enable     = ~init_done | lookup_issue | (table_access & ~table_select);
-  assign key_write      = ~init_done | (table_access & table_write);
-  assign key_write_data = table_write_data & {64{init_done}};
+  // Copies of the clear flag for the STREAM_KEY pins, so that init_done
+  // itself drives only the table handshake and the output. Keep stops
+  // synthesis from merging the copies with init_done.
+  logic clear_control;
+  logic clear_data;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_control <= 1'b1;
+    end else if (clear_control) begin
+      clear_control <= (clear_index != 8'hFF);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_data <= 1'b1;
+    end else if (clear_data) begin
+      clear_data <= (clear_index != 8'hFF);
+    end
+  end
+
+  assign key_enable     = clear_control | lookup_issue | (table_access & ~table_select);
+  assign key_write      = clear_control | (table_access & table_write);
+  assign key_write_data = table_write_data & {64{~clear_data}};
   assign param_enable   = lookup_issue | (table_access & table_select);
 
   always_comb begin
-    if (!init_done) begin
+    if (clear_control) begin
       key_address = clear_index;
     end else if (lookup_issue) begin
       key_address = issue_index;
@@ -789,6 +813,14 @@ module stream_filter
       count_drop_filter[p]     = count_rx_frame[p] & (event_kind == EVENT_FILTER);
       count_drop_congestion[p] = count_rx_frame[p] & (event_kind == EVENT_CONGESTION);
     end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  // The clear flag copies follow init_done
+  always_ff @(posedge clk) begin
+    assert (!rst_n || (clear_control == !init_done && clear_data == !init_done));
   end
 
 endmodule
