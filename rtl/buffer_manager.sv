@@ -122,6 +122,9 @@ module buffer_manager
   logic [4:0]                        append_cells;
   logic                              write_port_busy;
   logic [PORTS-1:0]                  link_grant;
+  logic [PORTS-1:0]                  link_pick;
+  logic [PORTS-1:0]                  link_request;
+  logic                              link_choose;
   logic                              link_issue;
   logic [CELL_BITS-1:0]              link_issue_cell;
   logic [CELL_BITS-1:0]              link_issue_next;
@@ -341,24 +344,39 @@ module buffer_manager
   // link_turn, which keeps the next release operation back until the link
   // is written.
   assign write_port_busy = ~init_done | release_write_slot;
-  assign link_issue      = ~write_port_busy & |link_valid;
-  assign link_ready      = link_grant & {PORTS{~write_port_busy}};
+
+  // The port to link is picked a cycle ahead and held in a register, so the
+  // write address and data come from flops through one and-or level. A
+  // link is still confirmed only in the cycle it is written, which keeps
+  // every link in LINK before its frame reaches the filter and a walk.
+  assign link_issue   = ~write_port_busy & |link_pick;
+  assign link_ready   = link_pick & {PORTS{~write_port_busy}};
+  assign link_choose  = ~(|link_pick) | link_issue;
+  assign link_request = link_valid & ~link_ready;
 
   round_robin_arbiter #(
     .N (PORTS)
   ) u_link_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (link_valid),
-    .advance (link_issue),
+    .request (link_request),
+    .advance (link_choose & |link_request),
     .grant   (link_grant)
   );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_pick <= '0;
+    end else if (link_choose) begin
+      link_pick <= link_grant;
+    end
+  end
 
   always_comb begin
     link_issue_cell = '0;
     link_issue_next = '0;
     for (int p = 0; p < PORTS; p++) begin
-      if (link_grant[p]) begin
+      if (link_pick[p]) begin
         link_issue_cell = link_issue_cell | link_cell[p];
         link_issue_next = link_issue_next | link_next[p];
       end
@@ -443,6 +461,11 @@ module buffer_manager
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // A picked link is still waiting at its port
+  always_ff @(posedge clk) begin
+    assert (!rst_n || (link_pick & ~link_valid) == '0);
+  end
+
   // A read waiting at a bank in its port's slot is granted
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
