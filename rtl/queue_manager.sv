@@ -13,8 +13,7 @@ module queue_manager
   output logic                                          reserve_granted,
   input  logic                                          enqueue_valid,
   output logic                                          enqueue_ready,
-  input  logic [PORT_BITS-1:0]                          enqueue_port,
-  input  logic [QUEUE_BITS-1:0]                         enqueue_queue,
+  input  logic [PORTS-1:0][QUEUES-1:0]                  enqueue_target,
   input  logic [CELL_BITS-1:0]                          enqueue_first_cell,
   input  logic [LEN_BITS-1:0]                           enqueue_length,
   input  logic [BANK_BITS-1:0]                          enqueue_start_bank,
@@ -184,17 +183,17 @@ module queue_manager
   logic [DESC_BITS-1:0]             enqueue_tail;
   logic                             dequeue_any;
 
-  // Decoded and-or selection of the tail, so that no enqueue bit drives
-  // every tail bit on its way to the DESC write address
+  // And-or selection of the tail by the decoded target, so that no enqueue
+  // bit drives every tail bit on its way to the DESC write address
   logic [PORTS-1:0][QUEUES-1:0]     enqueue_hit;
   logic [DESC_BITS-1:0]             stored_tail;
+
+  assign enqueue_hit = enqueue_target;
 
   always_comb begin
     stored_tail = '0;
     for (int port = 0; port < PORTS; port++) begin
       for (int queue = 0; queue < QUEUES; queue++) begin
-        enqueue_hit[port][queue] = (enqueue_port == PORT_BITS'(port))
-                                 & (enqueue_queue == QUEUE_BITS'(queue));
         stored_tail = stored_tail
                     | ({DESC_BITS{enqueue_hit[port][queue]}} & tail_descriptor[port][queue]);
       end
@@ -212,8 +211,7 @@ module queue_manager
   // a head load.
   logic [PORTS-1:0][QUEUES-1:0]     tail_move;
   logic                             tail_pending;
-  logic [PORT_BITS-1:0]             tail_port;
-  logic [QUEUE_BITS-1:0]            tail_queue;
+  logic [PORTS-1:0][QUEUES-1:0]     tail_hit;
   logic [DESC_BITS-1:0]             tail_latest;
   logic                             tail_bypass;
 
@@ -228,12 +226,11 @@ module queue_manager
   end
 
   always_ff @(posedge clk) begin
-    tail_port   <= enqueue_port;
-    tail_queue  <= enqueue_queue;
+    tail_hit    <= enqueue_hit;
     tail_latest <= new_descriptor;
   end
 
-  assign tail_bypass  = tail_pending & (enqueue_port == tail_port) & (enqueue_queue == tail_queue);
+  assign tail_bypass  = tail_pending & |(enqueue_hit & tail_hit);
   assign enqueue_tail = tail_bypass ? tail_latest : stored_tail;
 
   for (genvar port = 0; port < PORTS; port++) begin : gen_tail_copy
@@ -290,12 +287,24 @@ module queue_manager
 
       logic dequeued;
       logic loaded;
+      logic load_busy;
 
       assign dequeued = dequeue_grant[port] & (dequeue_held_queue[port] == queue);
       assign loaded   = returned[port][queue];
 
+      // The head load search takes a copy of the returned flag of its own,
+      // so that the head register enables do not load it. Keep stops the merge.
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          load_busy <= 1'b0;
+        end else begin
+          load_busy <= issued[port][queue];
+        end
+      end
+
       // A queue is read once per load, so it waits while one is in flight
-      assign loading[port][queue]   = picked[port][queue] | issued[port][queue] | loaded;
+      assign loading[port][queue]   = picked[port][queue] | issued[port][queue] | load_busy;
       assign need_load[port][queue] = ~head_valid[port][queue] & ~loading[port][queue]
                                     & (next_descriptor[port][queue] != tail_descriptor[port][queue]);
 

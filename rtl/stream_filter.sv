@@ -43,8 +43,7 @@ module stream_filter
   input  logic                                reserve_granted,
   output logic                                enqueue_valid,
   input  logic                                enqueue_ready,
-  output logic [PORT_BITS-1:0]                enqueue_port,
-  output logic [QUEUE_BITS-1:0]               enqueue_queue,
+  output logic [PORTS-1:0][QUEUES-1:0]        enqueue_target,
   output logic [CELL_BITS-1:0]                enqueue_first_cell,
   output logic [LEN_BITS-1:0]                 enqueue_length,
   output logic [BANK_BITS-1:0]                enqueue_start_bank,
@@ -199,6 +198,7 @@ module stream_filter
   logic                               enqueue_last;
   logic                               enqueue_move;
   logic [5:0]                         enqueue_mask;
+  logic [QUEUE_BITS-1:0]              enqueue_queue;
 
   // Counter events
   logic                               event_valid;
@@ -698,9 +698,10 @@ module stream_filter
   assign enqueue_last = enqueue_take & ((enqueue_mask & (enqueue_mask - 6'd1)) == '0);
   assign enqueue_move = (decide_state == DECIDE_WAIT) & release_free & (~enqueue_valid | enqueue_last);
 
-  // The port of the next enqueue is a register of its own, loaded with the
-  // lowest port of the mask that the mask register takes, so that the queue
-  // manager's tail decode starts from flops.
+  // The port and queue of the next enqueue are held decoded in a register
+  // of their own, loaded with the lowest port of the mask that the mask
+  // register takes, so that the queue manager's tail selection starts from
+  // flops without a decode.
   logic [5:0]           enqueue_rest;
   logic [PORT_BITS-1:0] move_port;
   logic [PORT_BITS-1:0] rest_port;
@@ -721,10 +722,14 @@ module stream_filter
   end
 
   always_ff @(posedge clk) begin
-    if (enqueue_move) begin
-      enqueue_port <= move_port;
-    end else if (enqueue_take) begin
-      enqueue_port <= rest_port;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        if (enqueue_move) begin
+          enqueue_target[p][q] <= (move_port == PORT_BITS'(p)) & (decide_queue == QUEUE_BITS'(q));
+        end else if (enqueue_take) begin
+          enqueue_target[p][q] <= (rest_port == PORT_BITS'(p)) & (enqueue_queue == QUEUE_BITS'(q));
+        end
+      end
     end
   end
 
