@@ -78,8 +78,7 @@ module release_pipeline
   operation_t            read_op;
   logic                  update_valid;
   operation_t            update_op;
-  logic                  forward_valid;
-  logic [CELL_BITS-1:0]  forward_cell;
+  logic                  forward_hit;
   logic [11:0]           forward_word;
   logic [11:0]           link_word;
   logic [CELL_BITS-1:0]  next_cell;
@@ -258,9 +257,10 @@ module release_pipeline
   // ==========================================================================
   // The capture register misses a write-back made at the edge after the read,
   // so the previous write-back is forwarded to the operation right behind it.
-  // A gap of one cycle is covered by the forwarding in the LINK wrapper.
-  assign link_word       = (forward_valid & (forward_cell == update_op.first)) ? forward_word
-                                                                               : link_read_word[11:0];
+  // A gap of one cycle is covered by the forwarding in the LINK wrapper. The
+  // cell compare is made a stage early, against the operation in the read
+  // stage, so that only the registered hit is left in front of the counts.
+  assign link_word       = forward_hit ? forward_word : link_read_word[11:0];
   assign next_cell       = link_word[CELL_BITS-1:0];
   assign reference_count = link_word[11:9];
 
@@ -300,14 +300,13 @@ module release_pipeline
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      forward_valid <= 1'b0;
+      forward_hit <= 1'b0;
     end else begin
-      forward_valid <= writeback_valid;
+      forward_hit <= writeback_valid & (writeback_cell == read_op.first);
     end
   end
 
   always_ff @(posedge clk) begin
-    forward_cell <= writeback_cell;
     forward_word <= writeback_word[11:0];
   end
 
