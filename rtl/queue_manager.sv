@@ -13,7 +13,8 @@ module queue_manager
   output logic                                          reserve_granted,
   input  logic                                          enqueue_valid,
   output logic                                          enqueue_ready,
-  input  logic [PORTS-1:0][QUEUES-1:0]                  enqueue_target,
+  input  logic [PORTS-1:0]                              enqueue_port,
+  input  logic [QUEUES-1:0]                             enqueue_queue,
   input  logic [CELL_BITS-1:0]                          enqueue_first_cell,
   input  logic [LEN_BITS-1:0]                           enqueue_length,
   input  logic [BANK_BITS-1:0]                          enqueue_start_bank,
@@ -183,17 +184,16 @@ module queue_manager
   logic [DESC_BITS-1:0]             enqueue_tail;
   logic                             dequeue_any;
 
-  // And-or selection of the tail by the decoded target, so that no enqueue
-  // bit drives every tail bit on its way to the DESC write address
+  // And-or selection of the tail by the one-hot port and queue, so that no
+  // enqueue bit drives every tail bit on its way to the DESC write address
   logic [PORTS-1:0][QUEUES-1:0]     enqueue_hit;
   logic [DESC_BITS-1:0]             stored_tail;
-
-  assign enqueue_hit = enqueue_target;
 
   always_comb begin
     stored_tail = '0;
     for (int port = 0; port < PORTS; port++) begin
       for (int queue = 0; queue < QUEUES; queue++) begin
+        enqueue_hit[port][queue] = enqueue_port[port] & enqueue_queue[queue];
         stored_tail = stored_tail
                     | ({DESC_BITS{enqueue_hit[port][queue]}} & tail_descriptor[port][queue]);
       end
@@ -211,7 +211,8 @@ module queue_manager
   // a head load.
   logic [PORTS-1:0][QUEUES-1:0]     tail_move;
   logic                             tail_pending;
-  logic [PORTS-1:0][QUEUES-1:0]     tail_hit;
+  logic [PORTS-1:0]                 tail_port;
+  logic [QUEUES-1:0]                tail_queue;
   logic [DESC_BITS-1:0]             tail_latest;
   logic                             tail_bypass;
 
@@ -226,11 +227,12 @@ module queue_manager
   end
 
   always_ff @(posedge clk) begin
-    tail_hit    <= enqueue_hit;
+    tail_port   <= enqueue_port;
+    tail_queue  <= enqueue_queue;
     tail_latest <= new_descriptor;
   end
 
-  assign tail_bypass  = tail_pending & |(enqueue_hit & tail_hit);
+  assign tail_bypass  = tail_pending & |(enqueue_port & tail_port) & |(enqueue_queue & tail_queue);
   assign enqueue_tail = tail_bypass ? tail_latest : stored_tail;
 
   for (genvar port = 0; port < PORTS; port++) begin : gen_tail_copy

@@ -43,7 +43,8 @@ module stream_filter
   input  logic                                reserve_granted,
   output logic                                enqueue_valid,
   input  logic                                enqueue_ready,
-  output logic [PORTS-1:0][QUEUES-1:0]        enqueue_target,
+  output logic [PORTS-1:0]                    enqueue_port,
+  output logic [QUEUES-1:0]                   enqueue_queue,
   output logic [CELL_BITS-1:0]                enqueue_first_cell,
   output logic [LEN_BITS-1:0]                 enqueue_length,
   output logic [BANK_BITS-1:0]                enqueue_start_bank,
@@ -198,7 +199,6 @@ module stream_filter
   logic                               enqueue_last;
   logic                               enqueue_move;
   logic [5:0]                         enqueue_mask;
-  logic [QUEUE_BITS-1:0]              enqueue_queue;
 
   // Counter events
   logic                               event_valid;
@@ -698,45 +698,26 @@ module stream_filter
   assign enqueue_last = enqueue_take & ((enqueue_mask & (enqueue_mask - 6'd1)) == '0);
   assign enqueue_move = (decide_state == DECIDE_WAIT) & release_free & (~enqueue_valid | enqueue_last);
 
-  // The port and queue of the next enqueue are held decoded in a register
-  // of their own, loaded with the lowest port of the mask that the mask
-  // register takes, so that the queue manager's tail selection starts from
-  // flops without a decode.
-  logic [5:0]           enqueue_rest;
-  logic [PORT_BITS-1:0] move_port;
-  logic [PORT_BITS-1:0] rest_port;
+  // The port and queue of the next enqueue are held one-hot in registers of
+  // their own, the port loaded with the lowest port of the mask that the
+  // mask register takes, so that the queue manager's tail selection starts
+  // from flops without a decode.
+  logic [5:0] enqueue_rest;
 
   assign enqueue_rest = enqueue_mask & (enqueue_mask - 6'd1);
 
-  always_comb begin
-    move_port = '0;
-    rest_port = '0;
-    for (int p = PORTS - 1; p >= 0; p--) begin
-      if (decide_mask[p]) begin
-        move_port = PORT_BITS'(p);
-      end
-      if (enqueue_rest[p]) begin
-        rest_port = PORT_BITS'(p);
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      for (int q = 0; q < QUEUES; q++) begin
-        if (enqueue_move) begin
-          enqueue_target[p][q] <= (move_port == PORT_BITS'(p)) & (decide_queue == QUEUE_BITS'(q));
-        end else if (enqueue_take) begin
-          enqueue_target[p][q] <= (rest_port == PORT_BITS'(p)) & (enqueue_queue == QUEUE_BITS'(q));
-        end
-      end
+    if (enqueue_move) begin
+      enqueue_port <= decide_mask & (~decide_mask + 6'd1);
+    end else if (enqueue_take) begin
+      enqueue_port <= enqueue_rest & (~enqueue_rest + 6'd1);
     end
   end
 
   always_ff @(posedge clk) begin
     if (enqueue_move) begin
       enqueue_mask       <= decide_mask;
-      enqueue_queue      <= decide_queue;
+      enqueue_queue      <= QUEUES'(1) << decide_queue;
       enqueue_first_cell <= release_first_cell;
       enqueue_length     <= decide_length;
       enqueue_start_bank <= decide_start_bank;

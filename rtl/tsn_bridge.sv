@@ -367,7 +367,8 @@ module tsn_bridge #(
   logic                  reserve_granted;
   logic                  enqueue_valid;
   logic                  enqueue_ready;
-  logic [PORTS-1:0][QUEUES-1:0] enqueue_target;
+  logic [PORTS-1:0]      enqueue_port;
+  logic [QUEUES-1:0]     enqueue_queue;
   logic [CELL_BITS-1:0]  enqueue_first_cell;
   logic [LEN_BITS-1:0]   enqueue_length;
   logic [BANK_BITS-1:0]  enqueue_start_bank;
@@ -655,7 +656,8 @@ module tsn_bridge #(
     .reserve_granted       (reserve_granted),
     .enqueue_valid         (enqueue_valid),
     .enqueue_ready         (enqueue_ready),
-    .enqueue_target        (enqueue_target),
+    .enqueue_port          (enqueue_port),
+    .enqueue_queue         (enqueue_queue),
     .enqueue_first_cell    (enqueue_first_cell),
     .enqueue_length        (enqueue_length),
     .enqueue_start_bank    (enqueue_start_bank),
@@ -689,7 +691,8 @@ module tsn_bridge #(
     .reserve_granted    (reserve_granted),
     .enqueue_valid      (enqueue_valid),
     .enqueue_ready      (enqueue_ready),
-    .enqueue_target     (enqueue_target),
+    .enqueue_port       (enqueue_port),
+    .enqueue_queue      (enqueue_queue),
     .enqueue_first_cell (enqueue_first_cell),
     .enqueue_length     (enqueue_length),
     .enqueue_start_bank (enqueue_start_bank),
