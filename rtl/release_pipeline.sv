@@ -53,11 +53,15 @@ module release_pipeline
   } operation_t;
 
   logic                  filter_slot_valid;
+  logic                  filter_slot_held;
+  logic                  filter_slot_next;
   operation_t            filter_slot;
+  operation_t            filter_slot_load;
   logic                  filter_take;
   logic [PORTS-1:0]      copy_slot_valid;
   logic [PORTS-1:0]      copy_take;
   logic [PORTS-1:0]      copy_blocked;
+  logic [PORTS-1:0]      copy_match;
   logic [SOURCES-1:0]    source_valid;
   logic [SOURCES-1:0]    source_grant;
   logic                  accept;
@@ -74,8 +78,7 @@ module release_pipeline
   operation_t            read_op;
   logic                  update_valid;
   operation_t            update_op;
-  logic                  forward_valid;
-  logic [CELL_BITS-1:0]  forward_cell;
+  logic                  forward_hit;
   logic [11:0]           forward_word;
   logic [11:0]           link_word;
   logic [CELL_BITS-1:0]  next_cell;
@@ -90,22 +93,40 @@ module release_pipeline
   assign filter_release_ready = ~filter_slot_valid;
   assign filter_take          = accept & source_grant[FILTER];
 
+  assign filter_slot_next = (filter_slot_valid & ~filter_take) | (filter_release_valid & ~filter_slot_valid);
+
+  always_comb begin
+    filter_slot_load = filter_slot;
+    if (~filter_slot_valid) begin
+      filter_slot_load.op    = filter_release_op;
+      filter_slot_load.first = filter_release_first_cell;
+      filter_slot_load.last  = filter_release_last_cell;
+      filter_slot_load.count = filter_release_count;
+      filter_slot_load.cells = filter_release_cells;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       filter_slot_valid <= 1'b0;
     end else begin
-      filter_slot_valid <= (filter_slot_valid & ~filter_take) | (filter_release_valid & ~filter_slot_valid);
+      filter_slot_valid <= filter_slot_next;
+    end
+  end
+
+  // A copy of the valid flag for the arbitration, so that the ready output
+  // and the slot load enable do not load it. Keep stops the merge.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_slot_held <= 1'b0;
+    end else begin
+      filter_slot_held <= filter_slot_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~filter_slot_valid) begin
-      filter_slot.op    <= filter_release_op;
-      filter_slot.first <= filter_release_first_cell;
-      filter_slot.last  <= filter_release_last_cell;
-      filter_slot.count <= filter_release_count;
-      filter_slot.cells <= filter_release_cells;
-    end
+    filter_slot <= filter_slot_load;
   end
 
   // ==========================================================================
@@ -115,6 +136,7 @@ module release_pipeline
   // parked in a slot of its own before the arbiter, the same way as the
   // filter's operation.
   operation_t [PORTS-1:0] copy_slot;
+  operation_t [PORTS-1:0] copy_slot_load;
 
   assign copy_release_ready = ~copy_slot_valid;
   assign copy_take          = {PORTS{accept}} & source_grant[PORTS-1:0];
@@ -127,16 +149,21 @@ module release_pipeline
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int p = 0; p < PORTS; p++) begin
+      copy_slot_load[p] = copy_slot[p];
       if (~copy_slot_valid[p]) begin
-        copy_slot[p].op    <= REL_COPY_DONE;
-        copy_slot[p].first <= copy_release_first_cell[p];
-        copy_slot[p].last  <= copy_release_last_cell[p];
-        copy_slot[p].count <= '0;
-        copy_slot[p].cells <= copy_release_cells[p];
+        copy_slot_load[p].op    = REL_COPY_DONE;
+        copy_slot_load[p].first = copy_release_first_cell[p];
+        copy_slot_load[p].last  = copy_release_last_cell[p];
+        copy_slot_load[p].count = '0;
+        copy_slot_load[p].cells = copy_release_cells[p];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    copy_slot <= copy_slot_load;
   end
 
   // ==========================================================================
@@ -149,15 +176,17 @@ module release_pipeline
 
   // The frame may already be enqueued while its SET_COUNT waits in the
   // slot, so a copy release of the same first cell is held back until the
-  // SET_COUNT has gone in.
-  always_comb begin
+  // SET_COUNT has gone in. The cell match is registered from the slot
+  // contents as they load, so only the valid flags are late.
+  always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      copy_blocked[p] = filter_slot_valid & (filter_slot.op == REL_SET_COUNT)
-                      & (copy_slot[p].first == filter_slot.first);
+      copy_match[p] <= (filter_slot_load.op == REL_SET_COUNT)
+                     & (copy_slot_load[p].first == filter_slot_load.first);
     end
   end
 
-  assign source_valid = {filter_slot_valid, copy_slot_valid & ~copy_blocked};
+  assign copy_blocked = {PORTS{filter_slot_held}} & copy_match;
+  assign source_valid = {filter_slot_held, copy_slot_valid & ~copy_blocked};
   assign accept_take  = accept & |source_valid;
 
   round_robin_arbiter #(
@@ -228,9 +257,10 @@ module release_pipeline
   // ==========================================================================
   // The capture register misses a write-back made at the edge after the read,
   // so the previous write-back is forwarded to the operation right behind it.
-  // A gap of one cycle is covered by the forwarding in the LINK wrapper.
-  assign link_word       = (forward_valid & (forward_cell == update_op.first)) ? forward_word
-                                                                               : link_read_word[11:0];
+  // A gap of one cycle is covered by the forwarding in the LINK wrapper. The
+  // cell compare is made a stage early, against the operation in the read
+  // stage, so that only the registered hit is left in front of the counts.
+  assign link_word       = forward_hit ? forward_word : link_read_word[11:0];
   assign next_cell       = link_word[CELL_BITS-1:0];
   assign reference_count = link_word[11:9];
 
@@ -270,14 +300,13 @@ module release_pipeline
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      forward_valid <= 1'b0;
+      forward_hit <= 1'b0;
     end else begin
-      forward_valid <= writeback_valid;
+      forward_hit <= writeback_valid & (writeback_cell == read_op.first);
     end
   end
 
   always_ff @(posedge clk) begin
-    forward_cell <= writeback_cell;
     forward_word <= writeback_word[11:0];
   end
 

@@ -43,8 +43,8 @@ module stream_filter
   input  logic                                reserve_granted,
   output logic                                enqueue_valid,
   input  logic                                enqueue_ready,
-  output logic [PORT_BITS-1:0]                enqueue_port,
-  output logic [QUEUE_BITS-1:0]               enqueue_queue,
+  output logic [PORTS-1:0]                    enqueue_port,
+  output logic [QUEUES-1:0]                   enqueue_queue,
   output logic [CELL_BITS-1:0]                enqueue_first_cell,
   output logic [LEN_BITS-1:0]                 enqueue_length,
   output logic [BANK_BITS-1:0]                enqueue_start_bank,
@@ -226,13 +226,37 @@ module stream_filter
   assign table_ready  = init_done & ~lookup_issue;
   assign table_access = table_valid & table_ready;
 
-  assign key_enable     = ~init_done | lookup_issue | (table_access & ~table_select);
-  assign key_write      = ~init_done | (table_access & table_write);
-  assign key_write_data = table_write_data & {64{init_done}};
+  // Copies of the clear flag for the STREAM_KEY pins, so that init_done
+  // itself drives only the table handshake and the output. Keep stops
+  // synthesis from merging the copies with init_done.
+  logic clear_control;
+  logic clear_data;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_control <= 1'b1;
+    end else if (clear_control) begin
+      clear_control <= (clear_index != 8'hFF);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_data <= 1'b1;
+    end else if (clear_data) begin
+      clear_data <= (clear_index != 8'hFF);
+    end
+  end
+
+  assign key_enable     = clear_control | lookup_issue | (table_access & ~table_select);
+  assign key_write      = clear_control | (table_access & table_write);
+  assign key_write_data = table_write_data & {64{~clear_data}};
   assign param_enable   = lookup_issue | (table_access & table_select);
 
   always_comb begin
-    if (!init_done) begin
+    if (clear_control) begin
       key_address = clear_index;
     end else if (lookup_issue) begin
       key_address = issue_index;
@@ -674,40 +698,26 @@ module stream_filter
   assign enqueue_last = enqueue_take & ((enqueue_mask & (enqueue_mask - 6'd1)) == '0);
   assign enqueue_move = (decide_state == DECIDE_WAIT) & release_free & (~enqueue_valid | enqueue_last);
 
-  // The port of the next enqueue is a register of its own, loaded with the
-  // lowest port of the mask that the mask register takes, so that the queue
-  // manager's tail decode starts from flops.
-  logic [5:0]           enqueue_rest;
-  logic [PORT_BITS-1:0] move_port;
-  logic [PORT_BITS-1:0] rest_port;
+  // The port and queue of the next enqueue are held one-hot in registers of
+  // their own, the port loaded with the lowest port of the mask that the
+  // mask register takes, so that the queue manager's tail selection starts
+  // from flops without a decode.
+  logic [5:0] enqueue_rest;
 
   assign enqueue_rest = enqueue_mask & (enqueue_mask - 6'd1);
 
-  always_comb begin
-    move_port = '0;
-    rest_port = '0;
-    for (int p = PORTS - 1; p >= 0; p--) begin
-      if (decide_mask[p]) begin
-        move_port = PORT_BITS'(p);
-      end
-      if (enqueue_rest[p]) begin
-        rest_port = PORT_BITS'(p);
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (enqueue_move) begin
-      enqueue_port <= move_port;
+      enqueue_port <= decide_mask & (~decide_mask + 6'd1);
     end else if (enqueue_take) begin
-      enqueue_port <= rest_port;
+      enqueue_port <= enqueue_rest & (~enqueue_rest + 6'd1);
     end
   end
 
   always_ff @(posedge clk) begin
     if (enqueue_move) begin
       enqueue_mask       <= decide_mask;
-      enqueue_queue      <= decide_queue;
+      enqueue_queue      <= QUEUES'(1) << decide_queue;
       enqueue_first_cell <= release_first_cell;
       enqueue_length     <= decide_length;
       enqueue_start_bank <= decide_start_bank;
@@ -789,6 +799,14 @@ module stream_filter
       count_drop_filter[p]     = count_rx_frame[p] & (event_kind == EVENT_FILTER);
       count_drop_congestion[p] = count_rx_frame[p] & (event_kind == EVENT_CONGESTION);
     end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  // The clear flag copies follow init_done
+  always_ff @(posedge clk) begin
+    assert (!rst_n || (clear_control == !init_done && clear_data == !init_done));
   end
 
 endmodule

@@ -367,8 +367,8 @@ module tsn_bridge #(
   logic                  reserve_granted;
   logic                  enqueue_valid;
   logic                  enqueue_ready;
-  logic [PORT_BITS-1:0]  enqueue_port;
-  logic [QUEUE_BITS-1:0] enqueue_queue;
+  logic [PORTS-1:0]      enqueue_port;
+  logic [QUEUES-1:0]     enqueue_queue;
   logic [CELL_BITS-1:0]  enqueue_first_cell;
   logic [LEN_BITS-1:0]   enqueue_length;
   logic [BANK_BITS-1:0]  enqueue_start_bank;
