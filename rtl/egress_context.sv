@@ -34,11 +34,13 @@ module egress_context
   output logic [BANK_BITS-1:0]    read_bank,
   output logic [CELL_BITS-1:0]    read_cell,
   input  logic                    read_accept,
+  output logic                    continue_request,
+  input  logic                    continue_accept,
   input  logic                    data_valid,
   input  logic [63:0]             data,
   input  logic                    slot_mode,
   input  logic [BANKS-1:0]        slot_owned,
-  input  logic                    own_waiting,
+  input  logic                    request_held,
   output logic                    active,
   output logic                    at_pins,
 
@@ -50,7 +52,8 @@ module egress_context
   input  logic [CELL_BITS-1:0]    walk_next,
 
   // Beats
-  output logic                    beat_ready,
+  output logic                    beat_ready_waiting,
+  output logic                    beat_ready_granted,
   output logic [31:0]             beat_data,
   output logic [3:0]              beat_keep,
   output logic                    beat_last,
@@ -151,10 +154,16 @@ module egress_context
   assign read_bank    = current_bank;
   assign read_cell    = current_cell;
 
+  // A context is never selected while reading, so at a start only the new
+  // frame requests. Without a start the request comes from flops alone, and
+  // its grant (continue_accept) keeps the head fields off the cell move.
+  assign continue_request = reading & cell_valid & ~outstanding[2]
+                          & ~((words_left == WORD_BITS'(1)) & record_busy)
+                          & (~slot_mode | slot_owned[bank]);
+
   assign words_after = read_accept ? current_left - WORD_BITS'(1) : current_left;
   assign walk_after  = read_accept ? (words_left > WORD_BITS'(9)) : (words_left > WORD_BITS'(8));
-  // No cell is left at a start, whose offset is 0
-  assign leave_cell  = read_accept & ~start & (word_offset == 3'd7) & (words_left != WORD_BITS'(1));
+  assign leave_cell  = continue_accept & (word_offset == 3'd7) & (words_left != WORD_BITS'(1));
   assign move_cell   = next_valid & (leave_cell | (reading & ~cell_valid));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -310,29 +319,40 @@ module egress_context
   // A frame starts only with two of its words at hand, counting the one
   // arriving now, and with its first four reads granted. Every later read
   // then has the time of four words on the line to come back.
+  // The last of those reads may be granted in this very cycle, which is
+  // known only from the late read_ready. Both outcomes are given, and the
+  // port selects with read_ready.
   logic word_at_hand;
   logic two_at_hand;
-  logic reads_granted;
+  logic start_waiting;
+  logic start_granted;
+  logic word_end;
 
-  assign word_at_hand  = (stored != 3'd0) | data_valid;
-  assign two_at_hand   = (stored[2:1] != 2'd0) | ((stored != 3'd0) & data_valid);
-  assign reads_granted = outstanding[2] & ~own_waiting;
-  assign start_ready   = beat_high | ~frame_start | (two_at_hand & reads_granted);
-  assign beat_ready    = word_at_hand & start_ready;
-  assign at_pins       = beat_high | ~frame_start;
-  assign word_done   = beat_take & (beat_high | beat_last);
+  assign word_at_hand       = (stored != 3'd0) | data_valid;
+  assign two_at_hand        = (stored[2:1] != 2'd0) | ((stored != 3'd0) & data_valid);
+  assign start_granted      = beat_high | ~frame_start | (two_at_hand & outstanding[2]);
+  assign start_waiting      = beat_high | ~frame_start | (two_at_hand & outstanding[2] & ~request_held);
+  assign beat_ready_waiting = word_at_hand & start_waiting;
+  assign beat_ready_granted = word_at_hand & start_granted;
+  assign at_pins            = beat_high | ~frame_start;
+  assign word_end           = beat_high | beat_last;
+  assign word_done          = beat_take & word_end;
 
-  // Both outcomes of a drain are formed ahead, so word_done, which follows
-  // tx_tready within the cycle, only selects between them
-  logic [2:0] stored_kept;
-  logic [2:0] stored_drained;
-  logic [2:0] outstanding_kept;
-  logic [2:0] outstanding_drained;
+  // Every outcome of a take and a read is formed ahead, so beat_take, which
+  // follows tx_tready and read_ready, and read_accept only select at the
+  // flops. Keep stops synthesis from folding the late selects back into
+  // the adders.
+  (* keep *) logic [2:0] stored_kept;
+  (* keep *) logic [2:0] stored_taken;
+  (* keep *) logic [2:0] outstanding_up;
+  (* keep *) logic [2:0] outstanding_taken_idle;
+  (* keep *) logic [2:0] outstanding_taken_read;
 
-  assign stored_kept         = data_valid ? stored + 3'd1 : stored;
-  assign stored_drained      = data_valid ? stored : stored - 3'd1;
-  assign outstanding_kept    = read_accept ? outstanding + 3'd1 : outstanding;
-  assign outstanding_drained = read_accept ? outstanding : outstanding - 3'd1;
+  assign stored_kept            = data_valid ? stored + 3'd1 : stored;
+  assign stored_taken           = word_end ? (data_valid ? stored : stored - 3'd1) : stored_kept;
+  assign outstanding_up         = outstanding + 3'd1;
+  assign outstanding_taken_idle = word_end ? outstanding - 3'd1 : outstanding;
+  assign outstanding_taken_read = word_end ? outstanding : outstanding_up;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -346,8 +366,12 @@ module egress_context
       if (data_valid) begin
         fill_pointer <= fill_pointer + 1'b1;
       end
-      stored      <= word_done ? stored_drained : stored_kept;
-      outstanding <= word_done ? outstanding_drained : outstanding_kept;
+      stored <= beat_take ? stored_taken : stored_kept;
+      if (beat_take) begin
+        outstanding <= read_accept ? outstanding_taken_read : outstanding_taken_idle;
+      end else if (read_accept) begin
+        outstanding <= outstanding_up;
+      end
       if (beat_take) begin
         beat_high <= ~beat_high & ~beat_last;
       end
@@ -460,6 +484,14 @@ module egress_context
     if (previous_transmitting) begin
       queue_transmitting[previous_queue] = 1'b1;
     end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  // The cell move relies on no start while a frame is read
+  always_ff @(posedge clk) begin
+    assert (!(start && reading));
   end
 
 endmodule

@@ -177,6 +177,10 @@ module port_egress
   logic [1:0]                  walk_accept;
   logic [1:0]                  walk_result;
   logic [1:0]                  beat_ready;
+  logic [1:0]                  beat_ready_waiting;
+  logic [1:0]                  beat_ready_granted;
+  logic [1:0]                  continue_request;
+  logic [1:0]                  continue_accept;
   logic [1:0][31:0]            beat_data;
   logic [1:0][3:0]             beat_keep;
   logic [1:0]                  beat_last;
@@ -189,7 +193,7 @@ module port_egress
   logic [1:0]                  release_accept;
   logic [1:0]                  active;
   logic [1:0]                  at_pins;
-  logic [1:0]                  own_waiting;
+  logic [1:0]                  request_held;
 
   for (genvar c = 0; c < 2; c++) begin : gen_context
 
@@ -220,11 +224,13 @@ module port_egress
       .read_bank          (request_bank[c]),
       .read_cell          (request_cell[c]),
       .read_accept        (read_accept[c]),
+      .continue_request   (continue_request[c]),
+      .continue_accept    (continue_accept[c]),
       .data_valid         (data_valid[c]),
       .data               (read_data),
       .slot_mode          (active[1-c]),
       .slot_owned         (read_slot),
-      .own_waiting        (own_waiting[c]),
+      .request_held       (request_held[c]),
       .active             (active[c]),
       .at_pins            (at_pins[c]),
       .walk_request       (walk_request[c]),
@@ -232,7 +238,8 @@ module port_egress
       .walk_accept        (walk_accept[c]),
       .walk_done          (walk_result[c]),
       .walk_next          (walk_next),
-      .beat_ready         (beat_ready[c]),
+      .beat_ready_waiting (beat_ready_waiting[c]),
+      .beat_ready_granted (beat_ready_granted[c]),
       .beat_data          (beat_data[c]),
       .beat_keep          (beat_keep[c]),
       .beat_last          (beat_last[c]),
@@ -320,9 +327,20 @@ module port_egress
     end
   end
 
-  // A read granted in this cycle no longer counts as waiting
-  assign own_waiting[EXPRESS]     = request_waiting & waiting_context & ~read_ready;
-  assign own_waiting[PREEMPTABLE] = request_waiting & ~waiting_context & ~read_ready;
+  // The same choice between requests made without a start, which drives
+  // only flops, so the late read_ready is one gate from the cell move
+  logic continue_context;
+
+  assign continue_context = continue_request[EXPRESS]
+                          & ~(at_pins[PREEMPTABLE] & ~at_pins[EXPRESS] & continue_request[PREEMPTABLE]);
+  assign continue_accept[EXPRESS]     = read_ready & continue_context;
+  assign continue_accept[PREEMPTABLE] = read_ready & continue_request[PREEMPTABLE] & ~continue_context;
+
+  // A read granted in this cycle no longer counts as waiting, so read_ready
+  // picks between the two beat ready outcomes of each context
+  assign request_held[EXPRESS]     = request_waiting & waiting_context;
+  assign request_held[PREEMPTABLE] = request_waiting & ~waiting_context;
+  assign beat_ready                = read_ready ? beat_ready_granted : beat_ready_waiting;
 
   assign walk_valid   = |walk_request;
   assign walk_context = walk_request[EXPRESS];
