@@ -177,8 +177,8 @@ module port_egress
   logic [1:0]                  walk_accept;
   logic [1:0]                  walk_result;
   logic [1:0]                  beat_ready;
-  logic [1:0]                  beat_ready_waiting;
-  logic [1:0]                  beat_ready_granted;
+  (* keep *) logic [1:0]       beat_ready_waiting;
+  (* keep *) logic [1:0]       beat_ready_granted;
   logic [1:0]                  continue_request;
   logic [1:0]                  continue_accept;
   logic [1:0][31:0]            beat_data;
@@ -337,7 +337,8 @@ module port_egress
   assign continue_accept[PREEMPTABLE] = read_ready & continue_request[PREEMPTABLE] & ~continue_context;
 
   // A read granted in this cycle no longer counts as waiting, so read_ready
-  // picks between the two beat ready outcomes of each context
+  // picks between the two beat ready outcomes of each context. Both are
+  // kept, which holds that pick next to the transmit multiplexer.
   assign request_held[EXPRESS]     = request_waiting & waiting_context;
   assign request_held[PREEMPTABLE] = request_waiting & ~waiting_context;
   assign beat_ready                = read_ready ? beat_ready_granted : beat_ready_waiting;
