@@ -127,6 +127,8 @@ set routability_driven     1
 set setup_margin_ns        0.0
 set max_buffer_percent     20
 set max_utilization        0.80
+set capture_offset_um      12.0
+set capture_column_um      8.0
 
 # The fanout limit of 8 makes repair_design build buffer trees on thousands
 # of nets, and with sg13g2_buf_1 a tree of four levels cost 1.6 ns on the
@@ -137,11 +139,13 @@ set slice_density_limit    0.85
 # Trial global route
 set route_layers           Metal2-Metal5
 set clock_route_layers     Metal4-Metal5
-# Metal2 and Metal3 are derated less than the 0.65 and 0.5 that keep
-# detailed routing short, because the supply vias over the turned banks
-# leave Metal5 only a few tracks a gcell there and the traffic beside the
-# banks needs the lower layers. Detailed routing may take longer.
-set layer_adjustment       {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+# Derates are well below the 0.65 and 0.5 that keep detailed routing short.
+# With 0.5, 0.4, 0.15 and 0.15 the route after the tree of commit 70b993b
+# overflowed by 16,001, mostly on Metal5 and Metal3 over the bank row and
+# the crossbar band above it. With the values below the same database
+# overflowed by 1,899, so detailed routing is given the tracks and may take
+# longer.
+set layer_adjustment       {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.05}
 set trial_iterations       10
 set picture_width          1000
 
