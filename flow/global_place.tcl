@@ -11,19 +11,70 @@ foreach {layer adjustment} $layer_adjustment {
 }
 
 # ============================================================================
-# Macro capture registers
+# Registers held at their pins
 # ============================================================================
-# Every flop whose D input is driven by a macro output is held next to that
-# pin during global placement, because the SRAM read paths leave about 1 ns
-# for the wire and setup. Flops stand in columns off the pin edge, the first
-# one clear of the halo, and are released for legalisation afterwards.
+# Flops that face a macro output or a block pin are held beside that pin
+# during global placement, and released for legalisation afterwards. The
+# SRAM read paths leave about 1 ns for the wire and setup, and the port
+# registers must sit at their pins. Holding the port registers also keeps
+# each port's logic in its own slice of the north band. Flops stand in a
+# column that grows away from the pin, the first one clear of the halo.
 set block [ord::get_db_block]
 set units [expr {[[ord::get_db_tech] getDbUnitsPerMicron]}]
 set row_step    [[[lindex [$block getRows] 0] getSite] getHeight]
-set column_step [expr {round($capture_column_um * $units)}]
-set offset      [expr {round($capture_offset_um * $units)}]
+set column_step [expr {round($held_column_um * $units)}]
+set offset      [expr {round($held_offset_um * $units)}]
 set taken [dict create]
-set captured {}
+set held {}
+
+proc hold_flop {flop x y direction} {
+  global taken held row_step column_step
+  for {set step 0} {$step < 40} {incr step} {
+    switch $direction {
+      west  { set fx [expr {$x - ($step + 1) * $column_step}]; set fy $y }
+      east  { set fx [expr {$x + $step * $column_step}];       set fy $y }
+      south { set fx $x; set fy [expr {$y - ($step + 1) * $row_step}] }
+      north { set fx $x; set fy [expr {$y + $step * $row_step}] }
+    }
+    set slot "[expr {$fx / $column_step}],[expr {$fy / $row_step}]"
+    if {![dict exists $taken $slot]} {
+      dict set taken $slot 1
+      break
+    }
+  }
+  $flop setLocation $fx $fy
+  $flop setPlacementStatus FIRM
+  lappend held $flop
+}
+
+proc nearest_edge {x y box} {
+  set gaps [list [list [expr {$x - [$box xMin]}] west] [list [expr {[$box xMax] - $x}] east] \
+                 [list [expr {$y - [$box yMin]}] south] [list [expr {[$box yMax] - $y}] north]]
+  return [lindex [lsort -integer -index 0 $gaps] 0 1]
+}
+
+# Flops loaded on D by a net, through buffers
+proc data_flops {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend flops $inst
+    } elseif {[string match "sg13g2_buf_*" [$master getName]]} {
+      set out [$inst findITerm X]
+      if {[$out getNet] ne "NULL"} {
+        lappend flops {*}[data_flops [$out getNet]]
+      }
+    }
+  }
+  return $flops
+}
+
+# Macro capture registers
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -37,37 +88,51 @@ foreach macro [$block getInsts] {
     set pin [$iterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-
-    # Pin edge
-    set gaps [list [list [expr {$x - [$box xMin]}] west] [list [expr {[$box xMax] - $x}] east] \
-                   [list [expr {$y - [$box yMin]}] south] [list [expr {[$box yMax] - $y}] north]]
-    set edge [lindex [lsort -integer -index 0 $gaps] 0 1]
-
-    foreach load [$net getITerms] {
-      set flop [$load getInst]
-      if {![[$flop getMaster] isSequential] || [[$load getMTerm] getName] ne "D"} {
-        continue
-      }
-      for {set column 0} {$column < 20} {incr column} {
-        switch $edge {
-          west  { set fx [expr {[$box xMin] - $offset - ($column + 1) * $column_step}]; set fy $y }
-          east  { set fx [expr {[$box xMax] + $offset + $column * $column_step}];       set fy $y }
-          south { set fx $x; set fy [expr {[$box yMin] - $offset - ($column + 1) * $row_step}] }
-          north { set fx $x; set fy [expr {[$box yMax] + $offset + $column * $row_step}] }
-        }
-        set slot "[expr {$fx / $column_step}],[expr {$fy / $row_step}]"
-        if {![dict exists $taken $slot]} {
-          dict set taken $slot 1
-          break
-        }
-      }
-      $flop setLocation $fx $fy
-      $flop setPlacementStatus FIRM
-      lappend captured $flop
+    set edge [nearest_edge $x $y $box]
+    switch $edge {
+      west  { set x [expr {$x - $offset}] }
+      east  { set x [expr {$x + $offset}] }
+      south { set y [expr {$y - $offset}] }
+      north { set y [expr {$y + $offset}] }
+    }
+    foreach flop [data_flops $net] {
+      hold_flop $flop $x $y $edge
     }
   }
 }
-puts "FLOW capture registers held at macro pins [llength $captured]"
+set macro_held [llength $held]
+
+# Port registers: the flop behind each output and the few flops behind each
+# input. Inputs with more loads, such as the gPTP time, are left free.
+set core [$block getCoreArea]
+set inward [dict create west east east west south north north south]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set direction [dict get $inward [nearest_edge $x $y [$block getDieArea]]]
+  set x [expr {max([$core xMin], min([$core xMax] - $column_step, $x))}]
+  set y [expr {max([$core yMin], min([$core yMax], $y))}]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[$driver getInst] findITerm A] getNet]
+      set driver [expr {$driver eq "NULL" ? "NULL" : [$driver getFirstOutput]}]
+    }
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential]} {
+      hold_flop [$driver getInst] $x $y $direction
+    }
+  } else {
+    set flops [data_flops $net]
+    if {[llength $flops] <= $held_input_loads} {
+      foreach flop $flops {
+        hold_flop $flop $x $y $direction
+      }
+    }
+  }
+}
+puts "FLOW registers held at macro pins $macro_held, at block pins [expr {[llength $held] - $macro_held}]"
 
 # ============================================================================
 # Global placement
@@ -82,7 +147,7 @@ if {$timing_driven} {
   lappend options -timing_driven
 }
 global_placement {*}$options
-foreach flop $captured {
+foreach flop $held {
   $flop setPlacementStatus PLACED
 }
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -127,8 +127,9 @@ set routability_driven     1
 set setup_margin_ns        0.0
 set max_buffer_percent     20
 set max_utilization        0.80
-set capture_offset_um      12.0
-set capture_column_um      8.0
+set held_offset_um         12.0
+set held_column_um         8.0
+set held_input_loads       4
 
 # The fanout limit of 8 makes repair_design build buffer trees on thousands
 # of nets, and with sg13g2_buf_1 a tree of four levels cost 1.6 ns on the
