@@ -30,6 +30,9 @@ proc region_of {x y} {
 
 proc pin_location {iterm} {
   set box [[$iterm getInst] getBBox]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+  }
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -126,27 +129,58 @@ proc clock_run {prefix x0 y0 x1 y1 input} {
   return $net
 }
 
-# Loads of one driver net, in groups of the fanout limit behind buffers
-proc fan_out {prefix master input loads} {
-  if {[llength $loads] <= 8} {
-    foreach iterm $loads {
-      $iterm connect $input
+# Items (pin, x, y) in compact groups of at most eight, by halving the
+# longer side of their bounding box until each part holds one group.
+proc split_items {items groups} {
+  if {$groups <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set first_groups [expr {$groups / 2}]
+  set count [expr {int(round([llength $items] * double($first_groups) / $groups))}]
+  return [concat [split_items [lrange $sorted 0 [expr {$count - 1}]] $first_groups] \
+                 [split_items [lrange $sorted $count end] [expr {$groups - $first_groups}]]]
+}
+
+proc group_items {items} {
+  return [split_items $items [expr {int(ceil([llength $items] / 8.0))}]]
+}
+
+proc group_centre {group} {
+  set count [expr {double([llength $group])}]
+  set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / $count)}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / $count)}]
+  return [list $x $y]
+}
+
+# One level of drivers, each at the centre of its group, and the items
+# (driver inputs) of the level above
+proc clock_level {prefix master items} {
+  set drivers {}
+  set index 0
+  foreach group [group_items $items] {
+    set net [clock_buffer $master ${prefix}_$index {*}[group_centre $group] NULL]
+    foreach item $group {
+      set iterm [lindex $item 0]
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
     }
-    return
+    set inst [lindex $::tree_buffers end]
+    lappend drivers [list [$inst findITerm A] {*}[pin_location [$inst findITerm A]]]
+    incr index
   }
-  set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm {*}[pin_location $iterm]}]]
-  set size [expr {int(ceil([llength $sorted] / 8.0))}]
-  set group_inputs {}
-  for {set first 0; set index 0} {$first < [llength $sorted]} {incr first $size; incr index} {
-    set group [lrange $sorted $first [expr {$first + $size - 1}]]
-    set x [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]))}]
-    set net [clock_buffer $master ${prefix}_$index $x $y NULL]
-    set driver [lindex $::tree_buffers end]
-    fan_out ${prefix}_$index $master $net [lmap entry $group {lindex $entry 0}]
-    lappend group_inputs [$driver findITerm A]
-  }
-  fan_out ${prefix}_top $master $input $group_inputs
+  return $drivers
+}
+
+proc pin_items {iterms} {
+  return [lmap iterm $iterms {list $iterm {*}[pin_location $iterm]}]
 }
 
 # ============================================================================
@@ -167,6 +201,19 @@ foreach iterm [$root_net getITerms] {
     dict lappend regs [region_of {*}[pin_location $iterm]] $iterm
   }
 }
+
+# SRAM clock pins on core_clk itself join the tree of their pin's region
+set srams [dict create]
+set remaining_sram_clocks {}
+foreach entry $sram_clocks {
+  lassign $entry iterm net
+  if {$net eq $root_net} {
+    dict lappend srams [region_of {*}[pin_location $iterm]] $iterm
+  } else {
+    lappend remaining_sram_clocks $entry
+  }
+}
+set sram_clocks $remaining_sram_clocks
 
 # ============================================================================
 # Clock gate clones
@@ -247,10 +294,11 @@ set net [clock_run clk_trunk_east $pin_x $centre_y $centre_x $centre_y $net]
 # buffers and wire from the centre. Boxes without sinks are left out.
 set tap_nets [dict create]
 proc has_sinks {c0 r0 c1 r1} {
-  global regs gate_regions
+  global regs gate_regions srams
   for {set c $c0} {$c < $c1} {incr c} {
     for {set r $r0} {$r < $r1} {incr r} {
-      if {[dict exists $regs [list $c $r]] || [dict exists $gate_regions [list $c $r]]} {
+      set region [list $c $r]
+      if {[dict exists $regs $region] || [dict exists $gate_regions $region] || [dict exists $srams $region]} {
         return 1
       }
     }
@@ -293,7 +341,6 @@ h_tree 0 0 $cts_region_columns $cts_region_rows $net
 # Polarity at the taps
 # ============================================================================
 # Every tap sees the same run of repeaters, so one path tells the parity.
-# An odd count of inverters is made even by inverting region roots too.
 set inversions 0
 set net [lindex [dict values $tap_nets] 0]
 while {$net ne $root_net} {
@@ -305,46 +352,78 @@ while {$net ne $root_net} {
   incr inversions [is_inverter $driver]
   set net [[$driver findITerm A] getNet]
 }
-if {$inversions % 2} {
-  set cts_region_buffer $cts_region_inverter
-  set cts_gate_buffer   $cts_gate_inverter
-}
 puts "FLOW core_clk inverters to each tap $inversions"
 
 # ============================================================================
-# Region roots
+# Trees below the clock gates
 # ============================================================================
-# Every tap feeds one buffer for its ungated registers, whose net the tree
-# builder takes, and buffers for its clock gates, eight to each.
-set region_nets {}
+# The gate drives one cell beside it, because sg13g2_slgcp_1 is too weak for
+# a net of any length. Levels of inverters are added until one driver is
+# left, and that top driver is a buffer when the count of levels is odd.
+set gated_index 0
+set gated_levels [dict create]
+foreach net $gated_nets {
+  set items [pin_items [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]]
+  if {![llength $items]} {
+    continue
+  }
+  set levels 0
+  for {set count [llength $items]} {$levels == 0 || $count > 1} {set count [expr {int(ceil($count / 8.0))}]} {
+    incr levels
+  }
+  for {set level 1} {$level <= $levels} {incr level} {
+    set master [expr {$level == 1 ? $cts_leaf_inverter : $cts_level_inverter}]
+    if {$level == $levels && $levels % 2} {
+      set master $cts_gate_buffer
+    }
+    set items [clock_level clk_gated_${gated_index}_$level $master $items]
+  }
+  [lindex $items 0 0] connect $net
+  dict incr gated_levels $levels
+  incr gated_index
+}
+puts "FLOW gated nets by levels below the gate: $gated_levels"
+
+# ============================================================================
+# Region trees
+# ============================================================================
+# Four levels of inverters below every tap, whatever the region holds, so
+# that all registers see the same number of stages. Leaf inverters drive up
+# to eight registers, and every SRAM clock pin gets a leaf of its own. Gates
+# join the third level, where they see true polarity and their own two
+# stages below them roughly match the second and first levels.
+if {$inversions % 2} {
+  set cts_region_driver $cts_region_buffer
+} else {
+  set cts_region_driver $cts_region_inverter
+}
 dict for {region tap} $tap_nets {
   lassign $region column row
-  lassign [box_centre $column $row [expr {$column + 1}] [expr {$row + 1}]] x y
-  set loads {}
+  set prefix clk_region_${column}_$row
+  set items {}
   if {[dict exists $regs $region]} {
-    set net [clock_buffer $cts_region_buffer clk_region_${column}_$row $x $y NULL]
-    lappend loads [[lindex $tree_buffers end] findITerm A]
-    foreach iterm [dict get $regs $region] {
-      $iterm connect $net
+    set items [clock_level ${prefix}_1 $cts_leaf_inverter [pin_items [dict get $regs $region]]]
+  }
+  if {[dict exists $srams $region]} {
+    set index 0
+    foreach iterm [dict get $srams $region] {
+      lappend items {*}[clock_level ${prefix}_sram_$index $cts_level_inverter [pin_items [list $iterm]]]
+      incr index
     }
-    lappend region_nets $net
+  }
+  if {[llength $items]} {
+    set items [clock_level ${prefix}_2 $cts_level_inverter $items]
   }
   if {[dict exists $gate_regions $region]} {
-    set gate_pins [dict get $gate_regions $region]
-    set group_size [expr {int(ceil([llength $gate_pins] / ceil([llength $gate_pins] / 8.0)))}]
-    set sorted [lsort -integer -index 1 [lmap iterm $gate_pins {list $iterm {*}[pin_location $iterm]}]]
-    for {set first 0; set index 0} {$first < [llength $sorted]} {incr first $group_size; incr index} {
-      set group [lrange $sorted $first [expr {$first + $group_size - 1}]]
-      set gx [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]
-      set gy [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]))}]
-      set net [clock_buffer $cts_gate_buffer clk_gates_${column}_${row}_$index $gx $gy NULL]
-      lappend loads [[lindex $tree_buffers end] findITerm A]
-      foreach entry $group {
-        [lindex $entry 0] connect $net
-      }
-    }
+    lappend items {*}[pin_items [dict get $gate_regions $region]]
   }
-  fan_out clk_tap_${column}_$row $cts_fanout_buffer $tap $loads
+  set items [clock_level ${prefix}_3 $cts_level_inverter $items]
+  set items [clock_level ${prefix}_4 $cts_region_driver $items]
+  if {[llength $items] > 8} {
+    fail "region $column $row needs [llength $items] drivers on its tap"
+  }
+  foreach item $items {
+    [lindex $item 0] connect $tap
+  }
 }
-puts "FLOW core_clk taps [dict size $tap_nets], tree buffers placed [llength $tree_buffers]"
-set trunk_clock_nets [concat $region_nets $gated_nets]
+puts "FLOW core_clk taps [dict size $tap_nets], tree cells placed [llength $tree_buffers]"

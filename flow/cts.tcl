@@ -90,12 +90,9 @@ foreach inst $tree_buffers {
 # ============================================================================
 # Trees below the taps
 # ============================================================================
-# The builder takes the register net of every tap, every gated net and
-# fabric_clk. Names go in as one plain string, because the builder splits
-# on spaces and a Tcl list would brace the escaped brackets.
-set clock_nets [concat [lmap net $trunk_clock_nets {$net getName}] fabric_clk]
+# The builder takes fabric_clk only.
 clock_tree_synthesis \
-  -clk_nets [join $clock_nets " "] \
+  -clk_nets fabric_clk \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
   -sink_clustering_buffer $cts_sink_buffer \

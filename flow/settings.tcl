@@ -172,8 +172,8 @@ set cts_trunk_spacing      500
 set cts_region_buffer      sg13g2_buf_16
 set cts_region_inverter    sg13g2_inv_16
 set cts_gate_buffer        sg13g2_buf_8
-set cts_gate_inverter      sg13g2_inv_8
-set cts_fanout_buffer      sg13g2_buf_8
+set cts_leaf_inverter      sg13g2_inv_4
+set cts_level_inverter     sg13g2_inv_8
 set cts_clock_gate         sg13g2_slgcp_1
 set sram_clock_pins        {A_CLK B_CLK}
 set capture_search_depth   6
