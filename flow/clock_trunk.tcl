@@ -94,6 +94,15 @@ proc output_pin {inst} {
   }
 }
 
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc is_inverter {inst} {
   return [string match sg13g2_inv_* [[$inst getMaster] getName]]
 }
@@ -158,13 +167,18 @@ proc group_centre {group} {
   return [list $x $y]
 }
 
-# One level of drivers, each at the centre of its group, and the items
-# (driver inputs) of the level above
-proc clock_level {prefix master items} {
+# One level of drivers, each at the centre of its group unless a place is
+# given, and the items (driver inputs) of the level above
+proc clock_level {prefix master items {place {}}} {
   set drivers {}
   set index 0
   foreach group [group_items $items] {
-    set net [clock_buffer $master ${prefix}_$index {*}[group_centre $group] NULL]
+    if {[llength $place]} {
+      set centre $place
+    } else {
+      set centre [group_centre $group]
+    }
+    set net [clock_buffer $master ${prefix}_$index {*}$centre NULL]
     foreach item $group {
       set iterm [lindex $item 0]
       if {[$iterm getNet] ne "NULL"} {
@@ -218,9 +232,10 @@ set sram_clocks $remaining_sram_clocks
 # ============================================================================
 # Clock gate clones
 # ============================================================================
-# A gate whose registers lie in several regions is cloned once for each
-# further region, with the same enable and test enable, so that every gated
-# net stays inside one region and hangs on that region's tap.
+# A gate is cloned for every further group of up to eight of its registers
+# in one region, with the same enable and test enable. Each gated net then
+# stays inside one region, and its gate needs only one buffer below it,
+# because sg13g2_slgcp_1 is slow through a tree of its own.
 set gate_regions [dict create]
 set gated_nets {}
 set clones 0
@@ -236,34 +251,36 @@ foreach gate $gates {
                [dict map {region loads} $groups {llength $loads}]]
   set first 1
   foreach {region count} $order {
-    set loads [dict get $groups $region]
-    set x [expr {round([tcl::mathop::+ {*}[lmap iterm $loads {lindex [pin_location $iterm] 0}]] / double($count))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap iterm $loads {lindex [pin_location $iterm] 1}]] / double($count))}]
-    lassign [free_location $x $y] x y
-    if {$first} {
-      set inst $gate
-      set net $gated
-      set first 0
-    } else {
-      lassign $region column row
-      set inst [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_region_${column}_$row"]
-      foreach pin {GATE SCE} {
-        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    lassign $region column row
+    set index 0
+    foreach cluster [group_items [pin_items [dict get $groups $region]]] {
+      lassign [free_location {*}[group_centre $cluster]] x y
+      if {$first} {
+        set inst $gate
+        set net $gated
+        set first 0
+      } else {
+        set suffix region_${column}_${row}_$index
+        set inst [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$suffix"]
+        foreach pin {GATE SCE} {
+          [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [clock_net "[$gated getName]_$suffix"]
+        [$inst findITerm GCLK] connect $net
+        foreach item $cluster {
+          [lindex $item 0] disconnect
+          [lindex $item 0] connect $net
+        }
+        incr clones
       }
-      set net [clock_net "[$gated getName]_region_${column}_$row"]
-      [$inst findITerm GCLK] connect $net
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      incr clones
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm CLK] disconnect
+      dict lappend gate_regions $region [$inst findITerm CLK]
+      lappend gated_nets $net
+      incr index
     }
-    set master [$inst getMaster]
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm CLK] disconnect
-    dict lappend gate_regions $region [$inst findITerm CLK]
-    lappend gated_nets $net
   }
 }
 puts "FLOW clock gates [llength $gates], clones $clones, gated nets [llength $gated_nets]"
@@ -313,7 +330,7 @@ proc box_centre {c0 r0 c1 r1} {
 }
 
 proc h_tree {c0 r0 c1 r1 input} {
-  global region_width region_height tap_nets
+  global region_width region_height tap_nets units cts_tap_run
   lassign [box_centre $c0 $r0 $c1 $r1] x y
   if {$c1 - $c0 == 1 && $r1 - $r0 == 1} {
     dict set tap_nets [list $c0 $r0] $input
@@ -331,7 +348,13 @@ proc h_tree {c0 r0 c1 r1 input} {
       continue
     }
     lassign [box_centre {*}$half] x1 y1
-    set net [clock_run "clk_htree_[join $half _]" $x $y $x1 $y1 $input]
+    lassign $half h0 v0 h1 v1
+    set length [expr {(abs($x1 - $x) + abs($y1 - $y)) / $units}]
+    if {$h1 - $h0 == 1 && $v1 - $v0 == 1 && $length < $cts_tap_run} {
+      set net $input
+    } else {
+      set net [clock_run "clk_htree_[join $half _]" $x $y $x1 $y1 $input]
+    }
     h_tree {*}$half $net
   }
 }
@@ -352,17 +375,36 @@ while {$net ne $root_net} {
   incr inversions [is_inverter $driver]
   set net [[$driver findITerm A] getNet]
 }
+
+# An odd count is made even at the first trunk cell, which becomes a buffer.
+# Its input is lighter than the inverter's, which also helps the port.
+if {$inversions % 2} {
+  set first [$block findInst clk_trunk_0]
+  set output [[output_pin $first] getNet]
+  lassign [$first getLocation] x y
+  set index [lsearch -exact $tree_buffers $first]
+  odb::dbInst_destroy $first
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cts_trunk_first_buffer] clk_trunk_0]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $root_net
+  [output_pin $inst] connect $output
+  set tree_buffers [lreplace $tree_buffers $index $index $inst]
+  incr inversions -1
+}
 puts "FLOW core_clk inverters to each tap $inversions"
 
 # ============================================================================
 # Trees below the clock gates
 # ============================================================================
-# The gate drives one cell beside it, because sg13g2_slgcp_1 is too weak for
-# a net of any length. Levels of inverters are added until one driver is
-# left, and that top driver is a buffer when the count of levels is odd.
+# The gate drives one cell placed beside it, because sg13g2_slgcp_1 is too
+# weak for a net of any length. Levels of inverters are added until one
+# driver is left, and that top driver is a buffer when the count of levels
+# is odd.
 set gated_index 0
 set gated_levels [dict create]
 foreach net $gated_nets {
+  set gate_output [driver_pin $net]
   set items [pin_items [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]]
   if {![llength $items]} {
     continue
@@ -376,7 +418,11 @@ foreach net $gated_nets {
     if {$level == $levels && $levels % 2} {
       set master $cts_gate_buffer
     }
-    set items [clock_level clk_gated_${gated_index}_$level $master $items]
+    if {$level == $levels} {
+      set items [clock_level clk_gated_${gated_index}_$level $master $items [pin_location $gate_output]]
+    } else {
+      set items [clock_level clk_gated_${gated_index}_$level $master $items]
+    }
   }
   [lindex $items 0 0] connect $net
   dict incr gated_levels $levels
@@ -390,13 +436,8 @@ puts "FLOW gated nets by levels below the gate: $gated_levels"
 # Four levels of inverters below every tap, whatever the region holds, so
 # that all registers see the same number of stages. Leaf inverters drive up
 # to eight registers, and every SRAM clock pin gets a leaf of its own. Gates
-# join the third level, where they see true polarity and their own two
-# stages below them roughly match the second and first levels.
-if {$inversions % 2} {
-  set cts_region_driver $cts_region_buffer
-} else {
-  set cts_region_driver $cts_region_inverter
-}
+# hang on two levels of their own, which carry only the light gate inputs,
+# so that the gate and its tree start early.
 dict for {region tap} $tap_nets {
   lassign $region column row
   set prefix clk_region_${column}_$row
@@ -413,17 +454,21 @@ dict for {region tap} $tap_nets {
   }
   if {[llength $items]} {
     set items [clock_level ${prefix}_2 $cts_level_inverter $items]
+    set items [clock_level ${prefix}_3 $cts_level_inverter $items]
+    set items [clock_level ${prefix}_4 $cts_region_inverter $items]
   }
   if {[dict exists $gate_regions $region]} {
-    lappend items {*}[pin_items [dict get $gate_regions $region]]
-  }
-  set items [clock_level ${prefix}_3 $cts_level_inverter $items]
-  set items [clock_level ${prefix}_4 $cts_region_driver $items]
-  if {[llength $items] > 8} {
-    fail "region $column $row needs [llength $items] drivers on its tap"
+    set gate_items [clock_level ${prefix}_gates_1 $cts_level_inverter [pin_items [dict get $gate_regions $region]]]
+    lappend items {*}[clock_level ${prefix}_gates_2 $cts_region_inverter $gate_items]
   }
   foreach item $items {
     [lindex $item 0] connect $tap
+  }
+}
+foreach tap [lsort -unique [dict values $tap_nets]] {
+  set loads [expr {[llength [$tap getITerms]] - 1}]
+  if {$loads > 8} {
+    fail "tap net [$tap getName] drives $loads region drivers"
   }
 }
 puts "FLOW core_clk taps [dict size $tap_nets], tree cells placed [llength $tree_buffers]"
