@@ -94,15 +94,6 @@ proc output_pin {inst} {
   }
 }
 
-proc driver_pin {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 proc is_inverter {inst} {
   return [string match sg13g2_inv_* [[$inst getMaster] getName]]
 }
@@ -167,18 +158,13 @@ proc group_centre {group} {
   return [list $x $y]
 }
 
-# One level of drivers, each at the centre of its group unless a place is
-# given, and the items (driver inputs) of the level above
-proc clock_level {prefix master items {place {}}} {
+# One level of drivers, each at the centre of its group, and the items
+# (driver inputs) of the level above
+proc clock_level {prefix master items} {
   set drivers {}
   set index 0
   foreach group [group_items $items] {
-    if {[llength $place]} {
-      set centre $place
-    } else {
-      set centre [group_centre $group]
-    }
-    set net [clock_buffer $master ${prefix}_$index {*}$centre NULL]
+    set net [clock_buffer $master ${prefix}_$index {*}[group_centre $group] NULL]
     foreach item $group {
       set iterm [lindex $item 0]
       if {[$iterm getNet] ne "NULL"} {
@@ -233,9 +219,10 @@ set sram_clocks $remaining_sram_clocks
 # Clock gate clones
 # ============================================================================
 # A gate is cloned for every further group of up to eight of its registers
-# in one region, with the same enable and test enable. Each gated net then
-# stays inside one region, and its gate needs only one buffer below it,
-# because sg13g2_slgcp_1 is slow through a tree of its own.
+# in one region, with the same enable and test enable, so that every gated
+# net stays inside one region. The gate drives one buffer placed beside it,
+# and the buffer drives the group, because sg13g2_slgcp_1 is too weak for
+# the group's wire and a deeper tree below it would be the latest path.
 set gate_regions [dict create]
 set gated_nets {}
 set clones 0
@@ -267,15 +254,17 @@ foreach gate $gates {
         }
         set net [clock_net "[$gated getName]_$suffix"]
         [$inst findITerm GCLK] connect $net
-        foreach item $cluster {
-          [lindex $item 0] disconnect
-          [lindex $item 0] connect $net
-        }
         incr clones
       }
       set master [$inst getMaster]
       $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
       $inst setPlacementStatus PLACED
+      set buffered [clock_buffer $cts_gate_buffer clk_gated_[llength $gated_nets] $x $y NULL]
+      foreach item $cluster {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $buffered
+      }
+      [[lindex $tree_buffers end] findITerm A] connect $net
       [$inst findITerm CLK] disconnect
       dict lappend gate_regions $region [$inst findITerm CLK]
       lappend gated_nets $net
@@ -308,7 +297,9 @@ set net [clock_run clk_trunk_east $pin_x $centre_y $centre_x $centre_y $net]
 # ============================================================================
 # Each node halves its box of regions across the longer side, and both
 # halves are reached by runs of the same length, so every tap sees the same
-# buffers and wire from the centre. Boxes without sinks are left out.
+# buffers and wire from the centre. Boxes without sinks are left out. The
+# last node drives the tap inverters of its two regions, as many as their
+# trees need, with no repeater of its own on the short run to each region.
 set tap_nets [dict create]
 proc has_sinks {c0 r0 c1 r1} {
   global regs gate_regions srams
@@ -330,12 +321,8 @@ proc box_centre {c0 r0 c1 r1} {
 }
 
 proc h_tree {c0 r0 c1 r1 input} {
-  global region_width region_height tap_nets units cts_tap_run
+  global region_width region_height tap_nets
   lassign [box_centre $c0 $r0 $c1 $r1] x y
-  if {$c1 - $c0 == 1 && $r1 - $r0 == 1} {
-    dict set tap_nets [list $c0 $r0] $input
-    return
-  }
   if {($c1 - $c0) * $region_width >= ($r1 - $r0) * $region_height && $c1 - $c0 > 1} {
     set middle [expr {($c0 + $c1) / 2}]
     set halves [list [list $c0 $r0 $middle $r1] [list $middle $r0 $c1 $r1]]
@@ -347,14 +334,13 @@ proc h_tree {c0 r0 c1 r1 input} {
     if {![has_sinks {*}$half]} {
       continue
     }
-    lassign [box_centre {*}$half] x1 y1
     lassign $half h0 v0 h1 v1
-    set length [expr {(abs($x1 - $x) + abs($y1 - $y)) / $units}]
-    if {$h1 - $h0 == 1 && $v1 - $v0 == 1 && $length < $cts_tap_run} {
-      set net $input
-    } else {
-      set net [clock_run "clk_htree_[join $half _]" $x $y $x1 $y1 $input]
+    if {$h1 - $h0 == 1 && $v1 - $v0 == 1} {
+      dict set tap_nets [list $h0 $v0] $input
+      continue
     }
+    lassign [box_centre {*}$half] x1 y1
+    set net [clock_run "clk_htree_[join $half _]" $x $y $x1 $y1 $input]
     h_tree {*}$half $net
   }
 }
@@ -364,6 +350,8 @@ h_tree 0 0 $cts_region_columns $cts_region_rows $net
 # Polarity at the taps
 # ============================================================================
 # Every tap sees the same run of repeaters, so one path tells the parity.
+# Below the last node, every register has the tap inverter and three levels
+# of the region tree, and every gate the tap inverter and one level.
 set inversions 0
 set net [lindex [dict values $tap_nets] 0]
 while {$net ne $root_net} {
@@ -392,53 +380,17 @@ if {$inversions % 2} {
   set tree_buffers [lreplace $tree_buffers $index $index $inst]
   incr inversions -1
 }
-puts "FLOW core_clk inverters to each tap $inversions"
-
-# ============================================================================
-# Trees below the clock gates
-# ============================================================================
-# The gate drives one cell placed beside it, because sg13g2_slgcp_1 is too
-# weak for a net of any length. Levels of inverters are added until one
-# driver is left, and that top driver is a buffer when the count of levels
-# is odd.
-set gated_index 0
-set gated_levels [dict create]
-foreach net $gated_nets {
-  set gate_output [driver_pin $net]
-  set items [pin_items [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]]
-  if {![llength $items]} {
-    continue
-  }
-  set levels 0
-  for {set count [llength $items]} {$levels == 0 || $count > 1} {set count [expr {int(ceil($count / 8.0))}]} {
-    incr levels
-  }
-  for {set level 1} {$level <= $levels} {incr level} {
-    set master [expr {$level == 1 ? $cts_leaf_inverter : $cts_level_inverter}]
-    if {$level == $levels && $levels % 2} {
-      set master $cts_gate_buffer
-    }
-    if {$level == $levels} {
-      set items [clock_level clk_gated_${gated_index}_$level $master $items [pin_location $gate_output]]
-    } else {
-      set items [clock_level clk_gated_${gated_index}_$level $master $items]
-    }
-  }
-  [lindex $items 0 0] connect $net
-  dict incr gated_levels $levels
-  incr gated_index
-}
-puts "FLOW gated nets by levels below the gate: $gated_levels"
+puts "FLOW core_clk inverters to the last H-tree nodes $inversions"
 
 # ============================================================================
 # Region trees
 # ============================================================================
-# Four levels of inverters below every tap, whatever the region holds, so
+# Three levels of inverters below the taps, whatever the region holds, so
 # that all registers see the same number of stages. Leaf inverters drive up
 # to eight registers, and every SRAM clock pin gets a leaf of its own. Gates
-# hang on two levels of their own, which carry only the light gate inputs,
-# so that the gate and its tree start early.
-dict for {region tap} $tap_nets {
+# have one level of their own, which carries only the light gate inputs, so
+# that the gate starts early.
+dict for {region node} $tap_nets {
   lassign $region column row
   set prefix clk_region_${column}_$row
   set items {}
@@ -455,20 +407,18 @@ dict for {region tap} $tap_nets {
   if {[llength $items]} {
     set items [clock_level ${prefix}_2 $cts_level_inverter $items]
     set items [clock_level ${prefix}_3 $cts_level_inverter $items]
-    set items [clock_level ${prefix}_4 $cts_region_inverter $items]
   }
   if {[dict exists $gate_regions $region]} {
-    set gate_items [clock_level ${prefix}_gates_1 $cts_level_inverter [pin_items [dict get $gate_regions $region]]]
-    lappend items {*}[clock_level ${prefix}_gates_2 $cts_region_inverter $gate_items]
+    lappend items {*}[clock_level ${prefix}_gates $cts_level_inverter [pin_items [dict get $gate_regions $region]]]
   }
-  foreach item $items {
-    [lindex $item 0] connect $tap
+  foreach item [clock_level ${prefix}_tap $cts_region_inverter $items] {
+    [lindex $item 0] connect $node
   }
 }
-foreach tap [lsort -unique [dict values $tap_nets]] {
-  set loads [expr {[llength [$tap getITerms]] - 1}]
+foreach node [lsort -unique [dict values $tap_nets]] {
+  set loads [expr {[llength [$node getITerms]] - 1}]
   if {$loads > 8} {
-    fail "tap net [$tap getName] drives $loads region drivers"
+    fail "H-tree node [$node getName] drives $loads tap inverters"
   }
 }
 puts "FLOW core_clk taps [dict size $tap_nets], tree cells placed [llength $tree_buffers]"

@@ -170,9 +170,6 @@ set cts_region_rows        8
 set cts_trunk_buffer       sg13g2_inv_16
 set cts_trunk_first_buffer sg13g2_buf_16
 set cts_trunk_spacing      500
-# A run to a region centre shorter than this gets no repeater, and the node
-# above drives the region trees of both halves.
-set cts_tap_run            300
 set cts_region_inverter    sg13g2_inv_16
 set cts_gate_buffer        sg13g2_buf_8
 set cts_leaf_inverter      sg13g2_inv_4
