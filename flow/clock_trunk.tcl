@@ -405,8 +405,8 @@ dict for {region node} $tap_nets {
     }
   }
   if {[llength $items]} {
-    set items [clock_level ${prefix}_2 $cts_level_inverter $items]
-    set items [clock_level ${prefix}_3 $cts_level_inverter $items]
+    set items [clock_level ${prefix}_2 $cts_region_inverter $items]
+    set items [clock_level ${prefix}_3 $cts_region_inverter $items]
   }
   if {[dict exists $gate_regions $region]} {
     lappend items {*}[clock_level ${prefix}_gates $cts_level_inverter [pin_items [dict get $gate_regions $region]]]
