@@ -87,6 +87,27 @@ foreach inst $tree_buffers {
   $inst setPlacementStatus FIRM
 }
 
+# A gate and its buffer can be pulled apart in a full region, which puts the
+# group's wire on the weak gate. The gate moves back beside its buffer.
+set gates_moved 0
+foreach inst $tree_buffers {
+  if {![string match clk_gated_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  lassign [$inst getLocation] x y
+  lassign [$gate getLocation] gx gy
+  if {abs($x - $gx) + abs($y - $gy) > 20 * $units} {
+    $gate setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    incr gates_moved
+  }
+}
+puts "FLOW gates moved back beside their buffers $gates_moved"
+
 # ============================================================================
 # Trees below the taps
 # ============================================================================

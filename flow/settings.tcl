@@ -169,7 +169,7 @@ set cts_region_columns     8
 set cts_region_rows        8
 set cts_trunk_buffer       sg13g2_inv_16
 set cts_trunk_first_buffer sg13g2_buf_16
-set cts_trunk_spacing      500
+set cts_trunk_spacing      400
 set cts_region_inverter    sg13g2_inv_16
 set cts_gate_buffer        sg13g2_buf_8
 set cts_leaf_inverter      sg13g2_inv_4
