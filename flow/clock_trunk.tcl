@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_trunk.tcl : core_clk trunk, H-tree, taps and gate clones
+# clock_trunk.tcl : core_clk trunk, H-tree, gate clones and region trees
 # ============================================================================
 
 set block [ord::get_db_block]

@@ -53,8 +53,10 @@ puts "FLOW $removed tie cells removed, their loads share a neighbour's"
 # SRAM clock pins off the tree
 # ============================================================================
 # The tree builder puts macros on a tree of their own, balanced only coarsely
-# against the registers. Their clock pins are taken off here and hung on the
-# register tree afterwards, at the leaf that clocks their capture registers.
+# against the registers. Their clock pins are taken off here. Pins on
+# core_clk itself join the region trees, each with a leaf of its own, and any
+# other is hung on the register tree afterwards, at the leaf that clocks its
+# capture registers.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -127,7 +129,7 @@ clock_tree_synthesis \
 # ============================================================================
 # SRAM clock pins on the register tree
 # ============================================================================
-# Buffers and the trunk's inverters, which come in pairs on every path
+# Buffers and the tree's inverters, which come in pairs on every path
 proc is_buffer {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}]

@@ -148,23 +148,23 @@ set picture_width          1000
 # ============================================================================
 # 6 Clock tree
 # ============================================================================
-# Liberty allows a fanout of 8 on every net, clocks too. Leaf clusters stop
-# at 7, so that each SRAM clock pin can join a leaf beside its capture
-# registers after the tree is built. Constant pins share a tie cell within
-# a bin of 20 um, to free the dense regions for the tree's buffers.
+# Liberty allows a fanout of 8 on every net, clocks too. Constant pins share
+# a tie cell within a bin of 20 um, to free the dense regions for the tree's
+# cells. The tree builder takes fabric_clk only.
 set tie_share_bin_um       20.0
 set cts_root_buffer        sg13g2_buf_8
 set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8}
 set cts_sink_buffer        sg13g2_buf_4
 set cts_cluster_size       7
 set cts_cluster_diameter   60
-# At 200 um the builder left no buffer inside a region, and 23 of its roots
-# drove 16 or 32 loads, so the distance is kept below the region's size.
 set cts_buffer_distance    50
 
-# Trunk from the pin to the core centre, then an H-tree to one tap for each
-# region of 450 x 225 um. Clock gates are cloned so that no gated net leaves
-# its region.
+# core_clk runs from the pin to the core centre and then through an H-tree
+# to regions of 484 x 242 um, with a repeater at least every 400 um. Shorter
+# runs keep the slews at the repeaters sharp, but below about 350 um the
+# extra stages cost more than they save. Each region has tap inverters and
+# three levels of inverters with a fanout of 8 below them. Clock gates are
+# cloned for every eight registers, and each drives one buffer beside it.
 set cts_region_columns     8
 set cts_region_rows        8
 set cts_trunk_buffer       sg13g2_inv_16
