@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_trunk.tcl : core_clk trunk, H-tree, taps and gate clones
+# clock_trunk.tcl : core_clk trunk, H-tree, gate clones and region trees
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -30,6 +30,9 @@ proc region_of {x y} {
 
 proc pin_location {iterm} {
   set box [[$iterm getInst] getBBox]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+  }
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -126,27 +129,58 @@ proc clock_run {prefix x0 y0 x1 y1 input} {
   return $net
 }
 
-# Loads of one driver net, in groups of the fanout limit behind buffers
-proc fan_out {prefix master input loads} {
-  if {[llength $loads] <= 8} {
-    foreach iterm $loads {
-      $iterm connect $input
+# Items (pin, x, y) in compact groups of at most eight, by halving the
+# longer side of their bounding box until each part holds one group.
+proc split_items {items groups} {
+  if {$groups <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set first_groups [expr {$groups / 2}]
+  set count [expr {int(round([llength $items] * double($first_groups) / $groups))}]
+  return [concat [split_items [lrange $sorted 0 [expr {$count - 1}]] $first_groups] \
+                 [split_items [lrange $sorted $count end] [expr {$groups - $first_groups}]]]
+}
+
+proc group_items {items} {
+  return [split_items $items [expr {int(ceil([llength $items] / 8.0))}]]
+}
+
+proc group_centre {group} {
+  set count [expr {double([llength $group])}]
+  set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / $count)}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / $count)}]
+  return [list $x $y]
+}
+
+# One level of drivers, each at the centre of its group, and the items
+# (driver inputs) of the level above
+proc clock_level {prefix master items} {
+  set drivers {}
+  set index 0
+  foreach group [group_items $items] {
+    set net [clock_buffer $master ${prefix}_$index {*}[group_centre $group] NULL]
+    foreach item $group {
+      set iterm [lindex $item 0]
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
     }
-    return
+    set inst [lindex $::tree_buffers end]
+    lappend drivers [list [$inst findITerm A] {*}[pin_location [$inst findITerm A]]]
+    incr index
   }
-  set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm {*}[pin_location $iterm]}]]
-  set size [expr {int(ceil([llength $sorted] / 8.0))}]
-  set group_inputs {}
-  for {set first 0; set index 0} {$first < [llength $sorted]} {incr first $size; incr index} {
-    set group [lrange $sorted $first [expr {$first + $size - 1}]]
-    set x [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]))}]
-    set net [clock_buffer $master ${prefix}_$index $x $y NULL]
-    set driver [lindex $::tree_buffers end]
-    fan_out ${prefix}_$index $master $net [lmap entry $group {lindex $entry 0}]
-    lappend group_inputs [$driver findITerm A]
-  }
-  fan_out ${prefix}_top $master $input $group_inputs
+  return $drivers
+}
+
+proc pin_items {iterms} {
+  return [lmap iterm $iterms {list $iterm {*}[pin_location $iterm]}]
 }
 
 # ============================================================================
@@ -168,12 +202,27 @@ foreach iterm [$root_net getITerms] {
   }
 }
 
+# SRAM clock pins on core_clk itself join the tree of their pin's region
+set srams [dict create]
+set remaining_sram_clocks {}
+foreach entry $sram_clocks {
+  lassign $entry iterm net
+  if {$net eq $root_net} {
+    dict lappend srams [region_of {*}[pin_location $iterm]] $iterm
+  } else {
+    lappend remaining_sram_clocks $entry
+  }
+}
+set sram_clocks $remaining_sram_clocks
+
 # ============================================================================
 # Clock gate clones
 # ============================================================================
-# A gate whose registers lie in several regions is cloned once for each
-# further region, with the same enable and test enable, so that every gated
-# net stays inside one region and hangs on that region's tap.
+# A gate is cloned for every further group of up to eight of its registers
+# in one region, with the same enable and test enable, so that every gated
+# net stays inside one region. The gate drives one buffer placed beside it,
+# and the buffer drives the group, because sg13g2_slgcp_1 is too weak for
+# the group's wire and a deeper tree below it would be the latest path.
 set gate_regions [dict create]
 set gated_nets {}
 set clones 0
@@ -189,34 +238,38 @@ foreach gate $gates {
                [dict map {region loads} $groups {llength $loads}]]
   set first 1
   foreach {region count} $order {
-    set loads [dict get $groups $region]
-    set x [expr {round([tcl::mathop::+ {*}[lmap iterm $loads {lindex [pin_location $iterm] 0}]] / double($count))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap iterm $loads {lindex [pin_location $iterm] 1}]] / double($count))}]
-    lassign [free_location $x $y] x y
-    if {$first} {
-      set inst $gate
-      set net $gated
-      set first 0
-    } else {
-      lassign $region column row
-      set inst [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_region_${column}_$row"]
-      foreach pin {GATE SCE} {
-        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    lassign $region column row
+    set index 0
+    foreach cluster [group_items [pin_items [dict get $groups $region]]] {
+      lassign [free_location {*}[group_centre $cluster]] x y
+      if {$first} {
+        set inst $gate
+        set net $gated
+        set first 0
+      } else {
+        set suffix region_${column}_${row}_$index
+        set inst [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$suffix"]
+        foreach pin {GATE SCE} {
+          [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [clock_net "[$gated getName]_$suffix"]
+        [$inst findITerm GCLK] connect $net
+        incr clones
       }
-      set net [clock_net "[$gated getName]_region_${column}_$row"]
-      [$inst findITerm GCLK] connect $net
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      set buffered [clock_buffer $cts_gate_buffer clk_gated_[llength $gated_nets] $x $y NULL]
+      foreach item $cluster {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $buffered
       }
-      incr clones
+      [[lindex $tree_buffers end] findITerm A] connect $net
+      [$inst findITerm CLK] disconnect
+      dict lappend gate_regions $region [$inst findITerm CLK]
+      lappend gated_nets $net
+      incr index
     }
-    set master [$inst getMaster]
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm CLK] disconnect
-    dict lappend gate_regions $region [$inst findITerm CLK]
-    lappend gated_nets $net
   }
 }
 puts "FLOW clock gates [llength $gates], clones $clones, gated nets [llength $gated_nets]"
@@ -244,13 +297,16 @@ set net [clock_run clk_trunk_east $pin_x $centre_y $centre_x $centre_y $net]
 # ============================================================================
 # Each node halves its box of regions across the longer side, and both
 # halves are reached by runs of the same length, so every tap sees the same
-# buffers and wire from the centre. Boxes without sinks are left out.
+# buffers and wire from the centre. Boxes without sinks are left out. The
+# last node drives the tap inverters of its two regions, as many as their
+# trees need, with no repeater of its own on the short run to each region.
 set tap_nets [dict create]
 proc has_sinks {c0 r0 c1 r1} {
-  global regs gate_regions
+  global regs gate_regions srams
   for {set c $c0} {$c < $c1} {incr c} {
     for {set r $r0} {$r < $r1} {incr r} {
-      if {[dict exists $regs [list $c $r]] || [dict exists $gate_regions [list $c $r]]} {
+      set region [list $c $r]
+      if {[dict exists $regs $region] || [dict exists $gate_regions $region] || [dict exists $srams $region]} {
         return 1
       }
     }
@@ -267,10 +323,6 @@ proc box_centre {c0 r0 c1 r1} {
 proc h_tree {c0 r0 c1 r1 input} {
   global region_width region_height tap_nets
   lassign [box_centre $c0 $r0 $c1 $r1] x y
-  if {$c1 - $c0 == 1 && $r1 - $r0 == 1} {
-    dict set tap_nets [list $c0 $r0] $input
-    return
-  }
   if {($c1 - $c0) * $region_width >= ($r1 - $r0) * $region_height && $c1 - $c0 > 1} {
     set middle [expr {($c0 + $c1) / 2}]
     set halves [list [list $c0 $r0 $middle $r1] [list $middle $r0 $c1 $r1]]
@@ -280,6 +332,11 @@ proc h_tree {c0 r0 c1 r1 input} {
   }
   foreach half $halves {
     if {![has_sinks {*}$half]} {
+      continue
+    }
+    lassign $half h0 v0 h1 v1
+    if {$h1 - $h0 == 1 && $v1 - $v0 == 1} {
+      dict set tap_nets [list $h0 $v0] $input
       continue
     }
     lassign [box_centre {*}$half] x1 y1
@@ -293,7 +350,8 @@ h_tree 0 0 $cts_region_columns $cts_region_rows $net
 # Polarity at the taps
 # ============================================================================
 # Every tap sees the same run of repeaters, so one path tells the parity.
-# An odd count of inverters is made even by inverting region roots too.
+# Below the last node, every register has the tap inverter and three levels
+# of the region tree, and every gate the tap inverter and one level.
 set inversions 0
 set net [lindex [dict values $tap_nets] 0]
 while {$net ne $root_net} {
@@ -305,46 +363,62 @@ while {$net ne $root_net} {
   incr inversions [is_inverter $driver]
   set net [[$driver findITerm A] getNet]
 }
+
+# An odd count is made even at the first trunk cell, which becomes a buffer.
+# Its input is lighter than the inverter's, which also helps the port.
 if {$inversions % 2} {
-  set cts_region_buffer $cts_region_inverter
-  set cts_gate_buffer   $cts_gate_inverter
+  set first [$block findInst clk_trunk_0]
+  set output [[output_pin $first] getNet]
+  lassign [$first getLocation] x y
+  set index [lsearch -exact $tree_buffers $first]
+  odb::dbInst_destroy $first
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cts_trunk_first_buffer] clk_trunk_0]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $root_net
+  [output_pin $inst] connect $output
+  set tree_buffers [lreplace $tree_buffers $index $index $inst]
+  incr inversions -1
 }
-puts "FLOW core_clk inverters to each tap $inversions"
+puts "FLOW core_clk inverters to the last H-tree nodes $inversions"
 
 # ============================================================================
-# Region roots
+# Region trees
 # ============================================================================
-# Every tap feeds one buffer for its ungated registers, whose net the tree
-# builder takes, and buffers for its clock gates, eight to each.
-set region_nets {}
-dict for {region tap} $tap_nets {
+# Three levels of inverters below the taps, whatever the region holds, so
+# that all registers see the same number of stages. Leaf inverters drive up
+# to eight registers, and every SRAM clock pin gets a leaf of its own. Gates
+# have one level of their own, which carries only the light gate inputs, so
+# that the gate starts early.
+dict for {region node} $tap_nets {
   lassign $region column row
-  lassign [box_centre $column $row [expr {$column + 1}] [expr {$row + 1}]] x y
-  set loads {}
+  set prefix clk_region_${column}_$row
+  set items {}
   if {[dict exists $regs $region]} {
-    set net [clock_buffer $cts_region_buffer clk_region_${column}_$row $x $y NULL]
-    lappend loads [[lindex $tree_buffers end] findITerm A]
-    foreach iterm [dict get $regs $region] {
-      $iterm connect $net
+    set items [clock_level ${prefix}_1 $cts_leaf_inverter [pin_items [dict get $regs $region]]]
+  }
+  if {[dict exists $srams $region]} {
+    set index 0
+    foreach iterm [dict get $srams $region] {
+      lappend items {*}[clock_level ${prefix}_sram_$index $cts_level_inverter [pin_items [list $iterm]]]
+      incr index
     }
-    lappend region_nets $net
+  }
+  if {[llength $items]} {
+    set items [clock_level ${prefix}_2 $cts_region_inverter $items]
+    set items [clock_level ${prefix}_3 $cts_region_inverter $items]
   }
   if {[dict exists $gate_regions $region]} {
-    set gate_pins [dict get $gate_regions $region]
-    set group_size [expr {int(ceil([llength $gate_pins] / ceil([llength $gate_pins] / 8.0)))}]
-    set sorted [lsort -integer -index 1 [lmap iterm $gate_pins {list $iterm {*}[pin_location $iterm]}]]
-    for {set first 0; set index 0} {$first < [llength $sorted]} {incr first $group_size; incr index} {
-      set group [lrange $sorted $first [expr {$first + $group_size - 1}]]
-      set gx [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]))}]
-      set gy [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]))}]
-      set net [clock_buffer $cts_gate_buffer clk_gates_${column}_${row}_$index $gx $gy NULL]
-      lappend loads [[lindex $tree_buffers end] findITerm A]
-      foreach entry $group {
-        [lindex $entry 0] connect $net
-      }
-    }
+    lappend items {*}[clock_level ${prefix}_gates $cts_level_inverter [pin_items [dict get $gate_regions $region]]]
   }
-  fan_out clk_tap_${column}_$row $cts_fanout_buffer $tap $loads
+  foreach item [clock_level ${prefix}_tap $cts_region_inverter $items] {
+    [lindex $item 0] connect $node
+  }
 }
-puts "FLOW core_clk taps [dict size $tap_nets], tree buffers placed [llength $tree_buffers]"
-set trunk_clock_nets [concat $region_nets $gated_nets]
+foreach node [lsort -unique [dict values $tap_nets]] {
+  set loads [expr {[llength [$node getITerms]] - 1}]
+  if {$loads > 8} {
+    fail "H-tree node [$node getName] drives $loads tap inverters"
+  }
+}
+puts "FLOW core_clk taps [dict size $tap_nets], tree cells placed [llength $tree_buffers]"

@@ -53,8 +53,10 @@ puts "FLOW $removed tie cells removed, their loads share a neighbour's"
 # SRAM clock pins off the tree
 # ============================================================================
 # The tree builder puts macros on a tree of their own, balanced only coarsely
-# against the registers. Their clock pins are taken off here and hung on the
-# register tree afterwards, at the leaf that clocks their capture registers.
+# against the registers. Their clock pins are taken off here. Pins on
+# core_clk itself join the region trees, each with a leaf of its own, and any
+# other is hung on the register tree afterwards, at the leaf that clocks its
+# capture registers.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -87,15 +89,33 @@ foreach inst $tree_buffers {
   $inst setPlacementStatus FIRM
 }
 
+# A gate and its buffer can be pulled apart in a full region, which puts the
+# group's wire on the weak gate. The gate moves back beside its buffer.
+set gates_moved 0
+foreach inst $tree_buffers {
+  if {![string match clk_gated_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  lassign [$inst getLocation] x y
+  lassign [$gate getLocation] gx gy
+  if {abs($x - $gx) + abs($y - $gy) > 20 * $units} {
+    $gate setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    incr gates_moved
+  }
+}
+puts "FLOW gates moved back beside their buffers $gates_moved"
+
 # ============================================================================
 # Trees below the taps
 # ============================================================================
-# The builder takes the register net of every tap, every gated net and
-# fabric_clk. Names go in as one plain string, because the builder splits
-# on spaces and a Tcl list would brace the escaped brackets.
-set clock_nets [concat [lmap net $trunk_clock_nets {$net getName}] fabric_clk]
+# The builder takes fabric_clk only.
 clock_tree_synthesis \
-  -clk_nets [join $clock_nets " "] \
+  -clk_nets fabric_clk \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
   -sink_clustering_buffer $cts_sink_buffer \
@@ -109,7 +129,7 @@ clock_tree_synthesis \
 # ============================================================================
 # SRAM clock pins on the register tree
 # ============================================================================
-# Buffers and the trunk's inverters, which come in pairs on every path
+# Buffers and the tree's inverters, which come in pairs on every path
 proc is_buffer {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}]
