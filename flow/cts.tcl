@@ -54,9 +54,7 @@ puts "FLOW $removed tie cells removed, their loads share a neighbour's"
 # ============================================================================
 # The tree builder puts macros on a tree of their own, balanced only coarsely
 # against the registers. Their clock pins are taken off here. Pins on
-# core_clk itself join the region trees, each with a leaf of its own, and any
-# other is hung on the register tree afterwards, at the leaf that clocks its
-# capture registers.
+# core_clk itself join the region trees, each with a leaf of its own.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -110,6 +108,12 @@ foreach inst $tree_buffers {
 }
 puts "FLOW gates moved back beside their buffers $gates_moved"
 
+# Every SRAM here is clocked by core_clk itself. One on any other clock net
+# would need a leaf beside its capture registers, which the flow does not build.
+if {[llength $sram_clocks]} {
+  fail "[llength $sram_clocks] SRAM clock pins are on a net other than core_clk"
+}
+
 # ============================================================================
 # Trees below the taps
 # ============================================================================
@@ -125,159 +129,6 @@ clock_tree_synthesis \
   -distance_between_buffers $cts_buffer_distance \
   -apply_ndr none \
   -repair_clock_nets
-
-# ============================================================================
-# SRAM clock pins on the register tree
-# ============================================================================
-# Buffers and the tree's inverters, which come in pairs on every path
-proc is_buffer {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc load_count {net} {
-  set count [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
-
-# Net above a chain of tree buffers, which must be the SRAM's own clock net
-# for the leaf to carry the same clock with no gate between.
-proc tree_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-      return $net
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $net
-}
-
-proc is_flop {inst} {
-  return [string match sg13g2_*df* [[$inst getMaster] getName]]
-}
-
-# Registers within a few cells of the SRAM's outputs
-proc capture_registers {sram depth} {
-  set frontier {}
-  foreach iterm [$sram getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend frontier [$iterm getNet]
-    }
-  }
-  set seen [dict create]
-  set flops [dict create]
-  for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]]} {
-          continue
-        }
-        dict set seen [$inst getName] 1
-        if {[is_flop $inst]} {
-          dict set flops [$inst getName] $inst
-        } elseif {![[$inst getMaster] isBlock] && [dict size $seen] < 5000} {
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-              lappend next [$out getNet]
-            }
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  return [dict values $flops]
-}
-
-proc distance {iterm net} {
-  lassign [[$iterm getInst] getLocation] x y
-  lassign [[[driver_of $net] getInst] getLocation] dx dy
-  return [expr {abs($x - $dx) + abs($y - $dy)}]
-}
-
-# Nets driven by the tree's buffers, leaving out the trunk's inverted nets
-set tree_nets {}
-foreach net [$block getNets] {
-  set driver [driver_of $net]
-  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
-      && [string match clk* [[$driver getInst] getName]]} {
-    lappend tree_nets $net
-  }
-}
-puts "FLOW [llength $tree_nets] nets in the clock trees"
-
-set hung 0
-set nearest 0
-set report [open $build_dir/reports/cts_sram_clocks.rpt w]
-foreach entry $sram_clocks {
-  lassign $entry iterm net
-  set root [tree_root $net]
-  set inst [$iterm getInst]
-  set name "[$inst getName]/[[$iterm getMTerm] getName]"
-
-  # Leaves of this clock ranked by the capture registers they clock
-  set votes [dict create]
-  foreach flop [capture_registers $inst $capture_search_depth] {
-    set leaf [[$flop findITerm CLK] getNet]
-    if {$leaf ne "NULL" && [tree_root $leaf] eq $root} {
-      dict incr votes [$leaf getName]
-    }
-  }
-  set chosen ""
-  foreach {leaf count} [lsort -stride 2 -index 1 -integer -decreasing $votes] {
-    set net [$block findNet $leaf]
-    if {[load_count $net] < 8} {
-      set chosen $net
-      set how "capture leaf ($count registers)"
-      incr hung
-      break
-    }
-  }
-
-  # Otherwise the nearest leaf of the same clock with room for one load
-  if {$chosen eq ""} {
-    set best 1e18
-    foreach net $tree_nets {
-      if {[load_count $net] >= 8 || [tree_root $net] ne $root} {
-        continue
-      }
-      set gap [distance $iterm $net]
-      if {$gap < $best} {
-        set best $gap
-        set chosen $net
-      }
-    }
-    if {$chosen ne ""} {
-      set how [format "nearest leaf, %.0f um" [expr {$best / $units}]]
-      incr nearest
-    }
-  }
-  if {$chosen eq ""} {
-    set chosen $net
-    set how "own clock net, no leaf with room"
-  }
-  $iterm connect $chosen
-  puts $report "$name [$chosen getName] $how"
-}
-close $report
-puts "FLOW SRAM clock pins: $hung on capture leaves, $nearest on nearest leaves, [expr {[llength $sram_clocks] - $hung - $nearest}] on their own nets"
 
 # ============================================================================
 # Legalisation

@@ -181,7 +181,6 @@ set cts_leaf_inverter      sg13g2_inv_4
 set cts_level_inverter     sg13g2_inv_8
 set cts_clock_gate         sg13g2_slgcp_1
 set sram_clock_pins        {A_CLK B_CLK}
-set capture_search_depth   6
 
 # ============================================================================
 # 7 Repair after the tree
