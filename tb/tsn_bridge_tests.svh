@@ -727,6 +727,133 @@
                      expected_cut));
     foreach (frames[i]) check_close_rule(frames[i], 3);
     finish_traffic();
+    changes_at_cycle_ends();
+  endtask
+
+  // ==========================================================================
+  // Configuration change at a cycle end, requested at the horizon
+  // ==========================================================================
+  // Request edge relative to the first edge whose time refuses the change
+  // time. The search starts where the case before stopped.
+  int request_offset = 3;
+
+  // Change request whose first fabric edge falls on core edge start
+  task automatic request_at(int port, longint start);
+    @(negedge fabric_clk);
+    while (cycle + 2 < start) @(negedge fabric_clk);
+    write_reg(port_reg(port, GATE_CTRL), 32'h1);
+  endtask
+
+  // The change time lies delta ns from a cycle end of the running list. The
+  // request is moved one core edge earlier on each try, at the next cycle
+  // end that allows it, so the accepted try is the last edge at which the
+  // base time is still at the horizon. The engine has then pushed the list
+  // up to the cycle end and holds the next entry, read ahead, while the
+  // cycle end enters its window in the same edge. A request that starts
+  // once the time shows a refused base must be refused, and one started 30
+  // edges ahead must be accepted.
+  task automatic change_near_cycle_end(int port, gate_schedule running, gate_schedule next, int delta, string name);
+    longint boundary, change_time, refuse_edge, start, cycle_start;
+    int offset, parity;
+    bit accepted;
+    logic [31:0] value;
+
+    for (int i = 0; i < next.length; i++)
+      write_reg(gcl_admin(port, i), gcl_word(next.interval[i], next.gates[i], next.operation[i]));
+    write_reg(port_reg(port, ADMIN_CYCLE), next.cycle_time[31:0]);
+    write_reg(port_reg(port, ADMIN_LENGTH), next.length);
+
+    @(negedge fabric_clk);
+    parity = cycle % 2;
+    offset = request_offset;
+    accepted = 0;
+    boundary = running.base + ((time_now() - running.base) / running.cycle_time + 1) * running.cycle_time;
+    for (int tries = 0; tries < 40 && !accepted; tries++) begin
+
+      // Cycle end with time to write the base, a request edge on a fabric
+      // edge, and for an early change time no time shown between the change
+      // time and the cycle end, each less the horizon
+      forever begin
+        change_time = boundary + delta;
+        refuse_edge = edge_reaching(change_time - HORIZON_NS + 1);
+        start = refuse_edge + offset;
+        if (start > cycle + 100 && start % 2 == parity && (delta >= 0 || ptp_at(refuse_edge) > boundary - HORIZON_NS)) break;
+        boundary += running.cycle_time;
+      end
+
+      write_reg(port_reg(port, ADMIN_BASE_LO), change_time[31:0]);
+      write_reg(port_reg(port, ADMIN_BASE_HI), change_time[63:32]);
+      request_at(port, start);
+
+      // The commit follows at once, as the change time is at the horizon
+      read_reg(REG_IRQ_STATUS, value);
+      accepted = value[IRQ_CHANGE_DONE + port];
+      if (accepted == value[IRQ_CHANGE_ERROR + port])
+        fail($sformatf("mismatch port %0d IRQ_STATUS %08h after a change request %s", port, value, name));
+      write_reg(REG_IRQ_STATUS, value & ((32'h101) << port));
+      if (accepted) begin
+        if (offset >= 0)
+          fail($sformatf("mismatch port %0d change %s accepted from a request %0d edges after its base left the horizon",
+                         port, name, offset));
+      end else begin
+        if (offset < -30)
+          fail($sformatf("mismatch port %0d change %s refused from a request %0d edges ahead", port, name, -offset));
+        offset--;
+        boundary += running.cycle_time;
+      end
+    end
+    if (!accepted) begin
+      fail($sformatf("mismatch port %0d change %s never accepted", port, name));
+      return;
+    end
+    $display("port %0d change %s accepted %0d edges before its base left the horizon", port, name, -offset);
+    request_offset = offset + 2;
+    next.base = change_time;
+    timelines[port].add(next);
+
+    wait_commit(port);
+    expect_reg(port_reg(port, OPER_CYCLE), next.cycle_time[31:0], 32'hFFFF_FFFF, "OPER_CYCLE near the horizon");
+    expect_reg(port_reg(port, OPER_LENGTH), next.length, 32'h7F, "OPER_LENGTH near the horizon");
+
+    // Gate states through every entry of the first two cycles of the new list
+    for (int c = 0; c < 2; c++) begin
+      cycle_start = change_time + c * next.cycle_time;
+      for (int i = 0; i < next.length; i++) begin
+        wait_until_time(cycle_start + 150);
+        check_gate_ctrl(port, $sformatf("%s, cycle %0d entry %0d", name, c, i));
+        cycle_start += next.interval[i];
+      end
+    end
+  endtask
+
+  // Both lists last a whole number of cycles and a half, so the request
+  // edge of successive cycle ends alternates between the two fabric phases
+  task automatic changes_at_cycle_ends();
+    gate_schedule a, b;
+    int port;
+
+    port = 4;
+    timelines[port] = new();
+    a = new_schedule((time_now() / 1000 + 20) * 1000, 1504);
+    add_entry(a, 600, 8'h0F);
+    add_entry(a, 904, 8'hF0);
+    b = new_schedule(0, 1254);
+    add_entry(b, 600, 8'h3C);
+    add_entry(b, 654, 8'hC3);
+    load_schedule(port, a);
+    wait_commit(port);
+    timelines[port].add(a);
+    write_reg(REG_IRQ_STATUS, 1 << port);
+
+    change_near_cycle_end(port, a, b, -3, "3 ns before a cycle end");
+    a = new_schedule(0, 1504);
+    add_entry(a, 600, 8'h0F);
+    add_entry(a, 904, 8'hF0);
+    change_near_cycle_end(port, b, a, 0, "at a cycle end");
+    b = new_schedule(0, 1254);
+    add_entry(b, 600, 8'h3C);
+    add_entry(b, 654, 8'hC3);
+    change_near_cycle_end(port, a, b, 3, "3 ns after a cycle end");
   endtask
 
   // ==========================================================================
