@@ -727,7 +727,124 @@
                      expected_cut));
     foreach (frames[i]) check_close_rule(frames[i], 3);
     finish_traffic();
+    admission_spread(3, b);
     changes_at_cycle_ends();
+    admission_exact(3, b);
+  endtask
+
+  // ==========================================================================
+  // Admission to the nanosecond
+  // ==========================================================================
+  // A request started at edge s is judged against the time shown at edge
+  // s + lead for some fixed lead. The lead is found with the base exactly at
+  // the horizon of edge n, starting the request ever later until it is
+  // refused. Bases 1 to 4 ns earlier must then be refused, and the base at
+  // the horizon accepted again.
+  task automatic exact_request(int port, gate_schedule running, int lead, int delta, output bit accepted);
+    gate_schedule s;
+    logic [31:0] value;
+    longint edge_number, start;
+    int parity;
+
+    @(negedge fabric_clk);
+    parity = cycle % 2;
+    edge_number = cycle + 120;
+    if ((edge_number - lead) % 2 != parity) edge_number++;
+    start = edge_number - lead;
+    s = new_schedule(ptp_at(edge_number) + HORIZON_NS + delta, running.cycle_time);
+    for (int i = 0; i < running.length; i++) add_entry(s, running.interval[i], running.gates[i], running.operation[i]);
+    write_reg(port_reg(port, ADMIN_BASE_LO), s.base[31:0]);
+    write_reg(port_reg(port, ADMIN_BASE_HI), s.base[63:32]);
+    request_at(port, start);
+    read_reg(REG_IRQ_STATUS, value);
+    accepted = value[IRQ_CHANGE_DONE + port];
+    if (accepted == value[IRQ_CHANGE_ERROR + port])
+      fail($sformatf("mismatch port %0d IRQ_STATUS %08h after a change request %0d ns from the horizon", port, value, delta));
+    write_reg(REG_IRQ_STATUS, value & ((32'h101) << port));
+    if (accepted) begin
+      timelines[port].add(s);
+      wait_commit(port);
+    end
+  endtask
+
+  task automatic admission_exact(int port, gate_schedule running);
+    int lead;
+    bit accepted;
+
+    write_reg(port_reg(port, ADMIN_CYCLE), running.cycle_time[31:0]);
+    write_reg(port_reg(port, ADMIN_LENGTH), running.length);
+    lead = 30;
+    do begin
+      lead--;
+      exact_request(port, running, lead, 0, accepted);
+    end while (accepted && lead > 0);
+    if (accepted || lead >= 29) begin
+      fail($sformatf("mismatch port %0d no lead found for a base at the horizon (lead %0d)", port, lead));
+      return;
+    end
+    lead++;
+    $display("port %0d change requests are judged at the time shown %0d edges after they start", port, lead);
+    for (int delta = -1; delta >= -4; delta--) begin
+      exact_request(port, running, lead, delta, accepted);
+      if (accepted) fail($sformatf("mismatch port %0d change accepted with its base %0d ns short of the horizon", port, -delta));
+    end
+    exact_request(port, running, lead, 0, accepted);
+    if (!accepted) fail($sformatf("mismatch port %0d change refused with its base at the horizon", port));
+  endtask
+
+  // ==========================================================================
+  // Admission of change requests over the bits of the base time
+  // ==========================================================================
+  // Base times at powers of two short of and past the horizon, so that the
+  // compare of each request carries from a different bit. The request goes
+  // out within 700 ns of the time taken here, so every base short of the
+  // horizon by 1024 ns or more must be refused, and every base 1 us past it
+  // accepted.
+  task automatic change_request(int port, longint base, bit accept, string name);
+    logic [31:0] value;
+    longint taken;
+
+    taken = time_now();
+    write_reg(port_reg(port, ADMIN_BASE_LO), base[31:0]);
+    write_reg(port_reg(port, ADMIN_BASE_HI), base[63:32]);
+    write_reg(port_reg(port, GATE_CTRL), 32'h1);
+    if (time_now() - taken > 700) fail($sformatf("setup port %0d change request took %0d ns", port, time_now() - taken));
+    if (accept) wait_commit(port);
+    read_reg(REG_IRQ_STATUS, value);
+    if (value[IRQ_CHANGE_DONE + port] != accept || value[IRQ_CHANGE_ERROR + port] == accept)
+      fail($sformatf("mismatch port %0d change with its base %s read IRQ_STATUS %08h", port, name, value));
+    write_reg(REG_IRQ_STATUS, value & ((32'h101) << port));
+  endtask
+
+  task automatic admission_spread(int port, gate_schedule running);
+    gate_schedule s;
+    longint now_taken;
+
+    for (int i = 0; i < running.length; i++)
+      write_reg(gcl_admin(port, i), gcl_word(running.interval[i], running.gates[i], running.operation[i]));
+    write_reg(port_reg(port, ADMIN_CYCLE), running.cycle_time[31:0]);
+    write_reg(port_reg(port, ADMIN_LENGTH), running.length);
+
+    // Refused: short of the horizon and in the past
+    for (int k = 10; k <= 32; k++) begin
+      now_taken = time_now();
+      change_request(port, now_taken + HORIZON_NS - (64'd1 << k), 0, $sformatf("2^%0d ns short of the horizon", k));
+      if (k == 32) continue;
+      now_taken = time_now();
+      change_request(port, now_taken + HORIZON_NS - (64'd3 << (k - 1)) + 1,
+                     0, $sformatf("3 x 2^%0d - 1 ns short of the horizon", k - 1));
+    end
+    change_request(port, 0, 0, "at zero");
+
+    // Accepted: the same list again from each new base
+    for (int k = 0; k <= 13; k++) begin
+      s = new_schedule(time_now() + HORIZON_NS + 1000 + (64'd1 << k), running.cycle_time);
+      for (int i = 0; i < running.length; i++) add_entry(s, running.interval[i], running.gates[i], running.operation[i]);
+      change_request(port, s.base, 1, $sformatf("2^%0d ns past the horizon and 1 us", k));
+      timelines[port].add(s);
+    end
+    wait_until_time(s.base + 200);
+    check_gate_ctrl(port, "after the spread of changes");
   endtask
 
   // ==========================================================================
