@@ -1792,4 +1792,33 @@
 
     background_traffic(10, 60);
     finish_traffic();
+    resets_in_a_cell();
+  endtask
+
+  // Core reset in each cycle of one cell of a long frame on port 2, so that
+  // one reset falls while the frame's chain link waits for the LINK write
+  // port. After each reset the stopped outputs let 576 cells of traffic
+  // fill the buffer, which takes every cell of the rebuilt free list, so a
+  // stray link write into the list shows as a lost or doubled cell.
+  task automatic resets_in_a_cell();
+    int start;
+    for (int k = 0; k < 16; k++) begin
+      start = cycle + 20;
+      void'(send_new(2, 1518, unicast_address(port_bit(3), 120 + k), 1, 0, 1, 0, start));
+      while (int'(cycle) < start + 200 + k) @(negedge core_clk);
+      #2.0;
+      core_reset_begin();
+      #(16.0 * fabric_half_ns);
+      core_reset_end();
+      wait_init();
+      model.allow_congestion = 1;
+      tx_all(TX_STALL);
+      start = cycle + 10;
+      for (int j = 0; j < 4; j++)
+        for (int p = 0; p < PORTS; p++)
+          void'(send_new(p, 1518, unicast_address(port_bit(p + 1 + j), 140 + j), 1, 0, 1, 0, start));
+      while (!rx_idle_all()) wait_cycles(16);
+      tx_all(TX_ALWAYS);
+      finish_traffic(40000);
+    end
   endtask
