@@ -811,7 +811,7 @@ module tsn_bridge_tb;
   endfunction
 
   // Wait until every owed copy has left
-  task automatic drain(int limit = 20000);
+  task automatic drain(int limit = 20000, int quiet_limit = 3000);
     int start;
     start = cycle;
     while (!rx_idle_all() && int'(cycle) - start < 100000) wait_cycles(16);
@@ -822,7 +822,7 @@ module tsn_bridge_tb;
       int owed, quiet;
       owed = model.outstanding();
       quiet = 0;
-      while (owed != 0 && quiet < 3000 && int'(cycle) - start < limit) begin
+      while (owed != 0 && quiet < quiet_limit && int'(cycle) - start < limit) begin
         wait_cycles(16);
         quiet = (model.outstanding() == owed) ? quiet + 16 : 0;
         owed = model.outstanding();
@@ -917,10 +917,10 @@ module tsn_bridge_tb;
   endtask
 
   // Drain, settle the frames and compare counters and free lists
-  task automatic finish_traffic(int limit = 20000);
+  task automatic finish_traffic(int limit = 20000, int quiet_limit = 3000);
     string fault;
     int faults;
-    drain(limit);
+    drain(limit, quiet_limit);
     faults = model.settle(fault);
     begin
       int copies, frames_sent;

@@ -1799,7 +1799,9 @@
   // one reset falls while the frame's chain link waits for the LINK write
   // port. After each reset the stopped outputs let 576 cells of traffic
   // fill the buffer, which takes every cell of the rebuilt free list, so a
-  // stray link write into the list shows as a lost or doubled cell.
+  // stray link write into the list shows as a lost or doubled cell. Every
+  // port sends at line rate once the outputs run, so 600 cycles without a
+  // delivery, longer than a 1518-byte frame, end the drain.
   task automatic resets_in_a_cell();
     int start;
     for (int k = 0; k < 16; k++) begin
@@ -1819,6 +1821,6 @@
           void'(send_new(p, 1518, unicast_address(port_bit(p + 1 + j), 140 + j), 1, 0, 1, 0, start));
       while (!rx_idle_all()) wait_cycles(16);
       tx_all(TX_ALWAYS);
-      finish_traffic(40000);
+      finish_traffic(40000, 600);
     end
   endtask
