@@ -727,6 +727,250 @@
                      expected_cut));
     foreach (frames[i]) check_close_rule(frames[i], 3);
     finish_traffic();
+    admission_spread(3, b);
+    changes_at_cycle_ends();
+    admission_exact(3, b);
+  endtask
+
+  // ==========================================================================
+  // Admission to the nanosecond
+  // ==========================================================================
+  // A request started at edge s is judged against the time shown at edge
+  // s + lead for some fixed lead. The lead is found with the base exactly at
+  // the horizon of edge n, starting the request ever later until it is
+  // refused. Bases 1 to 4 ns earlier must then be refused, and the base at
+  // the horizon accepted again.
+  task automatic exact_request(int port, gate_schedule running, int lead, int delta, output bit accepted);
+    gate_schedule s;
+    logic [31:0] value;
+    longint edge_number, start;
+    int parity;
+
+    @(negedge fabric_clk);
+    parity = cycle % 2;
+    edge_number = cycle + 120;
+    if ((edge_number - lead) % 2 != parity) edge_number++;
+    start = edge_number - lead;
+    s = new_schedule(ptp_at(edge_number) + HORIZON_NS + delta, running.cycle_time);
+    for (int i = 0; i < running.length; i++) add_entry(s, running.interval[i], running.gates[i], running.operation[i]);
+    write_reg(port_reg(port, ADMIN_BASE_LO), s.base[31:0]);
+    write_reg(port_reg(port, ADMIN_BASE_HI), s.base[63:32]);
+    request_at(port, start);
+    read_reg(REG_IRQ_STATUS, value);
+    accepted = value[IRQ_CHANGE_DONE + port];
+    if (accepted == value[IRQ_CHANGE_ERROR + port])
+      fail($sformatf("mismatch port %0d IRQ_STATUS %08h after a change request %0d ns from the horizon", port, value, delta));
+    write_reg(REG_IRQ_STATUS, value & ((32'h101) << port));
+    if (accepted) begin
+      timelines[port].add(s);
+      wait_commit(port);
+    end
+  endtask
+
+  task automatic admission_exact(int port, gate_schedule running);
+    int lead;
+    bit accepted;
+
+    write_reg(port_reg(port, ADMIN_CYCLE), running.cycle_time[31:0]);
+    write_reg(port_reg(port, ADMIN_LENGTH), running.length);
+    lead = 30;
+    do begin
+      lead--;
+      exact_request(port, running, lead, 0, accepted);
+    end while (accepted && lead > 0);
+    if (accepted || lead >= 29) begin
+      fail($sformatf("mismatch port %0d no lead found for a base at the horizon (lead %0d)", port, lead));
+      return;
+    end
+    lead++;
+    $display("port %0d change requests are judged at the time shown %0d edges after they start", port, lead);
+    for (int delta = -1; delta >= -4; delta--) begin
+      exact_request(port, running, lead, delta, accepted);
+      if (accepted) fail($sformatf("mismatch port %0d change accepted with its base %0d ns short of the horizon", port, -delta));
+    end
+    exact_request(port, running, lead, 0, accepted);
+    if (!accepted) fail($sformatf("mismatch port %0d change refused with its base at the horizon", port));
+  endtask
+
+  // ==========================================================================
+  // Admission of change requests over the bits of the base time
+  // ==========================================================================
+  // Base times at powers of two short of and past the horizon, so that the
+  // compare of each request carries from a different bit. The request goes
+  // out within 700 ns of the time taken here, so every base short of the
+  // horizon by 1024 ns or more must be refused, and every base 1 us past it
+  // accepted.
+  task automatic change_request(int port, longint base, bit accept, string name);
+    logic [31:0] value;
+    longint taken;
+
+    taken = time_now();
+    write_reg(port_reg(port, ADMIN_BASE_LO), base[31:0]);
+    write_reg(port_reg(port, ADMIN_BASE_HI), base[63:32]);
+    write_reg(port_reg(port, GATE_CTRL), 32'h1);
+    if (time_now() - taken > 700) fail($sformatf("setup port %0d change request took %0d ns", port, time_now() - taken));
+    if (accept) wait_commit(port);
+    read_reg(REG_IRQ_STATUS, value);
+    if (value[IRQ_CHANGE_DONE + port] != accept || value[IRQ_CHANGE_ERROR + port] == accept)
+      fail($sformatf("mismatch port %0d change with its base %s read IRQ_STATUS %08h", port, name, value));
+    write_reg(REG_IRQ_STATUS, value & ((32'h101) << port));
+  endtask
+
+  task automatic admission_spread(int port, gate_schedule running);
+    gate_schedule s;
+    longint now_taken;
+
+    for (int i = 0; i < running.length; i++)
+      write_reg(gcl_admin(port, i), gcl_word(running.interval[i], running.gates[i], running.operation[i]));
+    write_reg(port_reg(port, ADMIN_CYCLE), running.cycle_time[31:0]);
+    write_reg(port_reg(port, ADMIN_LENGTH), running.length);
+
+    // Refused: short of the horizon and in the past
+    for (int k = 10; k <= 32; k++) begin
+      now_taken = time_now();
+      change_request(port, now_taken + HORIZON_NS - (64'd1 << k), 0, $sformatf("2^%0d ns short of the horizon", k));
+      if (k == 32) continue;
+      now_taken = time_now();
+      change_request(port, now_taken + HORIZON_NS - (64'd3 << (k - 1)) + 1,
+                     0, $sformatf("3 x 2^%0d - 1 ns short of the horizon", k - 1));
+    end
+    change_request(port, 0, 0, "at zero");
+
+    // Accepted: the same list again from each new base
+    for (int k = 0; k <= 13; k++) begin
+      s = new_schedule(time_now() + HORIZON_NS + 1000 + (64'd1 << k), running.cycle_time);
+      for (int i = 0; i < running.length; i++) add_entry(s, running.interval[i], running.gates[i], running.operation[i]);
+      change_request(port, s.base, 1, $sformatf("2^%0d ns past the horizon and 1 us", k));
+      timelines[port].add(s);
+    end
+    wait_until_time(s.base + 200);
+    check_gate_ctrl(port, "after the spread of changes");
+  endtask
+
+  // ==========================================================================
+  // Configuration change at a cycle end, requested at the horizon
+  // ==========================================================================
+  // Request edge relative to the first edge whose time refuses the change
+  // time. The search starts where the case before stopped.
+  int request_offset = 3;
+
+  // Change request whose first fabric edge falls on core edge start
+  task automatic request_at(int port, longint start);
+    @(negedge fabric_clk);
+    while (cycle + 2 < start) @(negedge fabric_clk);
+    write_reg(port_reg(port, GATE_CTRL), 32'h1);
+  endtask
+
+  // The change time lies delta ns from a cycle end of the running list. The
+  // request is moved one core edge earlier on each try, at the next cycle
+  // end that allows it, so the accepted try is the last edge at which the
+  // base time is still at the horizon. The engine has then pushed the list
+  // up to the cycle end and holds the next entry, read ahead, while the
+  // cycle end enters its window in the same edge. A request that starts
+  // once the time shows a refused base must be refused, and one started 30
+  // edges ahead must be accepted.
+  task automatic change_near_cycle_end(int port, gate_schedule running, gate_schedule next, int delta, string name);
+    longint boundary, change_time, refuse_edge, start, cycle_start;
+    int offset, parity;
+    bit accepted;
+    logic [31:0] value;
+
+    for (int i = 0; i < next.length; i++)
+      write_reg(gcl_admin(port, i), gcl_word(next.interval[i], next.gates[i], next.operation[i]));
+    write_reg(port_reg(port, ADMIN_CYCLE), next.cycle_time[31:0]);
+    write_reg(port_reg(port, ADMIN_LENGTH), next.length);
+
+    @(negedge fabric_clk);
+    parity = cycle % 2;
+    offset = request_offset;
+    accepted = 0;
+    boundary = running.base + ((time_now() - running.base) / running.cycle_time + 1) * running.cycle_time;
+    for (int tries = 0; tries < 40 && !accepted; tries++) begin
+
+      // Cycle end with time to write the base, a request edge on a fabric
+      // edge, and for an early change time no time shown between the change
+      // time and the cycle end, each less the horizon
+      forever begin
+        change_time = boundary + delta;
+        refuse_edge = edge_reaching(change_time - HORIZON_NS + 1);
+        start = refuse_edge + offset;
+        if (start > cycle + 100 && start % 2 == parity && (delta >= 0 || ptp_at(refuse_edge) > boundary - HORIZON_NS)) break;
+        boundary += running.cycle_time;
+      end
+
+      write_reg(port_reg(port, ADMIN_BASE_LO), change_time[31:0]);
+      write_reg(port_reg(port, ADMIN_BASE_HI), change_time[63:32]);
+      request_at(port, start);
+
+      // The commit follows at once, as the change time is at the horizon
+      read_reg(REG_IRQ_STATUS, value);
+      accepted = value[IRQ_CHANGE_DONE + port];
+      if (accepted == value[IRQ_CHANGE_ERROR + port])
+        fail($sformatf("mismatch port %0d IRQ_STATUS %08h after a change request %s", port, value, name));
+      write_reg(REG_IRQ_STATUS, value & ((32'h101) << port));
+      if (accepted) begin
+        if (offset >= 0)
+          fail($sformatf("mismatch port %0d change %s accepted from a request %0d edges after its base left the horizon",
+                         port, name, offset));
+      end else begin
+        if (offset < -30)
+          fail($sformatf("mismatch port %0d change %s refused from a request %0d edges ahead", port, name, -offset));
+        offset--;
+        boundary += running.cycle_time;
+      end
+    end
+    if (!accepted) begin
+      fail($sformatf("mismatch port %0d change %s never accepted", port, name));
+      return;
+    end
+    $display("port %0d change %s accepted %0d edges before its base left the horizon", port, name, -offset);
+    request_offset = offset + 2;
+    next.base = change_time;
+    timelines[port].add(next);
+
+    wait_commit(port);
+    expect_reg(port_reg(port, OPER_CYCLE), next.cycle_time[31:0], 32'hFFFF_FFFF, "OPER_CYCLE near the horizon");
+    expect_reg(port_reg(port, OPER_LENGTH), next.length, 32'h7F, "OPER_LENGTH near the horizon");
+
+    // Gate states through every entry of the first two cycles of the new list
+    for (int c = 0; c < 2; c++) begin
+      cycle_start = change_time + c * next.cycle_time;
+      for (int i = 0; i < next.length; i++) begin
+        wait_until_time(cycle_start + 150);
+        check_gate_ctrl(port, $sformatf("%s, cycle %0d entry %0d", name, c, i));
+        cycle_start += next.interval[i];
+      end
+    end
+  endtask
+
+  // Both lists last a whole number of cycles and a half, so the request
+  // edge of successive cycle ends alternates between the two fabric phases
+  task automatic changes_at_cycle_ends();
+    gate_schedule a, b;
+    int port;
+
+    port = 4;
+    timelines[port] = new();
+    a = new_schedule((time_now() / 1000 + 20) * 1000, 1504);
+    add_entry(a, 600, 8'h0F);
+    add_entry(a, 904, 8'hF0);
+    b = new_schedule(0, 1254);
+    add_entry(b, 600, 8'h3C);
+    add_entry(b, 654, 8'hC3);
+    load_schedule(port, a);
+    wait_commit(port);
+    timelines[port].add(a);
+    write_reg(REG_IRQ_STATUS, 1 << port);
+
+    change_near_cycle_end(port, a, b, -3, "3 ns before a cycle end");
+    a = new_schedule(0, 1504);
+    add_entry(a, 600, 8'h0F);
+    add_entry(a, 904, 8'hF0);
+    change_near_cycle_end(port, b, a, 0, "at a cycle end");
+    b = new_schedule(0, 1254);
+    add_entry(b, 600, 8'h3C);
+    add_entry(b, 654, 8'hC3);
+    change_near_cycle_end(port, a, b, 3, "3 ns after a cycle end");
   endtask
 
   // ==========================================================================
@@ -1548,4 +1792,35 @@
 
     background_traffic(10, 60);
     finish_traffic();
+    resets_in_a_cell();
+  endtask
+
+  // Core reset in each cycle of one cell of a long frame on port 2, so that
+  // one reset falls while the frame's chain link waits for the LINK write
+  // port. After each reset the stopped outputs let 576 cells of traffic
+  // fill the buffer, which takes every cell of the rebuilt free list, so a
+  // stray link write into the list shows as a lost or doubled cell. Every
+  // port sends at line rate once the outputs run, so 600 cycles without a
+  // delivery, longer than a 1518-byte frame, end the drain.
+  task automatic resets_in_a_cell();
+    int start;
+    for (int k = 0; k < 16; k++) begin
+      start = cycle + 20;
+      void'(send_new(2, 1518, unicast_address(port_bit(3), 120 + k), 1, 0, 1, 0, start));
+      while (int'(cycle) < start + 200 + k) @(negedge core_clk);
+      #2.0;
+      core_reset_begin();
+      #(16.0 * fabric_half_ns);
+      core_reset_end();
+      wait_init();
+      model.allow_congestion = 1;
+      tx_all(TX_STALL);
+      start = cycle + 10;
+      for (int j = 0; j < 4; j++)
+        for (int p = 0; p < PORTS; p++)
+          void'(send_new(p, 1518, unicast_address(port_bit(p + 1 + j), 140 + j), 1, 0, 1, 0, start));
+      while (!rx_idle_all()) wait_cycles(16);
+      tx_all(TX_ALWAYS);
+      finish_traffic(40000, 600);
+    end
   endtask
