@@ -334,7 +334,9 @@ address phase with ``hreadyout`` high and OKAY.
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE`` in the core, synchronized into
 ``fabric_clk`` and registered at the pin. It follows a change of either
-register after two to three ``fabric_clk`` cycles.
+register after two to three ``fabric_clk`` cycles. ``irq`` is low while
+``fabric_rst_n`` is asserted, and follows the registers again two to three
+``fabric_clk`` cycles after the release.
 
 
 6 Register map
@@ -548,8 +550,12 @@ A list is made operational in these steps:
 
 The change time is the admin base time. The request is refused when the base
 time is earlier than ``now + 5,500 ns`` at the request, or ``ADMIN_LENGTH`` is
-0 or above 64. A refused request changes nothing and sets
-``IRQ_STATUS.change_error[p]``.
+0 or above 64. Here ``now`` is the value of ``ptp_time`` registered in the
+core cycle in which the core takes the write of ``GATE_CTRL.change``, and the
+comparison is exact to the nanosecond. A refused request changes nothing and
+sets ``IRQ_STATUS.change_error[p]``. A request whose base time lies just past
+the limit can be committed before the next register read, so
+``IRQ_STATUS`` tells an accepted request from a refused one.
 
 An accepted request reads back as ``GATE_CTRL.change`` = 1 until the new list
 is committed, which happens when the look-ahead first reads from it. The two
