@@ -131,6 +131,9 @@ module stream_filter
   lookup_state_t                      lookup_state;
   lookup_state_t                      lookup_state_next;
   logic                               lookup_slot;
+  logic [47:0]                        lookup_destination;
+  logic [11:0]                        lookup_vid;
+  logic [PORT_BITS-1:0]               lookup_port;
   logic                               key_match;
   logic                               lookup_hit;
 
@@ -356,21 +359,31 @@ module stream_filter
   // ==========================================================================
   // Lookup
   // ==========================================================================
-  // The lookup register doubles as the forwarding request register, so it
-  // holds a missed header until fwd_req_ready takes it.
+  // The lookup register holds a missed header until fwd_req_ready takes it.
+  // The forwarding request register is a copy placed at the east pins, and
+  // the key compare reads the lookup register beside STREAM_KEY.
+  always_ff @(posedge clk) begin
+    if (lookup_load) begin
+      lookup_destination <= chosen_destination;
+      lookup_vid         <= chosen_vid;
+      lookup_port        <= chosen_port;
+      lookup_slot        <= chosen_slot;
+      issue_index        <= lookup_index;
+    end
+  end
+
+  (* keep *)
   always_ff @(posedge clk) begin
     if (lookup_load) begin
       fwd_req_destination <= chosen_destination;
       fwd_req_vid         <= chosen_vid;
       fwd_req_port        <= chosen_port;
-      lookup_slot         <= chosen_slot;
-      issue_index         <= lookup_index;
     end
   end
 
   assign key_match  = key_read_data[63]
-                    & (key_read_data[47:0] == fwd_req_destination)
-                    & (key_read_data[59:48] == fwd_req_vid);
+                    & (key_read_data[47:0] == lookup_destination)
+                    & (key_read_data[59:48] == lookup_vid);
   assign lookup_hit = (lookup_state == LOOKUP_COMPARE) & key_match;
 
   assign forward_room = (forward_write - forward_read) != (FORWARD_BITS+1)'(FORWARD_DEPTH);
@@ -500,7 +513,7 @@ module stream_filter
 
   always_ff @(posedge clk) begin
     if (forward_stage) begin
-      forward_port[forward_write[FORWARD_BITS-1:0]] <= fwd_req_port;
+      forward_port[forward_write[FORWARD_BITS-1:0]] <= lookup_port;
       forward_slot[forward_write[FORWARD_BITS-1:0]] <= lookup_slot;
     end
   end
@@ -529,7 +542,7 @@ module stream_filter
     for (int p = 0; p < PORTS; p++) begin
       for (int s = 0; s < SLOTS; s++) begin
         entry_allocate[p][s]     = header_grant[p] & (entry_tail[p] == 1'(s));
-        entry_hit_write[p][s]    = lookup_hit & (fwd_req_port == PORT_BITS'(p)) & (lookup_slot == 1'(s));
+        entry_hit_write[p][s]    = lookup_hit & (lookup_port == PORT_BITS'(p)) & (lookup_slot == 1'(s));
         entry_answer_write[p][s] = answer_valid & (answer_entry_port == PORT_BITS'(p))
                                  & (answer_entry_slot == 1'(s));
         entry_retire[p][s]       = frame_grant[p] & (entry_head[p] == 1'(s));

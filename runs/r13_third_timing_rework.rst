@@ -1,0 +1,105 @@
+==================================================
+R13 Third timing rework and registers at their pins
+==================================================
+
+1. RTL changes
+==============
+
+The register groups of R12 section 2 were worked in the RTL:
+
+* the gate engine feeds ``ptp_time`` straight into kept register copies,
+  drops the borrow chain of its change-time compare, arms its push a cycle
+  ahead and picks the time to the list end after its flops
+* the bank station registers its word-pending flag, release slots arbitrate
+  from kept copies, the ingress skid flags and the ``STREAM_KEY`` clear flags
+  have register copies, the ``LINK`` write port is picked a cycle ahead, and
+  the enqueue target is passed one-hot
+* the egress context takes its cell move from a start-free read grant and
+  forms its FIFO count outcomes ahead
+
+No latency at the ports changed (bench: 12 of 12 runs, frame_cycles 28.51,
+gate_latency_cycles 7). Five new immediate assertions check that each kept
+copy equals its original. Each was seen to fail on a copy of the RTL with
+one bad change, in a bench built with Verilator ``--assert``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - bad change
+     - run that failed
+   * - ``bank_station.sv``, word-pending flag
+     - the flag is not held while a read stalls the write
+     - queues, cycle 579 (9 of 12 runs fail)
+   * - ``buffer_manager.sv``, link pick against link valid
+     - a link being written can be picked again
+     - queues, cycle 564 (10 of 12)
+   * - ``egress_context.sv``, no start while reading
+     - the context reports free while still reading
+     - resets, cycle 654 (6 of 12)
+   * - ``port_ingress.sv``, skid flag copies
+     - the select copy is loaded a cycle late
+     - exhaust, cycle 543 (7 of 12)
+   * - ``stream_filter.sv``, clear flag copies
+     - the data clear flag ends one entry early
+     - workload, cycle 282 (12 of 12)
+
+The sign-off bench runs these assertions too: ``signoff run --only
+lock,design,bench`` on the last copy failed in every run with the assertion's
+message. With the assertions ignored, the scoreboard alone misses the first
+and the last bad change, so those two are caught by their assertions only.
+
+2. Placement
+============
+
+The new RTL placed with the flow of ``70b993b`` was much worse than R12, and
+the cause was found in the placement rather than in the logic:
+
+.. code-block:: text
+
+   -4.542 u_filter.event_port[*]       a chain of 60 rebuffer cells
+   -3.201 gen_port[1] u_select.recently_selected[*]
+                                       three sg13g2_buf_8 wire repeaters
+                                       between the gate engine and selection
+
+The placer had spread each port's units over the whole north band. Port 1's
+transmit data registers stood at x 2,250 to 2,750 um, 1,500 um from their
+pins in port 1's slice, and its gate engine ran from y 750 to 1,935 um.
+Removing the rebuffer chain and repairing again gave -3.672 ns, so the
+placement was fixed instead:
+
+* every flop whose D input is driven by a macro output is held beside that
+  pin during global placement (748 flops), because the SRAM read paths leave
+  about 1 ns for the wire
+* the register behind each output pin, and the few registers behind each
+  input pin, are held at the pin (579 flops), so that each port's logic stays
+  in its slice
+* the routing layers are derated less (R15)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - utilization (global / detailed)
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - trial route overflow
+   * - R12, RTL ``70b993b``
+     - 51.0% / 58.8%
+     - -1.009
+     - -297.9
+     - -0.506
+     - 4,042
+   * - RTL ``4b26af1``, flow of ``70b993b``
+     - 51.0% / 58.7%
+     - -4.542
+     - -1,162.0
+     - -0.490
+     - 3,142
+   * - ``41e73cb``, capture registers held
+     - 51.0% / 57.8%
+     - -1.914
+     - -761.7
+     - -0.584
+     - 165
