@@ -11,14 +11,15 @@ foreach {layer adjustment} $layer_adjustment {
 }
 
 # ============================================================================
-# Registers held at their pins
+# Macro capture registers
 # ============================================================================
-# Flops that face a macro output or a block pin are held beside that pin
-# during global placement, and released for legalisation afterwards. The
-# SRAM read paths leave about 1 ns for the wire and setup, and the port
-# registers must sit at their pins. Holding the port registers also keeps
-# each port's logic in its own slice of the north band. Flops stand in a
-# column that grows away from the pin, the first one clear of the halo.
+# Every flop whose D input is driven by a macro output is held beside that
+# pin during global placement, and released for legalisation afterwards,
+# because the SRAM read paths leave about 1 ns for the wire and setup. Flops
+# stand in a column that grows away from the pin, the first one clear of the
+# halo. Port registers are not held: with them held at the block pins,
+# repair_timing stayed in its first iteration for 13 to 45 minutes in three
+# runs, where it passed 1,200 endpoints in 10 minutes without them (R13).
 set block [ord::get_db_block]
 set units [expr {[[ord::get_db_tech] getDbUnitsPerMicron]}]
 set row_step    [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -74,7 +75,6 @@ proc data_flops {net} {
   return $flops
 }
 
-# Macro capture registers
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -100,39 +100,7 @@ foreach macro [$block getInsts] {
     }
   }
 }
-set macro_held [llength $held]
-
-# Port registers: the flop behind each output and the few flops behind each
-# input. Inputs with more loads, such as the gPTP time, are left free.
-set core [$block getCoreArea]
-set inward [dict create west east east west south north north south]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set direction [dict get $inward [nearest_edge $x $y [$block getDieArea]]]
-  set x [expr {max([$core xMin], min([$core xMax] - $column_step, $x))}]
-  set y [expr {max([$core yMin], min([$core yMax], $y))}]
-  if {[$bterm getIoType] eq "OUTPUT"} {
-    set driver [$net getFirstOutput]
-    while {$driver ne "NULL" && [string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
-      set driver [[[$driver getInst] findITerm A] getNet]
-      set driver [expr {$driver eq "NULL" ? "NULL" : [$driver getFirstOutput]}]
-    }
-    if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential]} {
-      hold_flop [$driver getInst] $x $y $direction
-    }
-  } else {
-    set flops [data_flops $net]
-    if {[llength $flops] <= $held_input_loads} {
-      foreach flop $flops {
-        hold_flop $flop $x $y $direction
-      }
-    }
-  }
-}
-puts "FLOW registers held at macro pins $macro_held, at block pins [expr {[llength $held] - $macro_held}]"
+puts "FLOW capture registers held at macro pins [llength $held]"
 
 # ============================================================================
 # Global placement

@@ -129,7 +129,6 @@ set max_buffer_percent     20
 set max_utilization        0.80
 set held_offset_um         12.0
 set held_column_um         8.0
-set held_input_loads       4
 
 # The fanout limit of 8 makes repair_design build buffer trees on thousands
 # of nets, and with sg13g2_buf_1 a tree of four levels cost 1.6 ns on the
