@@ -119,10 +119,10 @@ The findings are listed in the following table.
        before the outline is fixed.
      - run records R03 (channel track count, macro placement), R04
        (placement, picture), R06 (trial global route) and R09 (floorplan
-       study). Open: soft blockages over the channels and new layer
-       adjustments took the trial route's overflow from over 27,685 to
-       6,126, which remain over the banks, where Metal5 has only a few
-       tracks beside the supply vias
+       study), R11 (keep-out over the bank row) and R15 (global route after
+       the tree, 338 overflow, 314 of it on Metal5 over the banks, with the
+       macro capture registers held at their pins). Open: no detailed
+       route has finished yet
    * - R11
      - A 300 um north band gives each port slice 0.16 mm2 for about 0.13 mm2
        of cells, 81% before the tree and repair and 99% with revision B at
@@ -130,8 +130,8 @@ The findings are listed in the following table.
      - high
      - North band about 450 um deep, sized for revision B at
        ``CBS_PER_PORT = 4``.
-     - run record R04: placed density per port slice 0.21 to 0.57 (the
-       band holds revision A only so far)
+     - run records R04 and R13: placed density per port slice 0.68 to
+       0.73 on commit ``41e73cb`` (revision A only)
    * - R12
      - The unit table added up to 33,750 cells, not 32,000. With utilization
        counting the macros, 51% for revision A and 55% for revision B with 8%

@@ -137,3 +137,35 @@ tree. A dash marks a figure that the run did not reach.
      - 16,001
      - \-
      - 3,556,128
+   * - :doc:`r13_third_timing_rework` (``4b26af1``, flow of ``70b993b``)
+     - detailed placement
+     - -4.542
+     - -1,162.0
+     - -0.490
+     - 3,142 (trial)
+     - \-
+     - 3,381,893
+   * - :doc:`r13_third_timing_rework` (``41e73cb``, capture registers held)
+     - detailed placement
+     - -1.914
+     - -761.7
+     - -0.584
+     - 165 (trial)
+     - \-
+     - 3,332,186
+   * - :doc:`r14_clock_tree_rework` (placement of ``70b993b``)
+     - clock tree and hold repair
+     - -2.007 (after the tree)
+     - -695.8
+     - 0.011
+     - \-
+     - \-
+     - 3,466,000
+   * - :doc:`r15_first_pass` (placement of ``41e73cb``, flow of ``ef77d8c``)
+     - global route (antenna repair failed, GRT-0232; detailed route running)
+     - -2.258 (after the tree)
+     - -1,234.0
+     - 0.005
+     - 338
+     - \-
+     - 3,412,353

@@ -14,45 +14,59 @@ express queues in the same outline and pins.
 ## Status
 
 Revision A is written at full size and placed on the designed floorplan in
-an outline sized for 51%; the stages after placement have run as far as
-global route on an earlier netlist. Nothing is signed off yet. Figures below
-name their run record in `runs/` and the commit they come from (the newest
-are from commit `70b993b`, R12). The open items stand in `signoff/pending`
-with their figures.
+an outline sized for 51%. The stages after placement have run through the
+clock tree and the global route on the placement of commit `41e73cb`, and
+its detailed route is the next result. Nothing is signed off yet. Figures
+below name their run record in `runs/` and the commit they come from. The
+layout picture is the placement of `41e73cb` (R13). The open items stand in
+`signoff/pending` with their figures.
 
 Closed:
 - specification, interface and design review documents (`doc/`)
 - the RTL of every unit, integrated; all twelve testbench runs pass in the
-  sign-off's bench check on commit `e3599d4`, with a strict check that fails
-  on any gap inside an egress frame at line rate and a check of gate openings
-  around a 2^32 ns carry
-- coverage (99.1% of lines, 98.5% of branches) and mutants (26 of 30 over all
-  modules, 16 of 20 in control logic) pass their bars on commit `0ab336a`;
+  sign-off's bench check on commit `5f53634`, with the RTL's own assertions
+  on, and each assertion added in the third timing rework was seen to fail
+  on a bad copy of the RTL (R13)
+- coverage (99.1% of lines, 98.4% of branches) and mutants (27 of 30 over all
+  modules, 19 of 20 in control logic) pass their bars on commit `89eae2f`;
   both run in CI
 - constraints by mode, passing the early sign-off (`sdc`, `constrained`,
   `exceptions`) on the placed database of `70b993b`
 - the flow through placement on the designed floorplan, with a keep-out
-  beside the bank row (R11), and the stages from clock tree to GDS
-  (`make gds`), with `make signoff`
+  beside the bank row (R11) and every macro capture register held at its pin
+  (R13), and the stages from clock tree to GDS (`make gds`), with `make
+  signoff`
+- a clock tree of its own below the H-tree (R14)
 - the project's own checks, each with a failing case: floorplan and scan
-  (8 of 8 on the global placement of `70b993b`), clock insertion delay and
+  (8 of 8 on the global placement of `ef77d8c`), clock insertion delay and
   skew, scan shift through all eight chains, and the four-state reset
   simulation of the synthesized netlist
 
 Open:
-- placed timing is 1.009 ns short at the slow corner (R12, commit `70b993b`),
-  against -0.42 ns; about 400 endpoints in 36 register groups are worse than
-  -0.42 ns, led by the filter's decide stage, the release slot, the gate
-  engine's change-time compare and the `ptp_time` input
-- routing: the global route after the tree overflows by 16,001 on commit
-  `70b993b` with the bank row keep-out, from 42,352 on `b41ef80` (R11); no
-  detailed route yet
-- the clock tree reaches 3.835 ns of insertion delay and 1.302 ns of skew
-  against 3.0 and 0.6 ns (R11, `70b993b`)
+- placed timing is 1.914 ns short on commit `41e73cb` (R13), against
+  -0.42 ns; the best placement so far is -1.009 ns on `70b993b` (R12). The
+  worst groups are port paths whose registers stand far from their pins
+  (port 1's transmit data registers 1,500 um away). Holding the port
+  registers at their pins stalled timing repair and was taken out (R13).
+  A placement of `33bbb62` was running at this commit.
+- setup is not repaired after the clock tree (-2.258 ns after the tree, R15)
+- routing: the global route after the tree overflows by 338 on the placement
+  of `41e73cb` (R15), from 16,001 on `70b993b` (R11); its detailed route was
+  running at this commit
+- antennas: 1,178 nets break the rule at the global route, and one round of
+  repair failed with GRT-0232 after 90 minutes (R15)
+- the clock tree reaches 3.220 ns of insertion delay and 0.667 ns of skew on
+  the placement of `41e73cb` against 3.0 and 0.6 ns, on estimated parasitics
+  (R14, R15)
 - the design is over four times the planned size (R05, R12), so the sign-off
   size check fails
-- antenna repair at global route did not end within an hour (R11)
-- no routed database or GDS yet, so every layout and decks check is open
+- no finished routed database or GDS yet, so every layout and decks check
+  is open, and RTL freeze is not declared
+- four mutant survivors change nothing that the specification defines (a
+  read-word clock gate enable, the queue head-load arbiter's order, the
+  interrupt synchronizer's reset and an egress context's `cell_valid`
+  reset), so no test can catch them; the bench takes about 25 s alone and
+  35 s under load, close to its 40 s limit
 - the gate event rule of interface section 8.1 leaves three cases unstated
   (a gap of exactly three cycles, a carry cycle on an event already delayed
   by the spacing, an event exactly at a multiple of 2^32 ns), and the bench
@@ -65,15 +79,15 @@ the following table.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -1.009 ns, TNS -297.9 ns after placement, commit `70b993b` | R12 |
-| hold | >= 0 | -0.506 ns after placement, before the clock tree | R12 |
+| core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -1.914 ns, TNS -761.7 ns after placement, commit `41e73cb`; best -1.009 ns on `70b993b` | R13, R12 |
+| hold | >= 0 | +0.005 ns after the tree and hold repair, placement of `41e73cb` | R15 |
 | size | 32,000 cells planned, 64,000 ceiling | 149,770 cells (29,513 flops), commit `0ab336a` | R12 |
-| starting utilization | 51% | 51.0% at global placement, commit `70b993b` | R12 |
+| starting utilization | 51% | 51.0% at global placement, commit `41e73cb` | R13 |
 | outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.50 mm2), not frozen | R12 |
-| frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.51 cycles | test=workload, `e3599d4` |
-| gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `e3599d4` |
-| global route overflow | 0 | 16,001 after the tree, commit `70b993b` | R11 |
-| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 3.835 ns, 1.302 ns on the placement of `70b993b` | R11 |
+| frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.51 cycles | test=workload, `5f53634` |
+| gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `5f53634` |
+| global route overflow | 0 | 338 after the tree, placement of `41e73cb` | R15 |
+| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 3.220 ns, 0.667 ns on the placement of `41e73cb` | R14, R15 |
 | static IR drop | <= 2% per rail | not analysed | |
 
 ## Using the repository
