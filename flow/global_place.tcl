@@ -17,9 +17,7 @@ foreach {layer adjustment} $layer_adjustment {
 # pin during global placement, and released for legalisation afterwards,
 # because the SRAM read paths leave about 1 ns for the wire and setup. Flops
 # stand in a column that grows away from the pin, the first one clear of the
-# halo. Port registers are not held: with them held at the block pins,
-# repair_timing stayed in its first iteration for 13 to 45 minutes in three
-# runs, where it passed 1,200 endpoints in 10 minutes without them (R13).
+# halo.
 set block [ord::get_db_block]
 set units [expr {[[ord::get_db_tech] getDbUnitsPerMicron]}]
 set row_step    [[[lindex [$block getRows] 0] getSite] getHeight]

@@ -67,8 +67,10 @@ database again in 8 minutes, and its detailed route was started from it.
 4. Open
 =======
 
-* The detailed route, fill, GDS and the full sign-off of this database had
-  not ended when this record was written.
+* The detailed route (ten iterations at most, eight threads) had 174,459
+  violations after its first iteration, which took 79 minutes, and had not
+  ended when this record was written. Fill, GDS and the full sign-off of
+  this database have not run.
 * Antenna repair does not complete on this route. Its diodes need room that
   the placement does not leave, so the repair must run with fewer moves, or
   the diodes must be planned before the global route.
