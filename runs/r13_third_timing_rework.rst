@@ -75,12 +75,15 @@ placement was fixed instead:
 
 Holding the register behind each output pin and the few registers behind
 each input pin at their pins (579 flops) was tried as well, so that each
-port's logic would stay in its slice. In three runs repair_timing then stayed
-in its first iteration for 13 to 45 minutes (worst endpoints
-``fwd_req_destination`` at -7.219 ns and ``rx0_tready`` at -7.827 ns after
-repair_design), where the run without it passed 1,200 endpoints in about 10
-minutes. The runs were stopped and the port registers are not held. The
-forwarding request register became a copy of the filter's lookup register
+port's logic would stay in its slice. In three runs with them held,
+repair_timing stayed in its first iteration for 13 to 45 minutes (worst
+endpoints ``fwd_req_destination`` at -7.219 ns and ``rx0_tready`` at
+-7.827 ns after repair_design), where the run of ``41e73cb`` passed 1,200
+endpoints in about 10 minutes. The port registers were taken out again
+(commit ``33bbb62``), but the placement of that commit then stayed in the
+first iteration for over 25 minutes as well (``rx1_tready`` at -5.646 ns),
+on a machine loaded by a detailed route. The cause of these stalls is not
+known, so holding the port registers is neither kept nor ruled out. forwarding request register became a copy of the filter's lookup register
 (commit ``5f53634``), so that the key compare no longer follows it to the
 east pins. Port registers away from their pins stay open: on ``41e73cb``
 port 1's transmit data registers stand 1,500 um from their pins.
@@ -117,9 +120,9 @@ The worst groups of ``41e73cb`` are the filter's decide stage (-1.914 ns),
 ``rx<p>_tready`` and the ingress word data (-1.8 ns), ``tx<p>_tready`` into
 the transmit data registers (-1.69 ns), transmit selection (-1.67 ns) and the
 ``ptp_time`` inputs (-1.24 ns). Most of them are port paths whose registers
-stand far from their pins. A placement of commit ``33bbb62`` (capture
-registers held, forwarding request copy, new tree scripts) was started and
-had not ended when this record was written.
+stand far from their pins. The placement of commit ``33bbb62`` (capture
+registers held, forwarding request copy) had not ended when this record was
+written.
 
 3. Assertion check in the bench
 ===============================

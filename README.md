@@ -28,7 +28,7 @@ Closed:
   on, and each assertion added in the third timing rework was seen to fail
   on a bad copy of the RTL (R13)
 - coverage (99.1% of lines, 98.4% of branches) and mutants (27 of 30 over all
-  modules, 19 of 20 in control logic) pass their bars on commit `89eae2f`;
+  modules, 18 of 20 in control logic) pass their bars on commit `a4838d9`;
   both run in CI
 - constraints by mode, passing the early sign-off (`sdc`, `constrained`,
   `exceptions`) on the placed database of `70b993b`
@@ -46,13 +46,15 @@ Open:
 - placed timing is 1.914 ns short on commit `41e73cb` (R13), against
   -0.42 ns; the best placement so far is -1.009 ns on `70b993b` (R12). The
   worst groups are port paths whose registers stand far from their pins
-  (port 1's transmit data registers 1,500 um away). Holding the port
-  registers at their pins stalled timing repair and was taken out (R13).
-  A placement of `33bbb62` was running at this commit.
+  (port 1's transmit data registers 1,500 um away). With the port
+  registers held at their pins, and also in one run without, timing repair
+  stayed in its first iteration for 13 to 45 minutes, for a reason not yet
+  known (R13). A placement of `33bbb62` was running at this commit.
 - setup is not repaired after the clock tree (-2.258 ns after the tree, R15)
 - routing: the global route after the tree overflows by 338 on the placement
-  of `41e73cb` (R15), from 16,001 on `70b993b` (R11); its detailed route was
-  running at this commit
+  of `41e73cb` (R15), from 16,001 on `70b993b` (R11); its detailed route had
+  174,459 violations after the first of ten iterations (79 minutes at eight
+  threads) and was still running at this commit
 - antennas: 1,178 nets break the rule at the global route, and one round of
   repair failed with GRT-0232 after 90 minutes (R15)
 - the clock tree reaches 3.220 ns of insertion delay and 0.667 ns of skew on
@@ -65,7 +67,8 @@ Open:
 - four mutant survivors change nothing that the specification defines (a
   read-word clock gate enable, the queue head-load arbiter's order, the
   interrupt synchronizer's reset and an egress context's `cell_valid`
-  reset), so no test can catch them; the bench takes about 25 s alone and
+  reset), so no test can catch them; a fifth, on commit `a4838d9`, lets a
+  stream table hit mark both header slots of a port and needs a test; the bench takes about 25 s alone and
   35 s under load, close to its 40 s limit
 - the gate event rule of interface section 8.1 leaves three cases unstated
   (a gap of exactly three cycles, a carry cycle on an event already delayed
