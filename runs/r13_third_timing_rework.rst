@@ -83,8 +83,10 @@ endpoints in about 10 minutes. The port registers were taken out again
 (commit ``33bbb62``), but the placement of that commit then stayed in the
 first iteration for over 25 minutes as well (``rx1_tready`` at -5.646 ns),
 on a machine loaded by a detailed route. The cause of these stalls is not
-known, so holding the port registers is neither kept nor ruled out. forwarding request register became a copy of the filter's lookup register
-(commit ``5f53634``), so that the key compare no longer follows it to the
+known, so holding the port registers is neither kept nor ruled out.
+
+The forwarding request register became a copy of the filter's lookup
+register (commit ``5f53634``), so that the key compare no longer follows it to the
 east pins. Port registers away from their pins stay open: on ``41e73cb``
 port 1's transmit data registers stand 1,500 um from their pins.
 
