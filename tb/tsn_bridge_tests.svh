@@ -441,12 +441,14 @@
   // Stream filter and frame errors
   // ==========================================================================
   task automatic test_filter();
-    logic [47:0] e1, e2, e3, e4, e5;
+    logic [47:0] e1, e2, e3, e4, e5, e6, e7;
     e1 = 48'h01_00_5E_00_01_01;
     e2 = 48'h01_00_5E_00_01_02;
     e3 = 48'h01_00_5E_00_01_03;
     e4 = 48'h01_00_5E_00_01_04;
     e5 = 48'h01_00_5E_00_01_05;
+    e6 = 48'h01_00_5E_00_01_06;
+    e7 = 48'h01_00_5E_00_01_07;
 
     // Every port: maximum SDU in both header slots, with error, filter and
     // forwarded counts chosen so that no two counters hold the same value
@@ -522,6 +524,17 @@
       for (int k = 0; k < 4; k++) void'(send_new(p, 64 + k, unicast_address(port_bit(p + 1 + k), 110 + k), 1, k));
     drain(20000);
     $display("lookups outstanding at most %0d", fwd_peak);
+
+    // A miss still waiting for its answer when the next frame of the port
+    // hits. The hit carries a maximum SDU below the miss's length, then a
+    // mask and queue of its own, which the waiting miss must not take.
+    set_stream(e6, 12'h060, port_bit(4), 5, 1, 64);
+    set_stream(e7, 12'h060, port_bit(0), 6);
+    void'(send_new(2, 90, unicast_address(port_bit(3), 120), 1, 1));
+    void'(send_new(2, 64, e6, 1, 0, 12'h060));
+    void'(send_new(2, 64, unicast_address(port_bit(5), 121), 1, 2));
+    void'(send_new(2, 64, e7, 1, 0, 12'h060));
+    drain(20000);
     fwd_delay_min = 1;
     fwd_delay_max = 8;
     finish_traffic();
