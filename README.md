@@ -68,7 +68,8 @@ Open:
   read-word clock gate enable, the queue head-load arbiter's order, the
   interrupt synchronizer's reset and an egress context's `cell_valid`
   reset), so no test can catch them; a fifth, on commit `a4838d9`, lets a
-  stream table hit mark both header slots of a port and needs a test; the bench takes about 25 s alone and
+  stream table hit mark both header slots of a port, and the filter run now
+  catches it on a mutated copy (the mutant run itself was not repeated); the bench takes about 25 s alone and
   35 s under load, close to its 40 s limit
 - the gate event rule of interface section 8.1 leaves three cases unstated
   (a gap of exactly three cycles, a carry cycle on an event already delayed
