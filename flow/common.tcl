@@ -202,6 +202,79 @@ proc rename_stray_port_nets {} {
 }
 
 # ============================================================================
+# Repair buffer chains
+# ============================================================================
+# repair_timing can string dozens of rebuffer cells in a row on one side
+# path and then give up on it: on the placement of commit 33bbb62 one chain
+# of 45 buf_2 cost 6 ns between the ingress and the filter, and 15 chains
+# of four or more held 286 buffers. Removing them and letting repair_design
+# buffer the long wires again took placed WNS from -2.021 to -1.163 ns (R16).
+# A chain is a run of rebuffer cells each driving only the next one.
+proc rebuffer_chains {min_length} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set followed [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_rebuffer $inst]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 0} {
+      continue
+    }
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads [$term getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [is_rebuffer [lindex $loads 0]]} {
+      dict set next [$inst getName] [[lindex $loads 0] getName]
+      dict set followed [[lindex $loads 0] getName] 1
+    }
+  }
+  set chains {}
+  dict for {name -} $next {
+    if {[dict exists $followed $name]} {
+      continue
+    }
+    set chain [list $name]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+
+proc is_rebuffer {inst} {
+  expr {[string match rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}
+}
+
+proc output_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getNet]
+    }
+  }
+  return NULL
+}
+
+# remove_buffers with no names strips every buffer, the clock tree too, so
+# it is called only with a list that is not empty.
+proc remove_rebuffer_chains {min_length} {
+  set chains [rebuffer_chains $min_length]
+  set names [concat {*}$chains]
+  puts "FLOW rebuffer chains of $min_length or more: [llength $chains], [llength $names] buffers"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
+
+# ============================================================================
 # Reports
 # ============================================================================
 proc report_figures {stage} {

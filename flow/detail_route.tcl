@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 load_checkpoint global_route
+set_thread_count $route_threads
 if {![grt::have_routes]} {
   fail "global_route.odb holds no global routes"
 }
@@ -21,32 +22,55 @@ check_supplies
 # ============================================================================
 # Route
 # ============================================================================
-set start [clock seconds]
-utl::teeStringBegin
-detailed_route \
-  -output_drc $build_dir/reports/detail_route_drc.rpt \
-  -droute_end_iter $droute_end_iteration \
-  -verbose 1
-set log [utl::teeStringEnd]
-puts [format "FLOW detailed route %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+proc route {label iterations} {
+  global build_dir
+  set start [clock seconds]
+  utl::teeStringBegin
+  detailed_route \
+    -output_drc $build_dir/reports/detail_route_drc.rpt \
+    -droute_end_iter $iterations \
+    -verbose 1
+  set log [utl::teeStringEnd]
+  puts [format "FLOW %s %.1f min" $label [expr {([clock seconds] - $start) / 60.0}]]
 
-set violations ""
-foreach line [split $log "\n"] {
-  if {[regexp {Number of violations = (\d+)} $line -> count]} {
-    set violations $count
+  set violations ""
+  foreach line [split $log "\n"] {
+    if {[regexp {Number of violations = (\d+)} $line -> count]} {
+      set violations $count
+    }
   }
+  if {$violations eq ""} {
+    fail "no violation count in the log of the $label"
+  }
+  puts "FLOW $label violations $violations"
+  return $violations
 }
-if {$violations eq ""} {
-  fail "no violation count in the detailed route log"
-}
-puts "FLOW detailed route violations $violations"
 
-set antenna_nets [check_antennas -report_file $build_dir/reports/detail_route_antennas.rpt]
-puts "FLOW antenna nets after detailed route $antenna_nets"
+set violations [route "detailed route" $droute_end_iteration]
+
+# ============================================================================
+# Antennas
+# ============================================================================
+# Diodes go in on the detailed routes, with the fill taken out to give them
+# sites, and the router then mends the nets that they touch.
+set antenna_before [check_antennas -report_file $build_dir/reports/detail_route_antennas_before.rpt]
+puts "FLOW antenna nets after the first detailed route $antenna_before"
+set antenna_nets $antenna_before
+for {set round 1} {$round <= $antenna_iterations && $antenna_nets > 0} {incr round} {
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 1
+  filler_placement $fill_cells
+  global_connect
+  check_supplies
+  set violations [route "detailed route after antenna round $round" $antenna_route_iterations]
+  set antenna_nets [check_antennas -report_file $build_dir/reports/detail_route_antennas.rpt]
+  puts "FLOW antenna nets after round $round $antenna_nets"
+}
 
 report_figures detail_route
 set file [open $build_dir/reports/detail_route.figures a]
 puts $file [format "%-22s %d" route_violations $violations]
+puts $file [format "%-22s %d" antenna_nets_before $antenna_before]
 puts $file [format "%-22s %d" antenna_nets $antenna_nets]
 close $file
 write_db $build_dir/detail_route.odb

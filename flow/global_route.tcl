@@ -8,7 +8,7 @@ load_checkpoint cts_repair
 set_dont_use $dont_use
 
 set_routing_layers -signal $route_layers -clock $clock_route_layers
-foreach {layer adjustment} $layer_adjustment {
+foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -47,19 +47,9 @@ if {$overflow > 0} {
 # ============================================================================
 # Antennas
 # ============================================================================
-set antenna_before [check_antennas -report_file $build_dir/reports/global_route_antennas_before.rpt]
-repair_antennas $antenna_diode -iterations $antenna_iterations
+# Counted here and repaired on the detailed routes.
 set antenna_nets [check_antennas -report_file $build_dir/reports/global_route_antennas.rpt]
-puts "FLOW antenna nets $antenna_before before repair, $antenna_nets after"
-
-utl::teeStringBegin
-check_placement -verbose
-set log [utl::teeStringEnd]
-if {[regexp {\[ERROR DPL} $log]} {
-  fail "placement is not legal after antenna repair"
-}
-global_connect
-check_supplies
+puts "FLOW antenna nets on the global routes $antenna_nets"
 
 # ============================================================================
 # Timing on global routes

@@ -34,6 +34,14 @@ repair_timing -setup -setup_margin $setup_margin_ns \
 # covers the bank row's height.
 detailed_placement -max_displacement {2000 480}
 optimize_mirroring
+
+# Chains of repair buffers are removed and their wires buffered again by
+# repair_design, then legalised once more.
+if {[remove_rebuffer_chains $rebuffer_chain_length] > 0} {
+  estimate_parasitics -placement
+  repair_design -max_utilization [expr {100 * $max_utilization}]
+  detailed_placement -max_displacement {2000 480}
+}
 utl::teeStringBegin
 check_placement -verbose
 set log [utl::teeStringEnd]

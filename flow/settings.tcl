@@ -129,6 +129,7 @@ set max_buffer_percent     20
 set max_utilization        0.80
 set held_offset_um         12.0
 set held_column_um         8.0
+set rebuffer_chain_length  4
 
 # The fanout limit of 8 makes repair_design build buffer trees on thousands
 # of nets, and with sg13g2_buf_1 a tree of four levels cost 1.6 ns on the
@@ -194,16 +195,32 @@ set hold_buffer_percent    10
 # ============================================================================
 # 8 Global route
 # ============================================================================
+# The route after the tree takes its own derates. With the placement's 0.3
+# and 0.2 on Metal2 and Metal3 the global route of 41e73cb overflowed by 338
+# only, but the detailed route put 4.3 m of wire on Metal2 and ended its
+# first iteration with 174,459 violations, 97,000 of them shorts and spacing
+# on Metal2 (R15). With 0.5 and 0.25 the route of 33bbb62 takes 21% less
+# Metal2 and overflows by 839, 734 of it on Metal5; with 0.65, 0.5 and 0.15
+# it overflowed by 27,685 (R16).
+set route_adjustment       {Metal2 0.5 Metal3 0.25 Metal4 0.1 Metal5 0.05}
 set congestion_iterations  10
 set antenna_diode          sg13g2_antennanp
-# Each round of antenna repair reroutes every net near a diode, about 20
-# minutes a round at this size, so one round is run and the rest is listed.
+# Antennas are repaired on the detailed routes. At global route, one round
+# of 1,580 diodes moved enough cells to reroute 64,805 nets for 85 minutes
+# and then stopped on congestion (GRT-0232, R15).
 set antenna_iterations     1
 
 # ============================================================================
 # 9 Detailed route and fill
 # ============================================================================
-set droute_end_iteration   10
+# The first detailed route of 41e73cb took 11 minutes for pin access and
+# 79 minutes for its first iteration at eight threads (R15), so the router
+# gets ten threads and a bounded number of iterations, and a route left
+# with violations is recorded as such. The route after an antenna round
+# mends the diodes' nets in one iteration.
+set route_threads          10
+set droute_end_iteration   3
+set antenna_route_iterations 1
 set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules              $platform_dir/rcx_patterns.rules
 
