@@ -32,14 +32,19 @@ stage_time "repair_design" $start
 # ============================================================================
 # Setup, bounded
 # ============================================================================
-# The RTL misses the period by several nanoseconds, so setup repair is held
-# to a few passes over the worst endpoints and the rest waits for new RTL.
-# With no passes set, the stage goes straight to hold repair.
+# Setup repair is held to a few passes over the worst endpoints, and chains
+# of repair buffers are taken out again as after placement. With no passes
+# set, the stage goes straight to hold repair.
 if {$setup_repair_passes > 0} {
   set start [clock seconds]
   repair_timing -setup -setup_margin $setup_margin_ns \
     -max_passes $setup_repair_passes -repair_tns $setup_repair_tns_pct \
     -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization_pct
+  if {[remove_rebuffer_chains $rebuffer_chain_length] > 0} {
+    estimate_parasitics -placement
+    repair_design -max_utilization $max_utilization_pct
+    estimate_parasitics -placement
+  }
   stage_time "setup repair" $start
 }
 

@@ -186,9 +186,10 @@ set sram_clock_pins        {A_CLK B_CLK}
 # 7 Repair after the tree
 # ============================================================================
 set hold_margin_ns         0.03
-# Setup repair after the tree is left off while the RTL misses the period by
-# several nanoseconds, because its first pass alone ran for over 16 minutes.
-set setup_repair_passes    0
+# Setup repair after the tree is held to three passes over the worst tenth
+# of the failing endpoints. On the tree of 33bbb62 it took 2.1 minutes and
+# moved WNS from -2.374 to -1.147 ns and TNS from -254.7 to -34.6 ns (R16).
+set setup_repair_passes    3
 set setup_repair_tns_pct   10
 set hold_buffer_percent    10
 
