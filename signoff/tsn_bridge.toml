@@ -4,6 +4,10 @@
 include = "signoff/tsn_bridge.limits.toml"
 design  = "design.json"
 
+# About 190,000 instances and 15 macros in a 7.5 mm2 core: the timing,
+# extraction and deck tools get four times their stock time-outs.
+patience = 4
+
 [files]
 synth = "build/tsn_bridge/synth.v"
 odb   = "build/tsn_bridge/final.odb"
@@ -85,3 +89,9 @@ output_ns = [0.0, 8.3]
 name      = "irq"
 modes     = ["shift"]
 output_ns = [0.0, 8.3]
+
+# The kit's main rules run on every sign-off. Its extra rules, which a
+# release leaves out above 10,000 cells, take over an hour at this size, so
+# every run leaves them out as a release does.
+[decks]
+extra_rules = false
