@@ -153,7 +153,11 @@ up to 18 cycles, and once the filter has acted the frame may be read, or its
 cells freed and taken by another port. Holding the record back keeps every
 read and every reuse of a cell behind the frame's own writes. The buffer
 manager reports which staging registers of each port are full, and the port
-marks each staged word with the parity of its frame.
+marks each staged word with the parity of its frame. The offer to the filter
+comes from a register, one cycle after the record is complete, and falls in
+the cycle after the filter takes it, so that no staging flag reaches the
+filter's frame arbiter, and through its grant the receive ready of every
+port, in one cycle.
 
 The arbiter makes one access per bank per cycle. Egress reads win over writes.
 Reads rotate over the ports one per cycle (section 8.1.1), and writes are

@@ -118,6 +118,7 @@ module port_ingress
   logic                   record_words_pending;
   logic                   record_link_pending;
   logic                   record_staged;
+  logic                   record_done;
   logic                   frame_parity;
   logic                   word_parity;
   logic                   record_parity;
@@ -421,7 +422,21 @@ module port_ingress
   // because a staged write can wait behind reads and the frame's cells may be
   // read, or freed and taken again, as soon as the filter acts on it.
   assign record_staged = |(word_pending & ~(bank_parity ^ {BANKS{record_parity}}));
-  assign frame_valid   = record_full & ~record_words_pending & ~record_link_pending & ~record_staged;
+  assign record_done   = record_full & ~record_words_pending & ~record_link_pending & ~record_staged;
+
+  // The offer to the filter is registered, one cycle after the record is
+  // complete, so that the bank stations' pending flags do not reach the
+  // filter's arbiter and, through its grant, every port's receive ready in
+  // the same cycle (placed path of -1.163 ns on commit 33bbb62, R16). A
+  // complete record stays complete until it is handed over, so the offer
+  // only lags it, and it falls in the cycle after a handover.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_valid <= 1'b0;
+    end else begin
+      frame_valid <= record_done & ~frame_handover;
+    end
+  end
 
   // ==========================================================================
   // Next state
@@ -591,6 +606,11 @@ module port_ingress
   // An odd beat is accepted only when its word can form
   always_ff @(posedge clk) begin
     assert (!take_odd || form_ready);
+  end
+
+  // The offer stands only for a complete record
+  always_ff @(posedge clk) begin
+    assert (!rst_n || !frame_valid || record_done);
   end
 
   // Both skid flags follow the count

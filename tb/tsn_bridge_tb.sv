@@ -520,9 +520,12 @@ module tsn_bridge_tb;
   // Core clock process
   // ==========================================================================
   bit init_watch = 0;
+  realtime core_fell_time = 0.0;
 
+  // A reset that falls in the same time step as a falling clock edge races
+  // the check, so the outputs are checked from the next edge on.
   always @(negedge core_clk) begin
-    if (armed && !core_rst_n) begin
+    if (armed && !core_rst_n && $realtime > core_fell_time) begin
       for (int p = 0; p < PORTS; p++) begin
         if (rx_tready[p]) fail($sformatf("rx%0d_tready high in core reset", p));
         if (tx_tvalid[p]) fail($sformatf("tx%0d_tvalid high in core reset", p));
@@ -739,6 +742,7 @@ module tsn_bridge_tb;
   // Core reset: everything in flight is forgotten
   task automatic core_reset_begin();
     core_rst_n = 1'b0;
+    core_fell_time = $realtime;
     rx_flush();
     tx_flush();
     fwd_flush();
