@@ -162,10 +162,18 @@ tree. A dash marks a figure that the run did not reach.
      - \-
      - 3,466,000
    * - :doc:`r15_first_pass` (placement of ``41e73cb``, flow of ``ef77d8c``)
-     - global route (antenna repair failed, GRT-0232; detailed route running)
+     - global route (antenna repair failed, GRT-0232); detailed route stopped at 134,563 violations in its second iteration
      - -2.258 (after the tree)
      - -1,234.0
      - 0.005
      - 338
      - \-
      - 3,412,353
+   * - :doc:`r16_repair_chains_and_route` (placement of ``33bbb62``, flow of ``82486be``)
+     - detailed route, first iteration (running)
+     - -1.163 (placed); -2.374 after the tree
+     - -29.5
+     - 0.005 (after the tree)
+     - 829
+     - 127,875 (router)
+     - 3,420,164

@@ -14,49 +14,50 @@ express queues in the same outline and pins.
 ## Status
 
 Revision A is written at full size and placed on the designed floorplan in
-an outline sized for 51%. The stages after placement have run through the
-clock tree and the global route on the placement of commit `41e73cb`, and
-its detailed route is the next result. Nothing is signed off yet. Figures
-below name their run record in `runs/` and the commit they come from. The
-layout picture is the placement of `41e73cb` (R13). The open items stand in
-`signoff/pending` with their figures.
+an outline sized for 51%. The placement of commit `33bbb62` (RTL as at
+`2694190`) is being taken through the detailed route with the flow of
+`82486be`, and no routed database or GDS has been finished yet. Nothing is
+signed off yet. Figures below name their run record in `runs/` and the
+commit they come from. The layout picture is the placement of `33bbb62`
+with the repair's buffer chains removed (R16). The open items stand in `signoff/pending` with their figures.
 
 Closed:
 - specification, interface and design review documents (`doc/`)
 - the RTL of every unit, integrated; all twelve testbench runs pass in the
-  sign-off's bench check on commit `5f53634`, with the RTL's own assertions
-  on, and each assertion added in the third timing rework was seen to fail
-  on a bad copy of the RTL (R13)
+  sign-off's bench check on commit `0d4dab7`, with the RTL's own assertions
+  on (R16)
 - coverage (99.1% of lines, 98.4% of branches) and mutants (27 of 30 over all
-  modules, 18 of 20 in control logic) pass their bars on commit `a4838d9`;
-  both run in CI
+  modules, 18 of 20 in control logic) pass their bars on commit `0d4dab7`;
+  both run in CI (R16)
 - constraints by mode, passing the early sign-off (`sdc`, `constrained`,
   `exceptions`) on the placed database of `70b993b`
 - the flow through placement on the designed floorplan, with a keep-out
-  beside the bank row (R11) and every macro capture register held at its pin
-  (R13), and the stages from clock tree to GDS (`make gds`), with `make
-  signoff`
-- a clock tree of its own below the H-tree (R14)
+  beside the bank row (R11), every macro capture register held at its pin
+  (R13) and chains of repair buffers removed after repair (R16), and the
+  stages from clock tree to GDS (`make gds`), with `make signoff`
+- a clock tree of its own below the H-tree (R14), and three bounded passes
+  of setup repair after it (R16)
 - the project's own checks, each with a failing case: floorplan and scan
   (8 of 8 on the global placement of `ef77d8c`), clock insertion delay and
   skew, scan shift through all eight chains, and the four-state reset
   simulation of the synthesized netlist
 
 Open:
-- placed timing is 1.914 ns short on commit `41e73cb` (R13), against
-  -0.42 ns; the best placement so far is -1.009 ns on `70b993b` (R12). The
-  worst groups are port paths whose registers stand far from their pins
-  (port 1's transmit data registers 1,500 um away). With the port
-  registers held at their pins, and also in one run without, timing repair
-  stayed in its first iteration for 13 to 45 minutes, for a reason not yet
-  known (R13). A placement of `33bbb62` was running at this commit.
-- setup is not repaired after the clock tree (-2.258 ns after the tree, R15)
-- routing: the global route after the tree overflows by 338 on the placement
-  of `41e73cb` (R15), from 16,001 on `70b993b` (R11); its detailed route had
-  174,459 violations after the first of ten iterations (79 minutes at eight
-  threads) and was still running at this commit
-- antennas: 1,178 nets break the rule at the global route, and one round of
-  repair failed with GRT-0232 after 90 minutes (R15)
+- placed timing is 1.163 ns short on the placement of `33bbb62` once the
+  repair's buffer chains are removed (R16), against -0.42 ns. Every path of
+  the worst groups crossed from a bank station's staging flag through the
+  filter's frame arbiter to another port's receive ready in one cycle.
+  Commit `0d4dab7` registers the port's offer to the filter to cut them,
+  and its placement was running at this commit.
+- setup after the tree: -2.374 ns without setup repair on `33bbb62`, and
+  -1.147 ns with the three passes that the flow now runs (R16)
+- routing: the global route after the tree of `33bbb62` overflows by 829,
+  735 of it on Metal5, with the new derates (R16); the detailed route ended
+  its first iteration with 127,875 violations (174,459 in R15), mostly
+  shorts and spacing on Metal2 and shorts on Metal5, and was still running
+  at this commit
+- antennas: 1,186 nets break the rule at the global route of `33bbb62`;
+  they are now repaired on the detailed routes, which has not run yet
 - the clock tree reaches 3.220 ns of insertion delay and 0.667 ns of skew on
   the placement of `41e73cb` against 3.0 and 0.6 ns, on estimated parasitics
   (R14, R15)
@@ -64,13 +65,15 @@ Open:
   size check fails
 - no finished routed database or GDS yet, so every layout and decks check
   is open, and RTL freeze is not declared
-- four mutant survivors change nothing that the specification defines (a
-  read-word clock gate enable, the queue head-load arbiter's order, the
-  interrupt synchronizer's reset and an egress context's `cell_valid`
-  reset), so no test can catch them; a fifth, on commit `a4838d9`, lets a
-  stream table hit mark both header slots of a port, and the filter run now
-  catches it on a mutated copy (the mutant run itself was not repeated); the bench takes about 25 s alone and
-  35 s under load, close to its 40 s limit
+- five mutant survivors stay on `0d4dab7`. Four change nothing that the
+  specification defines (a read-word clock gate enable, the queue head-load
+  arbiter's order, the interrupt synchronizer's reset and an egress
+  context's `cell_valid` reset), so no test can catch them. The fifth
+  (`stream_filter.sv:545`, a stream table hit written into both header
+  slots of a port) still survives in the sign-off's mutant run, although
+  the filter run's case of `681d4ef` caught a hand-made copy of it (R13);
+  it needs a better test
+- the bench takes 34.5 s under load (`0d4dab7`), close to its 40 s limit
 - the gate event rule of interface section 8.1 leaves three cases unstated
   (a gap of exactly three cycles, a carry cycle on an event already delayed
   by the spacing, an event exactly at a multiple of 2^32 ns), and the bench
@@ -83,14 +86,15 @@ the following table.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -1.914 ns, TNS -761.7 ns after placement, commit `41e73cb`; best -1.009 ns on `70b993b` | R13, R12 |
-| hold | >= 0 | +0.005 ns after the tree and hold repair, placement of `41e73cb` | R15 |
+| core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -1.163 ns, TNS -29.5 ns after placement, commit `33bbb62` with the repair's buffer chains removed; -1.147 ns after the tree with setup repair | R16 |
+| hold | >= 0 | +0.005 ns after the tree and hold repair, placement of `33bbb62`; -0.117 ns on global-route parasitics | R16 |
 | size | 32,000 cells planned, 64,000 ceiling | 149,770 cells (29,513 flops), commit `0ab336a` | R12 |
-| starting utilization | 51% | 51.0% at global placement, commit `41e73cb` | R13 |
+| starting utilization | 51% | 51.0% at global placement, commit `0d4dab7` | R16 |
 | outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.50 mm2), not frozen | R12 |
-| frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.51 cycles | test=workload, `5f53634` |
-| gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `5f53634` |
-| global route overflow | 0 | 338 after the tree, placement of `41e73cb` | R15 |
+| frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.5 cycles | test=workload, `0d4dab7` |
+| gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `0d4dab7` |
+| global route overflow | 0 | 829 after the tree, placement of `33bbb62` | R16 |
+| detailed route violations | 0 | 127,875 after the first iteration, placement of `33bbb62` | R16 |
 | clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 3.220 ns, 0.667 ns on the placement of `41e73cb` | R14, R15 |
 | static IR drop | <= 2% per rail | not analysed | |
 
