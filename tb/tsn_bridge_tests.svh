@@ -535,6 +535,22 @@
     void'(send_new(2, 64, unicast_address(port_bit(5), 121), 1, 2));
     void'(send_new(2, 64, e7, 1, 0, 12'h060));
     drain(20000);
+
+    // The same on every port and in both header slots. Answers take over
+    // 200 cycles, so that each miss is still waiting when its hit is written
+    // whatever the lookup order of the ports. One more hit on each port
+    // between the rounds moves the pairs into the other slots.
+    fwd_delay_min = 200;
+    fwd_delay_max = 220;
+    for (int p = 0; p < PORTS; p++) set_stream(group_address(8, p), 12'h080, port_bit(p + 2), 7, 1, 64);
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (round == 1) void'(send_new(p, 64, group_address(8, p), 1, 0, 12'h080));
+        void'(send_new(p, 90, unicast_address(port_bit(p + 3), 130 + 8 * round + p), 1, 1));
+        void'(send_new(p, 64, group_address(8, p), 1, 0, 12'h080));
+      end
+      drain(20000);
+    end
     fwd_delay_min = 1;
     fwd_delay_max = 8;
     finish_traffic();
