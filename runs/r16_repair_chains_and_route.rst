@@ -192,3 +192,18 @@ first iteration took 36 minutes and ended with 127,875 violations, against
 
 Shorts and spacing on Metal2 fell from 96,663 to 52,439. The route was
 still running when this record was written.
+
+8. Mutant of the header slots
+=============================
+
+The mutant run of ``0d4dab7`` still listed the survivor at
+``stream_filter.sv:545`` (a hit written into both header slots). In the
+mutated netlist it sits on port 1, slot 0, while the filter run's case of
+``681d4ef`` reached port 2, slot 1 only, so R13's hand-made copy had tested
+another instance. The filter run now sends, on every port and in both
+slots, a miss whose answer is held for over 200 cycles and then a hit whose
+stream has a maximum SDU of 64 bytes, so that a stray write drops the miss.
+A copy of the RTL with the mutant on each of the twelve port and slot
+instances fails the run on all twelve (one of twelve before). The mutant
+run of ``abae0e0`` catches it: 27 of 30 over all modules and 19 of 20 in
+control logic, and the twelve runs take 28.4 s together.

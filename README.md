@@ -27,7 +27,7 @@ Closed:
   sign-off's bench check on commit `0d4dab7`, with the RTL's own assertions
   on (R16)
 - coverage (99.1% of lines, 98.4% of branches) and mutants (27 of 30 over all
-  modules, 18 of 20 in control logic) pass their bars on commit `0d4dab7`;
+  modules, 19 of 20 in control logic) pass their bars on commit `abae0e0`;
   both run in CI (R16)
 - constraints by mode, passing the early sign-off (`sdc`, `constrained`,
   `exceptions`) on the placed database of `70b993b`
@@ -65,15 +65,14 @@ Open:
   size check fails
 - no finished routed database or GDS yet, so every layout and decks check
   is open, and RTL freeze is not declared
-- five mutant survivors stay on `0d4dab7`. Four change nothing that the
-  specification defines (a read-word clock gate enable, the queue head-load
-  arbiter's order, the interrupt synchronizer's reset and an egress
-  context's `cell_valid` reset), so no test can catch them. The fifth
-  (`stream_filter.sv:545`, a stream table hit written into both header
-  slots of a port) still survives in the sign-off's mutant run, although
-  the filter run's case of `681d4ef` caught a hand-made copy of it (R13);
-  it needs a better test
-- the bench takes 34.5 s under load (`0d4dab7`), close to its 40 s limit
+- four mutant survivors stay (mutant run on `abae0e0`: 27 of 30 over all
+  modules, 19 of 20 in control logic). They change nothing that the
+  specification defines (a read-word clock gate enable, the queue
+  head-load arbiter's order, the interrupt synchronizer's reset and an
+  egress context's `cell_valid` reset), so no test can catch them. The
+  filter run now catches a stream table hit written into both header slots
+  of a port on every port and slot (R16)
+- the bench takes 28.4 to 34.5 s for its twelve runs (`abae0e0`, `0d4dab7`), close to its 40 s limit
 - the gate event rule of interface section 8.1 leaves three cases unstated
   (a gap of exactly three cycles, a carry cycle on an event already delayed
   by the spacing, an event exactly at a multiple of 2^32 ns), and the bench
