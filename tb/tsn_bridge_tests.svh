@@ -759,6 +759,207 @@
     admission_spread(3, b);
     changes_at_cycle_ends();
     admission_exact(3, b);
+    carry_and_steps();
+  endtask
+
+  // ==========================================================================
+  // Event rule at a multiple of 2^32 ns and across steps of the time
+  // ==========================================================================
+  // Edges at which the events of one list take effect, in list order, by the
+  // rule of the interface description, section 8.1. shown[k] is ptp_time as
+  // registered at edge origin + k, including any step.
+  function automatic void rule_edges(longint events[$], longint shown[$], longint origin, ref longint edges[$]);
+    int due, effect;
+    due = 1;
+    edges.delete();
+    foreach (events[i]) begin
+      while (due < shown.size() && shown[due] < events[i]) due++;
+
+      // Second edge after the time is shown, two edges after the event
+      // before, or three across a multiple of 2^32 ns
+      effect = due + 1;
+      if (i > 0) begin
+        int spacing;
+        spacing = (events[i - 1][63:32] != events[i][63:32]) ? 3 : 2;
+        if (effect < edges[i - 1] - origin + spacing) effect = int'(edges[i - 1] - origin) + spacing;
+      end
+
+      // Never the second edge after bits [63:32] change
+      while (effect < shown.size() && shown[effect - 1][63:32] != shown[effect - 2][63:32]) effect++;
+      edges.push_back(origin + effect);
+    end
+  endfunction
+
+  // Step ptp_time by delta ns. The time already driven for the next edge
+  // is kept, so the step is first registered at the edge returned.
+  task automatic step_time(longint delta, output longint step_edge);
+    @(negedge core_clk);
+    #1;
+    step_edge = cycle + 2;
+    ptp_base += delta;
+  endtask
+
+  // ptp_time from edge first to edge last, with a step of delta at edge
+  // step_edge, as registered by the gate engines
+  function automatic void shown_times(longint first, longint last, longint step_edge, longint delta, ref longint shown[$]);
+    shown.delete();
+    for (longint e = first; e <= last; e++) shown.push_back(ptp_at(e) - ((e < step_edge) ? delta : 0));
+  endfunction
+
+  // A 64-byte frame waits in queue 3 behind each opening and must leave 7
+  // edges after the edge that the rule gives for it
+  task automatic check_openings(int ports[$], gate_schedule lists[PORTS], frame_item frames[PORTS], string names[PORTS],
+                                longint shown[$], longint origin);
+    foreach (ports[i]) begin
+      longint events[$];
+      longint edges[$];
+      longint expected;
+      int p, opening;
+      p = ports[i];
+      events.delete();
+      opening = -1;
+      for (longint cycle_start = lists[p].base; cycle_start < shown[shown.size() - 1]; cycle_start += lists[p].cycle_time) begin
+        longint start;
+        start = cycle_start;
+        for (int k = 0; k < lists[p].length; k++) begin
+          if (start > shown[0]) begin
+            events.push_back(start);
+            if (opening < 0 && lists[p].gates[k] == 8'hFF) opening = events.size() - 1;
+          end
+          start += lists[p].interval[k];
+        end
+      end
+      rule_edges(events, shown, origin, edges);
+      expected = edges[opening] + 7;
+      wait_delivered(frames[p], p, 3000);
+      if (!frames[p].delivered[p])
+        fail($sformatf("mismatch port %0d frame behind the opening %s not delivered", p, names[p]));
+      else if (frames[p].first_edge[p] != expected)
+        fail($sformatf("mismatch port %0d opening %s started its frame at edge %0d expected %0d", p, names[p],
+                       frames[p].first_edge[p], expected));
+      else
+        check_close_rule(frames[p], p);
+    end
+  endtask
+
+  // Queue 3 opens near 2^32 ns after a step back in time, which holds the
+  // lists already running in their current entries. The events before each
+  // opening are placed so that each port meets one more term of the rule.
+  // Two ports whose first reads fall in the same cycle wait for their banks,
+  // so the openings at the edge after the blocked one take a pass each.
+  localparam longint CARRY = 64'h1_0000_0000;
+
+  task automatic carry_openings(int ports[$], ref gate_schedule lists[PORTS]);
+    frame_item frames[PORTS];
+    string names[PORTS];
+    longint starts[$];
+    longint step_edge, carry_edge, list_base, origin;
+    longint shown[$];
+    logic [31:0] done_mask;
+
+    // Step to 12 us before the carry, with the edges either side of it at
+    // least 3 ns away
+    @(negedge core_clk);
+    #1;
+    step_edge = cycle + 2;
+    ptp_base += CARRY - 12000 - ptp_at(step_edge);
+    forever begin
+      carry_edge = edge_reaching(CARRY);
+      if (ptp_at(carry_edge - 1) <= CARRY - 3 && ptp_at(carry_edge) >= CARRY + 3) break;
+      ptp_base--;
+    end
+
+    // Closed, the event before the opening, open for 3 us, closed
+    list_base = CARRY - 1500;
+    done_mask = 0;
+    foreach (ports[i]) begin
+      int p;
+      p = ports[i];
+      case (p)
+        0: begin
+          starts = '{ptp_at(carry_edge - 1) - 2, ptp_at(carry_edge + 2) - 2};
+          names[p] = "three edges after an event due before 2^32 ns";
+        end
+        1: begin
+          starts = '{ptp_at(carry_edge - 2) - 2, ptp_at(carry_edge - 1) - 2};
+          names[p] = "moved onto the edge after the carry by the event before";
+        end
+        2: begin
+          starts = '{CARRY};
+          names[p] = "at 2^32 ns";
+        end
+        default: begin
+          starts = '{CARRY, ptp_at(carry_edge)};
+          names[p] = "due at the carry and held by the event before";
+        end
+      endcase
+      lists[p] = new_schedule(list_base, 5000);
+      add_entry(lists[p], int'(starts[0] - list_base), 8'hF7);
+      if (starts.size() > 1) add_entry(lists[p], int'(starts[1] - starts[0]), 8'hF6);
+      add_entry(lists[p], 3000, 8'hFF);
+      add_entry(lists[p], int'(list_base + 5000 - starts[starts.size() - 1] - 3000), 8'hF7);
+      if (time_now() > list_base - HORIZON_NS - 500)
+        fail($sformatf("setup port %0d carry list requested at %0d, too late for its base %0d", p, time_now(), list_base));
+      load_schedule(p, lists[p]);
+      done_mask[p] = 1'b1;
+    end
+    foreach (ports[i]) begin
+      wait_commit(ports[i]);
+      timelines[ports[i]] = new();
+      timelines[ports[i]].add(lists[ports[i]]);
+    end
+    write_reg(REG_IRQ_STATUS, done_mask);
+
+    wait_until_time(list_base + 200);
+    foreach (ports[i]) frames[ports[i]] = send_new((ports[i] + 1) % PORTS, 64, unicast_address(port_bit(ports[i]), 40 + i), 1, 3, 1);
+    origin = edge_reaching(list_base + 100) - 2;
+    shown_times(origin, edge_reaching(CARRY + 3100), step_edge, 0, shown);
+    check_openings(ports, lists, frames, names, shown, origin);
+    drain();
+  endtask
+
+  // The lists of ports 0 and 5 run on. Queue 3 of port 5 opens in the
+  // second cycle after a step of 1 us forward over its opening and the
+  // event before it, and queue 3 of port 0 opens in the third cycle after
+  // a step of 1.5 us back taken 500 ns before its opening.
+  task automatic step_openings(ref gate_schedule lists[PORTS]);
+    frame_item frames[PORTS];
+    string names[PORTS];
+    int ports[$];
+    longint step_edge, origin, opening;
+    longint shown[$];
+
+    names[5] = "after a step forward";
+    opening = lists[5].base + 5000 + lists[5].interval[0] + lists[5].interval[1];
+    wait_until_time(lists[5].base + 5200);
+    frames[5] = send_new(0, 64, unicast_address(port_bit(5), 50), 1, 3, 1);
+    wait_until_time(opening - 300);
+    origin = cycle;
+    step_time(1000, step_edge);
+    shown_times(origin, step_edge + 40, step_edge, 1000, shown);
+    ports = '{5};
+    check_openings(ports, lists, frames, names, shown, origin);
+
+    names[0] = "after a step back";
+    opening = lists[0].base + 10000 + lists[0].interval[0] + lists[0].interval[1];
+    wait_until_time(opening - 1000);
+    frames[0] = send_new(1, 64, unicast_address(port_bit(0), 51), 1, 3, 1);
+    wait_until_time(opening - 500);
+    origin = cycle;
+    step_time(-1500, step_edge);
+    shown_times(origin, edge_reaching(opening + 100), step_edge, -1500, shown);
+    ports = '{0};
+    check_openings(ports, lists, frames, names, shown, origin);
+    drain();
+  endtask
+
+  task automatic carry_and_steps();
+    gate_schedule lists[PORTS];
+    carry_openings('{0, 5}, lists);
+    step_openings(lists);
+    carry_openings('{1}, lists);
+    carry_openings('{2}, lists);
+    finish_traffic();
   endtask
 
   // ==========================================================================
