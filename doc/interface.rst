@@ -526,14 +526,41 @@ entry hold until the end of the cycle. The gate state of queue ``q`` is bit
 ``q`` of the current entry.
 
 A gate event takes effect at the second rising edge of ``core_clk`` after
-``ptp_time`` first shows a time at or past the event. Two gate events take
-effect at least two cycles apart, so an event that falls due less than two
-cycles after the one before it takes effect late. An event also takes effect
-one cycle late when it falls due in the cycle in which bits [63:32] of
-``ptp_time`` change, or when it falls due within three cycles of the event
-before it and a multiple of 2^32 ns lies between the two. Entries of at least
-512 ns give an exact guard band. A queue that stays open through a window of
-shorter entries is treated as closing at the end of the window.
+``ptp_time`` first shows a time at or past the event. The event falls due at
+the first of these edges, which registers the time. One of the following rules
+can move it to a later edge:
+
+* Two gate events take effect at least two edges apart.
+* They take effect at least three edges apart when a multiple of 2^32 ns lies
+  after the first event and at or before the second.
+* No event takes effect at the edge after one at which the registered bits
+  [63:32] of ``ptp_time`` change (the blocked edge).
+
+Each event takes the first edge that meets all three rules. Two events on
+either side of a multiple of 2^32 ns that fall due three edges apart are
+therefore not delayed, provided the first took effect on time. An event that
+the spacing has already moved past the blocked edge takes no further delay,
+even when it fell due at the edge at which bits [63:32] changed. An event that
+the spacing moves onto the blocked edge takes effect one edge later again. An
+event exactly at a multiple of 2^32 ns falls due at the edge at which bits
+[63:32] change, so it takes effect at the third edge. With entries of at least
+512 ns the spacing never applies, and every event takes effect at the second
+or third edge. Such entries also give an exact guard band. A queue that stays
+open through a window of shorter entries is treated as closing at the end of
+the window.
+
+``ptp_time`` may step forward or back, as a servo does when it sets the clock.
+The rules above still apply, with the time as shown after the step. After a
+step forward, every event between the old and the new time falls due at once,
+and the events take effect in list order. Those held in the look-ahead buffer
+follow the spacing above, and later ones take effect as their entries are
+read, so the gates pass briefly through every skipped entry. Until the engine
+has caught up, a queue passes the fit test only if its gate stays open from the
+new time on. A frame that started before the step is not stopped. After a step
+back, the current entry stays in force until ``ptp_time`` again reaches the
+next event, and the list then continues in order, late by the size of the
+step. No event is repeated, and the time to close never reads more than the
+time to the next close.
 
 After reset no list is operational. Every gate is open, hold is released, and
 ``GATE_CTRL.oper_valid`` reads 0.
