@@ -765,9 +765,9 @@
   // ==========================================================================
   // Event rule at a multiple of 2^32 ns and across steps of the time
   // ==========================================================================
-  // Edges at which the events of one list take effect, in list order, by the
-  // rule of the interface description, section 8.1. shown[k] is ptp_time as
-  // registered at edge origin + k, including any step.
+  // Edges at which the events of one list take effect, in list order.
+  // shown[k] is ptp_time as registered at edge origin + k, including any
+  // step.
   function automatic void rule_edges(longint events[$], longint shown[$], longint origin, ref longint edges[$]);
     int due, effect;
     due = 1;
@@ -845,8 +845,9 @@
   // Queue 3 opens near 2^32 ns after a step back in time, which holds the
   // lists already running in their current entries. The events before each
   // opening are placed so that each port meets one more term of the rule.
-  // Two ports whose first reads fall in the same cycle wait for their banks,
-  // so the openings at the edge after the blocked one take a pass each.
+  // Openings whose first reads fall within a few cycles can wait for their
+  // banks, so the two openings at the edge after the blocked one take a pass
+  // each.
   localparam longint CARRY = 64'h1_0000_0000;
 
   task automatic carry_openings(int ports[$], ref gate_schedule lists[PORTS]);
