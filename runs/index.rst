@@ -177,3 +177,11 @@ tree. A dash marks a figure that the run did not reach.
      - 829
      - 127,875 (router)
      - 3,420,164
+   * - :doc:`r17_registered_frame_offer` (``0d4dab7``)
+     - global route after the tree
+     - -0.228 (placed); -0.388 after the tree
+     - -6.05
+     - 0.005 (after the tree)
+     - 823
+     - \-
+     - 3,417,531

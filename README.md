@@ -14,12 +14,14 @@ express queues in the same outline and pins.
 ## Status
 
 Revision A is written at full size and placed on the designed floorplan in
-an outline sized for 51%. The placement of commit `33bbb62` (RTL as at
-`2694190`) is being taken through the detailed route with the flow of
-`82486be`, and no routed database or GDS has been finished yet. Nothing is
+an outline sized for 51%, and its placed timing is within the trial
+netlist's margin on commit `0d4dab7` (R17). The placement of commit
+`33bbb62` (RTL as at `2694190`) is being taken through the detailed route
+with the flow of `82486be`, and no routed database or GDS has been finished
+yet. Nothing is
 signed off yet. Figures below name their run record in `runs/` and the
-commit they come from. The layout picture is the placement of `33bbb62`
-with the repair's buffer chains removed (R16). The open items stand in `signoff/pending` with their figures.
+commit they come from. The layout picture is the placement of `0d4dab7`
+(R17). The open items stand in `signoff/pending` with their figures.
 
 Closed:
 - specification, interface and design review documents (`doc/`)
@@ -31,6 +33,8 @@ Closed:
   both run in CI (R16)
 - constraints by mode, passing the early sign-off (`sdc`, `constrained`,
   `exceptions`) on the placed database of `70b993b`
+- placed timing within 5% of the period: WNS -0.228 ns on `0d4dab7`, with
+  the floorplan and scan check 8 of 8 on its global placement (R17)
 - the flow through placement on the designed floorplan, with a keep-out
   beside the bank row (R11), every macro capture register held at its pin
   (R13) and chains of repair buffers removed after repair (R16), and the
@@ -43,14 +47,11 @@ Closed:
   simulation of the synthesized netlist
 
 Open:
-- placed timing is 1.163 ns short on the placement of `33bbb62` once the
-  repair's buffer chains are removed (R16), against -0.42 ns. Every path of
-  the worst groups crossed from a bank station's staging flag through the
-  filter's frame arbiter to another port's receive ready in one cycle.
-  Commit `0d4dab7` registers the port's offer to the filter to cut them,
-  and its placement was running at this commit.
-- setup after the tree: -2.374 ns without setup repair on `33bbb62`, and
-  -1.147 ns with the three passes that the flow now runs (R16)
+- timing: the placement of `0d4dab7` reaches WNS -0.228 ns and TNS
+  -6.05 ns (R17), inside the -0.42 ns allowed for the trial netlist, and
+  -0.388 ns after the tree and repair; 87 endpoints still fail, by 0.23 ns
+  at most, and on global-route parasitics setup reads -1.361 ns and hold
+  -0.294 ns. This placement has not been routed yet
 - routing: the global route after the tree of `33bbb62` overflows by 829,
   735 of it on Metal5, with the new derates (R16); the detailed route ended
   its first iteration with 127,875 violations (174,459 in R15), mostly
@@ -72,11 +73,19 @@ Open:
   egress context's `cell_valid` reset), so no test can catch them. The
   filter run now catches a stream table hit written into both header slots
   of a port on every port and slot (R16)
-- the bench takes 28.4 to 34.5 s for its twelve runs (`abae0e0`, `0d4dab7`), close to its 40 s limit
-- the gate event rule of interface section 8.1 leaves three cases unstated
-  (a gap of exactly three cycles, a carry cycle on an event already delayed
-  by the spacing, an event exactly at a multiple of 2^32 ns), and the bench
-  does not exercise them or steps of `ptp_time`
+- the bench's twelve runs took 28.4 s together on `abae0e0` and 44.6 s on
+  `5bd9234` with the machine under a load of about 25 (46.1 s for
+  `f9d170d` under the same load), against a limit of 40 s
+- interface section 8.1 now states the gate event rule for events three
+  cycles apart across 2^32 ns, for the spacing and carry delays together,
+  for an event at 2^32 ns, and for steps of `ptp_time`, and the gates run
+  checks each case to the edge (`862ade6`, `c13421c`). Two faults remain:
+  a list change requested after a backward step of `ptp_time` is committed
+  but runs 65,536 ns late for good when its change time lies before the end
+  of the entries already read ahead, and the model's own gate event timing
+  (`event_edges` in `model/bridge_model_pkg.sv`) disagrees with the RTL and
+  with section 8.1 in 450 of 2,220 placements of two or three events near
+  2^32 ns, so the new cases time the events by their own rule
 
 ## Targets and results
 
@@ -85,14 +94,14 @@ the following table.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -1.163 ns, TNS -29.5 ns after placement, commit `33bbb62` with the repair's buffer chains removed; -1.147 ns after the tree with setup repair | R16 |
-| hold | >= 0 | +0.005 ns after the tree and hold repair, placement of `33bbb62`; -0.117 ns on global-route parasitics | R16 |
+| core clock, slow corner | 8.333 ns, WNS >= 0 (placed: >= -0.42 ns) | WNS -0.228 ns, TNS -6.05 ns after placement, commit `0d4dab7`; -0.388 ns after the tree and repair; -1.361 ns on global-route parasitics | R17 |
+| hold | >= 0 | +0.005 ns after the tree and hold repair, commit `0d4dab7`; -0.294 ns on global-route parasitics | R17 |
 | size | 32,000 cells planned, 64,000 ceiling | 149,770 cells (29,513 flops), commit `0ab336a` | R12 |
-| starting utilization | 51% | 51.0% at global placement, commit `0d4dab7` | R16 |
+| starting utilization | 51% | 51.0% at global placement, commit `0d4dab7` | R17 |
 | outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.50 mm2), not frozen | R12 |
 | frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.5 cycles | test=workload, `0d4dab7` |
 | gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `0d4dab7` |
-| global route overflow | 0 | 829 after the tree, placement of `33bbb62` | R16 |
+| global route overflow | 0 | 823 after the tree, commit `0d4dab7`; 829 on the placement of `33bbb62` | R17, R16 |
 | detailed route violations | 0 | 127,875 after the first iteration, placement of `33bbb62` | R16 |
 | clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 3.220 ns, 0.667 ns on the placement of `41e73cb` | R14, R15 |
 | static IR drop | <= 2% per rail | not analysed | |
