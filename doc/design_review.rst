@@ -119,10 +119,12 @@ The findings are listed in the following table.
        before the outline is fixed.
      - run records R03 (channel track count, macro placement), R04
        (placement, picture), R06 (trial global route) and R09 (floorplan
-       study), R11 (keep-out over the bank row) and R15 (global route after
+       study), R11 (keep-out over the bank row), R15 (global route after
        the tree, 338 overflow, 314 of it on Metal5 over the banks, with the
-       macro capture registers held at their pins). Open: no detailed
-       route has finished yet
+       macro capture registers held at their pins), R16 (route derates,
+       829 overflow, detailed route 127,875 violations after its first
+       iteration) and R17 (823 overflow on ``0d4dab7``, 741 on Metal5 over
+       the middle banks). Open: no detailed route has finished clean
    * - R11
      - A 300 um north band gives each port slice 0.16 mm2 for about 0.13 mm2
        of cells, 81% before the tree and repair and 99% with revision B at
@@ -130,8 +132,8 @@ The findings are listed in the following table.
      - high
      - North band about 450 um deep, sized for revision B at
        ``CBS_PER_PORT = 4``.
-     - run records R04 and R13: placed density per port slice 0.68 to
-       0.73 on commit ``41e73cb`` (revision A only)
+     - run records R04, R13 and R17: placed density per port slice 0.67
+       to 0.74 on commit ``0d4dab7`` (revision A only)
    * - R12
      - The unit table added up to 33,750 cells, not 32,000. With utilization
        counting the macros, 51% for revision A and 55% for revision B with 8%
@@ -139,8 +141,9 @@ The findings are listed in the following table.
      - medium
      - Unit table corrected to the first synthesis (about 130,000 logic
        cells). Utilization is the cell area over the core less the macros.
-     - run records R05 (cell count per unit) and R03 (outline at 51%);
-       49.4% measured at global placement by ``scripts/check_floorplan.tcl``
+     - run records R05 (cell count per unit), R03 (outline at 51%) and
+       R17 (51.0% measured at global placement of ``0d4dab7`` by
+       ``scripts/check_floorplan.tcl``)
    * - R13
      - Measure the 3.0 ns insertion delay and 0.6 ns skew with goals on the
        latency and skew figures of the sign-off command.
