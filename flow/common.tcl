@@ -274,6 +274,21 @@ proc remove_rebuffer_chains {min_length} {
   return [llength $names]
 }
 
+# The clock tree names each of its buffers and the net that it drives alike,
+# which a Verilog netlist cannot hold, so the nets take a suffix before the
+# final netlist is written.
+proc rename_nets_named_as_instances {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename [$net getName]_net
+      incr renamed
+    }
+  }
+  puts "FLOW nets renamed off an instance's name $renamed"
+}
+
 # ============================================================================
 # Reports
 # ============================================================================

@@ -10,6 +10,7 @@ global_connect
 check_supplies
 check_macros
 rename_stray_port_nets
+rename_nets_named_as_instances
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells $fill_cells $build_dir/final.v
