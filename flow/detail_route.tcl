@@ -47,6 +47,7 @@ proc route {label iterations} {
 }
 
 set violations [route "detailed route" $droute_end_iteration]
+write_db $build_dir/detail_route_first.odb
 
 # ============================================================================
 # Antennas
@@ -62,7 +63,7 @@ for {set round 1} {$round <= $antenna_iterations && $antenna_nets > 0} {incr rou
   filler_placement $fill_cells
   global_connect
   check_supplies
-  set violations [route "detailed route after antenna round $round" $antenna_route_iterations]
+  set violations [route "detailed route after antenna round $round" $droute_end_iteration]
   set antenna_nets [check_antennas -report_file $build_dir/reports/detail_route_antennas.rpt]
   puts "FLOW antenna nets after round $round $antenna_nets"
 }

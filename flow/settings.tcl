@@ -218,10 +218,11 @@ set antenna_iterations     1
 # 79 minutes for its first iteration at eight threads (R15), so the router
 # gets ten threads and a bounded number of iterations, and a route left
 # with violations is recorded as such. The route after an antenna round
-# mends the diodes' nets in one iteration.
+# starts again from the global routes, so it gets as many iterations as the
+# first: with two it left 28,303 violations where the first route, after
+# four, had left 5,431 (R18).
 set route_threads          10
 set droute_end_iteration   3
-set antenna_route_iterations 1
 set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules              $platform_dir/rcx_patterns.rules
 
