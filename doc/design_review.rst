@@ -123,8 +123,10 @@ The findings are listed in the following table.
        the tree, 338 overflow, 314 of it on Metal5 over the banks, with the
        macro capture registers held at their pins), R16 (route derates,
        829 overflow, detailed route 127,875 violations after its first
-       iteration) and R17 (823 overflow on ``0d4dab7``, 741 on Metal5 over
-       the middle banks). Open: no detailed route has finished clean
+       iteration), R17 (823 overflow on ``0d4dab7``, 741 on Metal5 over
+       the middle banks) and R18 (first finished route, 28,303 violations,
+       half in the crossbar band north of the middle banks). Open: no
+       detailed route has finished clean
    * - R11
      - A 300 um north band gives each port slice 0.16 mm2 for about 0.13 mm2
        of cells, 81% before the tree and repair and 99% with revision B at
@@ -152,9 +154,10 @@ The findings are listed in the following table.
        clock pins of the 15 macros, while the limits apply to every sink. A
        project script measures them, and the run record compares its figures
        with the command's.
-     - ``scripts/clock_tree_report.tcl`` and run record R08 (3.853 ns and
-       1.302 ns on the placement of R06, open); the comparison with the
-       command's figures waits for a routed database
+     - ``scripts/clock_tree_report.tcl`` and run records R08 (3.853 ns and
+       1.302 ns on the placement of R06) and R18 (1.582 ns and 0.414 ns on
+       the first routed database, extracted, where the command gives a mean
+       arrival of 1.323 ns and 0.524 ns of skew over the registers)
    * - R14
      - A port's two read contexts could return two words in one cycle through
        two banks, and a bank could see 12 readers at once.

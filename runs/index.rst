@@ -185,3 +185,11 @@ tree. A dash marks a figure that the run did not reach.
      - 823
      - \-
      - 3,417,531
+   * - :doc:`r18_first_detailed_route` (placement of ``33bbb62``, flow of ``82486be``)
+     - GDS; sign-off in parts
+     - -6.593 (extracted, slow corner)
+     - -3,004 (sign-off, slow corner)
+     - -0.142
+     - 829
+     - 28,303 (router)
+     - 3,432,591

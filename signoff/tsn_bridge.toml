@@ -95,3 +95,49 @@ output_ns = [0.0, 8.3]
 # every run leaves them out as a release does.
 [decks]
 extra_rules = false
+
+# ============================================================================
+# Netlist structure
+# ============================================================================
+[[allow]]
+what   = "constant_output"
+names  = ["tx0_tuser[1]", "tx1_tuser[1]", "tx2_tuser[1]", "tx3_tuser[1]", "tx4_tuser[1]", "tx5_tuser[1]"]
+reason = "the frame error bit of a transmitted beat is 0 in revision A, which never cuts a frame short (interface section 3.3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hburst", "hprot"]
+reason = "the AHB-Lite slave ignores burst and protection, so every beat of a burst is a single transfer (interface section 5.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "a transfer starts on htrans[1] alone, NONSEQ and SEQ alike, and IDLE and BUSY get the same zero-wait OKAY (interface section 5.1)"
+
+# ============================================================================
+# Clock domain crossings
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["request", "acknowledge", "interrupt"]
+reason = "the register request toggles into core_clk, its acknowledge and the interrupt line back into fabric_clk, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["request_write", "request_write_data", "request_address"]
+reason = "held in fabric_clk registers from the request toggle until its acknowledge, and taken in core_clk only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["acknowledge_error", "acknowledge_read_data"]
+reason = "held in core_clk registers from the acknowledge toggle until the next request, and taken in fabric_clk only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+reason = "asserted at once and released through reset_sync in core_clk, and seen by the AHB slave through its own two fabric_clk stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fabric_rst_n"]
+reason = "asserted at once and released through reset_sync in fabric_clk"

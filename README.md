@@ -16,9 +16,9 @@ express queues in the same outline and pins.
 Revision A is written at full size and placed on the designed floorplan in
 an outline sized for 51%, and its placed timing is within the trial
 netlist's margin on commit `0d4dab7` (R17). The placement of commit
-`33bbb62` (RTL as at `2694190`) is being taken through the detailed route
-with the flow of `82486be`, and no routed database or GDS has been finished
-yet. Nothing is
+`33bbb62` (RTL as at `2694190`) has been taken through every stage to a
+routed GDS with the flow of `82486be` (R18), and the sign-off has run on it
+in parts. The route is not clean and timing is not met, so nothing is
 signed off yet. Figures below name their run record in `runs/` and the
 commit they come from. The layout picture is the placement of `0d4dab7`
 (R17). The open items stand in `signoff/pending` with their figures.
@@ -39,8 +39,10 @@ Closed:
   beside the bank row (R11), every macro capture register held at its pin
   (R13) and chains of repair buffers removed after repair (R16), and the
   stages from clock tree to GDS (`make gds`), with `make signoff`
-- a clock tree of its own below the H-tree (R14), and three bounded passes
-  of setup repair after it (R16)
+- a clock tree of its own below the H-tree (R14), within 3.0 ns and 0.6 ns
+  on the extracted first routed database (1.582 ns, 0.414 ns, R18), and
+  three bounded passes of setup repair after it (R16)
+- the flow from RTL to a routed GDS, run once to its end (R18)
 - the project's own checks, each with a failing case: floorplan and scan
   (8 of 8 on the global placement of `ef77d8c`), clock insertion delay and
   skew, scan shift through all eight chains, and the four-state reset
@@ -52,20 +54,25 @@ Open:
   -0.388 ns after the tree and repair; 87 endpoints still fail, by 0.23 ns
   at most, and on global-route parasitics setup reads -1.361 ns and hold
   -0.294 ns. This placement has not been routed yet
-- routing: the global route after the tree of `33bbb62` overflows by 829,
-  735 of it on Metal5, with the new derates (R16); the detailed route ended
-  its first iteration with 127,875 violations (174,459 in R15), mostly
-  shorts and spacing on Metal2 and shorts on Metal5, and was still running
-  at this commit
-- antennas: 1,186 nets break the rule at the global route of `33bbb62`;
-  they are now repaired on the detailed routes, which has not run yet
-- the clock tree reaches 3.220 ns of insertion delay and 0.667 ns of skew on
-  the placement of `41e73cb` against 3.0 and 0.6 ns, on estimated parasitics
-  (R14, R15)
+- routing: the first routed database (R18) has 28,303 router violations
+  after one antenna round, 5,431 before it, half of them in the crossbar
+  band north of the middle banks; the global route after the tree
+  overflows by 823 (R17)
+- antennas: 121 nets still break the rule after one round of repair on the
+  detailed routes (1,121 before), and that round rerouted the whole design
+  (R18)
+- sign-off of the first routed database (R18): gatesim, equiv, rtl,
+  structure, crossings, placement, grid, corners, parasitics, power,
+  clocks, sdc, constrained and exceptions pass; size, antenna, electrical
+  (1,108 pins over slew, 573 over capacitance) and slack (setup -6.593 ns,
+  hold -0.142 ns, with no setup repair after the tree) fail; routing,
+  macros, drc, lvs and ir were still running at this commit
+- the scan shift fails on the final netlist: the trace reads the tree's
+  leaf inverters as separate clocks, and chains 0 to 6 shifted 128 to 130
+  cycles more than their length (R18)
 - the design is over four times the planned size (R05, R12), so the sign-off
   size check fails
-- no finished routed database or GDS yet, so every layout and decks check
-  is open, and RTL freeze is not declared
+- RTL freeze is not declared
 - four mutant survivors stay (mutant run on `abae0e0`: 27 of 30 over all
   modules, 19 of 20 in control logic). They change nothing that the
   specification defines (a read-word clock gate enable, the queue
@@ -102,9 +109,10 @@ the following table.
 | frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.5 cycles | test=workload, `0d4dab7` |
 | gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `0d4dab7` |
 | global route overflow | 0 | 823 after the tree, commit `0d4dab7`; 829 on the placement of `33bbb62` | R17, R16 |
-| detailed route violations | 0 | 127,875 after the first iteration, placement of `33bbb62` | R16 |
-| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 3.220 ns, 0.667 ns on the placement of `41e73cb` | R14, R15 |
-| static IR drop | <= 2% per rail | not analysed | |
+| detailed route violations | 0 | 28,303 after the antenna round (5,431 before), placement of `33bbb62` | R18 |
+| routed timing, slow and fast corners | setup and hold >= 0 | setup -6.593 ns, hold -0.142 ns (no setup repair after the tree) | R18 |
+| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 1.582 ns, 0.414 ns on the extracted first routed database | R18 |
+| static IR drop | <= 2% per rail | running on the first routed database at this commit | R18 |
 
 ## Using the repository
 
