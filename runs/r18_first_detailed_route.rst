@@ -92,6 +92,12 @@ flow now runs (R16 section 5). The clock tree meets both limits on the
 extracted parasitics, where the estimate from the placement had given
 3.220 and 0.667 ns (R15).
 
+The routed layout (``runs/routed.png``) shows the Metal5 wires packed over
+the two middle bank pairs, where the crossbar's east-west wires cross the
+bank row:
+
+.. image:: routed.png
+
 5. Sign-off
 ===========
 
