@@ -146,7 +146,10 @@ the clock nets renamed. A check that "fails" only because its row in
        endpoints), -0.200 ns at the typical one, +2.061 ns at the fast
        one; hold -0.094, -0.127 and -0.142 ns (15, 29 and 62 endpoints);
        recovery -0.118 ns on 8 endpoints
-   * - routing, macros, drc, lvs, ir
+   * - lvs
+     - fail: 1,551 shorts, a supply short among them, from the router's
+       violations; opens, ports and devices pass
+   * - routing, macros, drc, ir
      - still running when this record was written
 
 The sign-off's own clock figures are 1.323 ns mean arrival of

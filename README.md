@@ -65,8 +65,9 @@ Open:
   structure, crossings, placement, grid, corners, parasitics, power,
   clocks, sdc, constrained and exceptions pass; size, antenna, electrical
   (1,108 pins over slew, 573 over capacitance) and slack (setup -6.593 ns,
-  hold -0.142 ns, with no setup repair after the tree) fail; routing,
-  macros, drc, lvs and ir were still running at this commit
+  hold -0.142 ns, with no setup repair after the tree) and lvs (1,551
+  shorts from the router's violations; opens, ports and devices pass)
+  fail; routing, macros, drc and ir were still running at this commit
 - the scan shift fails on the final netlist: the trace reads the tree's
   leaf inverters as separate clocks, and chains 0 to 6 shifted 128 to 130
   cycles more than their length (R18)
