@@ -134,7 +134,8 @@ the clock nets renamed. A check that "fails" only because its row in
      - pass once the clock nets are renamed (4,838 nets had no parasitics
        before)
    * - power
-     - pass
+     - pass: 198.4 mW on the workload (145.6 mW internal, 52.8 mW
+       switching, 48.2 mW in the clock network, 25.3 mW in the macros)
    * - antenna
      - fail: 121 nets, ratio up to 416 against 200
    * - electrical
@@ -149,7 +150,12 @@ the clock nets renamed. A check that "fails" only because its row in
    * - lvs
      - fail: 1,551 shorts, a supply short among them, from the router's
        violations; opens, ports and devices pass
-   * - routing, macros, drc, ir
+   * - macros
+     - pass
+   * - ir
+     - pass: 0.052% (0.618 mV) at 198.4 mW on the workload, fed over the
+       339 TopMetal1 pin shapes of each supply as ideal sources
+   * - routing, drc
      - still running when this record was written
 
 The sign-off's own clock figures are 1.323 ns mean arrival of
@@ -172,7 +178,11 @@ tree to its root, and the cause of the longer shift is not known yet.
   north of the middle banks. That band needs less density or more room
   before the next route.
 * Antenna repair must go in before the detailed route, or its route must be
-  given the full iterations, since a round reroutes the whole design.
+  given the full iterations, since a round reroutes the whole design. On
+  the global route of ``0d4dab7`` (R17), with the route derates of R16,
+  one round of repair there took 4.5 minutes (1,318 diodes and 493
+  jumpers) and left 479 of 1,101 nets, where on ``41e73cb`` (R15) it had
+  stopped with GRT-0232 after 90 minutes.
 * Setup after the route (-6.593 ns) comes mostly from weak gates on long
   wires that the flow of ``82486be`` did not repair after the tree; the
   flow now does (R16 section 5), and the placement of R17 is 0.228 ns short

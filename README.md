@@ -62,12 +62,13 @@ Open:
   detailed routes (1,121 before), and that round rerouted the whole design
   (R18)
 - sign-off of the first routed database (R18): gatesim, equiv, rtl,
-  structure, crossings, placement, grid, corners, parasitics, power,
-  clocks, sdc, constrained and exceptions pass; size, antenna, electrical
+  structure, crossings, placement, macros, grid, corners, parasitics,
+  power (198.4 mW), ir (0.052%), clocks, sdc, constrained and exceptions
+  pass; size, antenna, electrical
   (1,108 pins over slew, 573 over capacitance) and slack (setup -6.593 ns,
   hold -0.142 ns, with no setup repair after the tree) and lvs (1,551
   shorts from the router's violations; opens, ports and devices pass)
-  fail; routing, macros, drc and ir were still running at this commit
+  fail; routing and drc were still running at this commit
 - the scan shift fails on the final netlist: the trace reads the tree's
   leaf inverters as separate clocks, and chains 0 to 6 shifted 128 to 130
   cycles more than their length (R18)
@@ -113,7 +114,7 @@ the following table.
 | detailed route violations | 0 | 28,303 after the antenna round (5,431 before), placement of `33bbb62` | R18 |
 | routed timing, slow and fast corners | setup and hold >= 0 | setup -6.593 ns, hold -0.142 ns (no setup repair after the tree) | R18 |
 | clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 1.582 ns, 0.414 ns on the extracted first routed database | R18 |
-| static IR drop | <= 2% per rail | running on the first routed database at this commit | R18 |
+| static IR drop | <= 2% per rail | 0.052% (0.618 mV) at 198.4 mW, first routed database, fed over the block's TopMetal1 pins | R18 |
 
 ## Using the repository
 
