@@ -45,8 +45,9 @@ Closed:
 - the flow from RTL to a routed GDS, run once to its end (R18)
 - the project's own checks, each with a failing case: floorplan and scan
   (8 of 8 on the global placement of `ef77d8c`), clock insertion delay and
-  skew, scan shift through all eight chains, and the four-state reset
-  simulation of the synthesized netlist
+  skew, scan shift through all eight chains (on the placed netlist of
+  `0263ac8`; it fails on the routed one, see below), and the four-state
+  reset simulation of the synthesized netlist
 
 Open:
 - timing: the placement of `0d4dab7` reaches WNS -0.228 ns and TNS
@@ -64,11 +65,11 @@ Open:
 - sign-off of the first routed database (R18): gatesim, equiv, rtl,
   structure, crossings, placement, macros, grid, corners, parasitics,
   power (198.4 mW), ir (0.052%), clocks, sdc, constrained and exceptions
-  pass; size, antenna, electrical
-  (1,108 pins over slew, 573 over capacitance) and slack (setup -6.593 ns,
-  hold -0.142 ns, with no setup repair after the tree) and lvs (1,551
-  shorts from the router's violations; opens, ports and devices pass)
-  fail; routing and drc were still running at this commit
+  pass. Size, antenna, electrical (1,108 pins over slew, 573 over
+  capacitance), slack (setup -6.593 ns and hold -0.142 ns, with no setup
+  repair after the tree) and lvs (1,551 shorts from the router's
+  violations, with opens, ports and devices passing) fail. Routing and drc
+  were still running at this commit
 - the scan shift fails on the final netlist: the trace reads the tree's
   leaf inverters as separate clocks, and chains 0 to 6 shifted 128 to 130
   cycles more than their length (R18)
