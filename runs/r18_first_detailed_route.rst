@@ -155,8 +155,13 @@ the clock nets renamed. A check that "fails" only because its row in
    * - ir
      - pass: 0.052% (0.618 mV) at 198.4 mW on the workload, fed over the
        339 TopMetal1 pin shapes of each supply as ideal sources
-   * - routing, drc
-     - still running when this record was written
+   * - routing
+     - fail: 13 rules, most Metal2 shorts (8,268) and spacing (4,984) and
+       Metal3 shorts (4,819)
+   * - drc
+     - fail: 10 rules, M2.b 3,379, M4.b 517, M3.b 198, M5.b 158, M5.e 89,
+       M2.a 44 and a few via and grid markers (kit's main rules, 20 minutes
+       for the front end and 20 for the back end)
 
 The sign-off's own clock figures are 1.323 ns mean arrival of
 ``core_clk`` at the slow corner, 0.524 ns of skew and 119 ps of clock slew.

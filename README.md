@@ -68,8 +68,8 @@ Open:
   pass. Size, antenna, electrical (1,108 pins over slew, 573 over
   capacitance), slack (setup -6.593 ns and hold -0.142 ns, with no setup
   repair after the tree) and lvs (1,551 shorts from the router's
-  violations, with opens, ports and devices passing) fail. Routing and drc
-  were still running at this commit
+  violations, with opens, ports and devices passing), routing (most
+  Metal2 shorts and spacing) and drc (10 rules, M2.b 3,379 markers) fail
 - the scan shift fails on the final netlist: the trace reads the tree's
   leaf inverters as separate clocks, and chains 0 to 6 shifted 128 to 130
   cycles more than their length (R18)
