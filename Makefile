@@ -212,7 +212,9 @@ clean:
 # ============================================================================
 # Rebuilds every stage whose inputs changed, then runs the sign-off and the
 # project's own checks. Every step runs and the summary line counts them.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
+SIGNOFF_ARGS  ?=
 SIGNOFF_STEPS := signoff-run clock-tree-report test-clock-tree-report project-checks
 
 signoff: $(BUILD_DIR)/final.gds
@@ -230,7 +232,7 @@ signoff: $(BUILD_DIR)/final.gds
 
 .PHONY: signoff-run
 signoff-run: $(BUILD_DIR)/final.gds
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # The scan shift and four-state reset simulations, each with its failing
 # cases, from scripts/checks.mk

@@ -52,8 +52,9 @@ write_db $build_dir/detail_route_first.odb
 # ============================================================================
 # Antennas
 # ============================================================================
-# Diodes go in on the detailed routes, with the fill taken out to give them
-# sites, and the router then mends the nets that they touch.
+# Nets over the rule after the route are counted. A round of repair here
+# (antenna_iterations in the settings, none by default) puts diodes in with
+# the fill taken out to give them sites, and routes the design again.
 set antenna_before [check_antennas -report_file $build_dir/reports/detail_route_antennas_before.rpt]
 puts "FLOW antenna nets after the first detailed route $antenna_before"
 set antenna_nets $antenna_before

@@ -47,9 +47,23 @@ if {$overflow > 0} {
 # ============================================================================
 # Antennas
 # ============================================================================
-# Counted here and repaired on the detailed routes.
+# Diodes go in on the global routes, and the repair routes the nets that
+# they touch again. A repair that stops on congestion leaves its diodes, and
+# the design is then routed again in full.
+set antenna_before [check_antennas -report_file $build_dir/reports/global_route_antennas_before.rpt]
+puts "FLOW antenna nets on the global routes $antenna_before"
+set start [clock seconds]
+if {$antenna_before > 0 && $antenna_grt_iterations > 0} {
+  if {[catch {
+    repair_antennas $antenna_diode -iterations $antenna_grt_iterations -ratio_margin $antenna_ratio_margin
+  } message]} {
+    puts "FLOW-WARNING antenna repair stopped: $message; routing again in full"
+    global_route -allow_congestion -congestion_iterations $congestion_iterations -verbose
+  }
+}
 set antenna_nets [check_antennas -report_file $build_dir/reports/global_route_antennas.rpt]
-puts "FLOW antenna nets on the global routes $antenna_nets"
+puts [format "FLOW antenna repair %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+puts "FLOW antenna nets after repair on the global routes $antenna_nets"
 
 # ============================================================================
 # Timing on global routes
@@ -64,6 +78,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 report_figures global_route
 set file [open $build_dir/reports/global_route.figures a]
 puts $file [format "%-22s %d" route_overflow $overflow]
+puts $file [format "%-22s %s" antenna_nets_before $antenna_before]
 puts $file [format "%-22s %s" antenna_nets $antenna_nets]
 close $file
 write_db $build_dir/global_route.odb

@@ -185,7 +185,9 @@ set sram_clock_pins        {A_CLK B_CLK}
 # ============================================================================
 # 7 Repair after the tree
 # ============================================================================
-set hold_margin_ns         0.03
+# A margin of 0.03 ns left hold misses of up to 0.142 ns at the fast corner
+# on the extracted parasitics of the first routed database (R18).
+set hold_margin_ns         0.15
 # Setup repair after the tree is held to three passes over the worst tenth
 # of the failing endpoints. On the tree of 33bbb62 it took 2.1 minutes and
 # moved WNS from -2.374 to -1.147 ns and TNS from -254.7 to -34.6 ns (R16).
@@ -206,22 +208,28 @@ set hold_buffer_percent    10
 set route_adjustment       {Metal2 0.5 Metal3 0.25 Metal4 0.1 Metal5 0.05}
 set congestion_iterations  10
 set antenna_diode          sg13g2_antennanp
-# Antennas are repaired on the detailed routes. At global route, one round
-# of 1,580 diodes moved enough cells to reroute 64,805 nets for 85 minutes
-# and then stopped on congestion (GRT-0232, R15).
-set antenna_iterations     1
+# Antennas are repaired on the global routes, ahead of the detailed route,
+# because a round on the detailed routes made the router start again from
+# the global routes: the route of R18 went from 5,431 to 28,303 violations
+# after its one round. On the global route of 0d4dab7 one iteration took
+# 3.5 minutes and moved 1,101 nets to 479 with 1,318 diodes and no
+# congestion stop (R18). In R15 one round had stopped on congestion
+# (GRT-0232) after 85 minutes, and the stage then routes again in full.
+set antenna_grt_iterations 3
+set antenna_ratio_margin   10
+# Rounds of repair on the detailed routes; none, since each restarts the
+# router. Nets still over the rule after the route are counted and listed.
+set antenna_iterations     0
 
 # ============================================================================
 # 9 Detailed route and fill
 # ============================================================================
 # The first detailed route of 41e73cb took 11 minutes for pin access and
-# 79 minutes for its first iteration at eight threads (R15), so the router
-# gets ten threads and a bounded number of iterations, and a route left
-# with violations is recorded as such. The route after an antenna round
-# starts again from the global routes, so it gets as many iterations as the
-# first: with two it left 28,303 violations where the first route, after
-# four, had left 5,431 (R18).
-set route_threads          10
+# 79 minutes for its first iteration at eight threads (R15), and four
+# iterations of the route of R18 took 150 minutes at ten. The router gets
+# twelve threads, fixed so that a route repeats, and a bounded number of
+# iterations; a route left with violations is recorded as such.
+set route_threads          12
 set droute_end_iteration   3
 set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules              $platform_dir/rcx_patterns.rules
