@@ -162,7 +162,8 @@ check-floorplan: $(BUILD_DIR)/$(CHECK_STAGE).odb
 	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|CHECK)" $(BUILD_DIR)/check_floorplan.log; exit $$status
 
-# The check must reject a settings file that routes signals on TopMetal2.
+# The check must reject a settings file that routes signals on TopMetal2,
+# and one whose core differs from the database's.
 test-check-floorplan: $(BUILD_DIR)/$(CHECK_STAGE).odb
 	@CHECK_SETTINGS=tests/cases/floorplan_wrong_layers.tcl \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan_wrong_layers.log 2>&1; \
@@ -170,6 +171,12 @@ test-check-floorplan: $(BUILD_DIR)/$(CHECK_STAGE).odb
 	  grep -E "^FAIL routing_layers" $(BUILD_DIR)/check_floorplan_wrong_layers.log || { echo "FAIL wrong layers were not reported"; exit 1; }; \
 	  if [ $$status -eq 0 ]; then echo "FAIL check_floorplan passed a wrong input"; exit 1; fi; \
 	  echo "PASS check_floorplan rejects tests/cases/floorplan_wrong_layers.tcl"
+	@CHECK_SETTINGS=tests/cases/floorplan_wrong_outline.tcl \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan_wrong_outline.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^FAIL outline" $(BUILD_DIR)/check_floorplan_wrong_outline.log || { echo "FAIL a wrong outline was not reported"; exit 1; }; \
+	  if [ $$status -eq 0 ]; then echo "FAIL check_floorplan passed a wrong outline"; exit 1; fi; \
+	  echo "PASS check_floorplan rejects tests/cases/floorplan_wrong_outline.tcl"
 
 # Insertion delay and skew of core_clk over every sink, SRAM clock pins too
 CLOCK_STAGE ?= final

@@ -126,6 +126,25 @@ check utilization {
 }
 
 # ============================================================================
+# Outline
+# ============================================================================
+# The die and core held by the database must be the ones in the settings,
+# because the outline is frozen for both revisions.
+check outline {
+  set core_w [um [$core dx]]
+  set core_h [um [$core dy]]
+  set die_w  [um [$die dx]]
+  set die_h  [um [$die dy]]
+  set want_w [expr {$core_width + 2 * $core_margin_x}]
+  set want_h [expr {$core_height + 2 * $core_margin_y}]
+  set ok [expr {abs($core_w - $core_width) < 0.005 && abs($core_h - $core_height) < 0.005
+                && abs($die_w - $want_w) < 0.005 && abs($die_h - $want_h) < 0.005}]
+  result outline $ok [format "die %.2f x %.2f um (%.3f mm2), core %.2f x %.2f um (%.3f mm2), settings core %.2f x %.2f um" \
+    $die_w $die_h [expr {$die_w * $die_h / 1e6}] $core_w $core_h [expr {$core_w * $core_h / 1e6}] \
+    $core_width $core_height]
+}
+
+# ============================================================================
 # Keep-outs around macros and in the bank channels
 # ============================================================================
 check halos {
