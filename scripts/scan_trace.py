@@ -166,6 +166,7 @@ class Graph:
             self.join(left, right)
 
         self.drivers = defaultdict(list)
+        self.origins = {}
         self.loads = defaultdict(list)
         self.cells = {}
         self.pins = {}
@@ -239,28 +240,40 @@ class Graph:
                     reached.append((instance, pin, inverted))
         return reached
 
-    def source(self, net):
-        """Port or cell output at the root of a buffer or clock gate tree"""
+    def root(self, net):
+        """Port or cell output behind buffers, inverters and clock gates, and the inversions on the way"""
+        inversions = 0
         for _ in range(200):
             if net is None:
-                return None
+                return None, inversions
             drivers = self.drivers[net]
             if len(drivers) != 1:
-                return None
+                return None, inversions
             driver = drivers[0]
             if driver.startswith("port "):
-                return driver[5:]
+                return driver[5:], inversions
             instance = driver.rsplit("/", 1)[0]
             cell = self.cells[instance]
             if re.match(r"sg13g2_(buf|dlygate)", cell):
                 net = self.pins[instance].get("A")
+            elif cell.startswith("sg13g2_inv"):
+                net = self.pins[instance].get("A")
+                inversions += 1
             elif cell.startswith("sg13g2_slgcp") or cell.startswith("sg13g2_lgcp"):
                 net = self.pins[instance].get("CLK")
             else:
-                return driver
-            if net is None:
-                return None
-        return None
+                return driver, inversions
+        return None, inversions
+
+    def origin(self, net):
+        """Root of a net with its polarity, such as core_clk or ~core_clk, or ? for none"""
+        if net not in self.origins:
+            name, inversions = self.root(net)
+            if name is None:
+                self.origins[net] = "?"
+            else:
+                self.origins[net] = ("~" if inversions % 2 else "") + name
+        return self.origins[net]
 
 
 # ============================================================================
@@ -305,7 +318,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", default=kit_views())
-    parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--clocks", nargs="+", default=["core_clk"] * 7 + ["fabric_clk"],
+                        help="clock port of each chain, rising edge")
     parser.add_argument("--arguments", required=True, help="plusargs file of traced lengths")
     parser.add_argument("--order", help="file of every chain's flops, scan_in first")
     options = parser.parse_args()
@@ -333,21 +347,39 @@ def main():
     lengths = []
     order = []
     print(f"{'chain':<6} {'flops':>7} {'clock':<12} {'scan_en':>8}  {'status'}")
-    for chain in range(options.chains):
+    planned = options.clocks
+    notes = []
+    for chain in range(len(planned)):
         flops, problem = trace_chain(graph, chain, shorts, owner)
         order += [f"{chain} {index} {flop}" for index, flop in enumerate(flops)]
-        clocks = sorted({graph.source(graph.pins[flop].get("CLK")) or "?" for flop in flops})
-        enables = sum(graph.source(graph.pins[flop].get("SCE")) == "scan_en" for flop in flops)
+        edges = [graph.origin(graph.pins[flop].get("CLK")) for flop in flops]
+        clocks = sorted(set(edges))
+        enables = sum(graph.origin(graph.pins[flop].get("SCE")) == "scan_en" for flop in flops)
         if problem is None and "?" in clocks:
-            problem = "a clock pin has no single port behind its buffers"
+            position = edges.index("?")
+            name, _ = graph.root(graph.pins[flops[position]].get("CLK"))
+            problem = (f"{edges.count('?')} clock pins reach no single port, first {flops[position]} "
+                       f"at {position}, from {name or 'several or no drivers'}")
         if problem is None and len(clocks) != 1:
             problem = f"mixes clocks {' '.join(clocks)}"
+        if problem is None and clocks and clocks[0].startswith("~"):
+            problem = f"shifts on the falling edge of {clocks[0][1:]}"
+        if problem is None and clocks and clocks[0] != planned[chain]:
+            problem = f"on {clocks[0]}, planned on {planned[chain]}"
         if problem is None and enables != len(flops):
             problem = f"{len(flops) - enables} flops without scan_en"
+        for clock in clocks:
+            if clock != planned[chain]:
+                position = edges.index(clock)
+                notes.append(f"EDGE chain {chain}, {edges.count(clock)} flops on {clock}, "
+                             f"first {flops[position]} at {position}")
         if problem:
             errors += 1
         lengths.append((len(flops), problem is not None))
         print(f"{chain:<6} {len(flops):>7} {','.join(clocks):<12} {enables:>8}  {problem or 'ok'}")
+
+    for note in notes:
+        print(note)
 
     # Every scan flop on exactly one chain
     loose = [flop for flop in scan_flops if flop not in owner]
