@@ -189,11 +189,15 @@ module scan_shift_tb;
       end
     end
 
+    // A chain passes when the stream leaves it exactly its traced length
+    // later. Errors count the bits that differ at that delay, from sample
+    // traced[chain] to the end.
     failures = 0;
-    $display("%-6s %8s %8s %8s %6s  %s", "chain", "traced", "length", "shifted", "trace", "result");
+    $display("%-6s %8s %8s %8s %6s  %s", "chain", "traced", "length", "errors", "trace", "result");
     for (int chain = 0; chain < CHAINS; chain++) begin
       int  length;
       int  last;
+      int  errors;
       bit  pass;
       length = -1;
       last   = cycles - (LEAD + 4 * chain + MARKER);
@@ -205,11 +209,14 @@ module scan_shift_tb;
         if (same)
           length = delay;
       end
+      errors = 0;
+      for (int t = traced[chain]; t < cycles; t++)
+        errors += int'(seen[chain][t] != sent[chain][t - traced[chain]]);
       pass = length == traced[chain] && !fault[chain];
       if (!pass)
         failures++;
-      $display("%-6d %8d %8d %8d %6s  %s", chain, traced[chain], length,
-               length < 0 ? 0 : cycles - length, fault[chain] ? "fault" : "ok", pass ? "PASS" : "FAIL");
+      $display("%-6d %8d %8d %8d %6s  %s", chain, traced[chain], length, errors,
+               fault[chain] ? "fault" : "ok", pass ? "PASS" : "FAIL");
     end
     if (failures)
       $display("RESULT FAIL %0d of %0d chains", failures, CHAINS);
