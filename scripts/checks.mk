@@ -13,6 +13,8 @@ SDC_FUNC      ?= constraints/tsn_bridge.func.sdc
 
 export BUILD_DIR SDC_FUNC CHECK_THREADS
 
+comma := ,
+
 .PHONY: netlist scan-shift test-scan-shift reset-four-state test-reset-four-state
 
 # ============================================================================
@@ -33,8 +35,10 @@ scan-shift:
 	@scripts/scan_shift.sh $(NETLIST) $(CHECK_DIR)/scan_shift
 
 # Each case must fail, and for its own reason: a lost stitch in the middle of
-# chain 3 is found by the trace and the shift, and a clock gate closed in
-# test mode only by the shift.
+# chain 3 is found by the trace and the shift, a clock gate closed in test
+# mode only by the shift, and a clock tree leaf made a buffer by the trace
+# and by the bits that differ in the shift. The swapped clock plan runs the
+# trace alone.
 define scan_case
 	@scripts/scan_shift.sh $(CHECK_DIR)/cases/$(1).v $(CHECK_DIR)/cases/$(1) > $(CHECK_DIR)/cases/$(1).log 2>&1; \
 	  status=$$?; cat $(CHECK_DIR)/cases/$(1).log; \
@@ -48,10 +52,22 @@ test-scan-shift:
 	@mkdir -p $(CHECK_DIR)/cases
 	@python3 tests/cases/scan_open_chain.py --netlist $(NETLIST) --chain 3 \
 	  --output $(CHECK_DIR)/cases/scan_open_chain.v || { echo "FAIL case not made"; exit 1; }
-	$(call scan_case,scan_open_chain,^3 +[0-9]+ .*open after,^3 +[0-9]+ +-1 +0 +fault +FAIL$$)
+	$(call scan_case,scan_open_chain,^3 +[0-9]+ .*open after,^3 +[0-9]+ +-1 +[1-9][0-9]* +fault +FAIL$$)
 	@python3 tests/cases/scan_gate_off.py --netlist $(NETLIST) \
 	  --output $(CHECK_DIR)/cases/scan_gate_off.v || { echo "FAIL case not made"; exit 1; }
-	$(call scan_case,scan_gate_off,^SHIFT ,^[0-7] +[0-9]+ +-1 +0 +ok +FAIL$$)
+	$(call scan_case,scan_gate_off,^TRACE PASS,^[0-7] +[0-9]+ +-1 +[1-9][0-9]* +ok +FAIL$$)
+	@python3 tests/cases/scan_clock_inverted.py --netlist $(NETLIST) \
+	  --output $(CHECK_DIR)/cases/scan_clock_inverted.v || { echo "FAIL case not made"; exit 1; }
+	$(call scan_case,scan_clock_inverted,^[0-6] +[0-9]+ +core_clk$(comma)~core_clk .*mixes clocks,^[0-6] +[0-9]+ +-?[0-9]+ +[1-9][0-9]* +fault +FAIL$$)
+	@python3 scripts/scan_trace.py --netlist $(NETLIST) --clocks fabric_clk $(foreach chain,1 2 3 4 5 6 7,core_clk) \
+	  --arguments $(CHECK_DIR)/cases/scan_swapped_clocks.args > $(CHECK_DIR)/cases/scan_swapped_clocks.log 2>&1; \
+	  status=$$?; cat $(CHECK_DIR)/cases/scan_swapped_clocks.log; \
+	  if [ $$status -eq 0 ]; then echo "FAIL scan trace passed a swapped clock plan"; exit 1; fi; \
+	  grep -Eq "^0 +[0-9]+ +core_clk .*planned on fabric_clk$$" $(CHECK_DIR)/cases/scan_swapped_clocks.log && \
+	  grep -Eq "^7 +[0-9]+ +fabric_clk .*planned on core_clk$$" $(CHECK_DIR)/cases/scan_swapped_clocks.log && \
+	  grep -q "^TRACE FAIL 2 errors" $(CHECK_DIR)/cases/scan_swapped_clocks.log || \
+	    { echo "FAIL chains 0 and 7 were not reported off their planned clocks"; exit 1; }; \
+	  echo "PASS scan trace rejects a swapped clock plan"
 
 # ============================================================================
 # Four-state reset
