@@ -47,15 +47,15 @@ if {$overflow > 0} {
 # ============================================================================
 # Antennas
 # ============================================================================
-# Diodes go in on the global routes, and the repair routes the nets that
-# they touch again. A repair that stops on congestion leaves its diodes, and
-# the design is then routed again in full.
+# Jumpers only, so that no cell moves and only the repaired nets are routed
+# again. A repair that stops on congestion is followed by a full route.
 set antenna_before [check_antennas -report_file $build_dir/reports/global_route_antennas_before.rpt]
 puts "FLOW antenna nets on the global routes $antenna_before"
 set start [clock seconds]
 if {$antenna_before > 0 && $antenna_grt_iterations > 0} {
   if {[catch {
-    repair_antennas $antenna_diode -iterations $antenna_grt_iterations -ratio_margin $antenna_ratio_margin
+    repair_antennas $antenna_diode -iterations $antenna_grt_iterations -ratio_margin $antenna_ratio_margin \
+      -jumper_only
   } message]} {
     puts "FLOW-WARNING antenna repair stopped: $message; routing again in full"
     global_route -allow_congestion -congestion_iterations $congestion_iterations -verbose
