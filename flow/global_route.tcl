@@ -45,6 +45,19 @@ if {$overflow > 0} {
 }
 
 # ============================================================================
+# Timing on global routes
+# ============================================================================
+# Timing is read ahead of the antenna repair, because the parasitics of the
+# global routes can no longer be estimated after it (EST-0005).
+estimate_parasitics -global_routing
+set file $build_dir/reports/global_route_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $file
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $file
+report_tns -digits 3 >> $file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+report_figures global_route
+
+# ============================================================================
 # Antennas
 # ============================================================================
 # Jumpers only, so that no cell moves and only the repaired nets are routed
@@ -65,17 +78,6 @@ set antenna_nets [check_antennas -report_file $build_dir/reports/global_route_an
 puts [format "FLOW antenna repair %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 puts "FLOW antenna nets after repair on the global routes $antenna_nets"
 
-# ============================================================================
-# Timing on global routes
-# ============================================================================
-estimate_parasitics -global_routing
-set file $build_dir/reports/global_route_timing.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $file
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $file
-report_tns -digits 3 >> $file
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-
-report_figures global_route
 set file [open $build_dir/reports/global_route.figures a]
 puts $file [format "%-22s %d" route_overflow $overflow]
 puts $file [format "%-22s %s" antenna_nets_before $antenna_before]
