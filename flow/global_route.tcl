@@ -61,7 +61,9 @@ report_figures global_route
 # Antennas
 # ============================================================================
 # Jumpers only, so that no cell moves and only the repaired nets are routed
-# again. A repair that stops on congestion is followed by a full route.
+# again. With diodes the legaliser moved enough cells to reroute 65,692 nets
+# on the tree of 0d4dab7, which had not ended after 35 minutes (R19). A
+# repair that stops on congestion is followed by a full route.
 set antenna_before [check_antennas -report_file $build_dir/reports/global_route_antennas_before.rpt]
 puts "FLOW antenna nets on the global routes $antenna_before"
 set start [clock seconds]

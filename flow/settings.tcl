@@ -211,9 +211,10 @@ set antenna_diode          sg13g2_antennanp
 # Antennas are repaired on the global routes, ahead of the detailed route,
 # because a round on the detailed routes made the router start again from
 # the global routes: the route of R18 went from 5,431 to 28,303 violations
-# after its one round. The repair uses jumpers only. Diodes move enough
-# cells to reroute about 65,000 nets, which had not ended after 35 minutes
-# on the tree of 0d4dab7 (R19) and stopped on congestion after 85 in R15.
+# after its one round. On the global route of 0d4dab7 one iteration took
+# 3.5 minutes and moved 1,101 nets to 479 with 1,318 diodes and no
+# congestion stop (R18). In R15 one round had stopped on congestion
+# (GRT-0232) after 85 minutes, and the stage then routes again in full.
 set antenna_grt_iterations 3
 set antenna_ratio_margin   10
 # Rounds of repair on the detailed routes; none, since each restarts the
