@@ -6,9 +6,18 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 load_checkpoint global_route
 set_thread_count $route_threads
-if {![grt::have_routes]} {
+# The guides are counted in the database, because grt::have_routes reads
+# none back once the antenna repair has put jumpers in.
+set guided 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[llength [$net getGuides]]} {
+    incr guided
+  }
+}
+if {$guided == 0} {
   fail "global_route.odb holds no global routes"
 }
+puts "FLOW nets with route guides $guided"
 
 # ============================================================================
 # Fill
