@@ -45,9 +45,10 @@ Closed:
 - the flow from RTL to a routed GDS, run once to its end (R18)
 - the project's own checks, each with a failing case: floorplan and scan
   (8 of 8 on the global placement of `ef77d8c`), clock insertion delay and
-  skew, scan shift through all eight chains (on the placed netlist of
-  `0263ac8`; it fails on the routed one, see below), and the four-state
-  reset simulation of the synthesized netlist
+  skew, scan shift through all eight chains (on the final netlist of the
+  first routed database, every chain at its traced length with no bit in
+  error, check of `ce63020`), and the four-state reset simulation of the
+  synthesized netlist
 
 Open:
 - timing: the placement of `0d4dab7` reaches WNS -0.228 ns and TNS
@@ -70,9 +71,6 @@ Open:
   repair after the tree) and lvs (1,551 shorts from the router's
   violations, with opens, ports and devices passing), routing (most
   Metal2 shorts and spacing) and drc (10 rules, M2.b 3,379 markers) fail
-- the scan shift fails on the final netlist: the trace reads the tree's
-  leaf inverters as separate clocks, and chains 0 to 6 shifted 128 to 130
-  cycles more than their length (R18)
 - the design is over four times the planned size (R05, R12), so the sign-off
   size check fails
 - RTL freeze is not declared
