@@ -6,10 +6,31 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 load_checkpoint global_route
 set_thread_count $route_threads
+
+# ============================================================================
+# Route guides
+# ============================================================================
 # The guides are counted in the database, because grt::have_routes reads
-# none back once the antenna repair has put jumpers in.
+# none back once the antenna repair has put jumpers in. The repair also
+# marks guides over overflowing gcells as congested, and the router stops
+# on those (DRT-0352), so they are made again unmarked. A route with
+# overflow is then finished and its violations counted.
 set guided 0
+set remade 0
 foreach net [[ord::get_db_block] getNets] {
+  set congested {}
+  foreach guide [$net getGuides] {
+    if {[$guide isCongested]} {
+      lappend congested $guide
+    }
+  }
+  foreach guide $congested {
+    set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+    $copy setIsJumper [$guide isJumper]
+    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+    odb::dbGuide_destroy $guide
+    incr remade
+  }
   if {[llength [$net getGuides]]} {
     incr guided
   }
@@ -17,6 +38,7 @@ foreach net [[ord::get_db_block] getNets] {
 if {$guided == 0} {
   fail "global_route.odb holds no global routes"
 }
+puts "FLOW congested guides made again unmarked $remade"
 puts "FLOW nets with route guides $guided"
 
 # ============================================================================
