@@ -760,6 +760,7 @@
     changes_at_cycle_ends();
     admission_exact(3, b);
     carry_and_steps();
+    change_after_step_back();
   endtask
 
   // ==========================================================================
@@ -960,6 +961,121 @@
     step_openings(lists);
     carry_openings('{1}, lists);
     carry_openings('{2}, lists);
+    finish_traffic();
+  endtask
+
+  // ==========================================================================
+  // Change requested after a step back
+  // ==========================================================================
+  // The time steps back 4 us in entry 0 of a cycle, so that the look-ahead
+  // still holds entries read for the time before the step. The change time
+  // of port 3 then falls before the last entries read ahead, and that of
+  // port 4 before the first entry ahead. Each new list opens queue 3 at its
+  // change time, with a 64-byte frame waiting behind it. Both ports still
+  // hold entries read before the carry cases stepped the time back, so the
+  // lists running before the step are requested in the same way.
+  task automatic change_after_step_back();
+    int ports[2] = '{3, 4};
+    gate_schedule running[PORTS];
+    gate_schedule next[PORTS];
+    frame_item frames[PORTS];
+    longint change_time[PORTS];
+    longint cycle_start, step_edge, origin, probe;
+    longint shown[$];
+
+    // Running lists, with queue 3 closed throughout
+    running[3] = new_schedule(0, 10000);
+    for (int k = 0; k < 10; k++) add_entry(running[3], 1000, 8'hF7);
+    running[4] = new_schedule(0, 10000);
+    add_entry(running[4], 5000, 8'hF7);
+    add_entry(running[4], 5000, 8'hF5);
+    foreach (ports[i]) begin
+      int p;
+      p = ports[i];
+      for (int k = 0; k < running[p].length; k++)
+        write_reg(gcl_admin(p, k), gcl_word(running[p].interval[k], running[p].gates[k], running[p].operation[k]));
+    end
+    cycle_start = (time_now() / 1000 + 9) * 1000 + 10000;
+    change_time[3] = cycle_start + 3500;
+    change_time[4] = cycle_start + 3700;
+    if (change_time[4][63:32] != (cycle_start - 5000) >> 32)
+      fail($sformatf("setup step back across a multiple of 2^32 ns at %0d", cycle_start));
+    foreach (ports[i]) begin
+      int p;
+      p = ports[i];
+      running[p].base = cycle_start - 10000;
+      write_reg(port_reg(p, ADMIN_BASE_LO), running[p].base[31:0]);
+      write_reg(port_reg(p, ADMIN_BASE_HI), running[p].base[63:32]);
+      write_reg(port_reg(p, ADMIN_CYCLE), running[p].cycle_time[31:0]);
+      write_reg(port_reg(p, ADMIN_LENGTH), running[p].length);
+      write_reg(port_reg(p, GATE_CTRL), 32'h1);
+    end
+    foreach (ports[i]) begin
+      wait_commit(ports[i]);
+      timelines[ports[i]] = new();
+      timelines[ports[i]].add(running[ports[i]]);
+    end
+    expect_reg(REG_IRQ_STATUS, 32'h18, 32'h0000_1818, "IRQ_STATUS change_done before a step back");
+    write_reg(REG_IRQ_STATUS, 32'h18);
+    wait_until_time(cycle_start - 9700);
+    foreach (ports[i]) check_gate_ctrl(ports[i], "before a step back");
+
+    // New lists written ahead, so that only the requests follow the step
+    foreach (ports[i]) begin
+      int p;
+      p = ports[i];
+      next[p] = new_schedule(change_time[p], 5000);
+      add_entry(next[p], 3000, 8'hFF);
+      add_entry(next[p], 2000, 8'h37);
+      for (int k = 0; k < next[p].length; k++)
+        write_reg(gcl_admin(p, k), gcl_word(next[p].interval[k], next[p].gates[k], next[p].operation[k]));
+      write_reg(port_reg(p, ADMIN_BASE_LO), next[p].base[31:0]);
+      write_reg(port_reg(p, ADMIN_BASE_HI), next[p].base[63:32]);
+      write_reg(port_reg(p, ADMIN_CYCLE), next[p].cycle_time[31:0]);
+      write_reg(port_reg(p, ADMIN_LENGTH), next[p].length);
+    end
+
+    // Step back, requests and the frames behind the openings
+    wait_until_time(cycle_start + 500);
+    origin = cycle;
+    step_time(-4000, step_edge);
+    foreach (ports[i]) write_reg(port_reg(ports[i], GATE_CTRL), 32'h1);
+    foreach (ports[i]) frames[ports[i]] = send_new((ports[i] + 1) % PORTS, 64, unicast_address(port_bit(ports[i]), 60 + i), 1, 3, 1);
+    foreach (ports[i]) begin
+      wait_commit(ports[i]);
+      timelines[ports[i]].add(next[ports[i]]);
+    end
+    expect_reg(REG_IRQ_STATUS, 32'h18, 32'h0000_1818, "IRQ_STATUS change_done after a step back");
+    write_reg(REG_IRQ_STATUS, 32'h18);
+
+    // Openings at the change times, as the rule gives them for the time shown
+    shown_times(origin, edge_reaching(change_time[4] + 100), step_edge, -4000, shown);
+    foreach (ports[i]) begin
+      longint events[$];
+      longint edges[$];
+      int p;
+      p = ports[i];
+      events = '{change_time[p]};
+      rule_edges(events, shown, origin, edges);
+      wait_delivered(frames[p], p, 3000);
+      if (!frames[p].delivered[p])
+        fail($sformatf("mismatch port %0d frame behind a change requested after a step back not delivered", p));
+      else if (frames[p].first_edge[p] != edges[0] + 7)
+        fail($sformatf("mismatch port %0d change requested after a step back opened at edge %0d expected %0d", p,
+                       frames[p].first_edge[p] - 7, edges[0]));
+      else
+        check_close_rule(frames[p], p);
+    end
+
+    // Gate states in entry 1 of each new list
+    foreach (ports[i]) begin
+      int p;
+      p = ports[i];
+      probe = change_time[p] + 4000;
+      while (probe < time_now() + 500) probe += next[p].cycle_time;
+      wait_until_time(probe);
+      check_gate_ctrl(p, "after a change requested after a step back");
+    end
     finish_traffic();
   endtask
 
