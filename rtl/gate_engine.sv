@@ -366,10 +366,13 @@ module gate_engine
     end
   end
 
-  // Occupancy
+  // Occupancy. A trim drops the last slot, which starts at or after a
+  // pending change time.
   logic push;
   logic cut;
   logic flush;
+  logic trim;
+  logic trimmed;
 
   assign flush = cut & change_due;
 
@@ -378,10 +381,15 @@ module gate_engine
   // enabled by a flag of its own, which leaves the fan-out of the empty flag
   // off the pop. The close search reads an inverted copy of the valid bits.
   logic ring_single;
+  logic ring_pair;
   logic ring_empty_next;
+  logic [RING-1:0] tail_before;
 
+  assign tail_before     = {tail[0], tail[RING-1:1]};
   assign ring_single     = slot_valid == head;
-  assign ring_empty_next = flush | (~push & (pop ? ring_single : ring_empty));
+  assign ring_pair       = slot_valid == (head | head_after);
+  assign ring_empty_next = flush | (~push & (pop ? (ring_single | (trim & ring_pair))
+                                                 : (ring_empty | (trim & ring_single))));
 
   // Kept, as the empty and full flags have copies of the same value below
   (* keep *)
@@ -397,7 +405,7 @@ module gate_engine
       pop_enable <= 1'b0;
     end else begin
       ring_empty <= ring_empty_next;
-      ring_full  <= ~flush & ~pop & (ring_full | (push & (&(slot_valid | tail))));
+      ring_full  <= ~flush & ~pop & ~trim & (ring_full | (push & (&(slot_valid | tail))));
       pop_enable <= ~ring_empty_next & ~pop;
       if (pop) begin
         head      <= head_after;
@@ -408,10 +416,12 @@ module gate_engine
         slot_free  <= '1;
         tail       <= pop ? head_after : head;
       end else begin
-        slot_valid <= (slot_valid & ~(pop ? head : '0)) | (push ? tail : '0);
-        slot_free  <= (slot_free | (pop ? head : '0)) & ~(push ? tail : '0);
+        slot_valid <= (slot_valid & ~(pop ? head : '0) & ~(trim ? tail_before : '0)) | (push ? tail : '0);
+        slot_free  <= (slot_free | (pop ? head : '0) | (trim ? tail_before : '0)) & ~(push ? tail : '0);
         if (push) begin
           tail <= {tail[RING-2:0], tail[RING-1]};
+        end else if (trim) begin
+          tail <= tail_before;
         end
       end
     end
@@ -420,11 +430,8 @@ module gate_engine
   // Entries ahead. A free slot takes the waiting entry in every cycle, so a
   // push only has to set its valid bit. The slot before the tail holds the
   // last pushed start.
-  logic [RING-1:0]       tail_before;
   logic [START_BITS-1:0] last_start;
   logic                  start_wraps;
-
-  assign tail_before = {tail[0], tail[RING-1:1]};
 
   always_comb begin
     last_start = '0;
@@ -640,16 +647,18 @@ module gate_engine
     end
   end
 
-  // Nothing is trusted to fit while the buffer catches up with now. The
-  // flag goes to the fit test on its own, which reads it as a time to close
-  // of 0, so that the lag compare does not drive every time to close bit.
+  // Nothing is trusted to fit while the buffer catches up with now, or from
+  // a trim to the commit, while slots past the change time may still count.
+  // The flag goes to the fit test on its own, which reads it as a time to
+  // close of 0, so that the lag compare does not drive every time to close
+  // bit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_held    <= '0;
       close_unknown <= 1'b0;
     end else begin
       close_held    <= close_found;
-      close_unknown <= lagging;
+      close_unknown <= lagging | trimmed;
     end
   end
 
@@ -674,12 +683,22 @@ module gate_engine
   // so only the last buffered entry can run past it, and the cut moves the
   // list end back to the change time. A change time that has already passed
   // (the list fell behind now) drops every slot ahead instead.
+  //
+  // After a step back of the time, entries read ahead for the time before
+  // the step can start at or after the change time. They are trimmed from
+  // the tail first, one every second cycle, because the start compare of
+  // the new last slot is registered.
   logic past_change;
+  logic last_after;
+  logic trim_wait;
   logic at_change;
   logic fetch;
 
   assign at_change   = change_pending & (change_cut | past_change | change_due);
-  assign cut         = (fetch_state == FETCH_IDLE) & change_pending & ~change_cut & (past_change | change_due);
+  assign trim        = (fetch_state == FETCH_IDLE) & change_pending & ~change_cut & ~trim_wait & ~change_due
+                     & past_change & last_after;
+  assign cut         = (fetch_state == FETCH_IDLE) & change_pending & ~change_cut & ~trim_wait
+                     & (change_due | (past_change & ~last_after));
   assign commit      = (fetch_state == FETCH_IDLE) & change_pending & change_cut;
   assign fetch       = (fetch_state == FETCH_IDLE) & oper_valid & ~at_change;
 
@@ -815,6 +834,8 @@ module gate_engine
       fetch_start <= '1;
     end else if (cut) begin
       fetch_start <= change_time;
+    end else if (trim) begin
+      fetch_start <= {fetch_start[63:START_BITS] - start_wraps, last_start};
     end else if (push_move) begin
       fetch_start <= fetch_end;
     end
@@ -851,6 +872,8 @@ module gate_engine
       start_copy <= '1;
     end else if (cut) begin
       start_copy <= change_time[START_BITS-1:0];
+    end else if (trim) begin
+      start_copy <= last_start;
     end else if (push_move) begin
       start_copy <= end_low[START_BITS-1:0];
     end
@@ -880,6 +903,36 @@ module gate_engine
   assign low_reached = end_low[START_BITS-1:0] >= change_time[START_BITS-1:0];
   assign past_pushed = end_carry ? (~upper_below | (upper_next & low_reached))
                                  : (upper_after | (upper_equal & low_reached));
+
+  // Start of the last slot against the change time, for the trim. Its upper
+  // part is one below that of the list end when the low part wraps. The
+  // upper compares are current only when the list end did not move at the
+  // edge before, which the trim waits for. After a push, whose start lay
+  // before the change time, they give no trim.
+  logic upper_prior;
+  logic last_low_after;
+
+  always_ff @(posedge clk) begin
+    upper_prior <= plus_one_equal(change_time[63:START_BITS], fetch_start[63:START_BITS]);
+  end
+
+  assign last_low_after = last_start >= change_time[START_BITS-1:0];
+  assign last_after     = ~ring_empty & (start_wraps ? ((upper_after & ~upper_prior) | (upper_prior & last_low_after))
+                                                     : (upper_after | (upper_equal & last_low_after)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trim_wait <= 1'b0;
+      trimmed   <= 1'b0;
+    end else begin
+      trim_wait <= trim;
+      if (trim) begin
+        trimmed <= 1'b1;
+      end else if (commit) begin
+        trimmed <= 1'b0;
+      end
+    end
+  end
 
   logic past_reached;
 
@@ -931,7 +984,7 @@ module gate_engine
       armed_copy  <= stay_pushing
                    & (change_checking | ~change_request | change_pending)
                    & ~(pending_next & past_reached);
-      full_copy   <= ~flush & ~pop & (ring_full | (push & (&(slot_valid | tail))));
+      full_copy   <= ~flush & ~pop & ~trim & (ring_full | (push & (&(slot_valid | tail))));
       window_copy <= tail_window;
     end
   end
