@@ -380,28 +380,28 @@ package bridge_model_pkg;
     endfunction
   endclass
 
-  // Edges at which the events of one list take effect, for events in time
-  // order. shown[k] is ptp_time as registered at edge origin + k, and must
-  // start at least one edge before the first event falls due.
+  // Edges at which the events of one list take effect, in list order.
+  // shown[k] is ptp_time as registered at edge origin + k, and must start at
+  // least one edge before the first event falls due.
   function automatic void event_edges(longint events[$], longint shown[$], longint origin, ref longint edges[$]);
-    longint due, previous_due, effect;
-    bit late;
+    int due, effect;
+    due = 1;
     edges.delete();
-    previous_due = 0;
     foreach (events[i]) begin
-      due = 1;
       while (due < shown.size() && shown[due] < events[i]) due++;
 
-      // Second edge after the time is first shown, two edges apart at least
-      effect = origin + due + 1;
-      if (i > 0 && effect < edges[i - 1] + 2) effect = edges[i - 1] + 2;
+      // Second edge after the time is shown, two edges after the event
+      // before, or three across a multiple of 2^32 ns
+      effect = due + 1;
+      if (i > 0) begin
+        int spacing;
+        spacing = (events[i - 1][63:32] != events[i][63:32]) ? 3 : 2;
+        if (effect < edges[i - 1] - origin + spacing) effect = int'(edges[i - 1] - origin) + spacing;
+      end
 
-      // One edge late when due as bits [63:32] change, or soon after an
-      // event on the other side of a multiple of 2^32 ns
-      late = shown[due][63:32] != shown[due - 1][63:32];
-      if (i > 0 && due - previous_due < 3 && events[i - 1][63:32] != events[i][63:32]) late = 1;
-      edges.push_back(effect + late);
-      previous_due = due;
+      // Never the edge after one at which bits [63:32] change
+      while (effect < shown.size() && shown[effect - 1][63:32] != shown[effect - 2][63:32]) effect++;
+      edges.push_back(origin + effect);
     end
   endfunction
 
@@ -813,6 +813,34 @@ package bridge_model_pkg;
     if (timeline.time_to_close(7, 20000) != 500) begin
       $display("model self-test error: time to close across change %0d", timeline.time_to_close(7, 20000));
       faults++;
+    end
+
+    // Gate events near 2^32 ns, 8 ns an edge, with bits [63:32] changing at
+    // edge 13: at the multiple, either side three edges apart, moved past
+    // the blocked edge by the spacing, and moved onto it
+    begin
+      longint shown[$];
+      longint events[$];
+      longint edges[$];
+      longint expected[$];
+      for (int k = 0; k < 40; k++) shown.push_back(64'h1_0000_0000 - 100 + 8 * k);
+      for (int c = 0; c < 5; c++) begin
+        case (c)
+          0: begin events = '{64'h1_0000_0000};                     expected = '{15}; end
+          1: begin events = '{64'h1_0000_0000 - 12, 64'h1_0000_000C}; expected = '{12, 15}; end
+          2: begin events = '{64'h1_0000_0000 - 4, 64'h1_0000_0004};  expected = '{13, 16}; end
+          3: begin events = '{64'h1_0000_0000 - 18, 64'h1_0000_0000 - 4}; expected = '{12, 15}; end
+          default: begin
+            events = '{64'h1_0000_0000 - 28, 64'h1_0000_0000 - 20, 64'h1_0000_0000 - 12};
+            expected = '{10, 12, 15};
+          end
+        endcase
+        event_edges(events, shown, 0, edges);
+        if (edges != expected) begin
+          $display("model self-test error: gate event edges, case %0d", c);
+          faults++;
+        end
+      end
     end
 
     // Shaper: idle 100, send 300, limits -1000..500

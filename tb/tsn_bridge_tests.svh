@@ -766,31 +766,6 @@
   // ==========================================================================
   // Event rule at a multiple of 2^32 ns and across steps of the time
   // ==========================================================================
-  // Edges at which the events of one list take effect, in list order.
-  // shown[k] is ptp_time as registered at edge origin + k, including any
-  // step.
-  function automatic void rule_edges(longint events[$], longint shown[$], longint origin, ref longint edges[$]);
-    int due, effect;
-    due = 1;
-    edges.delete();
-    foreach (events[i]) begin
-      while (due < shown.size() && shown[due] < events[i]) due++;
-
-      // Second edge after the time is shown, two edges after the event
-      // before, or three across a multiple of 2^32 ns
-      effect = due + 1;
-      if (i > 0) begin
-        int spacing;
-        spacing = (events[i - 1][63:32] != events[i][63:32]) ? 3 : 2;
-        if (effect < edges[i - 1] - origin + spacing) effect = int'(edges[i - 1] - origin) + spacing;
-      end
-
-      // Never the second edge after bits [63:32] change
-      while (effect < shown.size() && shown[effect - 1][63:32] != shown[effect - 2][63:32]) effect++;
-      edges.push_back(origin + effect);
-    end
-  endfunction
-
   // Step ptp_time by delta ns. The time already driven for the next edge
   // is kept, so the step is first registered at the edge returned.
   task automatic step_time(longint delta, output longint step_edge);
@@ -830,7 +805,7 @@
           start += lists[p].interval[k];
         end
       end
-      rule_edges(events, shown, origin, edges);
+      event_edges(events, shown, origin, edges);
       expected = edges[opening] + 7;
       wait_delivered(frames[p], p, 3000);
       if (!frames[p].delivered[p])
@@ -1056,7 +1031,7 @@
       int p;
       p = ports[i];
       events = '{change_time[p]};
-      rule_edges(events, shown, origin, edges);
+      event_edges(events, shown, origin, edges);
       wait_delivered(frames[p], p, 3000);
       if (!frames[p].delivered[p])
         fail($sformatf("mismatch port %0d frame behind a change requested after a step back not delivered", p));
