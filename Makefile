@@ -164,19 +164,18 @@ check-floorplan: $(BUILD_DIR)/$(CHECK_STAGE).odb
 
 # The check must reject a settings file that routes signals on TopMetal2,
 # and one whose core differs from the database's.
+define floorplan_case
+	@CHECK_SETTINGS=tests/cases/$(1).tcl \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD_DIR)/check_$(1).log 2>&1; \
+	  status=$$?; \
+	  grep -E "^FAIL $(2)" $(BUILD_DIR)/check_$(1).log || { echo "FAIL $(2) was not reported"; exit 1; }; \
+	  if [ $$status -eq 0 ]; then echo "FAIL check_floorplan passed tests/cases/$(1).tcl"; exit 1; fi; \
+	  echo "PASS check_floorplan rejects tests/cases/$(1).tcl"
+endef
+
 test-check-floorplan: $(BUILD_DIR)/$(CHECK_STAGE).odb
-	@CHECK_SETTINGS=tests/cases/floorplan_wrong_layers.tcl \
-	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan_wrong_layers.log 2>&1; \
-	  status=$$?; \
-	  grep -E "^FAIL routing_layers" $(BUILD_DIR)/check_floorplan_wrong_layers.log || { echo "FAIL wrong layers were not reported"; exit 1; }; \
-	  if [ $$status -eq 0 ]; then echo "FAIL check_floorplan passed a wrong input"; exit 1; fi; \
-	  echo "PASS check_floorplan rejects tests/cases/floorplan_wrong_layers.tcl"
-	@CHECK_SETTINGS=tests/cases/floorplan_wrong_outline.tcl \
-	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan_wrong_outline.log 2>&1; \
-	  status=$$?; \
-	  grep -E "^FAIL outline" $(BUILD_DIR)/check_floorplan_wrong_outline.log || { echo "FAIL a wrong outline was not reported"; exit 1; }; \
-	  if [ $$status -eq 0 ]; then echo "FAIL check_floorplan passed a wrong outline"; exit 1; fi; \
-	  echo "PASS check_floorplan rejects tests/cases/floorplan_wrong_outline.tcl"
+	$(call floorplan_case,floorplan_wrong_layers,routing_layers)
+	$(call floorplan_case,floorplan_wrong_outline,outline)
 
 # Insertion delay and skew of core_clk over every sink, SRAM clock pins too
 CLOCK_STAGE ?= final

@@ -124,9 +124,11 @@ The findings are listed in the following table.
        macro capture registers held at their pins), R16 (route derates,
        829 overflow, detailed route 127,875 violations after its first
        iteration), R17 (823 overflow on ``0d4dab7``, 741 on Metal5 over
-       the middle banks) and R18 (first finished route, 28,303 violations,
-       half in the crossbar band north of the middle banks). Open: no
-       detailed route has finished clean
+       the middle banks), R18 (first finished route, 28,303 violations,
+       half in the crossbar band north of the middle banks) and R19 (run
+       from a clean checkout, 922 overflow, 846 of it on Metal5 over the
+       middle banks, and 5,819 router violations, 3,341 of them in the
+       same band). Open: no detailed route has finished clean
    * - R11
      - A 300 um north band gives each port slice 0.16 mm2 for about 0.13 mm2
        of cells, 81% before the tree and repair and 99% with revision B at
@@ -144,8 +146,9 @@ The findings are listed in the following table.
      - Unit table corrected to the first synthesis (about 130,000 logic
        cells). Utilization is the cell area over the core less the macros.
      - run records R05 (cell count per unit), R03 (outline at 51%) and
-       R17 (51.0% measured at global placement of ``0d4dab7`` by
-       ``scripts/check_floorplan.tcl``)
+       R17 and R19 (51.0% measured at global placement of ``0d4dab7`` by
+       ``scripts/check_floorplan.tcl``, which in R19 also measures the
+       frozen outline, a core of 3,873.60 x 1,935.36 um)
    * - R13
      - Measure the 3.0 ns insertion delay and 0.6 ns skew with goals on the
        latency and skew figures of the sign-off command.
@@ -157,7 +160,9 @@ The findings are listed in the following table.
      - ``scripts/clock_tree_report.tcl`` and run records R08 (3.853 ns and
        1.302 ns on the placement of R06) and R18 (1.582 ns and 0.414 ns on
        the first routed database, extracted, where the command gives a mean
-       arrival of 1.323 ns and 0.524 ns of skew over the registers)
+       arrival of 1.323 ns and 0.524 ns of skew over the registers) and
+       R19 (3.182 ns and 1.174 ns, both from one leaf net with 24 late
+       sinks, so the row is open again)
    * - R14
      - A port's two read contexts could return two words in one cycle through
        two banks, and a bank could see 12 readers at once.
@@ -213,8 +218,11 @@ The findings are listed in the following table.
      - A 12-entry look-ahead buffer, a 5,500 ns horizon (a maximum frame
        and the largest transmit offset need 5,464.4 ns) and a shortest exact
        interval of 512 ns, with a conservative close at the end of the
-       buffered window otherwise.
-     - test=gates
+       buffered window otherwise. Entries read ahead before a backward
+       step of ``ptp_time`` that start after a later change time are
+       trimmed before the cut (``5a2653c``).
+     - test=gates (with a list change after a backward step, which fails
+       with 4 mismatches on the RTL before ``5a2653c``)
    * - R19
      - Descriptors can run out before cells, and a multicast frame enqueued to
        only some of its destinations leaks its cells.

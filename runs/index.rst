@@ -193,3 +193,11 @@ tree. A dash marks a figure that the run did not reach.
      - 829
      - 28,303 (router)
      - 3,432,591
+   * - :doc:`r19_clean_checkout_run` (``make signoff`` at ``4ac4420``, RTL of ``0d4dab7``)
+     - GDS; whole sign-off
+     - -0.228 (placed); -3.302 (sign-off, slow corner)
+     - -6.05 (placed)
+     - -0.139 (sign-off, fast corner)
+     - 922
+     - 5,819 (router)
+     - 3,450,305

@@ -13,87 +13,105 @@ express queues in the same outline and pins.
 
 ## Status
 
-Revision A is written at full size and placed on the designed floorplan in
-an outline sized for 51%, and its placed timing is within the trial
-netlist's margin on commit `0d4dab7` (R17). The placement of commit
-`33bbb62` (RTL as at `2694190`) has been taken through every stage to a
-routed GDS with the flow of `82486be` (R18), and the sign-off has run on it
-in parts. The route is not clean and timing is not met, so nothing is
-signed off yet. Figures below name their run record in `runs/` and the
-commit they come from. The layout picture is the placement of `0d4dab7`
-(R17). The open items stand in `signoff/pending` with their figures.
+Revision A has been built from a clean checkout through every stage to a
+routed GDS, and the whole sign-off has run on it in both modes at every
+corner (R19: `make signoff` at commit `4ac4420`, RTL of `0d4dab7`, eight
+threads and twelve for the router). RTL freeze is declared on that RTL
+(below). The route is not clean and timing is not met, so nothing is
+signed off. Figures below name their run record in `runs/` and the commit
+that they come from. The layout picture is the placement of `0d4dab7` (R17), which
+R19 reproduced to the last figure. The open items stand in
+`signoff/pending` with their figures.
 
 Closed:
 - specification, interface and design review documents (`doc/`)
-- the RTL of every unit, integrated; all twelve testbench runs pass in the
-  sign-off's bench check on commit `0d4dab7`, with the RTL's own assertions
-  on (R16)
-- coverage (99.1% of lines, 98.4% of branches) and mutants (27 of 30 over all
-  modules, 19 of 20 in control logic) pass their bars on commit `abae0e0`;
-  both run in CI (R16)
-- constraints by mode, passing the early sign-off (`sdc`, `constrained`,
-  `exceptions`) on the placed database of `70b993b`
-- placed timing within 5% of the period: WNS -0.228 ns on `0d4dab7`, with
-  the floorplan and scan check 8 of 8 on its global placement (R17)
-- the flow through placement on the designed floorplan, with a keep-out
-  beside the bank row (R11), every macro capture register held at its pin
-  (R13) and chains of repair buffers removed after repair (R16), and the
-  stages from clock tree to GDS (`make gds`), with `make signoff`
-- a clock tree of its own below the H-tree (R14), within 3.0 ns and 0.6 ns
-  on the extracted first routed database (1.582 ns, 0.414 ns, R18), and
-  three bounded passes of setup repair after it (R16)
-- the flow from RTL to a routed GDS, run once to its end (R18)
+- the RTL of every unit, integrated; the sign-off's function checks pass
+  on commit `889c713`: all twelve testbench runs with the RTL's own
+  assertions on, coverage 99.08% of lines and 98.39% of branches, mutants
+  27 of 30 over all modules and 19 of 20 in control logic, frame interval
+  28.5 cycles and gate latency 7 cycles (`signoff run --only
+  lock,design,bench,coverage,mutants`); these checks run in CI
+- constraints by mode (`func`, `shift`)
+- the flow from RTL to GDS driven by make, with `make signoff` rebuilding
+  every result from a clean checkout and then running the sign-off and the
+  project's own checks (R19)
+- placed timing within 5% of the period: WNS -0.228 ns on `0d4dab7` (R17,
+  R19)
+- sign-off checks that pass on the database of R19: design, structure,
+  bench, equiv and rtl (with `scan_en` held at 0), crossings, mutants,
+  coverage, grid, placement, gatesim (every run on both netlists), power
+  (199.0 mW), ir, parasitics, corners, constrained, exceptions, sdc,
+  macros and goals
 - the project's own checks, each with a failing case: floorplan and scan
-  (8 of 8 on the global placement of `ef77d8c`), clock insertion delay and
-  skew, scan shift through all eight chains (on the final netlist of the
-  first routed database, every chain at its traced length with no bit in
-  error, check of `ce63020`), and the four-state reset simulation of the
-  synthesized netlist
+  with the frozen outline (9 of 9 on the global placement of R19), clock
+  insertion delay and skew (which fails on R19, below), scan shift through
+  all eight chains (every chain at its traced length with no bit in error
+  on the final netlists of R18 and R19), and the four-state reset
+  simulation (which fails on R19, below)
 
 Open:
-- timing: the placement of `0d4dab7` reaches WNS -0.228 ns and TNS
-  -6.05 ns (R17), inside the -0.42 ns allowed for the trial netlist, and
-  -0.388 ns after the tree and repair; 87 endpoints still fail, by 0.23 ns
-  at most, and on global-route parasitics setup reads -1.361 ns and hold
-  -0.294 ns. This placement has not been routed yet
-- routing: the first routed database (R18) has 28,303 router violations
-  after one antenna round, 5,431 before it, half of them in the crossbar
-  band north of the middle banks; the global route after the tree
-  overflows by 823 (R17)
-- antennas: 121 nets still break the rule after one round of repair on the
-  detailed routes (1,121 before), and that round rerouted the whole design
-  (R18)
-- sign-off of the first routed database (R18): gatesim, equiv, rtl,
-  structure, crossings, placement, macros, grid, corners, parasitics,
-  power (198.4 mW), ir (0.052%), clocks, sdc, constrained and exceptions
-  pass. Size, antenna, electrical (1,108 pins over slew, 573 over
-  capacitance), slack (setup -6.593 ns and hold -0.142 ns, with no setup
-  repair after the tree) and lvs (1,551 shorts from the router's
-  violations, with opens, ports and devices passing), routing (most
-  Metal2 shorts and spacing) and drc (10 rules, M2.b 3,379 markers) fail
-- the design is over four times the planned size (R05, R12), so the sign-off
-  size check fails
-- RTL freeze is not declared
-- four mutant survivors stay (mutant run on `abae0e0`: 27 of 30 over all
-  modules, 19 of 20 in control logic). They change nothing that the
-  specification defines (a read-word clock gate enable, the queue
+- routing: the global route after the tree overflows by 922, 846 of it on
+  Metal5 over the middle bank pairs, and the detailed route leaves 5,819
+  violations, 3,341 of them in the crossbar band just north of those
+  banks (R19)
+- antennas: 853 nets break the rule; repair with diodes on the global
+  routes reroutes about 65,000 nets and did not end in 35 minutes, so the
+  flow uses jumpers only (1,108 to 809 nets) (R19)
+- timing on the database of R19 (sign-off): setup -3.302 ns at the slow
+  corner (2,874 of 61,474 endpoints), met at the typical and fast corners;
+  hold -0.042, -0.120 and -0.139 ns at the slow, typical and fast corners
+  (2, 2 and 12 endpoints, all on scan data inputs). The worst setup path
+  is a crossbar read data net of 797 fF
+- clock tree: on the database of R19 one leaf net's 24 sinks arrive late
+  and slow, so the project's script measures 3.182 ns of insertion delay
+  and 1.174 ns of skew against 3.0 ns and 0.6 ns (1.582 ns and 0.414 ns
+  on R18's database), and the sign-off's clock slew check fails at the
+  typical corner (271.73 ps against 150 ps)
+- routing checks on the GDS of R19: the sign-off's route checker fails 12
+  rules (1,284 shorts between nets), drc 7 rules (M2.b 1,213 markers) and
+  lvs finds 366 shorts, a supply short among them, all at the router's
+  violations; opens, ports and devices pass
+- four-state reset: on the synthesized netlist of R19, `tx<p>_tlast` is
+  unknown after reset on all six ports while `tx<p>_tvalid` is low,
+  because the transmit multiplexer loads its beat fields whenever the
+  output register is free; its failing case was not run in R19, as make
+  stopped at the failing check
+- electrical: 1,326 pins over the slew limit and 666 over the capacitance
+  limit at the slow corner (R19)
+- the design is over four times the planned size (1.5019e5 cells against
+  96,000, R05, R19), so the sign-off size check fails
+- four mutant survivors stay (27 of 30, 19 of 20). They change nothing
+  that the specification defines (a read-word clock gate enable, the queue
   head-load arbiter's order, the interrupt synchronizer's reset and an
-  egress context's `cell_valid` reset), so no test can catch them. The
-  filter run now catches a stream table hit written into both header slots
-  of a port on every port and slot (R16)
-- the bench's twelve runs took 28.4 s together on `abae0e0` and 44.6 s on
-  `5bd9234` with the machine under a load of about 25 (46.1 s for
-  `f9d170d` under the same load), against a limit of 40 s
-- interface section 8.1 now states the gate event rule for events three
-  cycles apart across 2^32 ns, for the spacing and carry delays together,
-  for an event at 2^32 ns, and for steps of `ptp_time`, and the gates run
-  checks each case to the edge (`862ade6`, `c13421c`). Two faults remain:
-  a list change requested after a backward step of `ptp_time` is committed
-  but runs 65,536 ns late for good when its change time lies before the end
-  of the entries already read ahead, and the model's own gate event timing
-  (`event_edges` in `model/bridge_model_pkg.sv`) disagrees with the RTL and
-  with section 8.1 in 450 of 2,220 placements of two or three events near
-  2^32 ns, so the new cases time the events by their own rule
+  egress context's `cell_valid` reset), so no test can catch them
+- the bench's twelve runs took 28.4 s together on a quiet machine
+  (`abae0e0`) and 39.1 s under load on `38f5abe`, against a limit of 40 s
+- the fix of a gate list change after a backward step of `ptp_time`
+  (`5a2653c`, the first change after the freeze) is in the RTL but not in
+  the routed database of R19; it adds about 3,100 generic cells
+
+## RTL freeze
+
+RTL freeze is declared on the RTL of commit `0d4dab7`, which the
+clean-checkout run R19 took to GDS. The outline and pin placement are fixed
+from here for both revisions, and a later RTL change needs a reason from a
+report, a review or a failing test. The frozen design is given in the
+following table.
+
+| item | value | source |
+|---|---|---|
+| RTL commit | `0d4dab7` (unchanged up to `4ac4420`) | R19 |
+| synthesized cells | 1.5019e5, buffers and ties aside (317,272 mapped cells, 29,467 flops, 15 SRAMs) | sign-off `size` and `runs/signoff.csv`, R19 |
+| `CBS_PER_PORT` | 1 | R05 |
+| die | 3,893.76 x 1,958.04 um, 7.624 mm2 | `scripts/check_floorplan.tcl`, R19 |
+| core | 3,873.60 x 1,935.36 um, 7.497 mm2 (1.731 mm2 of it SRAMs) | `scripts/check_floorplan.tcl`, R19 |
+| starting utilization | 51.0% of the core less the SRAMs, at global placement | `scripts/check_floorplan.tcl`, R19 |
+
+Changes after the freeze are listed in the following table.
+
+| commit | change | reason |
+|---|---|---|
+| `5a2653c` | the gate engine trims entries read ahead past a change time after a backward step of `ptp_time` | the gates run case of `14cf763` fails on the frozen RTL with 4 mismatches; the list otherwise ran 65,536 ns late for good |
 
 ## Targets and results
 
@@ -102,18 +120,20 @@ the following table.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns, WNS >= 0 (placed: >= -0.42 ns) | WNS -0.228 ns, TNS -6.05 ns after placement, commit `0d4dab7`; -0.388 ns after the tree and repair; -1.361 ns on global-route parasitics | R17 |
-| hold | >= 0 | +0.005 ns after the tree and hold repair, commit `0d4dab7`; -0.294 ns on global-route parasitics | R17 |
-| size | 32,000 cells planned, 64,000 ceiling | 149,770 cells (29,513 flops), commit `0ab336a` | R12 |
-| starting utilization | 51% | 51.0% at global placement, commit `0d4dab7` | R17 |
-| outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.50 mm2), not frozen | R12 |
-| frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.5 cycles | test=workload, `0d4dab7` |
-| gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `0d4dab7` |
-| global route overflow | 0 | 823 after the tree, commit `0d4dab7`; 829 on the placement of `33bbb62` | R17, R16 |
-| detailed route violations | 0 | 28,303 after the antenna round (5,431 before), placement of `33bbb62` | R18 |
-| routed timing, slow and fast corners | setup and hold >= 0 | setup -6.593 ns, hold -0.142 ns (no setup repair after the tree) | R18 |
-| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 1.582 ns, 0.414 ns on the extracted first routed database | R18 |
-| static IR drop | <= 2% per rail | 0.052% (0.618 mV) at 198.4 mW, first routed database, fed over the block's TopMetal1 pins | R18 |
+| core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -3.302 ns on the routed database (sign-off), -2.229 ns in the flow's extracted timing; -0.228 ns after placement | R19 |
+| core clock, typical and fast corners | WNS >= 0 | met (sign-off) | R19 |
+| hold, every corner | >= 0 | -0.042, -0.120 and -0.139 ns at the slow, typical and fast corners (sign-off) | R19 |
+| size | 32,000 cells planned, 64,000 ceiling | 1.5019e5 cells, buffers and ties aside | R19 |
+| starting utilization | 51% | 51.0% at global placement | R19 |
+| outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.497 mm2), frozen | R19 |
+| frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.5 cycles | test=workload, `889c713` |
+| gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `889c713` |
+| global route overflow | 0 | 922 after the tree | R19 |
+| detailed route violations | 0 | 5,819 | R19 |
+| antenna | 0 nets | 853 nets | R19 |
+| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 3.182 ns, 1.174 ns, both from one leaf net (1.582 ns, 0.414 ns in R18) | R19 |
+| power on the workload | none set | 199.0 mW | R19 |
+| static IR drop | <= 2% per rail | passes the sign-off's ir check; 0.052% (0.618 mV) at 198.4 mW on the first routed database, fed over the block's TopMetal1 pins | R19, R18 |
 
 ## Using the repository
 
@@ -123,6 +143,8 @@ the following table.
 | `make synth`, `make floorplan`, `make scan`, `make pdn`, `make global_place`, `make place` | one flow stage each, restarting from the stage whose inputs changed |
 | `make cts`, `make cts_repair`, `make global_route`, `make detail_route`, `make finish`, `make gds` | the stages from clock tree to GDS |
 | `make signoff` | rebuilds every stage whose inputs changed up to the GDS, then runs `signoff run signoff/tsn_bridge.toml` and the project's own checks; takes hours |
+| `make signoff SIGNOFF_ARGS=--record` | the same, and the sign-off writes its figures to `runs/signoff.csv`; run from a checkout beside the locked limits, or the lock check is not applicable |
+| `python3 scripts/worst_paths.py --timing DIR --output FILE --source RUN` | the worst setup and hold path of each mode and corner from a sign-off timing folder, as in `runs/reports/r19_worst_paths.rpt` |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make clock-tree-report` | insertion delay and skew of `core_clk` over every sink, SRAMs included, at the slow corner |
 | `make -f Makefile -f scripts/checks.mk scan-shift` | shifts a pattern through each of the eight scan chains of the final netlist |
