@@ -55,26 +55,28 @@ proc route {report iterations} {
   return $overflow
 }
 
-# The repair below judges this route, so it takes as many congestion
-# iterations as the final one: after 10, R27's final route lengthened the
-# nets that the repair had judged, and reached the detailed route with 735
-# pins over the slew limit.
-set final_congestion_iterations 60
-set overflow_first [route global_route_first_congestion $final_congestion_iterations]
-puts "FLOW global route overflow ahead of the repair $overflow_first"
+set congestion_iterations_route 60
+set overflow [route global_route_congestion $congestion_iterations_route]
+file rename -force $build_dir/reports/global_route_congestion_usage.rpt $build_dir/reports/global_route_usage.rpt
+puts "FLOW global route overflow $overflow"
+if {$overflow > 0} {
+  puts "FLOW-WARNING global route overflows by $overflow, see reports/global_route_congestion.rpt"
+}
 
 # ============================================================================
 # Repair on the global routes
 # ============================================================================
-# The tree's repair sees placement estimates only, so long nets such as the
-# crossbar's read data (797 fF in R19) reached the detailed route with no
-# buffer. Slew and capacitance are repaired here on the global routes'
-# parasitics, and the design is then routed again. Setup is left to the
-# repair after the tree and to the ECO stage, because repair_timing on these
-# parasitics made no move in 15 minutes on R19's tree and its session then
-# ended without a message. Hold keeps the margin that it got after the tree.
-set repair_setup_passes 0
-set repair_setup_tns_pct 20
+# The tree's repair sees placement estimates only, and the congested north
+# half detours long nets, so R28's routes read -9.365 ns before this repair.
+# The repair runs inside the router's incremental mode, which routes only
+# the nets that it touches: a full route after it detoured them again, and
+# R28's tree then read -11.816 ns against -1.468 ns incrementally. Slew and
+# capacitance keep a fifth of their limits in hand, which buffered 630 nets
+# against 245 at the limits. The incremental mode needs -allow_congestion,
+# or the first repaired net stops it (GRT-0232).
+set repair_margin_pct     20
+set repair_setup_passes   4
+set repair_setup_tns_pct  20
 set max_utilization_pct [expr {100 * $max_utilization}]
 set_dont_use [concat $dont_use $repair_dont_use]
 estimate_parasitics -global_routing
@@ -84,15 +86,15 @@ set masters [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+global_route -start_incremental -allow_congestion
 set start [clock seconds]
 unset_case_analysis [get_ports scan_en]
-repair_design -max_utilization $max_utilization_pct
+repair_design -max_utilization $max_utilization_pct -slew_margin $repair_margin_pct \
+  -cap_margin $repair_margin_pct
 set_case_analysis 0 [get_ports scan_en]
-if {$repair_setup_passes > 0} {
-  repair_timing -setup -setup_margin $setup_margin_ns -max_passes $repair_setup_passes \
-    -repair_tns $repair_setup_tns_pct -max_buffer_percent $max_buffer_percent \
-    -max_utilization $max_utilization_pct
-}
+repair_timing -setup -setup_margin $setup_margin_ns -max_passes $repair_setup_passes \
+  -repair_tns $repair_setup_tns_pct -max_buffer_percent $max_buffer_percent \
+  -max_utilization $max_utilization_pct
 puts [format "FLOW repair on the global routes %.1f min, %d cells added" \
   [expr {([clock seconds] - $start) / 60.0}] \
   [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $placed_cells]}]]
@@ -119,18 +121,9 @@ if {[regexp {\[ERROR DPL} $log]} {
   fail "placement is not legal after the repair on the global routes"
 }
 global_connect
-
-# The incremental route of the 321 nets that the legalisation touched on
-# R19's tree had not ended after 20 minutes, so the design is routed again
-# in full. This route is the one that the detailed router follows, so it
-# gets more congestion iterations: on R23's tree 60 took the overflow from
-# 469 to 139 in 55 minutes, against 10.
-set overflow [route global_route_congestion $final_congestion_iterations]
-file rename -force $build_dir/reports/global_route_congestion_usage.rpt $build_dir/reports/global_route_usage.rpt
-puts "FLOW global route overflow $overflow"
-if {$overflow > 0} {
-  puts "FLOW-WARNING global route overflows by $overflow, see reports/global_route_congestion.rpt"
-}
+set start [clock seconds]
+global_route -end_incremental -allow_congestion
+puts [format "FLOW incremental route of the repaired nets %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 
 # ============================================================================
 # Timing on global routes
@@ -168,8 +161,9 @@ set antenna_nets [check_antennas -report_file $build_dir/reports/global_route_an
 puts [format "FLOW antenna repair %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 puts "FLOW antenna nets after repair on the global routes $antenna_nets"
 
+# The incremental route prints no usage table, so the overflow recorded is
+# that of the route ahead of the repair.
 set file [open $build_dir/reports/global_route.figures a]
-puts $file [format "%-22s %d" route_overflow_first $overflow_first]
 puts $file [format "%-22s %d" route_overflow $overflow]
 puts $file [format "%-22s %s" antenna_nets_before $antenna_before]
 puts $file [format "%-22s %s" antenna_nets $antenna_nets]
