@@ -1764,6 +1764,82 @@
       end
     end
     finish_traffic();
+    head_load_order();
+  endtask
+
+  // ==========================================================================
+  // Head loads under contention
+  // ==========================================================================
+  // Port 5 holds two frames of queue 3 and one of queue 1 behind its gate.
+  // Its dequeue of the first frame is the only one in flight, so the next
+  // head of queue 3 is loaded long before the last read of the first frame,
+  // and the frame of queue 1 must wait for it. Around that dequeue, eight
+  // frames fill a new empty queue of ports 0 to 4 in nearly every cycle.
+  // Each has its first copy for port 0, so that a head loader that comes
+  // back to port 0 too early keeps port 5 waiting. The other ports hold
+  // these frames behind closed gates, and no other dequeue meets port 5's.
+  localparam int HEAD_ROUNDS   = 3;
+  localparam int HEAD_CYCLE_NS = 10000;
+
+  task automatic head_load_order();
+    int leads[HEAD_ROUNDS] = '{-32, -26, -20};
+    gate_schedule observed_list, other_list;
+    longint base;
+    int observed;
+
+    observed = PORTS - 1;
+    for (int p = 0; p < PORTS; p++) set_port_ctrl(p, 8'h00, 0, 1);
+    rx_all(RX_FULL);
+    tx_all(TX_ALWAYS);
+    fwd_ready_percent = 100;
+
+    // Port 5 open from 6 to 8 us of every 10 us, the others from 8 to 14 us
+    base = (time_now() / 1000 + 30) * 1000;
+    observed_list = new_schedule(base, HEAD_CYCLE_NS);
+    add_entry(observed_list, 6000, 8'h00);
+    add_entry(observed_list, 2000, 8'hFF);
+    add_entry(observed_list, 2000, 8'h00);
+    other_list = new_schedule(base, HEAD_CYCLE_NS);
+    add_entry(other_list, 4000, 8'hFF);
+    add_entry(other_list, 4000, 8'h00);
+    add_entry(other_list, 2000, 8'hFF);
+    for (int p = 0; p < PORTS; p++) load_schedule(p, p == observed ? observed_list : other_list);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_commit(p);
+      timelines[p] = new();
+      timelines[p].add(p == observed ? observed_list : other_list);
+    end
+
+    // The burst moves 6 cycles later in each round, to cover the spread of
+    // the time from a frame end to its enqueue
+    for (int round = 0; round < HEAD_ROUNDS; round++) begin
+      frame_item first, second, lower;
+      longint cycle_start;
+      int open_edge, burst_start;
+
+      cycle_start = base + round * HEAD_CYCLE_NS;
+      wait_until_time(cycle_start + 1000);
+      first = send_new(0, 64, unicast_address(port_bit(observed), 3 * round), 1, 3, 1);
+      second = send_new(0, 64, unicast_address(port_bit(observed), 3 * round + 1), 1, 3, 1);
+      lower = send_new(0, 64, unicast_address(port_bit(observed), 3 * round + 2), 1, 1, 1);
+
+      open_edge = int'(gate_edge(cycle_start + 6000));
+      burst_start = open_edge + leads[round];
+      for (int k = 0; k < QUEUES; k++) begin
+        int source;
+        source = PORTS - 1 - k % 5;
+        void'(send_new(source, 64, unicast_address(6'h1F & ~port_bit(source), 40 + k), 1, k, 1, 0,
+                       burst_start + (k % 5 < 3 ? 0 : 8)));
+      end
+
+      wait_until_time(cycle_start + 8000);
+      if (!first.delivered[observed] || !second.delivered[observed] || !lower.delivered[observed])
+        fail($sformatf("setup port %0d frames of round %0d not delivered while the gate was open", observed, round));
+      else if (lower.first_edge[observed] < second.first_edge[observed])
+        fail($sformatf("mismatch port %0d queue 1 frame %0d left at %0d before queue 3 frame %0d at %0d, with one dequeue in flight",
+                       observed, lower.id, lower.first_edge[observed], second.id, second.first_edge[observed]));
+    end
+    finish_traffic();
   endtask
 
   // ==========================================================================
