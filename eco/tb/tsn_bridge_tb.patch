@@ -147,7 +147,7 @@
        tx_line_credit[p] = 0.0;
        rx_idle(p);
        tx_tready[p] = 1'b0;
-@@ -1071,8 +1111,39 @@
+@@ -1071,8 +1111,43 @@
        default:              fail($sformatf("unknown test %s", test_name));
      endcase
  
@@ -172,7 +172,11 @@
 +        "filter":    revb_filter();
 +        "exhaust":   revb_exhaust();
 +        "gates":     revb_gates();
-+        "queues":    revb_queues();
++        "queues":    begin
++                       // Not in the stored signatures
++                       head_load_order();
++                       revb_queues();
++                     end
 +        "host":      revb_host();
 +        "resets":    revb_resets();
 +        "multicast": mixed_cut_through();
@@ -189,7 +193,15 @@
      $finish;
 --- a/tb/tsn_bridge_tests.svh
 +++ b/tb/tsn_bridge_tests.svh
-@@ -1770,7 +1770,7 @@
+@@ -1764,7 +1764,6 @@
+       end
+     end
+     finish_traffic();
+-    head_load_order();
+   endtask
+ 
+   // ==========================================================================
+@@ -1846,7 +1845,7 @@
    // Register access
    // ==========================================================================
    task automatic test_host();
@@ -198,7 +210,7 @@
                                    16'h3000, 16'h4C00, 16'h8000, 16'hFFFC};
      logic [15:0] sample;
      logic [31:0] value;
-@@ -1800,7 +1800,7 @@
+@@ -1876,7 +1875,7 @@
      for (int i = 0; i < 16; i++) expect_reg(stream_key_hi(i * 17), 0, 32'h8000_0000, "STREAM_KEY valid");
  
      // Writable fields
