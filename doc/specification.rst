@@ -275,7 +275,9 @@ latency, the memory forwards the enqueue's write to the head read, so the
 head state is loaded with the enqueue's own data. A dequeue is registered in the port slice and again in the queue manager,
 so it reaches the queue manager two cycles after the context registers it.
 It is then served within 6 cycles (round robin over the ports), and the
-head state is loaded within 4 more cycles. A frame enqueued in the cycle of
+head state is loaded within 4 more cycles while no other port waits for a
+head load. The head loader takes one load a cycle, round robin over the
+ports, so a load can wait up to 5 more cycles behind the other ports. A frame enqueued in the cycle of
 the grant or later is loaded one cycle later than that, because the tail
 moves in the cycle after the enqueue. The grant returns through two
 registers, and a port issues its next dequeue in the cycle after the grant
@@ -1111,7 +1113,11 @@ hold          set-and-hold windows during 1518-byte preemptable frames with
               300 ns with hold and release in turn
 queues        enqueue in the same and the next cycle as the dequeue of a
               one-frame queue, at every queue position. The SRAM model returns
-              unknown data on a same-word read and write
+              unknown data on a same-word read and write. Then three rounds in
+              which port 5 holds two queue 3 frames and a queue 1 frame behind
+              its gate while eight frames fill a new empty queue of ports 0 to
+              4 in nearly every cycle around its dequeue, and the second queue
+              3 frame must leave before the queue 1 frame
 host          register map, reset values, wait states, ERROR cases,
               back-to-back reads after IDLE, interrupt
 resets        each reset alone in mid-traffic and both together at the minimum

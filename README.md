@@ -70,6 +70,18 @@ Closed:
 - four-state reset: `tx<p>_tlast` was unknown after reset on R19's netlist;
   since `224e9d2` the check gives 0 unknown of 41 control outputs over
   1,000 cycles, and its failing case is still rejected
+- mutant 25 of revision A and 26 of revision B (bit 0 of `grant - 1`
+  stuck at 0 in the queue head-load arbiter) lets port 0 win every head
+  load after a grant to a higher port. Since `d5b092d` the queues run
+  catches it in both revisions: port 5's head loads wait behind a burst
+  of new queues on ports 0 to 4 in three rounds, and the second queue 3
+  frame must leave before the queue 1 frame. Mutants 28 of 30 and 19 of
+  20 in revision A, 27 of 30 and 19 of 20 in revision B (`signoff run
+  signoff/tsn_bridge.toml --only mutants`, and the same for
+  `tsn_bridge_revb.toml`). In that sequence the unmutated RTL loads port
+  5's heads 5, 6 and 8 cycles after the dequeue is served, where section
+  2.3 of the specification gave 4, so the section now allows the round
+  robin's wait of up to 5 more cycles
 - three of revision A's four mutant survivors are proved by formal
   equivalence to change no output: the interrupt synchronizer's reset and
   an egress context's `cell_valid` reset (`tb/formal/reset_mutants.py`)
@@ -139,10 +151,11 @@ Open:
 - electrical: 1,326 slew and 666 capacitance pins at the slow corner (R19)
 - static IR drop: not run again since the grid kept one stripe in three of
   the supply stacks over the turned banks; it passed at 0.052% on R18
-- mutant survivor 25 of revision A and 26 of revision B (bit 0 of
-  `grant - 1` stuck at 0 in the queue head-load arbiter) has no proof and
-  no test; it changes no egress stream, cycle for cycle, in any of revision
-  B's fourteen runs
+- the queues run's head-load check depends on the time from a frame's end
+  to its enqueue: an RTL change that moves it by more than about 10 cycles
+  would let mutant 25 (26 in revision B) pass again without the run
+  failing, and the check does not run in revision B's `+revision_a_part`
+  mode, which only records signatures
 - the directed R16 runs are a second bench, which the sign-off's coverage
   and mutant checks run but its bench check does not (the bench holds
   twelve runs at most), and which does not count at a release
