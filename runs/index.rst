@@ -265,3 +265,11 @@ tree. A dash marks a figure that the run did not reach.
      - 1,045 (first route)
      - \-
      - 3,524,822 (after the tree)
+   * - :doc:`r28_closure_flow_fourth_run` (``make signoff`` in a clean clone of ``4cef27c``)
+     - global route after the tree
+     - -0.794 after the tree; -6.888 on the global routes; -1.468 in a trial of the repair inside the incremental route
+     - -39.0 after the tree
+     - 0.044 (after the tree)
+     - 27 (first route), 23 (final)
+     - \-
+     - 3,501,850 (global route)
