@@ -60,7 +60,7 @@ test-equiv-sim: $(EQUIV_DIR)/broken/obj/bench
 	  echo "PASS equiv-sim rejects revision B with bit 0 of the preemptable data inverted"
 
 # ============================================================================
-# Proof by register correspondence
+# Registers of revision B that keep their reset value
 # ============================================================================
 # Revision B is read with its cut-through enable held at 0. For revision A
 # against itself: EQUIV_REVB_RTL=rtl EQUIV_REVB_NAME=tsn_bridge EQUIV_TIE=
@@ -70,10 +70,58 @@ EQUIV_SEQ       ?= 2
 EQUIV_INDUCT    ?= 0
 EQUIV_CANDIDATES ?= 0
 
+EQUIV_CONSTANTS_DIR := $(EQUIV_DIR)/constants
+EQUIV_CONSTANT_SOURCES := $(wildcard rtl/*.sv) eco/equiv/formal_view.tcl eco/equiv/formal_clock_gate.v \
+                          eco/equiv/constants.tcl eco/equiv/constants.sh eco/equiv/houdini.py flow/settings.tcl
+
+.PHONY: equiv-constants test-equiv-constants
+
+$(EQUIV_DIR)/constants.inputs: FORCE $(EQUIV_REVB_TOP)
+	@mkdir -p $(EQUIV_DIR)
+	$(call stamp,$(EQUIV_CONSTANT_SOURCES) $(wildcard $(EQUIV_REVB_RTL)/*.sv),$(EQUIV_REVB_RTL) $(EQUIV_REVB_NAME) $(EQUIV_TIE))
+
+$(EQUIV_CONSTANTS_DIR)/constants.txt: $(EQUIV_DIR)/constants.inputs
+	@eco/equiv/constants.sh rtl tsn_bridge $(EQUIV_REVB_RTL) $(EQUIV_REVB_NAME) $(EQUIV_CONSTANTS_DIR) $(EQUIV_TIE)
+
+equiv-constants: $(EQUIV_CONSTANTS_DIR)/constants.txt
+
+# Two registers of port 0 against a filter seeded wrong: the ingress count
+# of issued words, which moves, added as a candidate and required, and the
+# cut-through flag tried at 1. The first must fall to the step, the second
+# to the base case, and the required one must fail the run.
+EQUIV_MOVING   := gen_port[0].u_ingress.issue_total
+EQUIV_INVERTED := gen_port[0].u_egress.cut_active
+
+test-equiv-constants: $(EQUIV_REVB_TOP)
+	@EQUIV_CONSTANT_OPTIONS="--only $(EQUIV_INVERTED) --extra $(EQUIV_MOVING) --require $(EQUIV_MOVING) \
+	  --invert $(EQUIV_INVERTED)" \
+	  eco/equiv/constants.sh rtl tsn_bridge $(EQUIV_REVB_RTL) $(EQUIV_REVB_NAME) $(EQUIV_DIR)/constants_broken \
+	  $(EQUIV_TIE) > $(EQUIV_DIR)/constants_broken.log 2>&1; \
+	  status=$$?; cat $(EQUIV_DIR)/constants_broken.log; \
+	  if [ $$status -eq 0 ]; then echo "FAIL equiv-constants passed a required register that moves"; exit 1; fi; \
+	  grep -qF "EQUIV CONSTANTS FAIL required constants not proved: $(EQUIV_MOVING)[" $(EQUIV_DIR)/constants_broken.log || \
+	    { echo "FAIL the moving register was not reported as unproved"; exit 1; }; \
+	  grep -qF "step $(EQUIV_MOVING)[" $(EQUIV_DIR)/constants_broken/sat/dropped.txt || \
+	    { echo "FAIL the step did not drop $(EQUIV_MOVING)"; exit 1; }; \
+	  grep -qxF "base $(EQUIV_INVERTED) 1" $(EQUIV_DIR)/constants_broken/sat/dropped.txt || \
+	    { echo "FAIL the base case did not drop $(EQUIV_INVERTED) at 1"; exit 1; }; \
+	  ! grep -qF "$(EQUIV_MOVING)" $(EQUIV_DIR)/constants_broken/constants.txt || \
+	    { echo "FAIL $(EQUIV_MOVING) is among the constants"; exit 1; }; \
+	  echo "PASS equiv-constants drops a moving register and a wrong reset value, and fails when one is required"
+
+# ============================================================================
+# Proof by register correspondence
+# ============================================================================
+# Revision B's view has the proved constants tied. EQUIV_USE_CONSTANTS=0
+# proves it without them.
+EQUIV_USE_CONSTANTS ?= 1
+EQUIV_CONSTANTS_FILE = $(if $(filter 1,$(EQUIV_USE_CONSTANTS)),$(EQUIV_CONSTANTS_DIR)/constants.txt)
+
 .PHONY: equiv-proof test-equiv-proof
 
-equiv-proof: $(EQUIV_REVB_TOP)
+equiv-proof: $(EQUIV_REVB_TOP) $(EQUIV_CONSTANTS_FILE)
 	@EQUIV_SEQ=$(EQUIV_SEQ) EQUIV_INDUCT=$(EQUIV_INDUCT) EQUIV_CANDIDATES=$(EQUIV_CANDIDATES) \
+	  EQUIV_CONSTANTS=$(EQUIV_CONSTANTS_FILE) \
 	  eco/equiv/prove.sh rtl tsn_bridge $(EQUIV_REVB_RTL) $(EQUIV_REVB_NAME) $(EQUIV_DIR)/proof $(EQUIV_TIE)
 
 # The same inverted data bit as test-equiv-sim, in a copy of revision B. The

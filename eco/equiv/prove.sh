@@ -6,8 +6,9 @@
 #
 # EQUIV_SEQ is the depth of equiv_simple in time frames, EQUIV_INDUCT that of
 # equiv_induct over what equiv_simple leaves (0 skips it), and
-# EQUIV_CANDIDATES=1 adds candidate constants. Only a run in which every
-# matched signal is proved passes.
+# EQUIV_CANDIDATES=1 adds candidate constants. EQUIV_CONSTANTS names a file
+# of proved constants of revision B, which are tied in its view. Only a run
+# in which every matched signal is proved passes.
 
 set -u -o pipefail
 
@@ -22,6 +23,7 @@ limit=${EQUIV_PROOF_TIMEOUT:-2400}
 seq_depth=${EQUIV_SEQ:-2}
 induct=${EQUIV_INDUCT:-0}
 candidates=${EQUIV_CANDIDATES:-0}
+constants=${EQUIV_CONSTANTS:-}
 
 fail() {
   echo "EQUIV PROOF FAIL $1"
@@ -35,6 +37,11 @@ ordered() {
 
 [ -f "$gold_dir/tsn_pkg.sv" ] || fail "no revision A sources in $gold_dir"
 ls "$gate_dir"/*tsn_pkg.sv > /dev/null 2>&1 || fail "no revision B sources in $gate_dir"
+constant_bits=0
+if [ -n "$constants" ]; then
+  [ -f "$constants" ] || fail "no constants file $constants"
+  constant_bits=$(grep -vc '^#' "$constants")
+fi
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -50,7 +57,7 @@ prove_pass() {
   mkdir -p "$work/$pass"
   start=$(date +%s)
   EQUIV_WORK=$work/$pass EQUIV_SEQ=$seq_depth EQUIV_INDUCT=$induct EQUIV_TIE="$tied" EQUIV_EXCLUDE=$exclude \
-    EQUIV_CANDIDATES=$candidates \
+    EQUIV_CANDIDATES=$candidates EQUIV_CONSTANTS=$constants \
     EQUIV_GOLD_TOP=$gold_top EQUIV_GOLD_FILES="$(ordered "$gold_dir" | tr '\n' ' ')" \
     EQUIV_GATE_TOP=$gate_top EQUIV_GATE_FILES="$(ordered "$gate_dir" | tr '\n' ' ')" \
     TMPDIR=/tmp timeout "$limit" yosys -c eco/equiv/prove.tcl > "$work/$pass/prove.log" 2>&1
@@ -63,6 +70,10 @@ prove_pass() {
   [ -s "$last" ] || fail "$pass: no status in $last"
   grep -E "^ *Unproven \\\$equiv" "$last" | awk '{print $4}' | sed -E 's/^\\//; s/_gold$//' | sort -u > "$work/$pass/unproven_names.txt"
   grep -h "^CANDIDATES" "$work/$pass/prove.log"
+  if [ -n "$constants" ]; then
+    grep -Eq "^CONSTANTS $constant_bits bits of $gate_top tied" "$work/$pass/prove.log" ||
+      fail "$pass: the $constant_bits constants were not all tied, see $work/$pass/prove.log"
+  fi
 }
 
 prove_pass pass1 ""
@@ -105,7 +116,8 @@ sed -E 's#^[^/]+/##' "$work/$last_pass/reached.txt" | grep -v '\.macro\.' | sed 
 touch "$work/$last_pass/candidates.txt"
 kept=$(grep -c . "$work/$last_pass/candidates.txt")
 
-echo "PROOF $total matched signal bits, $proven proved, $unproven undecided, $kept candidate constants kept," \
+echo "PROOF $total matched signal bits, $proven proved, $unproven undecided, $constant_bits proved constants tied," \
+     "$kept candidate constants kept," \
      "equiv_simple -seq $seq_depth, equiv_induct -seq $induct, $last_pass, $seconds s"
 echo "PROOF $((outputs - macro_outputs - reached + macro_reached)) of $((outputs - macro_outputs)) pins and" \
      "$((macro_outputs - macro_reached)) of $macro_outputs macro inputs free of undecided signals"

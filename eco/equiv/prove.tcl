@@ -9,74 +9,10 @@ set work      $::env(EQUIV_WORK)
 set seq_depth $::env(EQUIV_SEQ)
 set induct    $::env(EQUIV_INDUCT)
 
-# ============================================================================
-# Formal view of one revision
-# ============================================================================
-# Every flop ends up on core_clk or fabric_clk with an explicit hold mux, so
-# that its own output, which is a matched wire, feeds its next state. Macros
-# are cut: their outputs become inputs shared by both revisions and their
-# inputs become outputs that must match.
-proc formal_view {top files stash tied} {
-  global sram_masters sram_dir sram_corner work
-  design -reset
-  foreach master $sram_masters {
-    read_liberty -lib $sram_dir/lib/${master}_$sram_corner(slow).lib
-  }
-  read_verilog -sv -icells eco/equiv/formal_clock_gate.v
-  read_slang --top $top -G CBS_PER_PORT=1 {*}$files
-  hierarchy -check -top $top
-  chformal -remove
-  delete {t:$print} {t:$check}
-  yosys proc
-  flatten -noscopeinfo
-  opt_clean
-
-  formalff -declockgate
-  opt_clean
-  select -assert-none {t:$dlatch}
-
-  # Reset values of the registers, for the candidate constants
-  if {$::env(EQUIV_CANDIDATES)} {
-    select {t:$*dff*} w:* %u
-    write_json -selected $work/$stash.registers.json
-    select -clear
-  }
-
-  async2sync
-  dffunmap
-  memory
-  opt_clean
-  expose -evert t:RM_*
-  opt_clean
-
-  # Signals held at 0 lose their driver
-  yosys cd $top
-  foreach wire $tied {
-    select -assert-count 1 w:$wire
-    delete w:$wire %ci1 c:* %i
-    connect -set $wire 1'b0
-  }
-
-  # equiv_make appends _gold and _gate, so a wire already ending in one of
-  # them would collide with its partner's new name
-  tee -q -o $work/$stash.renamed select -list w:*_gate w:*_gold
-  set file [open $work/$stash.renamed]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^[^/]+/(\S+)$} $line -> wire]} {
-      yosys rename $wire ${wire}_signal
-    }
-  }
-  close $file
-  yosys cd ..
-
-  opt_clean
-  tee -q -o $work/$stash.stat stat
-  tee -q -o $work/$stash.wires select -list w:*
-  design -stash $stash
-}
+source eco/equiv/formal_view.tcl
 
 formal_view $::env(EQUIV_GOLD_TOP) $::env(EQUIV_GOLD_FILES) gold {}
-formal_view $::env(EQUIV_GATE_TOP) $::env(EQUIV_GATE_FILES) gate $::env(EQUIV_TIE)
+formal_view $::env(EQUIV_GATE_TOP) $::env(EQUIV_GATE_FILES) gate $::env(EQUIV_TIE) $::env(EQUIV_CONSTANTS)
 
 # ============================================================================
 # Proof
