@@ -5,8 +5,8 @@
 # Usage: constants.sh GOLD_DIR GOLD_TOP GATE_DIR GATE_TOP WORK_DIR [TIED_WIRE ...]
 #
 # EQUIV_CONSTANT_SCOPE=all takes every reset flop as a candidate, not only
-# those without a wire of the same name in revision A. Options for
-# houdini.py can be added in EQUIV_CONSTANT_OPTIONS.
+# those with a name that revision A does not have. Options for houdini.py
+# can be added in EQUIV_CONSTANT_OPTIONS.
 
 set -u -o pipefail
 

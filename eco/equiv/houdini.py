@@ -133,7 +133,9 @@ def find_candidates(registers, view, gold_names, scope, extra, only, inverted):
             entry["signal"] = bit_name(name, public[name], index, public)
             if entry["signal"]:
                 break
-        entry["own"] = not any(name in gold_names for name, _ in entry["names"])
+        # A flop counts as revision B's own if any of its names is, since the
+        # same bit may also drive a matched port (tx_tuser from tx_error)
+        entry["own"] = any(name not in gold_names for name, _ in entry["names"])
 
     chosen = {}
     for flop, entry in candidates.items():
@@ -423,9 +425,16 @@ def solve_round(args, model, top, kept, order, mode, round_number):
         with open(f"{stem}_{number:03d}.cex.json") as handle:
             wave = json.load(handle)
         signals = [item for item in wave["signal"] if item.get("name") == "houdini_moved"]
-        if len(signals) != 1 or not re.fullmatch(r"[01]{%d}" % len(order), signals[0]["data"][0]):
+        if len(signals) != 1:
             fail(f"counterexample not parsed in {stem}_{number:03d}.cex.json")
-        moved = signals[0]["data"][0][::-1]
+
+        # WaveJSON keeps a single bit in the wave itself, a vector in data
+        if len(order) == 1:
+            moved = signals[0].get("wave", "")[:1]
+        else:
+            moved = (signals[0].get("data") or [""])[0][::-1]
+        if not re.fullmatch(r"[01]{%d}" % len(order), moved):
+            fail(f"counterexample not parsed in {stem}_{number:03d}.cex.json")
         found = {flop for flop, level in zip(order, moved) if level == "1" and flop in kept}
         if not found & set(group):
             fail(f"counterexample in {stem}_{number:03d}.cex.json moves no candidate of its group")
@@ -463,7 +472,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--output", required=True, help="proved constants, one signal and value a line")
     parser.add_argument("--scope", choices=("own", "all"), default="own",
-                        help="own: flops without a wire of the same name in revision A")
+                        help="own: flops with a name that revision A does not have")
     parser.add_argument("--extra", action="append", default=[], help="wire whose flops are candidates too")
     parser.add_argument("--require", action="append", default=[], help="wire whose flops must be proved")
     parser.add_argument("--only", action="append", default=[], help="wire to keep among the candidates")
