@@ -42,6 +42,42 @@ if {$::env(EQUIV_CANDIDATES)} {
   yosys cd ..
 }
 
+# Cells take the same suffixes as wires in equiv_make, so a cell already
+# ending in one of them (the $driver cell of gate_engine's now_gate) would
+# collide with its partner's new name
+foreach module {gold gate} {
+  tee -q -o $work/$module.renamed_cells select -list $module/c:*_gate $module/c:*_gold
+  set file [open $work/$module.renamed_cells]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^[^/]+/(\S+)$} $line -> cell]} {
+      yosys cd $module
+      yosys rename $cell ${cell}_signal
+      yosys cd ..
+    }
+  }
+  close $file
+}
+
+# Signals that differ by design where nothing reads them are renamed in
+# revision B, which leaves them unmatched as in the unit proofs. The
+# blacklist of equiv_make trips an assertion on the whole design.
+yosys cd gate
+set file [open eco/equiv/unmatched.txt]
+foreach name [split [read $file] "\n"] {
+  if {$name eq ""} {
+    continue
+  }
+  tee -q -o $work/unmatched.probe select -list w:$name
+  set probe [open $work/unmatched.probe]
+  set found [regexp -line "^gate/[string map {[ \\[ ] \\] . \\.} $name]\$" [read $probe]]
+  close $probe
+  if {$found} {
+    yosys rename $name ${name}_unmatched
+  }
+}
+close $file
+yosys cd ..
+
 equiv_make gold gate equiv
 hierarchy -top equiv
 tee -q -o $work/made.status equiv_status
