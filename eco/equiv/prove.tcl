@@ -59,8 +59,7 @@ foreach module {gold gate} {
 }
 
 # Signals that differ by design where nothing reads them are renamed in
-# revision B, which leaves them unmatched as in the unit proofs. The
-# blacklist of equiv_make trips an assertion on the whole design.
+# revision B, which leaves them unmatched as in the unit proofs
 yosys cd gate
 set file [open eco/equiv/unmatched.txt]
 foreach name [split [read $file] "\n"] {
