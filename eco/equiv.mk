@@ -124,8 +124,9 @@ equiv-proof: $(EQUIV_REVB_TOP) $(EQUIV_CONSTANTS_FILE)
 	  EQUIV_CONSTANTS=$(EQUIV_CONSTANTS_FILE) \
 	  eco/equiv/prove.sh rtl tsn_bridge $(EQUIV_REVB_RTL) $(EQUIV_REVB_NAME) $(EQUIV_DIR)/proof $(EQUIV_TIE)
 
-# The same inverted data bit as test-equiv-sim, in a copy of revision B. The
-# transmit data pins must be among the undecided signals.
+# The same inverted data bit as test-equiv-sim, in a copy of revision B,
+# with the constants proved on that copy. The transmit data pins must be
+# among the undecided signals.
 test-equiv-proof: $(EQUIV_REVB_TOP)
 	@rm -rf $(EQUIV_DIR)/proof_broken_rtl
 	@mkdir -p $(EQUIV_DIR)/proof_broken_rtl
@@ -133,7 +134,10 @@ test-equiv-proof: $(EQUIV_REVB_TOP)
 	@sed -i 's/$(EQUIV_BROKEN_FROM)/$(EQUIV_BROKEN_TO)/' $(EQUIV_DIR)/proof_broken_rtl/transmit_mux.sv
 	@grep -qF '$(EQUIV_BROKEN_TO)' $(EQUIV_DIR)/proof_broken_rtl/transmit_mux.sv || \
 	  { echo "FAIL the transmit data line was not found in transmit_mux.sv"; exit 1; }
+	@$(if $(EQUIV_CONSTANTS_FILE),eco/equiv/constants.sh rtl tsn_bridge $(EQUIV_DIR)/proof_broken_rtl $(EQUIV_REVB_NAME) \
+	  $(EQUIV_DIR)/constants_of_broken $(EQUIV_TIE),true)
 	@EQUIV_SEQ=$(EQUIV_SEQ) EQUIV_INDUCT=$(EQUIV_INDUCT) EQUIV_CANDIDATES=$(EQUIV_CANDIDATES) \
+	  EQUIV_CONSTANTS=$(if $(EQUIV_CONSTANTS_FILE),$(EQUIV_DIR)/constants_of_broken/constants.txt) \
 	  eco/equiv/prove.sh rtl tsn_bridge $(EQUIV_DIR)/proof_broken_rtl $(EQUIV_REVB_NAME) $(EQUIV_DIR)/proof_broken \
 	  $(EQUIV_TIE) > $(EQUIV_DIR)/proof_broken.log 2>&1; \
 	  status=$$?; cat $(EQUIV_DIR)/proof_broken.log; \
