@@ -9,74 +9,10 @@ set work      $::env(EQUIV_WORK)
 set seq_depth $::env(EQUIV_SEQ)
 set induct    $::env(EQUIV_INDUCT)
 
-# ============================================================================
-# Formal view of one revision
-# ============================================================================
-# Every flop ends up on core_clk or fabric_clk with an explicit hold mux, so
-# that its own output, which is a matched wire, feeds its next state. Macros
-# are cut: their outputs become inputs shared by both revisions and their
-# inputs become outputs that must match.
-proc formal_view {top files stash tied} {
-  global sram_masters sram_dir sram_corner work
-  design -reset
-  foreach master $sram_masters {
-    read_liberty -lib $sram_dir/lib/${master}_$sram_corner(slow).lib
-  }
-  read_verilog -sv -icells eco/equiv/formal_clock_gate.v
-  read_slang --top $top -G CBS_PER_PORT=1 {*}$files
-  hierarchy -check -top $top
-  chformal -remove
-  delete {t:$print} {t:$check}
-  yosys proc
-  flatten -noscopeinfo
-  opt_clean
-
-  formalff -declockgate
-  opt_clean
-  select -assert-none {t:$dlatch}
-
-  # Reset values of the registers, for the candidate constants
-  if {$::env(EQUIV_CANDIDATES)} {
-    select {t:$*dff*} w:* %u
-    write_json -selected $work/$stash.registers.json
-    select -clear
-  }
-
-  async2sync
-  dffunmap
-  memory
-  opt_clean
-  expose -evert t:RM_*
-  opt_clean
-
-  # Signals held at 0 lose their driver
-  yosys cd $top
-  foreach wire $tied {
-    select -assert-count 1 w:$wire
-    delete w:$wire %ci1 c:* %i
-    connect -set $wire 1'b0
-  }
-
-  # equiv_make appends _gold and _gate, so a wire already ending in one of
-  # them would collide with its partner's new name
-  tee -q -o $work/$stash.renamed select -list w:*_gate w:*_gold
-  set file [open $work/$stash.renamed]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^[^/]+/(\S+)$} $line -> wire]} {
-      yosys rename $wire ${wire}_signal
-    }
-  }
-  close $file
-  yosys cd ..
-
-  opt_clean
-  tee -q -o $work/$stash.stat stat
-  tee -q -o $work/$stash.wires select -list w:*
-  design -stash $stash
-}
+source eco/equiv/formal_view.tcl
 
 formal_view $::env(EQUIV_GOLD_TOP) $::env(EQUIV_GOLD_FILES) gold {}
-formal_view $::env(EQUIV_GATE_TOP) $::env(EQUIV_GATE_FILES) gate $::env(EQUIV_TIE)
+formal_view $::env(EQUIV_GATE_TOP) $::env(EQUIV_GATE_FILES) gate $::env(EQUIV_TIE) $::env(EQUIV_CONSTANTS)
 
 # ============================================================================
 # Proof
@@ -105,6 +41,41 @@ if {$::env(EQUIV_CANDIDATES)} {
   close $file
   yosys cd ..
 }
+
+# Cells take the same suffixes as wires in equiv_make, so a cell already
+# ending in one of them (the $driver cell of gate_engine's now_gate) would
+# collide with its partner's new name
+foreach module {gold gate} {
+  tee -q -o $work/$module.renamed_cells select -list $module/c:*_gate $module/c:*_gold
+  set file [open $work/$module.renamed_cells]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^[^/]+/(\S+)$} $line -> cell]} {
+      yosys cd $module
+      yosys rename $cell ${cell}_signal
+      yosys cd ..
+    }
+  }
+  close $file
+}
+
+# Signals that differ by design where nothing reads them are renamed in
+# revision B, which leaves them unmatched as in the unit proofs
+yosys cd gate
+set file [open eco/equiv/unmatched.txt]
+foreach name [split [read $file] "\n"] {
+  if {$name eq ""} {
+    continue
+  }
+  tee -q -o $work/unmatched.probe select -list w:$name
+  set probe [open $work/unmatched.probe]
+  set found [regexp -line "^gate/[string map {[ \\[ ] \\] . \\.} $name]\$" [read $probe]]
+  close $probe
+  if {$found} {
+    yosys rename $name ${name}_unmatched
+  }
+}
+close $file
+yosys cd ..
 
 equiv_make gold gate equiv
 hierarchy -top equiv
