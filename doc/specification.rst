@@ -1369,22 +1369,62 @@ A against A            98,647   98,647    0          52 of 52, and 272 of 272
                                                      macro inputs
 B against A            97,010   95,041    1,969      1 of 52 (``scan_out``), and
                                                      193 of 272 macro inputs
+B against A, constants 97,202   96,325    877        1 of 52 (``scan_out``), and
+tied                                                 193 of 272 macro inputs
 =====================  =======  ========  =========  ============================
 
 Revision A against itself (commit ``2f14d43``,
 ``make -f Makefile -f eco/equiv.mk equiv-proof EQUIV_REVB_RTL=rtl
 EQUIV_REVB_NAME=tsn_bridge EQUIV_TIE= EQUIV_REVB_TOP=``) is proved
-completely in 469 s. For revision B against revision A (commit ``2f14d43``,
-``make -f Makefile -f eco/equiv.mk equiv-proof``), the undecided bits lie in
-the logic that the patch changes: the express context's cut-through state
-and the queue-busy, cell and release fields derived from it, the fit and
-eligibility of an empty queue, the counters' read path and the register
-read data. They reach every egress port through the buffer and queue
-state, so the whole-design proof decides no egress stream. Registers that
-only revision B has are free in every step. Matching them against their
-reset values as candidate constants did not help, since ``equiv_simple``
-cannot assume a constant and kept 10 of 472 (run record R21). The proof of revision B is therefore undecided,
-which is not a pass.
+completely in 469 s, and again at commit ``02f4ace`` (98,857 bits, 263 s).
+For revision B against revision A without constants (commit ``2f14d43``),
+1,969 bits stay undecided, because the registers that only revision B has
+are free in every step.
+
+Before the pair is proved, the registers of revision B that keep their
+reset value are therefore proved on revision B alone, in the same formal
+view and with ``CTRL.cut_through`` held at 0 (commit ``1e0e808``,
+``make equiv-constants``). A candidate is an asynchronously reset flop bit
+whose name revision A does not have, at its reset value. A flop without
+reset that only ever loads one constant is paired with each reset flop of
+the same shape beside it, and holds the constant unless that flop has left
+its reset value (``u_filter.entry_cut`` against ``entry_valid``,
+``entry_resolved`` and ``entry_noticed``). All candidates are filtered
+together to a joint inductive invariant (Sequential Equivalence Checking
+of Hard Instances with Targeted Inductive Invariants and Efficient
+Filtering Strategies, sections II.B and IV.B). The base case is one clock
+edge with both reset pins low from any state. The step assumes every kept
+candidate and checks each one edge later, with inputs, macro outputs,
+undefined constants and all other flops free, and a counterexample drops
+every candidate that moves in it. A proved bit keeps its value at an edge
+of either clock, so the result holds for any order of the two clocks'
+edges. Of 2,046 candidate bits, 552 are proved, and 24 of 36 guarded ones,
+in one base round and 25 step rounds (1,454 s). They cover the whole
+cut-through path with the bit clear. The proved bits are tied to their
+values in revision B's view for the pair proof (commit ``02f4ace``,
+``make equiv-proof``, 310 s).
+
+With the constants tied, 877 bits stay undecided. Each needs a
+correspondence that holds only while a valid bit is set, which register
+correspondence cannot express:
+
+* the release fields while no release is requested
+  (``release_first_cell``, ``release_last_cell``, ``release_cells`` and
+  ``copy_slot_load``), where revision B selects the cut-through frame's
+  fields and revision A the preemptable record, and the release pipeline
+  loads them into an empty slot
+* the register read data, which differs by design (``ID``, ``CTRL``,
+  ``QUEUE_MAX_SDU``, ``TX_ERRORS``)
+* the counter bank, which scans 36 counters in revision B against 30, so
+  upper-part updates come in other cycles
+* ``u_filter.event_kind``, where revision B writes PASS and revision A
+  FILTER in cycles with no event
+
+The release fields reach the buffer state and through it every egress
+pin, so the whole-design proof still decides no egress stream. The proof
+of revision B is therefore undecided, which is not a pass. That
+``CTRL.cut_through`` stays 0 is assumed, and the base case assumes that
+both clocks run while the resets are held.
 
 Each module that the patch replaces is also proved against its revision A
 original, flattened with its own submodules (commit ``769903a``,
