@@ -1126,15 +1126,6 @@ resets        each reset alone in mid-traffic and both together at the minimum
               ``irq`` high before a fabric reset and back after it
 ============  ==================================================================
 
-Run                  Coverage
-===================  ===========================================================
-express_start        express frames started under bank contention from the
-                     other ports while a preemptable frame is on the line. Fails
-                     on a first beat later than the bound of section 8.1.2
-preemptable_resume   preemptable frames resuming after an express frame that
-                     took their bank slots. Fails on any gap inside a frame
-===================  ===========================================================
-=======
 Two directed runs of the same testbench stand in the sign-off configuration
 as a second bench (``[[extra_bench]]``), because the bench already has its
 twelve runs. The coverage and mutant checks run them, and the bench check
@@ -1358,7 +1349,8 @@ and the registers without one are taken to power up alike in both
 revisions. That reset brings both revisions to such a state is not proved
 formally. Every simulation run covers it from power-up.
 
-The whole-design proofs give the results below. A matched bit is one bit
+The whole-design proofs give the results below, the last row with revision
+B's proved constants tied. A matched bit is one bit
 of a signal of the same name in both revisions. The design has 52 output
 ports, and the cut macros add 272 inputs that must also match.
 
@@ -1369,8 +1361,8 @@ A against A            98,647   98,647    0          52 of 52, and 272 of 272
                                                      macro inputs
 B against A            97,010   95,041    1,969      1 of 52 (``scan_out``), and
                                                      193 of 272 macro inputs
-B against A, constants 97,202   96,325    877        1 of 52 (``scan_out``), and
-tied                                                 193 of 272 macro inputs
+B against A, tied      97,202   96,325    877        1 of 52 (``scan_out``), and
+                                                     193 of 272 macro inputs
 =====================  =======  ========  =========  ============================
 
 Revision A against itself (commit ``2f14d43``,
