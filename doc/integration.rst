@@ -432,7 +432,8 @@ The following items stand open for revision B.
   mutant 26 survives with neither a test nor a proof. The stored revision A
   stream signatures of its bench must be recorded again by hand whenever
   revision A's RTL or testbench changes.
-* The equivalence proof by induction leaves 1,969 bits undecided, so only
-  simulation shows its streams equal to revision A's.
+* The equivalence proof by induction leaves 877 bits undecided with revision
+  B's proved constants tied (1,969 without), so only simulation shows its
+  streams equal to revision A's.
 * ``tx<p>_tuser[1]`` is driven in revision B, so its models must carry arcs
   on these six outputs, which revision A's models have none on.

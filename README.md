@@ -167,9 +167,14 @@ Open:
   load of 15 on `86f7026`, against the 40 s aim. On `5a57009` its
   function checks pass with coverage 99.29% and 98.73% and mutants 26 of
   30 and 19 of 20 (`signoff run signoff/tsn_bridge_revb.toml --only
-  lock,design,bench,coverage,mutants`). The
-  equivalence proof by induction leaves 1,969 bits undecided, so only the
-  simulation shows equal streams. Its stored revision A stream signatures
+  lock,design,bench,coverage,mutants`), and on `d5b092d` its mutants
+  are 27 of 30 and 19 of 20 with survivor 26 caught. The equivalence
+  proof by induction leaves 877 of 97,202 bits undecided with the 552 bits
+  of revision B's own registers that are proved constant with the bit
+  clear tied (`make equiv-constants`, `make equiv-proof` on `02f4ace`;
+  1,969 without them), in the release fields while no release is
+  requested, the register read data, the counter bank and one filter
+  event bit, so only the simulation shows equal streams. Its stored revision A stream signatures
   must be recorded again by hand whenever revision A's RTL or testbench
   changes (done for `a0c74c6`)
 - revision B layout: its global placement reaches 58.2% utilization,
