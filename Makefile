@@ -71,7 +71,7 @@ $(BUILD_DIR)/detail_route.inputs: FORCE
 $(BUILD_DIR)/eco.inputs: FORCE
 	$(call stamp,flow/eco.tcl flow/corner_rc.tcl $(SETTINGS) $(SDC_FUNC))
 $(BUILD_DIR)/finish.inputs: FORCE
-	$(call stamp,flow/finish.tcl scripts/port_budgets.tcl $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT))
+	$(call stamp,flow/finish.tcl scripts/port_budgets.tcl $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT),$(FINISH_FROM))
 $(BUILD_DIR)/gds.inputs: FORCE
 	$(call stamp,flow/gds.py)
 
@@ -137,8 +137,12 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/detail
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/detail_route.odb $(BUILD_DIR)/eco.inputs
 	$(call openroad_stage,eco)
 
-# The finish stage writes the netlist, DEF and SPEF beside final.odb.
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/finish.inputs
+# The finish stage writes the netlist, DEF and SPEF beside final.odb. With
+# ECO=0 it takes the detailed route, and the ECO stage is left out.
+ECO ?= 1
+FINISH_FROM := $(if $(filter 0,$(ECO)),detail_route,eco)
+export FINISH_FROM
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINISH_FROM).odb $(BUILD_DIR)/finish.inputs
 	$(call openroad_stage,finish)
 
 # ============================================================================

@@ -78,7 +78,7 @@ if {[info exists ::env(FINISH_SCENE)]} {
 # ============================================================================
 # No constraints are read here, because this session times nothing.
 read_kit
-read_db $build_dir/eco.odb
+read_db $build_dir/$::env(FINISH_FROM).odb
 
 global_connect
 check_supplies
