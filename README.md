@@ -21,28 +21,27 @@ class by class for closure, and revision B has been written as a patch
 with its own testbench, equivalence runs, flow and hand-off views. No
 routed database of the current RTL exists yet.
 
-The second closure run (R23, a clean clone equal to `8d639a9`) was
-stopped at the global route: its overflow was 469 (922 in R19, none of it
-in the crossbar band any more), but setup was -1.784 ns after the tree and
--4.089 ns on the global routes, and the placement's setup repair had
-stopped at the receive ready paths of every port, which ran through the
-filter's and the buffer manager's same-cycle grants. The receive ready
-change (`a0c74c6`, R24) takes those grants out of the decision. The third
-run (R27, `make signoff SIGNOFF_ARGS=--record` in a clean clone of
-`1fe0a0c`) placed with WNS -0.275 ns and TNS -12.4 ns against -1.696 ns and
--297.7 ns in R23, with a trial route overflow of 4, and reached -1.391 ns
-after the tree's repair. Its final global route overflowed by 107 (R23:
-509), but timing on the global routes was WNS -12.387 ns with 735 pins
-over the slew limit, because the repair on the global routes had judged a
-less congested first route, so it too was stopped before the detailed
-route. The flow now repairs hold after the tree at 0.05 ns without
-breaking setup (478 hold buffers against 2,570, WNS -0.794 ns against
--1.391 ns on R27's tree) and routes first and finally with the same 60
-congestion iterations. A fourth run (R28, a clean clone of `4cef27c` with
-these changes) placed with the same figures as R27 to the last digit,
-reached WNS -0.794 ns and TNS -39.0 ns after the tree's repair with hold
-at +0.044 ns (478 hold buffers), as the trial had, and was in its global
-route when this README was written (`reports/cts_repair.figures` of R28).
+The closure runs since then (R22 to R29) have worked through the classes
+of R19's violations. R23 and R27 were stopped at the global route: R23 on
+the receive ready paths, which the RTL change `a0c74c6` (R24) took out of
+the filter's and the buffer manager's same-cycle grants, and R27 because
+its final global route detoured the long nets that the repair on the
+first route had judged. R28 (a clean clone of `4cef27c`) reached WNS
+-0.794 ns and TNS -39.0 ns after the tree's repair with hold at +0.044 ns,
+and its global routes overflowed by only 27, then 23, but read -6.888 ns:
+the north half of the core is evenly near capacity, the congestion
+iterations take out the overflow by detours, and the repair at the Liberty
+limits followed by a full second route left 184 pins over the slew limit.
+Trials on R28's tree showed that the repair has to run inside the router's
+incremental mode, which routes again only the nets that it touched (R28).
+R29 (`make signoff SIGNOFF_ARGS=--record` in R28's clone brought to
+`ebbc318`, earlier stages kept by content) repairs there with a fifth of
+the slew and capacitance limits in hand and four setup passes, and
+reached the detailed route with overflow 27 and WNS -1.468 ns, TNS -266.7
+ns and hold -0.393 ns on the global routes. Its detailed route was
+running when this README was written. The ECO stage does not
+yet finish on any database (open items below), so `make signoff ECO=0`
+takes the finish stage from the detailed route.
 Figures below name their run record in `runs/` and the commit that they
 come from; the open items stand in `signoff/pending` with their figures.
 The layout picture is R27's placement (RTL of `a0c74c6`), drawn by the placement stage (`flow/place.tcl`).
@@ -99,8 +98,8 @@ Closed:
   netlist and the SDC of each mode, and checks them; on R19's database all
   16 items pass, and the check rejects a fast model written with the slow
   corner loaded
-- CI: 25.1 minutes on four cores (`7972ff7`), against 38.3 for the same
-  steps one after another
+- CI: `.ci/run` with an empty HOME in a clean clone of `d31a30c` passed
+  its five steps in 841 s (14.0 minutes) beside the layout runs
 - revision B: one patch against revision A's RTL (`eco/revb.patch`,
   applied with no fuzz), with make targets that build it (`make revb-rtl`,
   `revb-lint`, `revb-synth`), its testbench (all twelve runs and the
@@ -121,25 +120,32 @@ Open:
   placement. On R23's tree the global route overflowed by 469 with 10
   congestion iterations and by 139 with 60 (55 minutes); R27's final
   route, with 60, overflowed by 107, 49 of it on the gcells of the banks'
-  pin columns. None of this has been routed in detail yet
+  pin columns, and R28's and R29's first routes by 27. R29's detailed
+  route was running at this README's commit
 - timing: R19's sign-off setup -3.302 ns at the slow corner and hold
-  -0.042, -0.120 and -0.139 ns. On R27, setup is -0.275 ns placed, -1.391
-  ns after the tree's repair (-0.794 ns with the hold margin now in the
-  flow, in a trial) and -12.387 ns on the global routes, whose long nets
-  reached the route unrepaired (R27)
+  -0.042, -0.120 and -0.139 ns. On R29, setup is -0.275 ns placed, -0.794
+  ns after the tree's repair and -1.468 ns (TNS -266.7 ns) on the global
+  routes, worst from a port's ingress `word_valid` to a bank station
+  through a long net. The legalisation after the repair on the routes
+  moved 1,301 cells by up to 399.5 um with the others locked, which took
+  the TNS from -17.2 to -266.7 ns in R28's trial (R28, R29)
+- hold on the global routes: -0.393 ns at the fast corner on R29, on scan
+  data inputs whose capture clock arrives up to 0.67 ns after the launch
+  clock on the routes' parasitics, where the tree's repair left +0.044 ns
+  on estimates; the repair after the detailed route is the ECO stage,
+  which does not finish
 - ECO stage (`flow/eco.tcl`): repair on extracted parasitics, diodes from
-  the routed antenna report and a detailed route of the changed nets, with
-  no global router, since its incremental mode did not return on a
-  database read back from disk (R22). On R19's route the repair took 2.8
-  minutes and 914 diodes went in at the gates of 851 nets, but the router
-  first refused wires that end with a diagonal step on ports and macro
-  pins (DRT-1010), and once those 7,985 nets were routed again from guides
-  over their whole span it reported 953,473 violations at 30% of its first
-  pass and was stopped. With each net's own guides kept and only its new
-  pins' gcells added, the router took the guides but again jumped from 0
-  violations at 20% of its first pass to 971,904 at 30%, so the guides are
-  not the cause, which is still to be found in the router's report of that
-  region. The stage has not finished on any database (R27)
+  the routed antenna report and an incremental detailed route of the
+  changed nets. On R19's route the router first refused wires of changed
+  nets with a step that is not orthogonal (DRT-1010), which the stored
+  routes do not hold (0 of 192,891 nets): the refused wire joins the
+  starts of two stored paths, one of which begins at a point with a wire
+  extension. Routing again every port and macro pin net to avoid it, the
+  first pass ends with 4,121,405 violations (shorts and minimum area on
+  every layer), even with no repair and no diodes, where the router's own
+  checker finds 21 in a 200 by 200 um box of the stored route, and the
+  second pass does not bring them down. The cause inside the router's pass
+  is not yet found, and the stage has not finished on any database (R28)
 - port budgets: on R19 the tx tready and ptp_time inputs failed at the slow
   corner in func; global placement now counts the port nets, not yet
   routed
@@ -183,8 +189,11 @@ Open:
   revision B alone, every port slice places at 0.673 to 0.739 density
   against 0.85, the trial route overflows by 263 and placed WNS is
   -0.975 ns (R26, on the RTL of `1fe0a0c`; B5 closed, where R25 at
-  revision A's keep-out gave 0.94, 229,244 and -9.379 ns). No revision B
-  route, sign-off or views exist yet
+  revision A's keep-out gave 0.94, 229,244 and -9.379 ns). On the RTL of
+  `ebbc318` (R30) placement reaches 66.4% with WNS -1.129 ns and a trial
+  overflow of 269, the tree's repair 68.9% with -1.990 ns, TNS -428.4 ns
+  and hold +0.042 ns, and the first global route overflows by 733. No
+  revision B detailed route, sign-off or views exist yet
 - release 1.0 has not been made
 
 ## RTL freeze
