@@ -281,3 +281,11 @@ tree. A dash marks a figure that the run did not reach.
      - 27 (first route)
      - \-
      - 3,516,870 (global route)
+   * - :doc:`r30_revb_first_route` (revision B, clean clone of ``042a184``)
+     - global route (repair running)
+     - -1.129 (placed); -1.990 after the tree
+     - -968.4 (placed); -428.4 after the tree
+     - 0.042 (after the tree)
+     - 269 (trial); 733 (first route)
+     - \-
+     - \-

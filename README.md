@@ -189,8 +189,8 @@ Open:
   revision B alone, every port slice places at 0.673 to 0.739 density
   against 0.85, the trial route overflows by 263 and placed WNS is
   -0.975 ns (R26, on the RTL of `1fe0a0c`; B5 closed, where R25 at
-  revision A's keep-out gave 0.94, 229,244 and -9.379 ns). On the RTL of
-  `ebbc318` (R30) placement reaches 66.4% with WNS -1.129 ns and a trial
+  revision A's keep-out gave 0.94, 229,244 and -9.379 ns). In R30 (a clean
+  clone of `042a184`) placement reaches 66.4% with WNS -1.129 ns and a trial
   overflow of 269, the tree's repair 68.9% with -1.990 ns, TNS -428.4 ns
   and hold +0.042 ns, and the first global route overflows by 733. No
   revision B detailed route, sign-off or views exist yet
