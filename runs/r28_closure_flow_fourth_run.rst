@@ -124,8 +124,8 @@ routed again, in 0.6 minutes, and the design reads -1.468 ns on its
 routes. The TNS rises from -17.2 to -266.7 ns at the legalisation, which
 moved 1,301 new and resized cells by up to 399.5 um with every other cell
 locked. Without ``-allow_congestion`` at the start of the incremental
-mode, the first repaired net stopped it (GRT-0232), which is likely why
-the incremental route of R19 had not returned after 20 minutes.
+mode, the repair stopped on the first net that it routed again (GRT-0232,
+routing congestion too high).
 
 The global route stage now repairs inside the incremental mode, with
 slew and capacitance margins of 20% and four passes of setup repair over
