@@ -282,10 +282,10 @@ tree. A dash marks a figure that the run did not reach.
      - \-
      - 3,516,870 (global route)
    * - :doc:`r30_revb_first_route` (revision B, clean clone of ``042a184``)
-     - global route (repair running)
-     - -1.129 (placed); -1.990 after the tree
-     - -968.4 (placed); -428.4 after the tree
-     - 0.042 (after the tree)
+     - global route
+     - -1.129 (placed); -1.990 after the tree; -2.131 on the global routes
+     - -968.4 (placed); -428.4 after the tree; -133.8 on the global routes
+     - 0.042 (after the tree); -0.436 (global routes, fast corner)
      - 269 (trial); 733 (first route)
      - \-
      - \-

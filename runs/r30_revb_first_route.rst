@@ -1,5 +1,5 @@
 =====================================================
-R30 Revision B through the tree to the global route
+R30 Revision B through the tree and the global route
 =====================================================
 
 1. Run
@@ -43,12 +43,39 @@ Placement adds about the same number of repair buffers to both revisions
 (43,645 and 48,658), so revision B reaches the global route at 68.9% of
 the free core, where revision A is at 60.5% and already evenly near
 capacity in the north half (R28). Its first global route overflows by
-733, against 27. The repair on the global routes was running when this
-record was written.
+733, against 27.
+
+The repair on the global routes, inside the router's incremental mode as
+in R29, took 51.1 minutes and added 760 cells, and the incremental route
+3.2 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global routes
+     - revision A (R29)
+     - revision B (R30)
+   * - WNS / TNS (ns)
+     - -1.468 / -266.7
+     - -2.131 / -133.8
+   * - hold (ns, fast corner)
+     - -0.393
+     - -0.436
+   * - pins over the slew / capacitance limit
+     - 15 / 5
+     - 65 / 4
+   * - antenna nets ahead of the jumpers
+     - 882
+     - 1,123
+
+Revision B's worst path is not a long net but its depth: 27 cells from an
+express context's ``cells_moved`` register in port 3 to the buffer
+manager's ``u_link.forward``, through the cut-through state that the patch
+adds, with one 1.5 ns buffer on a long net among them. Its detailed route
+was not started, because the route overflows by 733.
 
 2. Not run
 ==========
 
-Revision B's repair on the global routes, detailed route, ECO stage,
-finish, sign-off and views were not run, or had not ended, at this
-record's commit.
+Revision B's detailed route, ECO stage, finish, sign-off and views were
+not run.

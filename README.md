@@ -192,8 +192,11 @@ Open:
   revision A's keep-out gave 0.94, 229,244 and -9.379 ns). In R30 (a clean
   clone of `042a184`) placement reaches 66.4% with WNS -1.129 ns and a trial
   overflow of 269, the tree's repair 68.9% with -1.990 ns, TNS -428.4 ns
-  and hold +0.042 ns, and the first global route overflows by 733. No
-  revision B detailed route, sign-off or views exist yet
+  and hold +0.042 ns, and the first global route overflows by 733. On its
+  global routes setup is -2.131 ns (TNS -133.8 ns), through 27 cells of
+  the cut-through state from an express context's `cells_moved` to the
+  buffer manager's `u_link.forward`, and hold -0.436 ns. No revision B
+  detailed route, sign-off or views exist yet
 - release 1.0 has not been made
 
 ## RTL freeze
