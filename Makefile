@@ -237,7 +237,10 @@ clean:
 # Sign-off
 # ============================================================================
 # Rebuilds every stage whose inputs changed, then runs the sign-off and the
-# project's own checks. Every step runs and the summary line counts them.
+# project's own checks, for both revisions unless DESIGN is given on the
+# command line. Revision A goes first, because revision B's [frozen] table
+# compares its layout with revision A's final database. Every step of both
+# runs, and each summary line counts them.
 # The floorplan and scan check reads the global placement, where the starting
 # utilization is defined.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
@@ -245,8 +248,23 @@ SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_ARGS  ?=
 SIGNOFF_STEPS := signoff-run clock-tree-report test-clock-tree-report check-floorplan test-check-floorplan \
                  project-checks
+ifeq ($(origin DESIGN),command line)
+SIGNOFF_DESIGNS := $(DESIGN)
+else
+SIGNOFF_DESIGNS ?= tsn_bridge $(REVB_DESIGN)
+endif
 
-signoff: $(BUILD_DIR)/final.gds
+.PHONY: signoff-design
+signoff:
+	@failed=0; \
+	for design in $(SIGNOFF_DESIGNS); do \
+	  echo "=== sign-off of $$design"; \
+	  $(MAKE) --no-print-directory signoff-design DESIGN=$$design || { failed=$$((failed + 1)); echo "FAIL $$design"; }; \
+	done; \
+	echo "$(words $(SIGNOFF_DESIGNS)) designs, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-design: $(BUILD_DIR)/final.gds
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
@@ -256,11 +274,15 @@ signoff: $(BUILD_DIR)/final.gds
 	    failed=$$((failed + 1)); echo "FAIL $$step"; \
 	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$(DESIGN): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 .PHONY: signoff-run
 signoff-run: $(BUILD_DIR)/final.gds
+ifeq ($(DESIGN),$(REVB_DESIGN))
+signoff-run: $(REVB_DIR)/design.json
+endif
+signoff-run:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # The scan shift and four-state reset simulations, each with its failing

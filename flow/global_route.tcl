@@ -71,9 +71,9 @@ if {$overflow > 0} {
 # The repair runs inside the router's incremental mode, which routes only
 # the nets that it touches: a full route after it detoured them again, and
 # R28's tree then read -11.816 ns against -1.468 ns incrementally. Slew and
-# capacitance keep a fifth of their limits in hand, which buffered 630 nets
-# against 245 at the limits. The incremental mode needs -allow_congestion,
-# or the first repaired net stops it (GRT-0232).
+# capacitance keep a fifth of their limits in hand, which put 630 buffers on
+# 480 nets against 313 on 245 nets at the limits (R28). The incremental mode
+# needs -allow_congestion, or the first repaired net stops it (GRT-0232).
 set repair_margin_pct     20
 set repair_setup_passes   4
 set repair_setup_tns_pct  20

@@ -59,7 +59,11 @@ repair now judges the routes that the detailed router follows.
 =================
 
 The detailed route started on this global route (overflow 27, WNS -1.468
-ns) at twelve threads, and was running when this record was written. The
+ns) at twelve threads. Its first iteration ended with 144,095 violations
+and its second with 59,234, about an hour in. The machine that ran it was
+replaced during the third iteration, and the run's databases and logs went
+with it, so R29 has no detailed route; R31 runs the same flow again from a
+clean clone. The
 ECO stage that follows it reroutes the port and macro pin nets, which gave
 about four million violations in its first pass on R19's route (R28), so
 the run is not expected to pass that stage.

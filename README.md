@@ -38,8 +38,11 @@ R29 (`make signoff SIGNOFF_ARGS=--record` in R28's clone brought to
 `ebbc318`, earlier stages kept by content) repairs there with a fifth of
 the slew and capacitance limits in hand and four setup passes, and
 reached the detailed route with overflow 27 and WNS -1.468 ns, TNS -266.7
-ns and hold -0.393 ns on the global routes. Its detailed route was
-running when this README was written. The ECO stage does not
+ns and hold -0.393 ns on the global routes. Its detailed route did not
+end: the machine that ran it was replaced in the router's third
+iteration (the first two ended with 144,095 and 59,234 violations), and
+every database went with it. R31 runs the same flow from a clean clone of
+`504af05` through the detailed route to the sign-off. The ECO stage does not
 yet finish on any database (open items below), so `make signoff ECO=0`
 takes the finish stage from the detailed route.
 Figures below name their run record in `runs/` and the commit that they
@@ -121,7 +124,8 @@ Open:
   congestion iterations and by 139 with 60 (55 minutes); R27's final
   route, with 60, overflowed by 107, 49 of it on the gcells of the banks'
   pin columns, and R28's and R29's first routes by 27. R29's detailed
-  route was running at this README's commit
+  route ended its first two iterations with 144,095 and 59,234
+  violations and was lost with its machine in the third; R31 routes again
 - timing: R19's sign-off setup -3.302 ns at the slow corner and hold
   -0.042, -0.120 and -0.139 ns. On R29, setup is -0.275 ns placed, -0.794
   ns after the tree's repair and -1.468 ns (TNS -266.7 ns) on the global
@@ -259,7 +263,7 @@ the following table.
 | `make revb-bench`, then `signoff run signoff/tsn_bridge_revb.toml --only design,bench` | revision B's testbench and model, patched from revision A's, and its runs |
 | `make equiv-sim`, `make test-equiv-sim` | revision A and revision B side by side on every run of revision A's bench, with every output compared at both clock edges, and the same on a deliberately changed copy, which must differ |
 | `make equiv-proof`, `make equiv-units` | equivalence by register correspondence of the whole design and of each changed module, with their failing cases (`test-equiv-proof`, `test-equiv-units`) |
-| `make signoff` | rebuilds every stage whose inputs changed up to the GDS, then runs `signoff run signoff/tsn_bridge.toml` and the project's own checks; takes hours |
+| `make signoff` | for each revision in turn (revision A, then B, whose frozen outline and pins are compared with revision A's final database), rebuilds every stage whose inputs changed up to the GDS, then runs `signoff run signoff/<design>.toml` and the project's own checks; `make signoff DESIGN=tsn_bridge` signs off one revision; takes hours |
 | `make signoff SIGNOFF_ARGS=--record` | the same, and the sign-off writes its figures to `runs/signoff.csv`; run from a checkout beside the locked limits, or the lock check is not applicable |
 | `python3 scripts/worst_paths.py --timing DIR --output FILE --source RUN` | the worst setup and hold path of each mode and corner from a sign-off timing folder, as in `runs/reports/r19_worst_paths.rpt` |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
