@@ -274,7 +274,7 @@ tree. A dash marks a figure that the run did not reach.
      - \-
      - 3,501,850 (global route)
    * - :doc:`r29_closure_flow_fifth_run` (``make signoff`` in R28's clone brought to ``ebbc318``)
-     - detailed route (running)
+     - detailed route (lost with its machine in the third iteration)
      - -1.468 on the global routes
      - -266.7 on the global routes
      - -0.393 (global routes, fast corner)
