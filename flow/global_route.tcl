@@ -83,8 +83,10 @@ estimate_parasitics -global_routing
 report_figures global_route_unrepaired
 set placed_cells [instance_names]
 set masters [dict create]
+set locations [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental -allow_congestion
 set start [clock seconds]
@@ -95,25 +97,56 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin_ns -max_passes $repair_setup_passes \
   -repair_tns $repair_setup_tns_pct -max_buffer_percent $max_buffer_percent \
   -max_utilization $max_utilization_pct
+# Hold is repaired on the routes' parasitics too, with scan_en free so that
+# the shift paths are repaired. The tree's repair sees estimates only, and on
+# R29's routes the capture clock of scan data inputs came 0.67 ns after the
+# launch clock at the fast corner, which left hold at -0.393 ns.
+if {$route_hold_margin_ns ne ""} {
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $route_hold_margin_ns -allow_setup_violations \
+    -max_buffer_percent $hold_buffer_percent -max_utilization $max_utilization_pct
+  set_case_analysis 0 [get_ports scan_en]
+}
 puts [format "FLOW repair on the global routes %.1f min, %d cells added" \
   [expr {([clock seconds] - $start) / 60.0}] \
   [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $placed_cells]}]]
 
-# Cells that the repair left alone are held during legalisation, so that
-# only the new and resized ones move.
+# Legalisation. With every unchanged cell held, the new and resized cells
+# found free sites only far away (R28: 1,301 cells moved by up to 399.5 um,
+# and TNS went from -17.2 to -266.7 ns). Unheld, the legaliser makes room by
+# moving neighbours a few sites, and the incremental route routes again the
+# nets of every cell that moved.
 set held {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+if {$route_legalise_held} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
   }
 }
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+set moved 0
+set moved_max 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $locations $name]} {
+    lassign [dict get $locations $name] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance > 0} {
+      incr moved
+      set moved_max [expr {max($moved_max, $distance)}]
+    }
+  }
+}
+puts [format "FLOW legalisation after the repair moved %d placed cells, the farthest %.1f um" \
+  $moved [expr {$moved_max / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
 utl::teeStringBegin
 check_placement -verbose
 set log [utl::teeStringEnd]

@@ -208,6 +208,10 @@ set antenna_diode          sg13g2_antennanp
 # A round inside the detailed route stage restarted the router from the
 # global routes (R18: 5,431 to 28,303 violations), so it has none.
 set antenna_grt_iterations 3
+# Hold margin of the repair on the global routes (empty: no hold repair
+# there), and whether the legalisation after it holds the unchanged cells.
+set route_hold_margin_ns   0.03
+set route_legalise_held    0
 set antenna_ratio_margin   10
 set antenna_iterations     0
 
