@@ -65,11 +65,11 @@ $(BUILD_DIR)/cts.inputs: FORCE
 $(BUILD_DIR)/cts_repair.inputs: FORCE
 	$(call stamp,flow/cts_repair.tcl flow/bank_row.tcl flow/corner_rc.tcl $(SETTINGS) $(SDC_FUNC))
 $(BUILD_DIR)/global_route.inputs: FORCE
-	$(call stamp,flow/global_route.tcl flow/bank_row.tcl flow/corner_rc.tcl $(SETTINGS) $(SDC_FUNC))
+	$(call stamp,flow/global_route.tcl flow/antenna.tcl flow/bank_row.tcl flow/corner_rc.tcl $(SETTINGS) $(SDC_FUNC))
 $(BUILD_DIR)/detail_route.inputs: FORCE
 	$(call stamp,flow/detail_route.tcl $(SETTINGS) $(SDC_FUNC))
 $(BUILD_DIR)/eco.inputs: FORCE
-	$(call stamp,flow/eco.tcl flow/corner_rc.tcl $(SETTINGS) $(SDC_FUNC))
+	$(call stamp,flow/eco.tcl flow/antenna.tcl flow/corner_rc.tcl $(SETTINGS) $(SDC_FUNC))
 $(BUILD_DIR)/finish.inputs: FORCE
 	$(call stamp,flow/finish.tcl scripts/port_budgets.tcl $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT),$(FINISH_FROM))
 $(BUILD_DIR)/gds.inputs: FORCE

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 load_checkpoint detail_route
 source [file join [file dirname [info script]] corner_rc.tcl]
+source [file join [file dirname [info script]] antenna.tcl]
 set_thread_count $route_threads
 set_dont_use [concat $dont_use $repair_dont_use]
 set block [ord::get_db_block]
@@ -86,48 +87,10 @@ stage_time "repair on extracted parasitics" $start
 # ============================================================================
 # Antenna diodes
 # ============================================================================
-# One diode beside each gate that the routed wires put over the rule. The
-# report is read pin by pin, and a pin counts once any of its layers fails.
-proc antenna_pins {report} {
-  set pins [dict create]
-  set net ""
-  set pin ""
-  set file [open $report r]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^Net: (\S+)} $line -> net]} {
-      set pin ""
-    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst term]} {
-      set pin [list $inst $term]
-    } elseif {[string match *VIOLATED* $line]} {
-      if {$net eq "" || $pin eq ""} {
-        close $file
-        fail "antenna report line without its net and pin: $line"
-      }
-      dict set pins "$net $pin" [list $net {*}$pin]
-    }
-  }
-  close $file
-  return [dict values $pins]
-}
-
+# One diode beside each gate that the routed wires put over the rule
+# (antenna.tcl).
 set start [clock seconds]
-set diode_master [[ord::get_db] findMaster $antenna_diode]
-set diodes 0
-foreach entry [antenna_pins $build_dir/reports/eco_antennas_before.rpt] {
-  lassign $entry net_name inst_name term_name
-  set net [$block findNet $net_name]
-  set gate [$block findInst $inst_name]
-  if {$net eq "NULL" || $gate eq "NULL"} {
-    fail "antenna report names $inst_name/$term_name on $net_name, which the database lacks"
-  }
-  set pin [$gate findITerm $term_name]
-  set box [$pin getBBox]
-  set diode [odb::dbInst_create $block $diode_master "eco_diode_$diodes"]
-  $diode setLocation [$box xMin] [$box yMin]
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  incr diodes
-}
+set diodes [insert_antenna_diodes $build_dir/reports/eco_antennas_before.rpt eco_diode]
 puts "FLOW antenna diodes $diodes, at the gates of $antenna_before nets"
 stage_time "antenna diodes" $start
 

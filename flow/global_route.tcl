@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 load_checkpoint cts_repair
 source [file join [file dirname [info script]] bank_row.tcl]
 source [file join [file dirname [info script]] corner_rc.tcl]
+source [file join [file dirname [info script]] antenna.tcl]
 set_dont_use $dont_use
 
 set_routing_layers -signal $route_layers -clock $clock_route_layers
@@ -192,7 +193,42 @@ if {$antenna_before > 0 && $antenna_grt_iterations > 0} {
 }
 set antenna_nets [check_antennas -report_file $build_dir/reports/global_route_antennas.rpt]
 puts [format "FLOW antenna repair %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
-puts "FLOW antenna nets after repair on the global routes $antenna_nets"
+puts "FLOW antenna nets after the jumpers on the global routes $antenna_nets"
+
+# Diodes at the gates that the jumpers left over the rule, inside the
+# router's incremental mode, so that only the nets of the diodes and of the
+# cells that the legaliser moves are routed again. R19's repair with diodes
+# outside it routed 65,692 nets again.
+set grt_diodes 0
+if {$antenna_nets > 0 && $route_antenna_diodes} {
+  set start [clock seconds]
+  set locations [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental -allow_congestion
+  set grt_diodes [insert_antenna_diodes $build_dir/reports/global_route_antennas.rpt grt_diode]
+  detailed_placement
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  utl::teeStringBegin
+  check_placement -verbose
+  set log [utl::teeStringEnd]
+  if {[regexp {\[ERROR DPL} $log]} {
+    fail "placement is not legal after the antenna diodes"
+  }
+  global_connect
+  global_route -end_incremental -allow_congestion
+  set antenna_nets [check_antennas -report_file $build_dir/reports/global_route_antennas_diodes.rpt]
+  puts [format "FLOW antenna diodes on the global routes %d, %d placed cells moved, %.1f min" \
+    $grt_diodes $moved [expr {([clock seconds] - $start) / 60.0}]]
+  puts "FLOW antenna nets after the diodes on the global routes $antenna_nets"
+}
 
 # The incremental route prints no usage table, so the overflow recorded is
 # that of the route ahead of the repair.
@@ -200,6 +236,7 @@ set file [open $build_dir/reports/global_route.figures a]
 puts $file [format "%-22s %d" route_overflow $overflow]
 puts $file [format "%-22s %s" antenna_nets_before $antenna_before]
 puts $file [format "%-22s %s" antenna_nets $antenna_nets]
+puts $file [format "%-22s %s" antenna_diodes $grt_diodes]
 close $file
 write_db $build_dir/global_route.odb
 

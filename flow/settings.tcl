@@ -212,6 +212,8 @@ set antenna_grt_iterations 3
 # there), and whether the legalisation after it holds the unchanged cells.
 set route_hold_margin_ns   0.03
 set route_legalise_held    0
+# Diodes on the global routes, for the nets that the jumpers leave over the rule
+set route_antenna_diodes   1
 set antenna_ratio_margin   10
 set antenna_iterations     0
 
