@@ -82,13 +82,72 @@ set max_utilization_pct [expr {100 * $max_utilization}]
 set_dont_use [concat $dont_use $repair_dont_use]
 estimate_parasitics -global_routing
 report_figures global_route_unrepaired
-set placed_cells [instance_names]
-set masters [dict create]
-set locations [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set locations [$inst getName] [$inst getLocation]
+
+# Masters and locations ahead of a repair, to find the cells that it
+# changed and the cells that the legaliser moved.
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $snapshot
 }
+
+# Legalisation after a repair. With the unchanged cells held, only new and
+# resized cells move: R28's repair moved 1,301 of them by up to 399.5 um,
+# and TNS went from -17.2 to -266.7 ns. Unheld, the legaliser moved 13,552
+# cells by up to 163.7 um, and the incremental route detoured their nets in
+# the crowded north half (a 330 um net of R31 was routed over 5.9 mm, and
+# WNS went from -1.269 to -10.236 ns), so the unchanged cells are held.
+proc legalise_repair {label snapshot held} {
+  set block [ord::get_db_block]
+  set locked {}
+  if {$held} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $snapshot $name]
+          && [lindex [dict get $snapshot $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set moved 0
+  set moved_max 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $snapshot $name]} {
+      lassign [lindex [dict get $snapshot $name] 1] x0 y0
+      lassign [$inst getLocation] x1 y1
+      set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$distance > 0} {
+        incr moved
+        set moved_max [expr {max($moved_max, $distance)}]
+      }
+    }
+  }
+  puts [format "FLOW legalisation after the %s moved %d placed cells, the farthest %.1f um" \
+    $label $moved [expr {$moved_max / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+  utl::teeStringBegin
+  check_placement -verbose
+  set log [utl::teeStringEnd]
+  if {[regexp {\[ERROR DPL} $log]} {
+    fail "placement is not legal after the $label"
+  }
+  global_connect
+}
+
+proc end_incremental {label} {
+  set start [clock seconds]
+  global_route -end_incremental -allow_congestion
+  puts [format "FLOW incremental route after the %s %.1f min" $label [expr {([clock seconds] - $start) / 60.0}]]
+}
+
+set snapshot [placement_snapshot]
 global_route -start_incremental -allow_congestion
 set start [clock seconds]
 unset_case_analysis [get_ports scan_en]
@@ -98,66 +157,36 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin_ns -max_passes $repair_setup_passes \
   -repair_tns $repair_setup_tns_pct -max_buffer_percent $max_buffer_percent \
   -max_utilization $max_utilization_pct
-# Hold is repaired on the routes' parasitics too, with scan_en free so that
-# the shift paths are repaired. The tree's repair sees estimates only, and on
-# R29's routes the capture clock of scan data inputs came 0.67 ns after the
-# launch clock at the fast corner, which left hold at -0.393 ns.
+puts [format "FLOW repair on the global routes %.1f min, %d cells added" \
+  [expr {([clock seconds] - $start) / 60.0}] \
+  [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $snapshot]}]]
+legalise_repair "repair" $snapshot $route_legalise_held
+end_incremental "repair"
+
+# ============================================================================
+# Hold on the global routes
+# ============================================================================
+# Hold is repaired on the routes of the repaired design, with scan_en free
+# so that the shift paths are repaired too. The tree's repair sees
+# estimates only: on the first routes of R29 and R31 a scan data input missed
+# by 0.393 ns at the fast corner, its capture clock 0.67 ns after the launch
+# clock. In R31 the hold repair ran ahead of the legalisation, which then
+# moved clock gates away from their buffers and left new misses.
 if {$route_hold_margin_ns ne ""} {
+  estimate_parasitics -global_routing
+  set snapshot [placement_snapshot]
+  global_route -start_incremental -allow_congestion
+  set start [clock seconds]
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $route_hold_margin_ns -allow_setup_violations \
     -max_buffer_percent $hold_buffer_percent -max_utilization $max_utilization_pct
   set_case_analysis 0 [get_ports scan_en]
+  puts [format "FLOW hold repair on the global routes %.1f min, %d cells added" \
+    [expr {([clock seconds] - $start) / 60.0}] \
+    [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $snapshot]}]]
+  legalise_repair "hold repair" $snapshot 1
+  end_incremental "hold repair"
 }
-puts [format "FLOW repair on the global routes %.1f min, %d cells added" \
-  [expr {([clock seconds] - $start) / 60.0}] \
-  [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $placed_cells]}]]
-
-# Legalisation. With every unchanged cell held, the new and resized cells
-# found free sites only far away (R28: 1,301 cells moved by up to 399.5 um,
-# and TNS went from -17.2 to -266.7 ns). Unheld, the legaliser makes room by
-# moving neighbours a few sites, and the incremental route routes again the
-# nets of every cell that moved.
-set held {}
-if {$route_legalise_held} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-set moved 0
-set moved_max 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $locations $name]} {
-    lassign [dict get $locations $name] x0 y0
-    lassign [$inst getLocation] x1 y1
-    set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    if {$distance > 0} {
-      incr moved
-      set moved_max [expr {max($moved_max, $distance)}]
-    }
-  }
-}
-puts [format "FLOW legalisation after the repair moved %d placed cells, the farthest %.1f um" \
-  $moved [expr {$moved_max / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
-utl::teeStringBegin
-check_placement -verbose
-set log [utl::teeStringEnd]
-if {[regexp {\[ERROR DPL} $log]} {
-  fail "placement is not legal after the repair on the global routes"
-}
-global_connect
-set start [clock seconds]
-global_route -end_incremental -allow_congestion
-puts [format "FLOW incremental route of the repaired nets %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 
 # ============================================================================
 # Timing on global routes
@@ -198,35 +227,19 @@ puts "FLOW antenna nets after the jumpers on the global routes $antenna_nets"
 # Diodes at the gates that the jumpers left over the rule, inside the
 # router's incremental mode, so that only the nets of the diodes and of the
 # cells that the legaliser moves are routed again. R19's repair with diodes
-# outside it routed 65,692 nets again.
+# outside it routed 65,692 nets again; in R31, 650 diodes moved 250 cells
+# with the others unheld and took the antenna nets from 592 to 41.
 set grt_diodes 0
 if {$antenna_nets > 0 && $route_antenna_diodes} {
   set start [clock seconds]
-  set locations [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set locations [$inst getName] [$inst getLocation]
-  }
+  set snapshot [placement_snapshot]
   global_route -start_incremental -allow_congestion
   set grt_diodes [insert_antenna_diodes $build_dir/reports/global_route_antennas.rpt grt_diode]
-  detailed_placement
-  set moved 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]} {
-      incr moved
-    }
-  }
-  utl::teeStringBegin
-  check_placement -verbose
-  set log [utl::teeStringEnd]
-  if {[regexp {\[ERROR DPL} $log]} {
-    fail "placement is not legal after the antenna diodes"
-  }
-  global_connect
-  global_route -end_incremental -allow_congestion
+  legalise_repair "antenna diodes" $snapshot 0
+  end_incremental "antenna diodes"
   set antenna_nets [check_antennas -report_file $build_dir/reports/global_route_antennas_diodes.rpt]
-  puts [format "FLOW antenna diodes on the global routes %d, %d placed cells moved, %.1f min" \
-    $grt_diodes $moved [expr {([clock seconds] - $start) / 60.0}]]
+  puts [format "FLOW antenna diodes on the global routes %d, %.1f min" \
+    $grt_diodes [expr {([clock seconds] - $start) / 60.0}]]
   puts "FLOW antenna nets after the diodes on the global routes $antenna_nets"
 }
 

@@ -209,9 +209,10 @@ set antenna_diode          sg13g2_antennanp
 # global routes (R18: 5,431 to 28,303 violations), so it has none.
 set antenna_grt_iterations 3
 # Hold margin of the repair on the global routes (empty: no hold repair
-# there), and whether the legalisation after it holds the unchanged cells.
+# there), and whether the legalisation after the setup repair holds the
+# unchanged cells (R31: unheld, the worst slack went to -10.236 ns).
 set route_hold_margin_ns   0.03
-set route_legalise_held    0
+set route_legalise_held    1
 # Diodes on the global routes, for the nets that the jumpers leave over the rule
 set route_antenna_diodes   1
 set antenna_ratio_margin   10
