@@ -289,3 +289,11 @@ tree. A dash marks a figure that the run did not reach.
      - 269 (trial); 733 (first route)
      - \-
      - \-
+   * - :doc:`r31_closure_flow_sixth_run` (clean clone of ``32efec5``, global route of ``77c1192``)
+     - detailed route (running)
+     - -0.275 (placed); -0.794 after the tree; -10.236 on the global routes
+     - -12.4 (placed); -39.0 after the tree; -410.2 on the global routes
+     - 0.044 (after the tree); -0.125 (global routes, fast corner)
+     - 4 (trial); 27 (first route)
+     - \-
+     - 3,522,973 (global route)

@@ -41,8 +41,15 @@ reached the detailed route with overflow 27 and WNS -1.468 ns, TNS -266.7
 ns and hold -0.393 ns on the global routes. Its detailed route did not
 end: the machine that ran it was replaced in the router's third
 iteration (the first two ended with 144,095 and 59,234 violations), and
-every database went with it. R31 runs the same flow from a clean clone of
-`504af05` through the detailed route to the sign-off. The ECO stage does not
+every database went with it. R31 (a clean clone of `32efec5`) gave R28's
+figures to the tree's repair again, and tried on the global routes a hold
+repair and a legalisation that does not hold the unchanged cells: the
+legaliser then moved 13,552 cells, and the incremental route detoured
+their nets in the crowded north half, so WNS went to -10.236 ns (hold
+-0.125 ns). Antenna diodes inside the router's incremental mode took the
+antenna nets from 592 to 41 there. R31 went on to the detailed route with
+those diodes; `9788b23` holds the unchanged cells again and repairs hold in
+a window of its own. The ECO stage does not
 yet finish on any database (open items below), so `make signoff ECO=0`
 takes the finish stage from the detailed route.
 Figures below name their run record in `runs/` and the commit that they
@@ -155,9 +162,13 @@ Open:
   routed
 - clock tree: R19's leaf across a list SRAM (3.182 ns and 1.174 ns) is
   split by the tree script, and a balance of regions and leaves holds the
-  estimated spread to 0.40 ns; not yet measured on extracted parasitics
-- antennas: 853 nets on R19; diodes go in at the ECO stage, which has not
-  finished
+  estimated spread to 0.40 ns; on R31's repaired tree the project's script
+  reads 3.156 ns of insertion delay (over the 3.0 ns limit) and 0.389 ns of
+  skew on placement estimates, with 2.27 ns in the 21 trunk and H-tree
+  inverters; not yet measured on extracted parasitics
+- antennas: 853 nets on R19; on R31's global routes 41 nets after jumpers
+  and 650 diodes inside the incremental route (R31); not yet measured after
+  a detailed route
 - electrical: 1,326 slew and 666 capacitance pins at the slow corner (R19)
 - static IR drop: not run again since the grid kept one stripe in three of
   the supply stacks over the turned banks; it passed at 0.052% on R18
