@@ -109,7 +109,9 @@ Closed:
   16 items pass, and the check rejects a fast model written with the slow
   corner loaded
 - CI: `.ci/run` with an empty HOME in a clean clone of `d31a30c` passed
-  its five steps in 841 s (14.0 minutes) beside the layout runs
+  its five steps in 841 s (14.0 minutes) beside the layout runs, and in a
+  clean clone of `8fd0f5f` on a new machine in 1,228 s (20.5 minutes)
+  with `CI_CORES=5`, beside two layout runs
 - revision B: one patch against revision A's RTL (`eco/revb.patch`,
   applied with no fuzz), with make targets that build it (`make revb-rtl`,
   `revb-lint`, `revb-synth`), its testbench (all twelve runs and the
