@@ -115,6 +115,126 @@ From these figures the global route stage of ``9788b23``:
 The congestion that detours any net routed again in the north half, and
 the clock tree's insertion delay over 3.0 ns, are not changed by it.
 
+That stage was judged at the global route on a copy of R31's tree, run at
+three threads outside make with the scripts of ``9788b23``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route of ``9788b23`` on R31's tree
+     - figure
+   * - first route overflow
+     - 27
+   * - setup repair: cells added, legalisation
+     - 738 in 60.8 minutes; 464 cells moved, up to 399.5 um
+   * - hold repair in its own window
+     - 361 endpoints, 11 hold buffers, 27.1 minutes; no cell moved
+   * - WNS / TNS / hold (ns)
+     - -1.468 / -269.2 / +0.021
+   * - antenna nets: first route, after jumpers, after diodes
+     - 897, 624, 325 (693 diodes, 210 cells moved, 4.5 minutes)
+
+Setup is R29's again, and hold passes on the global routes for the first
+time. The diodes took fewer nets below the rule than on the unheld
+database (325 left against 41); why has not been looked into.
+
+4. Detailed route and final timing
+==================================
+
+The detailed route took 93.2 minutes at twelve threads. Its four
+iterations ended with 157,483, 64,446, 59,793 and 4,988 violations (R29's
+first two: 144,095 and 59,234). Of the 4,988, 2,988 are shorts and 1,989
+spacing, 3,797 of them on Metal2, and 381 name a supply net. Counted in
+squares of 500 um, they lie all over the north half, most between y 1,000
+and 1,500 um at x 500 to 1,500 and 2,000 to 2,500 um (2,184); below y 500
+um, over the bank row, there are 17.
+After the route 188 nets break the antenna rule (197 pins), against 41 on
+the global routes: the router's wires differ from the global routes that
+the diodes were placed for.
+
+.. image:: r31_routed.png
+
+The picture is drawn from the final DEF by ``scripts/layout_picture.py``,
+as ``make picture`` does.
+
+The finish stage's timing, each mode and corner in a session of its own on
+that corner's parasitics, is given in the following table (ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - WNS
+     - TNS
+     - hold
+   * - func, slow
+     - -16.808
+     - -6,287.1
+     - -0.071
+   * - func, typical
+     - -6.101
+     - -519.5
+     - -0.205
+   * - func, fast
+     - -0.234
+     - -0.234
+     - -0.240
+   * - shift, slow / typical / fast
+     - met
+     - 0
+     - -0.071 / -0.205 / -0.240
+
+The worst path is the one of the global routes: the ``sg13g2_a221oi_1`` on
+the detoured net takes 11.614 ns once the net is routed, and its load
+3.460 ns more. The worst setup and hold path of each mode and corner, from
+the sign-off's timing, are in ``runs/reports/r31_worst_paths.rpt`` (made by
+``scripts/worst_paths.py``); the sign-off's slack equals the finish stage's
+in every mode and corner.
+
+On the extracted parasitics the project's clock tree script reads an
+insertion delay of 3.760 ns, at a staging register of bank 7's station
+behind a clock gate, and a skew of 1.387 ns, from 2.373 ns at bank 4's
+macro clock pin (``make clock-tree-report``, in the run). Both fail (3.0
+and 0.6 ns). The gate is one that the unheld legalisation moved away from
+the buffer that it drives.
+
+.. image:: r31_global_route_congestion.png
+
+The congestion map of the global route is drawn by the global route stage
+and scaled to 700 pixels with ImageMagick (``convert -resize 700x -colors
+64``). The north half is evenly near capacity; the bank channels and the
+strips beside the row are not.
+
+5. The ECO stage's router explosion, narrowed
+=============================================
+
+The ECO stage could not be run on any database because the router's first
+pass ends with millions of violations (R28). Two runs of the detailed
+router on R31's routed database, at four threads, each with one iteration
+(``detailed_route -droute_end_iter 0``), after a one-off diagnostic script,
+not kept in the repository, had destroyed the wires of the first nets of
+the database that are signal nets with guides and without a port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wires destroyed
+     - pin access, pass
+     - violations after the pass
+   * - none
+     - 18.0 minutes, 7 minutes
+     - 4,988 (the stored route's own)
+   * - 200 signal nets without a port, their stored guides kept
+     - 15.8 minutes, 7 minutes
+     - 5,561
+
+So the router reads the stored routes back correctly, and routes again
+nets whose wires were destroyed on their own guides without harm. What the
+ECO stage adds to this is a guide stack on Metal1 to Metal5 at every pin of
+a changed net, L-shaped guides to pins outside the old guides, and the
+port and macro pin nets; one of those gives the explosion. The next
+diagnostic is the same run with the port nets, then with the pin stacks.
+
 4. Not yet run
 ==============
 
