@@ -170,8 +170,8 @@ end_incremental "repair"
 # so that the shift paths are repaired too. The tree's repair sees
 # estimates only: on the first routes of R29 and R31 a scan data input missed
 # by 0.393 ns at the fast corner, its capture clock 0.67 ns after the launch
-# clock. In R31 the hold repair ran ahead of the legalisation, which then
-# moved clock gates away from their buffers and left new misses.
+# clock. In R31 the hold repair ran ahead of the legalisation and the
+# incremental route, which left new misses behind clock gates.
 if {$route_hold_margin_ns ne ""} {
   estimate_parasitics -global_routing
   set snapshot [placement_snapshot]

@@ -88,8 +88,10 @@ legalisation.
 The worst hold miss changed kind: from ``word_data`` of port 5's ingress to
 a staging register of bank 7's station, whose capture clock passes a
 clock gate that takes 0.444 ns from clock to gated clock at the fast
-corner, the gate having been moved away from the buffer that it drives.
-The hold repair ran ahead of the legalisation and could not see it.
+corner. The gate and the buffer that it drives stand where the tree left
+them, 17 um apart, so the delay comes from the gated clock's net as routed;
+its route was not looked at. The hold repair ran ahead of the legalisation
+and the incremental route, and did not see this miss.
 
 The antenna diodes are the one clear gain. Inside the incremental mode
 they moved 250 cells and took the nets over the rule from 592 to 41 in 1.9
@@ -108,8 +110,8 @@ From these figures the global route stage of ``9788b23``:
 - holds the unchanged cells again in the legalisation after the setup
   repair (R29's -1.468 ns against R31's -10.236 ns);
 - repairs hold in an incremental window of its own, after the repaired
-  nets are routed, so that it sees the clock gates where the legalisation
-  left them, and legalises with the other cells held;
+  nets are routed, so that it judges the routes that the legalisation and
+  the incremental route left, and legalises with the other cells held;
 - keeps the antenna diodes of ``77c1192`` after the jumpers.
 
 The congestion that detours any net routed again in the north half, and
@@ -195,8 +197,7 @@ On the extracted parasitics the project's clock tree script reads an
 insertion delay of 3.760 ns, at a staging register of bank 7's station
 behind a clock gate, and a skew of 1.387 ns, from 2.373 ns at bank 4's
 macro clock pin (``make clock-tree-report``, in the run). Both fail (3.0
-and 0.6 ns). The gate is one that the unheld legalisation moved away from
-the buffer that it drives.
+and 0.6 ns).
 
 .. image:: r31_global_route_congestion.png
 
