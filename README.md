@@ -13,13 +13,19 @@ express queues in the same outline and pins.
 
 ## Status
 
-The last whole sign-off of revision A is R19 (`make signoff` from a clean
-checkout at commit `4ac4420`, RTL of `0d4dab7`): the route is not clean and
-timing is not met, so nothing is signed off. Since then the RTL has gained
-four changes after the freeze (table below), the flow has been reworked
-class by class for closure, and revision B has been written as a patch
-with its own testbench, equivalence runs, flow and hand-off views. No
-routed database of the current RTL exists yet.
+Nothing is signed off. The last routed database of revision A is R31's
+(`make signoff DESIGN=tsn_bridge ECO=0 SIGNOFF_ARGS=--record` in a clean
+clone of `32efec5`, with the global route database of `77c1192`'s stage;
+`runs/r31_closure_flow_sixth_run.rst`), the first routed database of the
+current RTL: the router left 4,988 violations, 188 nets break the antenna
+rule, and setup misses by 16.808 ns at the slow corner on nets that a
+legalisation trial of that run detoured, with hold at -0.071, -0.205 and
+-0.240 ns. The sign-off's own slack equals the flow's in every mode and
+corner. The whole sign-off before it is R19 (`make signoff` from a clean
+checkout at commit `4ac4420`, RTL of `0d4dab7`). Since R19 the RTL has
+gained four changes after the freeze (table below), the flow has been
+reworked class by class for closure, and revision B has been written as a
+patch with its own testbench, equivalence runs, flow and hand-off views.
 
 The closure runs since then (R22 to R29) have worked through the classes
 of R19's violations. R23 and R27 were stopped at the global route: R23 on
@@ -48,8 +54,11 @@ legaliser then moved 13,552 cells, and the incremental route detoured
 their nets in the crowded north half, so WNS went to -10.236 ns (hold
 -0.125 ns). Antenna diodes inside the router's incremental mode took the
 antenna nets from 592 to 41 there. R31 went on to the detailed route with
-those diodes; `9788b23` holds the unchanged cells again and repairs hold in
-a window of its own. The ECO stage does not
+those diodes. The global route stage of `9788b23` holds the unchanged cells
+again, repairs hold in a window of its own after the repaired nets are
+routed and keeps the diodes: on R31's tree it gives WNS -1.468 ns, TNS
+-269.2 ns, hold +0.021 ns and 325 antenna nets (a trial outside make,
+R31); no detailed route has been run from it yet. The ECO stage does not
 yet finish on any database (open items below), so `make signoff ECO=0`
 takes the finish stage from the detailed route.
 Figures below name their run record in `runs/` and the commit that they
@@ -132,21 +141,25 @@ Open:
   placement. On R23's tree the global route overflowed by 469 with 10
   congestion iterations and by 139 with 60 (55 minutes); R27's final
   route, with 60, overflowed by 107, 49 of it on the gcells of the banks'
-  pin columns, and R28's and R29's first routes by 27. R29's detailed
-  route ended its first two iterations with 144,095 and 59,234
-  violations and was lost with its machine in the third; R31 routes again
-- timing: R19's sign-off setup -3.302 ns at the slow corner and hold
-  -0.042, -0.120 and -0.139 ns. On R29, setup is -0.275 ns placed, -0.794
-  ns after the tree's repair and -1.468 ns (TNS -266.7 ns) on the global
-  routes, worst from a port's ingress `word_valid` to a bank station
-  through a long net. The legalisation after the repair on the routes
-  moved 1,301 cells by up to 399.5 um with the others locked, which took
-  the TNS from -17.2 to -266.7 ns in R28's trial (R28, R29)
+  pin columns, and R28's, R29's and R31's first routes by 27. R29's
+  detailed route was lost with its machine. R31's detailed route left
+  4,988 violations (2,988 shorts, 1,989 spacing, 3,797 of them on
+  Metal2, 381 with a supply net) all over the north half, which the
+  global route's congestion map shows evenly near capacity
+- timing: R31's sign-off setup -16.808, -6.101 and -0.234 ns at the
+  slow, typical and fast corners (3,812 of 61,878 endpoints at the slow
+  one), recovery -1.025 ns at the slow corner, hold -0.071, -0.205 and
+  -0.240 ns, and an output hold miss of 8 ps at `tx5_tkeep[0]`. The setup
+  misses come from nets that the unheld legalisation trial of that run
+  detoured (a 363 um net over 5.9 mm of guides). With the unchanged cells
+  held, setup is -1.468 ns (TNS -269.2 ns) on the global routes (R29, and
+  R31's trial of `9788b23`): the legalisation after the repair moves the
+  resized cells by up to 399.5 um, which took the TNS from -17.2 to
+  -266.7 ns in R28's trial and to -269.2 ns in R31's
 - hold on the global routes: -0.393 ns at the fast corner on R29, on scan
   data inputs whose capture clock arrives up to 0.67 ns after the launch
-  clock on the routes' parasitics, where the tree's repair left +0.044 ns
-  on estimates; the repair after the detailed route is the ECO stage,
-  which does not finish
+  clock; `9788b23` repairs it in a window of its own to +0.021 ns (R31's
+  trial), not yet routed
 - ECO stage (`flow/eco.tcl`): repair on extracted parasitics, diodes from
   the routed antenna report and an incremental detailed route of the
   changed nets. On R19's route the router first refused wires of changed
@@ -157,8 +170,12 @@ Open:
   first pass ends with 4,121,405 violations (shorts and minimum area on
   every layer), even with no repair and no diodes, where the router's own
   checker finds 21 in a 200 by 200 um box of the stored route, and the
-  second pass does not bring them down. The cause inside the router's pass
-  is not yet found, and the stage has not finished on any database (R28)
+  second pass does not bring them down. On R31's routed database the
+  router's pass with nothing changed gives back the stored 4,988
+  violations, and with the wires of 200 signal nets destroyed 5,561, so
+  the explosion comes from the stage's added pin guides or from the port
+  and macro pin nets; the stage has not finished on any database (R28,
+  R31)
 - port budgets: on R19 the tx tready and ptp_time inputs failed at the slow
   corner in func; global placement now counts the port nets, not yet
   routed
@@ -167,11 +184,13 @@ Open:
   estimated spread to 0.40 ns; on R31's repaired tree the project's script
   reads 3.156 ns of insertion delay (over the 3.0 ns limit) and 0.389 ns of
   skew on placement estimates, with 2.27 ns in the 21 trunk and H-tree
-  inverters; not yet measured on extracted parasitics
+  inverters, and on R31's extracted parasitics 3.760 ns and 1.387 ns (the
+  latest sink behind a clock gate of bank 7's station)
 - antennas: 853 nets on R19; on R31's global routes 41 nets after jumpers
-  and 650 diodes inside the incremental route (R31); not yet measured after
-  a detailed route
-- electrical: 1,326 slew and 666 capacitance pins at the slow corner (R19)
+  and 650 diodes inside the incremental route, but 188 nets after its
+  detailed route (sign-off `antenna`, cumulative ratio up to 730.36 against 200)
+- electrical: 1,078 slew and 403 capacitance pins at the slow corner on
+  R31 (worst the detoured nets, 17.38 ns and 1,174 fF)
 - static IR drop: not run again since the grid kept one stripe in three of
   the supply stacks over the turned banks; it passed at 0.052% on R18
 - the queues run's head-load check depends on the time from a frame's end
@@ -249,19 +268,19 @@ the following table.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -3.302 ns on the routed database (sign-off), -2.229 ns in the flow's extracted timing (R19); on the current RTL -0.275 ns after placement and -1.391 ns after the tree's repair | R19, R27 |
-| core clock, typical and fast corners | WNS >= 0 | met (sign-off) | R19 |
-| hold, every corner | >= 0 | -0.042, -0.120 and -0.139 ns at the slow, typical and fast corners (sign-off) | R19 |
+| core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -16.808 ns on the routed database (sign-off, equal to the flow's extracted timing), from nets detoured by a legalisation trial; -1.468 ns on the global routes with the unchanged cells held | R31, commit `32efec5` (global route `77c1192`); trial of `9788b23` |
+| core clock, typical and fast corners | WNS >= 0 | -6.101 and -0.234 ns (sign-off) | R31 |
+| hold, every corner | >= 0 | -0.071, -0.205 and -0.240 ns at the slow, typical and fast corners (sign-off); +0.021 ns on the global routes of `9788b23` | R31 |
 | size | 153,000 cells planned, 306,000 ceiling | 150,192 cells (sign-off `size`, R19); 153,147 on the RTL of `a0c74c6` (sign-off `size`) | R19, R24 |
 | starting utilization | 51% | 51.0% at global placement | R19 |
 | outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.497 mm2), frozen | R19 |
 | frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.49 cycles | test=workload, `903877d` |
 | gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `903877d` |
 | die area | <= 7,624,200 um2 | 7,624,138 um2 | R19 |
-| global route overflow | 0 | 922 after the tree (R19); 469 on R23's tree, 139 there with 60 congestion iterations | R19, R23 |
-| detailed route violations | 0 | 5,819 | R19 |
-| antenna | 0 nets | 853 nets | R19 |
-| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 3.182 ns, 1.174 ns, both from one leaf net (1.582 ns, 0.414 ns in R18) | R19 |
+| global route overflow | 0 | 27 on the first route | R31 (R28, R29 the same) |
+| detailed route violations | 0 | 4,988 | R31 |
+| antenna | 0 nets | 188 nets (sign-off); 41 on the global routes after diodes | R31 |
+| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 3.760 ns, 1.387 ns on extracted parasitics (`make clock-tree-report`); 3.156 ns, 0.389 ns on placement estimates after the tree's repair | R31 |
 | power on the workload | none set | 199.0 mW | R19 |
 | static IR drop | <= 2% per rail | passes the sign-off's ir check; 0.052% (0.618 mV) at 198.4 mW on the first routed database, fed over the block's TopMetal1 pins | R19, R18 |
 
