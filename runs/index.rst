@@ -290,10 +290,10 @@ tree. A dash marks a figure that the run did not reach.
      - \-
      - \-
    * - :doc:`r31_closure_flow_sixth_run` (clean clone of ``32efec5``, global route of ``77c1192``)
-     - detailed route (running)
-     - -0.275 (placed); -0.794 after the tree; -10.236 on the global routes
-     - -12.4 (placed); -39.0 after the tree; -410.2 on the global routes
-     - 0.044 (after the tree); -0.125 (global routes, fast corner)
+     - sign-off
+     - -0.275 (placed); -0.794 after the tree; -10.236 on the global routes; -16.808 routed (sign-off)
+     - -12.4 (placed); -39.0 after the tree; -410.2 on the global routes; -6,287.1 routed
+     - 0.044 (after the tree); -0.125 (global routes); -0.071, -0.205, -0.240 routed (slow, typical, fast)
      - 4 (trial); 27 (first route)
-     - \-
-     - 3,522,973 (global route)
+     - 4,988 (router)
+     - 3,526,511 (final)

@@ -206,7 +206,49 @@ and scaled to 700 pixels with ImageMagick (``convert -resize 700x -colors
 64``). The north half is evenly near capacity; the bank channels and the
 strips beside the row are not.
 
-5. The ECO stage's router explosion, narrowed
+5. Sign-off
+===========
+
+The sign-off ran inside ``make signoff``. After 1,445 s the kernel's
+out-of-memory killer stopped it, while two layout trials ran beside it
+(its own processes take about 35 GB during the GDS checks). The checks that
+had not reported were run again on the same files with ``signoff run
+signoff/tsn_bridge.toml --only macros,grid,routing,power,ir,drc,lvs,clocks,
+sdc,constrained,exceptions,levels,goals,faults`` into a folder of their own,
+with nothing else running. Because of the stop, the run wrote no
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, structure, bench, equiv, coverage, gatesim,
+       placement, parasitics, corners, mutants, crossings, rtl
+     - pass
+   * - grid, power, macros, exceptions, constrained, sdc
+     - pass (second run)
+   * - antenna
+     - open: 188 nets, cumulative ratio up to 730.36 against 200
+   * - electrical
+     - open, 6 of 19: 1,078 slew and 403 capacitance pins at the slow
+       corner, worst the detoured nets (17.38 ns, 1,174 fF)
+   * - slack
+     - open, 27 of 39: the figures of section 4, recovery -1.025 ns at the
+       slow corner, output hold -0.008 ns at ``tx5_tkeep[0]``
+   * - clocks
+     - open, 13 of 16: 33 clock pins over 150 ps at the typical corner
+       (worst 357.31 ps), port skew 0.627 ns against 0.5 ns (58 of 2,005
+       port registers)
+   * - routing, ir, drc, lvs, levels, goals, faults
+     - running when this record was written
+
+The project's own checks in the same make command: the floorplan and scan
+check passes (51.5% at global placement), the scan shift passes through all
+eight chains of the final netlist, the four-state reset check passes, and
+each rejects its bad cases; the clock tree check fails (section 4).
+
+6. The ECO stage's router explosion, narrowed
 =============================================
 
 The ECO stage could not be run on any database because the router's first
@@ -236,9 +278,3 @@ a changed net, L-shaped guides to pins outside the old guides, and the
 port and macro pin nets; one of those gives the explosion. The next
 diagnostic is the same run with the port nets, then with the pin stacks.
 
-4. Not yet run
-==============
-
-The detailed route of R31 was running when this record was written. Its
-finish, GDS, sign-off and the project's checks follow in the same make
-command.
