@@ -272,9 +272,11 @@ the database that are signal nets with guides and without a port:
      - 5,561
 
 So the router reads the stored routes back correctly, and routes again
-nets whose wires were destroyed on their own guides without harm. What the
-ECO stage adds to this is a guide stack on Metal1 to Metal5 at every pin of
-a changed net, L-shaped guides to pins outside the old guides, and the
-port and macro pin nets; one of those gives the explosion. The next
-diagnostic is the same run with the port nets, then with the pin stacks.
+nets whose wires were destroyed on their own guides with 573 more
+violations, not millions. What the ECO stage adds to this is a guide stack
+on Metal1 to Metal5 at every pin of a changed net, L-shaped guides to pins
+outside the old guides, and the port and macro pin nets, so the explosion
+should come from one of those. A third run, with the wires of the 741 port
+nets destroyed, was stopped during its pin access to leave memory to the
+sign-off; it and a run with the pin stacks are the next diagnostics.
 
