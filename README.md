@@ -173,7 +173,7 @@ Open:
   second pass does not bring them down. On R31's routed database the
   router's pass with nothing changed gives back the stored 4,988
   violations, and with the wires of 200 signal nets destroyed 5,561, so
-  the explosion comes from the stage's added pin guides or from the port
+  the explosion should come from the stage's added pin guides or from the port
   and macro pin nets; the stage has not finished on any database (R28,
   R31)
 - port budgets: on R19 the tx tready and ptp_time inputs failed at the slow
