@@ -240,7 +240,11 @@ with nothing else running. Because of the stop, the run wrote no
      - open, 13 of 16: 33 clock pins over 150 ps at the typical corner
        (worst 357.31 ps), port skew 0.627 ns against 0.5 ns (58 of 2,005
        port registers)
-   * - routing, ir, drc, lvs, levels, goals, faults
+   * - drc
+     - open, 3 of 12: 9 rules fail, M2.b 1,044, M4.b 104, M3.b 67, M5.b
+       23, M2.a 15, M5.e 8, V2.b 2, Metal2 off grid 2 and V2.a 1 (R19: 7
+       rules, M2.b 1,213); the kit's extra rules and density not run
+   * - routing, ir, lvs, levels, goals, faults
      - running when this record was written
 
 The project's own checks in the same make command: the floorplan and scan
