@@ -244,7 +244,15 @@ with nothing else running. Because of the stop, the run wrote no
      - open, 3 of 12: 9 rules fail, M2.b 1,044, M4.b 104, M3.b 67, M5.b
        23, M2.a 15, M5.e 8, V2.b 2, Metal2 off grid 2 and V2.a 1 (R19: 7
        rules, M2.b 1,213); the kit's extra rules and density not run
-   * - routing, ir, lvs, levels, goals, faults
+   * - lvs
+     - open, 13 of 14: 493 shorts, supply shorts among them (VDD and VSS
+       with signal nets), from the router's violations
+   * - ir
+     - pass: static drop 0.07% on VDD (0.883 mV) and 0.09% on VSS (1.12
+       mV), each rail fed over its 339 TopMetal1 pin shapes; the first run
+       since the grid kept one stripe in three of the stacks over the
+       turned banks
+   * - routing, levels, goals, faults
      - running when this record was written
 
 The project's own checks in the same make command: the floorplan and scan

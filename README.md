@@ -191,8 +191,6 @@ Open:
   detailed route (sign-off `antenna`, cumulative ratio up to 730.36 against 200)
 - electrical: 1,078 slew and 403 capacitance pins at the slow corner on
   R31 (worst the detoured nets, 17.38 ns and 1,174 fF)
-- static IR drop: not run again since the grid kept one stripe in three of
-  the supply stacks over the turned banks; it passed at 0.052% on R18
 - the queues run's head-load check depends on the time from a frame's end
   to its enqueue: an RTL change that moves it by more than about 10 cycles
   would let mutant 25 (26 in revision B) pass again without the run
@@ -282,7 +280,7 @@ the following table.
 | antenna | 0 nets | 188 nets (sign-off); 41 on the global routes after diodes | R31 |
 | clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 3.760 ns, 1.387 ns on extracted parasitics (`make clock-tree-report`); 3.156 ns, 0.389 ns on placement estimates after the tree's repair | R31 |
 | power on the workload | none set | 199.0 mW | R19 |
-| static IR drop | <= 2% per rail | passes the sign-off's ir check; 0.052% (0.618 mV) at 198.4 mW on the first routed database, fed over the block's TopMetal1 pins | R19, R18 |
+| static IR drop | <= 2% per rail | 0.07% on VDD (0.883 mV) and 0.09% on VSS (1.12 mV), sign-off `ir` on the routed database, each rail fed over its TopMetal1 pins | R31 |
 
 ## Using the repository
 
