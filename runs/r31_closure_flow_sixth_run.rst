@@ -252,8 +252,19 @@ with nothing else running. Because of the stop, the run wrote no
        mV), each rail fed over its 339 TopMetal1 pin shapes; the first run
        since the grid kept one stripe in three of the stacks over the
        turned banks
-   * - routing, levels, goals, faults
-     - running when this record was written
+   * - routing
+     - open, 4 of 18: Metal2 shorts 1,890 and spacing 1,706, Metal3
+       shorts 452, Metal4 shorts 285 and spacing 127, and a few cut, minimum
+       area and off-grid faults, many against VDD and VSS
+   * - goals
+     - error in the second run only: its goals read figures (frame
+       interval, gate latency, die area) that the checks left out of that
+       run measure, so they were not judged
+   * - levels, faults
+     - not applicable (no hardened block, no listed fault)
+
+The second run ends ``SIGNOFF FAIL tsn_bridge (not signed off)``, and
+reads 207.71 mW on the workload.
 
 The project's own checks in the same make command: the floorplan and scan
 check passes (51.5% at global placement), the scan shift passes through all
