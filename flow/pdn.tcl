@@ -139,6 +139,116 @@ close $report
 puts [exec cat $build_dir/reports/pdn_macro_tracks.rpt]
 
 # ============================================================================
+# Supply stacks over the cells
+# ============================================================================
+# Each stack from a Metal1 rail to a TopMetal1 strap closes the Metal2 to
+# Metal5 tracks under the strap for any other net, and pdngen puts one on
+# every crossing. R31's router left 381 of its 4,988 violations against
+# these stacks, all within 2 um of a strap, while the static drop was 0.07%
+# against 2%. Stacks are kept on one strap in $rail_stack_strap_step of each
+# net, and on the other straps on one of that net's rails in
+# $rail_stack_row_step. A rail segment left without a stack keeps the one
+# nearest its middle. A stack is its five cuts and its Metal5 fill pad,
+# which share the crossing's centre.
+proc rail_stacks {net} {
+  set stacks [dict create]
+  set shapes [dict create]
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      set centre "[expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]"
+      if {[$shape isVia]} {
+        set via [$shape getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "Metal1"} {
+          dict set stacks $centre 1
+        }
+        dict lappend shapes $centre $shape
+      } elseif {[$shape getWireShapeType] eq "DRCFILL"} {
+        dict lappend shapes $centre $shape
+      }
+    }
+  }
+  set result [dict create]
+  foreach centre [dict keys $stacks] {
+    dict set result $centre [dict get $shapes $centre]
+  }
+  return $result
+}
+
+proc rail_segments {net} {
+  set segments {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [$shape getWireShapeType] eq "FOLLOWPIN"} {
+        lappend segments [list [$shape xMin] [$shape xMax] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+      }
+    }
+  }
+  return $segments
+}
+
+set report [open $build_dir/reports/pdn_rail_stacks.rpt w]
+puts $report [format "%-4s %8s %8s %8s %10s" net straps rails stacks kept]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set stacks [rail_stacks $net]
+  set xs [lsort -integer -unique [lmap centre [dict keys $stacks] {lindex $centre 0}]]
+  set ys [lsort -integer -unique [lmap centre [dict keys $stacks] {lindex $centre 1}]]
+  set strap_rank [dict create]
+  set row_rank [dict create]
+  set index 0
+  foreach x $xs { dict set strap_rank $x $index; incr index }
+  set index 0
+  foreach y $ys { dict set row_rank $y $index; incr index }
+
+  set keep [dict create]
+  set by_rail [dict create]
+  foreach centre [dict keys $stacks] {
+    lassign $centre x y
+    dict lappend by_rail $y $centre
+    if {[dict get $strap_rank $x] % $rail_stack_strap_step == 0
+        || [dict get $row_rank $y] % $rail_stack_row_step == 0} {
+      dict set keep $centre 1
+    }
+  }
+  foreach segment [rail_segments $net] {
+    lassign $segment x0 x1 y
+    set nearest ""
+    set served 0
+    if {![dict exists $by_rail $y]} {
+      continue
+    }
+    foreach centre [dict get $by_rail $y] {
+      set x [lindex $centre 0]
+      if {$x < $x0 || $x > $x1} {
+        continue
+      }
+      if {[dict exists $keep $centre]} {
+        set served 1
+        break
+      }
+      set gap [expr {abs($x - ($x0 + $x1) / 2)}]
+      if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+        set nearest [list $gap $centre]
+      }
+    }
+    if {!$served && $nearest ne ""} {
+      dict set keep [lindex $nearest 1] 1
+    }
+  }
+
+  foreach centre [dict keys $stacks] {
+    if {![dict exists $keep $centre]} {
+      foreach shape [dict get $stacks $centre] {
+        odb::dbSBox_destroy $shape
+      }
+    }
+  }
+  puts $report [format "%-4s %8d %8d %8d %10d" $name [llength $xs] [llength $ys] [dict size $stacks] [dict size $keep]]
+}
+close $report
+puts [exec cat $build_dir/reports/pdn_rail_stacks.rpt]
+
+# ============================================================================
 # Checks and checkpoint
 # ============================================================================
 global_connect

@@ -118,6 +118,13 @@ set topmetal1_offset       13.60
 set macro_strap_width      1.60
 set macro_strap_pitch      20.00
 set macro_via_stripe_step  3
+# Stacks from the Metal1 rails to the TopMetal1 straps over the cells: on one
+# strap in four of each net, and on the other straps on one rail in eight of
+# that net (about 60 um apart), so that every strap and rail stays joined.
+# A rail then reaches a stack within 69 um (drop about 0.1 mV at the load
+# above, against 24 mV).
+set rail_stack_strap_step  4
+set rail_stack_row_step    8
 set row_min_width          40.0
 
 # ============================================================================
