@@ -450,7 +450,7 @@ dict for {region node} $tap_nets {
     set items [clock_level ${prefix}_3 $cts_region_inverter $items]
   }
   if {[dict exists $gate_regions $region]} {
-    lappend items {*}[clock_level ${prefix}_gates $cts_level_inverter [pin_items [dict get $gate_regions $region]]]
+    lappend items {*}[clock_level ${prefix}_gates $cts_region_inverter [pin_items [dict get $gate_regions $region]]]
   }
   foreach item [clock_level ${prefix}_tap $cts_region_inverter $items] {
     [lindex $item 0] connect $node

@@ -174,16 +174,21 @@ set cts_cluster_diameter   60
 set cts_buffer_distance    50
 
 # core_clk runs from the pin to the core centre and then through an H-tree
-# to regions of 484 x 242 um, with a repeater at least every 400 um. Shorter
-# runs keep the slews at the repeaters sharp, but below about 350 um the
-# extra stages cost more than they save. Each region has tap inverters and
-# three levels of inverters with a fanout of 8 below them. Clock gates are
-# cloned for every eight registers, and each drives one buffer beside it.
+# to regions of 484 x 242 um, with a repeater at least every 800 um. On
+# R31's extracted parasitics the pin reached the region taps through 19
+# inverters at 400 um (2.313 ns), 0.07 to 0.12 ns a stage at 0.07 to 0.15
+# pF, and 0.136 ns at 0.27 pF, so a stage of twice the length costs less
+# than two. Each region has tap inverters and three levels of inverters with
+# a fanout of 8 below them. Clock gates are cloned for every eight
+# registers, and each drives one buffer beside it. The level that drives
+# the gates uses the region inverter: with sg13g2_inv_8 it met 0.564 pF of
+# wire in R31, and the gate took 0.993 ns on its 0.291 ns input slew, the
+# latest sink of the tree (3.760 ns).
 set cts_region_columns     8
 set cts_region_rows        8
 set cts_trunk_buffer       sg13g2_inv_16
 set cts_trunk_first_buffer sg13g2_buf_16
-set cts_trunk_spacing      400
+set cts_trunk_spacing      800
 set cts_region_inverter    sg13g2_inv_16
 set cts_gate_buffer        sg13g2_buf_8
 set cts_leaf_inverter      sg13g2_inv_4
