@@ -237,9 +237,12 @@ set antenna_iterations     0
 # 79 minutes for its first iteration at eight threads (R15), and four
 # iterations of the route of R18 took 150 minutes at ten. The router gets
 # twelve threads, fixed so that a route repeats, and a bounded number of
-# iterations; a route left with violations is recorded as such.
+# iterations; a route left with violations is recorded as such. R31 stopped
+# after four iterations (157,483, 64,446, 59,793 and 4,988 violations, the
+# last in 9.6 minutes), where the router's later iterations work only on
+# the regions around the violations left, so the route is given twenty.
 set route_threads          12
-set droute_end_iteration   3
+set droute_end_iteration   20
 set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules              $platform_dir/rcx_patterns.rules
 
