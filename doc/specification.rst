@@ -695,7 +695,11 @@ the chip. The Metal4 supply pins of each macro (``VDD!``, ``VDDARRAY!``,
 ``VSS!``) are picked up by Metal5 straps where the macro is upright, and by
 TopMetal1 straps with stacked vias where a turned macro's pins run parallel to
 Metal5. The strap pitches are derived for the static IR drop limit of 2% per
-rail.
+rail. Over the cells, a rail reaches the straps through stacked vias on one
+strap in four of its net, and on the other straps on one of its net's rails
+in eight, so that the straps between leave the Metal2 to Metal5 tracks
+under them to the signal routes; every rail and strap stays joined, and a
+rail reaches a stack within about 69 um.
 
 
 7 Clocking and test
