@@ -168,12 +168,13 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # ============================================================================
 # Bank row keep-out
 # ============================================================================
-# The free pockets beside the bank row are kept empty at global placement
-# too. Left open, they drew the ingress and staging registers of every bank
-# to the west and the egress to the east, so that each bank's data crossed
-# the other banks on Metal5, where the banks' supply vias leave almost no
-# tracks. The port logic then sits north of the row and reaches each bank
-# only down its own channel.
+# The bank row is kept empty at global placement. With bank_row_keepout set
+# to core the keep-out covers the free pockets beside the row too. That was
+# made for the floorplan of R11, where the open pockets drew the ingress and
+# staging registers of every bank to the west and the egress to the east,
+# so that each bank's data crossed the other banks on Metal5; with the
+# capture registers held at the macro pins and the crossbar band, the
+# stations stayed north of the row with the pockets open (R26, R33).
 set row_top 0
 foreach role [dict keys $roles] {
   if {[string match BANK* $role]} {
@@ -185,7 +186,7 @@ set x1 [expr {[$core xMax] / $units}]
 set y0 [expr {[$core yMin] / $units}]
 set y1 [expr {$row_top / $units + $macro_halo}]
 
-# Revision B sets bank_row_keepout to banks, which ends the keep-out at the
+# With bank_row_keepout set to banks (settings.tcl) the keep-out ends at the
 # halos of the outer banks and opens the pockets beside the row.
 if {![info exists bank_row_keepout]} {
   set bank_row_keepout core

@@ -126,6 +126,14 @@ set macro_via_stripe_step  3
 set rail_stack_strap_step  4
 set rail_stack_row_step    8
 set row_min_width          40.0
+# The soft keep-out over the bank row stops at the outer banks' halos, so the
+# pockets beside the row (0.98 mm2 between the filter macros and between the
+# queue macros) take cells at global placement (macros.tcl). Over the whole
+# row the keep-out left them empty, the middle and the north band were
+# placed at 0.780 and 0.756 of their free area (R31), and the router left
+# 4,988 violations spread over the north half. Opened, the placement of R33
+# has 0.675 and 0.646 there and 0.457 and 0.532 in the pockets.
+set bank_row_keepout       banks
 
 # ============================================================================
 # 5 Placement
