@@ -193,13 +193,13 @@ if {$route_hold_margin_ns ne ""} {
 # ============================================================================
 # Timing is read ahead of the antenna repair, because the parasitics of the
 # global routes can no longer be estimated after it (EST-0005).
+# The timing of the routes so far; the stage's figures come at its end.
 estimate_parasitics -global_routing
-set file $build_dir/reports/global_route_timing.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $file
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $file
-report_tns -digits 3 >> $file
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-report_figures global_route
+set file $build_dir/reports/global_route_timing_before_antennas.rpt
+report_tns -digits 3 > $file
+report_worst_slack -max -digits 3 >> $file
+report_worst_slack -min -digits 3 >> $file
+puts "FLOW timing ahead of the antenna repair: [join [split [string trim [exec cat $file]] \n] {, }]"
 
 # ============================================================================
 # Antennas
@@ -242,6 +242,22 @@ if {$antenna_nets > 0 && $route_antenna_diodes} {
     $grt_diodes [expr {([clock seconds] - $start) / 60.0}]]
   puts "FLOW antenna nets after the diodes on the global routes $antenna_nets"
 }
+
+# ============================================================================
+# Timing of the routes written
+# ============================================================================
+# The jumpers and the diodes' incremental route move routes again. In R32
+# the timing ahead of them read -1.468 ns and the database written -6.215
+# ns, from a net of 300 um between its pins that the later windows left
+# with 4.7 mm of guides in the crowded north half, so the stage's figures
+# and report are taken from the routes that it writes.
+estimate_parasitics -global_routing
+set file $build_dir/reports/global_route_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $file
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $file
+report_tns -digits 3 >> $file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+report_figures global_route
 
 # The incremental route prints no usage table, so the overflow recorded is
 # that of the route ahead of the repair.
