@@ -21,6 +21,35 @@ foreach {layer adjustment} $layer_adjustment {
 repair_tie_fanout -separation 2 [get_lib_pins [lindex $tie_high 0]/[lindex $tie_high 1]]
 repair_tie_fanout -separation 2 [get_lib_pins [lindex $tie_low 0]/[lindex $tie_low 1]]
 
+# Every port gets a buffer of its own, as the sign-off's electrical check
+# asks: R32's routed database had 231 ports meeting logic directly. Inputs
+# under case analysis (scan_en, test_mode) are left out by buffer_ports and
+# get theirs from insert_buffer. The constant outputs' nets come from tie
+# cells, which insert_buffer leaves on the port, so each of those ports is
+# moved onto a buffer of its own by hand, placed at the pin.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set block [ord::get_db_block]
+foreach name [unbuffered_ports] {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer_$name
+    continue
+  }
+  set index [llength [$block getNets]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$index]
+  set output [odb::dbNet_create $block port_buffer_net_$index]
+  $bterm disconnect
+  $bterm connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+set unbuffered [unbuffered_ports]
+puts "FLOW ports without a buffer of their own: [llength $unbuffered] [lrange $unbuffered 0 9]"
+
 estimate_parasitics -placement
 repair_design -max_utilization [expr {100 * $max_utilization}]
 estimate_parasitics -placement
