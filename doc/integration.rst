@@ -426,7 +426,7 @@ The following items stand open for revision B.
   ``build/tsn_bridge_revb``.
 * It synthesizes to 174,673 cells, 5.9% over its planned 165,000 (R20), so
   its global placement reaches 58.2% utilization against the planned 55%.
-  With the bank row's keep-out opened beside the row for revision B alone,
+  With the bank row's keep-out opened beside the row for revision B (R26), as for revision A since R33,
   every port slice places under its density limit (R26).
 * Its bench check read 40.9 s against the 40 s aim on a loaded machine, and
   mutant 26 survives with neither a test nor a proof. The stored revision A

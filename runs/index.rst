@@ -297,3 +297,11 @@ tree. A dash marks a figure that the run did not reach.
      - 4 (trial); 27 (first route)
      - 4,988 (router)
      - 3,526,511 (final)
+   * - :doc:`r32_routed_to_zero_violations` (clean clone of ``bb10bd2``, R31's tree, global route of ``9788b23``'s stage, router run on to 0)
+     - sign-off
+     - -0.794 after the tree; -1.468 on the global routes as reported, -6.215 on the database written; -10.987 routed (sign-off)
+     - -39.0 after the tree; -269.2 on the global routes as reported; -2,135.7 routed
+     - +0.021 (global routes); -0.207, -0.314, -0.332 routed (slow, typical, fast)
+     - 27 (first route)
+     - 3,941 after four iterations, 0 after twelve more (router); drc and lvs pass
+     - 3,526,761 (final)

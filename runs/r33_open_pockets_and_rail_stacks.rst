@@ -1,0 +1,115 @@
+=====================================================
+R33 Open pockets, fewer rail stacks and a longer clock trunk step
+=====================================================
+
+1. Run
+======
+
+R33 judges three changes at placement, after the tree and at the global
+route, and carries them on through the detailed route:
+
+- the bank row's keep-out opened beside the row for revision A too
+  (``f96d02f``), as revision B has had it since R26;
+- rail stacks kept on one TopMetal1 strap in four of each net, and on the
+  others on one rail in eight of that net (``10fdbb3``);
+- clock trunk and H-tree repeaters every 800 um in place of 400 um, and
+  the region inverter on the level that drives the clock gates
+  (``5826c89``);
+
+and the detailed route stage's twenty iterations (``df8e8c0``). The run
+is a clean clone of ``bb10bd2`` with these scripts copied in as they were
+written (the same files as on ``f96d02f`` but for comments), driven by
+make in steps: ``FLOW_THREADS=3 make place``, then ``make cts_repair`` at
+three threads and ``make global_route`` at six. The clock and route
+settings were copied in while the global placement ran, so the stamps of
+the finished stages were made again by make before the tree, which then
+ran without rebuilding them. Figures are from the stage reports; R31 is
+the reference, with the same RTL and synthesis.
+
+2. Power grid
+=============
+
+``reports/pdn_rail_stacks.rpt`` of the stage:
+
+.. code-block:: text
+
+   net    straps    rails   stacks       kept
+   VDD       113      256    21493       7537
+   VSS       113      257    21369       7521
+
+Both supply nets stay in one piece (``check_power_grid``, PSM-0040). The
+routing resources that the global router counts after the tree rose on
+Metal2 from 701,447 (R31) to 757,055 and on Metal4 from 1,276,768 to
+1,397,322.
+
+3. Placement
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R31
+     - R33
+   * - utilization, instances
+     - 58.61%, 196,840
+     - 58.82%, 197,260
+   * - WNS / TNS (ns)
+     - -0.275 / -12.405
+     - -0.291 / -6.451
+   * - trial route overflow, wire length
+     - 4, 19.57 m
+     - 31, 20.32 m
+   * - slice densities (limit 0.85)
+     - 0.742 to 0.793
+     - 0.571 to 0.708
+   * - west and east pockets
+     - 0.032, 0.016
+     - 0.457, 0.532
+   * - middle (y 805.8 to 1,496.9 um), north band
+     - 0.780, 0.756
+     - 0.675, 0.646
+
+Region densities are cell area over the region's area less its macros,
+counted on ``place.odb`` with a one-off OpenROAD script that is not kept.
+The pockets hold the filter, the register file, the queue manager, the
+release and link logic and part of the port logic (1,523 named cells of
+the ports in the west pocket, 3,866 in the east). Of the bank stations'
+named cells 10 lie in the west pocket and 78 in the east, so the pull to
+the pockets that R11 met did not come back. All 31 overflowing gcells of
+the trial route lie over the bank row (x 1,000 to 3,000 um) on Metal5.
+
+4. Clock tree
+=============
+
+Twelve inverters run from the pin to the last H-tree nodes, against 18.
+On the placement estimates the project's script reads an insertion delay
+of 3.301 ns (R31: 3.156 ns) and a skew of 0.416 ns (0.389 ns)
+(``make clock-tree-report CLOCK_STAGE=cts_repair``). The estimates give a
+clock wire 2.49 ohm and 0.145 fF a micrometre (the platform's
+``set_wire_rc -clock``), where Metal4 and Metal5 have 0.63 and 0.68 ohm,
+so a stage of 800 um reads 0.165 to 0.223 ns there; on R31's extracted
+parasitics a 400 um stage took 0.07 to 0.12 ns and a stage at 0.27 pF
+0.136 ns. The latest sink is again a staging register behind a clock
+gate, whose gate level now reads 0.066 pF and the gate 0.202 ns.
+
+After the tree's repair: utilization 61.13%, WNS -0.944 ns, TNS -16.593
+ns, hold +0.034 ns (R31: 60.54%, -0.794, -39.043, +0.044).
+
+5. Global route
+===============
+
+The first route overflows by 38 (R31: 27), 37 of it on Metal5, and every
+overflowing gcell lies over the bank row (x 1,000 to 2,500 um); none lies
+in the north half, where R31's router left its 4,988 violations. Usage:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          757055        490798           64.83%             0 /  0 /  0
+   Metal3         1371762        790121           57.60%             0 /  0 /  0
+   Metal4         1397322        557981           39.93%             0 /  1 /  1
+   Metal5         1867644        549812           29.44%             1 /  0 / 37
+   Total          5393783       2388712           44.29%             1 /  1 / 38
+
+GR_PLACEHOLDER

@@ -13,19 +13,23 @@ express queues in the same outline and pins.
 
 ## Status
 
-Nothing is signed off. The last routed database of revision A is R31's
-(`make signoff DESIGN=tsn_bridge ECO=0 SIGNOFF_ARGS=--record` in a clean
-clone of `32efec5`, with the global route database of `77c1192`'s stage;
-`runs/r31_closure_flow_sixth_run.rst`), the first routed database of the
-current RTL: the router left 4,988 violations, 188 nets break the antenna
-rule, and setup misses by 16.808 ns at the slow corner on nets that a
-legalisation trial of that run detoured, with hold at -0.071, -0.205 and
--0.240 ns. The sign-off's own slack equals the flow's in every mode and
-corner. The whole sign-off before it is R19 (`make signoff` from a clean
-checkout at commit `4ac4420`, RTL of `0d4dab7`). Since R19 the RTL has
-gained four changes after the freeze (table below), the flow has been
-reworked class by class for closure, and revision B has been written as a
-patch with its own testbench, equivalence runs, flow and hand-off views.
+Nothing is signed off. The last routed database of revision A is R32's
+(`runs/r32_routed_to_zero_violations.rst`): R31's tree and the global
+route stage of `9788b23`, routed by the detailed route stage of
+`bb10bd2` and then by the router for twelve more iterations on the stored
+route, to no violation left. Its sign-off (SIGNOFF FAIL, 22 checks
+passed) passes routing, DRC and LVS for the first time since R19, and the
+static drop (0.07%); antenna (359 nets), slack (setup -10.987 ns at the
+slow corner, hold -0.332 ns at the fast), electrical and clocks are
+open. The sign-off's own slack equals the flow's in every mode and
+corner. The whole sign-off before it that passed routing is R19 (`make
+signoff` from a clean checkout at commit `4ac4420`, RTL of `0d4dab7`).
+Since R19 the RTL has gained four changes after the freeze (table below),
+the flow has been reworked class by class for closure, and revision B has
+been written as a patch with its own testbench, equivalence runs, flow and
+hand-off views. The figures of this status come from R32 (checkout
+`bb10bd2`, scripts as on `9788b23`) and R33 (scripts of `f96d02f`) unless
+named; the README's commit is the one that lands them.
 
 The closure runs since then (R22 to R29) have worked through the classes
 of R19's violations. R23 and R27 were stopped at the global route: R23 on
@@ -61,6 +65,22 @@ routed and keeps the diodes: on R31's tree it gives WNS -1.468 ns, TNS
 R31); no detailed route has been run from it yet. The ECO stage does not
 yet finish on any database (open items below), so `make signoff ECO=0`
 takes the finish stage from the detailed route.
+
+R32 routed that global route. The stage's four router iterations left
+3,941 violations (R31: 4,988), and twelve more on the stored route left
+none, in 18.4 minutes: R31's violations were the stage's iteration limit,
+and the stage now runs twenty (`df8e8c0`). Timed on the database that it
+wrote, the global route stage's own result was -6.215 ns, not the -1.468
+ns of its report, which it took before its jumper and diode windows; those
+windows routed nets again with detours of millimetres in the crowded north
+half, and the routed design misses setup by 10.987 ns on them. The stage
+now reports the routes that it writes (`0a0ac7d`). R33 then opens the
+bank row's keep-out beside the row for revision A as for revision B,
+keeps the rail stacks over the cells on one strap in four (freeing 8% more
+Metal2 and 9% more Metal4 tracks), and steps the clock trunk every 800 um:
+the middle and north band place at 0.675 and 0.646 density against 0.780
+and 0.756, and the first global route's 38 overflows all lie over the bank
+row, none in the north half (runs/r33_open_pockets_and_rail_stacks.rst).
 Figures below name their run record in `runs/` and the commit that they
 come from; the open items stand in `signoff/pending` with their figures.
 The layout picture is R27's placement (RTL of `a0c74c6`), drawn by the placement stage (`flow/place.tcl`).
@@ -133,33 +153,23 @@ Closed:
   and in every blockage but the bank row's keep-out, which revision B opens
   beside the row (`scripts/compare_floorplans.tcl`, R25, R26)
 
+- routing, DRC and LVS of revision A: on R32's routed database the
+  router ends at 0 violations, and the sign-off's routing (0 shorts, 0
+  opens), drc (590 KLayout rules) and lvs (405,083 instances, 197,042 nets
+  and 751 ports) items all pass; R19's 5,819 and R31's 4,988 router
+  violations were left by the stage's limit of four iterations (R32)
+
 Open:
-- routing, drc and lvs: R19's global route overflowed by 922 and the
-  router left 5,819 violations. The grid now keeps supply stacks on one
-  stripe in three over a turned bank, the scan chains keep to the bank
-  channels, and the crossbar band is held to 45% density during global
-  placement. On R23's tree the global route overflowed by 469 with 10
-  congestion iterations and by 139 with 60 (55 minutes); R27's final
-  route, with 60, overflowed by 107, 49 of it on the gcells of the banks'
-  pin columns, and R28's, R29's and R31's first routes by 27. R29's
-  detailed route was lost with its machine. R31's detailed route left
-  4,988 violations (2,988 shorts, 1,989 spacing, 3,797 of them on
-  Metal2, 381 with a supply net) all over the north half, which the
-  global route's congestion map shows evenly near capacity
-- timing: R31's sign-off setup -16.808, -6.101 and -0.234 ns at the
-  slow, typical and fast corners (3,812 of 61,878 endpoints at the slow
-  one), recovery -1.025 ns at the slow corner, hold -0.071, -0.205 and
-  -0.240 ns, and an output hold miss of 8 ps at `tx5_tkeep[0]`. The setup
-  misses come from nets that the unheld legalisation trial of that run
-  detoured (a 363 um net over 5.9 mm of guides). With the unchanged cells
-  held, setup is -1.468 ns (TNS -269.2 ns) on the global routes (R29, and
-  R31's trial of `9788b23`): the legalisation after the repair moves the
-  resized cells by up to 399.5 um, which took the TNS from -17.2 to
-  -266.7 ns in R28's trial and to -269.2 ns in R31's
-- hold on the global routes: -0.393 ns at the fast corner on R29, on scan
-  data inputs whose capture clock arrives up to 0.67 ns after the launch
-  clock; `9788b23` repairs it in a window of its own to +0.021 ns (R31's
-  trial), not yet routed
+- timing: R32's sign-off setup -10.987, -3.488 and +0.602 ns at the
+  slow, typical and fast corners (3,183 of 61,878 endpoints at the slow
+  one), hold -0.207, -0.314 and -0.332 ns into a staging register of bank
+  7's station, and an output hold miss of 11 ps at `tx5_tkeep[0]`;
+  recovery passes. The setup misses are nets that the global route
+  stage's jumper and diode windows routed again with detours in the
+  crowded north half (a net of about 300 um between its pins over 4.7 mm
+  of guides). R33's placement takes the north half from 0.756 to 0.78 of
+  density down to about 0.65 to 0.68, and its global route has no
+  overflow there; its detailed route is not yet measured
 - ECO stage (`flow/eco.tcl`): repair on extracted parasitics, diodes from
   the routed antenna report and an incremental detailed route of the
   changed nets. On R19's route the router first refused wires of changed
@@ -175,7 +185,9 @@ Open:
   violations, and with the wires of 200 signal nets destroyed 5,561, so
   the explosion should come from the stage's added pin guides or from the port
   and macro pin nets; the stage has not finished on any database (R28,
-  R31)
+  R31). On R32's clean route a copy without the port and macro nets put
+  387 diodes at 358 nets' gates and then stopped in the legalisation of a
+  resized cell with the unchanged cells held (DPL-0036), before routing
 - port budgets: on R19 the tx tready and ptp_time inputs failed at the slow
   corner in func; global placement now counts the port nets, not yet
   routed
@@ -185,12 +197,21 @@ Open:
   reads 3.156 ns of insertion delay (over the 3.0 ns limit) and 0.389 ns of
   skew on placement estimates, with 2.27 ns in the 21 trunk and H-tree
   inverters, and on R31's extracted parasitics 3.760 ns and 1.387 ns (the
-  latest sink behind a clock gate of bank 7's station)
+  latest sink behind a clock gate of bank 7's station); R32's routes of
+  the same tree read 3.984 ns and 1.652 ns. R33's trunk and H-tree step
+  every 800 um (12 inverters to the last nodes against 18) reads 3.301 ns
+  and 0.416 ns on placement estimates, whose clock wire has 2.49 ohm a
+  micrometre against 0.63 to 0.68 on Metal4 and Metal5; its extracted
+  figures are not yet measured
 - antennas: 853 nets on R19; on R31's global routes 41 nets after jumpers
   and 650 diodes inside the incremental route, but 188 nets after its
-  detailed route (sign-off `antenna`, cumulative ratio up to 730.36 against 200)
-- electrical: 1,078 slew and 403 capacitance pins at the slow corner on
-  R31 (worst the detoured nets, 17.38 ns and 1,174 fF)
+  detailed route; 359 on R32 (sign-off `antenna`, cumulative ratio up to
+  1,030.85 against 200)
+- electrical: 839 slew and 337 capacitance pins at the slow corner on
+  R32 (worst the detoured nets, 10.17 ns and 998.2 fF), and 231 ports
+  that meet logic with no buffer between; the placement stage buffers
+  every port since `01d73bd` (none left on R33's global placement in a
+  trial of the step), not yet run through a route
 - the queues run's head-load check depends on the time from a frame's end
   to its enqueue: an RTL change that moves it by more than about 10 cycles
   would let mutant 25 (26 in revision B) pass again without the run
@@ -219,8 +240,8 @@ Open:
   changes (done for `a0c74c6`)
 - revision B layout: its global placement reaches 58.2% utilization,
   which fails the floorplan and scan check (55% planned, 174,673 cells
-  against 165,000). With the bank row's keep-out opened beside the row for
-  revision B alone, every port slice places at 0.673 to 0.739 density
+  against 165,000). With the bank row's keep-out opened beside the row
+  (revision B since R26, revision A since `f96d02f`), every port slice places at 0.673 to 0.739 density
   against 0.85, the trial route overflows by 263 and placed WNS is
   -0.975 ns (R26, on the RTL of `1fe0a0c`; B5 closed, where R25 at
   revision A's keep-out gave 0.94, 229,244 and -9.379 ns). In R30 (a clean
@@ -266,21 +287,21 @@ the following table.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -16.808 ns on the routed database (sign-off, equal to the flow's extracted timing), from nets detoured by a legalisation trial; -1.468 ns on the global routes with the unchanged cells held | R31, commit `32efec5` (global route `77c1192`); trial of `9788b23` |
-| core clock, typical and fast corners | WNS >= 0 | -6.101 and -0.234 ns (sign-off) | R31 |
-| hold, every corner | >= 0 | -0.071, -0.205 and -0.240 ns at the slow, typical and fast corners (sign-off); +0.021 ns on the global routes of `9788b23` | R31 |
+| core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -10.987 ns on the routed database (sign-off, equal to the flow's extracted timing), on nets that the global route's antenna windows detoured; -6.215 ns on the global route database written (-1.468 ns as the stage reported it, before those windows) | R32 (checkout `bb10bd2`, global route of `9788b23`'s stage) |
+| core clock, typical and fast corners | WNS >= 0 | -3.488 and +0.602 ns (sign-off) | R32 |
+| hold, every corner | >= 0 | -0.207, -0.314 and -0.332 ns at the slow, typical and fast corners (sign-off); +0.021 ns on the global routes ahead of the antenna windows | R32 |
 | size | 153,000 cells planned, 306,000 ceiling | 150,192 cells (sign-off `size`, R19); 153,147 on the RTL of `a0c74c6` (sign-off `size`) | R19, R24 |
 | starting utilization | 51% | 51.0% at global placement | R19 |
 | outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.497 mm2), frozen | R19 |
 | frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.49 cycles | test=workload, `903877d` |
 | gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `903877d` |
 | die area | <= 7,624,200 um2 | 7,624,138 um2 | R19 |
-| global route overflow | 0 | 27 on the first route | R31 (R28, R29 the same) |
-| detailed route violations | 0 | 4,988 | R31 |
-| antenna | 0 nets | 188 nets (sign-off); 41 on the global routes after diodes | R31 |
-| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 3.760 ns, 1.387 ns on extracted parasitics (`make clock-tree-report`); 3.156 ns, 0.389 ns on placement estimates after the tree's repair | R31 |
-| power on the workload | none set | 199.0 mW | R19 |
-| static IR drop | <= 2% per rail | 0.07% on VDD (0.883 mV) and 0.09% on VSS (1.12 mV), sign-off `ir` on the routed database, each rail fed over its TopMetal1 pins | R31 |
+| global route overflow | 0 | 27 on the first route (R28 to R32); 38 with the pockets open, all over the bank row | R32, R33 |
+| detailed route violations | 0 | 0 (3,941 after the stage's four iterations, 0 after twelve more); sign-off routing, drc and lvs pass | R32 |
+| antenna | 0 nets | 359 nets (sign-off); 325 on the global routes after jumpers and diodes | R32 |
+| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 3.984 ns, 1.652 ns on extracted parasitics (`make clock-tree-report`); R33's tree 3.301 ns, 0.416 ns on placement estimates after the tree's repair | R32, R33 |
+| power on the workload | none set | 207.2 mW (typical corner, sign-off `power`) | R32 |
+| static IR drop | <= 2% per rail | 0.066% and 0.074% (0.884 mV) on the two rails, sign-off `ir` on the routed database, each rail fed over its TopMetal1 pins | R32 |
 
 ## Using the repository
 
