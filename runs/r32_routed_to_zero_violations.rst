@@ -151,7 +151,11 @@ The worst setup and hold path of each mode and corner are in
 On the extracted parasitics the project's clock tree script reads an
 insertion delay of 3.984 ns at ``u_registers.gen_port[2].read_word[24]``
 and a skew of 1.652 ns from 2.332 ns at bank 4's macro clock pin (R31's
-tree and the same script: 3.760 and 1.387 ns). PROJECT_PLACEHOLDER
+tree and the same script: 3.760 and 1.387 ns). The
+other project checks of the run pass and reject their bad cases: the
+floorplan and scan check (9 of 9 at global placement), scan shift of the
+final netlist on all eight chains, and the four-state reset check (0
+unknown of 41 control outputs over 1,000 cycles).
 
 .. image:: r32_routed.png
 

@@ -112,4 +112,25 @@ in the north half, where R31's router left its 4,988 violations. Usage:
    Metal5         1867644        549812           29.44%             1 /  0 / 37
    Total          5393783       2388712           44.29%             1 /  1 / 38
 
-GR_PLACEHOLDER
+The repair on the global routes took 35.0 minutes and added 353 cells
+(R32's trial on R31's tree: 60.8 minutes, 738 cells), and the held
+legalisation moved 307 cells, the farthest 68.9 um (399.5 um). The hold
+window took 9.8 minutes and 108 cells. The stage reported WNS -0.469 ns,
+TNS -4.507 ns and hold +0.030 ns ahead of its antenna windows (R32: -1.468,
+-269.2 and +0.021). 1,175 nets broke the antenna rule on the first
+routes, 776 after the jumpers and 388 after 896 diodes, whose
+legalisation moved 84 cells up to 40.7 um.
+
+Timed again on the database that the stage wrote, in a session of its
+own with the stage's parasitics (the stage of this run reports ahead of
+the antenna windows, as R32's did): WNS -0.516 ns, TNS -11.016 ns, hold
+-0.032 ns, against -6.215 ns on R32's. The antenna windows no longer
+detour nets by millimetres. The worst path runs from the filter's
+``filter_release_count[0]`` to the queue manager's
+``free_descriptors[9]``, now on opposite sides of the core (filter in the
+west pocket, queue manager in the east), through an ``sg13g2_a221oi_1``
+and an ``sg13g2_nand4_1`` at 72 and 98 fF (1.241 and 2.094 ns). Twenty
+pins are over the slew or capacitance limit, most of them bank 7's and
+the link memory's data and address inputs (1.72 ns against 0.60 ns).
+
+DRT_PLACEHOLDER
