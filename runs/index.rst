@@ -305,3 +305,11 @@ tree. A dash marks a figure that the run did not reach.
      - 27 (first route)
      - 3,941 after four iterations, 0 after twelve more (router); drc and lvs pass
      - 3,526,761 (final)
+   * - :doc:`r33_open_pockets_and_rail_stacks` (clean clone of ``bb10bd2`` with the scripts of ``f96d02f``; pockets open, fewer rail stacks, 800 um clock step)
+     - global route
+     - -0.291 (placed); -0.944 after the tree; -0.469 on the global routes as reported, -0.516 on the database written
+     - -6.5 (placed); -16.6 after the tree; -11.0 on the global routes written
+     - +0.034 (after the tree); -0.032 (global routes written, fast corner)
+     - 31 (trial); 38 (first route), all over the bank row
+     - \-
+     - 3,539,227 (global route)

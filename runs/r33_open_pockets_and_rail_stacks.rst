@@ -133,4 +133,10 @@ and an ``sg13g2_nand4_1`` at 72 and 98 fF (1.241 and 2.094 ns). Twenty
 pins are over the slew or capacitance limit, most of them bank 7's and
 the link memory's data and address inputs (1.72 ns against 0.60 ns).
 
-DRT_PLACEHOLDER
+6. Not yet reached
+==================
+
+The detailed route (twenty iterations), the finish stage and the sign-off
+were started from this global route in the same clone (``make signoff
+DESIGN=tsn_bridge ECO=0 SIGNOFF_ARGS=--record``); they had not ended when
+this record was written, so R33 has no routed figures yet.
