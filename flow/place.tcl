@@ -27,17 +27,17 @@ repair_tie_fanout -separation 2 [get_lib_pins [lindex $tie_low 0]/[lindex $tie_l
 # get theirs from insert_buffer. The constant outputs' nets come from tie
 # cells, which insert_buffer leaves on the port, so each of those ports is
 # moved onto a buffer of its own by hand, placed at the pin.
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 set block [ord::get_db_block]
 foreach name [unbuffered_ports] {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
   if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer_$name
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer_$name
     continue
   }
   set index [llength [$block getNets]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] port_buffer_$index]
   set output [odb::dbNet_create $block port_buffer_net_$index]
   $bterm disconnect
   $bterm connect $output

@@ -152,7 +152,9 @@ set rebuffer_chain_length  4
 # of nets, and with sg13g2_buf_1 a tree of four levels cost 1.6 ns on the
 # worst paths of the placed design, so repairs use stronger buffers.
 set repair_dont_use        {sg13g2_buf_1}
-set port_buffer            sg13g2_buf_4
+# The placement stage's buffer on every port (synthesis puts port_buffer on
+# the outputs, but the floorplan stage takes every buffer out again).
+set port_buffer_cell       sg13g2_buf_4
 set slice_density_limit    0.85
 
 # Trial global route
