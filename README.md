@@ -140,7 +140,12 @@ Closed:
 - CI: `.ci/run` with an empty HOME in a clean clone of `d31a30c` passed
   its five steps in 841 s (14.0 minutes) beside the layout runs, and in a
   clean clone of `8fd0f5f` on a new machine in 1,228 s (20.5 minutes)
-  with `CI_CORES=5`, beside two layout runs
+  with `CI_CORES=5`, beside two layout runs, and in a clean clone of
+  `95ef17b` in 2,485 s (41.4 minutes) with `CI_CORES=3`, beside a
+  detailed route at twelve threads and an ECO trial at three, which is
+  over the 20-minute aim (a first run on `d0ac5a8` failed in synthesis,
+  because the placement's new port buffer setting had taken the name of
+  the synthesis output buffer; fixed in `95ef17b`)
 - revision B: one patch against revision A's RTL (`eco/revb.patch`,
   applied with no fuzz), with make targets that build it (`make revb-rtl`,
   `revb-lint`, `revb-synth`), its testbench (all twelve runs and the
@@ -187,7 +192,12 @@ Open:
   and macro pin nets; the stage has not finished on any database (R28,
   R31). On R32's clean route a copy without the port and macro nets put
   387 diodes at 358 nets' gates and then stopped in the legalisation of a
-  resized cell with the unchanged cells held (DPL-0036), before routing
+  resized cell with the unchanged cells held (DPL-0036), before routing.
+  With the held cells within 6 um of a changed cell freed (22,959 cells
+  around 1,801 changed ones, 13,269 nets to route again) the legalisation
+  passes, and the router then reports DRT-1010 on port nets (`hrdata`,
+  `irq`, `tx1_tdata`) and on nets at macro pins: the reason why the stage
+  routes those nets again, which R28 showed to explode
 - port budgets: on R19 the tx tready and ptp_time inputs failed at the slow
   corner in func; global placement now counts the port nets, not yet
   routed
