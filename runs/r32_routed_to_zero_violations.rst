@@ -171,8 +171,16 @@ make. Its repair on extracted parasitics took 3.6 minutes, and it put 387
 diodes at the gates of 358 nets, but the legalisation with the unchanged
 cells held then failed (DPL-0036) on one cell, the resized
 ``gen_port[2].u_ingress.word_data[2]``, before any routing. The stage's
-own script legalises the same way, so it would stop there too; the router
-part of the question stays open.
+own script legalises the same way, so it would stop there too.
+
+A second copy freed the held cells within 6 um of every changed cell
+(22,959 cells around 1,801 changed ones). Its legalisation passed, 5,634
+cells were resized or moved, 841 added and 13,269 nets were to be routed
+again. The router then reported DRT-1010 (a wire step that is not
+orthogonal) on port nets (``hrdata[25]``, ``irq``, ``tx1_tdata[19]``)
+and on nets at macro pins, which is why the stage routes every port and
+macro pin net again; R28 showed that to explode. The router part of the
+question stays open.
 
 7. Findings
 ===========
