@@ -133,10 +133,62 @@ and an ``sg13g2_nand4_1`` at 72 and 98 fF (1.241 and 2.094 ns). Twenty
 pins are over the slew or capacitance limit, most of them bank 7's and
 the link memory's data and address inputs (1.72 ns against 0.60 ns).
 
-6. Not yet reached
-==================
+6. Detailed route
+=================
 
-The detailed route (twenty iterations), the finish stage and the sign-off
-were started from this global route in the same clone (``make signoff
-DESIGN=tsn_bridge ECO=0 SIGNOFF_ARGS=--record``); they had not ended when
-this record was written, so R33 has no routed figures yet.
+``make signoff DESIGN=tsn_bridge ECO=0 SIGNOFF_ARGS=--record`` went on
+from the global route in the same clone. The detailed route stage, with
+its twenty iterations, ended with no violation in 85.1 minutes at twelve
+threads, inside make. Its iterations ended with 99,206, 34,927, 33,064,
+968, 21, 2 and 0 violations (R32's stage: 152,112, 60,094, 56,646 and
+3,941 after its four). 493 nets break the antenna rule after it (R32:
+358); the global routes had 388 after the diodes.
+
+7. Final timing
+===============
+
+The finish stage's timing, each mode and corner in a session of its own
+on that corner's parasitics (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - WNS
+     - TNS
+     - hold WNS
+     - hold TNS
+   * - func, slow
+     - -1.753
+     - -297.9
+     - met (+0.038)
+     - 0
+   * - func, typical
+     - met (+1.815)
+     - 0
+     - met (+0.003)
+     - 0
+   * - func, fast
+     - met (+2.436)
+     - 0
+     - -0.025
+     - -0.073
+   * - shift, slow / typical / fast
+     - met
+     - 0
+     - +0.038 / +0.003 / -0.025
+     - as func
+
+Against R32 (-10.987 ns and hold -0.332 ns) setup misses by 1.753 ns and
+only at the slow corner, and hold by 25 ps at the fast corner. The worst
+path is the crossbar's read data: from ``u_buffer.bank_port[24]`` to
+port 0's egress ``data[23]``, where an ``sg13g2_a221oi_1`` and an
+``sg13g2_nand2_1`` drive 0.163 and 0.202 pF of routed wire (2.067 and
+3.175 ns). Port 0's egress now sits partly in the west pocket, so the
+read data travel farther, and those two cells were not sized for it.
+
+8. Sign-off
+===========
+
+The sign-off of R33 was running inside the same make command when this
+record was written; its figures are not in it yet.

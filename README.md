@@ -81,6 +81,11 @@ Metal2 and 9% more Metal4 tracks), and steps the clock trunk every 800 um:
 the middle and north band place at 0.675 and 0.646 density against 0.780
 and 0.756, and the first global route's 38 overflows all lie over the bank
 row, none in the north half (runs/r33_open_pockets_and_rail_stacks.rst).
+Its global route database reads -0.516 ns (R32's: -6.215 ns), its
+detailed route stage ends at 0 violations inside make (85.1 minutes), and
+the routed design misses setup by 1.753 ns at the slow corner only (TNS
+-297.9 ns) and hold by 25 ps at the fast corner only, with 493 antenna
+nets; its sign-off had not ended when this was written.
 Figures below name their run record in `runs/` and the commit that they
 come from; the open items stand in `signoff/pending` with their figures.
 The layout picture is R27's placement (RTL of `a0c74c6`), drawn by the placement stage (`flow/place.tcl`).
