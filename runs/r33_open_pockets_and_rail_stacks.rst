@@ -187,6 +187,19 @@ port 0's egress ``data[23]``, where an ``sg13g2_a221oi_1`` and an
 3.175 ns). Port 0's egress now sits partly in the west pocket, so the
 read data travel farther, and those two cells were not sized for it.
 
+.. image:: r33_routed.png
+
+The routed layout, drawn from the final DEF by ``make picture``: the
+pockets beside the bank row now hold cells (west of ``BANK0`` and between
+``LINK`` and ``DESC``).
+
+.. image:: r33_global_route_congestion.png
+
+The congestion map of the global route, drawn by the global route stage
+and scaled to 700 pixels with ImageMagick (``convert -resize 700x -colors
+64``): against R31's (``r31_global_route_congestion.png``) the north half
+is no longer evenly near capacity.
+
 8. Sign-off
 ===========
 

@@ -9,7 +9,7 @@ preemptable marking. Configuration is over AHB-Lite on a 60 MHz fabric clock.
 Revision A (`tsn_bridge`) stores and forwards; revision B adds cut-through on
 express queues in the same outline and pins.
 
-![Placed layout of revision A: eight banks turned in pairs along the south edge, list memories in the north band](runs/placement.png)
+![Routed layout of revision A (R33): eight banks turned in pairs along the south edge, list memories in the north band, logic in the pockets beside the bank row](runs/r33_routed.png)
 
 ## Status
 
@@ -88,7 +88,7 @@ the routed design misses setup by 1.753 ns at the slow corner only (TNS
 nets; its sign-off had not ended when this was written.
 Figures below name their run record in `runs/` and the commit that they
 come from; the open items stand in `signoff/pending` with their figures.
-The layout picture is R27's placement (RTL of `a0c74c6`), drawn by the placement stage (`flow/place.tcl`).
+The layout picture is R33's routed layout (scripts of `f96d02f`), drawn from its final DEF by `make picture`.
 
 Closed:
 - specification, interface, design review and integration documents
