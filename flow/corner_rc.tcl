@@ -9,6 +9,15 @@
 # over 1 ns better than the sign-off's on one database (R19).
 set wire_cap_scale {slow 1.12 fast 0.88}
 
+# Layer capacitances (pF a micrometre, nominal) that replace the platform's,
+# fitted by least squares to the extracted SPEF of R33's routed database
+# over 196 sampled nets longer than 100 um. The platform gives Metal5
+# 0.857e-4, and the extraction 2.08e-4: a 671 um net on Metal5 read 0.073
+# pF on the global routes and 0.163 pF routed, so the repair left weak
+# cells on the long Metal5 nets of the crossbar. Metal2 to Metal4 fitted
+# within 22% of the platform's values and keep them.
+set layer_cap_calibrated {Metal5 2.08e-4}
+
 # ============================================================================
 # Via resistance from the technology LEF
 # ============================================================================
@@ -37,6 +46,9 @@ foreach {corner scale} $wire_cap_scale {
   foreach line [split $platform_rc "\n"] {
     if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} \
            $line -> layer resistance capacitance]} {
+      if {[dict exists $layer_cap_calibrated $layer]} {
+        set capacitance [dict get $layer_cap_calibrated $layer]
+      }
       set_layer_rc -corner $corner -layer $layer -resistance $resistance \
         -capacitance [expr {$capacitance * $scale}]
     } elseif {[regexp {^\s*set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} \
