@@ -187,6 +187,17 @@ port 0's egress ``data[23]``, where an ``sg13g2_a221oi_1`` and an
 3.175 ns). Port 0's egress now sits partly in the west pocket, so the
 read data travel farther, and those two cells were not sized for it.
 
+The two cells' nets are not detours: 671 and 850 um of wire for pins 596
+and 829 um apart, 588 and 780 um of it on Metal5. On the global routes
+they read 0.073 and 0.091 pF, routed 0.163 and 0.202 pF. A least-squares
+fit of the extracted SPEF over 196 sampled nets longer than 100 um (one
+net in 150, one-off script) gives, in pF a micrometre, Metal2 1.32e-4,
+Metal3 2.07e-4, Metal4 1.75e-4 and Metal5 2.08e-4, where the platform's
+estimates give 1.69e-4, 1.83e-4, 1.66e-4 and 0.857e-4. From ``73bb290``
+the flow's estimates take 2.08e-4 for Metal5; with it the global route
+database of this run reads those nets at 0.154 and 0.198 pF and WNS at
+-1.393 ns.
+
 .. image:: r33_routed.png
 
 The routed layout, drawn from the final DEF by ``make picture``: the
