@@ -179,7 +179,11 @@ Open:
   crowded north half (a net of about 300 um between its pins over 4.7 mm
   of guides). R33's placement takes the north half from 0.756 to 0.78 of
   density down to about 0.65 to 0.68, and its global route has no
-  overflow there; its detailed route is not yet measured
+  overflow there. R33's routed design misses setup by 1.753 ns at the
+  slow corner only, on the crossbar's long Metal5 nets, which the
+  platform's estimates read at 0.41 of their extracted capacitance; from
+  `73bb290` the estimates take the extracted Metal5 value (on R33's global
+  routes WNS then reads -1.393 ns), so the next run's repair sees them
 - ECO stage (`flow/eco.tcl`): repair on extracted parasitics, diodes from
   the routed antenna report and an incremental detailed route of the
   changed nets. On R19's route the router first refused wires of changed
