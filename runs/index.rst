@@ -306,10 +306,10 @@ tree. A dash marks a figure that the run did not reach.
      - 3,941 after four iterations, 0 after twelve more (router); drc and lvs pass
      - 3,526,761 (final)
    * - :doc:`r33_open_pockets_and_rail_stacks` (clean clone of ``bb10bd2`` with the scripts of ``f96d02f``; pockets open, fewer rail stacks, 800 um clock step)
-     - finish (sign-off running)
-     - -0.291 (placed); -0.944 after the tree; -0.469 on the global routes as reported, -0.516 on the database written; -1.753 routed
+     - sign-off
+     - -0.291 (placed); -0.944 after the tree; -0.469 on the global routes as reported, -0.516 on the database written; -1.753 routed (sign-off)
      - -6.5 (placed); -16.6 after the tree; -11.0 on the global routes written; -297.9 routed
      - +0.034 (after the tree); -0.032 (global routes written, fast corner); +0.038, +0.003, -0.025 routed (slow, typical, fast)
      - 31 (trial); 38 (first route), all over the bank row
-     - 0 (router, inside the stage)
-     - 3,539,227 (global route)
+     - 0 (router, inside the stage); drc and lvs pass
+     - 3,544,104 (final)

@@ -214,5 +214,62 @@ is no longer evenly near capacity.
 8. Sign-off
 ===========
 
-The sign-off of R33 was running inside the same make command when this
-record was written; its figures are not in it yet.
+The sign-off ran inside the same make command, with nothing else of size
+beside it (``runs/signoff.csv`` is its record). The clone's
+``signoff/pending`` still held the rows of R31 for routing, drc, lvs and
+clocks, so those checks end FAIL only on "nothing fails under the pending
+row"; every other item of them passes. The verdict is SIGNOFF FAIL with
+22 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - R33
+     - R32
+   * - routing, drc, lvs
+     - pass in every item (0 shorts, 0 opens, 590 KLayout rules, LVS of
+       197,891 nets)
+     - pass in every item
+   * - clocks
+     - pass in every item: clock slew 125.3 ps at the typical corner
+       (limit 150 ps), port skew 0.252 ns (limit 0.5 ns); the pending row
+       is removed
+     - 45 pins over 150 ps (558 ps), port skew 0.618 ns
+   * - slack
+     - setup -1.753 ns at the slow corner (948 of 61,998 endpoints, TNS
+       -297.9 ns), met at the typical and fast corners; hold -0.025 ns
+       at the fast corner (9 endpoints, TNS -0.073 ns, into ``DESC``'s
+       ``B_DIN``), met at the others; output hold met
+     - setup -10.987 ns, hold -0.332 ns
+   * - electrical
+     - 303 slew and 158 capacitance pins at the slow corner (worst bank
+       7's ``A_DIN[22]``, 2.044 ns against 0.595 ns, and
+       ``fwd_req_destination[12]``, 845.2 fF against 600 fF); 233 ports
+       without a buffer (the placement of ``01d73bd`` buffers them; not in
+       this run)
+     - 839 slew and 337 capacitance pins; 231 ports
+   * - antenna
+     - 493 nets, cumulative ratio up to 814.95 against 200
+     - 359 nets
+   * - ir
+     - passes: 0.248% on VDD and 0.242% on VSS (2.98 and 2.9 mV), with a
+       third of the rail stacks
+     - passes: 0.074%
+
+Passing: lock, design, size, structure, bench, equiv, coverage,
+crossings, gatesim, mutants, grid, placement, power (206.6 mW), rtl,
+macros, parasitics, corners, exceptions, constrained, sdc, ir and goals.
+The sign-off's slack equals the finish stage's in every mode and corner;
+the worst path of each mode and corner is in
+``runs/reports/r33_worst_paths.rpt``.
+
+On the extracted parasitics the project's clock tree script reads an
+insertion delay of 2.968 ns (limit 3.0 ns, passes) at
+``default_priority[9]`` and a skew of 0.625 ns (limit 0.6 ns, fails by 25
+ps) from 2.342 ns at a gate engine register of port 5 (R32: 3.984 and
+1.652 ns). The 800 um trunk step that the placement estimates read as
+0.145 ns slower is faster on the routes, as R31's extracted stages
+predicted.
+
+PROJECT33_PLACEHOLDER

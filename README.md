@@ -13,23 +13,29 @@ express queues in the same outline and pins.
 
 ## Status
 
-Nothing is signed off. The last routed database of revision A is R32's
-(`runs/r32_routed_to_zero_violations.rst`): R31's tree and the global
-route stage of `9788b23`, routed by the detailed route stage of
-`bb10bd2` and then by the router for twelve more iterations on the stored
-route, to no violation left. Its sign-off (SIGNOFF FAIL, 22 checks
-passed) passes routing, DRC and LVS for the first time since R19, and the
-static drop (0.07%); antenna (359 nets), slack (setup -10.987 ns at the
-slow corner, hold -0.332 ns at the fast), electrical and clocks are
-open. The sign-off's own slack equals the flow's in every mode and
-corner. The whole sign-off before it that passed routing is R19 (`make
-signoff` from a clean checkout at commit `4ac4420`, RTL of `0d4dab7`).
-Since R19 the RTL has gained four changes after the freeze (table below),
-the flow has been reworked class by class for closure, and revision B has
-been written as a patch with its own testbench, equivalence runs, flow and
-hand-off views. The figures of this status come from R32 (checkout
-`bb10bd2`, scripts as on `9788b23`) and R33 (scripts of `f96d02f`) unless
-named; the README's commit is the one that lands them.
+Nothing is signed off. The last routed database of revision A is R33's
+(`runs/r33_open_pockets_and_rail_stacks.rst`, `make signoff
+DESIGN=tsn_bridge ECO=0 SIGNOFF_ARGS=--record` from synthesis in a clean
+clone of `bb10bd2` with the scripts of `f96d02f`). Its detailed route
+stage ends at 0 violations inside make, and its sign-off (SIGNOFF FAIL, 22
+checks passed, the others failing only on stale pending rows of the
+clone) passes routing, DRC, LVS, clocks and the static drop. Open are
+slack (setup -1.753 ns at the slow corner only, hold -0.025 ns at the fast
+corner only), electrical (303 slew and 158 capacitance pins at the slow
+corner, 233 ports without a buffer) and antenna (493 nets); the project's
+clock script reads 2.968 ns of insertion delay (passes) and 0.625 ns of
+skew (0.6 ns limit). R32 (`runs/r32_routed_to_zero_violations.rst`) was
+the first route with no violation, on R31's placement. The sign-off's own
+slack equals the flow's in every mode and corner. The whole sign-off
+before them that passed routing is R19 (`make signoff` from a clean
+checkout at commit `4ac4420`, RTL of `0d4dab7`). Since R19 the RTL has
+gained four changes after the freeze (table below), the flow has been
+reworked class by class for closure, and revision B has been written as a
+patch with its own testbench, equivalence runs, flow and hand-off views.
+The figures of this status come from R33 and R32 unless named; the flow
+on `main` has three changes after R33 that no run has taken yet (port
+buffers `01d73bd`/`95ef17b`, the global route report `0a0ac7d`, the
+Metal5 estimate `73bb290`).
 
 The closure runs since then (R22 to R29) have worked through the classes
 of R19's violations. R23 and R27 were stopped at the global route: R23 on
@@ -85,7 +91,9 @@ Its global route database reads -0.516 ns (R32's: -6.215 ns), its
 detailed route stage ends at 0 violations inside make (85.1 minutes), and
 the routed design misses setup by 1.753 ns at the slow corner only (TNS
 -297.9 ns) and hold by 25 ps at the fast corner only, with 493 antenna
-nets; its sign-off had not ended when this was written.
+nets. Its sign-off passes clocks too (clock slew 125.3 ps, port skew
+0.252 ns), and the project's script reads 2.968 ns of insertion delay and
+0.625 ns of skew on its extracted parasitics (R32: 3.984 and 1.652 ns).
 Figures below name their run record in `runs/` and the commit that they
 come from; the open items stand in `signoff/pending` with their figures.
 The layout picture is R33's routed layout (scripts of `f96d02f`), drawn from its final DEF by `make picture`.
@@ -167,7 +175,12 @@ Closed:
   router ends at 0 violations, and the sign-off's routing (0 shorts, 0
   opens), drc (590 KLayout rules) and lvs (405,083 instances, 197,042 nets
   and 751 ports) items all pass; R19's 5,819 and R31's 4,988 router
-  violations were left by the stage's limit of four iterations (R32)
+  violations were left by the stage's limit of four iterations (R32).
+  On R33 the stage's twenty iterations end at 0 inside make, and routing,
+  drc and lvs pass again
+- the sign-off's clocks check of revision A on R33: clock slew 125.3 ps at
+  the typical corner (150 ps) and port skew 0.252 ns (0.5 ns), after the
+  trunk step of 800 um and the region inverter on the clock-gate level
 
 Open:
 - timing: R32's sign-off setup -10.987, -3.488 and +0.602 ns at the
@@ -180,7 +193,8 @@ Open:
   of guides). R33's placement takes the north half from 0.756 to 0.78 of
   density down to about 0.65 to 0.68, and its global route has no
   overflow there. R33's routed design misses setup by 1.753 ns at the
-  slow corner only, on the crossbar's long Metal5 nets, which the
+  slow corner only (hold by 25 ps at the fast corner only), on the
+  crossbar's long Metal5 nets, which the
   platform's estimates read at 0.41 of their extracted capacitance; from
   `73bb290` the estimates take the extracted Metal5 value (on R33's global
   routes WNS then reads -1.393 ns), so the next run's repair sees them
@@ -220,15 +234,18 @@ Open:
   the same tree read 3.984 ns and 1.652 ns. R33's trunk and H-tree step
   every 800 um (12 inverters to the last nodes against 18) reads 3.301 ns
   and 0.416 ns on placement estimates, whose clock wire has 2.49 ohm a
-  micrometre against 0.63 to 0.68 on Metal4 and Metal5; its extracted
-  figures are not yet measured
+  micrometre against 0.63 to 0.68 on Metal4 and Metal5. On its extracted
+  parasitics the script reads 2.968 ns of insertion delay, within the
+  limit, and 0.625 ns of skew, 25 ps over it; the sign-off's clocks check
+  passes on R33 (clock slew 125.3 ps, port skew 0.252 ns)
 - antennas: 853 nets on R19; on R31's global routes 41 nets after jumpers
   and 650 diodes inside the incremental route, but 188 nets after its
-  detailed route; 359 on R32 (sign-off `antenna`, cumulative ratio up to
-  1,030.85 against 200)
-- electrical: 839 slew and 337 capacitance pins at the slow corner on
-  R32 (worst the detoured nets, 10.17 ns and 998.2 fF), and 231 ports
-  that meet logic with no buffer between; the placement stage buffers
+  detailed route; 359 on R32 and 493 on R33 (sign-off `antenna`,
+  cumulative ratio up to 814.95 against 200 on R33)
+- electrical: 303 slew and 158 capacitance pins at the slow corner on
+  R33 (839 and 337 on R32, worst the detoured nets), worst bank 7's data
+  inputs and the forwarding request's port registers, and 233 ports that
+  meet logic with no buffer between (231 on R32); the placement stage buffers
   every port since `01d73bd` (none left on R33's global placement in a
   trial of the step), not yet run through a route
 - the queues run's head-load check depends on the time from a frame's end
@@ -306,21 +323,21 @@ the following table.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -10.987 ns on the routed database (sign-off, equal to the flow's extracted timing), on nets that the global route's antenna windows detoured; -6.215 ns on the global route database written (-1.468 ns as the stage reported it, before those windows) | R32 (checkout `bb10bd2`, global route of `9788b23`'s stage) |
-| core clock, typical and fast corners | WNS >= 0 | -3.488 and +0.602 ns (sign-off) | R32 |
-| hold, every corner | >= 0 | -0.207, -0.314 and -0.332 ns at the slow, typical and fast corners (sign-off); +0.021 ns on the global routes ahead of the antenna windows | R32 |
+| core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -1.753 ns on the routed database (sign-off, equal to the flow's extracted timing), 948 endpoints, on long Metal5 nets of the crossbar; -0.516 ns on the global route database written | R33 (scripts of `f96d02f`) |
+| core clock, typical and fast corners | WNS >= 0 | +1.815 and +2.436 ns (sign-off), met | R33 |
+| hold, every corner | >= 0 | +0.038 and +0.003 ns at the slow and typical corners, -0.025 ns at the fast corner (9 endpoints, sign-off) | R33 |
 | size | 153,000 cells planned, 306,000 ceiling | 150,192 cells (sign-off `size`, R19); 153,147 on the RTL of `a0c74c6` (sign-off `size`) | R19, R24 |
 | starting utilization | 51% | 51.0% at global placement | R19 |
 | outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.497 mm2), frozen | R19 |
 | frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.49 cycles | test=workload, `903877d` |
 | gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `903877d` |
 | die area | <= 7,624,200 um2 | 7,624,138 um2 | R19 |
-| global route overflow | 0 | 27 on the first route (R28 to R32); 38 with the pockets open, all over the bank row | R32, R33 |
-| detailed route violations | 0 | 0 (3,941 after the stage's four iterations, 0 after twelve more); sign-off routing, drc and lvs pass | R32 |
-| antenna | 0 nets | 359 nets (sign-off); 325 on the global routes after jumpers and diodes | R32 |
-| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 3.984 ns, 1.652 ns on extracted parasitics (`make clock-tree-report`); R33's tree 3.301 ns, 0.416 ns on placement estimates after the tree's repair | R32, R33 |
-| power on the workload | none set | 207.2 mW (typical corner, sign-off `power`) | R32 |
-| static IR drop | <= 2% per rail | 0.066% and 0.074% (0.884 mV) on the two rails, sign-off `ir` on the routed database, each rail fed over its TopMetal1 pins | R32 |
+| global route overflow | 0 | 38 on the first route, all over the bank row (27 in R28 to R32, with the pockets closed) | R33 |
+| detailed route violations | 0 | 0 inside the stage (85.1 minutes); sign-off routing, drc and lvs pass (also on R32) | R33 |
+| antenna | 0 nets | 493 nets (sign-off); 388 on the global routes after jumpers and diodes | R33 |
+| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 2.968 ns (passes), 0.625 ns (fails) on extracted parasitics (`make clock-tree-report`); sign-off clocks check passes (clock slew 125.3 ps, port skew 0.252 ns) | R33 |
+| power on the workload | none set | 206.6 mW (typical corner, sign-off `power`) | R33 |
+| static IR drop | <= 2% per rail | 0.248% on VDD and 0.242% on VSS (2.98 and 2.9 mV), sign-off `ir` on the routed database with a third of the rail stacks, each rail fed over its TopMetal1 pins | R33 |
 
 ## Using the repository
 
