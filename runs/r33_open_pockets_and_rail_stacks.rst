@@ -272,4 +272,20 @@ ps) from 2.342 ns at a gate engine register of port 5 (R32: 3.984 and
 0.145 ns slower is faster on the routes, as R31's extracted stages
 predicted.
 
-PROJECT33_PLACEHOLDER
+The other project checks of the run pass and reject their bad cases: the
+floorplan and scan check (9 of 9 at global placement), scan shift of the
+final netlist on all eight chains, and the four-state reset check (0
+unknown of 41 control outputs over 1,000 cycles). The make command ends
+in failure because the sign-off and the clock script fail.
+
+9. Changes for the next run
+===========================
+
+``main`` carries three changes that this run did not take: a buffer on
+every port at placement (``01d73bd``, ``95ef17b``), the global route
+stage's report from the routes that it writes (``0a0ac7d``) and the
+Metal5 capacitance of the estimates (``73bb290``). Still open after R33:
+the setup miss at the slow corner, the hold miss at the fast corner, the
+antenna nets, which want the ECO stage on the routed database, the
+electrical misses on bank 7's data inputs and the port registers, and the
+project clock script's skew (25 ps over).
