@@ -68,7 +68,7 @@ those diodes. The global route stage of `9788b23` holds the unchanged cells
 again, repairs hold in a window of its own after the repaired nets are
 routed and keeps the diodes: on R31's tree it gives WNS -1.468 ns, TNS
 -269.2 ns, hold +0.021 ns and 325 antenna nets (a trial outside make,
-R31); no detailed route has been run from it yet. The ECO stage does not
+R31). The ECO stage does not
 yet finish on any database (open items below), so `make signoff ECO=0`
 takes the finish stage from the detailed route.
 
