@@ -158,7 +158,9 @@ Closed:
   detailed route at twelve threads and an ECO trial at three, which is
   over the 20-minute aim (a first run on `d0ac5a8` failed in synthesis,
   because the placement's new port buffer setting had taken the name of
-  the synthesis output buffer; fixed in `95ef17b`)
+  the synthesis output buffer; fixed in `95ef17b`); and in a clean clone
+  of `ee86c07` in 1,653 s (27.6 minutes) with `CI_CORES=5`, beside a
+  placement trial at eight threads
 - revision B: one patch against revision A's RTL (`eco/revb.patch`,
   applied with no fuzz), with make targets that build it (`make revb-rtl`,
   `revb-lint`, `revb-synth`), its testbench (all twelve runs and the
