@@ -248,8 +248,10 @@ Open:
   R33 (839 and 337 on R32, worst the detoured nets), worst bank 7's data
   inputs and the forwarding request's port registers, and 233 ports that
   meet logic with no buffer between (231 on R32); the placement stage buffers
-  every port since `01d73bd` (none left on R33's global placement in a
-  trial of the step), not yet run through a route
+  every port since `01d73bd` (on R33's global placement, a trial of the
+  stage's first part left none without a buffer after repair_design, which
+  inserted 19,390 buffers against 19,434, and a legal placement); the whole
+  stage with it has not been run through a route
 - the queues run's head-load check depends on the time from a frame's end
   to its enqueue: an RTL change that moves it by more than about 10 cycles
   would let mutant 25 (26 in revision B) pass again without the run
