@@ -69,7 +69,7 @@ $(BUILD_DIR)/global_route.inputs: FORCE
 $(BUILD_DIR)/detail_route.inputs: FORCE
 	$(call stamp,flow/detail_route.tcl $(SETTINGS) $(SDC_FUNC))
 $(BUILD_DIR)/eco.inputs: FORCE
-	$(call stamp,flow/eco.tcl flow/antenna.tcl flow/corner_rc.tcl $(SETTINGS) $(SDC_FUNC))
+	$(call stamp,flow/eco.tcl flow/antenna.tcl $(SETTINGS) $(SDC_FUNC))
 $(BUILD_DIR)/finish.inputs: FORCE
 	$(call stamp,flow/finish.tcl scripts/port_budgets.tcl $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT),$(FINISH_FROM))
 $(BUILD_DIR)/gds.inputs: FORCE
@@ -134,8 +134,17 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/detail
 	$(call openroad_stage,detail_route)
 
 # The last violations are repaired on the routed database, as a stage.
+# Antenna diodes in rounds, each in a session of its own that reads the
+# previous round's database
+ECO_ROUNDS := 1 2
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/detail_route.odb $(BUILD_DIR)/eco.inputs
-	$(call openroad_stage,eco)
+	@for round in $(ECO_ROUNDS); do \
+	  echo "ECO round $$round"; \
+	  ECO_ROUND=$$round $(OPENROAD) -no_init -exit flow/eco.tcl > $(BUILD_DIR)/eco_$$round.log 2>&1 || \
+	    { grep -E "ERROR|^FLOW" $(BUILD_DIR)/eco_$$round.log | tail -20; exit 1; }; \
+	  grep -E "^FLOW" $(BUILD_DIR)/eco_$$round.log; \
+	done
+	cp $(BUILD_DIR)/eco_$(lastword $(ECO_ROUNDS)).odb $@
 
 # The finish stage writes the netlist, DEF and SPEF beside final.odb. With
 # ECO=0 it takes the detailed route, and the ECO stage is left out.
