@@ -153,6 +153,9 @@ The project's own clock tree report, which includes the SRAM clock pins and
 the derates, read 2.007 ns earliest and 3.182 ns latest at the slow corner on
 R19's extracted parasitics, a skew of 1.174 ns against the limit of 0.6 ns.
 Most of that skew comes from one leaf net (run record R19, section 7).
+The tree has been reworked since, and on R33's extracted parasitics the
+same report read 2.968 ns latest and a skew of 0.625 ns. No views have been
+built from R33, so the table above stays R19's until they are.
 
 The MAC blocks' registers that face the bridge must be clocked at the
 bridge's mean arrival of ``core_clk``, counted from the bridge's
@@ -386,31 +389,31 @@ the corner rule failed as well.
 9.1 Revision A
 --------------
 
-The following items stand open for revision A. Each figure is that of R19
-unless named otherwise.
+The following items stand open for revision A. Each figure is that of R33,
+the last routed run that was signed off, unless named otherwise.
 
-* Routing is not clean. The global route overflowed by 922, the router left
-  5,819 violations, the kit's DRC fails 7 rules at them and LVS finds 366
-  shorts, a supply short among them.
-* Timing is not met. Sign-off setup is -3.302 ns at the slow corner and hold
-  is -0.042, -0.120 and -0.139 ns at the slow, typical and fast corners. The
-  ECO stage that repairs the routed database has not yet finished on any
-  database (R22).
-* The ``tx<p>_tready`` and ``ptp_time`` inputs miss their budgets at the slow
-  corner in the functional mode, and no port register stood within 200 um
-  of its pin.
-* The clock tree's latest arrival and skew (3.182 ns and 1.174 ns) exceed
-  their limits of 3.0 ns and 0.6 ns. The tree has been reworked since, so
-  the figures of section 4 will change with the next routed run.
-* 853 nets break the antenna rule, and 1,326 pins exceed the slew limit and
-  666 the capacitance limit at the slow corner.
+* Routing, DRC and LVS pass on R32's and R33's routes, and the sign-off's
+  clock slew (125.3 ps) and port skew (0.252 ns) pass on R33.
+* Timing is not met. Sign-off setup is -1.753 ns at the slow corner only
+  (948 endpoints), on long Metal5 nets of the crossbar, and hold is
+  -0.025 ns at the fast corner only (9 endpoints into DESC's ``B_DIN``).
+  Repair on the routed database is left out of the ECO stage, because the
+  router's first pass failed on the resizer's changes (R35).
+* The project's clock script reads 2.968 ns of insertion delay, within
+  the 3.0 ns limit, and 0.625 ns of skew, 25 ps over the 0.6 ns limit.
+* 493 nets break the antenna rule after the detailed route. The ECO stage
+  puts diodes in on the routed database: two rounds took R33's route to 7
+  nets with no router violation (R35), not yet signed off.
+* 303 pins exceed the slew limit and 158 the capacitance limit at the slow
+  corner, and 233 ports meet logic with no buffer between. The placement
+  stage buffers every port since ``01d73bd``.
 * Mutant 25 of the sign-off's draw survives with neither a test nor a
   proof (mutant 7 is proved to change no output), and the directed runs of
   design review R16 form a second bench, which the sign-off's bench check
   does not run.
 * The views were built from R19, whose RTL lacks the four changes after the
-  freeze. Views of the current RTL wait for its first routed run. R23 and
-  R27 were stopped at the global route.
+  freeze. Views of the current RTL have not been built from a later
+  routed run.
 * The models merge both modes, so a chip in the functional mode sees the
   reset arcs of the ``test_mode`` bypass, and they hold ``VDD`` and ``VSS``
   as inputs rather than supply pins. The block has constraints for the

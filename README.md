@@ -200,29 +200,20 @@ Open:
   platform's estimates read at 0.41 of their extracted capacitance; from
   `73bb290` the estimates take the extracted Metal5 value (on R33's global
   routes WNS then reads -1.393 ns), so the next run's repair sees them
-- ECO stage (`flow/eco.tcl`): repair on extracted parasitics, diodes from
-  the routed antenna report and an incremental detailed route of the
-  changed nets. On R19's route the router first refused wires of changed
-  nets with a step that is not orthogonal (DRT-1010), which the stored
-  routes do not hold (0 of 192,891 nets): the refused wire joins the
-  starts of two stored paths, one of which begins at a point with a wire
-  extension. Routing again every port and macro pin net to avoid it, the
-  first pass ends with 4,121,405 violations (shorts and minimum area on
-  every layer), even with no repair and no diodes, where the router's own
-  checker finds 21 in a 200 by 200 um box of the stored route, and the
-  second pass does not bring them down. On R31's routed database the
-  router's pass with nothing changed gives back the stored 4,988
-  violations, and with the wires of 200 signal nets destroyed 5,561, so
-  the explosion should come from the stage's added pin guides or from the port
-  and macro pin nets; the stage has not finished on any database (R28,
-  R31). On R32's clean route a copy without the port and macro nets put
-  387 diodes at 358 nets' gates and then stopped in the legalisation of a
-  resized cell with the unchanged cells held (DPL-0036), before routing.
-  With the held cells within 6 um of a changed cell freed (22,959 cells
-  around 1,801 changed ones, 13,269 nets to route again) the legalisation
-  passes, and the router then reports DRT-1010 on port nets (`hrdata`,
-  `irq`, `tx1_tdata`) and on nets at macro pins: the reason why the stage
-  routes those nets again, which R28 showed to explode
+- ECO stage (`flow/eco.tcl`, since `3e7abeb`): antenna diodes on the
+  routed database in rounds, each in a session of its own, with the nets
+  of the new diodes and every port and macro pin net routed again. On
+  R33's route two rounds took the antenna nets from 493 to 36 and then 7,
+  each route ending at 0 violations (26.9 and 31.4 minutes; R35). The
+  router's incremental mode takes the stored wires of the other nets as
+  they are, but refuses those that end on a port or macro pin with an
+  extension of 0 (DRT-1010), which is why those nets are routed again.
+  Setup, hold and electrical repair on the routed database is left out:
+  with the resizer's changes the router's first pass jumped to about
+  957,000 violations, with the changed nets' guides made by hand or by the
+  global router alike, and the cause is not found (R35). The 7 nets left
+  after two rounds, and the routes with diodes, have not been through
+  the finish stage or the sign-off
 - port budgets: on R19 the tx tready and ptp_time inputs failed at the slow
   corner in func; global placement now counts the port nets, not yet
   routed
@@ -349,7 +340,7 @@ the following table.
 |---|---|
 | `make test` | the checks that CI runs: the sign-off's function checks on the sources (design, bench, coverage and mutants), the flow through global placement, the floorplan and scan check with its failing case, and the early sign-off on the placed database |
 | `make synth`, `make floorplan`, `make scan`, `make pdn`, `make global_place`, `make place` | one flow stage each, restarting from the stage whose inputs changed |
-| `make cts`, `make cts_repair`, `make global_route`, `make detail_route`, `make eco`, `make finish`, `make gds` | the stages from clock tree to GDS; `eco` repairs the routed database on extracted parasitics and puts in antenna diodes; with `ECO=0` the finish stage takes the detailed route and the ECO stage is left out |
+| `make cts`, `make cts_repair`, `make global_route`, `make detail_route`, `make eco`, `make finish`, `make gds` | the stages from clock tree to GDS; `eco` puts antenna diodes into the routed database in rounds (`ECO_ROUNDS`, two by default); with `ECO=0` the finish stage takes the detailed route and the ECO stage is left out |
 | `make revb-rtl`, `make revb-lint`, `make revb-synth` | revision B's RTL built from revision A's with `eco/revb.patch` applied (no fuzz, so a drifted revision A refuses it), its lint, and its synthesis in `build/tsn_bridge_revb` |
 | `make revb-bench`, then `signoff run signoff/tsn_bridge_revb.toml --only design,bench` | revision B's testbench and model, patched from revision A's, and its runs |
 | `make equiv-sim`, `make test-equiv-sim` | revision A and revision B side by side on every run of revision A's bench, with every output compared at both clock edges, and the same on a deliberately changed copy, which must differ |
