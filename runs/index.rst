@@ -313,3 +313,27 @@ tree. A dash marks a figure that the run did not reach.
      - 31 (trial); 38 (first route), all over the bank row
      - 0 (router, inside the stage); drc and lvs pass
      - 3,544,104 (final)
+   * - :doc:`r34_main_flow_with_port_buffers` (clean clone of ``7744fa8``; port buffers, Metal5 estimate)
+     - global route (run going on)
+     - -0.291 (placed); -0.648 after the tree; -2.359 on the first global route
+     - -6.8 (placed); -12.3 after the tree; -1,009.0 on the first global route
+     - +0.034 (after the tree); -0.732 (first global route)
+     - 29 (trial); 33 (first route)
+     - \-
+     - \-
+   * - :doc:`r35_eco_trials_on_r33` (ECO trials on R33's detailed route, outside make; stage of ``3e7abeb``)
+     - ECO, two rounds
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (router, after each round); antenna nets 493, 36, 7
+     - \-
+   * - :doc:`r36_revb_second_route` (revision B, clean clone of ``7744fa8``)
+     - global route (run going on)
+     - -1.039 (placed); -1.616 after the tree; -12.597 on the first global route
+     - -1,017.0 (placed); -480.9 after the tree; -5,479.3 on the first global route
+     - +0.040 (after the tree); -0.332 (first global route)
+     - 166 (trial); 376 (first route)
+     - \-
+     - \-

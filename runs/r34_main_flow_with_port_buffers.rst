@@ -1,0 +1,73 @@
+=================================================
+R34 Main's flow with port buffers and Metal5 estimate
+=================================================
+
+1. Run
+======
+
+R34 is the first run of ``main`` after R33, from synthesis in a clean
+clone of ``7744fa8`` with ``make signoff DESIGN=tsn_bridge ECO=0
+SIGNOFF_ARGS=--record`` at the default threads (eight, twelve in the
+router). It takes three changes that R33 did not:
+
+- a buffer on every port at placement (``01d73bd``, ``95ef17b``);
+- the estimates' Metal5 capacitance from R33's extraction, 2.08e-4 pF/um
+  against the platform's 0.857e-4 (``73bb290``);
+- the global route stage's figures taken on the routes that it writes
+  (``0a0ac7d``).
+
+The RTL and every other script are R33's. Figures are from the stage
+reports at the slow corner, R33 being the reference.
+
+2. Placement and tree
+=====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R33
+     - R34
+   * - utilization, instances (placed)
+     - 58.82%, 197,260
+     - 58.99%, 197,950
+   * - WNS / TNS placed (ns)
+     - -0.291 / -6.451
+     - -0.291 / -6.798
+   * - trial route overflow
+     - 31
+     - 29
+   * - ports without a buffer of their own
+     - 233 (at sign-off)
+     - 0
+   * - WNS / TNS / hold after the tree's repair (ns)
+     - -0.944 / -16.6 / +0.034
+     - -0.648 / -12.3 / +0.034
+
+The port slices place at 0.578 to 0.712 density (``place_slices.rpt``).
+
+3. Global route
+===============
+
+The first route overflows by 33 (R33: 38), all on Metal5 over the bank
+row. Timed on it with the new Metal5 estimate, the design reads far worse
+than R33's did with the platform's value, which is what the change is for:
+the repair now sees the long crossbar nets at their extracted weight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (first global route, before repair)
+     - R33
+     - R34
+   * - setup WNS / TNS (ns)
+     - -1.468 / -265.5
+     - -2.359 / -1,009.0
+   * - hold WNS (ns)
+     - -0.131
+     - -0.732 (839 endpoints, bank 1's ``A_DIN[59]`` the worst)
+   * - setup repair on the global routes
+     - 35.0 minutes, 353 cells
+     - 91.9 minutes, 991 cells
+
+The rest of the run is reported below as it was reached.

@@ -32,10 +32,23 @@ checkout at commit `4ac4420`, RTL of `0d4dab7`). Since R19 the RTL has
 gained four changes after the freeze (table below), the flow has been
 reworked class by class for closure, and revision B has been written as a
 patch with its own testbench, equivalence runs, flow and hand-off views.
-The figures of this status come from R33 and R32 unless named; the flow
-on `main` has three changes after R33 that no run has taken yet (port
-buffers `01d73bd`/`95ef17b`, the global route report `0a0ac7d`, the
-Metal5 estimate `73bb290`).
+The figures of this status come from R33 and R32 unless named.
+
+The ECO stage now finishes (`3e7abeb`, R35): on R33's route, antenna
+diodes in two rounds, with the port and macro pin nets routed again,
+took the antenna nets from 493 to 36 and then 7, each round's route
+ending at 0 violations; repair on the routed database is left out of it,
+because the router's first pass failed on the resizer's changes. R34
+(`runs/r34_main_flow_with_port_buffers.rst`) runs `main`'s flow of
+`7744fa8` from synthesis in a clean clone, with the port buffers and the
+Metal5 estimate that R33 lacked: every port has a buffer of its own after
+placement, the tree's repair ends at -0.648 ns (R33: -0.944 ns), and the
+first global route overflows by 33, but it reads -2.359 ns and a hold
+miss of 0.732 ns into the banks' data inputs on the new estimate, so the
+route stage's repair ran 92 minutes. Its route, ECO and sign-off had not
+ended when this status was written. Revision B's second run, R36
+(`runs/r36_revb_second_route.rst`), halves R30's first route overflow to
+376, with -12.597 ns on it before repair.
 
 The closure runs since then (R22 to R29) have worked through the classes
 of R19's violations. R23 and R27 were stopped at the global route: R23 on
@@ -68,9 +81,9 @@ those diodes. The global route stage of `9788b23` holds the unchanged cells
 again, repairs hold in a window of its own after the repaired nets are
 routed and keeps the diodes: on R31's tree it gives WNS -1.468 ns, TNS
 -269.2 ns, hold +0.021 ns and 325 antenna nets (a trial outside make,
-R31). The ECO stage does not
-yet finish on any database (open items below), so `make signoff ECO=0`
-takes the finish stage from the detailed route.
+R31). Until `3e7abeb` the ECO stage did not finish on any database, so
+R32 and R33 took the finish stage from the detailed route (`make signoff
+ECO=0`).
 
 R32 routed that global route. The stage's four router iterations left
 3,941 violations (R31: 4,988), and twelve more on the stored route left
@@ -160,7 +173,9 @@ Closed:
   because the placement's new port buffer setting had taken the name of
   the synthesis output buffer; fixed in `95ef17b`); and in a clean clone
   of `ee86c07` in 1,653 s (27.6 minutes) with `CI_CORES=5`, beside a
-  placement trial at eight threads
+  placement trial at eight threads; and in a clean clone of `b4cc67a` in
+  1,560 s (26.0 minutes) with `CI_CORES=5`, beside R34's global route and
+  R36's
 - revision B: one patch against revision A's RTL (`eco/revb.patch`,
   applied with no fuzz), with make targets that build it (`make revb-rtl`,
   `revb-lint`, `revb-synth`), its testbench (all twelve runs and the
@@ -281,8 +296,12 @@ Open:
   and hold +0.042 ns, and the first global route overflows by 733. On its
   global routes setup is -2.131 ns (TNS -133.8 ns), through 27 cells of
   the cut-through state from an express context's `cells_moved` to the
-  buffer manager's `u_link.forward`, and hold -0.436 ns. No revision B
-  detailed route, sign-off or views exist yet
+  buffer manager's `u_link.forward`, and hold -0.436 ns. R36 (the flow of
+  `7744fa8`, with R33's changes and the port buffers) places at 66.65%
+  with WNS -1.039 ns and a trial overflow of 166, reaches -1.616 ns after
+  the tree, and its first global route overflows by 376 with -12.597 ns
+  on the Metal5 estimate before repair. No revision B detailed route,
+  sign-off or views exist yet
 - release 1.0 has not been made
 
 ## RTL freeze
