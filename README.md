@@ -32,10 +32,23 @@ checkout at commit `4ac4420`, RTL of `0d4dab7`). Since R19 the RTL has
 gained four changes after the freeze (table below), the flow has been
 reworked class by class for closure, and revision B has been written as a
 patch with its own testbench, equivalence runs, flow and hand-off views.
-The figures of this status come from R33 and R32 unless named; the flow
-on `main` has three changes after R33 that no run has taken yet (port
-buffers `01d73bd`/`95ef17b`, the global route report `0a0ac7d`, the
-Metal5 estimate `73bb290`).
+The figures of this status come from R33 and R32 unless named.
+
+The ECO stage now finishes (`3e7abeb`, R35): on R33's route, antenna
+diodes in two rounds, with the port and macro pin nets routed again,
+took the antenna nets from 493 to 36 and then 7, each round's route
+ending at 0 violations; repair on the routed database is left out of it,
+because the router's first pass failed on the resizer's changes. R34
+(`runs/r34_main_flow_with_port_buffers.rst`) runs `main`'s flow of
+`7744fa8` from synthesis in a clean clone, with the port buffers and the
+Metal5 estimate that R33 lacked: every port has a buffer of its own after
+placement, the tree's repair ends at -0.648 ns (R33: -0.944 ns), and the
+first global route overflows by 33, but it reads -2.359 ns and a hold
+miss of 0.732 ns into the banks' data inputs on the new estimate, so the
+route stage's repair ran 92 minutes. Its route, ECO and sign-off had not
+ended when this status was written. Revision B's second run, R36
+(`runs/r36_revb_second_route.rst`), halves R30's first route overflow to
+376, with -12.597 ns on it before repair.
 
 The closure runs since then (R22 to R29) have worked through the classes
 of R19's violations. R23 and R27 were stopped at the global route: R23 on
@@ -68,9 +81,9 @@ those diodes. The global route stage of `9788b23` holds the unchanged cells
 again, repairs hold in a window of its own after the repaired nets are
 routed and keeps the diodes: on R31's tree it gives WNS -1.468 ns, TNS
 -269.2 ns, hold +0.021 ns and 325 antenna nets (a trial outside make,
-R31). The ECO stage does not
-yet finish on any database (open items below), so `make signoff ECO=0`
-takes the finish stage from the detailed route.
+R31). Until `3e7abeb` the ECO stage did not finish on any database, so
+R32 and R33 took the finish stage from the detailed route (`make signoff
+ECO=0`).
 
 R32 routed that global route. The stage's four router iterations left
 3,941 violations (R31: 4,988), and twelve more on the stored route left
@@ -160,7 +173,9 @@ Closed:
   because the placement's new port buffer setting had taken the name of
   the synthesis output buffer; fixed in `95ef17b`); and in a clean clone
   of `ee86c07` in 1,653 s (27.6 minutes) with `CI_CORES=5`, beside a
-  placement trial at eight threads
+  placement trial at eight threads; and in a clean clone of `b4cc67a` in
+  1,560 s (26.0 minutes) with `CI_CORES=5`, beside R34's global route and
+  R36's
 - revision B: one patch against revision A's RTL (`eco/revb.patch`,
   applied with no fuzz), with make targets that build it (`make revb-rtl`,
   `revb-lint`, `revb-synth`), its testbench (all twelve runs and the
@@ -200,29 +215,20 @@ Open:
   platform's estimates read at 0.41 of their extracted capacitance; from
   `73bb290` the estimates take the extracted Metal5 value (on R33's global
   routes WNS then reads -1.393 ns), so the next run's repair sees them
-- ECO stage (`flow/eco.tcl`): repair on extracted parasitics, diodes from
-  the routed antenna report and an incremental detailed route of the
-  changed nets. On R19's route the router first refused wires of changed
-  nets with a step that is not orthogonal (DRT-1010), which the stored
-  routes do not hold (0 of 192,891 nets): the refused wire joins the
-  starts of two stored paths, one of which begins at a point with a wire
-  extension. Routing again every port and macro pin net to avoid it, the
-  first pass ends with 4,121,405 violations (shorts and minimum area on
-  every layer), even with no repair and no diodes, where the router's own
-  checker finds 21 in a 200 by 200 um box of the stored route, and the
-  second pass does not bring them down. On R31's routed database the
-  router's pass with nothing changed gives back the stored 4,988
-  violations, and with the wires of 200 signal nets destroyed 5,561, so
-  the explosion should come from the stage's added pin guides or from the port
-  and macro pin nets; the stage has not finished on any database (R28,
-  R31). On R32's clean route a copy without the port and macro nets put
-  387 diodes at 358 nets' gates and then stopped in the legalisation of a
-  resized cell with the unchanged cells held (DPL-0036), before routing.
-  With the held cells within 6 um of a changed cell freed (22,959 cells
-  around 1,801 changed ones, 13,269 nets to route again) the legalisation
-  passes, and the router then reports DRT-1010 on port nets (`hrdata`,
-  `irq`, `tx1_tdata`) and on nets at macro pins: the reason why the stage
-  routes those nets again, which R28 showed to explode
+- ECO stage (`flow/eco.tcl`, since `3e7abeb`): antenna diodes on the
+  routed database in rounds, each in a session of its own, with the nets
+  of the new diodes and every port and macro pin net routed again. On
+  R33's route two rounds took the antenna nets from 493 to 36 and then 7,
+  each route ending at 0 violations (26.9 and 31.4 minutes; R35). The
+  router's incremental mode takes the stored wires of the other nets as
+  they are, but refuses those that end on a port or macro pin with an
+  extension of 0 (DRT-1010), which is why those nets are routed again.
+  Setup, hold and electrical repair on the routed database is left out:
+  with the resizer's changes the router's first pass jumped to about
+  957,000 violations, with the changed nets' guides made by hand or by the
+  global router alike, and the cause is not found (R35). The 7 nets left
+  after two rounds, and the routes with diodes, have not been through
+  the finish stage or the sign-off
 - port budgets: on R19 the tx tready and ptp_time inputs failed at the slow
   corner in func; global placement now counts the port nets, not yet
   routed
@@ -290,8 +296,12 @@ Open:
   and hold +0.042 ns, and the first global route overflows by 733. On its
   global routes setup is -2.131 ns (TNS -133.8 ns), through 27 cells of
   the cut-through state from an express context's `cells_moved` to the
-  buffer manager's `u_link.forward`, and hold -0.436 ns. No revision B
-  detailed route, sign-off or views exist yet
+  buffer manager's `u_link.forward`, and hold -0.436 ns. R36 (the flow of
+  `7744fa8`, with R33's changes and the port buffers) places at 66.65%
+  with WNS -1.039 ns and a trial overflow of 166, reaches -1.616 ns after
+  the tree, and its first global route overflows by 376 with -12.597 ns
+  on the Metal5 estimate before repair. No revision B detailed route,
+  sign-off or views exist yet
 - release 1.0 has not been made
 
 ## RTL freeze
@@ -349,7 +359,7 @@ the following table.
 |---|---|
 | `make test` | the checks that CI runs: the sign-off's function checks on the sources (design, bench, coverage and mutants), the flow through global placement, the floorplan and scan check with its failing case, and the early sign-off on the placed database |
 | `make synth`, `make floorplan`, `make scan`, `make pdn`, `make global_place`, `make place` | one flow stage each, restarting from the stage whose inputs changed |
-| `make cts`, `make cts_repair`, `make global_route`, `make detail_route`, `make eco`, `make finish`, `make gds` | the stages from clock tree to GDS; `eco` repairs the routed database on extracted parasitics and puts in antenna diodes; with `ECO=0` the finish stage takes the detailed route and the ECO stage is left out |
+| `make cts`, `make cts_repair`, `make global_route`, `make detail_route`, `make eco`, `make finish`, `make gds` | the stages from clock tree to GDS; `eco` puts antenna diodes into the routed database in rounds (`ECO_ROUNDS`, two by default); with `ECO=0` the finish stage takes the detailed route and the ECO stage is left out |
 | `make revb-rtl`, `make revb-lint`, `make revb-synth` | revision B's RTL built from revision A's with `eco/revb.patch` applied (no fuzz, so a drifted revision A refuses it), its lint, and its synthesis in `build/tsn_bridge_revb` |
 | `make revb-bench`, then `signoff run signoff/tsn_bridge_revb.toml --only design,bench` | revision B's testbench and model, patched from revision A's, and its runs |
 | `make equiv-sim`, `make test-equiv-sim` | revision A and revision B side by side on every run of revision A's bench, with every output compared at both clock edges, and the same on a deliberately changed copy, which must differ |
