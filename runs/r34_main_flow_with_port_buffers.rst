@@ -8,7 +8,8 @@ R34 Main's flow with port buffers and Metal5 estimate
 R34 is the first run of ``main`` after R33, from synthesis in a clean
 clone of ``7744fa8`` with ``make signoff DESIGN=tsn_bridge ECO=0
 SIGNOFF_ARGS=--record`` at the default threads (eight, twelve in the
-router). It takes three changes that R33 did not:
+router), taken on from the detailed route by the same clone brought to a later
+commit, whose only script change is the ECO stage of ``3e7abeb``. It takes three changes that R33 did not:
 
 - a buffer on every port at placement (``01d73bd``, ``95ef17b``);
 - the estimates' Metal5 capacitance from R33's extraction, 2.08e-4 pF/um
@@ -70,4 +71,43 @@ the repair now sees the long crossbar nets at their extracted weight.
      - 35.0 minutes, 353 cells
      - 91.9 minutes, 991 cells
 
-The rest of the run is reported below as it was reached.
+The hold repair on the global routes then ran 58.6 minutes and added 574
+cells, leaving -0.157 ns, and the antenna windows put 849 diodes in
+(1,103 antenna nets, 737 after the jumpers, 356 after the diodes). Timed
+on the database that the stage wrote:
+
+.. code-block:: text
+
+   stage                  global_route
+   utilization            0.6217
+   instances              199331
+   setup_wns_ns           -1.093
+   setup_tns_ns           -143.433
+   hold_wns_ns            -0.146
+   route_overflow         33
+   antenna_nets           356
+
+The worst setup path starts at the port ``tx0_tready`` (3.3 ns of input
+delay) and passes a hold delay cell that the repair put ahead of the
+port's buffer:
+
+.. code-block:: text
+
+   3.300    6.254 ^ input external delay
+   0.021    6.275 ^ tx0_tready (in)
+   0.626    6.901 ^ hold53170/X (sg13g2_dlygate4sd3_1)
+   0.390    7.291 ^ input24709/X (sg13g2_buf_4)
+   ...
+   0.001   11.491 ^ gen_port[0].u_egress.gen_context[0].u_context.stored[1]$_DFFE_PN0P_/D
+
+The hold misses that the new estimate shows come with a later clock: the
+calibrated Metal5 value was fitted on the crossbar's signal nets, and the
+trunk and H-tree run on Metal4 and Metal5 with double spacing, where it
+likely overstates the capacitance. This has not been measured.
+
+4. Detailed route and later
+===========================
+
+The detailed route stage was running when this
+record was written. The run goes on with the ECO stage of ``3e7abeb`` at
+one round (``ECO_ROUNDS=1``), then the finish stage and the sign-off.

@@ -45,8 +45,11 @@ Metal5 estimate that R33 lacked: every port has a buffer of its own after
 placement, the tree's repair ends at -0.648 ns (R33: -0.944 ns), and the
 first global route overflows by 33, but it reads -2.359 ns and a hold
 miss of 0.732 ns into the banks' data inputs on the new estimate, so the
-route stage's repair ran 92 minutes. Its route, ECO and sign-off had not
-ended when this status was written. Revision B's second run, R36
+route stage's repairs ran 92 and 59 minutes. The database that the stage
+wrote reads -1.093 ns (TNS -143.4 ns), hold -0.146 ns and 356 antenna
+nets; its worst path runs from the port `tx0_tready` through a hold delay
+cell that the repair put ahead of the port's buffer. Its detailed route,
+ECO and sign-off had not ended when this status was written. Revision B's second run, R36
 (`runs/r36_revb_second_route.rst`), halves R30's first route overflow to
 376, with -12.597 ns on it before repair.
 
