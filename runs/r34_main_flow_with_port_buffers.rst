@@ -108,6 +108,9 @@ likely overstates the capacitance. This has not been measured.
 4. Detailed route and later
 ===========================
 
-The detailed route stage was running when this
-record was written. The run goes on with the ECO stage of ``3e7abeb`` at
-one round (``ECO_ROUNDS=1``), then the finish stage and the sign-off.
+The detailed route stage ended at 0 violations in 85.0 minutes, its
+passes at 101,493, 35,847, 33,346, 1,177, 26 and 0 (R33: 99,206 to 0 in
+85.1 minutes). 468 nets break the antenna rule after it (R33: 493). The
+stage's own timing figures have no extracted parasitics and are not
+quoted. The run went on with the ECO stage of ``3e7abeb`` at one round
+(``ECO_ROUNDS=1``), then the finish stage and the sign-off.

@@ -49,8 +49,14 @@ Every port has a buffer of its own after placement. The first global
 route has half of R30's overflow, but its timing with the Metal5 estimate
 is far from met, so the route stage's repair takes long at four threads.
 
+The route stage's design repair inserted 1,145 buffers and resized 334
+cells, and its setup repair then began at -5.473 ns over 4,149 endpoints,
+on the worst fifth of them (egress context data registers of port 0 the
+worst).
+
 3. Not run
 ==========
 
-The run was still in the global route stage's repair when this record was
-written. No detailed route, sign-off or views of revision B exist.
+The run was still in the global route stage's setup repair when this
+record was written. No detailed route, sign-off or views of revision B
+exist.

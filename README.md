@@ -48,8 +48,10 @@ miss of 0.732 ns into the banks' data inputs on the new estimate, so the
 route stage's repairs ran 92 and 59 minutes. The database that the stage
 wrote reads -1.093 ns (TNS -143.4 ns), hold -0.146 ns and 356 antenna
 nets; its worst path runs from the port `tx0_tready` through a hold delay
-cell that the repair put ahead of the port's buffer. Its detailed route,
-ECO and sign-off had not ended when this status was written. Revision B's second run, R36
+cell that the repair put ahead of the port's buffer. Its detailed route
+stage ends at 0 violations in 85.0 minutes with 468 antenna nets; its ECO
+stage (one round), finish stage and sign-off had not ended when this
+status was written. Revision B's second run, R36
 (`runs/r36_revb_second_route.rst`), halves R30's first route overflow to
 376, with -12.597 ns on it before repair.
 
