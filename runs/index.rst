@@ -314,13 +314,13 @@ tree. A dash marks a figure that the run did not reach.
      - 0 (router, inside the stage); drc and lvs pass
      - 3,544,104 (final)
    * - :doc:`r34_main_flow_with_port_buffers` (clean clone of ``7744fa8``; port buffers, Metal5 estimate)
-     - ECO (run going on)
-     - -0.291 (placed); -0.648 after the tree; -2.359 on the first global route, -1.093 on the global routes written
-     - -6.8 (placed); -12.3 after the tree; -1,009.0 on the first global route, -143.4 written
-     - +0.034 (after the tree); -0.732 (first global route); -0.146 (written)
+     - finish (sign-off going on)
+     - -0.291 (placed); -0.648 after the tree; -2.359 on the first global route, -1.093 on the global routes written; -0.804 routed (finish)
+     - -6.8 (placed); -12.3 after the tree; -1,009.0 on the first global route, -143.4 written; -66.9 routed
+     - +0.034 (after the tree); -0.732 (first global route); -0.146 (written); +0.016, -0.003, -0.035 routed (slow, typical, fast)
      - 29 (trial); 33 (first route)
-     - 0 (router, inside the stage); antenna nets 468 after it
-     - \-
+     - 0 (router, inside the stage and after one ECO round); antenna nets 468, 20 after the ECO
+     - 3,587,161 (final cells)
    * - :doc:`r35_eco_trials_on_r33` (ECO trials on R33's detailed route, outside make; stage of ``3e7abeb``)
      - ECO, two rounds
      - \-

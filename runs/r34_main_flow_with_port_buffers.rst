@@ -114,3 +114,62 @@ passes at 101,493, 35,847, 33,346, 1,177, 26 and 0 (R33: 99,206 to 0 in
 stage's own timing figures have no extracted parasitics and are not
 quoted. The run went on with the ECO stage of ``3e7abeb`` at one round
 (``ECO_ROUNDS=1``), then the finish stage and the sign-off.
+
+.. code-block:: text
+
+   FLOW round 1: antenna nets before 468
+   FLOW antenna diodes 517, at the gates of 468 nets
+   FLOW nets routed again: 468 with diodes, 3509 port and macro pin nets
+   FLOW round 1 detailed route 21.1 min
+   FLOW round 1 route violations 0
+   FLOW round 1: antenna nets after 20
+
+The router's passes in the ECO stage ended with 9,598, 1,056, 720, 12
+and 0 violations. This is the first ECO stage to finish inside make.
+
+5. Final timing
+===============
+
+The finish stage times each mode and corner in a session of its own on
+the extracted parasitics of the ECO stage's database (``final.figures``,
+the same method that gave the sign-off's figures to the picosecond on
+R19 and R33).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R33 (routed, no ECO)
+     - R34 (one ECO round)
+   * - setup WNS / TNS, slow corner (ns)
+     - -1.753 / -297.9
+     - -0.804 / -66.9
+   * - setup WNS, typical and fast corners (ns)
+     - +1.815, +2.436
+     - +1.446, +2.184
+   * - hold WNS, slow, typical and fast corners (ns)
+     - +0.038, +0.003, -0.025
+     - +0.016, -0.003, -0.035
+   * - pins over the slew and capacitance limits, slow corner
+     - 303 and 158
+     - 19 and 5
+   * - antenna nets
+     - 493
+     - 20
+
+The worst setup path now runs inside port 0's egress, from
+``gen_context[1].u_context.outstanding[1]`` to
+``gen_context[0].u_context.words_left[7]`` (-0.804 ns). The routed hold
+misses are small (-0.035 ns at most) after the 574 hold cells of the
+global route stage; whether the -0.732 ns of the first global route came
+from a clock that the calibrated estimate makes later than the routed one
+has not been measured. The worst slew pins are a
+wire buffer's input and its driver at 3.44 ns against 2.51 ns, and the
+capacitance misses are bank data registers at 0.40 pF against 0.30 pF.
+
+6. Not run
+==========
+
+The sign-off of R34 started after the finish stage and had not ended
+when this record was written, so its DRC, LVS and sign-off figures are
+not known. The project's clock script and checks were not run on R34.

@@ -49,9 +49,15 @@ route stage's repairs ran 92 and 59 minutes. The database that the stage
 wrote reads -1.093 ns (TNS -143.4 ns), hold -0.146 ns and 356 antenna
 nets; its worst path runs from the port `tx0_tready` through a hold delay
 cell that the repair put ahead of the port's buffer. Its detailed route
-stage ends at 0 violations in 85.0 minutes with 468 antenna nets; its ECO
-stage (one round), finish stage and sign-off had not ended when this
-status was written. Revision B's second run, R36
+stage ends at 0 violations in 85.0 minutes with 468 antenna nets, and its
+ECO stage (one round, `ECO_ROUNDS=1`) is the first to finish inside make:
+517 diodes, a route ending at 0 violations in 21.1 minutes, 20 antenna
+nets. On the extracted parasitics of that database the finish stage reads
+setup -0.804 ns (TNS -66.9 ns) at the slow corner and +1.446 and +2.184
+ns at the others, hold +0.016, -0.003 and -0.035 ns, and 19 slew and 5
+capacitance pins over their limits at the slow corner (R33: -1.753 ns,
+-297.9 ns, 303 and 158). R34's sign-off had not ended when this status
+was written. Revision B's second run, R36
 (`runs/r36_revb_second_route.rst`), halves R30's first route overflow to
 376, with -12.597 ns on it before repair.
 
