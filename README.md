@@ -225,7 +225,10 @@ Open:
   crossbar's long Metal5 nets, which the
   platform's estimates read at 0.41 of their extracted capacitance; from
   `73bb290` the estimates take the extracted Metal5 value (on R33's global
-  routes WNS then reads -1.393 ns), so the next run's repair sees them
+  routes WNS then reads -1.393 ns), so the next run's repair sees them.
+  R34, with that value, reads -0.804 ns (TNS -66.9 ns) at the slow corner
+  and hold -0.003 and -0.035 ns at the typical and fast corners in the
+  finish stage, on port 0's egress contexts, not yet signed off
 - ECO stage (`flow/eco.tcl`, since `3e7abeb`): antenna diodes on the
   routed database in rounds, each in a session of its own, with the nets
   of the new diodes and every port and macro pin net routed again. On
@@ -260,15 +263,17 @@ Open:
 - antennas: 853 nets on R19; on R31's global routes 41 nets after jumpers
   and 650 diodes inside the incremental route, but 188 nets after its
   detailed route; 359 on R32 and 493 on R33 (sign-off `antenna`,
-  cumulative ratio up to 814.95 against 200 on R33)
+  cumulative ratio up to 814.95 against 200 on R33), and 468 on R34, which
+  one round of the ECO stage took to 20
 - electrical: 303 slew and 158 capacitance pins at the slow corner on
   R33 (839 and 337 on R32, worst the detoured nets), worst bank 7's data
   inputs and the forwarding request's port registers, and 233 ports that
   meet logic with no buffer between (231 on R32); the placement stage buffers
   every port since `01d73bd` (on R33's global placement, a trial of the
   stage's first part left none without a buffer after repair_design, which
-  inserted 19,390 buffers against 19,434, and a legal placement); the whole
-  stage with it has not been run through a route
+  inserted 19,390 buffers against 19,434, and a legal placement). R34
+  ran it through the route: no port without a buffer, and 19 slew and 5
+  capacitance pins at the slow corner in the finish stage
 - the queues run's head-load check depends on the time from a frame's end
   to its enqueue: an RTL change that moves it by more than about 10 cycles
   would let mutant 25 (26 in revision B) pass again without the run
