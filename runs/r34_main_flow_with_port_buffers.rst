@@ -171,5 +171,16 @@ capacitance misses are bank data registers at 0.40 pF against 0.30 pF.
 ==========
 
 The sign-off of R34 started after the finish stage and had not ended
-when this record was written, so its DRC, LVS and sign-off figures are
-not known. The project's clock script and checks were not run on R34.
+when this record was written. The checks that had ended by then:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, placement, bench, equiv, coverage, grid
+   OPEN  antenna      0 of 1 items passed
+         fail nets: 20 nets break an antenna rule: net29786 on Metal4 ...
+         (ratio 201.11, at most 200.00), _134915_ on Metal3 (ratio 203.20),
+         net34626 on Metal4 at bank 1's A_DIN[32] (ratio 244.27) and 17 more
+
+The sign-off's antenna count equals the ECO stage's. Its routing, DRC,
+LVS, timing, electrical and clock figures are not known, and the
+project's clock script and checks were not run on R34.
