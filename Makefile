@@ -135,8 +135,10 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/detail
 
 # The last violations are repaired on the routed database, as a stage.
 # Antenna diodes in rounds, each in a session of its own that reads the
-# previous round's database
-ECO_ROUNDS := 1 2
+# previous round's database. Two rounds left 7 of R33's 493 antenna nets
+# (R35), so there are three; a round that finds no antenna net writes the
+# database it read and ends.
+ECO_ROUNDS := 1 2 3
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/detail_route.odb $(BUILD_DIR)/eco.inputs
 	@for round in $(ECO_ROUNDS); do \
 	  echo "ECO round $$round"; \

@@ -337,3 +337,19 @@ tree. A dash marks a figure that the run did not reach.
      - 166 (trial); 376 (first route)
      - \-
      - \-
+   * - :doc:`r37_rebuild_on_a_new_machine` (revision A from synthesis with the flow of ``d1dec1c``, new machine)
+     - detailed route (run going on)
+     - -0.291 (placed); -0.648 after the tree; -3.889 on the first global route, -0.865 on the global routes written
+     - -6.8 (placed); -12.3 after the tree; -904.5 on the first global route, -111.0 written
+     - +0.034 (after the tree); -0.298 (first global route); -0.043 (written, fast corner)
+     - 29 (trial); 65 (first route), all on Metal5 over the bank row
+     - \-
+     - 3,577,805 (global route cells)
+   * - :doc:`r38_revb_rebuild` (revision B from synthesis with the flow of ``d1dec1c``, new machine)
+     - global route (run going on)
+     - -1.039 (placed); -1.616 after the tree; -12.597 on the first global route
+     - -1,017.0 (placed); -480.9 after the tree; -5,479.3 on the first global route
+     - +0.040 (after the tree); -0.332 (first global route)
+     - 166 (trial); 376 (first route)
+     - \-
+     - \-

@@ -13,7 +13,28 @@ express queues in the same outline and pins.
 
 ## Status
 
-Nothing is signed off. The last routed database of revision A is R33's
+Nothing is signed off. The machine that held R34's databases was
+replaced, so no routed database of either revision exists now, and R34's
+sign-off never ended. R37 (`runs/r37_rebuild_on_a_new_machine.rst`)
+rebuilds revision A from synthesis with the scripts of `d1dec1c`: every
+stage to the tree's repair gives R34's figures to the last digit, but the
+first global route overflows by 65 (R34: 33), all on Metal5 in walls of
+global cells with no track left over the bank row, and reads -3.889 ns.
+The route stage's repairs (86.5 and 21.9 minutes) leave the database it
+writes at -0.865 ns (TNS -111.0 ns), hold -0.043 ns and 389 antenna nets
+(R34: -1.093 ns, -143.4 ns, -0.146 ns, 356). Probes on R37's tree show
+that the hold misses into the banks' data inputs on the global routes do
+not come from the Metal5 estimate (-0.298 ns with it, -0.344 ns with the
+platform's value), and that the first route's last 35 congestion
+iterations take 24 minutes for 8 overflows with no better timing. Its
+detailed route was running when this status was written. R38
+(`runs/r38_revb_rebuild.rst`) repeats R36 on revision B to the first
+global route (overflow 376, -12.597 ns), whose worst net is routed over
+about ten times its length between pins in the north band; its route
+stage's repair was running. The paragraphs below describe the runs
+before R37.
+
+The last routed database of revision A is R33's
 (`runs/r33_open_pockets_and_rail_stacks.rst`, `make signoff
 DESIGN=tsn_bridge ECO=0 SIGNOFF_ARGS=--record` from synthesis in a clean
 clone of `bb10bd2` with the scripts of `f96d02f`). Its detailed route
@@ -56,8 +77,8 @@ nets. On the extracted parasitics of that database the finish stage reads
 setup -0.804 ns (TNS -66.9 ns) at the slow corner and +1.446 and +2.184
 ns at the others, hold +0.016, -0.003 and -0.035 ns, and 19 slew and 5
 capacitance pins over their limits at the slow corner (R33: -1.753 ns,
--297.9 ns, 303 and 158). R34's sign-off had not ended when this status
-was written. Revision B's second run, R36
+-297.9 ns, 303 and 158). R34's sign-off had not ended when its machine was
+replaced (see above). Revision B's second run, R36
 (`runs/r36_revb_second_route.rst`), halves R30's first route overflow to
 376, with -12.597 ns on it before repair.
 
@@ -375,7 +396,7 @@ the following table.
 |---|---|
 | `make test` | the checks that CI runs: the sign-off's function checks on the sources (design, bench, coverage and mutants), the flow through global placement, the floorplan and scan check with its failing case, and the early sign-off on the placed database |
 | `make synth`, `make floorplan`, `make scan`, `make pdn`, `make global_place`, `make place` | one flow stage each, restarting from the stage whose inputs changed |
-| `make cts`, `make cts_repair`, `make global_route`, `make detail_route`, `make eco`, `make finish`, `make gds` | the stages from clock tree to GDS; `eco` puts antenna diodes into the routed database in rounds (`ECO_ROUNDS`, two by default); with `ECO=0` the finish stage takes the detailed route and the ECO stage is left out |
+| `make cts`, `make cts_repair`, `make global_route`, `make detail_route`, `make eco`, `make finish`, `make gds` | the stages from clock tree to GDS; `eco` puts antenna diodes into the routed database in rounds (`ECO_ROUNDS`, three by default); with `ECO=0` the finish stage takes the detailed route and the ECO stage is left out |
 | `make revb-rtl`, `make revb-lint`, `make revb-synth` | revision B's RTL built from revision A's with `eco/revb.patch` applied (no fuzz, so a drifted revision A refuses it), its lint, and its synthesis in `build/tsn_bridge_revb` |
 | `make revb-bench`, then `signoff run signoff/tsn_bridge_revb.toml --only design,bench` | revision B's testbench and model, patched from revision A's, and its runs |
 | `make equiv-sim`, `make test-equiv-sim` | revision A and revision B side by side on every run of revision A's bench, with every output compared at both clock edges, and the same on a deliberately changed copy, which must differ |
