@@ -56,7 +56,11 @@ proc route {report iterations} {
   return $overflow
 }
 
-set congestion_iterations_route 60
+# On R37's tree 60 iterations took about 35 minutes and left an overflow
+# of 65; 25 took 10.9 minutes and left 73, with equal timing (-4.025 ns
+# against -3.889 ns ahead of the repair). The rest is left to the detailed
+# router, which ended R34's route of an overflow of 33 clean.
+set congestion_iterations_route 25
 set overflow [route global_route_congestion $congestion_iterations_route]
 file rename -force $build_dir/reports/global_route_congestion_usage.rpt $build_dir/reports/global_route_usage.rpt
 puts "FLOW global route overflow $overflow"
