@@ -338,7 +338,7 @@ tree. A dash marks a figure that the run did not reach.
      - \-
      - \-
    * - :doc:`r37_rebuild_on_a_new_machine` (revision A from synthesis with the flow of ``d1dec1c``, new machine)
-     - detailed route (run going on)
+     - global route (its detailed route ended with the machine)
      - -0.291 (placed); -0.648 after the tree; -3.889 on the first global route, -0.865 on the global routes written
      - -6.8 (placed); -12.3 after the tree; -904.5 on the first global route, -111.0 written
      - +0.034 (after the tree); -0.298 (first global route); -0.043 (written, fast corner)
@@ -346,10 +346,26 @@ tree. A dash marks a figure that the run did not reach.
      - \-
      - 3,577,805 (global route cells)
    * - :doc:`r38_revb_rebuild` (revision B from synthesis with the flow of ``d1dec1c``, new machine)
-     - global route (run going on)
+     - global route (its repair ended with the machine)
      - -1.039 (placed); -1.616 after the tree; -12.597 on the first global route
      - -1,017.0 (placed); -480.9 after the tree; -5,479.3 on the first global route
      - +0.040 (after the tree); -0.332 (first global route)
      - 166 (trial); 376 (first route)
+     - \-
+     - \-
+   * - :doc:`r39_shorter_first_route` (revision A from synthesis with the flow of ``35a1856``: 25 congestion iterations in the first route)
+     - sign-off (SIGNOFF OPEN: antenna, slack, electrical)
+     - -0.291 (placed); -0.648 after the tree; -2.341 on the first global route, -0.865 on the global routes written; -0.986 routed (sign-off, 324 endpoints)
+     - -6.8 (placed); -12.3 after the tree; -870.3 on the first global route, -114.1 written; -57.3 routed
+     - +0.034 (after the tree); -0.167 (first global route); -0.043 (written); -0.135, -0.109, -0.100 routed (slow, typical, fast)
+     - 29 (trial); 26 (first route)
+     - 0 (router, inside the stage and after one ECO round); drc and lvs pass; antenna nets 468, 23 after the ECO
+     - 3,579,031 (final cells)
+   * - :doc:`r40_revb_shorter_first_route` (revision B; ``35a1856``, then the route stage of ``b1b60fe`` over abstracts without the Metal4 bars)
+     - global route (run going on)
+     - -12.021 on the first global route with the kit's abstracts; -6.783 with ``b1b60fe``
+     - -4,911.4 and -2,693.4 on the same routes
+     - -0.666 and -0.191 on the same routes
+     - 654 with the kit's abstracts; 3 with ``b1b60fe``
      - \-
      - \-

@@ -13,26 +13,36 @@ express queues in the same outline and pins.
 
 ## Status
 
-Nothing is signed off. The machine that held R34's databases was
-replaced, so no routed database of either revision exists now, and R34's
-sign-off never ended. R37 (`runs/r37_rebuild_on_a_new_machine.rst`)
-rebuilds revision A from synthesis with the scripts of `d1dec1c`: every
-stage to the tree's repair gives R34's figures to the last digit, but the
-first global route overflows by 65 (R34: 33), all on Metal5 in walls of
-global cells with no track left over the bank row, and reads -3.889 ns.
-The route stage's repairs (86.5 and 21.9 minutes) leave the database it
-writes at -0.865 ns (TNS -111.0 ns), hold -0.043 ns and 389 antenna nets
-(R34: -1.093 ns, -143.4 ns, -0.146 ns, 356). Probes on R37's tree show
-that the hold misses into the banks' data inputs on the global routes do
-not come from the Metal5 estimate (-0.298 ns with it, -0.344 ns with the
-platform's value), and that the first route's last 35 congestion
-iterations take 24 minutes for 8 overflows with no better timing. Its
-detailed route was running when this status was written. R38
-(`runs/r38_revb_rebuild.rst`) repeats R36 on revision B to the first
-global route (overflow 376, -12.597 ns), whose worst net is routed over
-about ten times its length between pins in the north band; its route
-stage's repair was running. The paragraphs below describe the runs
-before R37.
+Nothing is signed off. The figures of this paragraph come from R39 and
+R40 (`runs/r39_shorter_first_route.rst`, `runs/r40_revb_shorter_first_route.rst`),
+on commit `35a1856` for revision A and `b1b60fe` for revision B. R39
+rebuilds revision A from synthesis on a new machine, with the first global
+route cut from 60 to 25 congestion iterations: the route stage takes 65
+minutes (R37: about 2 hours), its first route overflows by 26 (a probe of
+60 iterations on the same machine gave R34's 33 and R34's timing
+exactly), and the database it writes reads -0.865 ns and hold -0.043 ns.
+The detailed route ends at 0 violations in 81.2 minutes, and one ECO
+round takes the antenna nets from 468 to 23 with a clean route. R39's
+sign-off (`make signoff-run DESIGN=tsn_bridge ECO_ROUNDS=1
+SIGNOFF_ARGS=--record`, with the other steps of `make signoff` beside
+it) passes routing, drc, lvs, ir, clocks and the function checks, and
+leaves open setup (-0.986 ns at the slow corner, TNS -57.27 ns, port 5's
+ingress into the filter's decision), hold (-0.135, -0.109 and -0.100 ns
+on 2 to 5 bank data inputs), 23 antenna nets and 23 slew and 10
+capacitance pins, all in `signoff/pending`; the project's clock script
+reads 3.034 ns of insertion delay and 0.709 ns of skew (limits 3.0 and
+0.6 ns), and the floorplan and scan check, the scan shift and the
+four-state reset pass. The walls of global cells with no Metal5 track
+over the banks (R37) are found to come from the SRAM abstracts' Metal4
+obstruction bars, which the global router reads as closing Metal5 above
+them, while the layout has no Metal5 there. From `b1b60fe` the route
+stage routes over run-time copies of the abstracts without the bars and
+gives the macros their kit masters back before it writes the database:
+revision B's first route then overflows by 3 where it overflowed by 654
+(R40), and reads -6.783 ns against -12.021 ns before repair. R40's route
+stage was still repairing when this status was written; revision A has
+not yet been routed with that stage. The paragraphs below describe the
+runs before R39.
 
 The last routed database of revision A is R33's
 (`runs/r33_open_pockets_and_rail_stacks.rst`, `make signoff
@@ -374,21 +384,21 @@ the following table.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -1.753 ns on the routed database (sign-off, equal to the flow's extracted timing), 948 endpoints, on long Metal5 nets of the crossbar; -0.516 ns on the global route database written | R33 (scripts of `f96d02f`) |
-| core clock, typical and fast corners | WNS >= 0 | +1.815 and +2.436 ns (sign-off), met | R33 |
-| hold, every corner | >= 0 | +0.038 and +0.003 ns at the slow and typical corners, -0.025 ns at the fast corner (9 endpoints, sign-off) | R33 |
+| core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -0.986 ns on the routed database (sign-off, equal to the flow's extracted timing), 324 endpoints, TNS -57.27 ns, port 5's ingress into the filter's decision; -0.865 ns on the global route database written | R39 (scripts of `35a1856`) |
+| core clock, typical and fast corners | WNS >= 0 | +1.582 and +2.533 ns (sign-off), met | R39 |
+| hold, every corner | >= 0 | -0.135, -0.109 and -0.100 ns at the slow, typical and fast corners (2 to 5 endpoints, the worst bank 7's data input `A_DIN[4]`, sign-off) | R39 |
 | size | 153,000 cells planned, 306,000 ceiling | 150,192 cells (sign-off `size`, R19); 153,147 on the RTL of `a0c74c6` (sign-off `size`) | R19, R24 |
 | starting utilization | 51% | 51.0% at global placement | R19 |
 | outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.497 mm2), frozen | R19 |
 | frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.49 cycles | test=workload, `903877d` |
 | gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `903877d` |
 | die area | <= 7,624,200 um2 | 7,624,138 um2 | R19 |
-| global route overflow | 0 | 38 on the first route, all over the bank row (27 in R28 to R32, with the pockets closed) | R33 |
-| detailed route violations | 0 | 0 inside the stage (85.1 minutes); sign-off routing, drc and lvs pass (also on R32) | R33 |
-| antenna | 0 nets | 493 nets (sign-off); 388 on the global routes after jumpers and diodes | R33 |
-| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 2.968 ns (passes), 0.625 ns (fails) on extracted parasitics (`make clock-tree-report`); sign-off clocks check passes (clock slew 125.3 ps, port skew 0.252 ns) | R33 |
-| power on the workload | none set | 206.6 mW (typical corner, sign-off `power`) | R33 |
-| static IR drop | <= 2% per rail | 0.248% on VDD and 0.242% on VSS (2.98 and 2.9 mV), sign-off `ir` on the routed database with a third of the rail stacks, each rail fed over its TopMetal1 pins | R33 |
+| global route overflow | 0 | 26 on the first route (R39); revision B's first route 3 with the route stage of `b1b60fe`, which routes over SRAM abstracts without their Metal4 bars (R40) | R39, R40 |
+| detailed route violations | 0 | 0 inside the stage (81.2 minutes) and after one ECO round; sign-off routing, drc and lvs pass | R39 |
+| antenna | 0 nets | 23 nets (sign-off) after one ECO round, 468 after the detailed route | R39 |
+| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 3.034 ns and 0.709 ns on extracted parasitics (`make clock-tree-report`, both fail); sign-off clocks check passes | R39 |
+| power on the workload | none set | 207.88 mW (typical corner, sign-off `power`) | R39 |
+| static IR drop | <= 2% per rail | passes (sign-off `ir`, each rail fed over its 339 TopMetal1 pin shapes); 0.248% and 0.242% on R33 | R39, R33 |
 
 ## Using the repository
 
