@@ -72,7 +72,13 @@ revb-lint: $(REVB_TOP)
 # ============================================================================
 # flow/settings.tcl names revision A's top, so the synthesis scripts are
 # copied with that one line changed. The copy is refused if the line moved.
-$(REVB_DIR)/flow/synth.tcl: flow/synth.tcl flow/settings.tcl flow/abc_area.script eco/revb.mk
+# The copy follows its sources' content, as every stage does, so that a
+# checkout laid down afresh with new dates does not synthesize again.
+$(REVB_DIR)/synth_scripts.inputs: FORCE
+	@mkdir -p $(REVB_DIR)
+	$(call stamp,flow/synth.tcl flow/settings.tcl flow/abc_area.script eco/revb.mk)
+
+$(REVB_DIR)/flow/synth.tcl: $(REVB_DIR)/synth_scripts.inputs
 	mkdir -p $(REVB_DIR)/flow
 	sed 's/^set design          tsn_bridge$$/set design          $(REVB_DESIGN)/' flow/settings.tcl \
 	  > $(REVB_DIR)/flow/settings.tcl
