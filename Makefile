@@ -65,7 +65,7 @@ $(BUILD_DIR)/cts.inputs: FORCE
 $(BUILD_DIR)/cts_repair.inputs: FORCE
 	$(call stamp,flow/cts_repair.tcl flow/bank_row.tcl flow/corner_rc.tcl $(SETTINGS) $(SDC_FUNC))
 $(BUILD_DIR)/global_route.inputs: FORCE
-	$(call stamp,flow/global_route.tcl flow/antenna.tcl flow/bank_row.tcl flow/corner_rc.tcl $(SETTINGS) $(SDC_FUNC))
+	$(call stamp,flow/global_route.tcl flow/antenna.tcl flow/bank_row.tcl flow/corner_rc.tcl flow/route_abstract.tcl $(SETTINGS) $(SDC_FUNC))
 $(BUILD_DIR)/detail_route.inputs: FORCE
 	$(call stamp,flow/detail_route.tcl $(SETTINGS) $(SDC_FUNC))
 $(BUILD_DIR)/eco.inputs: FORCE

@@ -8,6 +8,7 @@ load_checkpoint cts_repair
 source [file join [file dirname [info script]] bank_row.tcl]
 source [file join [file dirname [info script]] corner_rc.tcl]
 source [file join [file dirname [info script]] antenna.tcl]
+source [file join [file dirname [info script]] route_abstract.tcl]
 set_dont_use $dont_use
 
 set_routing_layers -signal $route_layers -clock $clock_route_layers
@@ -61,6 +62,7 @@ proc route {report iterations} {
 # against -3.889 ns ahead of the repair). The rest is left to the detailed
 # router, which ended R34's route of an overflow of 33 clean.
 set congestion_iterations_route 25
+route_abstract_begin
 set overflow [route global_route_congestion $congestion_iterations_route]
 file rename -force $build_dir/reports/global_route_congestion_usage.rpt $build_dir/reports/global_route_usage.rpt
 puts "FLOW global route overflow $overflow"
@@ -255,6 +257,7 @@ if {$antenna_nets > 0 && $route_antenna_diodes} {
 # ns, from a net of 300 um between its pins that the later windows left
 # with 4.7 mm of guides in the crowded north half, so the stage's figures
 # and report are taken from the routes that it writes.
+route_abstract_end
 estimate_parasitics -global_routing
 set file $build_dir/reports/global_route_timing.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $file
