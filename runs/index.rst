@@ -362,10 +362,10 @@ tree. A dash marks a figure that the run did not reach.
      - 0 (router, inside the stage and after one ECO round); drc and lvs pass; antenna nets 468, 23 after the ECO
      - 3,579,031 (final cells)
    * - :doc:`r40_revb_shorter_first_route` (revision B; ``35a1856``, then the route stage of ``b1b60fe`` over abstracts without the Metal4 bars)
-     - global route (run going on)
-     - -12.021 on the first global route with the kit's abstracts; -6.783 with ``b1b60fe``
-     - -4,911.4 and -2,693.4 on the same routes
-     - -0.666 and -0.191 on the same routes
+     - global route
+     - -12.021 on the first global route with the kit's abstracts; -6.783 with ``b1b60fe``, -4.225 on the global routes written
+     - -4,911.4 and -2,693.4 on the same routes; -1,352.6 written
+     - -0.666 and -0.191 on the same routes; -0.064 written
      - 654 with the kit's abstracts; 3 with ``b1b60fe``
-     - \-
-     - \-
+     - \-; antenna nets 404 on the global routes
+     - 4,054,369 (global route cells, 70.3%)

@@ -167,9 +167,15 @@ the walls are the global router's and not the layout's: the detailed
 router crosses them. The copies of the abstract were used in the probe
 only; the flow keeps the kit's abstract, which the detailed router, the
 extraction and LVS need as it is. With 25 iterations only 11 wall cells
-are left in R39's first route (6 at 1,461.6 and 5 at 2,224.8 um). Not
-tried: a global route over a copy without the bars followed by the
-detailed route on the kit's abstract.
+are left in R39's first route (6 at 1,461.6 and 5 at 2,224.8 um).
+
+The route stage of ``b1b60fe`` routes over copies without the bars (R40's
+record, section 4). Its first route alone, on R39's tree at three threads
+outside make (the stage's script up to the figures before repair), takes
+2.2 minutes and overflows by 0, against 26 in 8.9 minutes, and reads
+-2.196 ns, TNS -779.9 ns and hold -0.109 ns before repair (R39: -2.341 ns,
+-870.3 ns, -0.167 ns). Its repairs, detailed route and sign-off have not
+been run.
 
 5. Detailed route and ECO
 =========================
@@ -286,5 +292,5 @@ R33's project clock figures were 2.968 ns and 0.625 ns.
   the routed database is still left out (R35).
 - The project's clock script fails both limits (3.034 ns, 0.709 ns).
 - The walls of section 4.2 are the global router's: the route stage of
-  ``b1b60fe`` routes over copies of the abstracts without the bars,
-  first run on revision B (R40), not yet on revision A.
+  ``b1b60fe`` routes over copies of the abstracts without the bars; on
+  revision A only its first route has run (overflow 0).

@@ -98,9 +98,43 @@ capacitance violations (805 and 513 over the kit's abstracts), put in
 and 1,352 cells for both. The legalisation after them moved 624 cells,
 the farthest 215.1 um.
 
+The hold repair on the repaired routes found 404 endpoints and put in
+248 hold buffers (11.7 minutes, 258 cells), which left -2.528 ns, TNS
+-635.6 ns and hold +0.003 ns ahead of the antenna windows. The jumpers
+took the antenna nets from 1,151 to 866 (8.9 minutes), and 1,007 diodes
+inside the incremental route to 404. The stage then gave the 15 macros
+their kit masters back (``FLOW macros back on the kit's abstracts: 15``)
+and wrote its database, whose figures are:
+
+.. code-block:: text
+
+   stage                  global_route
+   utilization            0.7032
+   instances              226452
+   setup_wns_ns           -4.225
+   setup_tns_ns           -1352.627
+   hold_wns_ns            -0.064
+   route_overflow         3
+   antenna_nets_before    1151
+   antenna_nets           404
+   antenna_diodes         1007
+
+This is the first global route database of revision B since R30. Its
+worst path runs inside port 0's egress context 1, from
+``select_queue[1]`` to ``words_left[7]``, through a ``sg13g2_nor2_2`` of
+1.515 ns and a wire buffer of 2.218 ns on a long net; recovery misses of
+up to -0.432 ns from the core reset synchronizer into ``default_vid``
+registers are reported with it. The stage took 113 minutes at four
+threads (the first route 18.1, the repairs 61.7 and 11.7 minutes). 
+
+.. image:: r40_global_route_congestion.png
+   :alt: Routing congestion of R40's global routes over abstracts without
+         the Metal4 bars: the whole north half is near full, the fullest
+         column runs north from the middle bank channel
+
 5. Not run
 ==========
 
-The route stage of section 4 was still in its hold repair when this
-record was written, so no database of it, detailed route, sign-off or
-views of revision B exist. Revision A has not been run with that stage.
+No detailed route, sign-off or views of revision B exist. Revision A's
+route stage has run with the abstracts without the bars up to its first
+route only (R39's record, section 4.2).

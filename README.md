@@ -39,9 +39,12 @@ them, while the layout has no Metal5 there. From `b1b60fe` the route
 stage routes over run-time copies of the abstracts without the bars and
 gives the macros their kit masters back before it writes the database:
 revision B's first route then overflows by 3 where it overflowed by 654
-(R40), and reads -6.783 ns against -12.021 ns before repair. R40's route
-stage was still repairing when this status was written; revision A has
-not yet been routed with that stage. The paragraphs below describe the
+(R40), and reads -6.783 ns against -12.021 ns before repair, and the
+database that R40's route stage writes reads -4.225 ns (TNS -1,352.6 ns),
+hold -0.064 ns and 404 antenna nets at 70.3% utilization, revision B's
+first global route database since R30. On revision A's tree the same
+first route overflows by 0 in 2.2 minutes (-2.196 ns before repair); its
+repairs, detailed route and sign-off have not run with that stage yet. The paragraphs below describe the
 runs before R39.
 
 The last routed database of revision A is R33's
