@@ -369,3 +369,11 @@ tree. A dash marks a figure that the run did not reach.
      - 654 with the kit's abstracts; 3 with ``b1b60fe``
      - \-; antenna nets 404 on the global routes
      - 4,054,369 (global route cells, 70.3%)
+   * - :doc:`r41_hold_eco_trial` (hold repair on R39's final database, outside make)
+     - ECO trial
+     - -0.986 (unchanged)
+     - -53.6 (R39: -57.3)
+     - +0.030 (R39: -0.135)
+     - \-
+     - 0 (router, one incremental pass of 16.4 minutes)
+     - \-

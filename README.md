@@ -44,7 +44,12 @@ database that R40's route stage writes reads -4.225 ns (TNS -1,352.6 ns),
 hold -0.064 ns and 404 antenna nets at 70.3% utilization, revision B's
 first global route database since R30. On revision A's tree the same
 first route overflows by 0 in 2.2 minutes (-2.196 ns before repair); its
-repairs, detailed route and sign-off have not run with that stage yet. The paragraphs below describe the
+repairs, detailed route and sign-off have not run with that stage yet.
+A hold repair trial on R39's final database outside the flow (R41,
+`runs/r41_hold_eco_trial.rst`) put in 16 hold buffers whose nets the
+router's incremental pass routed clean in 16.4 minutes, and read hold
++0.030 ns with setup unchanged, so the hold misses can be repaired on the
+routed database; the ECO stage does not do it yet. The paragraphs below describe the
 runs before R39.
 
 The last routed database of revision A is R33's
