@@ -389,31 +389,37 @@ the corner rule failed as well.
 9.1 Revision A
 --------------
 
-The following items stand open for revision A. Each figure is that of R33,
-the last routed run that was signed off, unless named otherwise.
+The following items stand open for revision A. Each figure is that of R39
+(scripts of ``35a1856``), the last routed run, whose whole sign-off ended
+SIGNOFF OPEN with antenna, slack and electrical open, unless named
+otherwise.
 
-* Routing, DRC and LVS pass on R32's and R33's routes, and the sign-off's
-  clock slew (125.3 ps) and port skew (0.252 ns) pass on R33.
-* Timing is not met. Sign-off setup is -1.753 ns at the slow corner only
-  (948 endpoints), on long Metal5 nets of the crossbar, and hold is
-  -0.025 ns at the fast corner only (9 endpoints into DESC's ``B_DIN``).
-  Repair on the routed database is left out of the ECO stage, because the
-  router's first pass failed on the resizer's changes (R35).
-* The project's clock script reads 2.968 ns of insertion delay, within
-  the 3.0 ns limit, and 0.625 ns of skew, 25 ps over the 0.6 ns limit.
-* 493 nets break the antenna rule after the detailed route. The ECO stage
-  puts diodes in on the routed database: two rounds took R33's route to 7
-  nets with no router violation (R35), not yet signed off.
-* 303 pins exceed the slew limit and 158 the capacitance limit at the slow
-  corner, and 233 ports meet logic with no buffer between. The placement
-  stage buffers every port since ``01d73bd``.
+* Routing, DRC, LVS, the static drop and the sign-off's clocks check pass
+  on R39's route.
+* Timing is not met. Sign-off setup is -0.986 ns at the slow corner only
+  (324 endpoints, TNS -57.27 ns), from port 5's ingress into the filter's
+  decision, and hold is -0.135, -0.109 and -0.100 ns at the slow, typical
+  and fast corners (2 to 5 endpoints, the worst bank 7's ``A_DIN[4]``).
+  The ECO stage repairs no timing; a trial outside the flow repaired the
+  hold misses on the routed database with a clean route (R41).
+* The project's clock script reads 3.034 ns of insertion delay and
+  0.709 ns of skew, over the 3.0 ns and 0.6 ns limits (R33: 2.968 ns and
+  0.625 ns).
+* 468 nets break the antenna rule after the detailed route, and one round
+  of the ECO stage's diodes leaves 23 (ratio up to 433.86 against 200).
+* 23 pins exceed the slew limit at the slow corner and 10, 7 and 4 the
+  capacitance limit at the slow, typical and fast corners; every port has
+  a buffer of its own.
 * Mutant 25 of the sign-off's draw survives with neither a test nor a
   proof (mutant 7 is proved to change no output), and the directed runs of
   design review R16 form a second bench, which the sign-off's bench check
   does not run.
-* The views were built from R19, whose RTL lacks the four changes after the
-  freeze. Views of the current RTL have not been built from a later
-  routed run.
+* The views have been built from R39's final database (``make views``
+  in a checkout of ``1e842f4``, with the views check of this commit): all
+  17 items of the check pass, and the models give the mean arrival of
+  ``core_clk`` as 2.261, 1.548 and 1.139 ns at the slow, typical and fast
+  corners (``fabric_clk`` 0.933, 0.605 and 0.423 ns). The insertion delay
+  table of section 4 is still R19's. The views are built, never committed.
 * The models merge both modes, so a chip in the functional mode sees the
   reset arcs of the ``test_mode`` bypass, and they hold ``VDD`` and ``VSS``
   as inputs rather than supply pins. The block has constraints for the
@@ -424,9 +430,11 @@ the last routed run that was signed off, unless named otherwise.
 
 The following items stand open for revision B.
 
-* No route exists, so none of its views has been built or checked.
-  ``make views DESIGN=tsn_bridge_revb`` needs a routed database in
-  ``build/tsn_bridge_revb``.
+* No detailed route exists, so none of its views has been built or
+  checked. ``make views DESIGN=tsn_bridge_revb`` needs a routed database
+  in ``build/tsn_bridge_revb``. Its global route database (R40, over SRAM
+  abstracts without their Metal4 bars) overflows by 3 and reads -4.225 ns
+  and hold -0.064 ns at 70.3% utilization.
 * It synthesizes to 174,673 cells, 5.9% over its planned 165,000 (R20), so
   its global placement reaches 58.2% utilization against the planned 55%.
   With the bank row's keep-out opened beside the row for revision B (R26), as for revision A since R33,

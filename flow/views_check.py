@@ -12,6 +12,7 @@ ORDER = ["slow", "typical", "fast"]
 
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+')
 TIE = re.compile(r"\bsg13g2_tie(?:lo|hi)\s+\S+\s*\(\s*\.L_(?:LO|HI)\(([^()]*)\)\s*\)")
+BUFFER = re.compile(r"\bsg13g2_buf_\d+\s+\S+\s*\(\s*\.X\(([^()]*)\),\s*\.A\(([^()]*)\)\s*\)")
 CONNECTION = re.compile(r"\.\w+\(\s*([^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
 ESCAPED = re.compile(r"\\\S+\s")
@@ -71,7 +72,17 @@ def read_netlist(path, design):
     for expression in expressions:
         for name in NAME.findall(ESCAPED.sub(" ", expression + " ")):
             used.update(buses.get(name, [name]))
+    # A port buffer that the placement puts after a tie cell passes the
+    # constant on, so the nets after such buffers count as tied too.
     tie_nets = {net.strip() for net in TIE.findall(body)}
+    buffers = [(out.strip(), source.strip()) for out, source in BUFFER.findall(body)]
+    grown = True
+    while grown:
+        grown = False
+        for out, source in buffers:
+            if source in tie_nets and out not in tie_nets:
+                tie_nets.add(out)
+                grown = True
     tied = set()
     for target, source in ASSIGN.findall(body):
         if source in tie_nets:
