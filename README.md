@@ -214,8 +214,11 @@ Closed:
   16 items pass, and on R39's all 17 (in a checkout of `1e842f4`, with the
   check that counts an output behind a port buffer from a tie cell as tied,
   which it failed on before: the six `tx<p>_tuser[1]` of revision A), and
-  the check rejects a fast model written with the slow corner loaded and a
-  netlist whose port buffer is fed from logic in place of the tie cell
+  the check rejects a fast model written with the slow corner loaded
+  (`make test-views-check`) and, in one run by hand, R39's netlist with
+  the port buffer of `tx0_tuser[1]` fed from logic in place of the tie
+  cell (`no arcs on tx0_tuser[1]`); that second case is not a make target
+  yet
 - CI: `.ci/run` with an empty HOME in a clean clone of `d31a30c` passed
   its five steps in 841 s (14.0 minutes) beside the layout runs, and in a
   clean clone of `8fd0f5f` on a new machine in 1,228 s (20.5 minutes)
