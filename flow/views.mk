@@ -66,12 +66,13 @@ $(VIEW_MODELS): $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(VIEW_DIR)/
 # ============================================================================
 # Check
 # ============================================================================
-define views_check
-python3 flow/views_check.py --design $(DESIGN) --netlist $(VIEW_DIR)/$(DESIGN).v \
+define views_check_netlist
+python3 flow/views_check.py --design $(DESIGN) --netlist $(1) \
 	  --def $(BUILD_DIR)/final.def --lef $(VIEW_DIR)/$(DESIGN).lef \
 	  --liberty slow=$(VIEW_DIR)/$(DESIGN)_slow.lib --liberty typical=$(VIEW_DIR)/$(DESIGN)_typical.lib \
-	  --liberty fast=$(1)
+	  --liberty fast=$(2)
 endef
+views_check = $(call views_check_netlist,$(VIEW_DIR)/$(DESIGN).v,$(1))
 
 views: $(VIEW_FILES)
 	@set -o pipefail; \
@@ -79,8 +80,11 @@ views: $(VIEW_FILES)
 	@du -h $(VIEW_FILES)
 
 # The check must reject a fast model written in a session that holds the
-# slow corner too, which is the mistake that hides hold misses at the top.
+# slow corner too, which is the mistake that hides hold misses at the top,
+# and a constant output that is fed from logic (the case does not apply,
+# and says so, to a netlist with no output behind a tie cell).
 VIEW_BAD_FAST = $(VIEW_WORK_DIR)/$(DESIGN)_fast_with_slow.lib
+VIEW_UNTIED   = $(VIEW_WORK_DIR)/$(DESIGN)_untied.v
 
 test-views-check: $(VIEW_FILES)
 	VIEW_SPEF="slow $(VIEW_DIR)/$(DESIGN)_slow.spef fast $(VIEW_DIR)/$(DESIGN)_fast.spef" \
@@ -93,3 +97,15 @@ test-views-check: $(VIEW_FILES)
 	    { echo "FAIL the fast model with the slow corner loaded was not reported"; exit 1; }; \
 	  if [ $$status -eq 0 ]; then echo "FAIL views_check passed $(VIEW_BAD_FAST)"; exit 1; fi; \
 	  echo "PASS views_check rejects a fast model written with the slow corner loaded"
+	@python3 tests/cases/views_untied_port.py --netlist $(VIEW_DIR)/$(DESIGN).v --output $(VIEW_UNTIED) \
+	  > $(VIEW_WORK_DIR)/views_untied_port.log; \
+	  status=$$?; cat $(VIEW_WORK_DIR)/views_untied_port.log; \
+	  if [ $$status -eq 2 ]; then exit 0; fi; \
+	  if [ $$status -ne 0 ]; then echo "FAIL the untied netlist was not written"; exit 1; fi; \
+	  port=$$(sed -n 's/^UNTIED \(\S*\) .*/\1/p' $(VIEW_WORK_DIR)/views_untied_port.log); \
+	  $(call views_check_netlist,$(VIEW_UNTIED),$(VIEW_DIR)/$(DESIGN)_fast.lib) > $(VIEW_WORK_DIR)/views_check_untied.log; \
+	  status=$$?; \
+	  grep -F "no arcs on $$port" $(VIEW_WORK_DIR)/views_check_untied.log || \
+	    { echo "FAIL the untied output $$port was not reported"; exit 1; }; \
+	  if [ $$status -eq 0 ]; then echo "FAIL views_check passed $(VIEW_UNTIED)"; exit 1; fi; \
+	  echo "PASS views_check rejects an output whose port buffer is fed from logic in place of its tie cell"

@@ -214,11 +214,11 @@ Closed:
   16 items pass, and on R39's all 17 (in a checkout of `1e842f4`, with the
   check that counts an output behind a port buffer from a tie cell as tied,
   which it failed on before: the six `tx<p>_tuser[1]` of revision A), and
-  the check rejects a fast model written with the slow corner loaded
-  (`make test-views-check`) and, in one run by hand, R39's netlist with
-  the port buffer of `tx0_tuser[1]` fed from logic in place of the tie
-  cell (`no arcs on tx0_tuser[1]`); that second case is not a make target
-  yet
+  `make test-views-check` shows the check rejecting a fast model written
+  with the slow corner loaded and a netlist whose port buffer of a
+  constant output is fed from logic in place of its tie cell
+  (`tests/cases/views_untied_port.py`; on R39's views: `no arcs on
+  tx0_tuser[1]`)
 - CI: `.ci/run` with an empty HOME in a clean clone of `d31a30c` passed
   its five steps in 841 s (14.0 minutes) beside the layout runs, and in a
   clean clone of `8fd0f5f` on a new machine in 1,228 s (20.5 minutes)
@@ -436,7 +436,7 @@ the following table.
 | `make DESIGN=tsn_bridge_revb <stage>`, `FLOW_THREADS=4 make ...` | the layout stages of revision B from its own synthesis, with revision A's scripts, outline, pins, macros and grid, in `build/tsn_bridge_revb`; `FLOW_THREADS` sets OpenROAD's thread count |
 | `FIRST_DB=... SECOND_DB=... openroad -no_init -exit scripts/compare_floorplans.tcl` | compares two databases' die, rows, tracks, pins, macros, blockages and supply shapes, failing on the first difference in each group |
 | `make views`, `make views DESIGN=tsn_bridge_revb` | the views that chip integration takes, built from the final database in `build/<design>/views` and checked against the netlist: GDS, abstract LEF, a Liberty timing model and SPEF for each of the slow, typical and fast corners, the netlist, and the SDC of each mode (`doc/integration.rst`, section 8) |
-| `make test-views-check` | the views check on a fast model written with the slow corner loaded, which it must reject |
+| `make test-views-check` | the views check on a fast model written with the slow corner loaded and on a netlist whose constant output is fed from logic, both of which it must reject |
 
 The tools that the project needs are the machine's `signoff` command (the
 project's sign-off, 1.6 or later), Yosys with `read_slang`, OpenROAD,
