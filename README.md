@@ -256,7 +256,11 @@ Closed:
   trunk step of 800 um and the region inverter on the clock-gate level
 
 Open:
-- timing: R32's sign-off setup -10.987, -3.488 and +0.602 ns at the
+- timing: R39's sign-off (the last) misses setup by 0.986 ns at the slow
+  corner only (324 endpoints) and hold by 0.135, 0.109 and 0.100 ns at the
+  slow, typical and fast corners (2 to 5 bank data inputs); a hold repair
+  trial on its routed database read +0.030 ns with a clean route (R41).
+  Before it: R32's sign-off setup -10.987, -3.488 and +0.602 ns at the
   slow, typical and fast corners (3,183 of 61,878 endpoints at the slow
   one), hold -0.207, -0.314 and -0.332 ns into a staging register of bank
   7's station, and an output hold miss of 11 ps at `tx5_tkeep[0]`;
@@ -274,7 +278,8 @@ Open:
   R34, with that value, reads -0.804 ns (TNS -66.9 ns) at the slow corner
   and hold -0.003 and -0.035 ns at the typical and fast corners in the
   finish stage, on port 0's egress contexts, not yet signed off
-- ECO stage (`flow/eco.tcl`, since `3e7abeb`): antenna diodes on the
+- ECO stage (`flow/eco.tcl`, since `3e7abeb`; on R39 one round took 468
+  antenna nets to 23 with a clean route): antenna diodes on the
   routed database in rounds, each in a session of its own, with the nets
   of the new diodes and every port and macro pin net routed again. On
   R33's route two rounds took the antenna nets from 493 to 36 and then 7,
@@ -291,7 +296,9 @@ Open:
 - port budgets: on R19 the tx tready and ptp_time inputs failed at the slow
   corner in func; global placement now counts the port nets, not yet
   routed
-- clock tree: R19's leaf across a list SRAM (3.182 ns and 1.174 ns) is
+- clock tree: on R39's extracted parasitics the project's script reads
+  3.034 ns of insertion delay and 0.709 ns of skew, both over their
+  limits. Before it: R19's leaf across a list SRAM (3.182 ns and 1.174 ns) is
   split by the tree script, and a balance of regions and leaves holds the
   estimated spread to 0.40 ns; on R31's repaired tree the project's script
   reads 3.156 ns of insertion delay (over the 3.0 ns limit) and 0.389 ns of
@@ -305,12 +312,14 @@ Open:
   parasitics the script reads 2.968 ns of insertion delay, within the
   limit, and 0.625 ns of skew, 25 ps over it; the sign-off's clocks check
   passes on R33 (clock slew 125.3 ps, port skew 0.252 ns)
-- antennas: 853 nets on R19; on R31's global routes 41 nets after jumpers
+- antennas: 23 nets on R39 after one ECO round (468 after its detailed
+  route); 853 nets on R19; on R31's global routes 41 nets after jumpers
   and 650 diodes inside the incremental route, but 188 nets after its
   detailed route; 359 on R32 and 493 on R33 (sign-off `antenna`,
   cumulative ratio up to 814.95 against 200 on R33), and 468 on R34, which
   one round of the ECO stage took to 20
-- electrical: 303 slew and 158 capacitance pins at the slow corner on
+- electrical: 23 slew and 10 capacitance pins at the slow corner on R39
+  (sign-off); 303 slew and 158 capacitance pins at the slow corner on
   R33 (839 and 337 on R32, worst the detoured nets), worst bank 7's data
   inputs and the forwarding request's port registers, and 233 ports that
   meet logic with no buffer between (231 on R32); the placement stage buffers
@@ -345,7 +354,10 @@ Open:
   event bit, so only the simulation shows equal streams. Its stored revision A stream signatures
   must be recorded again by hand whenever revision A's RTL or testbench
   changes (done for `a0c74c6`)
-- revision B layout: its global placement reaches 58.2% utilization,
+- revision B layout: R40's route stage over SRAM abstracts without their
+  Metal4 bars writes its global route database (overflow 3, -4.225 ns,
+  hold -0.064 ns, 70.3% utilization); no detailed route yet. Before it:
+  its global placement reaches 58.2% utilization,
   which fails the floorplan and scan check (55% planned, 174,673 cells
   against 165,000). With the bank row's keep-out opened beside the row
   (revision B since R26, revision A since `f96d02f`), every port slice places at 0.673 to 0.739 density
