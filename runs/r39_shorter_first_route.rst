@@ -174,8 +174,38 @@ record, section 4). Its first route alone, on R39's tree at three threads
 outside make (the stage's script up to the figures before repair), takes
 2.2 minutes and overflows by 0, against 26 in 8.9 minutes, and reads
 -2.196 ns, TNS -779.9 ns and hold -0.109 ns before repair (R39: -2.341 ns,
--870.3 ns, -0.167 ns). Its repairs, detailed route and sign-off have not
-been run.
+-870.3 ns, -0.167 ns). The whole stage of ``b1b60fe`` then ran on R39's
+tree at eight threads outside make, into a scratch folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R39's stage (``35a1856``)
+     - the stage of ``b1b60fe``
+   * - first route overflow, time
+     - 26, 8.9 minutes
+     - 0, 1.5 minutes
+   * - design and setup repair: violations, cells, time
+     - 511 slew, 447 capacitance, 1,827 endpoints; 993 cells, 41.0 minutes
+     - 427 slew, 413 capacitance, 1,759 endpoints; 893 cells, 15.8 minutes
+   * - hold repair
+     - 98 endpoints, 101 cells, 4.4 minutes
+     - 42 endpoints, 42 cells, 1.0 minute
+   * - antenna nets: before, after jumpers, after diodes (diodes)
+     - 1,083, 731, 373 (847)
+     - 1,072, 731, 366 (834)
+   * - database written: utilization, WNS / TNS / hold (ns)
+     - 62.03%, -0.865 / -114.1 / -0.043
+     - 61.94%, -0.891 / -91.4 / -0.003
+   * - whole stage
+     - 65 minutes
+     - 24 minutes
+
+Its worst path is R39's (``cbs_credit[96]`` to port 4's
+``credit_clear``, -0.891 ns), the next from the filter's
+``lookup_state[1]`` to ``fwd_req_destination[25]`` (-0.649 ns). Its
+detailed route and sign-off have not been run.
 
 5. Detailed route and ECO
 =========================
@@ -293,4 +323,5 @@ R33's project clock figures were 2.968 ns and 0.625 ns.
 - The project's clock script fails both limits (3.034 ns, 0.709 ns).
 - The walls of section 4.2 are the global router's: the route stage of
   ``b1b60fe`` routes over copies of the abstracts without the bars; on
-  revision A only its first route has run (overflow 0).
+  revision A its route stage (overflow 0, -0.891 ns, hold -0.003 ns, 24
+  minutes) has run, its detailed route has not.

@@ -42,9 +42,11 @@ revision B's first route then overflows by 3 where it overflowed by 654
 (R40), and reads -6.783 ns against -12.021 ns before repair, and the
 database that R40's route stage writes reads -4.225 ns (TNS -1,352.6 ns),
 hold -0.064 ns and 404 antenna nets at 70.3% utilization, revision B's
-first global route database since R30. On revision A's tree the same
-first route overflows by 0 in 2.2 minutes (-2.196 ns before repair); its
-repairs, detailed route and sign-off have not run with that stage yet.
+first global route database since R30. On revision A's tree the whole
+stage of `b1b60fe` overflows by 0 and writes -0.891 ns (TNS -91.4 ns) and
+hold -0.003 ns in 24 minutes, against R39's 26, -0.865 ns, -114.1 ns and
+-0.043 ns in 65 minutes (R39's record, section 4.2); its detailed route
+and sign-off have not run yet.
 A hold repair trial on R39's final database outside the flow (R41,
 `runs/r41_hold_eco_trial.rst`) put in 16 hold buffers whose nets the
 router's incremental pass routed clean in 16.4 minutes, and read hold
