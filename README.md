@@ -15,7 +15,8 @@ express queues in the same outline and pins.
 
 Nothing is signed off. The figures of this paragraph come from R39 and
 R40 (`runs/r39_shorter_first_route.rst`, `runs/r40_revb_shorter_first_route.rst`),
-on commit `35a1856` for revision A and `b1b60fe` for revision B. R39
+on commit `35a1856` for R39 and `b1b60fe` for R40 and for the second route
+stage of revision A named below. R39
 rebuilds revision A from synthesis on a new machine, with the first global
 route cut from 60 to 25 congestion iterations: the route stage takes 65
 minutes (R37: about 2 hours), its first route overflows by 26 (a probe of
@@ -51,10 +52,10 @@ A hold repair trial on R39's final database outside the flow (R41,
 `runs/r41_hold_eco_trial.rst`) put in 16 hold buffers whose nets the
 router's incremental pass routed clean in 16.4 minutes, and read hold
 +0.030 ns with setup unchanged, so the hold misses can be repaired on the
-routed database; the ECO stage does not do it yet. The paragraphs below describe the
-runs before R39.
+routed database; the ECO stage does not do it yet. The paragraphs below
+describe the runs before R39.
 
-The last routed database of revision A is R33's
+Before R39, the last routed and signed-off database of revision A was R33's
 (`runs/r33_open_pockets_and_rail_stacks.rst`, `make signoff
 DESIGN=tsn_bridge ECO=0 SIGNOFF_ARGS=--record` from synthesis in a clean
 clone of `bb10bd2` with the scripts of `f96d02f`). Its detailed route
