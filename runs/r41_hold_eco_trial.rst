@@ -68,11 +68,54 @@ themselves cause R35's jump; what of R35's larger change does (design
 buffers on long nets, sizing, pin swaps, or the number of cells that the
 legaliser moved) is still not known.
 
-3. Not run
+3. Setup repair by sizing
+=========================
+
+A second session on the same database tried setup repair by sizing alone
+(``repair_timing -setup -sequence sizeup -max_passes 4 -repair_tns 50``),
+with the global router's incremental mode not started, so that the sized
+cells' nets would keep their guides. It found 305 endpoints and began on
+152 of them, and crashed at its first move, as R35's trial L had with the
+incremental mode started:
+
+.. code-block:: text
+
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+    4# odb::dbInst::swapMaster(odb::dbMaster*)
+    5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*)
+    6# rsz::SizeUpMove::doMove(sta::Path const*, float)
+
+So on a routed database read back from disk, any change of a cell's
+master reaches the global router's database callback and crashes it,
+whether or not the incremental mode was started; new buffers, as in
+section 2, do not.
+
+A third session tried setup repair by buffering alone
+(``-sequence buffer``), inside the incremental mode as in section 2. It
+stopped at its first moves:
+
+.. code-block:: text
+
+   [WARNING RSZ-0075] makeBufferedNet failed for driver gen_port\[5\].u_ingress.frame_valid$_DFF_PN0_/Q
+   [WARNING RSZ-0075] makeBufferedNet failed for driver _300150_/Y
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_359584_/Y' and net
+   '_028758_' at grid (1623600, 1047600): found route to 1 pins, expected 4
+
+The rebuffering reads each net's tree from the global routes, which on a
+database read back after the detailed route are its guides, and a guide
+that no longer reaches every pin stops it. Setup repair on the routed
+database is therefore not possible with this resizer as it stands, by
+sizing or by buffering; hold repair, which puts a buffer at the load
+pins, is.
+
+4. Not run
 ==========
 
 The trial's database was not signed off, and its antenna nets were not
 checked; its timing was read in one session with both corners loaded,
 not a mode and corner a session as in the finish stage. The ECO stage of
-the flow is unchanged: hold repair in it, as in this trial, is the next
-step for the hold misses of ``signoff/pending``.
+the flow is unchanged: hold repair in it, as in section 2, is the next
+step for the hold misses of ``signoff/pending``; the setup misses have to
+be repaired ahead of the detailed route.
