@@ -69,9 +69,9 @@ $(BUILD_DIR)/global_route.inputs: FORCE
 $(BUILD_DIR)/detail_route.inputs: FORCE
 	$(call stamp,flow/detail_route.tcl $(SETTINGS) $(SDC_FUNC))
 $(BUILD_DIR)/eco.inputs: FORCE
-	$(call stamp,flow/eco.tcl flow/antenna.tcl $(SETTINGS) $(SDC_FUNC))
+	$(call stamp,flow/eco.tcl flow/antenna.tcl flow/spef_corners.tcl $(SETTINGS) $(SDC_FUNC))
 $(BUILD_DIR)/finish.inputs: FORCE
-	$(call stamp,flow/finish.tcl scripts/port_budgets.tcl $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT),$(FINISH_FROM))
+	$(call stamp,flow/finish.tcl flow/spef_corners.tcl scripts/port_budgets.tcl $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT),$(FINISH_FROM))
 $(BUILD_DIR)/gds.inputs: FORCE
 	$(call stamp,flow/gds.py)
 
@@ -134,10 +134,10 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/detail
 	$(call openroad_stage,detail_route)
 
 # The last violations are repaired on the routed database, as a stage.
-# Antenna diodes in rounds, each in a session of its own that reads the
-# previous round's database. Two rounds left 7 of R33's 493 antenna nets
-# (R35), so there are three; a round that finds no antenna net writes the
-# database it read and ends.
+# Hold buffers and antenna diodes in rounds, each in a session of its own
+# that reads the previous round's database. Two rounds left 7 of R33's 493
+# antenna nets (R35), so there are three; a round that finds neither a hold
+# miss nor an antenna net writes the database it read and ends.
 ECO_ROUNDS := 1 2 3
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/detail_route.odb $(BUILD_DIR)/eco.inputs
 	@for round in $(ECO_ROUNDS); do \

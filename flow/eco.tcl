@@ -1,11 +1,27 @@
 # ============================================================================
-# eco.tcl : antenna diodes on the routed database
+# eco.tcl : hold buffers and antenna diodes on the routed database
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] spef_corners.tcl]
 set ::clock_tree_built 1
 set round $::env(ECO_ROUND)
-load_checkpoint [expr {$round == 1 ? "detail_route" : "eco_[expr {$round - 1}]"}]
+set input [expr {$round == 1 ? "detail_route" : "eco_[expr {$round - 1}]"}]
+
+# ============================================================================
+# Parasitics of the round's input
+# ============================================================================
+# Extracted in a session of their own, started below with ECO_EXTRACT set,
+# because extraction drops the router's patches from the database that the
+# round goes on to change.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  read_kit
+  read_db $build_dir/$input.odb
+  write_corner_spefs $build_dir/eco_${round}_input
+  exit 0
+}
+
+load_checkpoint $input
 source [file join [file dirname [info script]] antenna.tcl]
 set_thread_count $route_threads
 set block [ord::get_db_block]
@@ -14,33 +30,65 @@ proc stage_time {label start} {
   puts [format "FLOW %s %.1f min" $label [expr {([clock seconds] - $start) / 60.0}]]
 }
 
-# The stage only puts diodes in. The resizer's changes on the routed
-# database (repair_design, setup and hold repair) made the router's first
-# pass end with about 957,000 violations, with the new nets' guides made by
-# hand or by the global router alike, where diodes alone route clean (R35).
+set ::env(ECO_EXTRACT) 1
+if {[catch {exec openroad -no_init -exit [info script] >& $build_dir/eco_${round}_extract.log}]} {
+  fail "extraction of $input failed, see eco_${round}_extract.log"
+}
+unset ::env(ECO_EXTRACT)
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco_${round}_input_$corner.spef
+}
+
+# ============================================================================
+# Misses
+# ============================================================================
+# Setup is not repaired here. On a routed database read back from disk the
+# resizer's sizing crashes in the global router's callback, and its
+# buffering stops on guides that no longer reach every pin (R41), so setup
+# is met ahead of the detailed route.
+set hold_before [sta::worst_slack -min]
+set setup_before [sta::worst_slack -max]
 set antenna_before [check_antennas -report_file $build_dir/reports/eco_${round}_antennas_before.rpt]
-puts "FLOW round $round: antenna nets before $antenna_before"
-if {$antenna_before == 0} {
+puts [format "FLOW round %d: hold %.3f ns, setup %.3f ns, antenna nets %d before" \
+  $round $hold_before $setup_before $antenna_before]
+if {$hold_before >= 0 && $antenna_before == 0} {
   write_db $build_dir/eco_$round.odb
   exit
 }
 
 # ============================================================================
-# Diodes, with every other cell held
+# Hold buffers and diodes, with every other cell held
 # ============================================================================
-# The fill goes out to give the diodes sites, and only the diodes move.
+# The fill goes out to give the new cells sites, and only they move. The
+# global router's incremental mode gives the nets of new cells fresh guides.
 remove_fillers
 set names [dict create]
 set held {}
 foreach inst [$block getInsts] {
-  dict set names [$inst getName] 1
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  dict set names [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+set hold_buffers 0
+if {$hold_before < 0} {
+  set before [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $route_hold_margin_ns -allow_setup_violations -max_buffer_percent 1
+  set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+}
+puts "FLOW hold buffers $hold_buffers"
+
+set diodes 0
+if {$antenna_before > 0} {
+  set diodes [insert_antenna_diodes $build_dir/reports/eco_${round}_antennas_before.rpt eco${round}_diode]
+}
+puts "FLOW antenna diodes $diodes, at the gates of $antenna_before nets"
+
+foreach inst [$block getInsts] {
+  if {[dict exists $names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
 }
-set diodes [insert_antenna_diodes $build_dir/reports/eco_${round}_antennas_before.rpt eco${round}_diode]
-puts "FLOW antenna diodes $diodes, at the gates of $antenna_before nets"
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -49,17 +97,18 @@ utl::teeStringBegin
 check_placement -verbose
 set log [utl::teeStringEnd]
 if {[regexp {\[ERROR DPL} $log]} {
-  fail "placement is not legal after the diodes"
+  fail "placement is not legal after the new cells"
 }
 
 # ============================================================================
 # Nets routed again
 # ============================================================================
-# A net with a new diode loses its wires and keeps its guides; the router
-# patches a guide over a diode pin outside them (DRT-1000).
+# A net of a new or resized cell loses its wires, and the global router's
+# incremental mode gives it new guides.
 set changed [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $names [$inst getName]]} {
+  set name [$inst getName]
+  if {[dict exists $names $name] && [dict get $names $name] eq [[$inst getMaster] getName]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -68,6 +117,22 @@ foreach inst [$block getInsts] {
       dict set changed [$net getName] $net
     }
   }
+}
+
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set unguided 0
+dict for {name net} $changed {
+  if {[llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  fail "$unguided nets of new cells have no guides after the incremental global route"
 }
 
 # A wire that ends on a port or a macro pin holds points with an extension
@@ -90,14 +155,10 @@ foreach net [$block getNets] {
     }
   }
 }
-foreach nets [list $changed $extended] {
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+dict for {name net} $extended {
+  odb::dbWire_destroy [$net getWire]
 }
-puts "FLOW nets routed again: [dict size $changed] with diodes, [dict size $extended] port and macro pin nets"
+puts "FLOW nets routed again: [dict size $changed] of new cells, [dict size $extended] port and macro pin nets"
 
 # ============================================================================
 # Route
@@ -137,5 +198,7 @@ puts $file [format "%-22s %d" route_violations $violations]
 puts $file [format "%-22s %d" antenna_nets_before $antenna_before]
 puts $file [format "%-22s %d" antenna_nets $antenna_nets]
 puts $file [format "%-22s %d" diodes $diodes]
+puts $file [format "%-22s %.3f" hold_before_ns $hold_before]
+puts $file [format "%-22s %d" hold_buffers $hold_buffers]
 close $file
 write_db $build_dir/eco_$round.odb

@@ -8,11 +8,9 @@ set ::clock_tree_built 1
 # ============================================================================
 # Timing views
 # ============================================================================
-# Wire capacitance is scaled at the slow and fast corners, and resistance is
-# left nominal, as in the sign-off's extraction.
+source [file join [file dirname [info script]] spef_corners.tcl]
 set cell_lib(typical)     $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set sram_corner(typical)  typ_1p20V_25C
-set wire_cap_scale        {slow 1.12 fast 0.88}
 set timing_corners        {slow typical fast}
 set timing_modes          [list func $sdc_func shift [file join [file dirname $sdc_func] $design.shift.sdc]]
 if {[info exists ::env(SDC_SHIFT)]} {
@@ -94,29 +92,7 @@ write_verilog -remove_cells $fill_cells $build_dir/final.v
 # ============================================================================
 # The database and DEF are written first, because extraction drops the
 # router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/final.spef
-
-# The corners' SPEF files differ from the nominal one only in C_UNIT.
-foreach {corner scale} $wire_cap_scale {
-  set in [open $build_dir/final.spef r]
-  set out [open $build_dir/final_$corner.spef w]
-  set scaled 0
-  while {!$scaled && [gets $in line] >= 0} {
-    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> unit name]} {
-      set line "*C_UNIT [expr {$unit * $scale}] $name"
-      set scaled 1
-    }
-    puts $out $line
-  }
-  if {!$scaled} {
-    fail "no C_UNIT line in final.spef"
-  }
-  fcopy $in $out
-  close $in
-  close $out
-}
+write_corner_spefs $build_dir/final
 
 # ============================================================================
 # Timing by mode and corner
