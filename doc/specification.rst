@@ -554,7 +554,10 @@ lead is therefore ``3.07 (N - 1) + 12`` cycles, which is enough from
 ``N = 9`` (36.6 cycles). ``CUT_MIN_WORDS`` is 12, which gives a lead of 45.8
 cycles and a margin of 10.4 cycles over the 35.4 needed for the receive skid
 and the beat pattern of the MAC. Frames that end with fewer than 12 words
-stored (below 96 bytes) are never cut through.
+stored (below 96 bytes) are never cut through. The requirement allows a
+frame to be chosen once its first cell of 8 words is stored, so revision B
+misses it by 4 words, about 12.3 cycles at line rate, and the miss is listed
+with the design's targets.
 
 The same lead keeps the chain walk in time. When the context moves into cell
 ``c`` it is at least 8 words behind the receiving port, so cell ``c + 1`` has

@@ -421,6 +421,7 @@ the following table.
 | outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.497 mm2), frozen | R19 |
 | frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.49 cycles | test=workload, `903877d` |
 | gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `903877d` |
+| cut-through start, revision B | a frame may be chosen once its first cell (8 words) is stored | missed: a frame is chosen only with 12 words (96 bytes) stored (`CUT_MIN_WORDS`, specification section 5.3), which adds about 12.3 cycles (102 ns) on the express path at line rate; kept for the margin that design review B1 asks for, since a frame chosen earlier can run dry inside its burst | specification 5.3, design review B1 |
 | die area | <= 7,624,200 um2 | 7,624,138 um2 | R19 |
 | global route overflow | 0 | 26 on the first route (R39); revision B's first route 3 with the route stage of `b1b60fe`, which routes over SRAM abstracts without their Metal4 bars (R40) | R39, R40 |
 | detailed route violations | 0 | 0 inside the stage (81.2 minutes) and after one ECO round; sign-off routing, drc and lvs pass | R39 |
