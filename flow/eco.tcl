@@ -45,9 +45,11 @@ foreach corner {slow fast} {
 # Setup is not repaired here. On a routed database read back from disk the
 # resizer's sizing crashes in the global router's callback, and its
 # buffering stops on guides that no longer reach every pin (R41), so setup
-# is met ahead of the detailed route.
-set hold_before [sta::worst_slack -min]
+# is met ahead of the detailed route. Hold is read and repaired with
+# scan_en free, as on the global routes, so that the shift paths count.
 set setup_before [sta::worst_slack -max]
+unset_case_analysis [get_ports scan_en]
+set hold_before [sta::worst_slack -min]
 set antenna_before [check_antennas -report_file $build_dir/reports/eco_${round}_antennas_before.rpt]
 puts [format "FLOW round %d: hold %.3f ns, setup %.3f ns, antenna nets %d before" \
   $round $hold_before $setup_before $antenna_before]
@@ -75,6 +77,7 @@ if {$hold_before < 0} {
   repair_timing -hold -hold_margin $route_hold_margin_ns -allow_setup_violations -max_buffer_percent 1
   set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 }
+set_case_analysis 0 [get_ports scan_en]
 puts "FLOW hold buffers $hold_buffers"
 
 set diodes 0
