@@ -40,8 +40,111 @@ model = ["tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.v"]
 name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 
+# Each mode's SDC is revision A's, copied by make with its banner renamed
+[[mode]]
+name = "func"
+sdc  = ["constraints/tsn_bridge_revb.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tsn_bridge_revb.shift.sdc"]
+
+# Scan is stitched after placement
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain flops and the chains are stitched by location after global placement"
+
+# Ports outside their own mode keep a delay, so that no endpoint is left
+# unconstrained. Scan ports carry no data in the functional mode and get a
+# nominal 1 ns there; functional ports keep their own budgets while the
+# chains shift.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = "rx*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name      = "tx*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name      = "fwd_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name     = "ptp_*"
+modes    = ["shift"]
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name      = "h*"
+modes     = ["shift"]
+input_ns  = [0.0, 8.3]
+output_ns = [0.0, 8.3]
+
+[[timing.port]]
+name      = "irq"
+modes     = ["shift"]
+output_ns = [0.0, 8.3]
+
 # Coverage and mutants run with the command's own bars and draw, as for
 # revision A: no exclusion and no module kept out of the draw.
+
+# ============================================================================
+# Netlist structure
+# ============================================================================
+# tx<p>_tuser[1] is the egress error bit of a cut-off frame in revision B,
+# so it is driven and not allowed as a constant output.
+[[allow]]
+what   = "unread_input"
+names  = ["hburst", "hprot"]
+reason = "the AHB-Lite slave ignores burst and protection, so every beat of a burst is a single transfer (interface section 5.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "a transfer starts on htrans[1] alone, NONSEQ and SEQ alike, and IDLE and BUSY get the same zero-wait OKAY (interface section 5.1)"
+
+# ============================================================================
+# Clock domain crossings
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["request", "acknowledge", "interrupt"]
+reason = "the register request toggles into core_clk, its acknowledge and the interrupt line back into fabric_clk, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["request_write", "request_write_data", "request_address"]
+reason = "held in fabric_clk registers from the request toggle until its acknowledge, and taken in core_clk only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["acknowledge_error", "acknowledge_read_data"]
+reason = "held in core_clk registers from the acknowledge toggle until the next request, and taken in fabric_clk only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+reason = "asserted at once and released through reset_sync in core_clk, and seen by the AHB slave through its own two fabric_clk stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fabric_rst_n"]
+reason = "asserted at once and released through reset_sync in fabric_clk"
 
 # ============================================================================
 # Directed runs of the bench
