@@ -238,7 +238,7 @@ trial-route: $(BUILD_DIR)/$(CHECK_STAGE).odb
 	  { grep -E "ERROR|^FLOW" $(BUILD_DIR)/trial_route.log | tail -5; exit 1; }
 	@grep -E "^FLOW" $(BUILD_DIR)/trial_route.log || true
 
-early: $(BUILD_DIR)/$(CHECK_STAGE).odb
+early: $(BUILD_DIR)/$(CHECK_STAGE).odb $(SDC_FUNC) $(SDC_SHIFT)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/$(CHECK_STAGE).odb --out build/signoff/early
 
 clean:
@@ -288,8 +288,9 @@ signoff-design: $(BUILD_DIR)/final.gds
 	echo "$(DESIGN): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Revision B's SDC of each mode is made from revision A's by eco/revb.mk.
 .PHONY: signoff-run
-signoff-run: $(BUILD_DIR)/final.gds
+signoff-run: $(BUILD_DIR)/final.gds $(SDC_FUNC) $(SDC_SHIFT)
 ifeq ($(DESIGN),$(REVB_DESIGN))
 signoff-run: $(REVB_DIR)/design.json
 endif
