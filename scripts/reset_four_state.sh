@@ -32,6 +32,12 @@ command -v iverilog > /dev/null || fail "no iverilog on PATH"
 mkdir -p "$work"
 start=$(date +%s)
 
+# Top module for the testbench, the only one of a flat netlist
+modules=$(sed -n 's/^[[:space:]]*module[[:space:]]\+\([A-Za-z_][A-Za-z0-9_$]*\).*/\1/p' "$netlist")
+[ "$(echo $modules | wc -w)" -eq 1 ] || fail "$netlist defines $(echo $modules | wc -w) modules, where one top is needed"
+top=$modules
+echo "TOP $top"
+
 # ============================================================================
 # Models
 # ============================================================================
@@ -55,7 +61,7 @@ sram_models="$sram_models $sram_dir/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.
 # ============================================================================
 # The kit's specify blocks draw "sorry: ifnone" notes from Icarus. They only
 # concern path delays, which this check does not use.
-timeout "$compile_limit" iverilog -g2012 -DFUNCTIONAL -s reset_four_state_tb -o "$work/sim.vvp" \
+timeout "$compile_limit" iverilog -g2012 -DFUNCTIONAL -DDESIGN="$top" -s reset_four_state_tb -o "$work/sim.vvp" \
   "$scripts/reset_four_state_tb.v" "$netlist" "$work/cells.v" "$cell_dir/sg13g2_udp.v" $sram_models \
   > "$work/build.log" 2>&1 || fail "Icarus build failed or passed ${compile_limit} s, see $work/build.log"
 if grep -v "sorry: ifnone" "$work/build.log" | grep -qi "error"; then

@@ -131,7 +131,8 @@ module reset_four_state_tb;
   wire [31:0] hrdata;
   wire [7:0] scan_out;
 
-  tsn_bridge dut (
+  // Top module of the netlist, defined by reset_four_state.sh
+  `DESIGN dut (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
     .fabric_clk          (fabric_clk),

@@ -31,6 +31,12 @@ seconds() {
 mkdir -p "$work"
 start=$(date +%s)
 
+# Top module for the testbench, the only one of a flat netlist
+modules=$(sed -n 's/^[[:space:]]*module[[:space:]]\+\([A-Za-z_][A-Za-z0-9_$]*\).*/\1/p' "$netlist")
+[ "$(echo $modules | wc -w)" -eq 1 ] || fail "$netlist defines $(echo $modules | wc -w) modules, where one top is needed"
+top=$modules
+echo "TOP $top"
+
 # ============================================================================
 # Trace
 # ============================================================================
@@ -67,7 +73,7 @@ sram_models="$sram_models $sram_dir/verilog/RM_IHPSG13_2P_core_behavioral_bm_bis
 build_start=$(date +%s)
 timeout "$compile_limit" verilator --binary --timing -j "$threads" --top-module scan_shift_tb \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --x-assign unique --x-initial unique \
-  +define+FUNCTIONAL -Mdir "$work/obj" -o scan_shift_sim \
+  +define+FUNCTIONAL +define+DESIGN="$top" -Mdir "$work/obj" -o scan_shift_sim \
   "$scripts/scan_shift_tb.sv" "$netlist" "$work/cells.v" "$scripts/scan_clock_gate.v" $sram_models \
   > "$work/build.log" 2>&1 || fail "Verilator build failed or passed ${compile_limit} s, see $work/build.log"
 build_time=$(seconds "$build_start")

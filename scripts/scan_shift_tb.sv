@@ -130,7 +130,8 @@ module scan_shift_tb;
   wire          hresp;
   wire          irq;
 
-  tsn_bridge dut (.*);
+  // Top module of the netlist, defined by scan_shift.sh
+  `DESIGN dut (.*);
 
   // ==========================================================================
   // Pattern
