@@ -317,18 +317,21 @@ project-checks:
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# The function checks need only the sources, so they run beside the flow to
-# global placement. The three checks of the placed database then run side by
-# side. Each step writes its exit code and log to build/ci, and its lines are
-# shown when it ends.
+# The function checks of both revisions need only the sources, so they run
+# beside the flow to global placement, revision B's on its patched RTL and
+# bench, so that a change to revision A's RTL is also tried on revision B.
+# The three checks of the placed database then run side by side. Each step
+# writes its exit code and log to build/ci, and its lines are shown when it
+# ends.
 CI_DIR     := build/ci
-CI_STEPS   := function global_place check-floorplan test-check-floorplan early
+CI_STEPS   := function function-revb global_place check-floorplan test-check-floorplan early
 CI_PLACED  := check-floorplan test-check-floorplan early
 CI_CORES   ?= $(shell nproc)
 
-# On average the function checks keep about two cores busy and the flow about
-# one, so the function checks may use every core. The early sign-off takes two.
-CI_FUNCTION_CORES ?= $(CI_CORES)
+# On average the function checks of one revision keep about two cores busy
+# and the flow about one, so the two revisions' function checks share every
+# core, each taking half. The early sign-off takes two.
+CI_FUNCTION_CORES ?= $(shell echo $$(( ($(CI_CORES) + 1) / 2 )))
 CI_EARLY_CORES    ?= 2
 
 test:
@@ -359,7 +362,7 @@ define ci_step
 	echo $$status > $@
 endef
 
-$(CI_DIR)/function.status $(CI_DIR)/global_place.status: $(CI_DIR)/%.status:
+$(CI_DIR)/function.status $(CI_DIR)/function-revb.status $(CI_DIR)/global_place.status: $(CI_DIR)/%.status:
 	@TIMEFORMAT="%0R %0U %0S"; $(call ci_step,$*)
 
 # A check of the placed database counts as failed when global placement
@@ -374,11 +377,16 @@ $(foreach step,$(CI_PLACED),$(CI_DIR)/$(step).status): $(CI_DIR)/%.status: $(CI_
 	  $(call ci_step,$*,-o $(BUILD_DIR)/global_place.odb); \
 	fi
 
-.PHONY: ci-function ci-global_place ci-check-floorplan ci-test-check-floorplan ci-early
+.PHONY: ci-function ci-function-revb ci-global_place ci-check-floorplan ci-test-check-floorplan ci-early
+
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 ci-function:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) \
 	  --out build/signoff/function -j $(CI_FUNCTION_CORES)
+ci-function-revb: revb-bench
+	$(SIGNOFF) run signoff/$(REVB_DESIGN).toml --only $(CI_FUNCTION_CHECKS) \
+	  --out build/signoff/function-revb -j $(CI_FUNCTION_CORES)
 ci-global_place: global_place
 ci-check-floorplan: check-floorplan
 ci-test-check-floorplan: test-check-floorplan
