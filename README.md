@@ -433,7 +433,7 @@ the following table.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that CI runs: the sign-off's function checks on the sources (design, bench, coverage and mutants), the flow through global placement, the floorplan and scan check with its failing case, and the early sign-off on the placed database |
+| `make test` | the checks that CI runs: the sign-off's function checks on the sources of both revisions (design, bench, coverage and mutants, revision B's on the testbench of `make revb-bench`), revision A's flow through global placement, the floorplan and scan check with its failing case, and the early sign-off on the placed database |
 | `make synth`, `make floorplan`, `make scan`, `make pdn`, `make global_place`, `make place` | one flow stage each, restarting from the stage whose inputs changed |
 | `make cts`, `make cts_repair`, `make global_route`, `make detail_route`, `make eco`, `make finish`, `make gds` | the stages from clock tree to GDS; `eco` puts antenna diodes into the routed database in rounds (`ECO_ROUNDS`, three by default); with `ECO=0` the finish stage takes the detailed route and the ECO stage is left out |
 | `make revb-rtl`, `make revb-lint`, `make revb-synth` | revision B's RTL built from revision A's with `eco/revb.patch` applied (no fuzz, so a drifted revision A refuses it), its lint, and its synthesis in `build/tsn_bridge_revb` |
@@ -445,8 +445,8 @@ the following table.
 | `python3 scripts/worst_paths.py --timing DIR --output FILE --source RUN` | the worst setup and hold path of each mode and corner from a sign-off timing folder, as in `runs/reports/r19_worst_paths.rpt` |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make clock-tree-report` | insertion delay and skew of `core_clk` over every sink, SRAMs included, at the slow corner |
-| `make -f Makefile -f scripts/checks.mk scan-shift` | shifts a pattern through each of the eight scan chains of the final netlist |
-| `make -f Makefile -f scripts/checks.mk reset-four-state` | four-state simulation (Icarus) of the synthesized netlist; no control output may be unknown after reset |
+| `make -f Makefile -f scripts/checks.mk scan-shift` | shifts a pattern through each of the eight scan chains of the final netlist (`DESIGN=tsn_bridge_revb` for revision B's; the testbench instantiates the netlist's own top module) |
+| `make -f Makefile -f scripts/checks.mk reset-four-state` | four-state simulation (Icarus) of the synthesized netlist, of either revision as for the scan shift; no control output may be unknown after reset |
 | `make early` | `signoff run --early` on the placed database |
 | `make DESIGN=tsn_bridge_revb <stage>`, `FLOW_THREADS=4 make ...` | the layout stages of revision B from its own synthesis, with revision A's scripts, outline, pins, macros and grid, in `build/tsn_bridge_revb`; `FLOW_THREADS` sets OpenROAD's thread count |
 | `FIRST_DB=... SECOND_DB=... openroad -no_init -exit scripts/compare_floorplans.tcl` | compares two databases' die, rows, tracks, pins, macros, blockages and supply shapes, failing on the first difference in each group |
@@ -459,17 +459,24 @@ Verilator 5 with a C++ compiler, Icarus Verilog, KLayout, Python 3 and GNU
 make, with the IHP SG13G2 PDK in `$PDK_ROOT` and the OpenROAD flow platform
 files in `$FLOW_HOME`. `.ci/run` installs make, g++, Python 3 and Tcl from
 Debian where they are missing, stops when another tool or a kit folder is
-missing, and runs `make test`. There the function checks run beside the flow,
-and the three checks of the placed database run side by side once global
+missing, and runs `make test`. There the function checks of revision A and
+those of revision B run beside revision A's flow, so that a change to
+revision A's RTL is tried on revision B's patched RTL and testbench too, and
+the three checks of the placed database run side by side once global
 placement has ended. Every step is counted, a check of the placed database
 counts as failed when global placement has failed, and a failing step fails
-the test. `CI_CORES` sets the cores of the function checks (by default every
-core that the job may use), and each step's log, exit code and times are
-kept in `build/ci`. On four cores of a shared machine, `make test` took 25.1
-minutes at commit `7972ff7`, where the same steps one after another had
-taken 38.3 minutes at `007f4c0` (`.ci/run` in a clean clone with an empty
-HOME, at a mean load of 16 and 17 on the machine's 15 cores). `build/` is a
-work area and is never committed.
+the test. The two function steps share the cores that `CI_CORES` gives (by
+default every core that the job may use), half each (`CI_FUNCTION_CORES`),
+and each step's log, exit code and times are kept in `build/ci`. On four
+cores of a shared machine, `make test` took 25.1 minutes at commit
+`7972ff7`, where the same steps one after another had taken 38.3 minutes at
+`007f4c0` (`.ci/run` in a clean clone with an empty HOME, at a mean load of
+16 and 17 on the machine's 15 cores). With revision B's function checks
+added, `make test` does not yet meet the 20-minute aim. A run at `d8c7540`
+on the 15 shared cores, beside other layout runs, ended global placement
+after 1,058 s (17.6 minutes) and was stopped at 19.7 minutes, with the
+mutants of both revisions and the early sign-off still running and every
+other step passed. `build/` is a work area and is never committed.
 
 ## Contents
 
