@@ -187,6 +187,12 @@ Closed:
 - four-state reset: `tx<p>_tlast` was unknown after reset on R19's netlist;
   since `224e9d2` the check gives 0 unknown of 41 control outputs over
   1,000 cycles, and its failing case is still rejected
+- scan shift and four-state reset of revision B: since `2e882b7` both
+  checks instantiate the netlist's own top module. On revision B's
+  synthesized netlist the four-state reset gives 0 unknown of 41 control
+  outputs, and on its global placement the scan shift passes all eight
+  chains (seven of 4,717 flops on `core_clk`, one of 95 on `fabric_clk`);
+  every failing case of both checks is rejected there, as on revision A's
 - mutant 25 of revision A and 26 of revision B (bit 0 of `grant - 1`
   stuck at 0 in the queue head-load arbiter) lets port 0 win every head
   load after a grant to a higher port. Since `d5b092d` the queues run
