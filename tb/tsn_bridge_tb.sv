@@ -658,10 +658,13 @@ module tsn_bridge_tb;
 
   // Runs ahb_list as back-to-back transfers, with IDLE where asked. The
   // bus is driven at the falling edge; hreadyout seen there is the hready
-  // of the next rising edge.
+  // of the next rising edge. With ahb_lenient set, a data phase that a
+  // fabric reset overlaps is not judged, nor one whose address phase was
+  // taken at the first edge after the release: a master that leaves the
+  // same reset drives its first transfer for the second edge.
   task automatic ahb_run();
     int next, bus_index, data_index, waits;
-    bit advance, error_first, valid_data, lenient;
+    bit advance, error_first, valid_data, in_reset;
     bit resp_seen;
     logic [31:0] rdata_seen;
 
@@ -672,6 +675,7 @@ module tsn_bridge_tb;
     advance = 1;
     error_first = 0;
     valid_data = 0;
+    in_reset = 0;
     waits = 0;
     resp_seen = 0;
     rdata_seen = '0;
@@ -686,6 +690,7 @@ module tsn_bridge_tb;
         end
         data_index = bus_index;
         valid_data = data_index >= 0 && ahb_list[data_index].select;
+        in_reset = !fabric_rst_n || int'(fabric_cycle) - fabric_release_cycle <= 1;
         waits = 0;
         error_first = 0;
         hwdata = (data_index >= 0 && ahb_list[data_index].write) ? ahb_list[data_index].wdata : rng.next();
@@ -703,8 +708,8 @@ module tsn_bridge_tb;
       end
 
       // Data phase response
-      lenient = ahb_lenient && (!fabric_rst_n || int'(fabric_cycle) - fabric_release_cycle < 6);
-      if (!lenient) begin
+      in_reset |= !fabric_rst_n;
+      if (!(ahb_lenient && in_reset)) begin
         if (!valid_data && (!hreadyout || hresp)) fail("AHB wait or ERROR on an idle data phase");
         if (valid_data && waits == 0 && hreadyout && !hresp)
           fail($sformatf("AHB %04h data phase without a first wait state", ahb_list[data_index].addr));

@@ -2058,21 +2058,63 @@
                        start + spacing * k));
   endtask
 
-  // Access right after a release: a zero-wait answer means the slave still
-  // ignored it, otherwise it must be a correct read or, for the core, ERROR
+  // First access after a release, with its address phase at the second
+  // edge, as from a master that leaves the same reset at the first. It
+  // must read ID, or for a core reset it may end with ERROR.
   task automatic first_access(string what, bit error_allowed);
+    @(posedge fabric_clk);
     ahb_list.delete();
     ahb_list.push_back(ahb_txn(REG_ID, 0));
-    ahb_lenient = 1;
     ahb_run();
-    ahb_lenient = 0;
     if (!ahb_list[0].done) fail($sformatf("mismatch first access after %s not ended", what));
-    else if (ahb_list[0].waits <= 1) begin
-    end else if (ahb_list[0].error) begin
+    else if (ahb_list[0].error) begin
       if (!error_allowed) fail($sformatf("mismatch first access after %s ended with ERROR", what));
+    end else if (ahb_list[0].waits <= 1) begin
+      fail($sformatf("mismatch first access after %s ended with a zero-wait OKAY, not performed", what));
     end else if (ahb_list[0].rdata != ID_VALUE) begin
       fail($sformatf("mismatch first access after %s read %08h", what, ahb_list[0].rdata));
     end
+  endtask
+
+  // Fabric reset of the minimum length released offset ns after edge F0,
+  // with the bus IDLE throughout. After F1 the master drives a write of
+  // 0x6a to port 2 MAC_LATENCY and reads it back, or reads it alone, so
+  // that the first address phase is taken at F2.
+  task automatic first_slot(real offset, bit write);
+    logic [15:0] addr;
+    logic [31:0] old_value, expected;
+    string what;
+
+    addr = port_reg(2, MAC_LATENCY);
+    old_value = write ? 32'h5c : 32'h93;
+    write_reg(addr, old_value);
+    @(posedge fabric_clk);
+    #1.0;
+    fabric_reset_begin();
+    repeat (8) @(posedge fabric_clk);
+    #(offset);
+    fabric_reset_end();
+    @(posedge fabric_clk);
+
+    ahb_list.delete();
+    if (write) ahb_list.push_back(ahb_txn(addr, 1, 32'h6a));
+    ahb_list.push_back(ahb_txn(addr, 0));
+    ahb_run();
+    if (write) begin
+      what = "write of 6a to";
+      expected = 32'h6a;
+    end else begin
+      what = "read of";
+      expected = old_value;
+    end
+    foreach (ahb_list[i])
+      if (!ahb_list[i].done || ahb_list[i].error)
+        fail($sformatf("mismatch %s %04h in the first slot after a fabric reset released %.1f ns after an edge ended with ERROR",
+                       what, addr, offset));
+    if (ahb_list[ahb_list.size() - 1].rdata != expected)
+      fail($sformatf("mismatch %s %04h in the first slot after a fabric reset released %.1f ns after an edge: read %08h expected %08h",
+                     what, addr, offset, ahb_list[ahb_list.size() - 1].rdata, expected));
+    write_reg(addr, 0);
   endtask
 
   task automatic pulse_resets(bit core, bit fabric);
@@ -2087,6 +2129,7 @@
   endtask
 
   task automatic test_resets();
+    real offsets[3] = '{2.0, 8.5, 15.0};
     logic [31:0] value;
 
     // Fabric reset alone in mid-traffic: frames and registers stay, and
@@ -2213,6 +2256,12 @@
       write_reg(port_reg(1, PORT_CTRL), 32'h0001_0000);
       expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after fabric reset in an access");
       model.write_port_ctrl(1, 32'h0001_0000);
+    end
+
+    // First slot after a fabric reset
+    foreach (offsets[i]) begin
+      first_slot(offsets[i], 1);
+      first_slot(offsets[i], 0);
     end
 
     background_traffic(10, 60);
