@@ -2117,6 +2117,88 @@
     write_reg(addr, 0);
   endtask
 
+  // Port 0 MAC_LATENCY holds 0x1d when the address phase of a write of
+  // 0x87 to port 4 MAC_LATENCY is taken at edge Fa. The fabric reset falls
+  // delay ns after the next edge F0, at which the request to the core is
+  // raised, while the master keeps its next address phase, a write to port
+  // 0 MAC_LATENCY, on the bus through every edge of the reset. Port 0 must
+  // keep 0x1d, and port 4 may take 0x87 or keep its value.
+  task automatic reset_in_write(real delay, output bit wrong_port, output bit wrong_value, output logic [31:0] seen);
+    logic [15:0] target, next_addr;
+    logic [31:0] old_value, value;
+
+    target = port_reg(4, MAC_LATENCY);
+    next_addr = port_reg(0, MAC_LATENCY);
+    old_value = 32'h40 + 32'(int'(delay * 3.0));
+    write_reg(next_addr, 32'h1d);
+    write_reg(target, old_value);
+
+    ahb_list.delete();
+    ahb_list.push_back(ahb_txn(target, 1, 32'h87));
+    ahb_list.push_back(ahb_txn(next_addr, 1, 32'h5b));
+    @(negedge fabric_clk);
+    ahb_drive_address(0);
+    htrans = 2'b10;
+    @(negedge fabric_clk);
+    hwdata = 32'h87;
+    ahb_drive_address(1);
+    htrans = 2'b10;
+    @(posedge fabric_clk);
+    #(delay);
+    fabric_reset_begin();
+    repeat (9) @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    ahb_drive_address(-1);
+    #1.0;
+    fabric_reset_end();
+    wait_fabric(3);
+
+    read_reg(next_addr, value);
+    wrong_port = value != 32'h1d;
+    seen = value;
+    read_reg(target, value);
+    wrong_value = value != old_value && value != 32'h87;
+    write_reg(next_addr, 0);
+    write_reg(target, 0);
+  endtask
+
+  // Reset falls from 0.12 to 16.44 ns after F0, which spans the first core
+  // edge after F0 at any phase of the clocks
+  task automatic resets_in_writes();
+    int count, wrong_ports, wrong_values;
+    real first_wrong, last_wrong;
+    logic [31:0] first_seen;
+
+    count = 0;
+    wrong_ports = 0;
+    wrong_values = 0;
+    first_wrong = -1.0;
+    last_wrong = -1.0;
+    for (int k = 0; k <= 48; k++) begin
+      bit wrong_port, wrong_value;
+      logic [31:0] seen;
+      real delay;
+      delay = 0.12 + 0.34 * k;
+      reset_in_write(delay, wrong_port, wrong_value, seen);
+      count++;
+      if (wrong_port) begin
+        if (wrong_ports == 0) begin
+          first_wrong = delay;
+          first_seen = seen;
+        end
+        last_wrong = delay;
+        wrong_ports++;
+      end
+      if (wrong_value) wrong_values++;
+    end
+    if (wrong_ports > 0)
+      fail($sformatf("mismatch port 0 MAC_LATENCY changed by a fabric reset during a write to port 4 in %0d of %0d falls, %.2f to %.2f ns after the request edge (first read %08h, expected 0000001d)",
+                     wrong_ports, count, first_wrong, last_wrong, first_seen));
+    if (wrong_values > 0)
+      fail($sformatf("mismatch port 4 MAC_LATENCY neither its old value nor 87 after a fabric reset during its write in %0d of %0d falls",
+                     wrong_values, count));
+  endtask
+
   task automatic pulse_resets(bit core, bit fabric);
     #(real'(rng.range(0, 16000)) / 1000.0);
     if (core) core_reset_begin();
@@ -2263,6 +2345,7 @@
       first_slot(offsets[i], 1);
       first_slot(offsets[i], 0);
     end
+    resets_in_writes();
 
     background_traffic(10, 60);
     finish_traffic();
