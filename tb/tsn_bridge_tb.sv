@@ -203,6 +203,7 @@ module tsn_bridge_tb;
   int        rx_beat [PORTS];
   int        rx_mode [PORTS];
   bit        rx_ready_seen [PORTS];
+  bit        rx_wait_ready [PORTS];
   real       rx_wire_next [PORTS];
   real       rx_frame_start [PORTS];
   bit        rx_ready_watch = 0;
@@ -259,12 +260,13 @@ module tsn_bridge_tb;
       end
     end
 
-    // Next frame
-    if (rx_frame[p] == null && rx_queue[p].items.size() > 0) begin
+    // Next frame, or with rx_wait_ready the first one once ready is high
+    if (rx_frame[p] == null && rx_queue[p].items.size() > 0 && (!rx_wait_ready[p] || rx_tready[p])) begin
       if (now >= real'(rx_queue[p].items[0].start_cycle) && (rx_mode[p] == RX_FULL || now >= rx_wire_next[p])) begin
         frame_list list;
         list = rx_queue[p];
         rx_frame[p] = list.items.pop_front();
+        rx_wait_ready[p] = 0;
       end
     end
     if (rx_frame[p] != null && rx_beat[p] < 0) begin
@@ -299,6 +301,7 @@ module tsn_bridge_tb;
       rx_beat[p] = -1;
       rx_idle(p);
       rx_ready_seen[p] = 0;
+      rx_wait_ready[p] = 0;
       rx_wire_next[p] = 0.0;
     end
   endfunction
@@ -1018,6 +1021,7 @@ module tsn_bridge_tb;
       tx_mode[p] = TX_ALWAYS;
       tx_pulse[p] = 4;
       rx_ready_seen[p] = 0;
+      rx_wait_ready[p] = 0;
       rx_beat[p] = -1;
       rx_wire_next[p] = 0.0;
       rx_watch_reported[p] = 0;

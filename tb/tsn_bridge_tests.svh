@@ -2349,7 +2349,69 @@
 
     background_traffic(10, 60);
     finish_traffic();
+    line_rate_after_core_reset();
     resets_in_a_cell();
+  endtask
+
+  // Every MAC starts 200-byte frames at line rate in the cycle in which its
+  // rx_tready first rises after a core reset, with lookups answered within
+  // 16 cycles and every transmit MAC at line rate. Ready must stay high
+  // from its rise to the end of the port's last frame.
+  task automatic line_rate_after_core_reset();
+    int low_cycles[PORTS];
+    int open_cycle[PORTS];
+    bit done;
+    int total;
+
+    #(real'(rng.range(0, 8000)) / 1000.0);
+    core_reset_begin();
+    #(16.0 * fabric_half_ns);
+    core_reset_end();
+    rx_all(RX_LINE);
+    tx_all(TX_LINE);
+    for (int p = 0; p < PORTS; p++) begin
+      low_cycles[p] = 0;
+      open_cycle[p] = -1;
+      rx_wait_ready[p] = 1;
+      for (int k = 0; k < 4; k++) void'(send_new(p, 200, unicast_address(port_bit(p + 1), 150 + k), 1, k, 1));
+    end
+
+    do begin
+      @(negedge core_clk);
+      done = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (open_cycle[p] < 0 && rx_tready[p]) open_cycle[p] = cycle;
+        if (open_cycle[p] < 0) begin
+          done = 0;
+          continue;
+        end
+        if (rx_frame[p] == null && rx_queue[p].items.size() == 0) continue;
+        done = 0;
+        if (!rx_tready[p]) low_cycles[p]++;
+      end
+      if (init_watch) begin
+        bit open;
+        open = 1;
+        for (int p = 0; p < PORTS; p++) open &= open_cycle[p] >= 0;
+        if (open) init_watch = 0;
+      end
+    end while (!done && int'(cycle) - core_release_cycle < 2000);
+    if (!done) fail("mismatch line-rate frames after a core reset not received in 2000 cycles");
+    init_watch = 0;
+
+    total = 0;
+    for (int p = 0; p < PORTS; p++) total += low_cycles[p];
+    $display("rx_tready opened %0d %0d %0d %0d %0d %0d cycles after core reset, low in %0d %0d %0d %0d %0d %0d cycles after",
+             open_cycle[0] - core_release_cycle, open_cycle[1] - core_release_cycle, open_cycle[2] - core_release_cycle,
+             open_cycle[3] - core_release_cycle, open_cycle[4] - core_release_cycle, open_cycle[5] - core_release_cycle,
+             low_cycles[0], low_cycles[1], low_cycles[2], low_cycles[3], low_cycles[4], low_cycles[5]);
+    for (int p = 0; p < PORTS; p++)
+      if (low_cycles[p] > 0)
+        fail($sformatf("mismatch rx%0d_tready low in %0d cycles of line-rate frames started at its rise after a core reset (%0d port-cycles on all ports)",
+                       p, low_cycles[p], total));
+    finish_traffic();
+    rx_all(RX_FULL);
+    tx_all(TX_ALWAYS);
   endtask
 
   // Core reset in each cycle of one cell of a long frame on port 2, so that
