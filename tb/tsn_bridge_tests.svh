@@ -777,6 +777,8 @@
     admission_exact(3, b);
     carry_and_steps();
     change_after_step_back();
+    step_over_cycles();
+    step_into_entry();
   endtask
 
   // ==========================================================================
@@ -911,27 +913,40 @@
     drain();
   endtask
 
-  // The lists of ports 0 and 5 run on. Queue 3 of port 5 opens in the
-  // second cycle after a step of 1 us forward over its opening and the
-  // event before it, and queue 3 of port 0 opens in the third cycle after
-  // a step of 1.5 us back taken 500 ns before its opening.
+  // Edges from the first edge that shows the time after a forward step to
+  // the edge at which the gate state follows the list at the new time:
+  // 100 + 8 x OPER_LENGTH and the third edge of the event rule
+  function automatic int resync_edges(int length);
+    return 100 + 8 * length + 3;
+  endfunction
+
+  // The lists of ports 0 and 5 run on. A step of 1 us forward, taken 300 ns
+  // before the opening of queue 3 of port 5 in its second cycle, skips the
+  // opening and the event before it. Skipped events never run, so the
+  // frame waiting behind the opening leaves once the list is back in step
+  // in the open entry. Queue 3 of port 0 opens in the third cycle after a
+  // step of 1.5 us back taken 500 ns before its opening.
   task automatic step_openings(ref gate_schedule lists[PORTS]);
     frame_item frames[PORTS];
     string names[PORTS];
     int ports[$];
-    longint step_edge, origin, opening;
+    longint step_edge, origin, opening, latest;
     longint shown[$];
 
-    names[5] = "after a step forward";
     opening = lists[5].base + 5000 + lists[5].interval[0] + lists[5].interval[1];
     wait_until_time(lists[5].base + 5200);
     frames[5] = send_new(0, 64, unicast_address(port_bit(5), 50), 1, 3, 1);
     wait_until_time(opening - 300);
-    origin = cycle;
     step_time(1000, step_edge);
-    shown_times(origin, step_edge + 40, step_edge, 1000, shown);
-    ports = '{5};
-    check_openings(ports, lists, frames, names, shown, origin);
+    latest = step_edge + resync_edges(lists[5].length) + 7;
+    wait_delivered(frames[5], 5, 3000);
+    if (!frames[5].delivered[5])
+      fail("mismatch port 5 frame behind an opening skipped by a step forward not delivered");
+    else if (frames[5].first_edge[5] < step_edge + 8 || frames[5].first_edge[5] > latest)
+      fail($sformatf("mismatch port 5 frame behind an opening skipped by a step forward started at edge %0d, step at edge %0d, latest %0d",
+                     frames[5].first_edge[5], step_edge, latest));
+    else
+      check_close_rule(frames[5], 5);
 
     names[0] = "after a step back";
     opening = lists[0].base + 10000 + lists[0].interval[0] + lists[0].interval[1];
@@ -1067,6 +1082,131 @@
       wait_until_time(probe);
       check_gate_ctrl(p, "after a change requested after a step back");
     end
+    finish_traffic();
+  endtask
+
+  // ==========================================================================
+  // Forward steps of the time
+  // ==========================================================================
+  // ptp_time as registered at edge e, for a step of delta at step_edge
+  function automatic longint shown_at(longint e, longint step_edge, longint delta);
+    return ptp_at(e) - ((e < step_edge) ? delta : 0);
+  endfunction
+
+  // Port 1 holds with every gate open in entry 0 and releases in entry 1 of
+  // a 10 us cycle. The time steps forward by 20 ms, a whole number of
+  // cycles, 500 ns into entry 0 of a cycle, so the hold request stays high
+  // through the step. tx1_hold is sampled at every edge for 2,500 edges and
+  // must show the request of the list at the time registered two or three
+  // edges before.
+  task automatic step_over_cycles();
+    gate_schedule s;
+    longint t0, delta, step_edge, first_wrong;
+    int port, wrong, samples;
+
+    port = 1;
+    t0 = (time_now() / 1000 + 20) * 1000;
+    s = new_schedule(t0, 10000);
+    add_entry(s, 5000, 8'hFF, OP_SET_HOLD);
+    add_entry(s, 5000, 8'h4F, OP_SET_RELEASE);
+    load_schedule(port, s);
+    wait_commit(port);
+    timelines[port] = new();
+    timelines[port].add(s);
+    write_reg(REG_IRQ_STATUS, 32'h1 << port);
+
+    wait_until_time(t0 + 4 * 10000 + 500);
+    delta = 20_000_000;
+    step_time(delta, step_edge);
+    wrong = 0;
+    samples = 0;
+    first_wrong = -1;
+    while (int'(cycle) < step_edge + 2500) begin
+      bit early, late;
+      @(negedge core_clk);
+      if (cycle < step_edge) continue;
+      early = timelines[port].segment_at(shown_at(cycle - 3, step_edge, delta)).index == 0;
+      late = timelines[port].segment_at(shown_at(cycle - 2, step_edge, delta)).index == 0;
+      samples++;
+      if (tx_hold[port] != early && tx_hold[port] != late) begin
+        if (first_wrong < 0) first_wrong = cycle;
+        wrong++;
+      end
+    end
+    if (wrong > 0)
+      fail($sformatf("mismatch port %0d tx_hold against the list at the new time in %0d of %0d edges after a step of 20 ms forward, first %0d edges after the step (bound %0d)",
+                     port, wrong, samples, first_wrong - step_edge, resync_edges(s.length) + 2));
+  endtask
+
+  // Port 2 holds through entry 0 and releases in entry 1, each of 4,194,303
+  // ns, with queue 6 open and express in both. Express frames for queue 6
+  // of port 2 queue up, and the time steps from about 4.5 us into entry 0
+  // to 3 us into entry 1. tx2_hold must stay high and fall once within the bound,
+  // and no frame may start after those under way at the step and before
+  // the fall.
+  task automatic step_into_entry();
+    gate_schedule s;
+    frame_item frames[$];
+    longint t0, target, step_edge, fall_edge, latest;
+    int port, start, rises, early_starts;
+
+    port = 2;
+    set_port_ctrl(port, 8'h40, 0, 1);
+    tx_mode[port] = TX_LINE;
+    t0 = (time_now() / 1000 + 20) * 1000;
+    s = new_schedule(t0, 2 * 4194303);
+    add_entry(s, 4194303, 8'hFF, OP_SET_HOLD);
+    add_entry(s, 4194303, 8'hFF, OP_SET_RELEASE);
+    load_schedule(port, s);
+    wait_commit(port);
+    timelines[port] = new();
+    timelines[port].add(s);
+    write_reg(REG_IRQ_STATUS, 32'h1 << port);
+
+    wait_until_time(t0 + 1000);
+    start = cycle + 10;
+    for (int k = 0; k < 8; k++) begin
+      frames.push_back(send_new(3, 200, unicast_address(port_bit(port), 160 + k), 1, 6, 1, 0, start));
+      frames.push_back(send_new(4, 200, unicast_address(port_bit(port), 170 + k), 1, 6, 1, 0, start));
+    end
+    wait_until_time(t0 + 2000);
+    wait_cycles(300);
+    if (!tx_hold[port]) fail($sformatf("setup port %0d tx_hold low in its hold entry before the step", port));
+
+    @(negedge core_clk);
+    #1;
+    step_edge = cycle + 2;
+    target = t0 + 4194303 + 3000;
+    ptp_base += target - ptp_at(step_edge);
+    latest = step_edge + resync_edges(s.length) + 2;
+    fall_edge = -1;
+    rises = 0;
+    while (int'(cycle) < step_edge + 400) begin
+      @(negedge core_clk);
+      if (cycle < step_edge) continue;
+      if (fall_edge < 0 && !tx_hold[port]) fall_edge = cycle;
+      else if (fall_edge >= 0 && tx_hold[port]) rises++;
+    end
+    if (fall_edge < 0 || fall_edge > latest)
+      fail($sformatf("mismatch port %0d tx_hold still high %0d edges after a step forward into its release entry, bound %0d",
+                     port, (fall_edge < 0 ? 400 : fall_edge - step_edge), latest - step_edge));
+    if (rises > 0) fail($sformatf("mismatch port %0d tx_hold rose again after a step forward into its release entry", port));
+    if (fall_edge < 0) fall_edge = step_edge + 400;
+
+    drain(20000);
+    early_starts = 0;
+    foreach (frames[i]) begin
+      if (frames[i].first_edge[port] > step_edge + 16 && frames[i].first_edge[port] < fall_edge) begin
+        if (early_starts == 0)
+          fail($sformatf("mismatch port %0d frame %0d started at edge %0d, %0d edges after a step forward and before the list was back in step at edge %0d",
+                         port, frames[i].id, frames[i].first_edge[port], frames[i].first_edge[port] - step_edge, fall_edge));
+        early_starts++;
+      end
+      check_close_rule(frames[i], port);
+    end
+    if (early_starts > 1) fail($sformatf("mismatch port %0d %0d frames started before the list was back in step", port, early_starts));
+    set_port_ctrl(port, 0, 0, 1);
+    tx_mode[port] = TX_ALWAYS;
     finish_traffic();
   endtask
 
