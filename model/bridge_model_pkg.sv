@@ -18,7 +18,6 @@ package bridge_model_pkg;
   localparam int OFFSET_FIXED_NS  = 275;
   localparam int HORIZON_NS       = 5500;
   localparam int TTC_SATURATED    = 8191;
-  localparam int LOOKAHEAD        = 12;
   localparam int MAX_OUTSTANDING  = 8;
   localparam logic [31:0] ID_VALUE = 32'h54534E01;
 
@@ -329,21 +328,15 @@ package bridge_model_pkg;
       return segment.gates[queue];
     endfunction
 
-    // Time to close of queue q at time now, as the look-ahead buffer sees it
+    // Time to close of queue q at time now: to the start of the next
+    // segment with its gate closed, whatever the entries in between, and
+    // saturated once that lies HORIZON_NS or more ahead
     function int time_to_close(int queue, longint now);
-      segment_t segment;
-      longint t;
-      segment = segment_at(now);
-      if (!segment.gates[queue]) return 0;
-      if (segment.index < 0 && schedules.size() == 0) return TTC_SATURATED;
-      t = segment.finish;
-      for (int n = 1; n < LOOKAHEAD; n++) begin
-        segment = segment_at(t);
-        if (!segment.gates[queue]) return (t - now > TTC_SATURATED) ? TTC_SATURATED : int'(t - now);
-        t = segment.finish;
-      end
-      if (t - now >= HORIZON_NS) return TTC_SATURATED;
-      return int'(t - now);
+      longint close;
+      if (!gate_open(queue, now)) return 0;
+      close = next_close(queue, now);
+      if (close - now >= HORIZON_NS) return TTC_SATURATED;
+      return int'(close - now);
     endfunction
 
     // Start of the first segment at or after t in which queue q is closed
@@ -777,7 +770,7 @@ package bridge_model_pkg;
       $display("model self-test error: cut entry %0d %0d %0d", segment.index, segment.start, segment.finish);
       faults++;
     end
-    if (timeline.time_to_close(6, 1100) != 5900 || timeline.time_to_close(1, 2600) != 0
+    if (timeline.time_to_close(6, 1100) != TTC_SATURATED || timeline.time_to_close(1, 2600) != 0
         || timeline.time_to_close(1, 4600) != 2400 || timeline.time_to_close(0, 4600) != TTC_SATURATED) begin
       $display("model self-test error: time to close %0d %0d %0d", timeline.time_to_close(6, 1100),
                timeline.time_to_close(1, 4600), timeline.time_to_close(0, 4600));
@@ -812,6 +805,29 @@ package bridge_model_pkg;
     end
     if (timeline.time_to_close(7, 20000) != 500) begin
       $display("model self-test error: time to close across change %0d", timeline.time_to_close(7, 20000));
+      faults++;
+    end
+
+    // Queue 2 open through twenty 200 ns entries, then closed
+    timeline = new();
+    a = new();
+    a.base = 1000;
+    a.cycle_time = 6000;
+    a.length = 21;
+    a.interval = '{default: 0};
+    a.gates = '{default: 0};
+    a.operation = '{default: 0};
+    for (int k = 0; k < 20; k++) begin
+      a.interval[k] = 200;
+      a.gates[k] = 8'h04 | (k % 2 ? 8'h01 : 8'h80);
+    end
+    a.interval[20] = 2000;
+    a.gates[20] = 8'hFB;
+    timeline.add(a);
+    if (timeline.time_to_close(2, 1000) != 4000 || timeline.time_to_close(2, 1100) != 3900
+        || timeline.time_to_close(0, 1000) != 0 || timeline.time_to_close(7, 1000) != 200) begin
+      $display("model self-test error: time to close over short entries %0d %0d", timeline.time_to_close(2, 1000),
+               timeline.time_to_close(2, 1100));
       faults++;
     end
 

@@ -1713,14 +1713,113 @@
     end
     finish_traffic();
     port_lists(t0 + 13000 * ((time_now() + 40000 - t0) / 13000) + 9000);
+    open_through_short_entries();
     short_entries(time_now() + 40000);
   endtask
 
+  // Port 2 runs sixteen 200 ns entries with queue 3 open in every one and
+  // the other gates changing. Three 1000-byte frames for queue 3 must leave,
+  // since no entry closes its gate. Port 4 opens queue 2 through twenty 200
+  // ns entries (4 us), then closes it for 1 us, opens it for one 6 us entry
+  // and closes it for 3.5 us. The longest frame that fits the short
+  // window, waiting at its opening, must leave in it, and one byte more
+  // must wait for the long entry. The queues are express, so that the
+  // hold request left by the lists before does not matter.
+  task automatic open_through_short_entries();
+    gate_schedule open_list, window_list, flush;
+    frame_item frames[$];
+    frame_item fit, miss;
+    longint t0, cs, window_end;
+    int sent, length;
+
+    set_port_ctrl(2, 8'h08, 0, 1);
+    set_port_ctrl(4, 8'h04, 0, 1);
+    foreach (mac_latency[p]) begin
+      mac_latency[p] = 0;
+      write_reg(port_reg(p, MAC_LATENCY), 0);
+    end
+
+    t0 = (time_now() / 1000 + 20) * 1000;
+    open_list = new_schedule(t0, 3200);
+    for (int k = 0; k < 16; k++) add_entry(open_list, 200, 8'h08 | (8'(37 * k + 11) & 8'hF7));
+    window_list = new_schedule(t0, 14500);
+    for (int k = 0; k < 20; k++) add_entry(window_list, 200, 8'h04 | (8'(53 * k + 7) & 8'hFB));
+    add_entry(window_list, 1000, 8'hFB);
+    add_entry(window_list, 6000, 8'h0C);
+    add_entry(window_list, 3500, 8'hF3);
+    load_schedule(2, open_list);
+    load_schedule(4, window_list);
+    wait_commit(2);
+    wait_commit(4);
+    timelines[2].add(open_list);
+    timelines[4].add(window_list);
+    write_reg(REG_IRQ_STATUS, 32'h14);
+
+    // Queue 3 of port 2 open in every entry
+    wait_until_time(t0 + 500);
+    for (int k = 0; k < 3; k++) frames.push_back(send_new(0, 1000, unicast_address(port_bit(2), 180 + k), 1, 3, 1));
+    wait_delivered(frames[2], 2, 3000);
+    sent = 0;
+    foreach (frames[i]) sent += frames[i].delivered[2];
+    if (sent < 3)
+      fail($sformatf("mismatch port 2 sent %0d of three 1000-byte frames of queue 3 in 3000 cycles, with the queue open in every 200 ns entry",
+                     sent));
+
+    // Longest fit at the opening of the short window of port 4
+    cs = t0 + 2 * 14500;
+    wait_until_time(cs - 3300);
+    length = longest_fit(int'(cs + 4000 - ptp_at(edge_reaching(cs))), 0);
+    fit = send_new(1, length, unicast_address(port_bit(4), 190), 1, 2, 1);
+    window_end = gate_edge(cs + 4000);
+    wait_until_time(cs + 4200);
+    if (!fit.delivered[4])
+      fail($sformatf("mismatch port 4 frame of %0d bytes that fits the 4 us window of 200 ns entries not sent in it, window from edge %0d to %0d",
+                     length, gate_edge(cs), window_end));
+    else if (fit.first_edge[4] < gate_edge(cs) || fit.first_edge[4] >= window_end)
+      fail($sformatf("mismatch port 4 frame of %0d bytes that fits the 4 us window of 200 ns entries started at edge %0d, window from edge %0d to %0d",
+                     length, fit.first_edge[4], gate_edge(cs), window_end));
+
+    // One byte more waits for the long entry
+    cs += 14500;
+    wait_until_time(cs - 3300);
+    length = longest_fit(int'(cs + 4000 - ptp_at(edge_reaching(cs))), 0) + 1;
+    miss = send_new(1, length, unicast_address(port_bit(4), 191), 1, 2, 1);
+    wait_until_time(cs + 11200);
+    if (!miss.delivered[4] || miss.first_edge[4] < gate_edge(cs + 5000))
+      fail($sformatf("mismatch port 4 frame of %0d bytes, one more than fits the 4 us window of 200 ns entries, started at edge %0d, long entry from edge %0d",
+                     length, miss.first_edge[4], gate_edge(cs + 5000)));
+
+    // Frames held back by either list leave in one long entry
+    flush = new_schedule((time_now() / 1000 + 20) * 1000, 4000000);
+    add_entry(flush, 4000000, 8'hFF);
+    load_schedule(2, flush);
+    load_schedule(4, flush);
+    wait_commit(2);
+    wait_commit(4);
+    timelines[2].add(flush);
+    timelines[4].add(flush);
+    write_reg(REG_IRQ_STATUS, 32'h14);
+    finish_traffic();
+    foreach (frames[i]) check_close_rule(frames[i], 2);
+    check_close_rule(fit, 4);
+    check_close_rule(miss, 4);
+    set_port_ctrl(2, 0, 0, 1);
+    set_port_ctrl(4, 0, 0, 1);
+  endtask
+
+  // Queue of the lowest set bit of p + 1
+  function automatic int open_queue(int port);
+    for (int q = 0; q < QUEUES; q++) if ((port + 1) & (1 << q)) return q;
+    return 0;
+  endfunction
+
   // Twenty entries of 200 to 300 ns on every port, hold and release in
-  // turn. The look-ahead ring is full and every slot comes to the head, and
-  // tx_hold must follow each entry start.
+  // turn, and tx_hold must follow each entry start. The gate of the lowest
+  // set bit of p + 1 is open in every entry of port p, so a 1000-byte
+  // express frame for that queue must leave while the lists run.
   task automatic short_entries(longint base);
     gate_schedule lists[PORTS];
+    frame_item frames[PORTS];
     bit first_level[PORTS];
     longint limit;
 
@@ -1739,12 +1838,22 @@
       wait_commit(p);
       timelines[p].add(lists[p]);
     end
+    for (int p = 0; p < PORTS; p++) set_port_ctrl(p, 8'(1 << open_queue(p)), 0, 1);
     wait_until_time(base - 300);
     for (int p = 0; p < PORTS; p++) begin
       tx_hold_edges[p] = new();
       first_level[p] = tx_hold[p];
     end
+    wait_until_time(base + 500);
+    for (int p = 0; p < PORTS; p++)
+      frames[p] = send_new((p + 1) % PORTS, 1000, unicast_address(port_bit(p), 200 + p), 1, open_queue(p), 1);
     wait_until_time(limit + 200);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!frames[p].delivered[p])
+        fail($sformatf("mismatch port %0d 1000-byte frame of queue %0d, open in every short entry, not sent while the lists ran",
+                       p, frames[p].queue));
+      check_close_rule(frames[p], p);
+    end
 
     // Every change of the hold request up to the end of the longest third
     // cycle, one cycle or two after its gate edge

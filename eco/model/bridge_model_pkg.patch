@@ -1,8 +1,8 @@
 --- a/model/bridge_model_pkg.sv
 +++ b/model/bridge_model_pkg.sv
-@@ -20,7 +20,9 @@
+@@ -19,7 +19,9 @@
+   localparam int HORIZON_NS       = 5500;
    localparam int TTC_SATURATED    = 8191;
-   localparam int LOOKAHEAD        = 12;
    localparam int MAX_OUTSTANDING  = 8;
 -  localparam logic [31:0] ID_VALUE = 32'h54534E01;
 +  localparam logic [31:0] ID_VALUE = 32'h54534E02;
@@ -11,7 +11,7 @@
  
    // Operations of a list entry
    localparam int OP_SET_GATES   = 0;
-@@ -58,6 +60,8 @@
+@@ -57,6 +59,8 @@
    localparam logic [15:0] DROP_ERROR      = 16'hC8;
    localparam logic [15:0] DROP_FILTER     = 16'hCC;
    localparam logic [15:0] DROP_CONGESTION = 16'hD0;
@@ -20,7 +20,7 @@
  
    // IRQ_STATUS bits
    localparam int IRQ_CHANGE_DONE  = 0;
-@@ -68,6 +72,10 @@
+@@ -67,6 +71,10 @@
      return 16'h1000 + 16'(port) * 16'h100 + offset;
    endfunction
  
@@ -31,7 +31,7 @@
    function automatic logic [15:0] cbs_reg(int port, int shaper, logic [15:0] offset);
      return port_reg(port, offset + 16'(shaper) * 16'h20);
    endfunction
-@@ -134,6 +142,12 @@
+@@ -133,6 +141,12 @@
      byte unsigned      data[$];
      bit                rx_error;
      int                start_cycle;
@@ -44,7 +44,7 @@
  
      // Prediction
      verdict_t          verdict;
-@@ -144,20 +158,33 @@
+@@ -143,20 +157,33 @@
      logic [11:0]       vid;
      logic [5:0]        dest_mask;
      int                queue;
@@ -78,7 +78,7 @@
        foreach (first_edge[p]) begin
          first_edge[p] = -1;
          last_edge[p] = -1;
-@@ -167,6 +194,11 @@
+@@ -166,6 +193,11 @@
      function int length();
        return data.size();
      endfunction
@@ -90,7 +90,7 @@
    endclass
  
    // Queue holders. Queue methods are always called through a local handle
-@@ -468,13 +500,17 @@
+@@ -461,13 +493,17 @@
      logic [7:0]   express_mask[PORTS];
      int           default_priority[PORTS];
      int           default_vid[PORTS];
@@ -108,7 +108,7 @@
  
      // Expected counters
      int           rx_frames[PORTS];
-@@ -482,6 +518,7 @@
+@@ -475,6 +511,7 @@
      int           drop_error[PORTS];
      int           drop_filter[PORTS];
      int           drop_congestion[PORTS];
@@ -116,7 +116,7 @@
  
      function new();
        next_id = 1;
-@@ -500,13 +537,16 @@
+@@ -493,13 +530,16 @@
          express_mask[p] = 8'h00;
          default_priority[p] = 0;
          default_vid[p] = 1;
@@ -133,7 +133,7 @@
        foreach (order[i]) begin
          int_list list;
          list = order[i];
-@@ -523,8 +563,10 @@
+@@ -516,8 +556,10 @@
          drop_error[p] = 0;
          drop_filter[p] = 0;
          drop_congestion[p] = 0;
@@ -144,7 +144,7 @@
      endfunction
  
      function int order_index(int in_port, int out_port, int queue);
-@@ -596,12 +638,31 @@
+@@ -589,12 +631,31 @@
        else if (frame.hit && (!p[20] || length > p[10:0])) frame.verdict = DROPPED_FILTER;
        else if (mask == 0) frame.verdict = DROPPED_FILTER;
        else frame.verdict = FORWARD;
@@ -176,7 +176,7 @@
        rx_frames[frame.in_port]++;
        if (frame.lookup) begin
          frame_list list;
-@@ -642,31 +703,61 @@
+@@ -635,31 +696,61 @@
      endfunction
  
      // Frame completed on an egress port: empty string when it is the expected one
@@ -244,7 +244,7 @@
        position = -1;
        foreach (list.items[i]) if (list.items[i] == id) begin
          position = i;
-@@ -682,19 +773,30 @@
+@@ -675,19 +766,30 @@
        end
        for (int i = 0; i <= position; i++) void'(list.items.pop_front());
        frame.delivered[out_port] = 1'b1;
@@ -277,7 +277,7 @@
        return count;
      endfunction
  
-@@ -709,7 +811,12 @@
+@@ -702,7 +804,12 @@
          frame_item frame;
          frame = frames[id];
          if (frame.verdict != FORWARD || !frame.sent) continue;
@@ -291,7 +291,7 @@
          if (allow_congestion && frame.delivered == 0) begin
            drop_congestion[frame.in_port]++;
            continue;
-@@ -903,6 +1010,50 @@
+@@ -919,6 +1026,50 @@
          faults++;
        end
      end
