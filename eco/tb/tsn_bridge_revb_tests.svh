@@ -55,8 +55,8 @@
                                   64'h333598ae_0b42caf1}, port);
       "gates": return signatures('{
                                   64'h9e5da694_c467789e,
-                                  64'h827389c7_4669785f,
-                                  64'h930d9adf_f5e7c1ec,
+                                  64'h2a8b47e8_3185ff9a,
+                                  64'hc6639886_7d206a3c,
                                   64'h85b3e051_ae807f42,
                                   64'h5dc7fec3_f033c9fa,
                                   64'he4173b9d_f8a7a73a}, port);
@@ -68,12 +68,12 @@
                                   64'h0aaa9476_3efbaf17,
                                   64'h9a5c0c42_532e3855}, port);
       "hold": return signatures('{
-                                  64'h0d32e007_c0575344,
-                                  64'h265dc2b7_bcc395ac,
-                                  64'h7650d6ed_c0575344,
-                                  64'h8f3f3072_bcc395ac,
-                                  64'h7f9eb6ef_c0575344,
-                                  64'h61ed770d_3f5e2bf3}, port);
+                                  64'hde807b10_7de2f2ec,
+                                  64'h0e72b9c5_56361364,
+                                  64'he0b773e6_aedb5c40,
+                                  64'h8f921a6a_56361364,
+                                  64'h4a0f68ec_5e5acfcf,
+                                  64'hcf81f8ce_71b97f3b}, port);
       "queues": return signatures('{
                                   64'h04e311cd_8867701a,
                                   64'h6745013a_e9010e17,
@@ -89,12 +89,12 @@
                                   64'h91b8ffe4_aa95dda8,
                                   64'h90cb6197_09085ff5}, port);
       "resets": return signatures('{
-                                  64'h4e10799f_c2b25aaa,
-                                  64'h69c013bf_76e3d794,
-                                  64'h73310503_50644e5c,
-                                  64'h256dd9f1_09ca6316,
-                                  64'ha70e0425_3101588b,
-                                  64'h3764d4d9_61e9d522}, port);
+                                  64'h5416579a_14263d81,
+                                  64'h68071774_851a6f99,
+                                  64'h6e82305c_aba50bf3,
+                                  64'h73d86ae4_5814bd92,
+                                  64'h7ff966b1_693a759c,
+                                  64'hdc322db8_f404d141}, port);
       "express_start": return signatures('{
                                   64'he7f4fa27_19499944,
                                   64'h6ebd348a_e9620115,
