@@ -777,6 +777,8 @@
     admission_exact(3, b);
     carry_and_steps();
     change_after_step_back();
+    step_over_cycles();
+    step_into_entry();
   endtask
 
   // ==========================================================================
@@ -911,27 +913,40 @@
     drain();
   endtask
 
-  // The lists of ports 0 and 5 run on. Queue 3 of port 5 opens in the
-  // second cycle after a step of 1 us forward over its opening and the
-  // event before it, and queue 3 of port 0 opens in the third cycle after
-  // a step of 1.5 us back taken 500 ns before its opening.
+  // Edges from the first edge that shows the time after a forward step to
+  // the edge at which the gate state follows the list at the new time:
+  // 100 + 8 x OPER_LENGTH and the third edge of the event rule
+  function automatic int resync_edges(int length);
+    return 100 + 8 * length + 3;
+  endfunction
+
+  // The lists of ports 0 and 5 run on. A step of 1 us forward, taken 300 ns
+  // before the opening of queue 3 of port 5 in its second cycle, skips the
+  // opening and the event before it. Skipped events never run, so the
+  // frame waiting behind the opening leaves once the list is back in step
+  // in the open entry. Queue 3 of port 0 opens in the third cycle after a
+  // step of 1.5 us back taken 500 ns before its opening.
   task automatic step_openings(ref gate_schedule lists[PORTS]);
     frame_item frames[PORTS];
     string names[PORTS];
     int ports[$];
-    longint step_edge, origin, opening;
+    longint step_edge, origin, opening, latest;
     longint shown[$];
 
-    names[5] = "after a step forward";
     opening = lists[5].base + 5000 + lists[5].interval[0] + lists[5].interval[1];
     wait_until_time(lists[5].base + 5200);
     frames[5] = send_new(0, 64, unicast_address(port_bit(5), 50), 1, 3, 1);
     wait_until_time(opening - 300);
-    origin = cycle;
     step_time(1000, step_edge);
-    shown_times(origin, step_edge + 40, step_edge, 1000, shown);
-    ports = '{5};
-    check_openings(ports, lists, frames, names, shown, origin);
+    latest = step_edge + resync_edges(lists[5].length) + 7;
+    wait_delivered(frames[5], 5, 3000);
+    if (!frames[5].delivered[5])
+      fail("mismatch port 5 frame behind an opening skipped by a step forward not delivered");
+    else if (frames[5].first_edge[5] < step_edge + 8 || frames[5].first_edge[5] > latest)
+      fail($sformatf("mismatch port 5 frame behind an opening skipped by a step forward started at edge %0d, step at edge %0d, latest %0d",
+                     frames[5].first_edge[5], step_edge, latest));
+    else
+      check_close_rule(frames[5], 5);
 
     names[0] = "after a step back";
     opening = lists[0].base + 10000 + lists[0].interval[0] + lists[0].interval[1];
@@ -1067,6 +1082,131 @@
       wait_until_time(probe);
       check_gate_ctrl(p, "after a change requested after a step back");
     end
+    finish_traffic();
+  endtask
+
+  // ==========================================================================
+  // Forward steps of the time
+  // ==========================================================================
+  // ptp_time as registered at edge e, for a step of delta at step_edge
+  function automatic longint shown_at(longint e, longint step_edge, longint delta);
+    return ptp_at(e) - ((e < step_edge) ? delta : 0);
+  endfunction
+
+  // Port 1 holds with every gate open in entry 0 and releases in entry 1 of
+  // a 10 us cycle. The time steps forward by 20 ms, a whole number of
+  // cycles, 500 ns into entry 0 of a cycle, so the hold request stays high
+  // through the step. tx1_hold is sampled at every edge for 2,500 edges and
+  // must show the request of the list at the time registered two or three
+  // edges before.
+  task automatic step_over_cycles();
+    gate_schedule s;
+    longint t0, delta, step_edge, first_wrong;
+    int port, wrong, samples;
+
+    port = 1;
+    t0 = (time_now() / 1000 + 20) * 1000;
+    s = new_schedule(t0, 10000);
+    add_entry(s, 5000, 8'hFF, OP_SET_HOLD);
+    add_entry(s, 5000, 8'h4F, OP_SET_RELEASE);
+    load_schedule(port, s);
+    wait_commit(port);
+    timelines[port] = new();
+    timelines[port].add(s);
+    write_reg(REG_IRQ_STATUS, 32'h1 << port);
+
+    wait_until_time(t0 + 4 * 10000 + 500);
+    delta = 20_000_000;
+    step_time(delta, step_edge);
+    wrong = 0;
+    samples = 0;
+    first_wrong = -1;
+    while (int'(cycle) < step_edge + 2500) begin
+      bit early, late;
+      @(negedge core_clk);
+      if (cycle < step_edge) continue;
+      early = timelines[port].segment_at(shown_at(cycle - 3, step_edge, delta)).index == 0;
+      late = timelines[port].segment_at(shown_at(cycle - 2, step_edge, delta)).index == 0;
+      samples++;
+      if (tx_hold[port] != early && tx_hold[port] != late) begin
+        if (first_wrong < 0) first_wrong = cycle;
+        wrong++;
+      end
+    end
+    if (wrong > 0)
+      fail($sformatf("mismatch port %0d tx_hold against the list at the new time in %0d of %0d edges after a step of 20 ms forward, first %0d edges after the step (bound %0d)",
+                     port, wrong, samples, first_wrong - step_edge, resync_edges(s.length) + 2));
+  endtask
+
+  // Port 2 holds through entry 0 and releases in entry 1, each of 4,194,303
+  // ns, with queue 6 open and express in both. Express frames for queue 6
+  // of port 2 queue up, and the time steps from about 4.5 us into entry 0
+  // to 3 us into entry 1. tx2_hold must stay high and fall once within the bound,
+  // and no frame may start after those under way at the step and before
+  // the fall.
+  task automatic step_into_entry();
+    gate_schedule s;
+    frame_item frames[$];
+    longint t0, target, step_edge, fall_edge, latest;
+    int port, start, rises, early_starts;
+
+    port = 2;
+    set_port_ctrl(port, 8'h40, 0, 1);
+    tx_mode[port] = TX_LINE;
+    t0 = (time_now() / 1000 + 20) * 1000;
+    s = new_schedule(t0, 2 * 4194303);
+    add_entry(s, 4194303, 8'hFF, OP_SET_HOLD);
+    add_entry(s, 4194303, 8'hFF, OP_SET_RELEASE);
+    load_schedule(port, s);
+    wait_commit(port);
+    timelines[port] = new();
+    timelines[port].add(s);
+    write_reg(REG_IRQ_STATUS, 32'h1 << port);
+
+    wait_until_time(t0 + 1000);
+    start = cycle + 10;
+    for (int k = 0; k < 8; k++) begin
+      frames.push_back(send_new(3, 200, unicast_address(port_bit(port), 160 + k), 1, 6, 1, 0, start));
+      frames.push_back(send_new(4, 200, unicast_address(port_bit(port), 170 + k), 1, 6, 1, 0, start));
+    end
+    wait_until_time(t0 + 2000);
+    wait_cycles(300);
+    if (!tx_hold[port]) fail($sformatf("setup port %0d tx_hold low in its hold entry before the step", port));
+
+    @(negedge core_clk);
+    #1;
+    step_edge = cycle + 2;
+    target = t0 + 4194303 + 3000;
+    ptp_base += target - ptp_at(step_edge);
+    latest = step_edge + resync_edges(s.length) + 2;
+    fall_edge = -1;
+    rises = 0;
+    while (int'(cycle) < step_edge + 400) begin
+      @(negedge core_clk);
+      if (cycle < step_edge) continue;
+      if (fall_edge < 0 && !tx_hold[port]) fall_edge = cycle;
+      else if (fall_edge >= 0 && tx_hold[port]) rises++;
+    end
+    if (fall_edge < 0 || fall_edge > latest)
+      fail($sformatf("mismatch port %0d tx_hold still high %0d edges after a step forward into its release entry, bound %0d",
+                     port, (fall_edge < 0 ? 400 : fall_edge - step_edge), latest - step_edge));
+    if (rises > 0) fail($sformatf("mismatch port %0d tx_hold rose again after a step forward into its release entry", port));
+    if (fall_edge < 0) fall_edge = step_edge + 400;
+
+    drain(20000);
+    early_starts = 0;
+    foreach (frames[i]) begin
+      if (frames[i].first_edge[port] > step_edge + 16 && frames[i].first_edge[port] < fall_edge) begin
+        if (early_starts == 0)
+          fail($sformatf("mismatch port %0d frame %0d started at edge %0d, %0d edges after a step forward and before the list was back in step at edge %0d",
+                         port, frames[i].id, frames[i].first_edge[port], frames[i].first_edge[port] - step_edge, fall_edge));
+        early_starts++;
+      end
+      check_close_rule(frames[i], port);
+    end
+    if (early_starts > 1) fail($sformatf("mismatch port %0d %0d frames started before the list was back in step", port, early_starts));
+    set_port_ctrl(port, 0, 0, 1);
+    tx_mode[port] = TX_ALWAYS;
     finish_traffic();
   endtask
 
@@ -1573,14 +1713,113 @@
     end
     finish_traffic();
     port_lists(t0 + 13000 * ((time_now() + 40000 - t0) / 13000) + 9000);
+    open_through_short_entries();
     short_entries(time_now() + 40000);
   endtask
 
+  // Port 2 runs sixteen 200 ns entries with queue 3 open in every one and
+  // the other gates changing. Three 1000-byte frames for queue 3 must leave,
+  // since no entry closes its gate. Port 4 opens queue 2 through twenty 200
+  // ns entries (4 us), then closes it for 1 us, opens it for one 6 us entry
+  // and closes it for 3.5 us. The longest frame that fits the short
+  // window, waiting at its opening, must leave in it, and one byte more
+  // must wait for the long entry. The queues are express, so that the
+  // hold request left by the lists before does not matter.
+  task automatic open_through_short_entries();
+    gate_schedule open_list, window_list, flush;
+    frame_item frames[$];
+    frame_item fit, miss;
+    longint t0, cs, window_end;
+    int sent, length;
+
+    set_port_ctrl(2, 8'h08, 0, 1);
+    set_port_ctrl(4, 8'h04, 0, 1);
+    foreach (mac_latency[p]) begin
+      mac_latency[p] = 0;
+      write_reg(port_reg(p, MAC_LATENCY), 0);
+    end
+
+    t0 = (time_now() / 1000 + 20) * 1000;
+    open_list = new_schedule(t0, 3200);
+    for (int k = 0; k < 16; k++) add_entry(open_list, 200, 8'h08 | (8'(37 * k + 11) & 8'hF7));
+    window_list = new_schedule(t0, 14500);
+    for (int k = 0; k < 20; k++) add_entry(window_list, 200, 8'h04 | (8'(53 * k + 7) & 8'hFB));
+    add_entry(window_list, 1000, 8'hFB);
+    add_entry(window_list, 6000, 8'h0C);
+    add_entry(window_list, 3500, 8'hF3);
+    load_schedule(2, open_list);
+    load_schedule(4, window_list);
+    wait_commit(2);
+    wait_commit(4);
+    timelines[2].add(open_list);
+    timelines[4].add(window_list);
+    write_reg(REG_IRQ_STATUS, 32'h14);
+
+    // Queue 3 of port 2 open in every entry
+    wait_until_time(t0 + 500);
+    for (int k = 0; k < 3; k++) frames.push_back(send_new(0, 1000, unicast_address(port_bit(2), 180 + k), 1, 3, 1));
+    wait_delivered(frames[2], 2, 3000);
+    sent = 0;
+    foreach (frames[i]) sent += frames[i].delivered[2];
+    if (sent < 3)
+      fail($sformatf("mismatch port 2 sent %0d of three 1000-byte frames of queue 3 in 3000 cycles, with the queue open in every 200 ns entry",
+                     sent));
+
+    // Longest fit at the opening of the short window of port 4
+    cs = t0 + 2 * 14500;
+    wait_until_time(cs - 3300);
+    length = longest_fit(int'(cs + 4000 - ptp_at(edge_reaching(cs))), 0);
+    fit = send_new(1, length, unicast_address(port_bit(4), 190), 1, 2, 1);
+    window_end = gate_edge(cs + 4000);
+    wait_until_time(cs + 4200);
+    if (!fit.delivered[4])
+      fail($sformatf("mismatch port 4 frame of %0d bytes that fits the 4 us window of 200 ns entries not sent in it, window from edge %0d to %0d",
+                     length, gate_edge(cs), window_end));
+    else if (fit.first_edge[4] < gate_edge(cs) || fit.first_edge[4] >= window_end)
+      fail($sformatf("mismatch port 4 frame of %0d bytes that fits the 4 us window of 200 ns entries started at edge %0d, window from edge %0d to %0d",
+                     length, fit.first_edge[4], gate_edge(cs), window_end));
+
+    // One byte more waits for the long entry
+    cs += 14500;
+    wait_until_time(cs - 3300);
+    length = longest_fit(int'(cs + 4000 - ptp_at(edge_reaching(cs))), 0) + 1;
+    miss = send_new(1, length, unicast_address(port_bit(4), 191), 1, 2, 1);
+    wait_until_time(cs + 11200);
+    if (!miss.delivered[4] || miss.first_edge[4] < gate_edge(cs + 5000))
+      fail($sformatf("mismatch port 4 frame of %0d bytes, one more than fits the 4 us window of 200 ns entries, started at edge %0d, long entry from edge %0d",
+                     length, miss.first_edge[4], gate_edge(cs + 5000)));
+
+    // Frames held back by either list leave in one long entry
+    flush = new_schedule((time_now() / 1000 + 20) * 1000, 4000000);
+    add_entry(flush, 4000000, 8'hFF);
+    load_schedule(2, flush);
+    load_schedule(4, flush);
+    wait_commit(2);
+    wait_commit(4);
+    timelines[2].add(flush);
+    timelines[4].add(flush);
+    write_reg(REG_IRQ_STATUS, 32'h14);
+    finish_traffic();
+    foreach (frames[i]) check_close_rule(frames[i], 2);
+    check_close_rule(fit, 4);
+    check_close_rule(miss, 4);
+    set_port_ctrl(2, 0, 0, 1);
+    set_port_ctrl(4, 0, 0, 1);
+  endtask
+
+  // Queue of the lowest set bit of p + 1
+  function automatic int open_queue(int port);
+    for (int q = 0; q < QUEUES; q++) if ((port + 1) & (1 << q)) return q;
+    return 0;
+  endfunction
+
   // Twenty entries of 200 to 300 ns on every port, hold and release in
-  // turn. The look-ahead ring is full and every slot comes to the head, and
-  // tx_hold must follow each entry start.
+  // turn, and tx_hold must follow each entry start. The gate of the lowest
+  // set bit of p + 1 is open in every entry of port p, so a 1000-byte
+  // express frame for that queue must leave while the lists run.
   task automatic short_entries(longint base);
     gate_schedule lists[PORTS];
+    frame_item frames[PORTS];
     bit first_level[PORTS];
     longint limit;
 
@@ -1599,12 +1838,22 @@
       wait_commit(p);
       timelines[p].add(lists[p]);
     end
+    for (int p = 0; p < PORTS; p++) set_port_ctrl(p, 8'(1 << open_queue(p)), 0, 1);
     wait_until_time(base - 300);
     for (int p = 0; p < PORTS; p++) begin
       tx_hold_edges[p] = new();
       first_level[p] = tx_hold[p];
     end
+    wait_until_time(base + 500);
+    for (int p = 0; p < PORTS; p++)
+      frames[p] = send_new((p + 1) % PORTS, 1000, unicast_address(port_bit(p), 200 + p), 1, open_queue(p), 1);
     wait_until_time(limit + 200);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!frames[p].delivered[p])
+        fail($sformatf("mismatch port %0d 1000-byte frame of queue %0d, open in every short entry, not sent while the lists ran",
+                       p, frames[p].queue));
+      check_close_rule(frames[p], p);
+    end
 
     // Every change of the hold request up to the end of the longest third
     // cycle, one cycle or two after its gate edge
@@ -2058,21 +2307,145 @@
                        start + spacing * k));
   endtask
 
-  // Access right after a release: a zero-wait answer means the slave still
-  // ignored it, otherwise it must be a correct read or, for the core, ERROR
+  // First access after a release, with its address phase at the second
+  // edge, as from a master that leaves the same reset at the first. It
+  // must read ID, or for a core reset it may end with ERROR.
   task automatic first_access(string what, bit error_allowed);
+    @(posedge fabric_clk);
     ahb_list.delete();
     ahb_list.push_back(ahb_txn(REG_ID, 0));
-    ahb_lenient = 1;
     ahb_run();
-    ahb_lenient = 0;
     if (!ahb_list[0].done) fail($sformatf("mismatch first access after %s not ended", what));
-    else if (ahb_list[0].waits <= 1) begin
-    end else if (ahb_list[0].error) begin
+    else if (ahb_list[0].error) begin
       if (!error_allowed) fail($sformatf("mismatch first access after %s ended with ERROR", what));
+    end else if (ahb_list[0].waits <= 1) begin
+      fail($sformatf("mismatch first access after %s ended with a zero-wait OKAY, not performed", what));
     end else if (ahb_list[0].rdata != ID_VALUE) begin
       fail($sformatf("mismatch first access after %s read %08h", what, ahb_list[0].rdata));
     end
+  endtask
+
+  // Fabric reset of the minimum length released offset ns after edge F0,
+  // with the bus IDLE throughout. After F1 the master drives a write of
+  // 0x6a to port 2 MAC_LATENCY and reads it back, or reads it alone, so
+  // that the first address phase is taken at F2.
+  task automatic first_slot(real offset, bit write);
+    logic [15:0] addr;
+    logic [31:0] old_value, expected;
+    string what;
+
+    addr = port_reg(2, MAC_LATENCY);
+    old_value = write ? 32'h5c : 32'h93;
+    write_reg(addr, old_value);
+    @(posedge fabric_clk);
+    #1.0;
+    fabric_reset_begin();
+    repeat (8) @(posedge fabric_clk);
+    #(offset);
+    fabric_reset_end();
+    @(posedge fabric_clk);
+
+    ahb_list.delete();
+    if (write) ahb_list.push_back(ahb_txn(addr, 1, 32'h6a));
+    ahb_list.push_back(ahb_txn(addr, 0));
+    ahb_run();
+    if (write) begin
+      what = "write of 6a to";
+      expected = 32'h6a;
+    end else begin
+      what = "read of";
+      expected = old_value;
+    end
+    foreach (ahb_list[i])
+      if (!ahb_list[i].done || ahb_list[i].error)
+        fail($sformatf("mismatch %s %04h in the first slot after a fabric reset released %.1f ns after an edge ended with ERROR",
+                       what, addr, offset));
+    if (ahb_list[ahb_list.size() - 1].rdata != expected)
+      fail($sformatf("mismatch %s %04h in the first slot after a fabric reset released %.1f ns after an edge: read %08h expected %08h",
+                     what, addr, offset, ahb_list[ahb_list.size() - 1].rdata, expected));
+    write_reg(addr, 0);
+  endtask
+
+  // Port 0 MAC_LATENCY holds 0x1d when the address phase of a write of
+  // 0x87 to port 4 MAC_LATENCY is taken at edge Fa. The fabric reset falls
+  // delay ns after the next edge F0, at which the request to the core is
+  // raised, while the master keeps its next address phase, a write to port
+  // 0 MAC_LATENCY, on the bus through every edge of the reset. Port 0 must
+  // keep 0x1d, and port 4 may take 0x87 or keep its value.
+  task automatic reset_in_write(real delay, output bit wrong_port, output bit wrong_value, output logic [31:0] seen);
+    logic [15:0] target, next_addr;
+    logic [31:0] old_value, value;
+
+    target = port_reg(4, MAC_LATENCY);
+    next_addr = port_reg(0, MAC_LATENCY);
+    old_value = 32'h40 + 32'(int'(delay * 3.0));
+    write_reg(next_addr, 32'h1d);
+    write_reg(target, old_value);
+
+    ahb_list.delete();
+    ahb_list.push_back(ahb_txn(target, 1, 32'h87));
+    ahb_list.push_back(ahb_txn(next_addr, 1, 32'h5b));
+    @(negedge fabric_clk);
+    ahb_drive_address(0);
+    htrans = 2'b10;
+    @(negedge fabric_clk);
+    hwdata = 32'h87;
+    ahb_drive_address(1);
+    htrans = 2'b10;
+    @(posedge fabric_clk);
+    #(delay);
+    fabric_reset_begin();
+    repeat (9) @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    ahb_drive_address(-1);
+    #1.0;
+    fabric_reset_end();
+    wait_fabric(3);
+
+    read_reg(next_addr, value);
+    wrong_port = value != 32'h1d;
+    seen = value;
+    read_reg(target, value);
+    wrong_value = value != old_value && value != 32'h87;
+    write_reg(next_addr, 0);
+    write_reg(target, 0);
+  endtask
+
+  // Reset falls from 0.12 to 16.44 ns after F0, which spans the first core
+  // edge after F0 at any phase of the clocks
+  task automatic resets_in_writes();
+    int count, wrong_ports, wrong_values;
+    real first_wrong, last_wrong;
+    logic [31:0] first_seen;
+
+    count = 0;
+    wrong_ports = 0;
+    wrong_values = 0;
+    first_wrong = -1.0;
+    last_wrong = -1.0;
+    for (int k = 0; k <= 48; k++) begin
+      bit wrong_port, wrong_value;
+      logic [31:0] seen;
+      real delay;
+      delay = 0.12 + 0.34 * k;
+      reset_in_write(delay, wrong_port, wrong_value, seen);
+      count++;
+      if (wrong_port) begin
+        if (wrong_ports == 0) begin
+          first_wrong = delay;
+          first_seen = seen;
+        end
+        last_wrong = delay;
+        wrong_ports++;
+      end
+      if (wrong_value) wrong_values++;
+    end
+    if (wrong_ports > 0)
+      fail($sformatf("mismatch port 0 MAC_LATENCY changed by a fabric reset during a write to port 4 in %0d of %0d falls, %.2f to %.2f ns after the request edge (first read %08h, expected 0000001d)",
+                     wrong_ports, count, first_wrong, last_wrong, first_seen));
+    if (wrong_values > 0)
+      fail($sformatf("mismatch port 4 MAC_LATENCY neither its old value nor 87 after a fabric reset during its write in %0d of %0d falls",
+                     wrong_values, count));
   endtask
 
   task automatic pulse_resets(bit core, bit fabric);
@@ -2087,6 +2460,7 @@
   endtask
 
   task automatic test_resets();
+    real offsets[3] = '{2.0, 8.5, 15.0};
     logic [31:0] value;
 
     // Fabric reset alone in mid-traffic: frames and registers stay, and
@@ -2215,9 +2589,78 @@
       model.write_port_ctrl(1, 32'h0001_0000);
     end
 
+    // First slot after a fabric reset
+    foreach (offsets[i]) begin
+      first_slot(offsets[i], 1);
+      first_slot(offsets[i], 0);
+    end
+    resets_in_writes();
+
     background_traffic(10, 60);
     finish_traffic();
+    line_rate_after_core_reset();
     resets_in_a_cell();
+  endtask
+
+  // Every MAC starts 200-byte frames at line rate in the cycle in which its
+  // rx_tready first rises after a core reset, with lookups answered within
+  // 16 cycles and every transmit MAC at line rate. Ready must stay high
+  // from its rise to the end of the port's last frame.
+  task automatic line_rate_after_core_reset();
+    int low_cycles[PORTS];
+    int open_cycle[PORTS];
+    bit done;
+    int total;
+
+    #(real'(rng.range(0, 8000)) / 1000.0);
+    core_reset_begin();
+    #(16.0 * fabric_half_ns);
+    core_reset_end();
+    rx_all(RX_LINE);
+    tx_all(TX_LINE);
+    for (int p = 0; p < PORTS; p++) begin
+      low_cycles[p] = 0;
+      open_cycle[p] = -1;
+      rx_wait_ready[p] = 1;
+      for (int k = 0; k < 4; k++) void'(send_new(p, 200, unicast_address(port_bit(p + 1), 150 + k), 1, k, 1));
+    end
+
+    do begin
+      @(negedge core_clk);
+      done = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (open_cycle[p] < 0 && rx_tready[p]) open_cycle[p] = cycle;
+        if (open_cycle[p] < 0) begin
+          done = 0;
+          continue;
+        end
+        if (rx_frame[p] == null && rx_queue[p].items.size() == 0) continue;
+        done = 0;
+        if (!rx_tready[p]) low_cycles[p]++;
+      end
+      if (init_watch) begin
+        bit open;
+        open = 1;
+        for (int p = 0; p < PORTS; p++) open &= open_cycle[p] >= 0;
+        if (open) init_watch = 0;
+      end
+    end while (!done && int'(cycle) - core_release_cycle < 2000);
+    if (!done) fail("mismatch line-rate frames after a core reset not received in 2000 cycles");
+    init_watch = 0;
+
+    total = 0;
+    for (int p = 0; p < PORTS; p++) total += low_cycles[p];
+    $display("rx_tready opened %0d %0d %0d %0d %0d %0d cycles after core reset, low in %0d %0d %0d %0d %0d %0d cycles after",
+             open_cycle[0] - core_release_cycle, open_cycle[1] - core_release_cycle, open_cycle[2] - core_release_cycle,
+             open_cycle[3] - core_release_cycle, open_cycle[4] - core_release_cycle, open_cycle[5] - core_release_cycle,
+             low_cycles[0], low_cycles[1], low_cycles[2], low_cycles[3], low_cycles[4], low_cycles[5]);
+    for (int p = 0; p < PORTS; p++)
+      if (low_cycles[p] > 0)
+        fail($sformatf("mismatch rx%0d_tready low in %0d cycles of line-rate frames started at its rise after a core reset (%0d port-cycles on all ports)",
+                       p, low_cycles[p], total));
+    finish_traffic();
+    rx_all(RX_FULL);
+    tx_all(TX_ALWAYS);
   endtask
 
   // Core reset in each cycle of one cell of a long frame on port 2, so that
