@@ -100,6 +100,11 @@ name      = "irq"
 modes     = ["shift"]
 output_ns = [0.0, 8.3]
 
+# The kit's main rules run on every sign-off, and its extra rules, which a
+# release leaves out above 10,000 cells, are left out as for revision A.
+[decks]
+extra_rules = false
+
 # Coverage and mutants run with the command's own bars and draw, as for
 # revision A: no exclusion and no module kept out of the draw.
 
