@@ -19,7 +19,6 @@
     "rtl/port_egress.sv",
     "rtl/port_ingress.sv",
     "rtl/port_registers.sv",
-    "rtl/port_select.sv",
     "rtl/queue_manager.sv",
     "rtl/register_file.sv",
     "rtl/release_pipeline.sv",
