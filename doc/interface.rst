@@ -780,7 +780,7 @@ order.
      - The access ends with ERROR. An access already waiting for the core
        ends with ERROR and its request is dropped.
    * - ``fabric_rst_n`` asserted during an access
-     - The access may or may not have taken effect in the core. The next
-       access after the release works normally.
+     - The access may or may not have taken effect in the core, and no other
+       register changes. The next access after the release works normally.
    * - Stream table access during initialisation
      - The access waits until initialisation is done.

@@ -445,7 +445,12 @@ asynchronously. The cases are these:
   sees it within 3 ``core_clk`` cycles and drops its acknowledge one cycle
   later, 33 ns after assertion at most. The acknowledge is therefore low
   before the fabric synchronizers come out of reset, so the first new request
-  is not answered by the old acknowledge.
+  is not answered by the old acknowledge. The core can still capture the
+  request fields at the second ``core_clk`` edge after the request falls, so
+  the slave loads them only while it is about to raise a request, from
+  registers that hold the address phase. The reset keeps the slave idle, so
+  an address phase on the bus during the reset cannot move the cut-off
+  access to another register.
 * Both resets. Each domain is cleared by its own asynchronous reset, and the
   two-flop release takes 2 cycles of each clock after the pin rises.
 

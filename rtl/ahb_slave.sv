@@ -41,12 +41,14 @@ module ahb_slave (
     ERROR
   } state_t;
 
-  state_t state;
-  logic   core_running;
-  logic   acknowledge_seen;
-  logic   interrupt_seen;
-  logic   address_valid;
-  logic   transfer_supported;
+  state_t      state;
+  logic        core_running;
+  logic        acknowledge_seen;
+  logic        interrupt_seen;
+  logic        address_valid;
+  logic        transfer_supported;
+  logic        address_write;
+  logic [15:2] address_word;
 
   // ==========================================================================
   // Synchronizers
@@ -160,13 +162,21 @@ module ahb_slave (
     end
   end
 
-  // Request fields change only while request is low
+  // Address phase of the transfer
   always_ff @(posedge clk) begin
     if (state == IDLE && address_valid) begin
-      request_write   <= hwrite;
-      request_address <= haddr[15:2];
+      address_write <= hwrite;
+      address_word  <= haddr[15:2];
     end
+  end
+
+  // The request fields load only in START, which a fabric reset leaves.
+  // The core can still capture the fields of a request that the reset cut
+  // off, so an address phase taken during the reset must not reach them.
+  always_ff @(posedge clk) begin
     if (state == START) begin
+      request_write      <= address_write;
+      request_address    <= address_word;
       request_write_data <= hwdata;
     end
   end
