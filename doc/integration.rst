@@ -170,9 +170,10 @@ way, and the AHB fabric against the mean arrival of ``fabric_clk``.
 5 Resets
 ========
 
-Each reset pin is active low, asserted asynchronously and released through
-two flops of ``reset_sync`` in its own clock domain. Their requirements are
-given in the following table.
+Each reset pin is active low and asserted asynchronously. ``core_rst_n`` is
+released through two flops of ``reset_sync`` in ``core_clk``. ``fabric_rst_n``
+reaches the AHB slave directly, and the AHB master must keep ``htrans`` IDLE
+while it is low. Their requirements are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +204,7 @@ section 4). ``rx<p>_tready``, ``tx<p>_tvalid``, ``tx<p>_hold``,
 the slave sees the core in reset, and stream table accesses wait until
 initialisation is done (``STATUS.init_done``).
 
-With ``test_mode`` high each reset pin drives its registers directly,
+With ``test_mode`` high ``core_rst_n`` also drives its registers directly,
 without the synchronizer. The SDC bounds the flight from both reset pins to
 one core period in the functional mode and to one shift period in the shift
 mode, ignoring clock latency, and times no hold on them.

@@ -387,14 +387,21 @@ The raw ``core_rst_n`` is synchronized into ``fabric_clk``. While it shows the
 core in reset, a new transfer ends with ERROR at once without a request, and a
 transfer waiting for the acknowledge ends with ERROR and drops its request.
 The first access after the slave sees the core reset released works normally.
-While ``fabric_rst_n`` is asserted the slave starts nothing and answers every
-address phase with ``hreadyout`` high and OKAY.
+
+``fabric_rst_n`` resets the slave alone. While it is asserted the slave holds
+``hreadyout`` high and ``hresp`` at OKAY and starts nothing, and the master
+must keep ``htrans`` IDLE, as AHB-Lite requires of every master in reset. The
+slave leaves reset with the pin, without a synchronizer, so it takes an
+address phase at the first rising edge of ``fabric_clk`` after the release.
+That first access is performed with the wait states of section 5.1, like any
+later one.
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE`` in the core, synchronized into
 ``fabric_clk`` and registered at the pin. It follows a change of either
 register after two to three ``fabric_clk`` cycles. ``irq`` is low while
-``fabric_rst_n`` is asserted, and follows the registers again two to three
-``fabric_clk`` cycles after the release.
+``fabric_rst_n`` is asserted and at the first two ``fabric_clk`` edges after the
+release, and follows the registers again from the third edge, or from the
+fourth when the release falls just before an edge.
 
 
 6 Register map

@@ -406,10 +406,17 @@ preemptable beats resume.
 4 Resets and initialisation
 ===========================
 
-Each reset pin is active low. It is asserted asynchronously and released
-through the two flops of ``reset_sync`` in its own domain. With ``test_mode``
-high the pin drives the reset directly. The effect of each reset alone is
-given in the following table.
+Each reset pin is active low and asserted asynchronously. ``core_rst_n`` is
+released through the two flops of ``reset_sync`` in ``core_clk``, and with
+``test_mode`` high the pin drives the reset directly. ``fabric_rst_n`` drives
+the reset of the AHB slave straight from the pin, so that the slave takes an
+address phase at the first ``fabric_clk`` edge after the release. The master
+keeps ``htrans`` IDLE while the pin is low, and the acknowledge has fallen
+long before the release, so the next state of every slave register equals its
+reset value at that edge. A release that misses the recovery time of an edge
+therefore changes nothing, except in the first stages of the synchronizers,
+whose second stages take it up as they do any input. The effect of each reset
+alone is given in the following table.
 
 ================  =============================================================
 Reset             Effect
@@ -428,8 +435,9 @@ Reset             Effect
 No port accepts a transfer while the logic behind it is in reset.
 ``rx<p>_tready``, ``tx<p>_tvalid``, ``fwd_req_valid`` and ``fwd_rsp_ready``
 come from reset flops and are low while ``core_rst_n`` is asserted. While
-``fabric_rst_n`` is asserted the AHB slave starts nothing and answers every
-address phase with ``hreadyout`` high and OKAY.
+``fabric_rst_n`` is asserted the AHB slave holds ``hreadyout`` high and starts
+nothing, and the master keeps ``htrans`` IDLE (interface description, section
+5.2).
 
 Both resets must be held for at least 8 ``fabric_clk`` cycles (133 ns, which is
 16 ``core_clk`` cycles), with both clocks running. The length is set by the
@@ -451,8 +459,9 @@ asynchronously. The cases are these:
   registers that hold the address phase. The reset keeps the slave idle, so
   an address phase on the bus during the reset cannot move the cut-off
   access to another register.
-* Both resets. Each domain is cleared by its own asynchronous reset, and the
-  two-flop release takes 2 cycles of each clock after the pin rises.
+* Both resets. Each domain is cleared by its own asynchronous reset. The core
+  leaves reset 2 ``core_clk`` cycles after its pin rises, and the AHB slave as
+  its pin rises.
 
 After ``core_rst_n`` is released the core initialises the cell free list in
 ``LINK``, the descriptor free list in ``DESC`` and the valid bits of
@@ -1201,9 +1210,10 @@ Output                                              Rule
 ``fwd_rsp_ready``                                   can hold before initialisation ends
 ``irq`` in a fabric reset                           low in the reset and at the first two
                                                     ``fabric_clk`` edges after the release, and high
-                                                    again by the fifth edge while an enabled bit of
-                                                    ``IRQ_STATUS`` is set (two edges of the reset
-                                                    release and three of the interrupt path)
+                                                    again by the fourth edge while an enabled bit of
+                                                    ``IRQ_STATUS`` is set (three edges of the
+                                                    interrupt path and one of a release just before
+                                                    an edge)
 ``irq`` in a core reset                             low from the third ``fabric_clk`` edge after
                                                     ``core_rst_n`` falls to the end of
                                                     initialisation, since the reset clears

@@ -141,7 +141,6 @@ module tsn_bridge #(
   // Resets
   // ==========================================================================
   logic core_reset_n;
-  logic fabric_reset_n;
   logic test_enable;
 
   reset_sync u_core_reset (
@@ -149,13 +148,6 @@ module tsn_bridge #(
     .rst_pin_n (core_rst_n),
     .test_mode (test_mode),
     .rst_n     (core_reset_n)
-  );
-
-  reset_sync u_fabric_reset (
-    .clk       (fabric_clk),
-    .rst_pin_n (fabric_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (fabric_reset_n)
   );
 
   assign test_enable = scan_en | test_mode;
@@ -762,9 +754,14 @@ module tsn_bridge #(
   // ==========================================================================
   // Host interface
   // ==========================================================================
+  // The slave is reset straight from the pin, so that it can take an address
+  // phase at the first fabric_clk edge after the release. The release needs
+  // no synchronizer here, because the master keeps htrans IDLE while the pin
+  // is low, and every register of the slave then keeps its reset value at
+  // that edge.
   ahb_slave u_ahb (
     .clk                   (fabric_clk),
-    .rst_n                 (fabric_reset_n),
+    .rst_n                 (fabric_rst_n),
     .core_rst_n            (core_rst_n),
     .hsel                  (hsel),
     .haddr                 (haddr),
