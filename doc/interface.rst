@@ -218,11 +218,15 @@ is tagged when bytes 12 and 13 are 0x81 and 0x00. Then the priority (PCP) is
 takes ``PORT_CTRL.default_vid`` and ``PORT_CTRL.default_priority`` of the
 receiving port. The tag is never removed or changed.
 
-``rx<p>_tready`` is low while the core is in reset and until initialisation
-is done after a core reset. Otherwise it falls only when a word of the port
-finds its buffer staging register still full or the handover of a header or
-frame end to the filter stalls. With the forwarding lookup answering within 16
-cycles neither happens at line rate.
+``rx<p>_tready`` is low while the core is in reset. After a core reset it
+first rises on all six ports together, 529 ``core_clk`` cycles after
+``core_rst_n`` is released (530 when the release falls just before an edge),
+once initialisation is done and every port holds its first cell. From then
+on it falls only when a word of the port finds its buffer staging register
+still full or the handover of a header or frame end to the filter stalls.
+With the forwarding lookup answering within 16 cycles neither happens at line
+rate, also for frames that start in the cycle in which ``rx<p>_tready`` first
+rises.
 
 3.3 Transmit
 ------------

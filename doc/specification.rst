@@ -146,15 +146,15 @@ two words of one port in the same cycle. Every ``rx<p>_*`` input is captured
 in a register at its pin, and the header parse and word assembly see a beat
 one cycle after the pins. A two-beat skid buffer holds the beats that cannot
 be taken at once. ``rx<p>_tready`` comes from a register and stays high while
-the skid buffer has room for every beat that can still arrive, so it falls
-only when the word to be handed over finds its staging register still full,
-while initialisation runs, or while the header or frame-end handover to the
-filter or a link handover is stalled. The ready registers are decided from
-the port's own state, the staging flags and the held cell. A header, frame
-end or link taken in a cycle is counted as still waiting in that cycle, so
-the register it frees opens the parser one cycle later and no grant of the
-filter or the buffer manager reaches ``rx<p>_tready`` in the cycle in which
-it is given.
+the skid buffer has room for every beat that can still arrive, so once
+receive has opened after a core reset (section 4) it falls only when the word
+to be handed over finds its staging register still full, or while the header
+or frame-end handover to the filter or a link handover is stalled. The ready
+registers are decided from the port's own state, the staging flags and the
+held cell. A header, frame end or link taken in a cycle is counted as still
+waiting in that cycle, so the register it frees opens the parser one cycle
+later and no grant of the filter or the buffer manager reaches
+``rx<p>_tready`` in the cycle in which it is given.
 
 A port hands its frame-end record to the filter only once every word of the
 frame has been written into its bank. A staged write can wait behind reads for
@@ -468,6 +468,14 @@ After ``core_rst_n`` is released the core initialises the cell free list in
 ``STREAM_KEY``. This takes 512 core cycles and a few more. Until it is done
 ``rx<p>_tready`` stays low and ``STATUS.init_done`` reads 0. Register accesses
 work during initialisation, and stream table accesses wait until it is done.
+
+The free list starts its pops only when initialisation is done, one pop every
+two cycles, and loads the held cells of the six ports one after another. A
+frame that started at once would find its first word waiting for the held
+cell, and its skid buffer would fill at line rate. Receive therefore opens
+on all ports together in the cycle after every port holds its cell, which
+gives the first rise of ``rx<p>_tready`` in the interface description,
+section 3.2.
 
 
 5 Revision B

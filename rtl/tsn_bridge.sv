@@ -419,6 +419,7 @@ module tsn_bridge #(
   logic                   queue_init_done;
   logic                   filter_init_done;
   logic                   init_done;
+  logic                   receive_open;
   logic [9:0]             free_cells;
   logic [9:0]             free_descriptors;
   logic [PORTS-1:0]       count_rx_frame;
@@ -439,6 +440,17 @@ module tsn_bridge #(
 
   assign init_done = buffer_init_done & queue_init_done & filter_init_done;
 
+  // The free list hands out the first held cells one by one after
+  // initialisation, so receive opens only once every port holds its cell.
+  // A frame that starts at once would otherwise wait for its first cell.
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      receive_open <= 1'b0;
+    end else if (init_done && (&cell_valid)) begin
+      receive_open <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Port slices
   // ==========================================================================
@@ -455,7 +467,7 @@ module tsn_bridge #(
       .rx_tuser           (rx_tuser[p]),
       .rx_tvalid          (rx_tvalid[p]),
       .rx_tready          (rx_tready[p]),
-      .enable             (init_done),
+      .enable             (receive_open),
       .default_vid        (default_vid[p]),
       .default_priority   (default_priority[p]),
       .cell_valid         (cell_valid[p]),
