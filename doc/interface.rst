@@ -218,11 +218,15 @@ is tagged when bytes 12 and 13 are 0x81 and 0x00. Then the priority (PCP) is
 takes ``PORT_CTRL.default_vid`` and ``PORT_CTRL.default_priority`` of the
 receiving port. The tag is never removed or changed.
 
-``rx<p>_tready`` is low while the core is in reset and until initialisation
-is done after a core reset. Otherwise it falls only when a word of the port
-finds its buffer staging register still full or the handover of a header or
-frame end to the filter stalls. With the forwarding lookup answering within 16
-cycles neither happens at line rate.
+``rx<p>_tready`` is low while the core is in reset. After a core reset it
+first rises on all six ports together, 529 ``core_clk`` cycles after
+``core_rst_n`` is released (530 when the release falls just before an edge),
+once initialisation is done and every port holds its first cell. From then
+on it falls only when a word of the port finds its buffer staging register
+still full or the handover of a header or frame end to the filter stalls.
+With the forwarding lookup answering within 16 cycles neither happens at line
+rate, also for frames that start in the cycle in which ``rx<p>_tready`` first
+rises.
 
 3.3 Transmit
 ------------
@@ -387,14 +391,21 @@ The raw ``core_rst_n`` is synchronized into ``fabric_clk``. While it shows the
 core in reset, a new transfer ends with ERROR at once without a request, and a
 transfer waiting for the acknowledge ends with ERROR and drops its request.
 The first access after the slave sees the core reset released works normally.
-While ``fabric_rst_n`` is asserted the slave starts nothing and answers every
-address phase with ``hreadyout`` high and OKAY.
+
+``fabric_rst_n`` resets the slave alone. While it is asserted the slave holds
+``hreadyout`` high and ``hresp`` at OKAY and starts nothing, and the master
+must keep ``htrans`` IDLE, as AHB-Lite requires of every master in reset. The
+slave leaves reset with the pin, without a synchronizer, so it takes an
+address phase at the first rising edge of ``fabric_clk`` after the release.
+That first access is performed with the wait states of section 5.1, like any
+later one.
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE`` in the core, synchronized into
 ``fabric_clk`` and registered at the pin. It follows a change of either
 register after two to three ``fabric_clk`` cycles. ``irq`` is low while
-``fabric_rst_n`` is asserted, and follows the registers again two to three
-``fabric_clk`` cycles after the release.
+``fabric_rst_n`` is asserted and at the first two ``fabric_clk`` edges after the
+release, and follows the registers again from the third edge, or from the
+fourth when the release falls just before an edge.
 
 
 6 Register map
@@ -780,7 +791,7 @@ order.
      - The access ends with ERROR. An access already waiting for the core
        ends with ERROR and its request is dropped.
    * - ``fabric_rst_n`` asserted during an access
-     - The access may or may not have taken effect in the core. The next
-       access after the release works normally.
+     - The access may or may not have taken effect in the core, and no other
+       register changes. The next access after the release works normally.
    * - Stream table access during initialisation
      - The access waits until initialisation is done.

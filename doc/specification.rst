@@ -146,15 +146,15 @@ two words of one port in the same cycle. Every ``rx<p>_*`` input is captured
 in a register at its pin, and the header parse and word assembly see a beat
 one cycle after the pins. A two-beat skid buffer holds the beats that cannot
 be taken at once. ``rx<p>_tready`` comes from a register and stays high while
-the skid buffer has room for every beat that can still arrive, so it falls
-only when the word to be handed over finds its staging register still full,
-while initialisation runs, or while the header or frame-end handover to the
-filter or a link handover is stalled. The ready registers are decided from
-the port's own state, the staging flags and the held cell. A header, frame
-end or link taken in a cycle is counted as still waiting in that cycle, so
-the register it frees opens the parser one cycle later and no grant of the
-filter or the buffer manager reaches ``rx<p>_tready`` in the cycle in which
-it is given.
+the skid buffer has room for every beat that can still arrive, so once
+receive has opened after a core reset (section 4) it falls only when the word
+to be handed over finds its staging register still full, or while the header
+or frame-end handover to the filter or a link handover is stalled. The ready
+registers are decided from the port's own state, the staging flags and the
+held cell. A header, frame end or link taken in a cycle is counted as still
+waiting in that cycle, so the register it frees opens the parser one cycle
+later and no grant of the filter or the buffer manager reaches
+``rx<p>_tready`` in the cycle in which it is given.
 
 A port hands its frame-end record to the filter only once every word of the
 frame has been written into its bank. A staged write can wait behind reads for
@@ -406,10 +406,17 @@ preemptable beats resume.
 4 Resets and initialisation
 ===========================
 
-Each reset pin is active low. It is asserted asynchronously and released
-through the two flops of ``reset_sync`` in its own domain. With ``test_mode``
-high the pin drives the reset directly. The effect of each reset alone is
-given in the following table.
+Each reset pin is active low and asserted asynchronously. ``core_rst_n`` is
+released through the two flops of ``reset_sync`` in ``core_clk``, and with
+``test_mode`` high the pin drives the reset directly. ``fabric_rst_n`` drives
+the reset of the AHB slave straight from the pin, so that the slave takes an
+address phase at the first ``fabric_clk`` edge after the release. The master
+keeps ``htrans`` IDLE while the pin is low, and the acknowledge has fallen
+long before the release, so the next state of every slave register equals its
+reset value at that edge. A release that misses the recovery time of an edge
+therefore changes nothing, except in the first stages of the synchronizers,
+whose second stages take it up as they do any input. The effect of each reset
+alone is given in the following table.
 
 ================  =============================================================
 Reset             Effect
@@ -428,8 +435,9 @@ Reset             Effect
 No port accepts a transfer while the logic behind it is in reset.
 ``rx<p>_tready``, ``tx<p>_tvalid``, ``fwd_req_valid`` and ``fwd_rsp_ready``
 come from reset flops and are low while ``core_rst_n`` is asserted. While
-``fabric_rst_n`` is asserted the AHB slave starts nothing and answers every
-address phase with ``hreadyout`` high and OKAY.
+``fabric_rst_n`` is asserted the AHB slave holds ``hreadyout`` high and starts
+nothing, and the master keeps ``htrans`` IDLE (interface description, section
+5.2).
 
 Both resets must be held for at least 8 ``fabric_clk`` cycles (133 ns, which is
 16 ``core_clk`` cycles), with both clocks running. The length is set by the
@@ -445,15 +453,29 @@ asynchronously. The cases are these:
   sees it within 3 ``core_clk`` cycles and drops its acknowledge one cycle
   later, 33 ns after assertion at most. The acknowledge is therefore low
   before the fabric synchronizers come out of reset, so the first new request
-  is not answered by the old acknowledge.
-* Both resets. Each domain is cleared by its own asynchronous reset, and the
-  two-flop release takes 2 cycles of each clock after the pin rises.
+  is not answered by the old acknowledge. The core can still capture the
+  request fields at the second ``core_clk`` edge after the request falls, so
+  the slave loads them only while it is about to raise a request, from
+  registers that hold the address phase. The reset keeps the slave idle, so
+  an address phase on the bus during the reset cannot move the cut-off
+  access to another register.
+* Both resets. Each domain is cleared by its own asynchronous reset. The core
+  leaves reset 2 ``core_clk`` cycles after its pin rises, and the AHB slave as
+  its pin rises.
 
 After ``core_rst_n`` is released the core initialises the cell free list in
 ``LINK``, the descriptor free list in ``DESC`` and the valid bits of
 ``STREAM_KEY``. This takes 512 core cycles and a few more. Until it is done
 ``rx<p>_tready`` stays low and ``STATUS.init_done`` reads 0. Register accesses
 work during initialisation, and stream table accesses wait until it is done.
+
+The free list starts its pops only when initialisation is done, one pop every
+two cycles, and loads the held cells of the six ports one after another. A
+frame that started at once would find its first word waiting for the held
+cell, and its skid buffer would fill at line rate. Receive therefore opens
+on all ports together in the cycle after every port holds its cell, which
+gives the first rise of ``rx<p>_tready`` in the interface description,
+section 3.2.
 
 
 5 Revision B
@@ -1199,9 +1221,10 @@ Output                                              Rule
 ``fwd_rsp_ready``                                   can hold before initialisation ends
 ``irq`` in a fabric reset                           low in the reset and at the first two
                                                     ``fabric_clk`` edges after the release, and high
-                                                    again by the fifth edge while an enabled bit of
-                                                    ``IRQ_STATUS`` is set (two edges of the reset
-                                                    release and three of the interrupt path)
+                                                    again by the fourth edge while an enabled bit of
+                                                    ``IRQ_STATUS`` is set (three edges of the
+                                                    interrupt path and one of a release just before
+                                                    an edge)
 ``irq`` in a core reset                             low from the third ``fabric_clk`` edge after
                                                     ``core_rst_n`` falls to the end of
                                                     initialisation, since the reset clears
