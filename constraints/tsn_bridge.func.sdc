@@ -89,9 +89,10 @@ set_output_delay {*}$fabric_outside -min 0.0 $fabric_scan_out
 # ============================================================================
 # Resets
 # ============================================================================
-# Both resets assert asynchronously and are released through reset_sync, so
-# only their flight to the synchronizers and to the fabric side's copy of
-# core_rst_n is bounded, within one core period, and hold does not apply.
+# Both resets assert asynchronously. core_rst_n is released through
+# reset_sync, and fabric_rst_n reaches the AHB slave's registers straight
+# from the pin while the bus is idle. Their flight is bounded to one core
+# period, and hold does not apply.
 set reset_ports [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

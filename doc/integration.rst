@@ -200,7 +200,8 @@ from the handshake between the domains, which must clear its request and
 acknowledge before the far side's synchronizers release (specification,
 section 4). ``rx<p>_tready``, ``tx<p>_tvalid``, ``tx<p>_hold``,
 ``fwd_req_valid`` and ``fwd_rsp_ready`` stay low during a core reset and for
-514 cycles after its release. AHB accesses to the core end with ERROR while
+at least 514 cycles after its release, and ``rx<p>_tready`` first rises 529
+cycles after it (interface, section 3.2). AHB accesses to the core end with ERROR while
 the slave sees the core in reset, and stream table accesses wait until
 initialisation is done (``STATUS.init_done``).
 

@@ -137,10 +137,12 @@ scheme = "reset"
 from   = ["core_rst_n"]
 reason = "asserted at once and released through reset_sync in core_clk, and seen by the AHB slave through its own two fabric_clk stages"
 
+# The crossings check verifies no entry of scheme other, so the release
+# from the pin rests on the bench's first-slot and reset-during-write runs.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["fabric_rst_n"]
-reason = "asserted at once and released through reset_sync in fabric_clk"
+reason = "resets the AHB slave alone, asserted at once and released straight from the pin; the master keeps htrans IDLE while the pin is low (interface section 5.2), so every register of the slave has its reset value as its next state at the first fabric_clk edge after the release"
 
 # ============================================================================
 # Directed runs of the bench

@@ -2476,11 +2476,11 @@
     pulse_resets(0, 1);
     first_access("fabric reset", 0);
 
-    // irq follows again within three edges of the two-edge reset release
+    // irq follows again from the third or fourth edge after the release
     while (irq_back < 0 && int'(fabric_cycle) - fabric_release_cycle < 12) @(negedge fabric_clk);
     $display("irq back %0d cycles after the fabric reset pin rose", irq_back);
-    if (irq_back < 0 || irq_back > 5)
-      fail($sformatf("mismatch irq back %0d cycles after a fabric reset with change_error enabled, 5 allowed", irq_back));
+    if (irq_back < 0 || irq_back > 4)
+      fail($sformatf("mismatch irq back %0d cycles after a fabric reset with change_error enabled, 4 allowed", irq_back));
     expect_reg(port_reg(2, PORT_CTRL), 32'h0222_030F, 32'hFFFF_FFFF, "PORT_CTRL after fabric reset");
     expect_reg(REG_IRQ_ENABLE, 32'h100, 32'hFFFF_FFFF, "IRQ_ENABLE after fabric reset");
     finish_traffic();
