@@ -46,7 +46,11 @@ module gate_engine
   // Longer entries are pushed as several slots with the same gates, so two
   // buffered starts never differ by 2^16 ns or more.
   localparam int CHUNK_NS     = 32768;
-  localparam int LAG_LIMIT_NS = 32768;
+  // A head this far behind now is taken as a forward step of the time
+  localparam int STEP_NS      = 512;
+  localparam int SCOUT_BITS   = 16;
+  localparam int LONG_BITS    = 14;
+  localparam int NEAR_BITS    = 14;
 
   // Carry out of x + y, from a tree of generate and propagate pairs. The
   // tree is written out because synthesis for area otherwise maps long
@@ -98,9 +102,15 @@ module gate_engine
     return difference[TTC_BITS-1:0];
   endfunction
 
-  function automatic logic [TTC_BITS-1:0] clamped_distance(logic [START_BITS-1:0] start,
-                                                           logic [START_BITS-1:0] now_value);
-    return clamped(start - now_value);
+  // The same for the scout's times
+  function automatic logic [TTC_BITS-1:0] clamped_wide(logic [SCOUT_BITS-1:0] difference);
+    if (difference[SCOUT_BITS-1]) begin
+      return '0;
+    end
+    if (|difference[SCOUT_BITS-2:TTC_BITS]) begin
+      return TTC_BITS'(TTC_SATURATED);
+    end
+    return difference[TTC_BITS-1:0];
   endfunction
 
   // Upper part plus one, as two 24-bit increments. The carry between them
@@ -157,6 +167,7 @@ module gate_engine
   logic [63:0]           now_window;
   logic [START_BITS-1:0] now_start;
   logic [63:0]           now_gate;
+  logic [SCOUT_BITS-1:0] now_scout;
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
@@ -186,6 +197,11 @@ module gate_engine
     now_gate <= ptp_time;
   end
 
+  (* keep *)
+  always_ff @(posedge clk) begin
+    now_scout <= ptp_time[SCOUT_BITS-1:0];
+  end
+
   // ==========================================================================
   // Change request
   // ==========================================================================
@@ -196,21 +212,29 @@ module gate_engine
   logic [6:0]  change_length;
   logic        change_early;
   logic        change_due;
+  logic        change_near;
   logic        change_refused;
+  logic        change_accepted;
   logic        commit;
+  logic        list_commit;
+  logic        sync_commit;
 
-  // Change time against now, registered for the admission check and the
-  // cut. The admission check reads change_early only in the cycle after the
-  // request, and change_due is read only while a change is checked or
-  // pending, when change_time holds the request's time, so neither needs a
-  // multiplexer in front of its compare.
+  // Change time against now, registered for the admission check, the cut
+  // and the scout, which compares it in 16 bits once it lies in the same or
+  // the next 2^14 ns as now. The admission check reads change_early only in
+  // the cycle after the request, and change_due is read only while a change
+  // is checked or pending, when change_time holds the request's time, so
+  // neither needs a multiplexer in front of its compare.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       change_early <= 1'b0;
       change_due   <= 1'b0;
+      change_near  <= 1'b0;
     end else begin
       change_early <= before_offset(admin_base_time, now_window, HORIZON_NS);
       change_due   <= change_time < now_window;
+      change_near  <= (change_time[63:NEAR_BITS] == now_window[63:NEAR_BITS])
+                    | plus_one_equal(UPPER_BITS'(now_window[63:NEAR_BITS]), UPPER_BITS'(change_time[63:NEAR_BITS]));
     end
   end
 
@@ -223,10 +247,11 @@ module gate_engine
     end
   end
 
-  assign change_refused = change_early
-                        | (change_length == 7'd0)
-                        | (change_length > 7'(GCL_ENTRIES))
-                        | (change_cycle_time == 32'd0);
+  assign change_refused  = change_early
+                         | (change_length == 7'd0)
+                         | (change_length > 7'(GCL_ENTRIES))
+                         | (change_cycle_time == 32'd0);
+  assign change_accepted = change_checking & ~change_refused;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -288,10 +313,10 @@ module gate_engine
 
   // Head against now, as compares and no subtraction. The same pop is
   // computed twice from different copies of now, one for the gate state and
-  // one for the ring pointers, to halve its fan-out. Lagging implies the pop.
-  // next_switch follows the head a cycle after the pop, and no pop is taken
-  // in that cycle, so that the pop drives no 64-bit register. An entry
-  // shorter than two cycles therefore takes effect a cycle late.
+  // one for the ring pointers, to halve its fan-out. next_switch follows the
+  // head a cycle after the pop, and no pop is taken in that cycle, so that
+  // the pop drives no 64-bit register. An entry shorter than two cycles
+  // therefore takes effect a cycle late.
   //
   // The upper halves are compared a cycle ahead, from now of the cycle
   // before and next_switch as it will be, and only the lower halves and the
@@ -299,10 +324,20 @@ module gate_engine
   // are left for the pop. A pop therefore waits one cycle when the upper
   // half of now has just changed (every 2^32 ns, or a step of the time) or
   // next_switch has just carried into it.
+  //
+  // A head that now has passed by STEP_NS or more means a forward step of
+  // the time, and the list is found again from the new time instead. The
+  // full compare is registered and holds the pops from the next cycle on.
+  // In the cycle of the step itself the lower halves stand in for it, and
+  // a step that changes the upper half is held by the upper half test.
   logic        pop;
   logic        pop_gates;
   logic        pop_enable;
-  logic        lagging;
+  logic        behind;
+  logic        behind_next;
+  logic        step_low;
+  logic        step_block;
+  logic        catch_up;
   logic [31:0] now_upper_held;
   logic        upper_above;
   logic        upper_level;
@@ -312,31 +347,37 @@ module gate_engine
 
   assign upper_same      = now[63:32] == now_upper_held;
   assign gate_upper_same = now_gate[63:32] == now_upper_held;
-  assign pop             = pop_enable & upper_valid & upper_same
+  assign step_low        = ~before_offset(64'(now[31:0]), 64'(next_switch[31:0]), STEP_NS);
+  assign step_block      = step_low & ~catch_up;
+  assign pop             = pop_enable & upper_valid & upper_same & ~step_block
                          & (upper_above | (upper_level & ~less_than(64'(now[31:0]), 64'(next_switch[31:0]))));
-  assign pop_gates       = pop_enable & upper_valid & gate_upper_same
+  assign pop_gates       = pop_enable & upper_valid & gate_upper_same & ~step_block
                          & (upper_above | (upper_level & ~less_than(64'(now_gate[31:0]), 64'(next_switch[31:0]))));
-  assign lagging         = ~ring_empty & ~before_offset(now, next_switch, LAG_LIMIT_NS);
+  assign behind_next     = oper_valid & ~before_offset(now, next_switch, STEP_NS);
+
+  // Pops wait while the list is found again. After a step that the look-ahead
+  // cannot follow (catch_up), the buffered entries are taken in order.
+  logic sync_busy;
+  logic freeze_next;
+
+  assign freeze_next = (behind_next & ~catch_up) | sync_busy;
 
   // List end against now. An entry is pushed once it starts within the
-  // horizon, which is also where the list end stops limiting the time to
-  // close. The push takes the horizon test of the cycle before, which holds
-  // while the list end has not moved since, so that the push is known from
-  // registers early in the cycle. A push one cycle late is covered by the
-  // margin of the horizon over the longest frame.
+  // horizon, beyond which no close limits the time to close. The push takes
+  // the horizon test of the cycle before, which holds while the list end
+  // has not moved since, so that the push is known from registers early in
+  // the cycle. A push one cycle late is covered by the margin of the horizon
+  // over the longest frame.
   //
-  // The two flags and the distance are registered apart and the time to the
-  // list end is picked after the flops, so that each compare drives one flop
-  // and not every bit of the time. The horizon flag for the time has a kept
-  // flop of its own, apart from the one for the push.
-  logic                tail_passed;
-  logic                tail_window;
-  logic                window_held;
-  logic                start_moved;
-  logic                passed_held;
-  logic                inside_held;
-  logic [TTC_BITS-1:0] tail_distance;
-  logic [TTC_BITS-1:0] tail_held;
+  // The two flags are registered apart and applied to the time to close
+  // after the flops, so that each compare drives one flop and not every bit
+  // of the time. The horizon flag for the time has a kept flop of its own,
+  // apart from the one for the push.
+  logic tail_passed;
+  logic tail_window;
+  logic window_held;
+  logic passed_held;
+  logic inside_held;
 
   assign tail_passed = less_than(fetch_start, now_window);
   assign tail_window = before_offset(fetch_start, now_window, HORIZON_NS);
@@ -352,29 +393,17 @@ module gate_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    tail_distance <= clamped_distance(fetch_start[START_BITS-1:0], now_window[START_BITS-1:0]);
-  end
-
-  always_comb begin
-    if (passed_held) begin
-      tail_held = '0;
-    end else if (inside_held) begin
-      tail_held = tail_distance;
-    end else begin
-      tail_held = TTC_BITS'(TTC_SATURATED);
-    end
-  end
-
   // Occupancy. A trim drops the last slot, which starts at or after a
-  // pending change time.
+  // pending change time. A flush drops every slot, for a change time that
+  // has passed and when the list is found again after a step.
   logic push;
   logic cut;
   logic flush;
   logic trim;
   logic trimmed;
+  logic sync_flush;
 
-  assign flush = cut & change_due;
+  assign flush = (cut & change_due) | sync_flush;
 
   // The empty and full flags are registered with the valid bits, so that
   // the pop and the push do not wait for their reduction. The pop itself is
@@ -406,7 +435,7 @@ module gate_engine
     end else begin
       ring_empty <= ring_empty_next;
       ring_full  <= ~flush & ~pop & ~trim & (ring_full | (push & (&(slot_valid | tail))));
-      pop_enable <= ~ring_empty_next & ~pop;
+      pop_enable <= ~ring_empty_next & ~pop & ~freeze_next;
       if (pop) begin
         head      <= head_after;
         from_head <= head[RING-1] ? '1 : (from_head & ~head);
@@ -547,20 +576,51 @@ module gate_engine
     switch_low_ones <= &next_switch[START_BITS+23:START_BITS];
   end
 
-  // Current entry, all gates open until a list takes over
+  // Current entry, all gates open until a list takes over. Every pop also
+  // goes to a shadow copy. While the buffered entries are taken in order
+  // after a step (catch_up), only the shadow follows them, and it is shown
+  // once the list is back in step, so that no skipped entry is seen.
   logic [QUEUES-1:0] current_gates;
+  logic [QUEUES-1:0] shadow_gates;
+  logic              shadow_hold;
+  logic              shadow_next;
+  logic              caught_up;
+  logic              catch_release;
+
+  assign catch_release = caught_up & ~catch_up;
+
+  always_comb begin
+    case (head_operation)
+      OP_SET_HOLD:    shadow_next = 1'b1;
+      OP_SET_RELEASE: shadow_next = 1'b0;
+      default:        shadow_next = shadow_hold;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_gates <= '1;
+      shadow_hold  <= 1'b0;
+      caught_up    <= 1'b0;
+    end else begin
+      caught_up <= catch_up;
+      if (pop_gates) begin
+        shadow_gates <= head_gates;
+        shadow_hold  <= shadow_next;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_gates <= '1;
       hold_request  <= 1'b0;
-    end else if (pop_gates) begin
+    end else if (pop_gates && !catch_up) begin
       current_gates <= head_gates;
-      case (head_operation)
-        OP_SET_HOLD:    hold_request <= 1'b1;
-        OP_SET_RELEASE: hold_request <= 1'b0;
-        default:        hold_request <= hold_request;
-      endcase
+      hold_request  <= shadow_next;
+    end else if (catch_release) begin
+      current_gates <= shadow_gates;
+      hold_request  <= shadow_hold;
     end
   end
 
@@ -625,13 +685,13 @@ module gate_engine
     end
   end
 
-  // Buffered starts against now. Valid unless lagging, as every buffered
-  // start lies between next_switch and now + HORIZON_NS. The time to the
-  // first close and the time to the list end are registered apart, and the
-  // registered flag picks one for each queue, so that the list end tests
-  // drive one register and not one for each queue. The time to the first
-  // close is registered before its clamp, so that the sign of the
-  // difference does not wait on the carry chain.
+  // Buffered starts against now. Valid unless the head is behind, as every
+  // buffered start then lies between next_switch and now + HORIZON_NS. The
+  // time to the first buffered close and the time to a close beyond the
+  // buffer (scout section) are registered apart, and the registered flag
+  // picks one for each queue. The time to the first buffered close is
+  // registered before its clamp, so that the sign of the difference does
+  // not wait on the carry chain.
   logic [QUEUES-1:0]                 close_held;
   logic [QUEUES-1:0][START_BITS-1:0] close_distance;
 
@@ -641,24 +701,20 @@ module gate_engine
     end
   end
 
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      time_to_close[q] = close_held[q] ? clamped(close_distance[q]) : tail_held;
-    end
-  end
-
-  // Nothing is trusted to fit while the buffer catches up with now, or from
-  // a trim to the commit, while slots past the change time may still count.
-  // The flag goes to the fit test on its own, which reads it as a time to
-  // close of 0, so that the lag compare does not drive every time to close
-  // bit.
+  // Nothing is trusted to fit while the list is behind now or found again
+  // after a step, or from a trim to the commit, while slots past the change
+  // time may still count. The flag goes to the fit test on its own, which
+  // reads it as a time to close of 0, so that the step compare does not
+  // drive every time to close bit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_held    <= '0;
+      behind        <= 1'b0;
       close_unknown <= 1'b0;
     end else begin
       close_held    <= close_found;
-      close_unknown <= lagging | trimmed;
+      behind        <= behind_next;
+      close_unknown <= behind_next | sync_busy | catch_up | trimmed;
     end
   end
 
@@ -672,12 +728,44 @@ module gate_engine
     FETCH_PUSH
   } fetch_state_t;
 
+  typedef enum logic [2:0] {
+    SYNC_OFF,
+    SYNC_LOW,
+    SYNC_HIGH,
+    SYNC_CHECK,
+    SYNC_DIVIDE,
+    SYNC_WAIT,
+    SYNC_START,
+    SYNC_WALK
+  } sync_state_t;
+
+  typedef enum logic [1:0] {
+    SCOUT_IDLE,
+    SCOUT_READ,
+    SCOUT_WAIT,
+    SCOUT_TAKE
+  } scout_state_t;
+
   fetch_state_t              fetch_state;
+  sync_state_t               sync_state;
+  scout_state_t              scout_state;
   logic [GCL_INDEX_BITS-1:0] fetch_index;
   logic [31:0]               cycle_remaining;
   logic [31:0]               entry_duration;
   logic                      entry_present;
   logic                      entry_wraps;
+  logic [63:0]               oper_base;
+  logic                      walking;
+  logic                      walk_land;
+  logic                      walk_skip;
+  logic [31:0]               walk_lead;
+  logic [31:0]               remaining_after;
+  logic [1:0]                walk_operation_next;
+  logic [2:0]                settle;
+  logic                      landed;
+
+  assign sync_busy = sync_state != SYNC_OFF;
+  assign walking   = sync_state == SYNC_WALK;
 
   // Next step. A change time is at least the horizon ahead at its request,
   // so only the last buffered entry can run past it, and the cut moves the
@@ -694,31 +782,53 @@ module gate_engine
   logic at_change;
   logic fetch;
 
-  assign at_change   = change_pending & (change_cut | past_change | change_due);
-  assign trim        = (fetch_state == FETCH_IDLE) & change_pending & ~change_cut & ~trim_wait & ~change_due
-                     & past_change & last_after;
-  assign cut         = (fetch_state == FETCH_IDLE) & change_pending & ~change_cut & ~trim_wait
-                     & (change_due | (past_change & ~last_after));
-  assign commit      = (fetch_state == FETCH_IDLE) & change_pending & change_cut;
-  assign fetch       = (fetch_state == FETCH_IDLE) & oper_valid & ~at_change;
+  logic fetch_idle;
 
+  assign fetch_idle  = (fetch_state == FETCH_IDLE) & ~sync_busy;
+  assign at_change   = change_pending & (change_cut | past_change | change_due);
+  assign trim        = fetch_idle & change_pending & ~change_cut & ~trim_wait & ~change_due
+                     & past_change & last_after;
+  assign cut         = fetch_idle & change_pending & ~change_cut & ~trim_wait
+                     & (change_due | (past_change & ~last_after));
+  assign list_commit = fetch_idle & change_pending & change_cut;
+  assign commit      = list_commit | sync_commit;
+  assign fetch       = fetch_idle & oper_valid & ~at_change;
+
+  // The base time of the running list, kept for finding it again after a
+  // step
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       oper_valid      <= 1'b0;
       oper_bank       <= 1'b0;
       oper_cycle_time <= '0;
       oper_length     <= '0;
+      oper_base       <= '0;
     end else if (commit) begin
       oper_valid      <= 1'b1;
       oper_bank       <= ~oper_bank;
       oper_cycle_time <= change_cycle_time;
       oper_length     <= change_length;
+      oper_base       <= change_time;
     end
   end
 
-  assign list_read_valid = fetch_state == FETCH_READ;
-  assign list_read_bank  = oper_bank;
-  assign list_read_index = fetch_index;
+  // One read at a time, so that every done belongs to the last grant. The
+  // scout starts a read only while the fetch holds an entry, and the fetch
+  // request waits while a scout read is under way.
+  logic fetch_reading;
+  logic scout_reading;
+  logic fetch_granted;
+  logic scout_granted;
+  logic scout_bank;
+  logic [GCL_INDEX_BITS-1:0] scout_index;
+
+  assign fetch_reading   = (fetch_state == FETCH_READ) & (scout_state == SCOUT_IDLE);
+  assign scout_reading   = scout_state == SCOUT_READ;
+  assign fetch_granted   = fetch_reading & list_read_ready;
+  assign scout_granted   = scout_reading & list_read_ready;
+  assign list_read_valid = fetch_reading | scout_reading;
+  assign list_read_bank  = scout_reading ? scout_bank : oper_bank;
+  assign list_read_index = scout_reading ? scout_index : fetch_index;
 
   // Entry from the list, cut at the cycle end or stretched to it when last
   logic [GCL_INTERVAL_BITS-1:0] read_interval;
@@ -745,24 +855,31 @@ module gate_engine
   logic                  push_move;
   logic                  finish;
 
+  // The past_change flag is stale in the cycle after a landing, so no
+  // abandon is taken then.
+  logic fetch_holds;
+
+  assign fetch_holds   = (fetch_state == FETCH_PUSH) & ~sync_busy;
   assign entry_chunk   = entry_duration[START_BITS-1:0];
-  assign abandon       = (fetch_state == FETCH_PUSH) & change_pending & (past_change | change_due);
-  assign fetch_pushing = (fetch_state == FETCH_PUSH) & ~abandon & ~change_checking;
+  assign abandon       = fetch_holds & ~landed & change_pending & (past_change | change_due);
+  assign fetch_pushing = fetch_holds & ~abandon & ~change_checking;
   assign push          = push_armed & ~ring_full & window_held & ~(change_pending & change_due);
   assign finish        = fetch_pushing & (~entry_present | (push & ~entry_long));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_state <= FETCH_IDLE;
+    end else if (sync_state == SYNC_START) begin
+      fetch_state <= FETCH_READ;
     end else begin
       case (fetch_state)
         FETCH_IDLE: begin
-          if (commit || fetch) begin
+          if (list_commit || fetch) begin
             fetch_state <= FETCH_READ;
           end
         end
         FETCH_READ: begin
-          if (list_read_ready) begin
+          if (fetch_granted) begin
             fetch_state <= FETCH_WAIT;
           end
         end
@@ -772,8 +889,8 @@ module gate_engine
           end
         end
         default: begin
-          if (abandon || finish) begin
-            fetch_state <= FETCH_IDLE;
+          if (walk_skip || abandon || finish) begin
+            fetch_state <= walk_skip ? FETCH_READ : FETCH_IDLE;
           end
         end
       endcase
@@ -798,8 +915,158 @@ module gate_engine
       entry_present   <= read_to_end | (read_interval != '0);
       entry_wraps     <= read_to_end;
       entry_duration  <= read_to_end ? cycle_remaining : 32'(read_interval);
+    end else if (walk_land) begin
+      entry_operation <= walk_operation_next;
+      entry_duration  <= entry_duration - walk_lead;
     end else if (push_move && entry_long) begin
       entry_duration  <= entry_duration - 32'(CHUNK_NS);
+    end
+  end
+
+  // ==========================================================================
+  // Finding the list again after a forward step
+  // ==========================================================================
+  // The cycle that holds the new time is found from the remainder of the
+  // time since the list base by the cycle time, one quotient bit a cycle.
+  // The list is then walked from entry 0 of that cycle without pushing,
+  // until an entry ends after now, and that entry is pushed from now. The
+  // walk compares with the running time, so entries that end while it reads
+  // are passed over as well. walk_lead is the time from the start of the
+  // entry under test to now, and sync_word holds the now that it was formed
+  // from, which becomes the start of the pushed entry.
+  //
+  // A change time at or before the new time commits the change first, and
+  // the walk runs in the new list from its change time. A new time before
+  // the base of the running list (a change committed early and not yet in
+  // force) is left to the buffered entries, which are then taken in order
+  // (catch_up).
+  logic [63:0] step_time;
+  logic [63:0] sync_word;
+  logic [63:0] sync_base;
+  logic [31:0] remainder;
+  logic [31:0] walk_base;
+  logic [5:0]  sync_count;
+  logic        sync_borrow;
+  logic        sync_negative;
+  logic        base_change;
+  logic [32:0] difference;
+  logic [32:0] trial;
+  logic [1:0]  walk_operation;
+
+  assign sync_base       = base_change ? change_time : oper_base;
+  assign difference      = (sync_state == SYNC_LOW)
+                         ? {1'b0, step_time[31:0]} - {1'b0, sync_base[31:0]}
+                         : {1'b0, step_time[63:32]} - {1'b0, sync_base[63:32]} - 33'(sync_borrow);
+  assign trial           = {remainder, sync_word[63]} - {1'b0, oper_cycle_time};
+  assign sync_commit     = (sync_state == SYNC_CHECK) & ~sync_negative & base_change;
+  assign sync_flush      = sync_state == SYNC_START;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_state  <= SYNC_OFF;
+      catch_up    <= 1'b0;
+      base_change <= 1'b0;
+      settle      <= '0;
+      landed      <= 1'b0;
+    end else begin
+      settle <= {settle[1:0], walk_land};
+      landed <= walk_land;
+      if (catch_up && !behind_next && pop_enable && !pop) begin
+        catch_up <= 1'b0;
+      end
+      case (sync_state)
+        SYNC_OFF: begin
+          if (behind && !catch_up && !(|settle)) begin
+            sync_state  <= SYNC_LOW;
+            base_change <= change_pending;
+          end
+        end
+        SYNC_LOW: begin
+          sync_state <= SYNC_HIGH;
+        end
+        SYNC_HIGH: begin
+          sync_state <= SYNC_CHECK;
+        end
+        SYNC_CHECK: begin
+          if (!sync_negative) begin
+            sync_state <= SYNC_DIVIDE;
+          end else if (base_change) begin
+            base_change <= 1'b0;
+            sync_state  <= SYNC_LOW;
+          end else begin
+            catch_up   <= 1'b1;
+            sync_state <= SYNC_OFF;
+          end
+        end
+        SYNC_DIVIDE: begin
+          if (&sync_count) begin
+            sync_state <= SYNC_WAIT;
+          end
+        end
+        SYNC_WAIT: begin
+          if (fetch_state != FETCH_READ && fetch_state != FETCH_WAIT && scout_state == SCOUT_IDLE) begin
+            sync_state <= SYNC_START;
+          end
+        end
+        SYNC_START: begin
+          sync_state <= SYNC_WALK;
+        end
+        default: begin
+          if (walk_land) begin
+            sync_state <= SYNC_OFF;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Time since the base, then its remainder by the cycle time. The walk
+  // waits until no read is under way, and sync_word then follows now.
+  always_ff @(posedge clk) begin
+    if (sync_state == SYNC_OFF) begin
+      step_time <= now;
+    end
+    if (sync_state == SYNC_LOW) begin
+      sync_word[31:0] <= difference[31:0];
+      sync_borrow     <= difference[32];
+    end
+    if (sync_state == SYNC_HIGH) begin
+      sync_word[63:32] <= difference[31:0];
+      sync_negative    <= difference[32];
+    end
+    if (sync_state == SYNC_CHECK) begin
+      remainder  <= '0;
+      sync_count <= '0;
+    end
+    if (sync_state == SYNC_DIVIDE) begin
+      remainder  <= trial[32] ? {remainder[30:0], sync_word[63]} : trial[31:0];
+      sync_word  <= {sync_word[62:0], 1'b0};
+      sync_count <= sync_count + 1'b1;
+    end
+    if (walking) begin
+      sync_word <= now;
+    end
+  end
+
+  // Walk. An entry is tested in the first cycle after its capture. Its
+  // operation is kept when it sets or releases hold, so that the pushed
+  // entry carries the last such operation from entry 0 of its cycle.
+  logic walk_decide;
+
+  assign walk_decide         = walking & (fetch_state == FETCH_PUSH);
+  assign walk_land           = walk_decide & entry_present & (entry_duration > walk_lead);
+  assign walk_skip           = walk_decide & ~walk_land;
+  assign walk_operation_next = ((entry_operation == OP_SET_HOLD) || (entry_operation == OP_SET_RELEASE))
+                             ? entry_operation : walk_operation;
+
+  always_ff @(posedge clk) begin
+    walk_lead <= now[31:0] + walk_base;
+    if (sync_state == SYNC_START) begin
+      walk_base      <= remainder - step_time[31:0];
+      walk_operation <= OP_SET_GATES;
+    end else if (walk_skip) begin
+      walk_base      <= walk_base - entry_duration;
+      walk_operation <= entry_wraps ? OP_SET_GATES : (entry_present ? walk_operation_next : walk_operation);
     end
   end
 
@@ -832,6 +1099,8 @@ module gate_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_start <= '1;
+    end else if (walk_land) begin
+      fetch_start <= sync_word;
     end else if (cut) begin
       fetch_start <= change_time;
     end else if (trim) begin
@@ -847,18 +1116,16 @@ module gate_engine
       fetch_index <= '0;
       change_cut  <= 1'b0;
       window_held <= 1'b0;
-      start_moved <= 1'b0;
     end else begin
       window_held <= tail_window;
-      start_moved <= cut | push | entry_capture;
       if (cut) begin
         change_cut  <= 1'b1;
       end
-      if (commit) begin
+      if (commit || sync_state == SYNC_START) begin
         fetch_index <= '0;
         change_cut  <= 1'b0;
       end
-      if (finish) begin
+      if (finish || walk_skip) begin
         fetch_index <= entry_wraps ? '0 : fetch_index + 1'b1;
       end
     end
@@ -870,6 +1137,8 @@ module gate_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_copy <= '1;
+    end else if (walk_land) begin
+      start_copy <= sync_word[START_BITS-1:0];
     end else if (cut) begin
       start_copy <= change_time[START_BITS-1:0];
     end else if (trim) begin
@@ -954,8 +1223,8 @@ module gate_engine
   logic stay_pushing;
   logic pending_next;
 
-  assign stay_pushing = (fetch_state == FETCH_PUSH) & ~abandon & ~finish & ~push & entry_present;
-  assign pending_next = change_pending | (change_checking & ~change_refused);
+  assign stay_pushing = fetch_holds & ~abandon & ~finish & ~push & entry_present;
+  assign pending_next = change_pending | change_accepted;
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
@@ -993,15 +1262,23 @@ module gate_engine
 
   // Cycle remainder. A commit and a push never meet, as they need different
   // fetch states. Both remainders after a push are formed, and the long
-  // flag picks one.
+  // flag picks one. The walk keeps it as the fetch does, and a landing
+  // leaves what remains from now.
   logic [31:0] remaining_chunk;
   logic [31:0] remaining_entry;
 
   assign remaining_chunk = cycle_remaining - 32'(CHUNK_NS);
   assign remaining_entry = cycle_remaining - 32'(entry_chunk);
+  assign remaining_after = entry_wraps ? oper_cycle_time : cycle_remaining - entry_duration;
 
   always_ff @(posedge clk) begin
-    if (commit) begin
+    if (sync_state == SYNC_START) begin
+      cycle_remaining <= oper_cycle_time;
+    end else if (walk_land) begin
+      cycle_remaining <= cycle_remaining - walk_lead;
+    end else if (walk_skip) begin
+      cycle_remaining <= remaining_after;
+    end else if (commit) begin
       cycle_remaining <= change_cycle_time;
     end else if (push_move) begin
       if (entry_long) begin
@@ -1013,6 +1290,266 @@ module gate_engine
       end
     end else if (fetch_pushing && !entry_present && entry_wraps) begin
       cycle_remaining <= oper_cycle_time;
+    end
+  end
+
+  // ==========================================================================
+  // Close scout
+  // ==========================================================================
+  // The scout reads the list ahead of the fetch and keeps for every queue a
+  // frontier, up to which the queue is known open beyond the buffered
+  // entries and the entry held by the fetch (the boundary). A queue found
+  // closed keeps the start of its closing entry as its frontier. The scout
+  // reads at the pointer while some open queue has its frontier at or ahead
+  // of it and within reach of now, and a read updates only the queues
+  // whose frontier sits at the pointer. When the fetch takes the entry at a
+  // frontier, that queue moves past it and is left behind the pointer, which
+  // goes back to the boundary once nothing ahead is wanted. So every queue
+  // advances on its own, and a close is never lost to a queue further ahead.
+  //
+  // Times are 16-bit. The scout rests while the list end lies beyond the
+  // horizon, when every queue without a buffered close saturates anyway, so
+  // that every time it compares lies within 2^15 ns of now: the reach, one
+  // step beyond it and the held entry. An entry of 2^LONG_BITS ns or more is
+  // taken as open through that length, and the pointer waits there until
+  // the fetch takes it. While the fetch holds such an entry, the scout rests
+  // and its open queues saturate. A pending change time cuts the entry that
+  // it falls in, the boundary included, and the pointer goes on in the admin
+  // list from there. A change accepted after the pointer has passed its
+  // time pulls the pointer and the frontiers beyond it back to it.
+  logic                              fetch_holding;
+  logic [SCOUT_BITS-1:0]             held_end;
+  logic [SCOUT_BITS-1:0]             end_gap;
+  logic [SCOUT_BITS-1:0]             start_gap;
+  logic                              change_ahead;
+  logic                              boundary_cut;
+  logic                              held_after;
+  logic [SCOUT_BITS-1:0]             boundary_start;
+  logic [GCL_INDEX_BITS-1:0]         boundary_index;
+  logic [31:0]                       boundary_remaining;
+  logic                              boundary_bank;
+  logic                              pending_long;
+  logic                              change_taken;
+  logic                              scout_reset;
+  logic                              scout_cleared;
+  logic                              scout_clear;
+  logic                              scout_keep;
+  logic                              entry_new;
+  logic [SCOUT_BITS-1:0]             scout_start;
+  logic [31:0]                       scout_remaining;
+  logic [29:0]                       scout_data;
+  logic [QUEUES-1:0][SCOUT_BITS-1:0] frontier;
+  logic [QUEUES-1:0]                 found;
+
+  assign fetch_holding      = fetch_state == FETCH_PUSH;
+  assign held_end           = fetch_start[SCOUT_BITS-1:0] + (fetch_holding ? entry_duration[SCOUT_BITS-1:0] : '0);
+  assign end_gap            = change_time[SCOUT_BITS-1:0] - held_end;
+  assign start_gap          = change_time[SCOUT_BITS-1:0] - fetch_start[SCOUT_BITS-1:0];
+  assign change_ahead       = change_pending & change_near;
+  assign boundary_cut       = change_ahead & (end_gap[SCOUT_BITS-1] | (end_gap == '0));
+  assign held_after         = change_ahead & (start_gap[SCOUT_BITS-1] | (start_gap == '0));
+  assign boundary_start     = boundary_cut ? change_time[SCOUT_BITS-1:0] : held_end;
+  assign boundary_index     = boundary_cut ? '0
+                            : !fetch_holding ? fetch_index
+                            : (entry_wraps ? '0 : fetch_index + 1'b1);
+  assign boundary_remaining = boundary_cut ? change_cycle_time : fetch_holding ? remaining_after : cycle_remaining;
+  assign boundary_bank      = oper_bank ^ boundary_cut;
+  assign pending_long       = fetch_holding & (|entry_duration[31:LONG_BITS]);
+
+  // Everything is found again from the boundary after a change of position,
+  // or a commit that the pointer has not yet crossed, and a cycle later,
+  // when the boundary has settled
+  assign scout_reset = ~oper_valid | ~inside_held | sync_busy | catch_up | pending_long | (cut & change_due)
+                     | trim | (commit & (scout_bank == oper_bank)) | (|settle);
+  assign scout_clear = scout_reset | scout_cleared;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scout_cleared <= 1'b1;
+      change_taken  <= 1'b0;
+    end else begin
+      scout_cleared <= scout_reset;
+      change_taken  <= change_accepted;
+    end
+  end
+
+  // Frontiers against now and the pointer. A queue is wanted (within reach)
+  // while its time beyond the buffer is below saturation. It falls
+  // behind the pointer only when the fetch moves it to a boundary that the
+  // pointer has passed.
+  logic [QUEUES-1:0]                 wanted;
+  logic [QUEUES-1:0]                 left_behind;
+  logic [QUEUES-1:0]                 at_pointer;
+  logic [QUEUES-1:0]                 at_boundary;
+  logic [QUEUES-1:0]                 past_change_time;
+  logic [QUEUES-1:0][TTC_BITS-1:0]   beyond_held;
+  logic [SCOUT_BITS-1:0]             pointer_lead;
+  logic                              need_ahead;
+  logic                              need_behind;
+  logic                              scout_rewind;
+  logic                              pull_back;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      logic [SCOUT_BITS-1:0] change_lead;
+      change_lead         = frontier[q] - change_time[SCOUT_BITS-1:0];
+      wanted[q]           = ~found[q] & ~(&beyond_held[q]);
+      at_pointer[q]       = frontier[q] == scout_start;
+      at_boundary[q]      = frontier[q] == fetch_start[SCOUT_BITS-1:0];
+      past_change_time[q] = ~change_lead[SCOUT_BITS-1] & ((change_lead != '0) | found[q]);
+    end
+  end
+
+  assign pointer_lead = scout_start - boundary_start;
+  assign need_ahead   = |(wanted & ~left_behind);
+  assign need_behind  = |(wanted & left_behind);
+  assign scout_rewind = scout_clear | ((scout_state == SCOUT_IDLE) & ~need_ahead & need_behind);
+  assign pull_back    = change_taken & change_near;
+
+  // Entry at the pointer, cut at the cycle end, at the long limit or at a
+  // pending change time
+  logic [6:0]                   scout_length;
+  logic [31:0]                  scout_cycle_time;
+  logic [GCL_INTERVAL_BITS-1:0] scout_interval;
+  logic [QUEUES-1:0]            scout_gates;
+  logic                         scout_to_end;
+  logic [31:0]                  scout_duration;
+  logic                         scout_long;
+  logic [SCOUT_BITS-1:0]        scout_step;
+  logic [SCOUT_BITS-1:0]        change_gap;
+  logic                         scout_cut;
+  logic [SCOUT_BITS-1:0]        scout_span;
+  logic [SCOUT_BITS-1:0]        scout_end;
+  logic                         scout_take;
+
+  assign scout_length     = (scout_bank == oper_bank) ? oper_length : change_length;
+  assign scout_cycle_time = (scout_bank == oper_bank) ? oper_cycle_time : change_cycle_time;
+  assign scout_interval   = scout_data[GCL_INTERVAL_BITS-1:0];
+  assign scout_gates      = scout_data[29:22];
+  assign scout_to_end     = ({1'b0, scout_index} == (scout_length - 7'd1)) | (32'(scout_interval) >= scout_remaining);
+  assign scout_duration   = scout_to_end ? scout_remaining : 32'(scout_interval);
+  assign scout_long       = |scout_duration[31:LONG_BITS];
+  assign scout_step       = scout_long ? SCOUT_BITS'(1 << LONG_BITS) : SCOUT_BITS'(scout_duration[LONG_BITS-1:0]);
+  assign change_gap       = change_time[SCOUT_BITS-1:0] - scout_start;
+  assign scout_cut        = change_pending & change_near & (scout_bank == oper_bank) & (change_gap < scout_step);
+  assign scout_span       = scout_cut ? change_gap : scout_step;
+  assign scout_end        = scout_start + scout_span;
+  assign scout_take       = (scout_state == SCOUT_TAKE) & scout_keep;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scout_state <= SCOUT_IDLE;
+    end else begin
+      case (scout_state)
+        SCOUT_IDLE: begin
+          if (!scout_clear && need_ahead && fetch_holding) begin
+            scout_state <= SCOUT_READ;
+          end
+        end
+        SCOUT_READ: begin
+          if (scout_granted) begin
+            scout_state <= SCOUT_WAIT;
+          end else if (scout_clear) begin
+            scout_state <= SCOUT_IDLE;
+          end
+        end
+        SCOUT_WAIT: begin
+          if (list_read_done) begin
+            scout_state <= SCOUT_TAKE;
+          end
+        end
+        default: begin
+          scout_state <= SCOUT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Pointer, back to the boundary on a clear or when only queues behind it
+  // want reading, and to a change time that it has passed
+  always_ff @(posedge clk) begin
+    entry_new <= entry_capture;
+    if (scout_state == SCOUT_WAIT && list_read_done) begin
+      scout_data <= list_read_data[29:0];
+    end
+    if (scout_granted) begin
+      scout_keep <= ~scout_clear & ~change_taken;
+    end else if (scout_clear || change_taken) begin
+      scout_keep <= 1'b0;
+    end
+    if (scout_rewind) begin
+      scout_start     <= boundary_start;
+      scout_index     <= boundary_index;
+      scout_remaining <= boundary_remaining;
+      scout_bank      <= boundary_bank;
+    end else if ((pull_back && change_gap[SCOUT_BITS-1]) || (scout_take && scout_cut)) begin
+      scout_start     <= change_time[SCOUT_BITS-1:0];
+      scout_index     <= '0;
+      scout_remaining <= change_cycle_time;
+      scout_bank      <= ~oper_bank;
+    end else if (scout_take && !scout_long) begin
+      scout_start     <= scout_end;
+      scout_index     <= scout_to_end ? '0 : scout_index + 1'b1;
+      scout_remaining <= scout_to_end ? scout_cycle_time : scout_remaining - 32'(scout_interval);
+    end
+  end
+
+  // Frontiers. The fetch taking the entry at a frontier moves that queue
+  // past it, ahead of any scout result for the same entry.
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (scout_rewind || (pull_back && past_change_time[q])) begin
+        left_behind[q] <= 1'b0;
+      end else if (entry_new && at_boundary[q]) begin
+        left_behind[q] <= ~pointer_lead[SCOUT_BITS-1] & (pointer_lead != '0);
+      end
+      if (scout_clear || (entry_new && at_boundary[q])) begin
+        frontier[q] <= boundary_start;
+        found[q]    <= 1'b0;
+      end else if (pull_back && past_change_time[q]) begin
+        frontier[q] <= change_time[SCOUT_BITS-1:0];
+        found[q]    <= 1'b0;
+      end else if (scout_take && at_pointer[q] && !found[q] && scout_span != '0) begin
+        if (scout_gates[q]) begin
+          frontier[q] <= scout_end;
+        end else begin
+          found[q] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Time to a close beyond the buffer: the start of the held entry if it
+  // closes the queue, else the frontier, which is the closing start of a
+  // queue found closed and a lower bound otherwise
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      logic                  held_close;
+      logic [SCOUT_BITS-1:0] point;
+      held_close = fetch_holding & entry_present & ~held_after & ~entry_gates[q];
+      point      = held_close ? fetch_start[SCOUT_BITS-1:0] : frontier[q];
+      if (pending_long && entry_gates[q]) begin
+        beyond_held[q] <= TTC_BITS'(TTC_SATURATED);
+      end else begin
+        beyond_held[q] <= clamped_wide(point - now_scout);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Time to close
+  // ==========================================================================
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (close_held[q]) begin
+        time_to_close[q] = clamped(close_distance[q]);
+      end else if (passed_held) begin
+        time_to_close[q] = '0;
+      end else if (inside_held) begin
+        time_to_close[q] = beyond_held[q];
+      end else begin
+        time_to_close[q] = TTC_BITS'(TTC_SATURATED);
+      end
     end
   end
 
