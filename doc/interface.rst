@@ -615,22 +615,52 @@ the spacing moves onto the blocked edge takes effect one edge later again. An
 event exactly at a multiple of 2^32 ns falls due at the edge at which bits
 [63:32] change, so it takes effect at the third edge. With entries of at least
 512 ns the spacing never applies, and every event takes effect at the second
-or third edge. Such entries also give an exact guard band. A queue that stays
-open through a window of shorter entries is treated as closing at the end of
-the window.
+or third edge.
+
+A frame is started only if it fits before its gate closes (fit test of the
+specification, section 3.2). The time to close of an open queue is the time
+from the registered ``ptp_time`` to the start of the next entry in which the
+gate of the queue is closed, whatever the lengths of the entries in between. A
+change time counts as the start of an entry, so the first entry of the new
+list closes a queue there if its gate is closed in it. The time to close
+saturates at 8,191 ns. A close 5,500 ns or more ahead reads as 5,500 ns or
+more, which every frame fits, so a queue that no entry closes never has a frame
+held back. Below 5,500 ns the time to close is exact when every entry of the
+operational list, and of the admin list while its change is pending, lasts at
+least 256 ns. With shorter entries it can read less than the time to the
+close, and never more.
 
 ``ptp_time`` may step forward or back, as a servo does when it sets the clock.
-The rules above still apply, with the time as shown after the step. After a
-step forward, every event between the old and the new time falls due at once,
-and the events take effect in list order. Those held in the look-ahead buffer
-follow the spacing above, and later ones take effect as their entries are
-read, so the gates pass briefly through every skipped entry. Until the engine
-has caught up, a queue passes the fit test only if its gate stays open from the
-new time on. A frame that started before the step is not stopped. After a step
-back, the current entry stays in force until ``ptp_time`` again reaches the
-next event, and the list then continues in order, late by the size of the
-step. No event is repeated, and the time to close never reads more than the
-time to the next close.
+A forward step is recognised when ``ptp_time`` has passed the next gate event
+by 512 ns or more, and the events that the step passes over are never run.
+Within an entry longer than 32,768 ns, every 32,768 ns from its start counts
+as an event for this test.
+The engine finds the cycle ``T0 + N x CT`` that holds the new time, reads the
+list from entry 0 of that cycle, and makes current the entry that holds the
+running time when the reading reaches it. The gate states become those of
+that entry. The hold request takes the value set by the last set-and-hold or
+set-and-release entry from entry 0 of its cycle up to it, and keeps its value
+if there is none. The gate states and ``tx<p>_hold`` follow the list at the
+running time from at most ``100 + 8 x L`` core cycles after the first edge at
+which ``ptp_time`` shows the new time, where ``L`` is ``OPER_LENGTH``. The
+bound holds for any size of the step and any lengths of the entries passed
+over, provided that the entries from the new time on last at least 256 ns.
+Until the list is back in step, the gate states and the hold request keep
+their values, and the time to close reads 0 for every queue, so that no frame
+is started. A frame under way completes. A step that leaves ``ptp_time`` less
+than 512 ns past the next event is taken as the time running on, and the
+events that fall due take effect in list order by the rules above.
+
+The same bound holds for a step to a time before the change time of a change
+that is already committed (section 8.2). The entries of the old list held in
+the look-ahead are then passed in order without being shown, and the gate
+states and the hold request change once, to the gate states of the entry that
+holds the new time and the hold request that the passed entries leave.
+
+After a step back, the current entry stays in force until ``ptp_time`` again
+reaches the next event, and the list then continues in order, late by the size
+of the step. No event is repeated, and the time to close never reads more than
+the time to the next close.
 
 After reset no list is operational. Every gate is open, hold is released, and
 ``GATE_CTRL.oper_valid`` reads 0.
@@ -660,6 +690,14 @@ lists then swap, so that the old operational list becomes the admin list,
 ``change`` reads 0 and ``IRQ_STATUS.change_done[p]`` is set. The running cycle
 is cut at the change time, and the new list starts its first cycle there.
 ``OPER_CYCLE`` and ``OPER_LENGTH`` show the new values from the commit.
+
+A forward step of ``ptp_time`` (section 8.1) to or past the change time of a
+pending change commits the change while the list is found again, and the
+position is then found in the cycle of the new list from its change time. A
+change time that the running time reaches after the new time, while the list
+is still being found, cuts the old list as above, and the new list is then
+found from its change time in the same way, which can take the bound of
+section 8.1 a second time.
 
 While a change is pending, writes to the port's admin list end with ERROR.
 Writes to the operational list always end with ERROR. Reads of either window
