@@ -790,7 +790,7 @@ module gate_engine
                      & past_change & last_after;
   assign cut         = fetch_idle & change_pending & ~change_cut & ~trim_wait
                      & (change_due | (past_change & ~last_after));
-  assign list_commit = fetch_idle & change_pending & change_cut;
+  assign list_commit = (fetch_state == FETCH_IDLE) & (sync_state == SYNC_OFF) & change_pending & change_cut;
   assign commit      = list_commit | sync_commit;
   assign fetch       = fetch_idle & oper_valid & ~at_change;
 
@@ -936,7 +936,9 @@ module gate_engine
   // from, which becomes the start of the pushed entry.
   //
   // A change time at or before the new time commits the change first, and
-  // the walk runs in the new list from its change time. A new time before
+  // the walk runs in the new list from its change time. A change cut just
+  // before the step is committed as usual in the first cycle of the search,
+  // and its change time is then the base of the running list. A new time before
   // the base of the running list (a change committed early and not yet in
   // force) is left to the buffered entries, which are then taken in order
   // (catch_up).
@@ -958,7 +960,7 @@ module gate_engine
                          ? {1'b0, step_time[31:0]} - {1'b0, sync_base[31:0]}
                          : {1'b0, step_time[63:32]} - {1'b0, sync_base[63:32]} - 33'(sync_borrow);
   assign trial           = {remainder, sync_word[63]} - {1'b0, oper_cycle_time};
-  assign sync_commit     = (sync_state == SYNC_CHECK) & ~sync_negative & base_change;
+  assign sync_commit     = (sync_state == SYNC_CHECK) & ~sync_negative & base_change & change_pending;
   assign sync_flush      = sync_state == SYNC_START;
 
   always_ff @(posedge clk or negedge rst_n) begin
