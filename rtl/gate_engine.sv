@@ -1101,14 +1101,14 @@ module gate_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_start <= '1;
-    end else if (walk_land) begin
-      fetch_start <= sync_word;
     end else if (cut) begin
       fetch_start <= change_time;
     end else if (trim) begin
       fetch_start <= {fetch_start[63:START_BITS] - start_wraps, last_start};
     end else if (push_move) begin
       fetch_start <= fetch_end;
+    end else if (walk_land) begin
+      fetch_start <= sync_word;
     end
   end
 
@@ -1139,14 +1139,14 @@ module gate_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_copy <= '1;
-    end else if (walk_land) begin
-      start_copy <= sync_word[START_BITS-1:0];
     end else if (cut) begin
       start_copy <= change_time[START_BITS-1:0];
     end else if (trim) begin
       start_copy <= last_start;
     end else if (push_move) begin
       start_copy <= end_low[START_BITS-1:0];
+    end else if (walk_land) begin
+      start_copy <= sync_word[START_BITS-1:0];
     end
   end
 
