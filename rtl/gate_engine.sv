@@ -39,18 +39,20 @@ module gate_engine
   input  logic [31:0]                       list_read_data
 );
 
-  localparam int SLOTS        = GCL_LOOKAHEAD;
-  localparam int START_BITS   = 16;
+  // Entries of EXACT_NS or more fill the horizon with RING_SLOTS slots
+  localparam int EXACT_NS     = 256;
+  localparam int RING_SLOTS   = (HORIZON_NS + EXACT_NS - 1) / EXACT_NS;
+  // Entries are pushed a little ahead of the horizon, so that the list end
+  // of a ring that is not full never shows within it while a push is due
+  localparam int WINDOW_NS    = HORIZON_NS + EXACT_NS / 2;
+  // Starts are kept in one bit more than the time to close. Longer entries
+  // are pushed as chunks of CHUNK_NS with the same gates, so two buffered
+  // starts in a row never differ by more than CHUNK_NS.
+  localparam int START_BITS   = TTC_BITS + 1;
   localparam int UPPER_BITS   = 64 - START_BITS;
-  localparam int RING_SLOTS   = SLOTS - 1;
-  // Longer entries are pushed as several slots with the same gates, so two
-  // buffered starts never differ by 2^16 ns or more.
-  localparam int CHUNK_NS     = 32768;
+  localparam int CHUNK_NS     = 1 << (START_BITS - 1);
   // A head this far behind now is taken as a forward step of the time
   localparam int STEP_NS      = 512;
-  localparam int SCOUT_BITS   = 16;
-  localparam int LONG_BITS    = 14;
-  localparam int NEAR_BITS    = 14;
 
   // Carry out of x + y, from a tree of generate and propagate pairs. The
   // tree is written out because synthesis for area otherwise maps long
@@ -91,26 +93,14 @@ module gate_engine
     return sum[65] ^ carry[65] ^ carry_out({63'd0, sum[64:0]}, {{63{1'b1}}, carry[64:0]});
   endfunction
 
-  // Start less now in 16 bits, clamped to the time to close range
+  // Start less now, 0 when negative
   function automatic logic [TTC_BITS-1:0] clamped(logic [START_BITS-1:0] difference);
-    if (difference[START_BITS-1]) begin
-      return '0;
-    end
-    if (|difference[START_BITS-2:TTC_BITS]) begin
-      return TTC_BITS'(TTC_SATURATED);
-    end
-    return difference[TTC_BITS-1:0];
+    return difference[START_BITS-1] ? '0 : difference[TTC_BITS-1:0];
   endfunction
 
-  // The same for the scout's times
-  function automatic logic [TTC_BITS-1:0] clamped_wide(logic [SCOUT_BITS-1:0] difference);
-    if (difference[SCOUT_BITS-1]) begin
-      return '0;
-    end
-    if (|difference[SCOUT_BITS-2:TTC_BITS]) begin
-      return TTC_BITS'(TTC_SATURATED);
-    end
-    return difference[TTC_BITS-1:0];
+  function automatic logic [TTC_BITS-1:0] clamped_distance(logic [START_BITS-1:0] start,
+                                                           logic [START_BITS-1:0] now_value);
+    return clamped(start - now_value);
   endfunction
 
   // Upper part plus one, as two 24-bit increments. The carry between them
@@ -133,26 +123,6 @@ module gate_engine
     return &match;
   endfunction
 
-  // First closed slot in ring order from the head, with its start
-  function automatic logic [START_BITS:0] first_close(logic [RING_SLOTS-1:0] closed, logic [RING_SLOTS-1:0] ahead,
-                                                      logic [RING_SLOTS-1:0][START_BITS-1:0] starts);
-    logic [RING_SLOTS-1:0] closed_ahead;
-    logic [RING_SLOTS-1:0] candidates;
-    logic [RING_SLOTS-1:0] first;
-    logic [START_BITS-1:0] start;
-    closed_ahead = closed & ahead;
-    candidates   = (|closed_ahead) ? closed_ahead : closed;
-    first[0]     = candidates[0];
-    for (int i = 1; i < RING_SLOTS; i++) begin
-      first[i] = candidates[i] & ~(|(candidates & ((RING_SLOTS'(1) << i) - 1)));
-    end
-    start = '0;
-    for (int i = 0; i < RING_SLOTS; i++) begin
-      start = start | (first[i] ? starts[i] : '0);
-    end
-    return {|closed, start};
-  endfunction
-
   // ==========================================================================
   // gPTP time
   // ==========================================================================
@@ -167,7 +137,6 @@ module gate_engine
   logic [63:0]           now_window;
   logic [START_BITS-1:0] now_start;
   logic [63:0]           now_gate;
-  logic [SCOUT_BITS-1:0] now_scout;
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
@@ -197,11 +166,6 @@ module gate_engine
     now_gate <= ptp_time;
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    now_scout <= ptp_time[SCOUT_BITS-1:0];
-  end
-
   // ==========================================================================
   // Change request
   // ==========================================================================
@@ -212,29 +176,24 @@ module gate_engine
   logic [6:0]  change_length;
   logic        change_early;
   logic        change_due;
-  logic        change_near;
   logic        change_refused;
   logic        change_accepted;
   logic        commit;
   logic        list_commit;
   logic        sync_commit;
 
-  // Change time against now, registered for the admission check, the cut
-  // and the scout, which compares it in 16 bits once it lies in the same or
-  // the next 2^14 ns as now. The admission check reads change_early only in
-  // the cycle after the request, and change_due is read only while a change
-  // is checked or pending, when change_time holds the request's time, so
-  // neither needs a multiplexer in front of its compare.
+  // Change time against now, registered for the admission check and the
+  // cut. The admission check reads change_early only in the cycle after the
+  // request, and change_due is read only while a change is checked or
+  // pending, when change_time holds the request's time, so neither needs a
+  // multiplexer in front of its compare.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       change_early <= 1'b0;
       change_due   <= 1'b0;
-      change_near  <= 1'b0;
     end else begin
       change_early <= before_offset(admin_base_time, now_window, HORIZON_NS);
       change_due   <= change_time < now_window;
-      change_near  <= (change_time[63:NEAR_BITS] == now_window[63:NEAR_BITS])
-                    | plus_one_equal(UPPER_BITS'(now_window[63:NEAR_BITS]), UPPER_BITS'(change_time[63:NEAR_BITS]));
     end
   end
 
@@ -293,9 +252,7 @@ module gate_engine
   localparam int RING = RING_SLOTS;
 
   logic [RING-1:0]                  slot_valid;
-  logic [RING-1:0]                  slot_free;
   logic [RING-1:0]                  head;
-  logic [RING-1:0]                  from_head;
   logic [RING-1:0]                  tail;
   logic [RING-1:0][QUEUES-1:0]      slot_gates;
   logic [RING-1:0][1:0]             slot_operation;
@@ -363,24 +320,24 @@ module gate_engine
   assign freeze_next = (behind_next & ~catch_up) | sync_busy;
 
   // List end against now. An entry is pushed once it starts within the
-  // horizon, beyond which no close limits the time to close. The push takes
-  // the horizon test of the cycle before, which holds while the list end
-  // has not moved since, so that the push is known from registers early in
-  // the cycle. A push one cycle late is covered by the margin of the horizon
-  // over the longest frame.
+  // window, and a list end beyond it saturates the time to close. The push
+  // takes the window test of the cycle before, which holds while the list
+  // end has not moved since, so that the push is known from registers early
+  // in the cycle.
   //
   // The two flags are registered apart and applied to the time to close
   // after the flops, so that each compare drives one flop and not every bit
-  // of the time. The horizon flag for the time has a kept flop of its own,
+  // of the time. The window flag for the time has a kept flop of its own,
   // apart from the one for the push.
-  logic tail_passed;
-  logic tail_window;
-  logic window_held;
-  logic passed_held;
-  logic inside_held;
+  logic                tail_passed;
+  logic                tail_window;
+  logic                window_held;
+  logic                passed_held;
+  logic                inside_held;
+  logic [TTC_BITS-1:0] tail_distance;
 
   assign tail_passed = less_than(fetch_start, now_window);
-  assign tail_window = before_offset(fetch_start, now_window, HORIZON_NS);
+  assign tail_window = before_offset(fetch_start, now_window, WINDOW_NS);
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
@@ -391,6 +348,10 @@ module gate_engine
       passed_held <= tail_passed;
       inside_held <= tail_window;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    tail_distance <= clamped_distance(fetch_start[START_BITS-1:0], now_window[START_BITS-1:0]);
   end
 
   // Occupancy. A trim drops the last slot, which starts at or after a
@@ -408,7 +369,7 @@ module gate_engine
   // The empty and full flags are registered with the valid bits, so that
   // the pop and the push do not wait for their reduction. The pop itself is
   // enabled by a flag of its own, which leaves the fan-out of the empty flag
-  // off the pop. The close search reads an inverted copy of the valid bits.
+  // off the pop.
   logic ring_single;
   logic ring_pair;
   logic ring_empty_next;
@@ -425,9 +386,7 @@ module gate_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
-      slot_free  <= '1;
       head       <= RING'(1);
-      from_head  <= '1;
       tail       <= RING'(1);
       ring_empty <= 1'b1;
       ring_full  <= 1'b0;
@@ -437,16 +396,13 @@ module gate_engine
       ring_full  <= ~flush & ~pop & ~trim & (ring_full | (push & (&(slot_valid | tail))));
       pop_enable <= ~ring_empty_next & ~pop & ~freeze_next;
       if (pop) begin
-        head      <= head_after;
-        from_head <= head[RING-1] ? '1 : (from_head & ~head);
+        head <= head_after;
       end
       if (flush) begin
         slot_valid <= '0;
-        slot_free  <= '1;
         tail       <= pop ? head_after : head;
       end else begin
         slot_valid <= (slot_valid & ~(pop ? head : '0) & ~(trim ? tail_before : '0)) | (push ? tail : '0);
-        slot_free  <= (slot_free | (pop ? head : '0) | (trim ? tail_before : '0)) & ~(push ? tail : '0);
         if (push) begin
           tail <= {tail[RING-2:0], tail[RING-1]};
         end else if (trim) begin
@@ -501,9 +457,9 @@ module gate_engine
     end
   end
 
-  // The new head starts less than 2^16 ns after the old one, so a smaller
-  // low part means a carry into the upper bits, which the flag registered at
-  // the push gives. The upper part only changes in the cycle after a pop or
+  // The new head starts less than 2^START_BITS ns after the old one, so a
+  // smaller low part means a carry into the upper bits, which the flag
+  // registered at the push gives. The upper part only changes in the cycle after a pop or
   // while the ring is empty, and a carry needs two buffered slots, so the
   // upper part has not changed in the cycle before a carry. While the ring
   // is empty, next_switch follows fetch_start, where the next push lands.
@@ -576,51 +532,20 @@ module gate_engine
     switch_low_ones <= &next_switch[START_BITS+23:START_BITS];
   end
 
-  // Current entry, all gates open until a list takes over. Every pop also
-  // goes to a shadow copy. While the buffered entries are taken in order
-  // after a step (catch_up), only the shadow follows them, and it is shown
-  // once the list is back in step, so that no skipped entry is seen.
+  // Current entry, all gates open until a list takes over
   logic [QUEUES-1:0] current_gates;
-  logic [QUEUES-1:0] shadow_gates;
-  logic              shadow_hold;
-  logic              shadow_next;
-  logic              caught_up;
-  logic              catch_release;
-
-  assign catch_release = caught_up & ~catch_up;
-
-  always_comb begin
-    case (head_operation)
-      OP_SET_HOLD:    shadow_next = 1'b1;
-      OP_SET_RELEASE: shadow_next = 1'b0;
-      default:        shadow_next = shadow_hold;
-    endcase
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      shadow_gates <= '1;
-      shadow_hold  <= 1'b0;
-      caught_up    <= 1'b0;
-    end else begin
-      caught_up <= catch_up;
-      if (pop_gates) begin
-        shadow_gates <= head_gates;
-        shadow_hold  <= shadow_next;
-      end
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_gates <= '1;
       hold_request  <= 1'b0;
-    end else if (pop_gates && !catch_up) begin
+    end else if (pop_gates) begin
       current_gates <= head_gates;
-      hold_request  <= shadow_next;
-    end else if (catch_release) begin
-      current_gates <= shadow_gates;
-      hold_request  <= shadow_hold;
+      case (head_operation)
+        OP_SET_HOLD:    hold_request <= 1'b1;
+        OP_SET_RELEASE: hold_request <= 1'b0;
+        default:        hold_request <= hold_request;
+      endcase
     end
   end
 
@@ -640,64 +565,123 @@ module gate_engine
   // ==========================================================================
   // Time to close
   // ==========================================================================
-  // The search starts at the head also in the cycle the head becomes
-  // current. If the head is closed, the queue closes at that edge and is not
-  // eligible, so the pop needs no search of its own. Ring order runs from
-  // the head up (from_head) and then wraps to slot 0.
-  //
-  // The first closed slot of every queue and its start are searched a cycle
-  // ahead, from registers, and registered. A push appends after every
-  // buffered slot, so it is only the first close of a queue without one, and
-  // a flush leaves none. Only the subtraction of now is left for the cycle
-  // of the time to close. A pop leaves the search unchanged unless the
-  // popped head was the queue's first close. The queue's gate is then closed
-  // by the pop, and the stale start (in the past, so a time to close of 0)
-  // is only seen with an open gate if the next entry has started as well,
-  // that is for entries shorter than two cycles, where it holds the queue
-  // back for one more cycle.
+  // The first buffered close of every queue is kept with its start. A push
+  // sets it for a queue that has none. A pop of a queue's close starts a
+  // probe, which reads the ring from the new head, one slot a cycle, for
+  // every queue so closed. The start of each slot read that keeps the queue
+  // open stands in as its close, which can only read short, and the first
+  // slot that closes it gives the close. A probe that passes the last slot
+  // with the queue open clears its close and leaves it to later pushes.
+  // While no probe runs, the probe reads the slot after the head, so that
+  // the new head is read in the cycle of the pop. A pop of a close
+  // during a probe starts it again from the new head, and a trim probes
+  // every queue again.
   logic [QUEUES-1:0]                 close_found;
+  logic [QUEUES-1:0]                 close_seek;
   logic [QUEUES-1:0][START_BITS-1:0] close_start;
-  logic [QUEUES-1:0][START_BITS:0]   close_buffered;
+  logic [RING-1:0]                   probe;
+  logic [RING-1:0]                   probe_slot;
+  logic [QUEUES-1:0]                 probe_gates;
+  logic [START_BITS-1:0]             probe_start;
+  logic                              probe_valid;
+  logic                              probe_end;
+  logic                              probe_busy;
+  logic                              probe_again;
+  logic [QUEUES-1:0]                 popped_close;
+  logic [QUEUES-1:0]                 probed;
+  logic [QUEUES-1:0]                 probed_open;
+  logic [QUEUES-1:0]                 push_close;
 
   always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      logic [RING-1:0] closed;
-      for (int i = 0; i < RING; i++) begin
-        closed[i] = ~slot_free[i] & ~slot_gates[i][q];
-      end
-      close_buffered[q] = first_close(closed, from_head, slot_start);
+    probe_gates = '0;
+    probe_start = '0;
+    for (int i = 0; i < RING; i++) begin
+      probe_gates = probe_gates | (probe_slot[i] ? slot_gates[i] : '0);
+      probe_start = probe_start | (probe_slot[i] ? slot_start[i] : '0);
     end
   end
+
+  assign probe_busy   = |close_seek;
+  assign probe_slot   = probe_busy ? probe : head_after;
+  assign probe_valid  = |(probe_slot & slot_valid);
+  assign probe_end    = ~probe_valid | (|(probe_slot & tail_before));
+  assign popped_close = pop ? ~head_gates : '0;
+  assign probe_again  = probe_busy & (|popped_close);
+  assign probed       = probe_busy ? (probe_again ? '0 : close_seek) : popped_close;
+  assign probed_open  = probed & {QUEUES{probe_end}} & (probe_gates | {QUEUES{~probe_valid}});
+  assign push_close   = {QUEUES{push}} & ~entry_gates & (probed_open | (~probed & ~close_seek & ~close_found));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_found <= '0;
+      close_seek  <= '0;
+      probe       <= RING'(1);
     end else begin
-      for (int q = 0; q < QUEUES; q++) begin
-        close_found[q] <= ~flush & (close_buffered[q][START_BITS] | (push & ~entry_gates[q]));
+      if (trim || probe_again) begin
+        probe <= pop ? head_after : head;
+      end else begin
+        probe <= {probe_slot[RING-2:0], probe_slot[RING-1]};
+      end
+      if (flush) begin
+        close_found <= '0;
+        close_seek  <= '0;
+      end else if (trim) begin
+        close_found <= '0;
+        close_seek  <= '1;
+      end else begin
+        for (int q = 0; q < QUEUES; q++) begin
+          if (probe_again && popped_close[q]) begin
+            close_seek[q]  <= 1'b1;
+          end else if (push_close[q]) begin
+            close_found[q] <= 1'b1;
+            close_seek[q]  <= 1'b0;
+          end else if (probed[q]) begin
+            close_found[q] <= probe_valid & ~probed_open[q];
+            close_seek[q]  <= probe_valid & ~probe_end & probe_gates[q];
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
-      close_start[q] <= close_buffered[q][START_BITS] ? close_buffered[q][START_BITS-1:0] : start_copy;
+      if (push_close[q]) begin
+        close_start[q] <= start_copy;
+      end else if (probed[q]) begin
+        close_start[q] <= probe_start;
+      end
     end
   end
 
   // Buffered starts against now. Valid unless the head is behind, as every
-  // buffered start then lies between next_switch and now + HORIZON_NS. The
-  // time to the first buffered close and the time to a close beyond the
-  // buffer (scout section) are registered apart, and the registered flag
-  // picks one for each queue. The time to the first buffered close is
-  // registered before its clamp, so that the sign of the difference does
-  // not wait on the carry chain.
+  // buffered start then lies between next_switch and now + WINDOW_NS. The
+  // time to the first close and the time to the list end are registered
+  // apart, and the registered flags pick one for each queue, so that the
+  // list end tests drive one register and not one for each queue. The time
+  // to the first close is registered before its clamp, so that the sign of
+  // the difference does not wait on the carry chain.
   logic [QUEUES-1:0]                 close_held;
+  logic [QUEUES-1:0]                 list_closes;
   logic [QUEUES-1:0][START_BITS-1:0] close_distance;
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
       close_distance[q] <= close_start[q] - now_start;
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (close_held[q]) begin
+        time_to_close[q] = clamped(close_distance[q]);
+      end else if (passed_held) begin
+        time_to_close[q] = '0;
+      end else if (inside_held && (list_closes[q] || change_pending)) begin
+        time_to_close[q] = tail_distance;
+      end else begin
+        time_to_close[q] = TTC_BITS'(TTC_SATURATED);
+      end
     end
   end
 
@@ -739,16 +723,8 @@ module gate_engine
     SYNC_WALK
   } sync_state_t;
 
-  typedef enum logic [1:0] {
-    SCOUT_IDLE,
-    SCOUT_READ,
-    SCOUT_WAIT,
-    SCOUT_TAKE
-  } scout_state_t;
-
   fetch_state_t              fetch_state;
   sync_state_t               sync_state;
-  scout_state_t              scout_state;
   logic [GCL_INDEX_BITS-1:0] fetch_index;
   logic [31:0]               cycle_remaining;
   logic [31:0]               entry_duration;
@@ -758,8 +734,8 @@ module gate_engine
   logic                      walking;
   logic                      walk_land;
   logic                      walk_skip;
+  logic [32:0]               land_rest;
   logic [31:0]               walk_lead;
-  logic [31:0]               remaining_after;
   logic [1:0]                walk_operation_next;
   logic [2:0]                settle;
   logic                      landed;
@@ -812,23 +788,9 @@ module gate_engine
     end
   end
 
-  // One read at a time, so that every done belongs to the last grant. The
-  // scout starts a read only while the fetch holds an entry, and the fetch
-  // request waits while a scout read is under way.
-  logic fetch_reading;
-  logic scout_reading;
-  logic fetch_granted;
-  logic scout_granted;
-  logic scout_bank;
-  logic [GCL_INDEX_BITS-1:0] scout_index;
-
-  assign fetch_reading   = (fetch_state == FETCH_READ) & (scout_state == SCOUT_IDLE);
-  assign scout_reading   = scout_state == SCOUT_READ;
-  assign fetch_granted   = fetch_reading & list_read_ready;
-  assign scout_granted   = scout_reading & list_read_ready;
-  assign list_read_valid = fetch_reading | scout_reading;
-  assign list_read_bank  = scout_reading ? scout_bank : oper_bank;
-  assign list_read_index = scout_reading ? scout_index : fetch_index;
+  assign list_read_valid = fetch_state == FETCH_READ;
+  assign list_read_bank  = oper_bank;
+  assign list_read_index = fetch_index;
 
   // Entry from the list, cut at the cycle end or stretched to it when last
   logic [GCL_INTERVAL_BITS-1:0] read_interval;
@@ -879,7 +841,7 @@ module gate_engine
           end
         end
         FETCH_READ: begin
-          if (fetch_granted) begin
+          if (list_read_ready) begin
             fetch_state <= FETCH_WAIT;
           end
         end
@@ -917,9 +879,35 @@ module gate_engine
       entry_duration  <= read_to_end ? cycle_remaining : 32'(read_interval);
     end else if (walk_land) begin
       entry_operation <= walk_operation_next;
-      entry_duration  <= entry_duration - walk_lead;
+      entry_duration  <= land_rest[31:0];
     end else if (push_move && entry_long) begin
       entry_duration  <= entry_duration - 32'(CHUNK_NS);
+    end
+  end
+
+  // Queues that the list closes at all. The gates of every entry read are
+  // gathered over each cycle of the list, from entry 0, and taken at its
+  // last entry. Until a whole cycle of a new list has been read, every
+  // queue counts as closing.
+  logic [QUEUES-1:0] read_closes;
+  logic [QUEUES-1:0] cycle_closes;
+
+  assign read_closes = cycle_closes | ~list_read_data[29:22];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_closes <= '0;
+      list_closes  <= '1;
+    end else if (commit) begin
+      cycle_closes <= '0;
+      list_closes  <= '1;
+    end else if (sync_state == SYNC_START) begin
+      cycle_closes <= '0;
+    end else if (entry_capture) begin
+      cycle_closes <= read_to_end ? '0 : read_closes;
+      if (read_to_end) begin
+        list_closes <= read_closes;
+      end
     end
   end
 
@@ -931,43 +919,46 @@ module gate_engine
   // The list is then walked from entry 0 of that cycle without pushing,
   // until an entry ends after now, and that entry is pushed from now. The
   // walk compares with the running time, so entries that end while it reads
-  // are passed over as well. walk_lead is the time from the start of the
-  // entry under test to now, and sync_word holds the now that it was formed
-  // from, which becomes the start of the pushed entry.
+  // are passed over as well. walk_offset holds the remainder, and then the
+  // remainder less the low time of the step and the entries passed, so that
+  // walk_lead is the time from the start of the entry under test to now.
+  // sync_word holds the now that it was formed from, which becomes the
+  // start of the pushed entry.
   //
-  // A change time at or before the new time commits the change first, and
-  // the walk runs in the new list from its change time. A change cut just
-  // before the step is committed as usual in the first cycle of the search,
-  // and its change time is then the base of the running list. A new time before
-  // the base of the running list (a change committed early and not yet in
-  // force) is left to the buffered entries, which are then taken in order
-  // (catch_up).
-  logic [63:0] step_time;
+  // A change time that the new time has passed commits the change as the
+  // search starts, and the walk runs in the new list from its change time.
+  // A new time before the base of the running list (a change committed
+  // early and not yet in force) is left to the buffered entries, which are
+  // then taken in order (catch_up).
+  logic [31:0] step_time;
   logic [63:0] sync_word;
-  logic [63:0] sync_base;
-  logic [31:0] remainder;
-  logic [31:0] walk_base;
+  logic [31:0] walk_offset;
   logic [5:0]  sync_count;
   logic        sync_borrow;
   logic        sync_negative;
-  logic        base_change;
+  logic        sync_begin;
+  logic        dividing;
+  logic [32:0] minuend;
+  logic [31:0] subtrahend;
   logic [32:0] difference;
-  logic [32:0] trial;
   logic [1:0]  walk_operation;
 
-  assign sync_base       = base_change ? change_time : oper_base;
-  assign difference      = (sync_state == SYNC_LOW)
-                         ? {1'b0, step_time[31:0]} - {1'b0, sync_base[31:0]}
-                         : {1'b0, step_time[63:32]} - {1'b0, sync_base[63:32]} - 33'(sync_borrow);
-  assign trial           = {remainder, sync_word[63]} - {1'b0, oper_cycle_time};
-  assign sync_commit     = (sync_state == SYNC_CHECK) & ~sync_negative & base_change & change_pending;
+  assign sync_begin      = (sync_state == SYNC_OFF) & behind & ~catch_up & ~(|settle);
+  assign dividing        = sync_state == SYNC_DIVIDE;
+  assign minuend         = dividing                  ? {walk_offset, sync_word[63]}
+                         : (sync_state == SYNC_LOW) ? {1'b0, now[31:0]}
+                         :                            {1'b0, now_upper_held};
+  assign subtrahend      = dividing                  ? oper_cycle_time
+                         : (sync_state == SYNC_LOW) ? oper_base[31:0]
+                         :                            oper_base[63:32];
+  assign difference      = minuend - {1'b0, subtrahend} - 33'((sync_state == SYNC_HIGH) & sync_borrow);
+  assign sync_commit     = sync_begin & change_pending & change_due;
   assign sync_flush      = sync_state == SYNC_START;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_state  <= SYNC_OFF;
       catch_up    <= 1'b0;
-      base_change <= 1'b0;
       settle      <= '0;
       landed      <= 1'b0;
     end else begin
@@ -978,9 +969,8 @@ module gate_engine
       end
       case (sync_state)
         SYNC_OFF: begin
-          if (behind && !catch_up && !(|settle)) begin
-            sync_state  <= SYNC_LOW;
-            base_change <= change_pending;
+          if (sync_begin) begin
+            sync_state <= SYNC_LOW;
           end
         end
         SYNC_LOW: begin
@@ -992,9 +982,6 @@ module gate_engine
         SYNC_CHECK: begin
           if (!sync_negative) begin
             sync_state <= SYNC_DIVIDE;
-          end else if (base_change) begin
-            base_change <= 1'b0;
-            sync_state  <= SYNC_LOW;
           end else begin
             catch_up   <= 1'b1;
             sync_state <= SYNC_OFF;
@@ -1006,7 +993,7 @@ module gate_engine
           end
         end
         SYNC_WAIT: begin
-          if (fetch_state != FETCH_READ && fetch_state != FETCH_WAIT && scout_state == SCOUT_IDLE) begin
+          if (fetch_state != FETCH_READ && fetch_state != FETCH_WAIT) begin
             sync_state <= SYNC_START;
           end
         end
@@ -1022,13 +1009,13 @@ module gate_engine
     end
   end
 
-  // Time since the base, then its remainder by the cycle time. The walk
+  // Time since the base, then its remainder by the cycle time, all through
+  // one subtractor. The upper half of the time is taken from the copy of
+  // the cycle before, so that both halves belong to the same now. The walk
   // waits until no read is under way, and sync_word then follows now.
   always_ff @(posedge clk) begin
-    if (sync_state == SYNC_OFF) begin
-      step_time <= now;
-    end
     if (sync_state == SYNC_LOW) begin
+      step_time       <= now[31:0];
       sync_word[31:0] <= difference[31:0];
       sync_borrow     <= difference[32];
     end
@@ -1037,11 +1024,9 @@ module gate_engine
       sync_negative    <= difference[32];
     end
     if (sync_state == SYNC_CHECK) begin
-      remainder  <= '0;
       sync_count <= '0;
     end
     if (sync_state == SYNC_DIVIDE) begin
-      remainder  <= trial[32] ? {remainder[30:0], sync_word[63]} : trial[31:0];
       sync_word  <= {sync_word[62:0], 1'b0};
       sync_count <= sync_count + 1'b1;
     end
@@ -1056,18 +1041,23 @@ module gate_engine
   logic walk_decide;
 
   assign walk_decide         = walking & (fetch_state == FETCH_PUSH);
-  assign walk_land           = walk_decide & entry_present & (entry_duration > walk_lead);
+  assign land_rest           = {1'b0, entry_duration} - {1'b0, walk_lead};
+  assign walk_land           = walk_decide & entry_present & ~land_rest[32] & (land_rest[31:0] != '0);
   assign walk_skip           = walk_decide & ~walk_land;
   assign walk_operation_next = ((entry_operation == OP_SET_HOLD) || (entry_operation == OP_SET_RELEASE))
                              ? entry_operation : walk_operation;
 
   always_ff @(posedge clk) begin
-    walk_lead <= now[31:0] + walk_base;
-    if (sync_state == SYNC_START) begin
-      walk_base      <= remainder - step_time[31:0];
+    walk_lead <= now[31:0] + walk_offset;
+    if (sync_state == SYNC_CHECK) begin
+      walk_offset <= '0;
+    end else if (dividing) begin
+      walk_offset <= difference[32] ? {walk_offset[30:0], sync_word[63]} : difference[31:0];
+    end else if (sync_state == SYNC_START) begin
+      walk_offset    <= walk_offset - step_time;
       walk_operation <= OP_SET_GATES;
     end else if (walk_skip) begin
-      walk_base      <= walk_base - entry_duration;
+      walk_offset    <= walk_offset - entry_duration;
       walk_operation <= entry_wraps ? OP_SET_GATES : (entry_present ? walk_operation_next : walk_operation);
     end
   end
@@ -1265,293 +1255,25 @@ module gate_engine
   // Cycle remainder. A commit and a push never meet, as they need different
   // fetch states. Both remainders after a push are formed, and the long
   // flag picks one. The walk keeps it as the fetch does, and a landing
-  // leaves what remains from now.
+  // leaves what remains from now. An empty entry leaves it as it is, unless
+  // it ends the cycle.
   logic [31:0] remaining_chunk;
   logic [31:0] remaining_entry;
 
   assign remaining_chunk = cycle_remaining - 32'(CHUNK_NS);
-  assign remaining_entry = cycle_remaining - 32'(entry_chunk);
-  assign remaining_after = entry_wraps ? oper_cycle_time : cycle_remaining - entry_duration;
+  assign remaining_entry = cycle_remaining - entry_duration;
 
   always_ff @(posedge clk) begin
     if (sync_state == SYNC_START) begin
       cycle_remaining <= oper_cycle_time;
     end else if (walk_land) begin
       cycle_remaining <= cycle_remaining - walk_lead;
-    end else if (walk_skip) begin
-      cycle_remaining <= remaining_after;
     end else if (commit) begin
       cycle_remaining <= change_cycle_time;
-    end else if (push_move) begin
-      if (entry_long) begin
-        cycle_remaining <= remaining_chunk;
-      end else if (entry_wraps) begin
-        cycle_remaining <= oper_cycle_time;
-      end else begin
-        cycle_remaining <= remaining_entry;
-      end
-    end else if (fetch_pushing && !entry_present && entry_wraps) begin
-      cycle_remaining <= oper_cycle_time;
-    end
-  end
-
-  // ==========================================================================
-  // Close scout
-  // ==========================================================================
-  // The scout reads the list ahead of the fetch and keeps for every queue a
-  // frontier, up to which the queue is known open beyond the buffered
-  // entries and the entry held by the fetch (the boundary). A queue found
-  // closed keeps the start of its closing entry as its frontier. The scout
-  // reads at the pointer while some open queue has its frontier at or ahead
-  // of it and within reach of now, and a read updates only the queues
-  // whose frontier sits at the pointer. When the fetch takes the entry at a
-  // frontier, that queue moves past it and is left behind the pointer, which
-  // goes back to the boundary once nothing ahead is wanted. So every queue
-  // advances on its own, and a close is never lost to a queue further ahead.
-  //
-  // Times are 16-bit. The scout rests while the list end lies beyond the
-  // horizon, when every queue without a buffered close saturates anyway, so
-  // that every time it compares lies within 2^15 ns of now: the reach, one
-  // step beyond it and the held entry. An entry of 2^LONG_BITS ns or more is
-  // taken as open through that length, and the pointer waits there until
-  // the fetch takes it. While the fetch holds such an entry, the scout rests
-  // and its open queues saturate. A pending change time cuts the entry that
-  // it falls in, the boundary included, and the pointer goes on in the admin
-  // list from there. A change accepted after the pointer has passed its
-  // time pulls the pointer and the frontiers beyond it back to it.
-  logic                              fetch_holding;
-  logic [SCOUT_BITS-1:0]             held_end;
-  logic [SCOUT_BITS-1:0]             end_gap;
-  logic [SCOUT_BITS-1:0]             start_gap;
-  logic                              change_ahead;
-  logic                              boundary_cut;
-  logic                              held_after;
-  logic [SCOUT_BITS-1:0]             boundary_start;
-  logic [GCL_INDEX_BITS-1:0]         boundary_index;
-  logic [31:0]                       boundary_remaining;
-  logic                              boundary_bank;
-  logic                              pending_long;
-  logic                              change_taken;
-  logic                              scout_reset;
-  logic                              scout_cleared;
-  logic                              scout_clear;
-  logic                              scout_keep;
-  logic                              entry_new;
-  logic [SCOUT_BITS-1:0]             scout_start;
-  logic [31:0]                       scout_remaining;
-  logic [29:0]                       scout_data;
-  logic [QUEUES-1:0][SCOUT_BITS-1:0] frontier;
-  logic [QUEUES-1:0]                 found;
-
-  assign fetch_holding      = fetch_state == FETCH_PUSH;
-  assign held_end           = fetch_start[SCOUT_BITS-1:0] + (fetch_holding ? entry_duration[SCOUT_BITS-1:0] : '0);
-  assign end_gap            = change_time[SCOUT_BITS-1:0] - held_end;
-  assign start_gap          = change_time[SCOUT_BITS-1:0] - fetch_start[SCOUT_BITS-1:0];
-  assign change_ahead       = change_pending & change_near;
-  assign boundary_cut       = change_ahead & (end_gap[SCOUT_BITS-1] | (end_gap == '0));
-  assign held_after         = change_ahead & (start_gap[SCOUT_BITS-1] | (start_gap == '0));
-  assign boundary_start     = boundary_cut ? change_time[SCOUT_BITS-1:0] : held_end;
-  assign boundary_index     = boundary_cut ? '0
-                            : !fetch_holding ? fetch_index
-                            : (entry_wraps ? '0 : fetch_index + 1'b1);
-  assign boundary_remaining = boundary_cut ? change_cycle_time : fetch_holding ? remaining_after : cycle_remaining;
-  assign boundary_bank      = oper_bank ^ boundary_cut;
-  assign pending_long       = fetch_holding & (|entry_duration[31:LONG_BITS]);
-
-  // Everything is found again from the boundary after a change of position,
-  // or a commit that the pointer has not yet crossed, and a cycle later,
-  // when the boundary has settled
-  assign scout_reset = ~oper_valid | ~inside_held | sync_busy | catch_up | pending_long | (cut & change_due)
-                     | trim | (commit & (scout_bank == oper_bank)) | (|settle);
-  assign scout_clear = scout_reset | scout_cleared;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scout_cleared <= 1'b1;
-      change_taken  <= 1'b0;
-    end else begin
-      scout_cleared <= scout_reset;
-      change_taken  <= change_accepted;
-    end
-  end
-
-  // Frontiers against now and the pointer. A queue is wanted (within reach)
-  // while its time beyond the buffer is below saturation. It falls
-  // behind the pointer only when the fetch moves it to a boundary that the
-  // pointer has passed.
-  logic [QUEUES-1:0]                 wanted;
-  logic [QUEUES-1:0]                 left_behind;
-  logic [QUEUES-1:0]                 at_pointer;
-  logic [QUEUES-1:0]                 at_boundary;
-  logic [QUEUES-1:0]                 past_change_time;
-  logic [QUEUES-1:0][TTC_BITS-1:0]   beyond_held;
-  logic [SCOUT_BITS-1:0]             pointer_lead;
-  logic                              need_ahead;
-  logic                              need_behind;
-  logic                              scout_rewind;
-  logic                              pull_back;
-
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      logic [SCOUT_BITS-1:0] change_lead;
-      change_lead         = frontier[q] - change_time[SCOUT_BITS-1:0];
-      wanted[q]           = ~found[q] & ~(&beyond_held[q]);
-      at_pointer[q]       = frontier[q] == scout_start;
-      at_boundary[q]      = frontier[q] == fetch_start[SCOUT_BITS-1:0];
-      past_change_time[q] = ~change_lead[SCOUT_BITS-1] & ((change_lead != '0) | found[q]);
-    end
-  end
-
-  assign pointer_lead = scout_start - boundary_start;
-  assign need_ahead   = |(wanted & ~left_behind);
-  assign need_behind  = |(wanted & left_behind);
-  assign scout_rewind = scout_clear | ((scout_state == SCOUT_IDLE) & ~need_ahead & need_behind);
-  assign pull_back    = change_taken & change_near;
-
-  // Entry at the pointer, cut at the cycle end, at the long limit or at a
-  // pending change time
-  logic [6:0]                   scout_length;
-  logic [31:0]                  scout_cycle_time;
-  logic [GCL_INTERVAL_BITS-1:0] scout_interval;
-  logic [QUEUES-1:0]            scout_gates;
-  logic                         scout_to_end;
-  logic [31:0]                  scout_duration;
-  logic                         scout_long;
-  logic [SCOUT_BITS-1:0]        scout_step;
-  logic [SCOUT_BITS-1:0]        change_gap;
-  logic                         scout_cut;
-  logic [SCOUT_BITS-1:0]        scout_span;
-  logic [SCOUT_BITS-1:0]        scout_end;
-  logic                         scout_take;
-
-  assign scout_length     = (scout_bank == oper_bank) ? oper_length : change_length;
-  assign scout_cycle_time = (scout_bank == oper_bank) ? oper_cycle_time : change_cycle_time;
-  assign scout_interval   = scout_data[GCL_INTERVAL_BITS-1:0];
-  assign scout_gates      = scout_data[29:22];
-  assign scout_to_end     = ({1'b0, scout_index} == (scout_length - 7'd1)) | (32'(scout_interval) >= scout_remaining);
-  assign scout_duration   = scout_to_end ? scout_remaining : 32'(scout_interval);
-  assign scout_long       = |scout_duration[31:LONG_BITS];
-  assign scout_step       = scout_long ? SCOUT_BITS'(1 << LONG_BITS) : SCOUT_BITS'(scout_duration[LONG_BITS-1:0]);
-  assign change_gap       = change_time[SCOUT_BITS-1:0] - scout_start;
-  assign scout_cut        = change_pending & change_near & (scout_bank == oper_bank) & (change_gap < scout_step);
-  assign scout_span       = scout_cut ? change_gap : scout_step;
-  assign scout_end        = scout_start + scout_span;
-  assign scout_take       = (scout_state == SCOUT_TAKE) & scout_keep;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scout_state <= SCOUT_IDLE;
-    end else begin
-      case (scout_state)
-        SCOUT_IDLE: begin
-          if (!scout_clear && need_ahead && fetch_holding) begin
-            scout_state <= SCOUT_READ;
-          end
-        end
-        SCOUT_READ: begin
-          if (scout_granted) begin
-            scout_state <= SCOUT_WAIT;
-          end else if (scout_clear) begin
-            scout_state <= SCOUT_IDLE;
-          end
-        end
-        SCOUT_WAIT: begin
-          if (list_read_done) begin
-            scout_state <= SCOUT_TAKE;
-          end
-        end
-        default: begin
-          scout_state <= SCOUT_IDLE;
-        end
-      endcase
-    end
-  end
-
-  // Pointer, back to the boundary on a clear or when only queues behind it
-  // want reading, and to a change time that it has passed
-  always_ff @(posedge clk) begin
-    entry_new <= entry_capture;
-    if (scout_state == SCOUT_WAIT && list_read_done) begin
-      scout_data <= list_read_data[29:0];
-    end
-    if (scout_granted) begin
-      scout_keep <= ~scout_clear & ~change_taken;
-    end else if (scout_clear || change_taken) begin
-      scout_keep <= 1'b0;
-    end
-    if (scout_rewind) begin
-      scout_start     <= boundary_start;
-      scout_index     <= boundary_index;
-      scout_remaining <= boundary_remaining;
-      scout_bank      <= boundary_bank;
-    end else if ((pull_back && change_gap[SCOUT_BITS-1]) || (scout_take && scout_cut)) begin
-      scout_start     <= change_time[SCOUT_BITS-1:0];
-      scout_index     <= '0;
-      scout_remaining <= change_cycle_time;
-      scout_bank      <= ~oper_bank;
-    end else if (scout_take && !scout_long) begin
-      scout_start     <= scout_end;
-      scout_index     <= scout_to_end ? '0 : scout_index + 1'b1;
-      scout_remaining <= scout_to_end ? scout_cycle_time : scout_remaining - 32'(scout_interval);
-    end
-  end
-
-  // Frontiers. The fetch taking the entry at a frontier moves that queue
-  // past it, ahead of any scout result for the same entry.
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < QUEUES; q++) begin
-      if (scout_rewind || (pull_back && past_change_time[q])) begin
-        left_behind[q] <= 1'b0;
-      end else if (entry_new && at_boundary[q]) begin
-        left_behind[q] <= ~pointer_lead[SCOUT_BITS-1] & (pointer_lead != '0);
-      end
-      if (scout_clear || (entry_new && at_boundary[q])) begin
-        frontier[q] <= boundary_start;
-        found[q]    <= 1'b0;
-      end else if (pull_back && past_change_time[q]) begin
-        frontier[q] <= change_time[SCOUT_BITS-1:0];
-        found[q]    <= 1'b0;
-      end else if (scout_take && at_pointer[q] && !found[q] && scout_span != '0) begin
-        if (scout_gates[q]) begin
-          frontier[q] <= scout_end;
-        end else begin
-          found[q] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // Time to a close beyond the buffer: the start of the held entry if it
-  // closes the queue, else the frontier, which is the closing start of a
-  // queue found closed and a lower bound otherwise
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < QUEUES; q++) begin
-      logic                  held_close;
-      logic [SCOUT_BITS-1:0] point;
-      held_close = fetch_holding & entry_present & ~held_after & ~entry_gates[q];
-      point      = held_close ? fetch_start[SCOUT_BITS-1:0] : frontier[q];
-      if (pending_long && entry_gates[q]) begin
-        beyond_held[q] <= TTC_BITS'(TTC_SATURATED);
-      end else begin
-        beyond_held[q] <= clamped_wide(point - now_scout);
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Time to close
-  // ==========================================================================
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      if (close_held[q]) begin
-        time_to_close[q] = clamped(close_distance[q]);
-      end else if (passed_held) begin
-        time_to_close[q] = '0;
-      end else if (inside_held) begin
-        time_to_close[q] = beyond_held[q];
-      end else begin
-        time_to_close[q] = TTC_BITS'(TTC_SATURATED);
-      end
+    end else if (push_move && entry_long) begin
+      cycle_remaining <= remaining_chunk;
+    end else if (push_move || walk_skip || (fetch_pushing && !entry_present)) begin
+      cycle_remaining <= entry_wraps ? oper_cycle_time : remaining_entry;
     end
   end
 
