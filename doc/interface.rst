@@ -624,17 +624,22 @@ gate of the queue is closed, whatever the lengths of the entries in between. A
 change time counts as the start of an entry, so the first entry of the new
 list closes a queue there if its gate is closed in it. The time to close
 saturates at 8,191 ns. A close 5,500 ns or more ahead reads as 5,500 ns or
-more, which every frame fits, so a queue that no entry closes never has a frame
-held back. Below 5,500 ns the time to close is exact when every entry of the
-operational list, and of the admin list while its change is pending, lasts at
-least 256 ns. With shorter entries it can read less than the time to the
-close, and never more.
+more, which every frame fits. Below 5,500 ns the time to close is exact when
+every entry of the operational list, and of the admin list while its change is
+pending, lasts at least 256 ns. An entry that a change time cuts short counts
+here with the part before the change time. With shorter entries it can read
+less than the time to the close, and never more.
+
+A queue whose gate no entry of the operational list closes reads 8,191 ns,
+whatever the lengths of the entries, so it never has a frame held back. This
+holds while no change is pending, from the time the engine has read the whole
+list after its commit, which is within the first cycle of the list.
 
 ``ptp_time`` may step forward or back, as a servo does when it sets the clock.
 A forward step is recognised when ``ptp_time`` has passed the next gate event
 by 512 ns or more, and the events that the step passes over are never run.
-Within an entry longer than 32,768 ns, every 32,768 ns from its start counts
-as an event for this test.
+Within an entry longer than 8,192 ns, every 8,192 ns from its start counts as
+an event for this test.
 The engine finds the cycle ``T0 + N x CT`` that holds the new time, reads the
 list from entry 0 of that cycle, and makes current the entry that holds the
 running time when the reading reaches it. The gate states become those of
@@ -651,11 +656,12 @@ is started. A frame under way completes. A step that leaves ``ptp_time`` less
 than 512 ns past the next event is taken as the time running on, and the
 events that fall due take effect in list order by the rules above.
 
-The same bound holds for a step to a time before the change time of a change
-that is already committed (section 8.2). The entries of the old list held in
-the look-ahead are then passed in order without being shown, and the gate
-states and the hold request change once, to the gate states of the entry that
-holds the new time and the hold request that the passed entries leave.
+A step to a time before the change time of a change that is already
+committed (section 8.2) is handled apart, because the new list is not yet in
+force. The entries of the old list held in the look-ahead that the step has
+passed then take effect in list order, by the rules above, and the gate states
+and the hold request pass through them. The list is back in step within the
+same bound, and until then the time to close reads 0 for every queue.
 
 After a step back, the current entry stays in force until ``ptp_time`` again
 reaches the next event, and the list then continues in order, late by the size
@@ -691,13 +697,17 @@ lists then swap, so that the old operational list becomes the admin list,
 is cut at the change time, and the new list starts its first cycle there.
 ``OPER_CYCLE`` and ``OPER_LENGTH`` show the new values from the commit.
 
-A forward step of ``ptp_time`` (section 8.1) to or past the change time of a
-pending change commits the change while the list is found again, and the
-position is then found in the cycle of the new list from its change time. A
-change time that the running time reaches after the new time, while the list
-is still being found, cuts the old list as above, and the new list is then
-found from its change time in the same way, which can take the bound of
-section 8.1 a second time.
+A change time less than 5,628 ns ahead at the request can find entries of the
+old list that start at or after it already held in the look-ahead. They are
+dropped, and the time to close reads 0 for every queue until the commit.
+
+A forward step of ``ptp_time`` (section 8.1) past the change time of a
+pending change commits the change as the engine starts to find the list
+again, and the position is then found in the cycle of the new list from its
+change time. A change time that the running time reaches at or after the new
+time, while the list is still being found, cuts the old list as above, and the
+new list is then found from its change time in the same way, which can take
+the bound of section 8.1 a second time.
 
 While a change is pending, writes to the port's admin list end with ERROR.
 Writes to the operational list always end with ERROR. Reads of either window

@@ -308,41 +308,42 @@ the interface description, section 8.
 
 Each port has two lists of 64 entries in the ``GCL`` macro of its pair. One is
 operational and the other is the admin list. The engine keeps a look-ahead
-buffer of 12 entries (the current one and 11 ahead) with their start times.
-The fetch reads the next entry and holds it until it starts within the
-horizon of 5,500 ns and a slot is free. An entry longer than 32,768 ns is
-buffered as several slots with the same gates, so that the buffered starts fit
-16 bits. A second reader, the scout, reads the list beyond the held entry.
-For every queue it keeps a frontier, up to which the queue is known to be
-open, or the start of the entry that closes it. Each queue's frontier
-advances on its own. When the fetch takes the entry that closes a queue, that
-queue moves past it and is read again from there, while the frontiers of the
-other queues stay where they are. The scout reads until every open queue's
-frontier lies 8,192 ns beyond ``now``, and it reads on from a pending change
-time into the admin list. The fetch and the scout share the engine's read
-port, the fetch first, and the ``GCL`` macro serves the two engines of its pair
-and the register access in turn.
+ring of 22 entries ahead of the current one, with their start times. The fetch
+reads the next entry and holds it until it starts within the window of
+5,628 ns (the horizon of 5,500 ns and a margin of 128 ns) and a slot is free.
+An entry longer than 8,192 ns is buffered as several slots with the same
+gates, so that the buffered starts fit 14 bits. The fetch reads one entry at a
+time, and the ``GCL`` macro serves the two engines of its pair and the
+register access in turn.
 
-The time to close of queue ``q`` is registered and saturates at 8191 ns. If
-``q`` is open, it is the time from ``now`` to the first of these: the start of
-the first buffered entry ahead in which ``q`` is closed, the start of the held
-entry if it closes ``q``, and the frontier of ``q``. A list end beyond the
-horizon saturates it. The time to close is exact below 5,500 ns when the
-entries last at least 256 ns, and with shorter entries it can only read less
-(section 8.4).
+The time to close of queue ``q`` is registered and saturates at 8191 ns. Each
+queue keeps the start of its first buffered close, which a push sets for a
+queue that has none. When the head that closes a queue is popped, a probe
+reads the ring from the new head, one slot a cycle. Each slot read that keeps
+the queue open gives its start as a lower bound, and the slot that closes the
+queue gives the close. A probe that passes the last slot with the queue open
+leaves the queue to later pushes. The probe reads the slot after the head
+while it is idle, so that the new head is read in the cycle of the pop. A
+queue without a buffered close has the time to the list end while that lies
+within the window, and saturates otherwise. A queue that no entry of the
+operational list closes saturates in any case while no change is pending. For
+this, the gates of the entries read are gathered over each cycle of the list.
+The time to close is exact below 5,500 ns when the entries last at least
+256 ns, and with shorter entries it can only read less (section 8.4).
 
 A head entry that ``now`` has passed by 512 ns or more is taken as a forward
 step of the time. The engine then holds the pops, the gate states and the hold
-request, and the fit test passes nothing. It forms the remainder of the time
+request, and the fit test passes nothing. A pending change whose time ``now``
+has passed is committed at once. The engine forms the remainder of the time
 since the base of the list by the cycle time, one quotient bit a cycle (64
 cycles), so that the cycle that holds the new time is known. It then reads
 the list from entry 0 of that cycle without buffering it, comparing the end
 of each entry with the running ``now``, and buffers the first entry that ends
 later, from ``now`` on, as the only one. That entry carries the last
-set-and-hold or set-and-release operation from entry 0 of its cycle. A
-pending change whose time the new time has reached is committed first, and
-the walk then runs in the new list from its change time. The interface
-description, section 8.1, gives the bound, and section 8.4 derives it.
+set-and-hold or set-and-release operation from entry 0 of its cycle. A new
+time before the base of the list (a change committed but not yet in force)
+leaves the buffered entries to be popped in order. The interface description,
+section 8.1, gives the bound, and section 8.4 derives it.
 
 Before any list is operational after reset, every gate is open, hold is
 released and no close is known.
@@ -999,18 +1000,17 @@ largest transmit offset is 275 + 255 = 530 ns, which sum to 5,464.4 ns. The
 horizon is set at 5,500 ns, which covers the sum for every ``MAC_LATENCY``
 value.
 
-The buffer holds 12 entries, the current one and 11 ahead, which cover the
-horizon with entries of 512 ns or more. A close beyond the buffer is found by
-the scout. A read takes 4 cycles when the macro is free and at most 6 (50 ns)
-when both other users of the macro request it in every cycle. When the fetch
-takes the entry that closes a queue, 11 buffered entries lie ahead of it, so
-the gate of the queue reopens at least 12 entries later, and by then its
-frontier must lie 5,500 ns ahead again. The scout serves all queues left
-behind in one pass from the held entry to 8,192 ns beyond ``now``, which is
-at most (8,192 - 12 d) / d reads for entries of length ``d``, and a queue
-waits at most two passes. The condition 2 x (8,192 - 12 d) / d x 50 ns <=
-12 d holds for ``d`` of 216 ns or more. The interface states 256 ns, which
-leaves room for the reads of the fetch.
+The ring holds 22 entries ahead of the current one, which cover the horizon
+with entries of 256 ns or more (22 x 256 = 5,632 ns). A full ring therefore
+ends at least 5,632 ns after the start of its head, which lies ahead of
+``now``, and a ring that is not full pushes the next entry as soon as it
+starts within the window of 5,628 ns, a few cycles before its start comes
+within the horizon. A read takes 4 cycles when the macro is free and at most 6
+(50 ns) when both other users of the macro request it in every cycle, far
+faster than entries of 256 ns are used up. A probe reads one slot a cycle and
+ends after at most 23 cycles (192 ns). The queue that it serves is closed by
+the popped entry for at least 256 ns (30.7 cycles), so its close is known
+before it opens again.
 
 After a forward step the list is found again in the following cycles, counted
 from the first edge at which ``ptp_time`` shows the new time.
@@ -1019,7 +1019,7 @@ from the first edge at which ``ptp_time`` shows the new time.
 Cycles  Part
 ======  ===========================================================
 2       head against ``now``, registered, and the start of the search
-6       base difference, twice when a pending change is tried first
+3       base difference
 64      remainder by the cycle time
 2       wait for reads under way, walk set-up
 6 k     walk of ``k`` entries, at most 6 cycles each
@@ -1028,15 +1028,17 @@ Cycles  Part
 
 The walk passes the entries of the cycle that end before the new time, at
 most ``L - 1``, and those that end while it reads. The ``k``-th entry is tested
-at most (74 + 6 k) x 8.334 ns after the new time, and with entries of at least
+at most (71 + 6 k) x 8.334 ns after the new time, and with entries of at least
 256 ns no more than that time over 256 ns have ended since, so
-k <= L + 2.41 + 0.195 k, or k <= 1.243 L + 3. The sum is then at most
-95 + 7.46 L cycles, within ``100 + 8 x L`` for every list length.
+k <= L + 2.32 + 0.196 k, or k <= 1.244 L + 2.89. The sum is then at most
+92 + 7.46 L cycles, within ``100 + 8 x L`` for every list length.
 
 A configuration change counts as an entry boundary in the look-ahead. Change
 times closer than the horizon are refused (interface description, section 8),
 so that the engine can read into the new list before the change time enters
-its window.
+the horizon. A change time inside the window but beyond the horizon at the
+request can find old entries already buffered past it, which are trimmed from
+the tail, and the fit test then passes nothing until the commit.
 
 8.5 Transmit offset
 -------------------
