@@ -413,15 +413,18 @@ module gate_engine
   end
 
   // Entries ahead. A free slot takes the waiting entry in every cycle, so a
-  // push only has to set its valid bit. The slot before the tail holds the
-  // last pushed start.
+  // push only has to set its valid bit. The start of the last slot is kept
+  // apart. A trim takes the start of the slot before it through the probe
+  // (close search section), whose read is not used in that cycle.
   logic [START_BITS-1:0] last_start;
   logic                  start_wraps;
+  logic [START_BITS-1:0] probe_start;
 
-  always_comb begin
-    last_start = '0;
-    for (int i = 0; i < RING; i++) begin
-      last_start = last_start | (tail_before[i] ? slot_start[i] : '0);
+  always_ff @(posedge clk) begin
+    if (trim) begin
+      last_start <= probe_start;
+    end else if (push) begin
+      last_start <= start_copy;
     end
   end
 
@@ -582,7 +585,6 @@ module gate_engine
   logic [RING-1:0]                   probe;
   logic [RING-1:0]                   probe_slot;
   logic [QUEUES-1:0]                 probe_gates;
-  logic [START_BITS-1:0]             probe_start;
   logic                              probe_valid;
   logic                              probe_end;
   logic                              probe_busy;
@@ -602,7 +604,7 @@ module gate_engine
   end
 
   assign probe_busy   = |close_seek;
-  assign probe_slot   = probe_busy ? probe : head_after;
+  assign probe_slot   = trim ? {tail_before[0], tail_before[RING-1:1]} : probe_busy ? probe : head_after;
   assign probe_valid  = |(probe_slot & slot_valid);
   assign probe_end    = ~probe_valid | (|(probe_slot & tail_before));
   assign popped_close = pop ? ~head_gates : '0;
