@@ -39,14 +39,20 @@ module gate_engine
   input  logic [31:0]                       list_read_data
 );
 
-  localparam int SLOTS        = GCL_LOOKAHEAD;
-  localparam int START_BITS   = 16;
+  // Entries of EXACT_NS or more fill the horizon with RING_SLOTS slots
+  localparam int EXACT_NS     = 256;
+  localparam int RING_SLOTS   = (HORIZON_NS + EXACT_NS - 1) / EXACT_NS;
+  // Entries are pushed a little ahead of the horizon, so that the list end
+  // of a ring that is not full never shows within it while a push is due
+  localparam int WINDOW_NS    = HORIZON_NS + EXACT_NS / 2;
+  // Starts are kept in one bit more than the time to close. Longer entries
+  // are pushed as chunks of CHUNK_NS with the same gates, so two buffered
+  // starts in a row never differ by more than CHUNK_NS.
+  localparam int START_BITS   = TTC_BITS + 1;
   localparam int UPPER_BITS   = 64 - START_BITS;
-  localparam int RING_SLOTS   = SLOTS - 1;
-  // Longer entries are pushed as several slots with the same gates, so two
-  // buffered starts never differ by 2^16 ns or more.
-  localparam int CHUNK_NS     = 32768;
-  localparam int LAG_LIMIT_NS = 32768;
+  localparam int CHUNK_NS     = 1 << (START_BITS - 1);
+  // A head this far behind now is taken as a forward step of the time
+  localparam int STEP_NS      = 512;
 
   // Carry out of x + y, from a tree of generate and propagate pairs. The
   // tree is written out because synthesis for area otherwise maps long
@@ -87,15 +93,9 @@ module gate_engine
     return sum[65] ^ carry[65] ^ carry_out({63'd0, sum[64:0]}, {{63{1'b1}}, carry[64:0]});
   endfunction
 
-  // Start less now in 16 bits, clamped to the time to close range
+  // Start less now, 0 when negative
   function automatic logic [TTC_BITS-1:0] clamped(logic [START_BITS-1:0] difference);
-    if (difference[START_BITS-1]) begin
-      return '0;
-    end
-    if (|difference[START_BITS-2:TTC_BITS]) begin
-      return TTC_BITS'(TTC_SATURATED);
-    end
-    return difference[TTC_BITS-1:0];
+    return difference[START_BITS-1] ? '0 : difference[TTC_BITS-1:0];
   endfunction
 
   function automatic logic [TTC_BITS-1:0] clamped_distance(logic [START_BITS-1:0] start,
@@ -121,26 +121,6 @@ module gate_engine
       match[i] = (left[i] ^ right[i]) == (left[i-1] & ~right[i-1]);
     end
     return &match;
-  endfunction
-
-  // First closed slot in ring order from the head, with its start
-  function automatic logic [START_BITS:0] first_close(logic [RING_SLOTS-1:0] closed, logic [RING_SLOTS-1:0] ahead,
-                                                      logic [RING_SLOTS-1:0][START_BITS-1:0] starts);
-    logic [RING_SLOTS-1:0] closed_ahead;
-    logic [RING_SLOTS-1:0] candidates;
-    logic [RING_SLOTS-1:0] first;
-    logic [START_BITS-1:0] start;
-    closed_ahead = closed & ahead;
-    candidates   = (|closed_ahead) ? closed_ahead : closed;
-    first[0]     = candidates[0];
-    for (int i = 1; i < RING_SLOTS; i++) begin
-      first[i] = candidates[i] & ~(|(candidates & ((RING_SLOTS'(1) << i) - 1)));
-    end
-    start = '0;
-    for (int i = 0; i < RING_SLOTS; i++) begin
-      start = start | (first[i] ? starts[i] : '0);
-    end
-    return {|closed, start};
   endfunction
 
   // ==========================================================================
@@ -197,7 +177,10 @@ module gate_engine
   logic        change_early;
   logic        change_due;
   logic        change_refused;
+  logic        change_accepted;
   logic        commit;
+  logic        list_commit;
+  logic        sync_commit;
 
   // Change time against now, registered for the admission check and the
   // cut. The admission check reads change_early only in the cycle after the
@@ -223,10 +206,11 @@ module gate_engine
     end
   end
 
-  assign change_refused = change_early
-                        | (change_length == 7'd0)
-                        | (change_length > 7'(GCL_ENTRIES))
-                        | (change_cycle_time == 32'd0);
+  assign change_refused  = change_early
+                         | (change_length == 7'd0)
+                         | (change_length > 7'(GCL_ENTRIES))
+                         | (change_cycle_time == 32'd0);
+  assign change_accepted = change_checking & ~change_refused;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -268,9 +252,7 @@ module gate_engine
   localparam int RING = RING_SLOTS;
 
   logic [RING-1:0]                  slot_valid;
-  logic [RING-1:0]                  slot_free;
   logic [RING-1:0]                  head;
-  logic [RING-1:0]                  from_head;
   logic [RING-1:0]                  tail;
   logic [RING-1:0][QUEUES-1:0]      slot_gates;
   logic [RING-1:0][1:0]             slot_operation;
@@ -288,10 +270,10 @@ module gate_engine
 
   // Head against now, as compares and no subtraction. The same pop is
   // computed twice from different copies of now, one for the gate state and
-  // one for the ring pointers, to halve its fan-out. Lagging implies the pop.
-  // next_switch follows the head a cycle after the pop, and no pop is taken
-  // in that cycle, so that the pop drives no 64-bit register. An entry
-  // shorter than two cycles therefore takes effect a cycle late.
+  // one for the ring pointers, to halve its fan-out. next_switch follows the
+  // head a cycle after the pop, and no pop is taken in that cycle, so that
+  // the pop drives no 64-bit register. An entry shorter than two cycles
+  // therefore takes effect a cycle late.
   //
   // The upper halves are compared a cycle ahead, from now of the cycle
   // before and next_switch as it will be, and only the lower halves and the
@@ -299,10 +281,20 @@ module gate_engine
   // are left for the pop. A pop therefore waits one cycle when the upper
   // half of now has just changed (every 2^32 ns, or a step of the time) or
   // next_switch has just carried into it.
+  //
+  // A head that now has passed by STEP_NS or more means a forward step of
+  // the time, and the list is found again from the new time instead. The
+  // full compare is registered and holds the pops from the next cycle on.
+  // In the cycle of the step itself the lower halves stand in for it, and
+  // a step that changes the upper half is held by the upper half test.
   logic        pop;
   logic        pop_gates;
   logic        pop_enable;
-  logic        lagging;
+  logic        behind;
+  logic        behind_next;
+  logic        step_low;
+  logic        step_block;
+  logic        catch_up;
   logic [31:0] now_upper_held;
   logic        upper_above;
   logic        upper_level;
@@ -312,34 +304,40 @@ module gate_engine
 
   assign upper_same      = now[63:32] == now_upper_held;
   assign gate_upper_same = now_gate[63:32] == now_upper_held;
-  assign pop             = pop_enable & upper_valid & upper_same
+  assign step_low        = ~before_offset(64'(now[31:0]), 64'(next_switch[31:0]), STEP_NS);
+  assign step_block      = step_low & ~catch_up;
+  assign pop             = pop_enable & upper_valid & upper_same & ~step_block
                          & (upper_above | (upper_level & ~less_than(64'(now[31:0]), 64'(next_switch[31:0]))));
-  assign pop_gates       = pop_enable & upper_valid & gate_upper_same
+  assign pop_gates       = pop_enable & upper_valid & gate_upper_same & ~step_block
                          & (upper_above | (upper_level & ~less_than(64'(now_gate[31:0]), 64'(next_switch[31:0]))));
-  assign lagging         = ~ring_empty & ~before_offset(now, next_switch, LAG_LIMIT_NS);
+  assign behind_next     = oper_valid & ~before_offset(now, next_switch, STEP_NS);
+
+  // Pops wait while the list is found again. After a step that the look-ahead
+  // cannot follow (catch_up), the buffered entries are taken in order.
+  logic sync_busy;
+  logic freeze_next;
+
+  assign freeze_next = (behind_next & ~catch_up) | sync_busy;
 
   // List end against now. An entry is pushed once it starts within the
-  // horizon, which is also where the list end stops limiting the time to
-  // close. The push takes the horizon test of the cycle before, which holds
-  // while the list end has not moved since, so that the push is known from
-  // registers early in the cycle. A push one cycle late is covered by the
-  // margin of the horizon over the longest frame.
+  // window, and a list end beyond it saturates the time to close. The push
+  // takes the window test of the cycle before, which holds while the list
+  // end has not moved since, so that the push is known from registers early
+  // in the cycle.
   //
-  // The two flags and the distance are registered apart and the time to the
-  // list end is picked after the flops, so that each compare drives one flop
-  // and not every bit of the time. The horizon flag for the time has a kept
-  // flop of its own, apart from the one for the push.
+  // The two flags are registered apart and applied to the time to close
+  // after the flops, so that each compare drives one flop and not every bit
+  // of the time. The window flag for the time has a kept flop of its own,
+  // apart from the one for the push.
   logic                tail_passed;
   logic                tail_window;
   logic                window_held;
-  logic                start_moved;
   logic                passed_held;
   logic                inside_held;
   logic [TTC_BITS-1:0] tail_distance;
-  logic [TTC_BITS-1:0] tail_held;
 
   assign tail_passed = less_than(fetch_start, now_window);
-  assign tail_window = before_offset(fetch_start, now_window, HORIZON_NS);
+  assign tail_window = before_offset(fetch_start, now_window, WINDOW_NS);
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
@@ -356,30 +354,22 @@ module gate_engine
     tail_distance <= clamped_distance(fetch_start[START_BITS-1:0], now_window[START_BITS-1:0]);
   end
 
-  always_comb begin
-    if (passed_held) begin
-      tail_held = '0;
-    end else if (inside_held) begin
-      tail_held = tail_distance;
-    end else begin
-      tail_held = TTC_BITS'(TTC_SATURATED);
-    end
-  end
-
   // Occupancy. A trim drops the last slot, which starts at or after a
-  // pending change time.
+  // pending change time. A flush drops every slot, for a change time that
+  // has passed and when the list is found again after a step.
   logic push;
   logic cut;
   logic flush;
   logic trim;
   logic trimmed;
+  logic sync_flush;
 
-  assign flush = cut & change_due;
+  assign flush = (cut & change_due) | sync_flush;
 
   // The empty and full flags are registered with the valid bits, so that
   // the pop and the push do not wait for their reduction. The pop itself is
   // enabled by a flag of its own, which leaves the fan-out of the empty flag
-  // off the pop. The close search reads an inverted copy of the valid bits.
+  // off the pop.
   logic ring_single;
   logic ring_pair;
   logic ring_empty_next;
@@ -396,9 +386,7 @@ module gate_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
-      slot_free  <= '1;
       head       <= RING'(1);
-      from_head  <= '1;
       tail       <= RING'(1);
       ring_empty <= 1'b1;
       ring_full  <= 1'b0;
@@ -406,18 +394,15 @@ module gate_engine
     end else begin
       ring_empty <= ring_empty_next;
       ring_full  <= ~flush & ~pop & ~trim & (ring_full | (push & (&(slot_valid | tail))));
-      pop_enable <= ~ring_empty_next & ~pop;
+      pop_enable <= ~ring_empty_next & ~pop & ~freeze_next;
       if (pop) begin
-        head      <= head_after;
-        from_head <= head[RING-1] ? '1 : (from_head & ~head);
+        head <= head_after;
       end
       if (flush) begin
         slot_valid <= '0;
-        slot_free  <= '1;
         tail       <= pop ? head_after : head;
       end else begin
         slot_valid <= (slot_valid & ~(pop ? head : '0) & ~(trim ? tail_before : '0)) | (push ? tail : '0);
-        slot_free  <= (slot_free | (pop ? head : '0) | (trim ? tail_before : '0)) & ~(push ? tail : '0);
         if (push) begin
           tail <= {tail[RING-2:0], tail[RING-1]};
         end else if (trim) begin
@@ -428,15 +413,18 @@ module gate_engine
   end
 
   // Entries ahead. A free slot takes the waiting entry in every cycle, so a
-  // push only has to set its valid bit. The slot before the tail holds the
-  // last pushed start.
+  // push only has to set its valid bit. The start of the last slot is kept
+  // apart. A trim takes the start of the slot before it through the probe
+  // (close search section), whose read is not used in that cycle.
   logic [START_BITS-1:0] last_start;
   logic                  start_wraps;
+  logic [START_BITS-1:0] probe_start;
 
-  always_comb begin
-    last_start = '0;
-    for (int i = 0; i < RING; i++) begin
-      last_start = last_start | (tail_before[i] ? slot_start[i] : '0);
+  always_ff @(posedge clk) begin
+    if (trim) begin
+      last_start <= probe_start;
+    end else if (push) begin
+      last_start <= start_copy;
     end
   end
 
@@ -472,9 +460,9 @@ module gate_engine
     end
   end
 
-  // The new head starts less than 2^16 ns after the old one, so a smaller
-  // low part means a carry into the upper bits, which the flag registered at
-  // the push gives. The upper part only changes in the cycle after a pop or
+  // The new head starts less than 2^START_BITS ns after the old one, so a
+  // smaller low part means a carry into the upper bits, which the flag
+  // registered at the push gives. The upper part only changes in the cycle after a pop or
   // while the ring is empty, and a carry needs two buffered slots, so the
   // upper part has not changed in the cycle before a carry. While the ring
   // is empty, next_switch follows fetch_start, where the next push lands.
@@ -580,59 +568,103 @@ module gate_engine
   // ==========================================================================
   // Time to close
   // ==========================================================================
-  // The search starts at the head also in the cycle the head becomes
-  // current. If the head is closed, the queue closes at that edge and is not
-  // eligible, so the pop needs no search of its own. Ring order runs from
-  // the head up (from_head) and then wraps to slot 0.
-  //
-  // The first closed slot of every queue and its start are searched a cycle
-  // ahead, from registers, and registered. A push appends after every
-  // buffered slot, so it is only the first close of a queue without one, and
-  // a flush leaves none. Only the subtraction of now is left for the cycle
-  // of the time to close. A pop leaves the search unchanged unless the
-  // popped head was the queue's first close. The queue's gate is then closed
-  // by the pop, and the stale start (in the past, so a time to close of 0)
-  // is only seen with an open gate if the next entry has started as well,
-  // that is for entries shorter than two cycles, where it holds the queue
-  // back for one more cycle.
+  // The first buffered close of every queue is kept with its start. A push
+  // sets it for a queue that has none. A pop of a queue's close starts a
+  // probe, which reads the ring from the new head, one slot a cycle, for
+  // every queue so closed. The start of each slot read that keeps the queue
+  // open stands in as its close, which can only read short, and the first
+  // slot that closes it gives the close. A probe that passes the last slot
+  // with the queue open clears its close and leaves it to later pushes.
+  // While no probe runs, the probe reads the slot after the head, so that
+  // the new head is read in the cycle of the pop. A pop of a close
+  // during a probe starts it again from the new head, and a trim probes
+  // every queue again.
   logic [QUEUES-1:0]                 close_found;
+  logic [QUEUES-1:0]                 close_seek;
   logic [QUEUES-1:0][START_BITS-1:0] close_start;
-  logic [QUEUES-1:0][START_BITS:0]   close_buffered;
+  logic [RING-1:0]                   probe;
+  logic [RING-1:0]                   probe_slot;
+  logic [QUEUES-1:0]                 probe_gates;
+  logic                              probe_valid;
+  logic                              probe_end;
+  logic                              probe_busy;
+  logic                              probe_again;
+  logic [QUEUES-1:0]                 popped_close;
+  logic [QUEUES-1:0]                 probed;
+  logic [QUEUES-1:0]                 probed_open;
+  logic [QUEUES-1:0]                 push_close;
 
   always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      logic [RING-1:0] closed;
-      for (int i = 0; i < RING; i++) begin
-        closed[i] = ~slot_free[i] & ~slot_gates[i][q];
-      end
-      close_buffered[q] = first_close(closed, from_head, slot_start);
+    probe_gates = '0;
+    probe_start = '0;
+    for (int i = 0; i < RING; i++) begin
+      probe_gates = probe_gates | (probe_slot[i] ? slot_gates[i] : '0);
+      probe_start = probe_start | (probe_slot[i] ? slot_start[i] : '0);
     end
   end
+
+  assign probe_busy   = |close_seek;
+  assign probe_slot   = trim ? {tail_before[0], tail_before[RING-1:1]} : probe_busy ? probe : head_after;
+  assign probe_valid  = |(probe_slot & slot_valid);
+  assign probe_end    = ~probe_valid | (|(probe_slot & tail_before));
+  assign popped_close = pop ? ~head_gates : '0;
+  assign probe_again  = probe_busy & (|popped_close);
+  assign probed       = probe_busy ? (probe_again ? '0 : close_seek) : popped_close;
+  assign probed_open  = probed & {QUEUES{probe_end}} & (probe_gates | {QUEUES{~probe_valid}});
+  assign push_close   = {QUEUES{push}} & ~entry_gates & (probed_open | (~probed & ~close_seek & ~close_found));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_found <= '0;
+      close_seek  <= '0;
+      probe       <= RING'(1);
     end else begin
-      for (int q = 0; q < QUEUES; q++) begin
-        close_found[q] <= ~flush & (close_buffered[q][START_BITS] | (push & ~entry_gates[q]));
+      if (trim || probe_again) begin
+        probe <= pop ? head_after : head;
+      end else begin
+        probe <= {probe_slot[RING-2:0], probe_slot[RING-1]};
+      end
+      if (flush) begin
+        close_found <= '0;
+        close_seek  <= '0;
+      end else if (trim) begin
+        close_found <= '0;
+        close_seek  <= '1;
+      end else begin
+        for (int q = 0; q < QUEUES; q++) begin
+          if (probe_again && popped_close[q]) begin
+            close_seek[q]  <= 1'b1;
+          end else if (push_close[q]) begin
+            close_found[q] <= 1'b1;
+            close_seek[q]  <= 1'b0;
+          end else if (probed[q]) begin
+            close_found[q] <= probe_valid & ~probed_open[q];
+            close_seek[q]  <= probe_valid & ~probe_end & probe_gates[q];
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
-      close_start[q] <= close_buffered[q][START_BITS] ? close_buffered[q][START_BITS-1:0] : start_copy;
+      if (push_close[q]) begin
+        close_start[q] <= start_copy;
+      end else if (probed[q]) begin
+        close_start[q] <= probe_start;
+      end
     end
   end
 
-  // Buffered starts against now. Valid unless lagging, as every buffered
-  // start lies between next_switch and now + HORIZON_NS. The time to the
-  // first close and the time to the list end are registered apart, and the
-  // registered flag picks one for each queue, so that the list end tests
-  // drive one register and not one for each queue. The time to the first
-  // close is registered before its clamp, so that the sign of the
-  // difference does not wait on the carry chain.
+  // Buffered starts against now. Valid unless the head is behind, as every
+  // buffered start then lies between next_switch and now + WINDOW_NS. The
+  // time to the first close and the time to the list end are registered
+  // apart, and the registered flags pick one for each queue, so that the
+  // list end tests drive one register and not one for each queue. The time
+  // to the first close is registered before its clamp, so that the sign of
+  // the difference does not wait on the carry chain.
   logic [QUEUES-1:0]                 close_held;
+  logic [QUEUES-1:0]                 list_closes;
   logic [QUEUES-1:0][START_BITS-1:0] close_distance;
 
   always_ff @(posedge clk) begin
@@ -643,22 +675,32 @@ module gate_engine
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      time_to_close[q] = close_held[q] ? clamped(close_distance[q]) : tail_held;
+      if (close_held[q]) begin
+        time_to_close[q] = clamped(close_distance[q]);
+      end else if (passed_held) begin
+        time_to_close[q] = '0;
+      end else if (inside_held && (list_closes[q] || change_pending)) begin
+        time_to_close[q] = tail_distance;
+      end else begin
+        time_to_close[q] = TTC_BITS'(TTC_SATURATED);
+      end
     end
   end
 
-  // Nothing is trusted to fit while the buffer catches up with now, or from
-  // a trim to the commit, while slots past the change time may still count.
-  // The flag goes to the fit test on its own, which reads it as a time to
-  // close of 0, so that the lag compare does not drive every time to close
-  // bit.
+  // Nothing is trusted to fit while the list is behind now or found again
+  // after a step, or from a trim to the commit, while slots past the change
+  // time may still count. The flag goes to the fit test on its own, which
+  // reads it as a time to close of 0, so that the step compare does not
+  // drive every time to close bit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_held    <= '0;
+      behind        <= 1'b0;
       close_unknown <= 1'b0;
     end else begin
       close_held    <= close_found;
-      close_unknown <= lagging | trimmed;
+      behind        <= behind_next;
+      close_unknown <= behind_next | sync_busy | catch_up | trimmed;
     end
   end
 
@@ -672,12 +714,36 @@ module gate_engine
     FETCH_PUSH
   } fetch_state_t;
 
+  typedef enum logic [2:0] {
+    SYNC_OFF,
+    SYNC_LOW,
+    SYNC_HIGH,
+    SYNC_CHECK,
+    SYNC_DIVIDE,
+    SYNC_WAIT,
+    SYNC_START,
+    SYNC_WALK
+  } sync_state_t;
+
   fetch_state_t              fetch_state;
+  sync_state_t               sync_state;
   logic [GCL_INDEX_BITS-1:0] fetch_index;
   logic [31:0]               cycle_remaining;
   logic [31:0]               entry_duration;
   logic                      entry_present;
   logic                      entry_wraps;
+  logic [63:0]               oper_base;
+  logic                      walking;
+  logic                      walk_land;
+  logic                      walk_skip;
+  logic [32:0]               land_rest;
+  logic [31:0]               walk_lead;
+  logic [1:0]                walk_operation_next;
+  logic [2:0]                settle;
+  logic                      landed;
+
+  assign sync_busy = sync_state != SYNC_OFF;
+  assign walking   = sync_state == SYNC_WALK;
 
   // Next step. A change time is at least the horizon ahead at its request,
   // so only the last buffered entry can run past it, and the cut moves the
@@ -694,25 +760,33 @@ module gate_engine
   logic at_change;
   logic fetch;
 
-  assign at_change   = change_pending & (change_cut | past_change | change_due);
-  assign trim        = (fetch_state == FETCH_IDLE) & change_pending & ~change_cut & ~trim_wait & ~change_due
-                     & past_change & last_after;
-  assign cut         = (fetch_state == FETCH_IDLE) & change_pending & ~change_cut & ~trim_wait
-                     & (change_due | (past_change & ~last_after));
-  assign commit      = (fetch_state == FETCH_IDLE) & change_pending & change_cut;
-  assign fetch       = (fetch_state == FETCH_IDLE) & oper_valid & ~at_change;
+  logic fetch_idle;
 
+  assign fetch_idle  = (fetch_state == FETCH_IDLE) & ~sync_busy;
+  assign at_change   = change_pending & (change_cut | past_change | change_due);
+  assign trim        = fetch_idle & change_pending & ~change_cut & ~trim_wait & ~change_due
+                     & past_change & last_after;
+  assign cut         = fetch_idle & change_pending & ~change_cut & ~trim_wait
+                     & (change_due | (past_change & ~last_after));
+  assign list_commit = (fetch_state == FETCH_IDLE) & (sync_state == SYNC_OFF) & change_pending & change_cut;
+  assign commit      = list_commit | sync_commit;
+  assign fetch       = fetch_idle & oper_valid & ~at_change;
+
+  // The base time of the running list, kept for finding it again after a
+  // step
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       oper_valid      <= 1'b0;
       oper_bank       <= 1'b0;
       oper_cycle_time <= '0;
       oper_length     <= '0;
+      oper_base       <= '0;
     end else if (commit) begin
       oper_valid      <= 1'b1;
       oper_bank       <= ~oper_bank;
       oper_cycle_time <= change_cycle_time;
       oper_length     <= change_length;
+      oper_base       <= change_time;
     end
   end
 
@@ -745,19 +819,26 @@ module gate_engine
   logic                  push_move;
   logic                  finish;
 
+  // The past_change flag is stale in the cycle after a landing, so no
+  // abandon is taken then.
+  logic fetch_holds;
+
+  assign fetch_holds   = (fetch_state == FETCH_PUSH) & ~sync_busy;
   assign entry_chunk   = entry_duration[START_BITS-1:0];
-  assign abandon       = (fetch_state == FETCH_PUSH) & change_pending & (past_change | change_due);
-  assign fetch_pushing = (fetch_state == FETCH_PUSH) & ~abandon & ~change_checking;
+  assign abandon       = fetch_holds & ~landed & change_pending & (past_change | change_due);
+  assign fetch_pushing = fetch_holds & ~abandon & ~change_checking;
   assign push          = push_armed & ~ring_full & window_held & ~(change_pending & change_due);
   assign finish        = fetch_pushing & (~entry_present | (push & ~entry_long));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_state <= FETCH_IDLE;
+    end else if (sync_state == SYNC_START) begin
+      fetch_state <= FETCH_READ;
     end else begin
       case (fetch_state)
         FETCH_IDLE: begin
-          if (commit || fetch) begin
+          if (list_commit || fetch) begin
             fetch_state <= FETCH_READ;
           end
         end
@@ -772,8 +853,8 @@ module gate_engine
           end
         end
         default: begin
-          if (abandon || finish) begin
-            fetch_state <= FETCH_IDLE;
+          if (walk_skip || abandon || finish) begin
+            fetch_state <= walk_skip ? FETCH_READ : FETCH_IDLE;
           end
         end
       endcase
@@ -798,8 +879,188 @@ module gate_engine
       entry_present   <= read_to_end | (read_interval != '0);
       entry_wraps     <= read_to_end;
       entry_duration  <= read_to_end ? cycle_remaining : 32'(read_interval);
+    end else if (walk_land) begin
+      entry_operation <= walk_operation_next;
+      entry_duration  <= land_rest[31:0];
     end else if (push_move && entry_long) begin
       entry_duration  <= entry_duration - 32'(CHUNK_NS);
+    end
+  end
+
+  // Queues that the list closes at all. The gates of every entry read are
+  // gathered over each cycle of the list, from entry 0, and taken at its
+  // last entry. Until a whole cycle of a new list has been read, every
+  // queue counts as closing.
+  logic [QUEUES-1:0] read_closes;
+  logic [QUEUES-1:0] cycle_closes;
+
+  assign read_closes = cycle_closes | ~list_read_data[29:22];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_closes <= '0;
+      list_closes  <= '1;
+    end else if (commit) begin
+      cycle_closes <= '0;
+      list_closes  <= '1;
+    end else if (sync_state == SYNC_START) begin
+      cycle_closes <= '0;
+    end else if (entry_capture) begin
+      cycle_closes <= read_to_end ? '0 : read_closes;
+      if (read_to_end) begin
+        list_closes <= read_closes;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Finding the list again after a forward step
+  // ==========================================================================
+  // The cycle that holds the new time is found from the remainder of the
+  // time since the list base by the cycle time, one quotient bit a cycle.
+  // The list is then walked from entry 0 of that cycle without pushing,
+  // until an entry ends after now, and that entry is pushed from now. The
+  // walk compares with the running time, so entries that end while it reads
+  // are passed over as well. walk_offset holds the remainder, and then the
+  // remainder less the low time of the step and the entries passed, so that
+  // walk_lead is the time from the start of the entry under test to now.
+  // sync_word holds the now that it was formed from, which becomes the
+  // start of the pushed entry.
+  //
+  // A change time that the new time has passed commits the change as the
+  // search starts, and the walk runs in the new list from its change time.
+  // A new time before the base of the running list (a change committed
+  // early and not yet in force) is left to the buffered entries, which are
+  // then taken in order (catch_up).
+  logic [31:0] step_time;
+  logic [63:0] sync_word;
+  logic [31:0] walk_offset;
+  logic [5:0]  sync_count;
+  logic        sync_borrow;
+  logic        sync_negative;
+  logic        sync_begin;
+  logic        dividing;
+  logic [32:0] minuend;
+  logic [31:0] subtrahend;
+  logic [32:0] difference;
+  logic [1:0]  walk_operation;
+
+  assign sync_begin      = (sync_state == SYNC_OFF) & behind & ~catch_up & ~(|settle);
+  assign dividing        = sync_state == SYNC_DIVIDE;
+  assign minuend         = dividing                  ? {walk_offset, sync_word[63]}
+                         : (sync_state == SYNC_LOW) ? {1'b0, now[31:0]}
+                         :                            {1'b0, now_upper_held};
+  assign subtrahend      = dividing                  ? oper_cycle_time
+                         : (sync_state == SYNC_LOW) ? oper_base[31:0]
+                         :                            oper_base[63:32];
+  assign difference      = minuend - {1'b0, subtrahend} - 33'((sync_state == SYNC_HIGH) & sync_borrow);
+  assign sync_commit     = sync_begin & change_pending & change_due;
+  assign sync_flush      = sync_state == SYNC_START;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_state  <= SYNC_OFF;
+      catch_up    <= 1'b0;
+      settle      <= '0;
+      landed      <= 1'b0;
+    end else begin
+      settle <= {settle[1:0], walk_land};
+      landed <= walk_land;
+      if (catch_up && !behind_next && pop_enable && !pop) begin
+        catch_up <= 1'b0;
+      end
+      case (sync_state)
+        SYNC_OFF: begin
+          if (sync_begin) begin
+            sync_state <= SYNC_LOW;
+          end
+        end
+        SYNC_LOW: begin
+          sync_state <= SYNC_HIGH;
+        end
+        SYNC_HIGH: begin
+          sync_state <= SYNC_CHECK;
+        end
+        SYNC_CHECK: begin
+          if (!sync_negative) begin
+            sync_state <= SYNC_DIVIDE;
+          end else begin
+            catch_up   <= 1'b1;
+            sync_state <= SYNC_OFF;
+          end
+        end
+        SYNC_DIVIDE: begin
+          if (&sync_count) begin
+            sync_state <= SYNC_WAIT;
+          end
+        end
+        SYNC_WAIT: begin
+          if (fetch_state != FETCH_READ && fetch_state != FETCH_WAIT) begin
+            sync_state <= SYNC_START;
+          end
+        end
+        SYNC_START: begin
+          sync_state <= SYNC_WALK;
+        end
+        default: begin
+          if (walk_land) begin
+            sync_state <= SYNC_OFF;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Time since the base, then its remainder by the cycle time, all through
+  // one subtractor. The upper half of the time is taken from the copy of
+  // the cycle before, so that both halves belong to the same now. The walk
+  // waits until no read is under way, and sync_word then follows now.
+  always_ff @(posedge clk) begin
+    if (sync_state == SYNC_LOW) begin
+      step_time       <= now[31:0];
+      sync_word[31:0] <= difference[31:0];
+      sync_borrow     <= difference[32];
+    end
+    if (sync_state == SYNC_HIGH) begin
+      sync_word[63:32] <= difference[31:0];
+      sync_negative    <= difference[32];
+    end
+    if (sync_state == SYNC_CHECK) begin
+      sync_count <= '0;
+    end
+    if (sync_state == SYNC_DIVIDE) begin
+      sync_word  <= {sync_word[62:0], 1'b0};
+      sync_count <= sync_count + 1'b1;
+    end
+    if (walking) begin
+      sync_word <= now;
+    end
+  end
+
+  // Walk. An entry is tested in the first cycle after its capture. Its
+  // operation is kept when it sets or releases hold, so that the pushed
+  // entry carries the last such operation from entry 0 of its cycle.
+  logic walk_decide;
+
+  assign walk_decide         = walking & (fetch_state == FETCH_PUSH);
+  assign land_rest           = {1'b0, entry_duration} - {1'b0, walk_lead};
+  assign walk_land           = walk_decide & entry_present & ~land_rest[32] & (land_rest[31:0] != '0);
+  assign walk_skip           = walk_decide & ~walk_land;
+  assign walk_operation_next = ((entry_operation == OP_SET_HOLD) || (entry_operation == OP_SET_RELEASE))
+                             ? entry_operation : walk_operation;
+
+  always_ff @(posedge clk) begin
+    walk_lead <= now[31:0] + walk_offset;
+    if (sync_state == SYNC_CHECK) begin
+      walk_offset <= '0;
+    end else if (dividing) begin
+      walk_offset <= difference[32] ? {walk_offset[30:0], sync_word[63]} : difference[31:0];
+    end else if (sync_state == SYNC_START) begin
+      walk_offset    <= walk_offset - step_time;
+      walk_operation <= OP_SET_GATES;
+    end else if (walk_skip) begin
+      walk_offset    <= walk_offset - entry_duration;
+      walk_operation <= entry_wraps ? OP_SET_GATES : (entry_present ? walk_operation_next : walk_operation);
     end
   end
 
@@ -838,6 +1099,8 @@ module gate_engine
       fetch_start <= {fetch_start[63:START_BITS] - start_wraps, last_start};
     end else if (push_move) begin
       fetch_start <= fetch_end;
+    end else if (walk_land) begin
+      fetch_start <= sync_word;
     end
   end
 
@@ -847,18 +1110,16 @@ module gate_engine
       fetch_index <= '0;
       change_cut  <= 1'b0;
       window_held <= 1'b0;
-      start_moved <= 1'b0;
     end else begin
       window_held <= tail_window;
-      start_moved <= cut | push | entry_capture;
       if (cut) begin
         change_cut  <= 1'b1;
       end
-      if (commit) begin
+      if (commit || sync_state == SYNC_START) begin
         fetch_index <= '0;
         change_cut  <= 1'b0;
       end
-      if (finish) begin
+      if (finish || walk_skip) begin
         fetch_index <= entry_wraps ? '0 : fetch_index + 1'b1;
       end
     end
@@ -876,6 +1137,8 @@ module gate_engine
       start_copy <= last_start;
     end else if (push_move) begin
       start_copy <= end_low[START_BITS-1:0];
+    end else if (walk_land) begin
+      start_copy <= sync_word[START_BITS-1:0];
     end
   end
 
@@ -954,8 +1217,8 @@ module gate_engine
   logic stay_pushing;
   logic pending_next;
 
-  assign stay_pushing = (fetch_state == FETCH_PUSH) & ~abandon & ~finish & ~push & entry_present;
-  assign pending_next = change_pending | (change_checking & ~change_refused);
+  assign stay_pushing = fetch_holds & ~abandon & ~finish & ~push & entry_present;
+  assign pending_next = change_pending | change_accepted;
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
@@ -993,26 +1256,26 @@ module gate_engine
 
   // Cycle remainder. A commit and a push never meet, as they need different
   // fetch states. Both remainders after a push are formed, and the long
-  // flag picks one.
+  // flag picks one. The walk keeps it as the fetch does, and a landing
+  // leaves what remains from now. An empty entry leaves it as it is, unless
+  // it ends the cycle.
   logic [31:0] remaining_chunk;
   logic [31:0] remaining_entry;
 
   assign remaining_chunk = cycle_remaining - 32'(CHUNK_NS);
-  assign remaining_entry = cycle_remaining - 32'(entry_chunk);
+  assign remaining_entry = cycle_remaining - entry_duration;
 
   always_ff @(posedge clk) begin
-    if (commit) begin
-      cycle_remaining <= change_cycle_time;
-    end else if (push_move) begin
-      if (entry_long) begin
-        cycle_remaining <= remaining_chunk;
-      end else if (entry_wraps) begin
-        cycle_remaining <= oper_cycle_time;
-      end else begin
-        cycle_remaining <= remaining_entry;
-      end
-    end else if (fetch_pushing && !entry_present && entry_wraps) begin
+    if (sync_state == SYNC_START) begin
       cycle_remaining <= oper_cycle_time;
+    end else if (walk_land) begin
+      cycle_remaining <= cycle_remaining - walk_lead;
+    end else if (commit) begin
+      cycle_remaining <= change_cycle_time;
+    end else if (push_move && entry_long) begin
+      cycle_remaining <= remaining_chunk;
+    end else if (push_move || walk_skip || (fetch_pushing && !entry_present)) begin
+      cycle_remaining <= entry_wraps ? oper_cycle_time : remaining_entry;
     end
   end
 
