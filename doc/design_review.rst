@@ -234,14 +234,18 @@ The findings are listed in the following table.
      - The gate look-ahead had no storage for the gate changes it passes, and
        its horizon was shorter than a maximum frame plus the transmit offset.
      - high
-     - A 12-entry look-ahead buffer, a 5,500 ns horizon (a maximum frame
-       and the largest transmit offset need 5,464.4 ns) and a shortest exact
-       interval of 512 ns, with a conservative close at the end of the
-       buffered window otherwise. Entries read ahead before a backward
-       step of ``ptp_time`` that start after a later change time are
-       trimmed before the cut (``5a2653c``).
+     - A look-ahead ring of 22 slots, a 5,500 ns horizon (a maximum frame
+       and the largest transmit offset need 5,464.4 ns) and a time to close
+       that is exact for entries of 256 ns or more (specification, section
+       3.1). Entries read ahead before a backward step of ``ptp_time`` that
+       start after a later change time are trimmed before the cut
+       (``5a2653c``). After a forward step the engine finds the entry that
+       holds the new time within 100 + 8 L cycles instead of running the
+       skipped entries.
      - test=gates (with a list change after a backward step, which fails
-       with 4 mismatches on the RTL before ``5a2653c``)
+       with 4 mismatches on the RTL before ``5a2653c``, and forward steps
+       over cycles and into a long entry); test=hold (a queue open through
+       short entries)
    * - R19
      - Descriptors can run out before cells, and a multicast frame enqueued to
        only some of its destinations leaks its cells.

@@ -29,7 +29,6 @@ package tsn_pkg;
   localparam int GCL_ENTRIES      = 64;
   localparam int GCL_INDEX_BITS   = 6;
   localparam int GCL_INTERVAL_BITS = 22;
-  localparam int GCL_LOOKAHEAD    = 12;
   localparam int GCL_MIN_INTERVAL_NS = 512;
   localparam int HORIZON_NS       = 5500;
   localparam int TTC_SATURATED    = 8191;
