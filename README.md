@@ -411,6 +411,11 @@ Changes after the freeze are listed in the following table.
 | `224e9d2` | the transmit multiplexer loads `tx_tlast` only from a context with a beat ready | the four-state reset check fails on R19's netlist (`tx<p>_tlast` unknown for 998 cycles on all ports) |
 | `2199697` | slot rules of the egress reads: the express start and the preemptable resume are bounded (section 8.1.2) | the directed run test=express_start fails on the frozen RTL (first beats up to 28 cycles after the gate edge against 19); +1,003 cells, 153,228 in all |
 | `a0c74c6` | the receive ready registers are decided as if no header, frame end or link were taken in that cycle, so the filter's and the buffer manager's grants leave their cone (section 2.1); 153,147 cells | the placed database of `8d639a9` (R23) misses setup by 1.70 ns on paths from the filter's decision state to every port's `rx<p>_tready`, and its setup repair stops there (design review R20, R24) |
+| `35bf64d` | the AHB slave loads the request fields only as it raises a request, from address registers that the fabric reset leaves alone, so a reset during a write cannot move the write to the next address phase | test=resets of `bb0303c`: a fabric reset falling during a write to port 4 wrote port 0's `MAC_LATENCY` in 28 of 49 falls |
+| `8995063` | the AHB slave is reset straight from `fabric_rst_n`, and the master keeps `htrans` IDLE while it is low (interface section 5.2), so the first access after the release is performed | test=resets of `36d9ca8`: an access in the first fabric cycle after the release ended with a zero-wait OKAY and was lost (a write of 0x6a read back 0) |
+| `b241944` | receive opens once every port holds its first cell after a core reset (529 cycles after the release, 515 before) | test=resets of `81f37f0`: `rx1_tready` to `rx5_tready` fell for 21 port-cycles when all ports started at line rate as receive opened |
+| `337254d` | `rtl/port_select.sv` removed | neither top instantiated it |
+| `e98ce3f` to `3dff25b` | the gate engine finds the entry that holds the new time within 100 + 8 L cycles after a forward step of `ptp_time` instead of running the skipped entries, skips long entries by chunk arithmetic, and takes the time to close from a ring of 22 slots with a probe; 163,968 cells (`make synth`) | test=gates of `fcc2954`: after a 20 ms step `tx1_hold` disagreed with the list in 1,248 of 2,501 edges, and a step into a 4.19 ms entry took 262 edges; test=hold of `b946fcb`: a queue open in every 200 ns entry sent none of three 1,000-byte frames |
 
 ## Targets and results
 
