@@ -12,12 +12,12 @@
   function automatic longint unsigned revision_a_signature(string name, int port);
     case (name)
       "workload": return signatures('{
-                                  64'h7d130d28_7a606ea0,
-                                  64'ha5ab2832_d3ad7b84,
-                                  64'h741b97ed_88ade10f,
-                                  64'h6755b409_4ce1b06a,
-                                  64'hd279a6c5_f2ad1cef,
-                                  64'h375afc6a_1d844dc8}, port);
+                                  64'hb40ce055_d5c06ea0,
+                                  64'h7a388094_c14d7b84,
+                                  64'hf963050c_0acde10f,
+                                  64'h936046f6_2461b06a,
+                                  64'h3b0d6cf7_49ad1cef,
+                                  64'h5473e8af_fd444dc8}, port);
       "latency": return signatures('{
                                   64'h2d5ad310_b128c47f,
                                   64'hcbf29ce4_84222325,
@@ -26,89 +26,89 @@
                                   64'h1c216209_b9be4273,
                                   64'h35bfaca1_1bd447ce}, port);
       "multicast": return signatures('{
-                                  64'h16649c5a_403939d4,
-                                  64'h149057e9_9d2a5d2b,
-                                  64'h0dfecc8e_c235f8be,
-                                  64'hf2a571a9_cddfe441,
-                                  64'hb782fe00_fffe786d,
-                                  64'h6de7e94b_b1ffb18a}, port);
+                                  64'h26959326_057d1fc4,
+                                  64'h4acc62fc_49a57e7a,
+                                  64'hcab4cdb8_6f11f396,
+                                  64'h12c73033_9d372314,
+                                  64'h3c4be57d_f290466f,
+                                  64'h82ed0120_2c096841}, port);
       "mixed": return signatures('{
-                                  64'h3c3f73a1_291f414e,
-                                  64'he0c91236_4d976af6,
-                                  64'h42c5aedd_bcd3f628,
-                                  64'h8186e6d4_98d7b0b0,
-                                  64'h9564a6bb_47e810f0,
-                                  64'hb829a17c_489324e4}, port);
+                                  64'h5a068156_59d032dd,
+                                  64'h08542496_00fa9665,
+                                  64'ha88c413a_fa1eb831,
+                                  64'hdbfa1a1d_3d60cad5,
+                                  64'h649a487f_f5e9a10f,
+                                  64'h892e8503_68a13640}, port);
       "filter": return signatures('{
-                                  64'h86ccc8f9_05882fd3,
-                                  64'h1463d613_fc12332b,
-                                  64'hdcc908fa_86757a0c,
-                                  64'hb4b62e9f_253cf1df,
-                                  64'h0cd813a8_928485e6,
-                                  64'h3ca7c4b2_c4e0616d}, port);
+                                  64'hb8fa2502_4b7171d3,
+                                  64'h16f18550_e7f2ca45,
+                                  64'hec05472a_cb31f80c,
+                                  64'he563ece1_522fb96b,
+                                  64'hef8c7711_203c4a18,
+                                  64'hbd1df722_bbb32ce1}, port);
       "exhaust": return signatures('{
                                   64'hcbf29ce4_84222325,
-                                  64'hdf459556_99ef7f4d,
-                                  64'hf76523e4_ab94a284,
-                                  64'h480faf4d_5b885527,
-                                  64'h4d3e3f1f_140aa5dc,
-                                  64'h333598ae_0b42caf1}, port);
+                                  64'h47323d56_99ef7f4d,
+                                  64'h2258dbe4_ab94a284,
+                                  64'h60b9df4d_5b885527,
+                                  64'h72cad4a2_ee574b3d,
+                                  64'h77363d12_81e6efbd}, port);
       "gates": return signatures('{
-                                  64'h9e5da694_c467789e,
-                                  64'h2a8b47e8_3185ff9a,
-                                  64'hc6639886_7d206a3c,
-                                  64'h85b3e051_ae807f42,
-                                  64'h5dc7fec3_f033c9fa,
-                                  64'he4173b9d_f8a7a73a}, port);
+                                  64'h4c262694_c467789e,
+                                  64'hde56cfd0_932952b2,
+                                  64'hba099cd2_ed54f7ac,
+                                  64'haa24374a_b6bf7f42,
+                                  64'h283c6ec3_f033c9fa,
+                                  64'h365f119d_f8a7a73a}, port);
       "shaping": return signatures('{
-                                  64'h056a09b1_06fa1eb1,
-                                  64'h6d3ad0f3_f6241fc5,
-                                  64'h21c7a14d_5ac6ec23,
-                                  64'h49304d0d_a921cafd,
-                                  64'h0aaa9476_3efbaf17,
-                                  64'h9a5c0c42_532e3855}, port);
+                                  64'hb19a91b1_06fa1eb1,
+                                  64'h1effb6f3_f6241fc5,
+                                  64'h8bc8674d_5ac6ec23,
+                                  64'h6b7cd90d_a921cafd,
+                                  64'h3f187976_3efbaf17,
+                                  64'h885e6e42_532e3855}, port);
       "hold": return signatures('{
-                                  64'hde807b10_7de2f2ec,
-                                  64'h0e72b9c5_56361364,
-                                  64'he0b773e6_aedb5c40,
-                                  64'h8f921a6a_56361364,
-                                  64'h4a0f68ec_5e5acfcf,
-                                  64'hcf81f8ce_71b97f3b}, port);
+                                  64'h01f307ae_20cf813b,
+                                  64'hd808a312_5eed12c9,
+                                  64'h2eaaf61c_4eb0f6ed,
+                                  64'hcc6c5a07_235c3663,
+                                  64'h2e1a3692_b92c85e4,
+                                  64'h7abd500b_e911ac58}, port);
       "queues": return signatures('{
-                                  64'h04e311cd_8867701a,
-                                  64'h6745013a_e9010e17,
-                                  64'h1af5f818_778a2943,
-                                  64'he7bbdb86_d6842d10,
-                                  64'hf34c78cb_b26bd13a,
-                                  64'h1b55e57d_b649118b}, port);
+                                  64'h69f5f249_67768671,
+                                  64'h1ce33ace_3647eeb9,
+                                  64'h794f4436_13e880de,
+                                  64'h87c26cc8_ade4ce9d,
+                                  64'h3d9739f1_d880b4a1,
+                                  64'ha88643dc_c3c739af}, port);
       "host": return signatures('{
-                                  64'h8f232dc6_38ecbad7,
-                                  64'h930c2ad0_31de5165,
-                                  64'h14da4701_0948dc51,
-                                  64'h4332f609_cf30f705,
-                                  64'h91b8ffe4_aa95dda8,
-                                  64'h90cb6197_09085ff5}, port);
+                                  64'h5e363f1c_4232bad7,
+                                  64'h84d54cd0_31de5165,
+                                  64'h81f5f420_97e6dc51,
+                                  64'h4368d109_cf30f705,
+                                  64'h82817ae5_d6d0dda8,
+                                  64'hd3d15f97_09085ff5}, port);
       "resets": return signatures('{
-                                  64'h5416579a_14263d81,
-                                  64'h68071774_851a6f99,
-                                  64'h6e82305c_aba50bf3,
-                                  64'h73d86ae4_5814bd92,
-                                  64'h7ff966b1_693a759c,
-                                  64'hdc322db8_f404d141}, port);
+                                  64'h5926b859_1d5ab262,
+                                  64'h2d8973d9_0ad29961,
+                                  64'h017378eb_c7e06041,
+                                  64'hb2b4e4b0_40efe712,
+                                  64'h6b8e19cc_fde3ceb4,
+                                  64'h64e753ea_abe37df9}, port);
       "express_start": return signatures('{
-                                  64'he7f4fa27_19499944,
-                                  64'h6ebd348a_e9620115,
-                                  64'h2559683f_6c4676c5,
-                                  64'hc80165a8_59a70261,
-                                  64'h45fa82a6_7b6b6004,
-                                  64'h51087822_74b2cc33}, port);
+                                  64'h8f5cb08a_3762eb26,
+                                  64'ha53b4045_8c214608,
+                                  64'h84ebb25a_57ae6714,
+                                  64'hc47e38d1_46dfdd31,
+                                  64'h366766f0_53ed6ea1,
+                                  64'hd5e307fc_72373fef}, port);
       "preemptable_resume": return signatures('{
-                                  64'h93a22a82_20a86827,
-                                  64'h03e133f9_157b38ed,
-                                  64'hc180c94a_fad271f9,
-                                  64'h598fce45_913d0940,
-                                  64'hadca85ef_00a17650,
-                                  64'h3376c138_a50748d4}, port);
+                                  64'h38da5f87_7d48ceab,
+                                  64'hcb24a4f3_8c6c34d0,
+                                  64'h055c7637_9fefc000,
+                                  64'h110dc229_4c7dec75,
+                                  64'hb8eeffd3_fc48984f,
+                                  64'h8f985a08_accf8c96}, port);
       default: return 64'h0;
     endcase
   endfunction
