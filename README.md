@@ -9,11 +9,44 @@ preemptable marking. Configuration is over AHB-Lite on a 60 MHz fabric clock.
 Revision A (`tsn_bridge`) stores and forwards; revision B adds cut-through on
 express queues in the same outline and pins.
 
-![Routed layout of revision A (R33): eight banks turned in pairs along the south edge, list memories in the north band, logic in the pockets beside the bank row](runs/r33_routed.png)
+![Routed layout of revision A (R42, RTL of 1c8845c): eight banks turned in pairs along the south edge, list memories in the north band, logic in the pockets beside the bank row](runs/r42_routed.png)
 
 ## Status
 
-Nothing is signed off. The figures of this paragraph come from R39 and
+Nothing is signed off, and no layout of the current RTL exists yet. The
+RTL of this commit mends, in both revisions, the host port around a fabric
+reset (the first access after the release is performed, and a reset during
+a write no longer moves the write to the next address), receive ready
+after a core reset (no stall when all six ports start at line rate as
+receive opens), the gate control lists after a forward step of
+`ptp_time` (the list is back on its schedule within 100 + 8 L cycles,
+whatever the step) and the time to close through short entries (exact for
+entries of 256 ns or more), and drops the unused `port_select` (RTL
+freeze table below). Each mend has a testbench check that failed on the
+RTL before it. Revision A's function checks pass on it (bench 16 of 16,
+coverage 99.2% of lines and 98.2% of branches, mutants 26 of 30 and 19 of
+20), and revision B's bench passes 16 of 16 with revision A's stream
+signatures recorded again; `make synth` gives 163,968 cells (159,017
+before). The layouts named below are of the RTL before these mends
+(commit `1c8845c`), and both revisions have to be laid out and signed off
+again on this RTL. Revision B's sign-off configuration now has both modes,
+the scan entry, the crossings and the allowed inputs of revision A's, the
+scan shift and four-state reset checks take either revision's netlist, and
+CI runs revision B's function checks beside revision A's.
+
+R42 (`runs/r42_route_abstracts_and_hold_eco.rst`) is the first detailed
+route of the route stage over SRAM abstracts without their Metal4 bars,
+on the RTL before the mends: the first global route overflows by 0, the
+detailed route ends at 0 violations in 76.1 minutes, and the ECO round,
+which since `6cd185e` also repairs hold (66 hold buffers and 509 diodes,
+a clean route in 19.9 minutes), leaves hold met at every corner (+0.108,
++0.061 and +0.005 ns at the slow, typical and fast corners in the finish
+stage) and setup at -0.791 ns (TNS -28.3 ns) at the slow corner, with 63
+antenna nets. Its worst setup path is a weak gate on a long routed wire
+into port 1's `rx1_tready` register, which the ECO cannot size (R41). Its
+sign-off is recorded in section 6 of the record once it ends.
+
+The figures of the next paragraph come from R39 and
 R40 (`runs/r39_shorter_first_route.rst`, `runs/r40_revb_shorter_first_route.rst`),
 on commit `35a1856` for R39 and `b1b60fe` for R40 and for the second route
 stage of revision A named below. R39
@@ -296,10 +329,14 @@ Open:
   router's incremental mode takes the stored wires of the other nets as
   they are, but refuses those that end on a port or macro pin with an
   extension of 0 (DRT-1010), which is why those nets are routed again.
-  Setup, hold and electrical repair on the routed database is left out:
-  with the resizer's changes the router's first pass jumped to about
-  957,000 violations, with the changed nets' guides made by hand or by the
-  global router alike, and the cause is not found (R35). The 7 nets left
+  Since `6cd185e` each round also repairs hold on its input's extracted
+  parasitics, under the global router's incremental mode (R42: 66 hold
+  buffers, a clean route, hold met at every corner). Setup and electrical
+  repair on the routed database is left out: with the resizer's changes of
+  R35 the router's first pass jumped to about 957,000 violations, and on
+  a database read back from disk sizing crashes the global router's
+  callback and buffering stops on guides that no longer reach every pin
+  (R41). The 7 nets left
   after two rounds, and the routes with diodes, have not been through
   the finish stage or the sign-off
 - port budgets: on R19 the tx tready and ptp_time inputs failed at the slow
@@ -424,10 +461,10 @@ the following table.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -0.986 ns on the routed database (sign-off, equal to the flow's extracted timing), 324 endpoints, TNS -57.27 ns, port 5's ingress into the filter's decision; -0.865 ns on the global route database written | R39 (scripts of `35a1856`) |
+| core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -0.791 ns, TNS -28.3 ns on R42's routed database (finish stage, RTL of `1c8845c`), port 1's ingress into `rx1_tready` through a weak gate on a long wire; R39's sign-off -0.986 ns (324 endpoints, TNS -57.27 ns) | R42, R39 |
 | core clock, typical and fast corners | WNS >= 0 | +1.582 and +2.533 ns (sign-off), met | R39 |
-| hold, every corner | >= 0 | -0.135, -0.109 and -0.100 ns at the slow, typical and fast corners (2 to 5 endpoints, the worst bank 7's data input `A_DIN[4]`, sign-off) | R39 |
-| size | 153,000 cells planned, 306,000 ceiling | 150,192 cells (sign-off `size`, R19); 153,147 on the RTL of `a0c74c6` (sign-off `size`) | R19, R24 |
+| hold, every corner | >= 0 | +0.108, +0.061 and +0.005 ns at the slow, typical and fast corners after the ECO round's hold repair (finish stage, RTL of `1c8845c`); R39's sign-off, without it: -0.135, -0.109 and -0.100 ns | R42, R39 |
+| size | 153,000 cells planned, 306,000 ceiling | 150,192 cells (sign-off `size`, R19); 153,147 on the RTL of `a0c74c6` (sign-off `size`); 163,968 cells in the units on the current RTL (`make synth`, 159,017 before the mends) | R19, R24 |
 | starting utilization | 51% | 51.0% at global placement | R19 |
 | outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.497 mm2), frozen | R19 |
 | frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.49 cycles | test=workload, `903877d` |
@@ -447,7 +484,7 @@ the following table.
 |---|---|
 | `make test` | the checks that CI runs: the sign-off's function checks on the sources of both revisions (design, bench, coverage and mutants, revision B's on the testbench of `make revb-bench`), revision A's flow through global placement, the floorplan and scan check with its failing case, and the early sign-off on the placed database |
 | `make synth`, `make floorplan`, `make scan`, `make pdn`, `make global_place`, `make place` | one flow stage each, restarting from the stage whose inputs changed |
-| `make cts`, `make cts_repair`, `make global_route`, `make detail_route`, `make eco`, `make finish`, `make gds` | the stages from clock tree to GDS; `eco` puts antenna diodes into the routed database in rounds (`ECO_ROUNDS`, three by default); with `ECO=0` the finish stage takes the detailed route and the ECO stage is left out |
+| `make cts`, `make cts_repair`, `make global_route`, `make detail_route`, `make eco`, `make finish`, `make gds` | the stages from clock tree to GDS; `eco` puts hold buffers and antenna diodes into the routed database in rounds (`ECO_ROUNDS`, three by default), each on its input's extracted parasitics; with `ECO=0` the finish stage takes the detailed route and the ECO stage is left out |
 | `make revb-rtl`, `make revb-lint`, `make revb-synth` | revision B's RTL built from revision A's with `eco/revb.patch` applied (no fuzz, so a drifted revision A refuses it), its lint, and its synthesis in `build/tsn_bridge_revb` |
 | `make revb-bench`, then `signoff run signoff/tsn_bridge_revb.toml --only design,bench` | revision B's testbench and model, patched from revision A's, and its runs |
 | `make equiv-sim`, `make test-equiv-sim` | revision A and revision B side by side on every run of revision A's bench, with every output compared at both clock edges, and the same on a deliberately changed copy, which must differ |
