@@ -385,3 +385,11 @@ tree. A dash marks a figure that the run did not reach.
      - 29 (trial); 0 (first route)
      - 0 (router, inside the stage and after one ECO round); antenna nets 459, 63 after the ECO
      - 3,575,130 (final cells, 62.0%)
+   * - :doc:`r43_current_rtl_global_place` (revision A, RTL of the host port, receive ready and gate engine mends)
+     - global placement (floorplan and scan check fails on utilization)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3,302,402 (global placement cells, 57.3%)

@@ -465,7 +465,7 @@ the following table.
 | core clock, typical and fast corners | WNS >= 0 | +1.582 and +2.533 ns (sign-off), met | R39 |
 | hold, every corner | >= 0 | +0.108, +0.061 and +0.005 ns at the slow, typical and fast corners after the ECO round's hold repair (finish stage, RTL of `1c8845c`); R39's sign-off, without it: -0.135, -0.109 and -0.100 ns | R42, R39 |
 | size | 153,000 cells planned, 306,000 ceiling | 150,192 cells (sign-off `size`, R19); 153,147 on the RTL of `a0c74c6` (sign-off `size`); 163,968 cells in the units on the current RTL (`make synth`, 159,017 before the mends) | R19, R24 |
-| starting utilization | 51% | 51.0% at global placement | R19 |
+| starting utilization | 51% | missed: 57.3% at global placement on the current RTL (`make check-floorplan`, which fails in CI), from the 3,194 flops that the mends add in the frozen outline; 51.5% on the RTL of `1c8845c` | R43, R39 |
 | outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.497 mm2), frozen | R19 |
 | frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.49 cycles | test=workload, `903877d` |
 | gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `903877d` |
