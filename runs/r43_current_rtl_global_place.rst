@@ -6,7 +6,7 @@ R43 Current RTL to global placement
 ======
 
 R43 takes the RTL of the host port, receive ready and gate engine mends
-(integration branch at ``6974121``, revision A) through synthesis and the
+(commit ``103b710``, unchanged since, revision A) through synthesis and the
 flow to global placement, and runs CI's checks of the placed database on
 it: ``make global_place DESIGN=tsn_bridge FLOW_THREADS=3``, then
 ``make check-floorplan``, ``make test-check-floorplan`` and ``make early``

@@ -27,7 +27,11 @@ RTL before it. Revision A's function checks pass on it (bench 16 of 16,
 coverage 99.2% of lines and 98.2% of branches, mutants 26 of 30 and 19 of
 20), and revision B's bench passes 16 of 16 with revision A's stream
 signatures recorded again; `make synth` gives 163,968 cells (159,017
-before). The layouts named below are of the RTL before these mends
+before). The mends add 3,194 flops, most of them in the gate engine's
+look-ahead ring, and in the frozen outline global placement reaches 57.3%
+of the free core (R43, `runs/r43_current_rtl_global_place.rst`), so the
+floorplan and scan check, which CI runs, fails on utilization against 51%
++/- 3; that miss is listed in `signoff/pending`. The layouts named below are of the RTL before these mends
 (commit `1c8845c`), and both revisions have to be laid out and signed off
 again on this RTL. Revision B's sign-off configuration now has both modes,
 the scan entry, the crossings and the allowed inputs of revision A's, the
