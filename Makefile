@@ -69,9 +69,9 @@ $(BUILD_DIR)/global_route.inputs: FORCE
 $(BUILD_DIR)/detail_route.inputs: FORCE
 	$(call stamp,flow/detail_route.tcl $(SETTINGS) $(SDC_FUNC))
 $(BUILD_DIR)/eco.inputs: FORCE
-	$(call stamp,flow/eco.tcl flow/antenna.tcl $(SETTINGS) $(SDC_FUNC))
+	$(call stamp,flow/eco.tcl flow/antenna.tcl flow/spef_corners.tcl $(SETTINGS) $(SDC_FUNC))
 $(BUILD_DIR)/finish.inputs: FORCE
-	$(call stamp,flow/finish.tcl scripts/port_budgets.tcl $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT),$(FINISH_FROM))
+	$(call stamp,flow/finish.tcl flow/spef_corners.tcl scripts/port_budgets.tcl $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT),$(FINISH_FROM))
 $(BUILD_DIR)/gds.inputs: FORCE
 	$(call stamp,flow/gds.py)
 
@@ -134,10 +134,10 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/detail
 	$(call openroad_stage,detail_route)
 
 # The last violations are repaired on the routed database, as a stage.
-# Antenna diodes in rounds, each in a session of its own that reads the
-# previous round's database. Two rounds left 7 of R33's 493 antenna nets
-# (R35), so there are three; a round that finds no antenna net writes the
-# database it read and ends.
+# Hold buffers and antenna diodes in rounds, each in a session of its own
+# that reads the previous round's database. Two rounds left 7 of R33's 493
+# antenna nets (R35), so there are three; a round that finds neither a hold
+# miss nor an antenna net writes the database it read and ends.
 ECO_ROUNDS := 1 2 3
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/detail_route.odb $(BUILD_DIR)/eco.inputs
 	@for round in $(ECO_ROUNDS); do \
@@ -238,7 +238,7 @@ trial-route: $(BUILD_DIR)/$(CHECK_STAGE).odb
 	  { grep -E "ERROR|^FLOW" $(BUILD_DIR)/trial_route.log | tail -5; exit 1; }
 	@grep -E "^FLOW" $(BUILD_DIR)/trial_route.log || true
 
-early: $(BUILD_DIR)/$(CHECK_STAGE).odb
+early: $(BUILD_DIR)/$(CHECK_STAGE).odb $(SDC_FUNC) $(SDC_SHIFT)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/$(CHECK_STAGE).odb --out build/signoff/early
 
 clean:
@@ -288,8 +288,9 @@ signoff-design: $(BUILD_DIR)/final.gds
 	echo "$(DESIGN): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Revision B's SDC of each mode is made from revision A's by eco/revb.mk.
 .PHONY: signoff-run
-signoff-run: $(BUILD_DIR)/final.gds
+signoff-run: $(BUILD_DIR)/final.gds $(SDC_FUNC) $(SDC_SHIFT)
 ifeq ($(DESIGN),$(REVB_DESIGN))
 signoff-run: $(REVB_DIR)/design.json
 endif
@@ -316,18 +317,21 @@ project-checks:
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# The function checks need only the sources, so they run beside the flow to
-# global placement. The three checks of the placed database then run side by
-# side. Each step writes its exit code and log to build/ci, and its lines are
-# shown when it ends.
+# The function checks of both revisions need only the sources, so they run
+# beside the flow to global placement, revision B's on its patched RTL and
+# bench, so that a change to revision A's RTL is also tried on revision B.
+# The three checks of the placed database then run side by side. Each step
+# writes its exit code and log to build/ci, and its lines are shown when it
+# ends.
 CI_DIR     := build/ci
-CI_STEPS   := function global_place check-floorplan test-check-floorplan early
+CI_STEPS   := function function-revb global_place check-floorplan test-check-floorplan early
 CI_PLACED  := check-floorplan test-check-floorplan early
 CI_CORES   ?= $(shell nproc)
 
-# On average the function checks keep about two cores busy and the flow about
-# one, so the function checks may use every core. The early sign-off takes two.
-CI_FUNCTION_CORES ?= $(CI_CORES)
+# On average the function checks of one revision keep about two cores busy
+# and the flow about one, so the two revisions' function checks share every
+# core, each taking half. The early sign-off takes two.
+CI_FUNCTION_CORES ?= $(shell echo $$(( ($(CI_CORES) + 1) / 2 )))
 CI_EARLY_CORES    ?= 2
 
 test:
@@ -358,7 +362,7 @@ define ci_step
 	echo $$status > $@
 endef
 
-$(CI_DIR)/function.status $(CI_DIR)/global_place.status: $(CI_DIR)/%.status:
+$(CI_DIR)/function.status $(CI_DIR)/function-revb.status $(CI_DIR)/global_place.status: $(CI_DIR)/%.status:
 	@TIMEFORMAT="%0R %0U %0S"; $(call ci_step,$*)
 
 # A check of the placed database counts as failed when global placement
@@ -373,11 +377,16 @@ $(foreach step,$(CI_PLACED),$(CI_DIR)/$(step).status): $(CI_DIR)/%.status: $(CI_
 	  $(call ci_step,$*,-o $(BUILD_DIR)/global_place.odb); \
 	fi
 
-.PHONY: ci-function ci-global_place ci-check-floorplan ci-test-check-floorplan ci-early
+.PHONY: ci-function ci-function-revb ci-global_place ci-check-floorplan ci-test-check-floorplan ci-early
+
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 ci-function:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) \
 	  --out build/signoff/function -j $(CI_FUNCTION_CORES)
+ci-function-revb: revb-bench
+	$(SIGNOFF) run signoff/$(REVB_DESIGN).toml --only $(CI_FUNCTION_CHECKS) \
+	  --out build/signoff/function-revb -j $(CI_FUNCTION_CORES)
 ci-global_place: global_place
 ci-check-floorplan: check-floorplan
 ci-test-check-floorplan: test-check-floorplan

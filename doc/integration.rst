@@ -170,9 +170,10 @@ way, and the AHB fabric against the mean arrival of ``fabric_clk``.
 5 Resets
 ========
 
-Each reset pin is active low, asserted asynchronously and released through
-two flops of ``reset_sync`` in its own clock domain. Their requirements are
-given in the following table.
+Each reset pin is active low and asserted asynchronously. ``core_rst_n`` is
+released through two flops of ``reset_sync`` in ``core_clk``. ``fabric_rst_n``
+reaches the AHB slave directly, and the AHB master must keep ``htrans`` IDLE
+while it is low. Their requirements are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -199,11 +200,12 @@ from the handshake between the domains, which must clear its request and
 acknowledge before the far side's synchronizers release (specification,
 section 4). ``rx<p>_tready``, ``tx<p>_tvalid``, ``tx<p>_hold``,
 ``fwd_req_valid`` and ``fwd_rsp_ready`` stay low during a core reset and for
-514 cycles after its release. AHB accesses to the core end with ERROR while
+at least 514 cycles after its release, and ``rx<p>_tready`` first rises 529
+cycles after it (interface, section 3.2). AHB accesses to the core end with ERROR while
 the slave sees the core in reset, and stream table accesses wait until
 initialisation is done (``STATUS.init_done``).
 
-With ``test_mode`` high each reset pin drives its registers directly,
+With ``test_mode`` high ``core_rst_n`` also drives its registers directly,
 without the synchronizer. The SDC bounds the flight from both reset pins to
 one core period in the functional mode and to one shift period in the shift
 mode, ignoring clock latency, and times no hold on them.

@@ -218,11 +218,15 @@ is tagged when bytes 12 and 13 are 0x81 and 0x00. Then the priority (PCP) is
 takes ``PORT_CTRL.default_vid`` and ``PORT_CTRL.default_priority`` of the
 receiving port. The tag is never removed or changed.
 
-``rx<p>_tready`` is low while the core is in reset and until initialisation
-is done after a core reset. Otherwise it falls only when a word of the port
-finds its buffer staging register still full or the handover of a header or
-frame end to the filter stalls. With the forwarding lookup answering within 16
-cycles neither happens at line rate.
+``rx<p>_tready`` is low while the core is in reset. After a core reset it
+first rises on all six ports together, 529 ``core_clk`` cycles after
+``core_rst_n`` is released (530 when the release falls just before an edge),
+once initialisation is done and every port holds its first cell. From then
+on it falls only when a word of the port finds its buffer staging register
+still full or the handover of a header or frame end to the filter stalls.
+With the forwarding lookup answering within 16 cycles neither happens at line
+rate, also for frames that start in the cycle in which ``rx<p>_tready`` first
+rises.
 
 3.3 Transmit
 ------------
@@ -387,14 +391,21 @@ The raw ``core_rst_n`` is synchronized into ``fabric_clk``. While it shows the
 core in reset, a new transfer ends with ERROR at once without a request, and a
 transfer waiting for the acknowledge ends with ERROR and drops its request.
 The first access after the slave sees the core reset released works normally.
-While ``fabric_rst_n`` is asserted the slave starts nothing and answers every
-address phase with ``hreadyout`` high and OKAY.
+
+``fabric_rst_n`` resets the slave alone. While it is asserted the slave holds
+``hreadyout`` high and ``hresp`` at OKAY and starts nothing, and the master
+must keep ``htrans`` IDLE, as AHB-Lite requires of every master in reset. The
+slave leaves reset with the pin, without a synchronizer, so it takes an
+address phase at the first rising edge of ``fabric_clk`` after the release.
+That first access is performed with the wait states of section 5.1, like any
+later one.
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE`` in the core, synchronized into
 ``fabric_clk`` and registered at the pin. It follows a change of either
 register after two to three ``fabric_clk`` cycles. ``irq`` is low while
-``fabric_rst_n`` is asserted, and follows the registers again two to three
-``fabric_clk`` cycles after the release.
+``fabric_rst_n`` is asserted and at the first two ``fabric_clk`` edges after the
+release, and follows the registers again from the third edge, or from the
+fourth when the release falls just before an edge.
 
 
 6 Register map
@@ -615,22 +626,58 @@ the spacing moves onto the blocked edge takes effect one edge later again. An
 event exactly at a multiple of 2^32 ns falls due at the edge at which bits
 [63:32] change, so it takes effect at the third edge. With entries of at least
 512 ns the spacing never applies, and every event takes effect at the second
-or third edge. Such entries also give an exact guard band. A queue that stays
-open through a window of shorter entries is treated as closing at the end of
-the window.
+or third edge.
+
+A frame is started only if it fits before its gate closes (fit test of the
+specification, section 3.2). The time to close of an open queue is the time
+from the registered ``ptp_time`` to the start of the next entry in which the
+gate of the queue is closed, whatever the lengths of the entries in between. A
+change time counts as the start of an entry, so the first entry of the new
+list closes a queue there if its gate is closed in it. The time to close
+saturates at 8,191 ns. A close 5,500 ns or more ahead reads as 5,500 ns or
+more, which every frame fits. Below 5,500 ns the time to close is exact when
+every entry of the operational list, and of the admin list while its change is
+pending, lasts at least 256 ns. An entry that a change time cuts short counts
+here with the part before the change time. With shorter entries it can read
+less than the time to the close, and never more.
+
+A queue whose gate no entry of the operational list closes reads 8,191 ns,
+whatever the lengths of the entries, so it never has a frame held back. This
+holds while no change is pending, from the time the engine has read the whole
+list after its commit, which is within the first cycle of the list.
 
 ``ptp_time`` may step forward or back, as a servo does when it sets the clock.
-The rules above still apply, with the time as shown after the step. After a
-step forward, every event between the old and the new time falls due at once,
-and the events take effect in list order. Those held in the look-ahead buffer
-follow the spacing above, and later ones take effect as their entries are
-read, so the gates pass briefly through every skipped entry. Until the engine
-has caught up, a queue passes the fit test only if its gate stays open from the
-new time on. A frame that started before the step is not stopped. After a step
-back, the current entry stays in force until ``ptp_time`` again reaches the
-next event, and the list then continues in order, late by the size of the
-step. No event is repeated, and the time to close never reads more than the
-time to the next close.
+A forward step is recognised when ``ptp_time`` has passed the next gate event
+by 512 ns or more, and the events that the step passes over are never run.
+Within an entry longer than 8,192 ns, every 8,192 ns from its start counts as
+an event for this test.
+The engine finds the cycle ``T0 + N x CT`` that holds the new time, reads the
+list from entry 0 of that cycle, and makes current the entry that holds the
+running time when the reading reaches it. The gate states become those of
+that entry. The hold request takes the value set by the last set-and-hold or
+set-and-release entry from entry 0 of its cycle up to it, and keeps its value
+if there is none. The gate states and ``tx<p>_hold`` follow the list at the
+running time from at most ``100 + 8 x L`` core cycles after the first edge at
+which ``ptp_time`` shows the new time, where ``L`` is ``OPER_LENGTH``. The
+bound holds for any size of the step and any lengths of the entries passed
+over, provided that the entries from the new time on last at least 256 ns.
+Until the list is back in step, the gate states and the hold request keep
+their values, and the time to close reads 0 for every queue, so that no frame
+is started. A frame under way completes. A step that leaves ``ptp_time`` less
+than 512 ns past the next event is taken as the time running on, and the
+events that fall due take effect in list order by the rules above.
+
+A step to a time before the change time of a change that is already
+committed (section 8.2) is handled apart, because the new list is not yet in
+force. The entries of the old list held in the look-ahead that the step has
+passed then take effect in list order, by the rules above, and the gate states
+and the hold request pass through them. The list is back in step within the
+same bound, and until then the time to close reads 0 for every queue.
+
+After a step back, the current entry stays in force until ``ptp_time`` again
+reaches the next event, and the list then continues in order, late by the size
+of the step. No event is repeated, and the time to close never reads more than
+the time to the next close.
 
 After reset no list is operational. Every gate is open, hold is released, and
 ``GATE_CTRL.oper_valid`` reads 0.
@@ -660,6 +707,18 @@ lists then swap, so that the old operational list becomes the admin list,
 ``change`` reads 0 and ``IRQ_STATUS.change_done[p]`` is set. The running cycle
 is cut at the change time, and the new list starts its first cycle there.
 ``OPER_CYCLE`` and ``OPER_LENGTH`` show the new values from the commit.
+
+A change time less than 5,628 ns ahead at the request can find entries of the
+old list that start at or after it already held in the look-ahead. They are
+dropped, and the time to close reads 0 for every queue until the commit.
+
+A forward step of ``ptp_time`` (section 8.1) past the change time of a
+pending change commits the change as the engine starts to find the list
+again, and the position is then found in the cycle of the new list from its
+change time. A change time that the running time reaches at or after the new
+time, while the list is still being found, cuts the old list as above, and the
+new list is then found from its change time in the same way, which can take
+the bound of section 8.1 a second time.
 
 While a change is pending, writes to the port's admin list end with ERROR.
 Writes to the operational list always end with ERROR. Reads of either window
@@ -780,7 +839,7 @@ order.
      - The access ends with ERROR. An access already waiting for the core
        ends with ERROR and its request is dropped.
    * - ``fabric_rst_n`` asserted during an access
-     - The access may or may not have taken effect in the core. The next
-       access after the release works normally.
+     - The access may or may not have taken effect in the core, and no other
+       register changes. The next access after the release works normally.
    * - Stream table access during initialisation
      - The access waits until initialisation is done.

@@ -141,7 +141,6 @@ module tsn_bridge #(
   // Resets
   // ==========================================================================
   logic core_reset_n;
-  logic fabric_reset_n;
   logic test_enable;
 
   reset_sync u_core_reset (
@@ -149,13 +148,6 @@ module tsn_bridge #(
     .rst_pin_n (core_rst_n),
     .test_mode (test_mode),
     .rst_n     (core_reset_n)
-  );
-
-  reset_sync u_fabric_reset (
-    .clk       (fabric_clk),
-    .rst_pin_n (fabric_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (fabric_reset_n)
   );
 
   assign test_enable = scan_en | test_mode;
@@ -427,6 +419,7 @@ module tsn_bridge #(
   logic                   queue_init_done;
   logic                   filter_init_done;
   logic                   init_done;
+  logic                   receive_open;
   logic [9:0]             free_cells;
   logic [9:0]             free_descriptors;
   logic [PORTS-1:0]       count_rx_frame;
@@ -447,6 +440,17 @@ module tsn_bridge #(
 
   assign init_done = buffer_init_done & queue_init_done & filter_init_done;
 
+  // The free list hands out the first held cells one by one after
+  // initialisation, so receive opens only once every port holds its cell.
+  // A frame that starts at once would otherwise wait for its first cell.
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      receive_open <= 1'b0;
+    end else if (init_done && (&cell_valid)) begin
+      receive_open <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Port slices
   // ==========================================================================
@@ -463,7 +467,7 @@ module tsn_bridge #(
       .rx_tuser           (rx_tuser[p]),
       .rx_tvalid          (rx_tvalid[p]),
       .rx_tready          (rx_tready[p]),
-      .enable             (init_done),
+      .enable             (receive_open),
       .default_vid        (default_vid[p]),
       .default_priority   (default_priority[p]),
       .cell_valid         (cell_valid[p]),
@@ -762,9 +766,14 @@ module tsn_bridge #(
   // ==========================================================================
   // Host interface
   // ==========================================================================
+  // The slave is reset straight from the pin, so that it can take an address
+  // phase at the first fabric_clk edge after the release. The release needs
+  // no synchronizer here, because the master keeps htrans IDLE while the pin
+  // is low, and every register of the slave then keeps its reset value at
+  // that edge.
   ahb_slave u_ahb (
     .clk                   (fabric_clk),
-    .rst_n                 (fabric_reset_n),
+    .rst_n                 (fabric_rst_n),
     .core_rst_n            (core_rst_n),
     .hsel                  (hsel),
     .haddr                 (haddr),

@@ -9,11 +9,48 @@ preemptable marking. Configuration is over AHB-Lite on a 60 MHz fabric clock.
 Revision A (`tsn_bridge`) stores and forwards; revision B adds cut-through on
 express queues in the same outline and pins.
 
-![Routed layout of revision A (R33): eight banks turned in pairs along the south edge, list memories in the north band, logic in the pockets beside the bank row](runs/r33_routed.png)
+![Routed layout of revision A (R42, RTL of 1c8845c): eight banks turned in pairs along the south edge, list memories in the north band, logic in the pockets beside the bank row](runs/r42_routed.png)
 
 ## Status
 
-Nothing is signed off. The figures of this paragraph come from R39 and
+Nothing is signed off, and no layout of the current RTL exists yet. The
+RTL of this commit mends, in both revisions, the host port around a fabric
+reset (the first access after the release is performed, and a reset during
+a write no longer moves the write to the next address), receive ready
+after a core reset (no stall when all six ports start at line rate as
+receive opens), the gate control lists after a forward step of
+`ptp_time` (the list is back on its schedule within 100 + 8 L cycles,
+whatever the step) and the time to close through short entries (exact for
+entries of 256 ns or more), and drops the unused `port_select` (RTL
+freeze table below). Each mend has a testbench check that failed on the
+RTL before it. Revision A's function checks pass on it (bench 16 of 16,
+coverage 99.2% of lines and 98.2% of branches, mutants 26 of 30 and 19 of
+20), and revision B's bench passes 16 of 16 with revision A's stream
+signatures recorded again; `make synth` gives 163,968 cells (159,017
+before). The mends add 3,194 flops, most of them in the gate engine's
+look-ahead ring, and in the frozen outline global placement reaches 57.3%
+of the free core (R43, `runs/r43_current_rtl_global_place.rst`), so the
+floorplan and scan check, which CI runs, fails on utilization against 51%
++/- 3; that miss is listed in `signoff/pending`. The layouts named below are of the RTL before these mends
+(commit `1c8845c`), and both revisions have to be laid out and signed off
+again on this RTL. Revision B's sign-off configuration now has both modes,
+the scan entry, the crossings and the allowed inputs of revision A's, the
+scan shift and four-state reset checks take either revision's netlist, and
+CI runs revision B's function checks beside revision A's.
+
+R42 (`runs/r42_route_abstracts_and_hold_eco.rst`) is the first detailed
+route of the route stage over SRAM abstracts without their Metal4 bars,
+on the RTL before the mends: the first global route overflows by 0, the
+detailed route ends at 0 violations in 76.1 minutes, and the ECO round,
+which since `6cd185e` also repairs hold (66 hold buffers and 509 diodes,
+a clean route in 19.9 minutes), leaves hold met at every corner (+0.108,
++0.061 and +0.005 ns at the slow, typical and fast corners in the finish
+stage) and setup at -0.791 ns (TNS -28.3 ns) at the slow corner, with 63
+antenna nets. Its worst setup path is a weak gate on a long routed wire
+into port 1's `rx1_tready` register, which the ECO cannot size (R41). Its
+sign-off is recorded in section 6 of the record once it ends.
+
+The figures of the next paragraph come from R39 and
 R40 (`runs/r39_shorter_first_route.rst`, `runs/r40_revb_shorter_first_route.rst`),
 on commit `35a1856` for R39 and `b1b60fe` for R40 and for the second route
 stage of revision A named below. R39
@@ -187,6 +224,12 @@ Closed:
 - four-state reset: `tx<p>_tlast` was unknown after reset on R19's netlist;
   since `224e9d2` the check gives 0 unknown of 41 control outputs over
   1,000 cycles, and its failing case is still rejected
+- scan shift and four-state reset of revision B: since `2e882b7` both
+  checks instantiate the netlist's own top module. On revision B's
+  synthesized netlist the four-state reset gives 0 unknown of 41 control
+  outputs, and on its global placement the scan shift passes all eight
+  chains (seven of 4,717 flops on `core_clk`, one of 95 on `fabric_clk`);
+  every failing case of both checks is rejected there, as on revision A's
 - mutant 25 of revision A and 26 of revision B (bit 0 of `grant - 1`
   stuck at 0 in the queue head-load arbiter) lets port 0 win every head
   load after a grant to a higher port. Since `d5b092d` the queues run
@@ -290,10 +333,14 @@ Open:
   router's incremental mode takes the stored wires of the other nets as
   they are, but refuses those that end on a port or macro pin with an
   extension of 0 (DRT-1010), which is why those nets are routed again.
-  Setup, hold and electrical repair on the routed database is left out:
-  with the resizer's changes the router's first pass jumped to about
-  957,000 violations, with the changed nets' guides made by hand or by the
-  global router alike, and the cause is not found (R35). The 7 nets left
+  Since `6cd185e` each round also repairs hold on its input's extracted
+  parasitics, under the global router's incremental mode (R42: 66 hold
+  buffers, a clean route, hold met at every corner). Setup and electrical
+  repair on the routed database is left out: with the resizer's changes of
+  R35 the router's first pass jumped to about 957,000 violations, and on
+  a database read back from disk sizing crashes the global router's
+  callback and buffering stops on guides that no longer reach every pin
+  (R41). The 7 nets left
   after two rounds, and the routes with diodes, have not been through
   the finish stage or the sign-off
 - port budgets: on R19 the tx tready and ptp_time inputs failed at the slow
@@ -405,6 +452,11 @@ Changes after the freeze are listed in the following table.
 | `224e9d2` | the transmit multiplexer loads `tx_tlast` only from a context with a beat ready | the four-state reset check fails on R19's netlist (`tx<p>_tlast` unknown for 998 cycles on all ports) |
 | `2199697` | slot rules of the egress reads: the express start and the preemptable resume are bounded (section 8.1.2) | the directed run test=express_start fails on the frozen RTL (first beats up to 28 cycles after the gate edge against 19); +1,003 cells, 153,228 in all |
 | `a0c74c6` | the receive ready registers are decided as if no header, frame end or link were taken in that cycle, so the filter's and the buffer manager's grants leave their cone (section 2.1); 153,147 cells | the placed database of `8d639a9` (R23) misses setup by 1.70 ns on paths from the filter's decision state to every port's `rx<p>_tready`, and its setup repair stops there (design review R20, R24) |
+| `35bf64d` | the AHB slave loads the request fields only as it raises a request, from address registers that the fabric reset leaves alone, so a reset during a write cannot move the write to the next address phase | test=resets of `bb0303c`: a fabric reset falling during a write to port 4 wrote port 0's `MAC_LATENCY` in 28 of 49 falls |
+| `8995063` | the AHB slave is reset straight from `fabric_rst_n`, and the master keeps `htrans` IDLE while it is low (interface section 5.2), so the first access after the release is performed | test=resets of `36d9ca8`: an access in the first fabric cycle after the release ended with a zero-wait OKAY and was lost (a write of 0x6a read back 0) |
+| `b241944` | receive opens once every port holds its first cell after a core reset (529 cycles after the release, 515 before) | test=resets of `81f37f0`: `rx1_tready` to `rx5_tready` fell for 21 port-cycles when all ports started at line rate as receive opened |
+| `337254d` | `rtl/port_select.sv` removed | neither top instantiated it |
+| `e98ce3f` to `3dff25b` | the gate engine finds the entry that holds the new time within 100 + 8 L cycles after a forward step of `ptp_time` instead of running the skipped entries, skips long entries by chunk arithmetic, and takes the time to close from a ring of 22 slots with a probe; 163,968 cells (`make synth`) | test=gates of `fcc2954`: after a 20 ms step `tx1_hold` disagreed with the list in 1,248 of 2,501 edges, and a step into a 4.19 ms entry took 262 edges; test=hold of `b946fcb`: a queue open in every 200 ns entry sent none of three 1,000-byte frames |
 
 ## Targets and results
 
@@ -413,14 +465,15 @@ the following table.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -0.986 ns on the routed database (sign-off, equal to the flow's extracted timing), 324 endpoints, TNS -57.27 ns, port 5's ingress into the filter's decision; -0.865 ns on the global route database written | R39 (scripts of `35a1856`) |
+| core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -0.791 ns, TNS -28.3 ns on R42's routed database (finish stage, RTL of `1c8845c`), port 1's ingress into `rx1_tready` through a weak gate on a long wire; R39's sign-off -0.986 ns (324 endpoints, TNS -57.27 ns) | R42, R39 |
 | core clock, typical and fast corners | WNS >= 0 | +1.582 and +2.533 ns (sign-off), met | R39 |
-| hold, every corner | >= 0 | -0.135, -0.109 and -0.100 ns at the slow, typical and fast corners (2 to 5 endpoints, the worst bank 7's data input `A_DIN[4]`, sign-off) | R39 |
-| size | 153,000 cells planned, 306,000 ceiling | 150,192 cells (sign-off `size`, R19); 153,147 on the RTL of `a0c74c6` (sign-off `size`) | R19, R24 |
-| starting utilization | 51% | 51.0% at global placement | R19 |
+| hold, every corner | >= 0 | +0.108, +0.061 and +0.005 ns at the slow, typical and fast corners after the ECO round's hold repair (finish stage, RTL of `1c8845c`); R39's sign-off, without it: -0.135, -0.109 and -0.100 ns | R42, R39 |
+| size | 153,000 cells planned, 306,000 ceiling | 150,192 cells (sign-off `size`, R19); 153,147 on the RTL of `a0c74c6` (sign-off `size`); 163,968 cells in the units on the current RTL (`make synth`, 159,017 before the mends) | R19, R24 |
+| starting utilization | 51% | missed: 57.3% at global placement on the current RTL (`make check-floorplan`, which fails in CI), from the 3,194 flops that the mends add in the frozen outline; 51.5% on the RTL of `1c8845c` | R43, R39 |
 | outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.497 mm2), frozen | R19 |
 | frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.49 cycles | test=workload, `903877d` |
 | gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `903877d` |
+| cut-through start, revision B | a frame may be chosen once its first cell (8 words) is stored | missed: a frame is chosen only with 12 words (96 bytes) stored (`CUT_MIN_WORDS`, specification section 5.3), which adds about 12.3 cycles (102 ns) on the express path at line rate; kept for the margin that design review B1 asks for, since a frame chosen earlier can run dry inside its burst | specification 5.3, design review B1 |
 | die area | <= 7,624,200 um2 | 7,624,138 um2 | R19 |
 | global route overflow | 0 | 26 on the first route (R39); revision B's first route 3 with the route stage of `b1b60fe`, which routes over SRAM abstracts without their Metal4 bars (R40) | R39, R40 |
 | detailed route violations | 0 | 0 inside the stage (81.2 minutes) and after one ECO round; sign-off routing, drc and lvs pass | R39 |
@@ -433,9 +486,9 @@ the following table.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks that CI runs: the sign-off's function checks on the sources (design, bench, coverage and mutants), the flow through global placement, the floorplan and scan check with its failing case, and the early sign-off on the placed database |
+| `make test` | the checks that CI runs: the sign-off's function checks on the sources of both revisions (design, bench, coverage and mutants, revision B's on the testbench of `make revb-bench`), revision A's flow through global placement, the floorplan and scan check with its failing case, and the early sign-off on the placed database |
 | `make synth`, `make floorplan`, `make scan`, `make pdn`, `make global_place`, `make place` | one flow stage each, restarting from the stage whose inputs changed |
-| `make cts`, `make cts_repair`, `make global_route`, `make detail_route`, `make eco`, `make finish`, `make gds` | the stages from clock tree to GDS; `eco` puts antenna diodes into the routed database in rounds (`ECO_ROUNDS`, three by default); with `ECO=0` the finish stage takes the detailed route and the ECO stage is left out |
+| `make cts`, `make cts_repair`, `make global_route`, `make detail_route`, `make eco`, `make finish`, `make gds` | the stages from clock tree to GDS; `eco` puts hold buffers and antenna diodes into the routed database in rounds (`ECO_ROUNDS`, three by default), each on its input's extracted parasitics; with `ECO=0` the finish stage takes the detailed route and the ECO stage is left out |
 | `make revb-rtl`, `make revb-lint`, `make revb-synth` | revision B's RTL built from revision A's with `eco/revb.patch` applied (no fuzz, so a drifted revision A refuses it), its lint, and its synthesis in `build/tsn_bridge_revb` |
 | `make revb-bench`, then `signoff run signoff/tsn_bridge_revb.toml --only design,bench` | revision B's testbench and model, patched from revision A's, and its runs |
 | `make equiv-sim`, `make test-equiv-sim` | revision A and revision B side by side on every run of revision A's bench, with every output compared at both clock edges, and the same on a deliberately changed copy, which must differ |
@@ -445,8 +498,8 @@ the following table.
 | `python3 scripts/worst_paths.py --timing DIR --output FILE --source RUN` | the worst setup and hold path of each mode and corner from a sign-off timing folder, as in `runs/reports/r19_worst_paths.rpt` |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make clock-tree-report` | insertion delay and skew of `core_clk` over every sink, SRAMs included, at the slow corner |
-| `make -f Makefile -f scripts/checks.mk scan-shift` | shifts a pattern through each of the eight scan chains of the final netlist |
-| `make -f Makefile -f scripts/checks.mk reset-four-state` | four-state simulation (Icarus) of the synthesized netlist; no control output may be unknown after reset |
+| `make -f Makefile -f scripts/checks.mk scan-shift` | shifts a pattern through each of the eight scan chains of the final netlist (`DESIGN=tsn_bridge_revb` for revision B's; the testbench instantiates the netlist's own top module) |
+| `make -f Makefile -f scripts/checks.mk reset-four-state` | four-state simulation (Icarus) of the synthesized netlist, of either revision as for the scan shift; no control output may be unknown after reset |
 | `make early` | `signoff run --early` on the placed database |
 | `make DESIGN=tsn_bridge_revb <stage>`, `FLOW_THREADS=4 make ...` | the layout stages of revision B from its own synthesis, with revision A's scripts, outline, pins, macros and grid, in `build/tsn_bridge_revb`; `FLOW_THREADS` sets OpenROAD's thread count |
 | `FIRST_DB=... SECOND_DB=... openroad -no_init -exit scripts/compare_floorplans.tcl` | compares two databases' die, rows, tracks, pins, macros, blockages and supply shapes, failing on the first difference in each group |
@@ -459,17 +512,24 @@ Verilator 5 with a C++ compiler, Icarus Verilog, KLayout, Python 3 and GNU
 make, with the IHP SG13G2 PDK in `$PDK_ROOT` and the OpenROAD flow platform
 files in `$FLOW_HOME`. `.ci/run` installs make, g++, Python 3 and Tcl from
 Debian where they are missing, stops when another tool or a kit folder is
-missing, and runs `make test`. There the function checks run beside the flow,
-and the three checks of the placed database run side by side once global
+missing, and runs `make test`. There the function checks of revision A and
+those of revision B run beside revision A's flow, so that a change to
+revision A's RTL is tried on revision B's patched RTL and testbench too, and
+the three checks of the placed database run side by side once global
 placement has ended. Every step is counted, a check of the placed database
 counts as failed when global placement has failed, and a failing step fails
-the test. `CI_CORES` sets the cores of the function checks (by default every
-core that the job may use), and each step's log, exit code and times are
-kept in `build/ci`. On four cores of a shared machine, `make test` took 25.1
-minutes at commit `7972ff7`, where the same steps one after another had
-taken 38.3 minutes at `007f4c0` (`.ci/run` in a clean clone with an empty
-HOME, at a mean load of 16 and 17 on the machine's 15 cores). `build/` is a
-work area and is never committed.
+the test. The two function steps share the cores that `CI_CORES` gives (by
+default every core that the job may use), half each (`CI_FUNCTION_CORES`),
+and each step's log, exit code and times are kept in `build/ci`. On four
+cores of a shared machine, `make test` took 25.1 minutes at commit
+`7972ff7`, where the same steps one after another had taken 38.3 minutes at
+`007f4c0` (`.ci/run` in a clean clone with an empty HOME, at a mean load of
+16 and 17 on the machine's 15 cores). With revision B's function checks
+added, `make test` does not yet meet the 20-minute aim. A run at `d8c7540`
+on the 15 shared cores, beside other layout runs, ended global placement
+after 1,058 s (17.6 minutes) and was stopped at 19.7 minutes, with the
+mutants of both revisions and the early sign-off still running and every
+other step passed. `build/` is a work area and is never committed.
 
 ## Contents
 
