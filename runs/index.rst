@@ -378,7 +378,7 @@ tree. A dash marks a figure that the run did not reach.
      - 0 (router, one incremental pass of 16.4 minutes)
      - \-
    * - :doc:`r42_route_abstracts_and_hold_eco` (revision A, RTL of ``1c8845c``, from synthesis with the route stage of ``b1b60fe`` and the ECO and finish stages of ``9923b82``)
-     - finish and GDS (sign-off in section 6 of the record)
+     - sign-off (SIGNOFF OPEN: antenna, slack, electrical; hold met)
      - -0.291 (placed); -0.648 after the tree; -0.891 on the global routes written; -0.505 after the detailed route; -0.791 routed after the ECO (finish stage)
      - -6.8 (placed); -12.3 after the tree; -91.4 written; -28.3 routed
      - +0.034 (after the tree); -0.003 (written); -0.090 after the detailed route; +0.108, +0.061, +0.005 after the ECO (slow, typical, fast)

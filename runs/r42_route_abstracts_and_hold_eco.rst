@@ -105,9 +105,43 @@ slow corner 15 pins break the slew limit (bank 2's ``write_data[16]`` and
 an ECO diode on its net at 3.47 ns against 2.51 ns the worst) and 2 the
 capacitance limit.
 
-5. Not run
+5. Sign-off and project checks
+==============================
+
+``make signoff-run DESIGN=tsn_bridge ECO_ROUNDS=1 SIGNOFF_ARGS=--record``
+on the final database, with the project's checks beside it (``make
+clock-tree-report``, ``test-clock-tree-report``, ``check-floorplan`` and
+``test-check-floorplan`` with ``CHECK_STAGE=global_place``, and
+``project-checks``), in the run's checkout outside the project folder, so
+the lock check reads not applicable there.
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed      (63 nets)
+   OPEN  electrical   11 of 19 items passed    (15 slew pins, 2/1/1 capacitance pins)
+   OPEN  slack        38 of 39 items passed    (setup/func/slow -0.79135 ns, 192 of 61999 endpoints, TNS -28.34 ns)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          14 of 14 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       16 of 16 items passed
+   SIGNOFF OPEN tsn_bridge (not signed off): 25 passed; open: antenna, slack, electrical
+   PASS insertion_delay 2.900 ns within 3.000 ns
+   PASS skew 0.592 ns within 0.600 ns
+   CHECK 9 passed, 0 failed                  (check-floorplan, 51.5% utilization)
+   RESULT PASS scan shift of build/tsn_bridge/final.v (8 chains)
+   project checks: 4 passed, 0 failed
+
+Hold is met at every corner and in both modes at sign-off (worst +0.005
+ns), where R39 missed it by up to 0.135 ns. The sign-off's setup equals
+the finish stage's to the picosecond. Power on the workload reads 207.4
+mW. The project's clock script passes for the first time since R33's
+insertion delay: 2.900 ns and 0.592 ns of skew (R39: 3.034 and 0.709 ns),
+on the same tree scripts, so the routes of the clock nets over the route
+abstracts account for it. Each check's failing case is still rejected.
+
+6. Not run
 ==========
 
-The sign-off of R42's database, the project's clock tree script and its
-other checks are recorded in section 6 once they end. A second ECO round
-was not run. Nothing of R42 describes the current RTL.
+A second ECO round was not run, and setup was not repaired. Nothing of
+R42 describes the current RTL.

@@ -48,7 +48,13 @@ a clean route in 19.9 minutes), leaves hold met at every corner (+0.108,
 stage) and setup at -0.791 ns (TNS -28.3 ns) at the slow corner, with 63
 antenna nets. Its worst setup path is a weak gate on a long routed wire
 into port 1's `rx1_tready` register, which the ECO cannot size (R41). Its
-sign-off is recorded in section 6 of the record once it ends.
+sign-off (SIGNOFF OPEN, 25 passed) passes routing, drc, lvs, ir, clocks,
+power (207.4 mW) and every function check, meets hold at every corner and
+mode, and leaves open setup (-0.791 ns, 192 endpoints), 63 antenna nets
+and 15 slew and 2 capacitance pins, all in `signoff/pending`. The
+project's clock script passes on it (2.900 ns of insertion delay, 0.592
+ns of skew), as do the floorplan and scan check, the scan shift and the
+four-state reset.
 
 The figures of the next paragraph come from R39 and
 R40 (`runs/r39_shorter_first_route.rst`, `runs/r40_revb_shorter_first_route.rst`),
@@ -475,11 +481,11 @@ the following table.
 | gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `903877d` |
 | cut-through start, revision B | a frame may be chosen once its first cell (8 words) is stored | missed: a frame is chosen only with 12 words (96 bytes) stored (`CUT_MIN_WORDS`, specification section 5.3), which adds about 12.3 cycles (102 ns) on the express path at line rate; kept for the margin that design review B1 asks for, since a frame chosen earlier can run dry inside its burst | specification 5.3, design review B1 |
 | die area | <= 7,624,200 um2 | 7,624,138 um2 | R19 |
-| global route overflow | 0 | 26 on the first route (R39); revision B's first route 3 with the route stage of `b1b60fe`, which routes over SRAM abstracts without their Metal4 bars (R40) | R39, R40 |
-| detailed route violations | 0 | 0 inside the stage (81.2 minutes) and after one ECO round; sign-off routing, drc and lvs pass | R39 |
-| antenna | 0 nets | 23 nets (sign-off) after one ECO round, 468 after the detailed route | R39 |
-| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 3.034 ns and 0.709 ns on extracted parasitics (`make clock-tree-report`, both fail); sign-off clocks check passes | R39 |
-| power on the workload | none set | 207.88 mW (typical corner, sign-off `power`) | R39 |
+| global route overflow | 0 | 0 on the first route over SRAM abstracts without their Metal4 bars (R42, RTL of `1c8845c`); revision B's first route 3 with the same route stage (R40) | R42, R40 |
+| detailed route violations | 0 | 0 inside the stage (76.1 minutes) and after one ECO round; sign-off routing, drc and lvs pass | R42 |
+| antenna | 0 nets | 63 nets (sign-off) after one ECO round with hold repair, 459 after the detailed route | R42 |
+| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 2.900 ns and 0.592 ns on extracted parasitics (`make clock-tree-report`, both pass, RTL of `1c8845c`); not yet measured on the current RTL; R39: 3.034 and 0.709 ns | R42, R39 |
+| power on the workload | none set | 207.4 mW (typical corner, sign-off `power`) | R42 |
 | static IR drop | <= 2% per rail | passes (sign-off `ir`, each rail fed over its 339 TopMetal1 pin shapes); 0.248% and 0.242% on R33 | R39, R33 |
 
 ## Using the repository
