@@ -531,11 +531,12 @@ cores of a shared machine, `make test` took 25.1 minutes at commit
 `7972ff7`, where the same steps one after another had taken 38.3 minutes at
 `007f4c0` (`.ci/run` in a clean clone with an empty HOME, at a mean load of
 16 and 17 on the machine's 15 cores). With revision B's function checks
-added, `make test` does not yet meet the 20-minute aim. A run at `d8c7540`
-on the 15 shared cores, beside other layout runs, ended global placement
-after 1,058 s (17.6 minutes) and was stopped at 19.7 minutes, with the
-mutants of both revisions and the early sign-off still running and every
-other step passed. `build/` is a work area and is never committed.
+added, `make test` misses the 20-minute aim: `.ci/run` with an empty HOME
+in a clean clone of `46ae6e0`, on the machine's 15 cores with no layout
+run beside it, took 1,685 s (28.1 minutes), of which the two mutant checks
+took 1,530 and 1,684 s at half the cores each. Five steps passed there, and
+the floorplan and scan check failed on the current RTL's utilization
+(57.3%, R43). `build/` is a work area and is never committed.
 
 ## Contents
 
