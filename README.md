@@ -486,6 +486,7 @@ the following table.
 | antenna | 0 nets | 63 nets (sign-off) after one ECO round with hold repair, 459 after the detailed route | R42 |
 | clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 2.900 ns and 0.592 ns on extracted parasitics (`make clock-tree-report`, both pass, RTL of `1c8845c`); not yet measured on the current RTL; R39: 3.034 and 0.709 ns | R42, R39 |
 | power on the workload | none set | 207.4 mW (typical corner, sign-off `power`) | R42 |
+| CI time | about 20 minutes | missed: 1,685 s (28.1 minutes) for `.ci/run` with both revisions' function checks, in a clean clone of `46ae6e0` on 15 quiet cores; the two mutant checks take most of it | `.ci/run`, `46ae6e0` |
 | static IR drop | <= 2% per rail | passes (sign-off `ir`, each rail fed over its 339 TopMetal1 pin shapes); 0.248% and 0.242% on R33 | R39, R33 |
 
 ## Using the repository
