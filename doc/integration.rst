@@ -391,33 +391,38 @@ the corner rule failed as well.
 9.1 Revision A
 --------------
 
-The following items stand open for revision A. Each figure is that of R39
-(scripts of ``35a1856``), the last routed run, whose whole sign-off ended
-SIGNOFF OPEN with antenna, slack and electrical open, unless named
-otherwise.
+The following items stand open for revision A. No layout of the current
+RTL exists. Each figure is that of R42 (RTL of ``1c8845c``, before the host
+port, receive ready and gate engine mends), the last routed run, whose
+whole sign-off ended SIGNOFF OPEN with antenna, slack and electrical open,
+unless named otherwise.
 
+* The current RTL places at 57.3% of the free core against the planned
+  51% (R43), so the floorplan and scan check fails on utilization.
 * Routing, DRC, LVS, the static drop and the sign-off's clocks check pass
-  on R39's route.
-* Timing is not met. Sign-off setup is -0.986 ns at the slow corner only
-  (324 endpoints, TNS -57.27 ns), from port 5's ingress into the filter's
-  decision, and hold is -0.135, -0.109 and -0.100 ns at the slow, typical
-  and fast corners (2 to 5 endpoints, the worst bank 7's ``A_DIN[4]``).
-  The ECO stage repairs no timing; a trial outside the flow repaired the
-  hold misses on the routed database with a clean route (R41).
-* The project's clock script reads 3.034 ns of insertion delay and
-  0.709 ns of skew, over the 3.0 ns and 0.6 ns limits (R33: 2.968 ns and
-  0.625 ns).
-* 468 nets break the antenna rule after the detailed route, and one round
-  of the ECO stage's diodes leaves 23 (ratio up to 433.86 against 200).
-* 23 pins exceed the slew limit at the slow corner and 10, 7 and 4 the
+  on R42's route.
+* Setup is not met. Sign-off setup is -0.791 ns at the slow corner only
+  (192 endpoints, TNS -28.34 ns), from port 1's ingress into its
+  ``rx1_tready`` register through a weak gate on a long wire. Hold is met
+  at every corner and mode after the ECO stage's hold repair.
+* The project's clock script reads 2.900 ns of insertion delay and
+  0.592 ns of skew, within the 3.0 ns and 0.6 ns limits (R39: 3.034 ns and
+  0.709 ns).
+* 459 nets break the antenna rule after the detailed route, and one round
+  of the ECO stage leaves 63.
+* 15 pins exceed the slew limit at the slow corner and 2, 1 and 1 the
   capacitance limit at the slow, typical and fast corners; every port has
   a buffer of its own.
-* Mutant 25 of the sign-off's draw survives with neither a test nor a
-  proof (mutant 7 is proved to change no output), and the directed runs of
-  design review R16 form a second bench, which the sign-off's bench check
-  does not run.
-* The views have been built from R39's final database (``make views``
-  in a checkout of ``1e842f4``, with the views check of this commit): all
+* On the current RTL the sign-off's draw catches 26 of 30 mutants and 19
+  of 20 in control logic. Of its survivors, the gate engine's probe bit 20
+  (mutant 0) and the core reset synchronizer's ``test_mode`` stuck at 1
+  (mutant 20) have neither a test nor a proof, and the read-word clock
+  gate enable, the interrupt synchronizer's reset and an egress context's
+  ``cell_valid`` reset are proved to change no output (``tb/formal``). The
+  directed runs of design review R16 form a second bench, which the
+  sign-off's bench check does not run.
+* The views have been built from R39's final database, of the RTL before
+  the mends (``make views`` in a checkout of ``1e842f4``): all
   17 items of the check pass, and the models give the mean arrival of
   ``core_clk`` as 2.261, 1.548 and 1.139 ns at the slow, typical and fast
   corners (``fabric_clk`` 0.933, 0.605 and 0.423 ns). The insertion delay
@@ -437,14 +442,15 @@ The following items stand open for revision B.
   in ``build/tsn_bridge_revb``. Its global route database (R40, over SRAM
   abstracts without their Metal4 bars) overflows by 3 and reads -4.225 ns
   and hold -0.064 ns at 70.3% utilization.
-* It synthesizes to 174,673 cells, 5.9% over its planned 165,000 (R20), so
-  its global placement reaches 58.2% utilization against the planned 55%.
+* It synthesized to 174,673 cells before the mends, 5.9% over its planned
+  165,000 (R20), so its global placement reached 58.2% utilization against
+  the planned 55%. The mends add about the same area as in revision A
+  (R43), and its current RTL has not been placed.
   With the bank row's keep-out opened beside the row for revision B (R26), as for revision A since R33,
   every port slice places under its density limit (R26).
-* Its bench check read 40.9 s against the 40 s aim on a loaded machine, and
-  mutant 26 survives with neither a test nor a proof. The stored revision A
-  stream signatures of its bench must be recorded again by hand whenever
-  revision A's RTL or testbench changes.
+* Its runs took 43 to 58 s against the 40 s aim on a loaded machine. The
+  stored revision A stream signatures of its bench must be recorded again
+  by hand whenever revision A's RTL or testbench changes.
 * The equivalence proof by induction leaves 877 bits undecided with revision
   B's proved constants tied (1,969 without), so only simulation shows its
   streams equal to revision A's.
