@@ -444,8 +444,8 @@ The following items stand open for revision B.
   and hold -0.064 ns at 70.3% utilization.
 * It synthesized to 174,673 cells before the mends, 5.9% over its planned
   165,000 (R20), so its global placement reached 58.2% utilization against
-  the planned 55%. The mends add about the same area as in revision A
-  (R43), and its current RTL has not been placed.
+  the planned 55%. On the current RTL it synthesizes to 184,720 cells and
+  its global placement reaches 64.1% (R43).
   With the bank row's keep-out opened beside the row for revision B (R26), as for revision A since R33,
   every port slice places under its density limit (R26).
 * Its runs took 43 to 58 s against the 40 s aim on a loaded machine. The

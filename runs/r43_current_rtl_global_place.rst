@@ -63,9 +63,19 @@ miss stands in ``signoff/pending`` and the README's targets. The other
 eight items of the check, its two failing cases and the early sign-off
 pass.
 
-4. Not run
+4. Revision B
+=============
+
+Revision B's flow on the current RTL (``make global_route
+DESIGN=tsn_bridge_revb FLOW_THREADS=4``, started after the sign-off of R42)
+synthesizes to 184,720 cells in the units (174,673 before the mends) and
+reaches 64.1% of the free core at global placement (3,694,195 um2 of
+cells, 191,423 instances), against its planned 55% and the 58.2% of R26.
+
+5. Not run
 ==========
 
-Placement beyond global placement, and revision B's flow, were not run
-on the current RTL. Revision B starts above its 58.2% of R26 by about
-the same area.
+Neither revision's current RTL has been taken past placement in this run
+record; revision A's placement repair started from -7.669 ns over 5,575
+endpoints (R42: -10.247 ns over 2,859) and had not ended when the record
+was written.

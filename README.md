@@ -31,7 +31,9 @@ before). The mends add 3,194 flops, most of them in the gate engine's
 look-ahead ring, and in the frozen outline global placement reaches 57.3%
 of the free core (R43, `runs/r43_current_rtl_global_place.rst`), so the
 floorplan and scan check, which CI runs, fails on utilization against 51%
-+/- 3; that miss is listed in `signoff/pending`. The layouts named below are of the RTL before these mends
++/- 3; that miss is listed in `signoff/pending`. Revision B's current RTL
+synthesizes to 184,720 cells and places at 64.1% against its planned 55%
+(R43). The layouts named below are of the RTL before these mends
 (commit `1c8845c`), and both revisions have to be laid out and signed off
 again on this RTL. Revision B's sign-off configuration now has both modes,
 the scan entry, the crossings and the allowed inputs of revision A's, the
