@@ -8,6 +8,7 @@ module egress_scheduler
 ) (
   input  logic                                          clk,
   input  logic                                          rst_n,
+  input  logic                                          test_enable,
   input  logic [63:0]                                   ptp_time,
 
   // Configuration
@@ -68,6 +69,7 @@ module egress_scheduler
   gate_engine u_gate_engine (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (test_enable),
     .ptp_time         (ptp_time),
     .change_request   (change_request),
     .admin_base_time  (admin_base_time),

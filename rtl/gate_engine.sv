@@ -6,6 +6,7 @@ module gate_engine
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              test_enable,
   input  logic [63:0]                       ptp_time,
 
   // Configuration change
@@ -185,8 +186,8 @@ module gate_engine
   // Change time against now, registered for the admission check and the
   // cut. The admission check reads change_early only in the cycle after the
   // request, and change_due is read only while a change is checked or
-  // pending, when change_time holds the request's time, so neither needs a
-  // multiplexer in front of its compare.
+  // pending, when the admin base time is the request's time, so neither
+  // needs a multiplexer in front of its compare.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       change_early <= 1'b0;
@@ -197,14 +198,12 @@ module gate_engine
     end
   end
 
-  // Admin values are taken at the request and kept until the commit
-  always_ff @(posedge clk) begin
-    if (change_request && !change_pending && !change_checking) begin
-      change_time       <= admin_base_time;
-      change_cycle_time <= admin_cycle_time;
-      change_length     <= admin_length;
-    end
-  end
+  // Admin values are read where the register file holds them. They are not
+  // written while a request is checked or pending (interface description,
+  // section 8.2), which is the only time that they are used.
+  assign change_time       = admin_base_time;
+  assign change_cycle_time = admin_cycle_time;
+  assign change_length     = admin_length;
 
   assign change_refused  = change_early
                          | (change_length == 7'd0)
@@ -433,15 +432,35 @@ module gate_engine
   logic [QUEUES-1:0] entry_gates;
   logic [1:0]        entry_operation;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < RING; i++) begin
-      if (!slot_valid[i]) begin
-        slot_gates[i]     <= entry_gates;
-        slot_operation[i] <= entry_operation;
-        slot_start[i]     <= start_copy;
-        slot_wraps[i]     <= start_wraps;
-      end
+  // Each slot is loaded through a clock gate of its own, which is open while
+  // the slot is free.
+  for (genvar i = 0; i < RING; i++) begin : gen_slot
+
+    logic                  slot_clk;
+    logic [QUEUES-1:0]     gates;
+    logic [1:0]            operation;
+    logic [START_BITS-1:0] start;
+    logic                  wraps;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (~slot_valid[i]),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      gates     <= entry_gates;
+      operation <= entry_operation;
+      start     <= start_copy;
+      wraps     <= start_wraps;
     end
+
+    assign slot_gates[i]     = gates;
+    assign slot_operation[i] = operation;
+    assign slot_start[i]     = start;
+    assign slot_wraps[i]     = wraps;
+
   end
 
   // Head entry

@@ -506,6 +506,7 @@ module tsn_bridge #(
     ) u_scheduler (
       .clk                (core_clk),
       .rst_n              (core_reset_n),
+      .test_enable        (test_enable),
       .ptp_time           (ptp_time),
       .express_mask       (express_mask[p]),
       .mac_latency        (mac_latency[p]),
