@@ -722,9 +722,10 @@ the bound of section 8.1 a second time.
 
 While a change is pending, writes to the port's admin list end with ERROR.
 Writes to the operational list always end with ERROR. Reads of either window
-are allowed at any time. The admin time registers and ``GATE_CTRL.change``
-must not be written while a change of the port is pending, and the outcome of
-such a write is not defined.
+are allowed at any time. ``ADMIN_BASE_LO``, ``ADMIN_BASE_HI``, ``ADMIN_CYCLE``,
+``ADMIN_LENGTH`` and ``GATE_CTRL.change`` must not be written while a change
+of the port is pending, because the engine reads the admin values from these
+registers until the commit, and the outcome of such a write is not defined.
 
 
 9 Concurrent requests

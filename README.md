@@ -465,6 +465,7 @@ Changes after the freeze are listed in the following table.
 | `b241944` | receive opens once every port holds its first cell after a core reset (529 cycles after the release, 515 before) | test=resets of `81f37f0`: `rx1_tready` to `rx5_tready` fell for 21 port-cycles when all ports started at line rate as receive opened |
 | `337254d` | `rtl/port_select.sv` removed | neither top instantiated it |
 | `e98ce3f` to `3dff25b` | the gate engine finds the entry that holds the new time within 100 + 8 L cycles after a forward step of `ptp_time` instead of running the skipped entries, skips long entries by chunk arithmetic, and takes the time to close from a ring of 22 slots with a probe; 163,968 cells (`make synth`) | test=gates of `fcc2954`: after a 20 ms step `tx1_hold` disagreed with the list in 1,248 of 2,501 edges, and a step into a 4.19 ms entry took 262 edges; test=hold of `b946fcb`: a queue open in every 200 ns entry sent none of three 1,000-byte frames |
+| `b9759db` | the gate engine loads each look-ahead slot through a clock gate, and reads the admin base time, cycle time and length from the register file instead of a copy (interface section 8.2 forbids writing them while a change is pending); with area mapping in synthesis, 145,049 cells and 32,127 scan flops | `make check-floorplan` fails on the RTL of `3dff25b`: 57.3% of the free core at global placement against 51% +/- 3 (R43); 53.3% after (R44) |
 
 ## Targets and results
 
