@@ -393,3 +393,11 @@ tree. A dash marks a figure that the run did not reach.
      - \-
      - \-
      - 3,302,402 (global placement cells, 57.3%)
+   * - :doc:`r44_area_recovery` (revision A, RTL of ``b9759db``: slot clock gates, admin values read in place, area mapping)
+     - global placement (floorplan and scan check passes); placement under way
+     - -9.723 at the start of placement repair
+     - -9,148.9 at the start of placement repair
+     - \-
+     - \-
+     - \-
+     - 3,072,057 (global placement cells, 53.3%)

@@ -13,32 +13,34 @@ express queues in the same outline and pins.
 
 ## Status
 
-Nothing is signed off, and no layout of the current RTL exists yet. The
-RTL of this commit mends, in both revisions, the host port around a fabric
-reset (the first access after the release is performed, and a reset during
-a write no longer moves the write to the next address), receive ready
-after a core reset (no stall when all six ports start at line rate as
-receive opens), the gate control lists after a forward step of
-`ptp_time` (the list is back on its schedule within 100 + 8 L cycles,
+Nothing is signed off, and no layout of the current RTL has reached a
+detailed route yet. The RTL mends, in both revisions, the host port around
+a fabric reset (the first access after the release is performed, and a
+reset during a write no longer moves the write to the next address),
+receive ready after a core reset (no stall when all six ports start at
+line rate as receive opens), the gate control lists after a forward step
+of `ptp_time` (the list is back on its schedule within 100 + 8 L cycles,
 whatever the step) and the time to close through short entries (exact for
 entries of 256 ns or more), and drops the unused `port_select` (RTL
 freeze table below). Each mend has a testbench check that failed on the
-RTL before it. Revision A's function checks pass on it (bench 16 of 16,
-coverage 99.2% of lines and 98.2% of branches, mutants 26 of 30 and 19 of
-20), and revision B's bench passes 16 of 16 with revision A's stream
-signatures recorded again; `make synth` gives 163,968 cells (159,017
-before). The mends add 3,194 flops, most of them in the gate engine's
-look-ahead ring, and in the frozen outline global placement reaches 57.3%
-of the free core (R43, `runs/r43_current_rtl_global_place.rst`), so the
-floorplan and scan check, which CI runs, fails on utilization against 51%
-+/- 3; that miss is listed in `signoff/pending`. Revision B's current RTL
-synthesizes to 184,720 cells and places at 64.1% against its planned 55%
-(R43). The layouts named below are of the RTL before these mends
-(commit `1c8845c`), and both revisions have to be laid out and signed off
-again on this RTL. Revision B's sign-off configuration now has both modes,
-the scan entry, the crossings and the allowed inputs of revision A's, the
-scan shift and four-state reset checks take either revision's netlist, and
-CI runs revision B's function checks beside revision A's.
+RTL before it. The mends took revision A's starting utilization to 57.3%
+(R43), so from `b9759db` the gate engine loads each look-ahead slot
+through a clock gate and reads the admin registers in place instead of a
+copy, and synthesis maps for area: `make scan` gives 145,049 cells and
+32,127 scan flops, and global placement 53.3% of the free core (R44,
+`runs/r44_area_recovery.rst`), so the floorplan and scan check passes
+again (9 of 9) with its two failing cases, as does the early sign-off.
+On the RTL of `b9759db` revision A's function checks pass (bench 16 of
+16, coverage 99.2% of lines and 98.1% of branches, mutants 26 of 30 and
+19 of 20, the same four and one survivors as before) and revision B's
+bench passes 16 of 16. Revision B reaches 59.6% of the free core at the
+same stage against its planned 55% (tolerance 3), a miss listed in
+`signoff/pending`. Both revisions are being laid out on this RTL; the
+layouts named below are of the RTL before the mends (commit `1c8845c`).
+Revision B's sign-off configuration has both modes, the scan entry, the
+crossings and the allowed inputs of revision A's, the scan shift and
+four-state reset checks take either revision's netlist, and CI runs
+revision B's function checks beside revision A's.
 
 R42 (`runs/r42_route_abstracts_and_hold_eco.rst`) is the first detailed
 route of the route stage over SRAM abstracts without their Metal4 bars,
@@ -477,8 +479,8 @@ the following table.
 | core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -0.791 ns, TNS -28.3 ns on R42's routed database (finish stage, RTL of `1c8845c`), port 1's ingress into `rx1_tready` through a weak gate on a long wire; R39's sign-off -0.986 ns (324 endpoints, TNS -57.27 ns) | R42, R39 |
 | core clock, typical and fast corners | WNS >= 0 | +1.582 and +2.533 ns (sign-off), met | R39 |
 | hold, every corner | >= 0 | +0.108, +0.061 and +0.005 ns at the slow, typical and fast corners after the ECO round's hold repair (finish stage, RTL of `1c8845c`); R39's sign-off, without it: -0.135, -0.109 and -0.100 ns | R42, R39 |
-| size | 153,000 cells planned, 306,000 ceiling | 150,192 cells (sign-off `size`, R19); 153,147 on the RTL of `a0c74c6` (sign-off `size`); 163,968 cells in the units on the current RTL (`make synth`, 159,017 before the mends) | R19, R24 |
-| starting utilization | 51% | missed: 57.3% at global placement on the current RTL (`make check-floorplan`, which fails in CI), from the 3,194 flops that the mends add in the frozen outline; 51.5% on the RTL of `1c8845c` | R43, R39 |
+| size | 153,000 cells planned, 306,000 ceiling | 150,192 cells (sign-off `size`, R19); 153,147 on the RTL of `a0c74c6` (sign-off `size`); 163,179 cells in the units on the RTL of `b9759db` (`make synth`; 163,968 on `3dff25b`, 159,017 before the mends), 145,049 instances at the floorplan, buffers removed | R19, R24, R44 |
+| starting utilization | 51% (revision A), 55% (revision B), +/- 3 in the floorplan check | revision A 53.3% at global placement on the RTL of `b9759db` (`make check-floorplan` passes; 57.3% on `3dff25b`, 51.5% on `1c8845c`); revision B missed: 59.6% at the scan stage on the same RTL | R44, R43, R39 |
 | outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.497 mm2), frozen | R19 |
 | frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.49 cycles | test=workload, `903877d` |
 | gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `903877d` |
