@@ -127,17 +127,13 @@ module gate_engine
   // ==========================================================================
   // gPTP time
   // ==========================================================================
-  // Four copies of now, one per group of comparators, keep the fan-out of
-  // every bit low. Synthesis merges identical flops, also across the six
-  // schedulers, which would leave one copy driving the whole die, so every
-  // copy has a kept block of its own. The pin goes straight to the flops,
-  // with no gate in front, because the time arrives late in the cycle. The
-  // copies without reset are only read through valid slots, which come many
-  // cycles after reset.
-  logic [63:0]           now;
-  logic [63:0]           now_window;
-  logic [START_BITS-1:0] now_start;
-  logic [63:0]           now_gate;
+  // One copy of now a port, so that the time arithmetic starts next to the
+  // port and not at the time pins across the die. Synthesis merges
+  // identical flops, also across the six schedulers, which would leave one
+  // copy driving the whole die, so the copy is kept. The pin goes straight
+  // to the flops, with no gate in front, because the time arrives late in
+  // the cycle.
+  logic [63:0] now;
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
@@ -146,25 +142,6 @@ module gate_engine
     end else begin
       now <= ptp_time;
     end
-  end
-
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      now_window <= '0;
-    end else begin
-      now_window <= ptp_time;
-    end
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    now_start <= ptp_time[START_BITS-1:0];
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    now_gate <= ptp_time;
   end
 
   // ==========================================================================
@@ -193,8 +170,8 @@ module gate_engine
       change_early <= 1'b0;
       change_due   <= 1'b0;
     end else begin
-      change_early <= before_offset(admin_base_time, now_window, HORIZON_NS);
-      change_due   <= change_time < now_window;
+      change_early <= before_offset(admin_base_time, now, HORIZON_NS);
+      change_due   <= change_time < now;
     end
   end
 
@@ -267,9 +244,7 @@ module gate_engine
 
   assign head_after  = {head[RING-2:0], head[RING-1]};
 
-  // Head against now, as compares and no subtraction. The same pop is
-  // computed twice from different copies of now, one for the gate state and
-  // one for the ring pointers, to halve its fan-out. next_switch follows the
+  // Head against now, as compares and no subtraction. next_switch follows the
   // head a cycle after the pop, and no pop is taken in that cycle, so that
   // the pop drives no 64-bit register. An entry shorter than two cycles
   // therefore takes effect a cycle late.
@@ -287,7 +262,6 @@ module gate_engine
   // In the cycle of the step itself the lower halves stand in for it, and
   // a step that changes the upper half is held by the upper half test.
   logic        pop;
-  logic        pop_gates;
   logic        pop_enable;
   logic        behind;
   logic        behind_next;
@@ -299,16 +273,12 @@ module gate_engine
   logic        upper_level;
   logic        upper_valid;
   logic        upper_same;
-  logic        gate_upper_same;
 
   assign upper_same      = now[63:32] == now_upper_held;
-  assign gate_upper_same = now_gate[63:32] == now_upper_held;
   assign step_low        = ~before_offset(64'(now[31:0]), 64'(next_switch[31:0]), STEP_NS);
   assign step_block      = step_low & ~catch_up;
   assign pop             = pop_enable & upper_valid & upper_same & ~step_block
                          & (upper_above | (upper_level & ~less_than(64'(now[31:0]), 64'(next_switch[31:0]))));
-  assign pop_gates       = pop_enable & upper_valid & gate_upper_same & ~step_block
-                         & (upper_above | (upper_level & ~less_than(64'(now_gate[31:0]), 64'(next_switch[31:0]))));
   assign behind_next     = oper_valid & ~before_offset(now, next_switch, STEP_NS);
 
   // Pops wait while the list is found again. After a step that the look-ahead
@@ -335,8 +305,8 @@ module gate_engine
   logic                inside_held;
   logic [TTC_BITS-1:0] tail_distance;
 
-  assign tail_passed = less_than(fetch_start, now_window);
-  assign tail_window = before_offset(fetch_start, now_window, WINDOW_NS);
+  assign tail_passed = less_than(fetch_start, now);
+  assign tail_window = before_offset(fetch_start, now, WINDOW_NS);
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
@@ -350,7 +320,7 @@ module gate_engine
   end
 
   always_ff @(posedge clk) begin
-    tail_distance <= clamped_distance(fetch_start[START_BITS-1:0], now_window[START_BITS-1:0]);
+    tail_distance <= clamped_distance(fetch_start[START_BITS-1:0], now[START_BITS-1:0]);
   end
 
   // Occupancy. A trim drops the last slot, which starts at or after a
@@ -561,7 +531,7 @@ module gate_engine
     if (!rst_n) begin
       current_gates <= '1;
       hold_request  <= 1'b0;
-    end else if (pop_gates) begin
+    end else if (pop) begin
       current_gates <= head_gates;
       case (head_operation)
         OP_SET_HOLD:    hold_request <= 1'b1;
@@ -688,7 +658,7 @@ module gate_engine
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
-      close_distance[q] <= close_start[q] - now_start;
+      close_distance[q] <= close_start[q] - now[START_BITS-1:0];
     end
   end
 
