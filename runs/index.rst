@@ -393,11 +393,11 @@ tree. A dash marks a figure that the run did not reach.
      - \-
      - \-
      - 3,302,402 (global placement cells, 57.3%)
-   * - :doc:`r44_area_recovery` (revision A, RTL of ``b9759db``: slot clock gates, admin values read in place, area mapping)
-     - global placement (floorplan and scan check passes); placement under way
-     - -9.723 at the start of placement repair
-     - -9,148.9 at the start of placement repair
+   * - :doc:`r44_area_recovery` (revision A, RTL of ``b9759db`` with area mapping, then ``eb8bc97`` with delay-constrained mapping)
+     - placement of ``b9759db`` (stopped); ``eb8bc97`` under way (floorplan and scan check passes)
+     - -9.723 at the start and -6.093 at the end of ``b9759db``'s placement repair
+     - -9,148.9 and -6,833.1 on the same
      - \-
      - \-
      - \-
-     - 3,072,057 (global placement cells, 53.3%)
+     - 3,054,207 (cells after scan insertion, 52.97%)

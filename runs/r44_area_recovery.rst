@@ -52,6 +52,8 @@ buffers left out):
 3. Changes
 ==========
 
+First change (``b9759db``):
+
 - ``rtl/gate_engine.sv``: each of the 22 slots is loaded through a
   ``clock_gate`` that is open while the slot is free, instead of a load
   multiplexer on each of its 25 bits; 132 clock gates in all.
@@ -61,9 +63,6 @@ buffers left out):
   103 flops a port.
 - ``flow/abc_area.script``: ``strash; ifraig; dc2; dch -f; amap``.
 
-4. Figures
-==========
-
 .. code-block:: text
 
    FLOW scan flops 32127, plain flops left 0
@@ -72,48 +71,105 @@ buffers left out):
    PASS check_floorplan rejects tests/cases/floorplan_wrong_layers.tcl
    PASS check_floorplan rejects tests/cases/floorplan_wrong_outline.tcl
    PASS  sdc          21 of 21 items passed, 400 s
-   SIGNOFF PARTIAL tsn_bridge (not signed off): 4 passed; not applicable: placement
+
+On it revision A's function checks passed (bench 16 of 16, coverage
+99.2% of lines and 98.1% of branches, mutants 26 of 30 and 19 of 20, the
+survivors of R43's RTL) and revision B's too (bench 16 of 16, coverage
+99.4% and 98.4%, mutants passing), and revision B reached 59.6% of the
+free core at the scan stage.
+
+4. Placement of the first change
+================================
+
+The area mapping made paths much deeper. Revision A's placement repair
+started from -9.723 ns over 5,599 endpoints (R43: -7.669 ns over 5,575;
+R42: -10.247 ns over 2,859) and ended at -6.093 ns, TNS -6,833 ns, 5,474
+endpoints (R42: -0.291 ns):
+
+.. code-block:: text
+
+   0* |  0 |   0 |   0 | 0 |   0 | +0.0% | -9.723 | -9148.9 | -18730.4 | 5599 | gen_port\[2\].u_scheduler.u_gate_engine.close_start\[16\]$_DFFE_PP_/D
+   final | 0 | 555 | 293 | 0 | 137 | +0.1% | -6.093 | -6833.1 | -14918.1 | 5474 | gen_port\[1\].u_scheduler.u_gate_engine.close_start\[31\]$_DFFE
+
+The placed database shows why: on the path from port 1's ``start_copy[0]``
+to ``fetch_start[62]`` (the upper part of the gate engine's list end) the
+carry runs through a ripple chain of ``nor2``, ``nand2`` and ``inv``
+stages, one a bit, from 3.998 ns to past 8.724 ns.
+``fetch_start`` and the other long compares were written as carry trees
+and the adders mapped to Han-Carlson trees for this reason; ``dc2`` and
+``amap`` choose the smallest structure and undo them. Both revisions'
+runs were stopped after placement.
+
+5. Second change
+================
+
+The gate engine alone, mapped by each script and timed without wires
+(OpenSTA, slow corner, 8.333 ns, inputs and outputs at the clock edge;
+fan-out is not buffered, so the slacks are pessimistic and only their
+order counts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ABC script
+     - logic (um2)
+     - WNS (ns)
+     - TNS (ns)
+   * - ``strash; dch; map -B 0.9`` (before ``b9759db``)
+     - 94,516
+     - -5.49
+     - -731
+   * - ``strash; ifraig; dc2; dch -f; amap`` (``b9759db``)
+     - 83,681
+     - -17.89
+     - -3,581
+   * - ``strash; dch -f; map -D 8333``
+     - 92,582
+     - -8.16
+     - -1,332
+   * - ``&dch -f; &nf -R 1000``
+     - 87,859
+     - -6.21
+     - -1,056
+   * - ``&dch -f; &nf -D 8333`` (taken)
+     - 88,880
+     - -5.43
+     - -652
+
+``&nf`` with the clock period as its delay constraint is both smaller
+and faster than the mapping before ``b9759db``, and is taken
+(``eb8bc97``). With it alone revision A gives 4,384,107 um2 of instances
+at the floorplan, 47,294 more than with ``amap``, about 54.1% of the free
+core. The gate engine therefore also keeps a single copy of ``now`` a
+port (the copies ``now_window``, ``now_gate`` and ``now_start`` and the
+second pop for the gate state are dropped; 142 flops a port).
+
+6. Figures
+==========
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - ``3dff25b`` (R43)
-     - ``b9759db`` (R44)
+     - ``b9759db``
+     - ``eb8bc97``
    * - instances at the floorplan
      - 171,494
      - 145,049
+     - 134,757
    * - scan flops
      - 32,745
      - 32,127
-   * - cell area at global placement (um2)
+     - 31,275
+   * - cell area after scan insertion (um2)
      - 3,302,402
      - 3,072,057
+     - 3,054,207
    * - utilization of the free core, revision A
      - 57.3%
      - 53.3%
-   * - utilization of the free core, revision B (scan stage)
-     - 64.1% (global placement)
-     - 59.6%
+     - 52.97% (scan stage)
 
-Of the 230,345 um2, the area mapping gives about 120,000 (the floorplan's
-total instance area fell from 4,558,187 to 4,437,980 um2 with ``strash;
-dch -f; amap`` alone on R43's RTL, and the script taken, with ``ifraig``
-and ``dc2`` ahead, maps the gate engine 2% smaller still), and the RTL
-changes the rest. On the RTL of
-``b9759db`` the sign-off's function checks pass for revision A (bench 16
-of 16, coverage 99.2% of lines and 98.1% of branches, mutants 26 of 30
-and 19 of 20 with the survivors of R43's RTL) and revision B's bench
-passes 16 of 16.
-
-Revision B still misses its 55% +/- 3 by 1.6 points; it stays in
-``signoff/pending``.
-
-5. Placement
-============
-
-The area mapping makes paths deeper: revision A's placement repair starts
-from -9.723 ns over 5,599 endpoints (R43: -7.669 ns over 5,575; R42:
--10.247 ns over 2,859), the worst endpoint in port 2's close search
-(``close_start``). The placement stage's buffering took about 45 minutes
-(20,228 buffers in 6,981 nets, 4.9% of the area).
+On ``eb8bc97`` both benches pass 16 of 16. Both revisions are then run
+through the flow from this commit (sections below as they end).

@@ -26,16 +26,16 @@ freeze table below). Each mend has a testbench check that failed on the
 RTL before it. The mends took revision A's starting utilization to 57.3%
 (R43), so from `b9759db` the gate engine loads each look-ahead slot
 through a clock gate and reads the admin registers in place instead of a
-copy, and synthesis maps for area: `make scan` gives 145,049 cells and
-32,127 scan flops, and global placement 53.3% of the free core (R44,
-`runs/r44_area_recovery.rst`), so the floorplan and scan check passes
-again (9 of 9) with its two failing cases, as does the early sign-off.
-On the RTL of `b9759db` revision A's function checks pass (bench 16 of
-16, coverage 99.2% of lines and 98.1% of branches, mutants 26 of 30 and
-19 of 20, the same four and one survivors as before) and revision B's
-bench passes 16 of 16. Revision B reaches 59.6% of the free core at the
-same stage against its planned 55% (tolerance 3), a miss listed in
-`signoff/pending`. Both revisions are being laid out on this RTL; the
+copy, and from `eb8bc97` it keeps one copy of `now` a port and synthesis
+maps with the clock period as ABC's delay constraint (`&nf -D`), which
+is smaller and faster than the mapping before (an area-only mapping,
+tried in `b9759db`, rippled the long adders and left placement at -6.09
+ns): `make scan` gives 134,757 instances and 31,275 scan flops, 52.97% of
+the free core (R44, `runs/r44_area_recovery.rst`), so the floorplan and
+scan check passes again. Both benches pass 16 of 16 on `eb8bc97`.
+Revision B reaches 59.34% at the same stage against its planned 55%
+(tolerance 3), a miss listed in `signoff/pending`. Both revisions are
+being laid out on this RTL; the
 layouts named below are of the RTL before the mends (commit `1c8845c`).
 Revision B's sign-off configuration has both modes, the scan entry, the
 crossings and the allowed inputs of revision A's, the scan shift and
@@ -467,7 +467,8 @@ Changes after the freeze are listed in the following table.
 | `b241944` | receive opens once every port holds its first cell after a core reset (529 cycles after the release, 515 before) | test=resets of `81f37f0`: `rx1_tready` to `rx5_tready` fell for 21 port-cycles when all ports started at line rate as receive opened |
 | `337254d` | `rtl/port_select.sv` removed | neither top instantiated it |
 | `e98ce3f` to `3dff25b` | the gate engine finds the entry that holds the new time within 100 + 8 L cycles after a forward step of `ptp_time` instead of running the skipped entries, skips long entries by chunk arithmetic, and takes the time to close from a ring of 22 slots with a probe; 163,968 cells (`make synth`) | test=gates of `fcc2954`: after a 20 ms step `tx1_hold` disagreed with the list in 1,248 of 2,501 edges, and a step into a 4.19 ms entry took 262 edges; test=hold of `b946fcb`: a queue open in every 200 ns entry sent none of three 1,000-byte frames |
-| `b9759db` | the gate engine loads each look-ahead slot through a clock gate, and reads the admin base time, cycle time and length from the register file instead of a copy (interface section 8.2 forbids writing them while a change is pending); with area mapping in synthesis, 145,049 cells and 32,127 scan flops | `make check-floorplan` fails on the RTL of `3dff25b`: 57.3% of the free core at global placement against 51% +/- 3 (R43); 53.3% after (R44) |
+| `b9759db` | the gate engine loads each look-ahead slot through a clock gate, and reads the admin base time, cycle time and length from the register file instead of a copy (interface section 8.2 forbids writing them while a change is pending) | `make check-floorplan` fails on the RTL of `3dff25b`: 57.3% of the free core at global placement against 51% +/- 3 (R43); 53.3% after, with area mapping in synthesis (R44) |
+| `eb8bc97` | the gate engine keeps one copy of `now` a port instead of four, and computes the pop once; 134,757 instances and 31,275 scan flops with ABC's delay-constrained mapping | the area mapping of `b9759db` left placement at -6.093 ns over 5,474 endpoints (R44); with the delay-constrained mapping alone the check reads about 54.1%, 52.97% after (R44) |
 
 ## Targets and results
 
@@ -479,8 +480,8 @@ the following table.
 | core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -0.791 ns, TNS -28.3 ns on R42's routed database (finish stage, RTL of `1c8845c`), port 1's ingress into `rx1_tready` through a weak gate on a long wire; R39's sign-off -0.986 ns (324 endpoints, TNS -57.27 ns) | R42, R39 |
 | core clock, typical and fast corners | WNS >= 0 | +1.582 and +2.533 ns (sign-off), met | R39 |
 | hold, every corner | >= 0 | +0.108, +0.061 and +0.005 ns at the slow, typical and fast corners after the ECO round's hold repair (finish stage, RTL of `1c8845c`); R39's sign-off, without it: -0.135, -0.109 and -0.100 ns | R42, R39 |
-| size | 153,000 cells planned, 306,000 ceiling | 150,192 cells (sign-off `size`, R19); 153,147 on the RTL of `a0c74c6` (sign-off `size`); 163,179 cells in the units on the RTL of `b9759db` (`make synth`; 163,968 on `3dff25b`, 159,017 before the mends), 145,049 instances at the floorplan, buffers removed | R19, R24, R44 |
-| starting utilization | 51% (revision A), 55% (revision B), +/- 3 in the floorplan check | revision A 53.3% at global placement on the RTL of `b9759db` (`make check-floorplan` passes; 57.3% on `3dff25b`, 51.5% on `1c8845c`); revision B missed: 59.6% at the scan stage on the same RTL | R44, R43, R39 |
+| size | 153,000 cells planned, 306,000 ceiling | 150,192 cells (sign-off `size`, R19); 153,147 on the RTL of `a0c74c6` (sign-off `size`); 134,757 instances at the floorplan on the RTL of `eb8bc97`, buffers removed (171,494 on `3dff25b`) | R19, R24, R44 |
+| starting utilization | 51% (revision A), 55% (revision B), +/- 3 in the floorplan check | revision A 52.97% at the scan stage on the RTL of `eb8bc97` (57.3% on `3dff25b`, 51.5% on `1c8845c`); revision B missed: 59.34% at the scan stage on the same RTL | R44, R43, R39 |
 | outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.497 mm2), frozen | R19 |
 | frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.49 cycles | test=workload, `903877d` |
 | gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `903877d` |
