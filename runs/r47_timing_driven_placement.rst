@@ -90,3 +90,84 @@ route and the later stages, with the input stamps of that commit written
 for them: P9 ran the same commands, and the stages before global placement
 do not read ``timing_driven``. A build from empty (CI, a release) runs every
 stage again.
+
+4. Detailed route, ECO and finish
+=================================
+
+``make gds DESIGN=tsn_bridge ECO_ROUNDS=1 FLOW_THREADS=8`` on that build
+(route threads 12):
+
+.. code-block:: text
+
+   FLOW detailed route 68.1 min
+   FLOW detailed route violations 0
+   FLOW antenna nets after the first detailed route 485
+   FLOW round 1: hold -0.385 ns, setup -0.385 ns, antenna nets 485 before
+   FLOW hold buffers 51
+   FLOW antenna diodes 567, at the gates of 485 nets
+   FLOW round 1 detailed route 12.2 min
+   FLOW round 1 route violations 0
+   FLOW round 1: antenna nets after 52
+
+   mode   corner    setup_wns    setup_tns   hold_wns     hold_tns
+   func   slow         -0.317       -4.683     -0.125       -0.250
+   func   typical       1.845        0.000     -0.066       -0.131
+   func   fast          2.621        0.000     -0.022       -0.039
+   shift  slow         27.289        0.000     -0.125       -0.250
+
+The route ends with 0 violations at 63.4% utilization and 395,036
+instances, fill included. Setup misses by 0.317 ns at the slow corner
+(port 3's ``word_pending`` through a ``sg13g2_buf_2`` on 0.413 pF into a
+bank station's ``moved_copy``), so the 0.325 ns left by the repair on the
+global routes, which reached only a fifth of the failing endpoints, came
+through to the end. Hold misses by 0.125 ns on ``hwdata`` into
+``request_write_data``: the host port's clock gates on ``fabric_clk``
+drive their registers without a tree (``_195304_/GCLK``: 47 loads, 0.367
+pF, 2.28 ns of slew, 1.77 ns through the gate), because the tree builder
+was given ``fabric_clk`` only and builds no tree below a gate whose net it
+is not given.
+
+5. Checks on the final database
+===============================
+
+``signoff run signoff/tsn_bridge.toml --only electrical,clocks`` (own
+output folder) and ``scripts/clock_tree_report.tcl``:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 2 pins over; worst _195304_/GCLK 367.1 fF (at most 300),
+              u_buffer.gen_bank[2].u_station.u_bank.write_data[17]$_DFF_P_/Q 301.5 fF (at most 300)
+         fail fanout/func/slow_1p08V_125C: 3 pins over; worst _195304_/GCLK 47 (at most 8), _195306_/GCLK 32
+         note: antenna diodes count as capacitance, and not as fanout
+   FAIL  clocks       13 of 16 items passed
+         fail port_skew/func/slow_1p08V_125C/fabric_clk: 0.67499 ns (at most 0.50001),
+              u_ahb.address_write$_DFF_P_/CLK at 1.402, mean 2.077; 47 of 86 port registers over
+         fail slew/func/typ_1p20V_25C: 1419.3 ps (at most 150), request_write_data[28]$_DFF_P_/CLK; 94 of 31617 pins over
+
+   CLOCK latest   2.822 ns at gen_port[2].u_egress.gen_context[1].u_context.gen_slot[2].slot_data[60]$_DFF_P_/CLK
+   CLOCK earliest 2.165 ns at u_buffer.gen_bank[5].u_station.u_bank.macro/A_CLK
+   PASS insertion_delay 2.822 ns within 3.000 ns
+   FAIL skew 0.657 ns over 0.600 ns
+
+Every electrical and clock failure but one capacitance pin and the skew
+comes from the three ungated-tree gates of ``fabric_clk``. The flow's own
+report counts the diodes as fanout and lists 135 more nets over 8 loads,
+each with diodes on it; sign-off does not count them, so nothing is
+changed for those.
+
+The core_clk sinks spread over 0.387 ns on the tree's placement estimates
+(the tree's balance aims at 0.40 ns), 0.63 ns on the global routes and
+0.657 ns extracted. The earliest are the bank row's data registers
+(``u_buffer.bank_data``) and two SRAM clock pins, which the placement
+estimates did not show as early; the global routes do.
+
+6. What follows
+===============
+
+R48 runs from the tree with three changes (``088b530``, ``e2fce64``): the
+tree builder gets the nets behind ``fabric_clk``'s gates; the tree's
+repair keeps 0.6 ns of setup in hand for the global routes, and the
+repair on the global routes covers every failing endpoint with 0.1 ns in
+hand for the antenna repair; and the global route stage delays early
+clock leaves on its own parasitics. R47 itself is not signed off.
