@@ -117,9 +117,21 @@ if {[llength $sram_clocks]} {
 # ============================================================================
 # Trees below the taps
 # ============================================================================
-# The builder takes fabric_clk only.
+# The builder takes fabric_clk and the nets behind its clock gates, since it
+# builds no tree below a gate whose net it is not given: in R47 the gate of
+# the host port's write data drove its 47 registers alone, with a clock slew
+# of 2.28 ns and 1.77 ns of insertion, and their input hold missed by 0.125
+# ns after every repair.
+set fabric_nets [list fabric_clk]
+foreach iterm [[[$block findBTerm fabric_clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq $cts_clock_gate} {
+    lappend fabric_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "FLOW fabric_clk nets for the tree builder: [llength $fabric_nets]"
 clock_tree_synthesis \
-  -clk_nets fabric_clk \
+  -clk_nets $fabric_nets \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
   -sink_clustering_buffer $cts_sink_buffer \

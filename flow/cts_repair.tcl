@@ -37,9 +37,13 @@ stage_time "repair_design" $start
 # Setup repair is held to a few passes over the worst endpoints, and chains
 # of repair buffers are taken out again as after placement. With no passes
 # set, the stage goes straight to hold repair.
+# The repair keeps a margin for the global routes: R47's tree was repaired
+# to -0.018 ns on placement estimates, and its global routes read -0.961
+# ns at 1,535 endpoints before their own repair, which then left -0.325 ns.
+set tree_setup_margin_ns 0.6
 if {$setup_repair_passes > 0} {
   set start [clock seconds]
-  repair_timing -setup -setup_margin $setup_margin_ns \
+  repair_timing -setup -setup_margin $tree_setup_margin_ns \
     -max_passes $setup_repair_passes -repair_tns $setup_repair_tns_pct \
     -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization_pct
   if {[remove_rebuffer_chains $rebuffer_chain_length] > 0} {

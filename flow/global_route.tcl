@@ -83,7 +83,11 @@ if {$overflow > 0} {
 # needs -allow_congestion, or the first repaired net stops it (GRT-0232).
 set repair_margin_pct     20
 set repair_setup_passes   4
-set repair_setup_tns_pct  20
+# Every failing endpoint is repaired, with a margin for the antenna repair
+# that follows: in R47 a repair over a fifth of the endpoints left 116 of
+# them failing, and the jumpers and diodes took -0.325 ns to -0.430 ns.
+set repair_setup_tns_pct  100
+set route_setup_margin_ns 0.1
 set max_utilization_pct [expr {100 * $max_utilization}]
 set_dont_use [concat $dont_use $repair_dont_use]
 estimate_parasitics -global_routing
@@ -160,7 +164,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -max_utilization $max_utilization_pct -slew_margin $repair_margin_pct \
   -cap_margin $repair_margin_pct
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin_ns -max_passes $repair_setup_passes \
+repair_timing -setup -setup_margin $route_setup_margin_ns -max_passes $repair_setup_passes \
   -repair_tns $repair_setup_tns_pct -max_buffer_percent $max_buffer_percent \
   -max_utilization $max_utilization_pct
 puts [format "FLOW repair on the global routes %.1f min, %d cells added" \
