@@ -157,6 +157,103 @@ proc end_incremental {label} {
   puts [format "FLOW incremental route after the %s %.1f min" $label [expr {([clock seconds] - $start) / 60.0}]]
 }
 
+# ============================================================================
+# Clock balance on the global routes
+# ============================================================================
+# The tree's balance reads placement estimates, on which R47's core_clk
+# sinks spread over 0.387 ns; its global routes read 0.63 ns and its
+# extracted parasitics 0.657 ns, against the skew limit of 0.6 ns, with the
+# bank row's data registers and SRAM clock pins earliest. On the global
+# routes each leaf whose sinks all arrive more than leaf_balance_spread_ns
+# before the latest sink gets a buffer ahead of its driver, where its own
+# latest sink leaves room for the buffer.
+set leaf_balance_spread_ns 0.40
+set leaf_balance_room_ns   0.12
+set leaf_balance_buffer    sg13g2_buf_2
+set leaf_balance_passes    2
+
+proc core_clock_leaves {} {
+  set block [ord::get_db_block]
+  set pins [get_pins [all_registers -clock core_clk -clock_pins]]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[get_clocks core_clk] in [get_property $pin clocks]} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  set leaves [dict create]
+  foreach pin $pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend leaves [[$iterm getInst] getName] [get_property $pin arrival_max_rise]
+      }
+    }
+  }
+  return $leaves
+}
+
+set leaf_balance_buffers 0
+set master [[ord::get_db] findMaster $leaf_balance_buffer]
+for {set pass 1} {$pass <= $leaf_balance_passes} {incr pass} {
+  estimate_parasitics -global_routing
+  set leaves [core_clock_leaves]
+  set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
+  set earliest [tcl::mathfunc::min {*}[concat {*}[dict values $leaves]]]
+  set target [expr {$latest - $leaf_balance_spread_ns}]
+  set snapshot [placement_snapshot]
+  global_route -start_incremental -allow_congestion
+  set added 0
+  dict for {name arrivals} $leaves {
+    if {[tcl::mathfunc::min {*}$arrivals] >= $target
+        || [tcl::mathfunc::max {*}$arrivals] + $leaf_balance_room_ns > $latest} {
+      continue
+    }
+    set driver [[ord::get_db_block] findInst $name]
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set buffer [odb::dbInst_create [ord::get_db_block] $master clk_route_balance_$leaf_balance_buffers]
+    set net [odb::dbNet_create [ord::get_db_block] clk_route_balance_net_$leaf_balance_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    incr added
+    incr leaf_balance_buffers
+  }
+  puts [format "FLOW clock balance on the global routes, pass %d: sinks %.3f to %.3f ns, %d leaves delayed" \
+    $pass $earliest $latest $added]
+  if {!$added} {
+    global_route -end_incremental -allow_congestion
+    break
+  }
+  legalise_repair "clock balance" $snapshot 1
+  end_incremental "clock balance"
+}
+estimate_parasitics -global_routing
+set leaves [core_clock_leaves]
+puts [format "FLOW clock balance on the global routes: %d buffers, sinks %.3f to %.3f ns" \
+  $leaf_balance_buffers [tcl::mathfunc::min {*}[concat {*}[dict values $leaves]]] \
+  [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]]
+
+# ============================================================================
+# Setup and design rules on the global routes
+# ============================================================================
 set snapshot [placement_snapshot]
 global_route -start_incremental -allow_congestion
 set start [clock seconds]
