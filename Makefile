@@ -135,7 +135,7 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/detail
 	$(call openroad_stage,detail_route)
 
 # The last violations are repaired on the routed database, as a stage.
-# Hold buffers and antenna diodes in rounds, each in a session of its own
+# Setup sizing, hold buffers and antenna diodes in rounds, each in a session of its own
 # that reads the previous round's database. Two rounds left 7 of R33's 493
 # antenna nets (R35), so there are three; a round that finds neither a hold
 # miss nor an antenna net writes the database it read and ends.

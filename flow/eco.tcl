@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : hold buffers and antenna diodes on the routed database
+# eco.tcl : setup sizing, hold buffers and antenna diodes on the routed database
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -42,18 +42,19 @@ foreach corner {slow fast} {
 # ============================================================================
 # Misses
 # ============================================================================
-# Setup is not repaired here. On a routed database read back from disk the
-# resizer's sizing crashes in the global router's callback, and its
-# buffering stops on guides that no longer reach every pin (R41), so setup
-# is met ahead of the detailed route. Hold is read and repaired with
-# scan_en free, as on the global routes, so that the shift paths count.
+# On a routed database read back from disk the resizer's sizing crashes in
+# the global router's callback, and its buffering stops on guides that no
+# longer reach every pin (R41), so setup is repaired below by swapping
+# masters in the database, and the resizer repairs hold only. Hold is read
+# and repaired with scan_en free, as on the global routes, so that the
+# shift paths count.
 set setup_before [sta::worst_slack -max]
 unset_case_analysis [get_ports scan_en]
 set hold_before [sta::worst_slack -min]
 set antenna_before [check_antennas -report_file $build_dir/reports/eco_${round}_antennas_before.rpt]
 puts [format "FLOW round %d: hold %.3f ns, setup %.3f ns, antenna nets %d before" \
   $round $hold_before $setup_before $antenna_before]
-if {$hold_before >= 0 && $antenna_before == 0} {
+if {$hold_before >= 0 && $antenna_before == 0 && $setup_before >= 0} {
   write_db $build_dir/eco_$round.odb
   exit
 }
@@ -71,8 +72,82 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# ============================================================================
+# Setup by sizing
+# ============================================================================
+# Each pass takes the worst path to every endpoint below the margin and
+# gives each cell on it whose output slew exceeds eco_size_slew_ns the next
+# drive of its kind, in place, with the extracted wires kept. On R47's
+# routed database one pass swapped 65 cells and took setup from -0.385 to
+# +0.030 ns on those wires, and the incremental global route accepted it.
+# The sized cells are legalised and their nets routed again below.
+set eco_size_margin_ns 0.05
+set eco_size_slew_ns   0.25
+set eco_size_passes    6
+set eco_size_paths     400
+
+set drives [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(sg13g2_[a-z0-9]+?)_(\d+)$} [$master getName] -> kind drive]} {
+      dict lappend drives $kind [list $drive $master]
+    }
+  }
+}
+proc stronger_master {master} {
+  global drives dont_use
+  if {![regexp {^(sg13g2_[a-z0-9]+?)_(\d+)$} [$master getName] -> kind drive]} {
+    return ""
+  }
+  foreach entry [lsort -integer -index 0 [dict get $drives $kind]] {
+    lassign $entry size candidate
+    if {$size > $drive && [lsearch -glob $dont_use [$candidate getName]] < 0} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+set sized 0
+set setup_sized $setup_before
+if {$setup_before < $eco_size_margin_ns} {
+  set_case_analysis 0 [get_ports scan_en]
+  for {set pass 1} {$pass <= $eco_size_passes} {incr pass} {
+    set ends [find_timing_paths -path_delay max -group_path_count $eco_size_paths \
+                -endpoint_path_count 1 -slack_max $eco_size_margin_ns]
+    set swapped 0
+    set seen [dict create]
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[dict exists $seen $name] || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]
+            || [string match clk_* $name] || [get_property $pin slew_max] < $eco_size_slew_ns} {
+          continue
+        }
+        dict set seen $name 1
+        set stronger [stronger_master [$inst getMaster]]
+        if {$stronger ne "" && [$inst swapMaster $stronger]} {
+          incr swapped
+        }
+      }
+    }
+    incr sized $swapped
+    set setup_sized [sta::worst_slack -max]
+    puts [format "FLOW round %d sizing pass %d: %d cells, setup %.3f ns" $round $pass $swapped $setup_sized]
+    if {!$swapped || $setup_sized >= $eco_size_margin_ns} {
+      break
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+}
+
 set hold_buffers 0
-if {$hold_before < 0} {
+if {$hold_before < 0 || $sized > 0} {
   set before [llength [$block getInsts]]
   repair_timing -hold -hold_margin $route_hold_margin_ns -allow_setup_violations -max_buffer_percent 1
   set hold_buffers [expr {[llength [$block getInsts]] - $before}]
@@ -87,7 +162,9 @@ if {$antenna_before > 0} {
 puts "FLOW antenna diodes $diodes, at the gates of $antenna_before nets"
 
 foreach inst [$block getInsts] {
-  if {[dict exists $names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $names $name] && [dict get $names $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -203,5 +280,8 @@ puts $file [format "%-22s %d" antenna_nets $antenna_nets]
 puts $file [format "%-22s %d" diodes $diodes]
 puts $file [format "%-22s %.3f" hold_before_ns $hold_before]
 puts $file [format "%-22s %d" hold_buffers $hold_buffers]
+puts $file [format "%-22s %.3f" setup_before_ns $setup_before]
+puts $file [format "%-22s %d" cells_sized $sized]
+puts $file [format "%-22s %.3f" setup_sized_ns $setup_sized]
 close $file
 write_db $build_dir/eco_$round.odb
