@@ -138,7 +138,7 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/detail
 # Setup sizing, hold buffers and antenna diodes in rounds, each in a session of its own
 # that reads the previous round's database. Two rounds left 7 of R33's 493
 # antenna nets (R35), so there are three; a round that finds neither a hold
-# miss nor an antenna net writes the database it read and ends.
+# miss, a setup miss nor an antenna net writes the database it read and ends.
 ECO_ROUNDS := 1 2 3
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/detail_route.odb $(BUILD_DIR)/eco.inputs
 	@for round in $(ECO_ROUNDS); do \
