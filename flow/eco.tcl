@@ -155,6 +155,60 @@ if {$hold_before < 0 || $sized > 0} {
 set_case_analysis 0 [get_ports scan_en]
 puts "FLOW hold buffers $hold_buffers"
 
+# A cell on such a path with no stronger drive of its kind and an output
+# slew over eco_buffer_slew_ns gets a buffer beside it that takes all its
+# loads. R48's first round left port 2's gate engine at -0.228 ns through
+# an sg13g2_nand4_1 driving 0.077 pF with 1.389 ns of slew (1.220 ns).
+# The buffers are made in the database after the resizer's last command,
+# since the resizer stops on parasitics that such edits leave invalid.
+set eco_buffer_slew_ns 0.5
+set eco_buffer_cell    sg13g2_buf_4
+set setup_buffers 0
+if {$setup_sized < 0} {
+  set buffer_master [[ord::get_db] findMaster $eco_buffer_cell]
+  set targets [dict create]
+  foreach end [find_timing_paths -path_delay max -group_path_count $eco_size_paths \
+                 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach pin [[$end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [string match clk_* [$inst getName]]
+          || [get_property $pin slew_max] < $eco_buffer_slew_ns || [stronger_master [$inst getMaster]] ne ""} {
+        continue
+      }
+      dict set targets [$inst getName] $iterm
+    }
+  }
+  dict for {name iterm} $targets {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend loads $load
+      }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master eco${round}_setup_buffer_$setup_buffers]
+    set branch [odb::dbNet_create $block eco${round}_setup_net_$setup_buffers]
+    foreach load $loads {
+      $load disconnect
+      $load connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr setup_buffers
+  }
+}
+puts "FLOW setup buffers $setup_buffers"
+
 set diodes 0
 if {$antenna_before > 0} {
   set diodes [insert_antenna_diodes $build_dir/reports/eco_${round}_antennas_before.rpt eco${round}_diode]
@@ -283,5 +337,6 @@ puts $file [format "%-22s %d" hold_buffers $hold_buffers]
 puts $file [format "%-22s %.3f" setup_before_ns $setup_before]
 puts $file [format "%-22s %d" cells_sized $sized]
 puts $file [format "%-22s %.3f" setup_sized_ns $setup_sized]
+puts $file [format "%-22s %d" setup_buffers $setup_buffers]
 close $file
 write_db $build_dir/eco_$round.odb
