@@ -15,7 +15,7 @@ express queues in the same outline and pins.
 
 Nothing is signed off. The figures of this section come from the commit
 that carries this README (RTL of `81818ee`, revision B's patch of
-`cd079c1`, flow of `7c7e237`) unless named.
+`cd079c1`, flow of `decf072`) unless named.
 The RTL mends, in both revisions, the host port around a fabric reset (the
 first access after the release is performed, and a reset during a write
 no longer moves the write to the next address), receive ready after a core
@@ -29,33 +29,50 @@ list), and drops the unused `port_select` (RTL freeze table below).
 Revision B also mends a cut-through frame that left cut off with bytes
 past its end when the next frame of its stream followed close behind
 (`cd079c1`). Each mend has a testbench check or a directed run that failed
-on the RTL before it. Both benches pass 16 of 16, and `make revb-directed`
-passes.
+on the RTL before it. On the current sources the sign-off's function
+checks pass for revision A (bench 16 of 16, coverage 99.5% of lines and
+98.6% of branches, mutants 93.3% of all and 95.0% of control, survivors 10,
+29 and 104, `signoff run --only lock,design,bench,coverage,mutants`), and for revision B (bench 16 of 16, coverage 99.6% and 98.8%, mutants 90.0% and 95.0%, survivors 0, 11, 22 and 104),
+and `make revb-directed` passes.
 
 R45 (`runs/r45_gate_engine_mapping.rst`) found why the mends left
 placement 4.7 ns short (R44): the ABC pass inside Yosys's `synth` script
-mapped every Han-Carlson adder back into a ripple chain before the flow's
-own mapping, so from `b1d5446` synthesis leaves it out. With that, the
-division step's operand selects on flops of their own and four compares
-of the gate engine written as carry trees (`81818ee`), and clock gates
-inferred for enable registers of eight flops or more outside the gate
-engines (6,738 flops behind 336 gates, `b1d5446`), revision A's RTL of
-`81818ee` starts at 53.4% of the free core and places at -1.602 ns (TNS
--134.2 ns, 340 endpoints). R46 (`runs/r46_current_rtl_layout.rst`) took
-that placement to the GDS: -2.307 ns on the global routes, a detailed
-route with 0 violations in 81.9 minutes, and -1.568 ns on its extracted
-parasitics. Its worst paths are port 3's gate engine, whose cells the
-placer spread over 1 mm, with drive-1 gates on long wires. R47
+mapped every Han-Carlson adder back into a ripple chain, so from `b1d5446`
+synthesis leaves it out, and with the gate engine's carry trees
+(`81818ee`) and clock gates for enable registers of eight flops or more,
+revision A's RTL of `81818ee` starts at 53.4% of the free core. R46
+(`runs/r46_current_rtl_layout.rst`) routed it clean but at -1.568 ns, its
+worst paths in a gate engine that the placer spread over 1 mm. R47
 (`runs/r47_timing_driven_placement.rst`) turns on the placer's
-timing-driven mode (`7c7e237`): placement ends with setup met (+0.004 ns,
-trial overflow 5), the tree's repair at -0.018 ns, and the global routes
-at -0.430 ns (TNS -23.1 ns) and hold -0.079 ns without overflow. Its
-detailed route is under way. Timing-driven placement keeps its own
-repair buffers, so the floorplan and scan check now reads the starting
-utilization from the power grid stage (53.4%, and 56.1% at global
-placement). Revision B starts at 59.4% against its 55% +/- 3, a miss
-listed in `signoff/pending`, and has not been laid out on the current RTL.
-The layouts named below R47 are of the RTL before the mends (commit
+timing-driven mode (`7c7e237`, +0.004 ns at placement) and routes clean in
+68 minutes; its finish stage reads setup -0.317 ns (TNS -4.7 ns) and hold
+-0.125 ns at the slow corner, 52 antenna nets after one ECO round, and on
+its final database sign-off's electrical and clock checks fail only on the
+host port's three clock gates on `fabric_clk`, which drove their 94
+registers without a tree (2.28 ns of clock slew, port skew 0.675 ns
+against 0.5 ns), and on one capacitance pin; the project's clock script
+reads 2.822 ns of insertion delay (passes) and 0.657 ns of skew (fails).
+
+R48 (`runs/r48_fabric_trees_and_eco_sizing.rst`) takes R47's placement
+through the flow of `decf072`: the tree builder gets the nets behind the
+fabric gates, the tree's repair keeps 0.6 ns of setup in hand and the
+repair on the global routes covers every endpoint, and each ECO round sizes
+cells on failing setup paths in the database and puts a buffer beside a
+weak driver that has no stronger drive. Its global routes meet setup
+before the antenna repair (-0.002 ns) and read -0.386 ns after it (the
+jumpers and 916 diodes cost 0.38 ns), the detailed route ends with 0
+violations in 77.7 minutes, and the first ECO round sizes 42 cells (setup
+-0.228 to -0.170 ns on the extracted wires), puts in 43 hold buffers and
+552 diodes, and leaves 56 antenna nets after a clean route. Its later ECO rounds, finish stage and sign-off had not ended when this README was written.
+Revision B (R48B) runs the same flow from its placement of the current
+RTL: 70.8% utilization and -0.719 ns on its global routes. Its detailed route had not ended when this README was written.
+Revision B starts at 59.4% against its 55% +/- 3, a miss listed in
+`signoff/pending`.
+A clock leaf balance on the global routes, meant to bring the skew under
+0.6 ns, was tried and taken out again (R48, section 1): the resizer stops
+on inconsistent parasitics after buffers made in the database, and its own
+`insert_buffer` crashes there.
+The layouts named below R46 are of the RTL before the mends (commit
 `1c8845c`).
 Revision B's sign-off configuration has both modes, the scan entry, the
 crossings and the allowed inputs of revision A's, the scan shift and
@@ -579,7 +596,7 @@ the following table.
 |---|---|
 | `make test` | the checks that CI runs: the sign-off's function checks on the sources of both revisions (design, bench, coverage and mutants, revision B's on the testbench of `make revb-bench`), revision A's flow through global placement, the floorplan and scan check with its failing case, and the early sign-off on the placed database |
 | `make synth`, `make floorplan`, `make scan`, `make pdn`, `make global_place`, `make place` | one flow stage each, restarting from the stage whose inputs changed |
-| `make cts`, `make cts_repair`, `make global_route`, `make detail_route`, `make eco`, `make finish`, `make gds` | the stages from clock tree to GDS; `eco` puts hold buffers and antenna diodes into the routed database in rounds (`ECO_ROUNDS`, three by default), each on its input's extracted parasitics; with `ECO=0` the finish stage takes the detailed route and the ECO stage is left out |
+| `make cts`, `make cts_repair`, `make global_route`, `make detail_route`, `make eco`, `make finish`, `make gds` | the stages from clock tree to GDS; `eco` sizes cells on failing setup paths, puts a buffer beside a weak driver that has no stronger drive, and puts hold buffers and antenna diodes into the routed database in rounds (`ECO_ROUNDS`, three by default), each on its input's extracted parasitics; with `ECO=0` the finish stage takes the detailed route and the ECO stage is left out |
 | `make revb-rtl`, `make revb-lint`, `make revb-synth` | revision B's RTL built from revision A's with `eco/revb.patch` applied (no fuzz, so a drifted revision A refuses it), its lint, and its synthesis in `build/tsn_bridge_revb` |
 | `make revb-bench`, then `signoff run signoff/tsn_bridge_revb.toml --only design,bench` | revision B's testbench and model, patched from revision A's, and its runs |
 | `make revb-directed` (`REVB_DIRECTED_SEED=N`) | revision B's directed cut-through run: back-to-back express frames of one stream with cut-through on, every frame's bytes, length and `tlast` checked at the egress ports; it passes seeds 1, 2 and 3 and is not part of `make test` |
