@@ -418,10 +418,18 @@ tree. A dash marks a figure that the run did not reach.
      - 0 (router, 81.9 minutes); antenna nets 553
      - 3,078,688 (starting cells, 53.4%); 3,759,765 after the route stage (65.2%)
    * - :doc:`r47_timing_driven_placement` (revision A, R46's netlist, timing-driven global placement; ``7c7e237``)
-     - detailed route (under way)
-     - +0.004 placed; -0.018 after the tree; -0.430 on the global routes written
-     - 0.0 placed (endpoints); -23.1 on the global routes written
-     - -0.079 (global routes written)
+     - GDS (one ECO round); electrical and clock checks
+     - +0.004 placed; -0.018 after the tree; -0.430 on the global routes written; -0.317 final (slow corner)
+     - 0.0 placed (endpoints); -23.1 on the global routes written; -4.683 final
+     - -0.079 (global routes written); -0.125 final (fabric_clk gates without a tree)
      - 5 (trial); 0 (first route)
-     - \-
-     - 3,078,688 (starting cells, 53.4%); 3,652,926 after the route stage (63.4%)
+     - 0 (router, 68.1 minutes; ECO round 12.2 minutes); antenna nets 52
+     - 3,078,688 (starting cells, 53.4%); 3,656,845 final (63.4%)
+   * - :doc:`r48_fabric_trees_and_eco_sizing` (revision A, R47's placement, flow of ``decf072``)
+     - ECO (round 1 ended)
+     - +0.113 after the tree (0.6 ns margin); -0.002 on the global routes ahead of the antenna repair, -0.386 written; -0.228 extracted after the detailed route, -0.170 after round 1's sizing
+     - -3.682 on the global routes written
+     - -0.059 (global routes written); -0.384 extracted, 43 hold buffers in round 1
+     - 0 (first route)
+     - 0 (router, 77.7 minutes; ECO round 1 25.4 minutes); antenna nets 491, 56 after round 1
+     - 3,078,688 (starting cells, 53.4%); 3,654,862 after the route stage (63.4%)
