@@ -258,7 +258,9 @@ dict for {name net} $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+# The incremental route may leave congestion for the detailed router to
+# resolve: without -allow_congestion R48's second round stopped on GRT-0116.
+global_route -end_incremental -allow_congestion
 set unguided 0
 dict for {name net} $changed {
   if {[llength [$net getGuides]] == 0} {
