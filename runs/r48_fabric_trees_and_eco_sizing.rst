@@ -94,10 +94,65 @@ left (port 2's gate engine, from ``admin_base_time[129]`` to
 driver (output slew over 0.5 ns, no stronger drive) to take all its loads,
 after the resizer's hold repair, since the resizer stops on EST-0104 after
 edits made in the database. On round 1's input that makes one buffer, and
-the round's cells legalise and get guides. R48's rounds 2 and 3 run with
-``3f32e5e``; its round 1 ran with ``557234b``. The ECO stage's input stamp
-holds ``557234b``'s script, so ``make`` in this build would run the ECO
-stage again; the sign-off below reads the build without ``make``.
+the round's cells legalise and get guides. R48's round 2 ran with ``3f32e5e``;
+its round 1 ran with ``557234b``.
+
+.. code-block:: text
+
+   FLOW round 2: hold -0.053 ns, setup -0.210 ns, antenna nets 56 before
+   FLOW round 2 sizing pass 1: 16 cells, setup -0.210 ns
+   FLOW hold buffers 6
+   FLOW setup buffers 1
+   FLOW antenna diodes 64, at the gates of 56 nets
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Round 2 stopped at the end of its incremental global route, which the ECO
+stage ran without ``-allow_congestion`` (mended in ``6b331ae``). R48's
+finish stage therefore takes round 1's database: ``eco_1.odb`` was copied
+to ``eco.odb`` and ``flow/finish.tcl`` and ``flow/gds.py`` were run by
+hand with make's variables, because the ECO stage's input stamp no longer
+matches ``flow/eco.tcl`` and ``make`` would run the ECO stage again. The
+sign-off and the project's checks below read that build without ``make``.
+
+4. Finish
+=========
+
+.. code-block:: text
+
+   mode   corner    setup_wns    setup_tns   hold_wns     hold_tns
+   func   slow         -0.290       -1.916      0.086        0.000
+   func   typical       1.820        0.000      0.055        0.000
+   func   fast          2.636        0.000     -0.018       -0.018
+   shift  slow         27.307        0.000      0.086        0.000
+   shift  typical      28.208        0.000      0.055        0.000
+   shift  fast         28.737        0.000     -0.018       -0.018
+
+At 63.5% utilization and 394,816 instances, setup misses by 0.290 ns
+(TNS -1.916 ns) at the slow corner, still through the ``sg13g2_nand4_1``
+of section 3 (port 2's gate engine, ``admin_base_time[129]`` to
+``close_start``), against R47's -0.317 ns (TNS -4.683 ns); hold misses by
+0.018 ns at one endpoint at the fast corner, against R47's -0.125 ns at
+every corner. The flow's report lists no pin over the fanout or
+capacitance limit (R47: 138 and 2). Round 1 left 56 antenna nets.
+
+5. Project checks on the final database
+=======================================
+
+.. code-block:: text
+
+   CLOCK latest   2.803 ns at u_buffer.gen_bank[1].u_station.gen_lane[0].moved_copy[5]$_DFF_P_/CLK
+   CLOCK earliest 2.183 ns at u_buffer.bank_data[55]$_DFF_P_/CLK
+   PASS insertion_delay 2.803 ns within 3.000 ns
+   FAIL skew 0.620 ns over 0.600 ns
+   RESULT PASS 8 chains                        (scan shift of build/tsn_bridge/final.v)
+   RESULT PASS four-state reset of build/tsn_bridge/synth.v
+   CHECK 9 passed, 0 failed                    (floorplan and scan check, global placement)
+
+The skew misses by 0.020 ns (R47: 0.057 ns), with the bank row's data
+registers earliest, as section 1 of R47's record describes.
+
+.. image:: r48_routed.png
+   :width: 100%
 
 The function checks on the current sources, each with its own output folder
 (``signoff run ... --only lock,design,bench,coverage,mutants -j 2``):

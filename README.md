@@ -9,7 +9,7 @@ preemptable marking. Configuration is over AHB-Lite on a 60 MHz fabric clock.
 Revision A (`tsn_bridge`) stores and forwards; revision B adds cut-through on
 express queues in the same outline and pins.
 
-![Routed layout of revision A (R42, RTL of 1c8845c): eight banks turned in pairs along the south edge, list memories in the north band, logic in the pockets beside the bank row](runs/r42_routed.png)
+![Routed layout of revision A (R48, RTL of 81818ee): eight banks turned in pairs along the south edge, list memories in the north band, logic in the pockets beside the bank row](runs/r48_routed.png)
 
 ## Status
 
@@ -63,7 +63,16 @@ before the antenna repair (-0.002 ns) and read -0.386 ns after it (the
 jumpers and 916 diodes cost 0.38 ns), the detailed route ends with 0
 violations in 77.7 minutes, and the first ECO round sizes 42 cells (setup
 -0.228 to -0.170 ns on the extracted wires), puts in 43 hold buffers and
-552 diodes, and leaves 56 antenna nets after a clean route. Its later ECO rounds, finish stage and sign-off had not ended when this README was written.
+552 diodes, and leaves 56 antenna nets after a clean route. Its second round stopped on congestion at the end of its incremental
+global route (the ECO stage now allows it, `6b331ae`), so its finish stage
+takes round 1's database: setup -0.290 ns (TNS -1.916 ns) at the slow
+corner, still through an `sg13g2_nand4_1` that has no stronger drive, hold
+-0.018 ns at one fast-corner endpoint, no pin over the flow's fanout or
+capacitance limits, 56 antenna nets, 63.5% utilization. The project's
+clock script reads 2.803 ns of insertion delay (passes) and 0.620 ns of
+skew (fails by 0.020 ns); the scan shift through all eight chains, the
+four-state reset and the floorplan and scan check pass. Its sign-off had
+not ended when this README was written.
 Revision B (R48B) runs the same flow from its placement of the current
 RTL: 70.8% utilization and -0.719 ns on its global routes. Its detailed route had not ended when this README was written.
 Revision B starts at 59.4% against its 55% +/- 3, a miss listed in
@@ -572,22 +581,22 @@ the following table.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns, WNS >= 0 | WNS -0.791 ns, TNS -28.3 ns on R42's routed database (finish stage, RTL of `1c8845c`), port 1's ingress into `rx1_tready` through a weak gate on a long wire; R39's sign-off -0.986 ns (324 endpoints, TNS -57.27 ns) | R42, R39 |
-| core clock, typical and fast corners | WNS >= 0 | +1.582 and +2.533 ns (sign-off), met | R39 |
-| hold, every corner | >= 0 | +0.108, +0.061 and +0.005 ns at the slow, typical and fast corners after the ECO round's hold repair (finish stage, RTL of `1c8845c`); R39's sign-off, without it: -0.135, -0.109 and -0.100 ns | R42, R39 |
+| core clock, slow corner | 8.333 ns, WNS >= 0 | missed: WNS -0.290 ns, TNS -1.916 ns on R48's final database (finish stage, RTL of `81818ee`), port 2's gate engine through an `sg13g2_nand4_1` on 0.077 pF; R47 -0.317 ns | R48, R47 |
+| core clock, typical and fast corners | WNS >= 0 | +1.820 and +2.636 ns (finish stage), met | R48 |
+| hold, every corner | >= 0 | missed at one endpoint: +0.086, +0.055 and -0.018 ns at the slow, typical and fast corners (finish stage); R47 -0.125 ns at every corner, behind the fabric clock gates that had no tree | R48, R47 |
 | size | 153,000 cells planned, 306,000 ceiling | 150,192 cells (sign-off `size`, R19); 153,147 on the RTL of `a0c74c6` (sign-off `size`); 131,264 instances after scan insertion on the RTL of `81818ee` with the synthesis of `b1d5446` (31,617 scan flops, 675 clock gates), buffers removed; 134,757 on `eb8bc97`, 171,494 on `3dff25b` | R19, R24, R44, R45 |
-| starting utilization | 51% (revision A), 55% (revision B), +/- 3 in the floorplan check | revision A 52.97% at the scan stage on the RTL of `eb8bc97` (57.3% on `3dff25b`, 51.5% on `1c8845c`); revision B missed: 59.34% at the scan stage on the same RTL | R44, R43, R39 |
+| starting utilization | 51% (revision A), 55% (revision B), +/- 3 in the floorplan check | revision A 53.4% at the start (power grid stage's cells) on the RTL of `81818ee`, floorplan and scan check 9 of 9 (R48); revision B missed: 59.4% on the same RTL | R48, R45 |
 | outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.497 mm2), frozen | R19 |
 | frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.49 cycles | test=workload, `903877d` |
 | gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `903877d` |
 | cut-through start, revision B | a frame may be chosen once its first cell (8 words) is stored | missed: a frame is chosen only with 12 words (96 bytes) stored (`CUT_MIN_WORDS`, specification section 5.3), which adds about 12.3 cycles (102 ns) on the express path at line rate; kept for the margin that design review B1 asks for, since a frame chosen earlier can run dry inside its burst | specification 5.3, design review B1 |
 | die area | <= 7,624,200 um2 | 7,624,138 um2 | R19 |
-| global route overflow | 0 | 0 on the first route over SRAM abstracts without their Metal4 bars (R42, RTL of `1c8845c`); revision B's first route 3 with the same route stage (R40) | R42, R40 |
-| detailed route violations | 0 | 0 inside the stage (76.1 minutes) and after one ECO round; sign-off routing, drc and lvs pass | R42 |
-| antenna | 0 nets | 63 nets (sign-off) after one ECO round with hold repair, 459 after the detailed route | R42 |
-| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 2.900 ns and 0.592 ns on extracted parasitics (`make clock-tree-report`, both pass, RTL of `1c8845c`); not yet measured on the current RTL; R39: 3.034 and 0.709 ns | R42, R39 |
+| global route overflow | 0 | 0 on the first route (R48); revision B 0 (R48B) | R48 |
+| detailed route violations | 0 | 0 inside the stage (77.7 minutes) and after ECO round 1 | R48 |
+| antenna | 0 nets | missed: 56 nets after one ECO round (491 after the detailed route); R47 52 | R48, R47 |
+| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 2.803 ns (passes) and 0.620 ns (misses) on extracted parasitics (`scripts/clock_tree_report.tcl` on R48's final database); R47 2.822 and 0.657 ns | R48, R47 |
 | power on the workload | none set | 207.4 mW (typical corner, sign-off `power`) | R42 |
-| CI time | about 20 minutes | 1,189 s (19.8 minutes) for the CI run of the landing at `dfb8a6a`, with both revisions' function checks; a clean clone of `46ae6e0` took 1,685 s on 15 quiet cores | CI of `dfb8a6a`, `.ci/run` on `46ae6e0` |
+| CI time | about 20 minutes | missed: 1,768 s (29.5 minutes) for the CI run of the last landing, with both revisions' function checks; the timing-driven global placement of `7c7e237` is in CI's flow steps and its time there is not measured apart | CI of the last landing |
 | static IR drop | <= 2% per rail | passes (sign-off `ir`, each rail fed over its 339 TopMetal1 pin shapes); 0.248% and 0.242% on R33 | R39, R33 |
 
 ## Using the repository
