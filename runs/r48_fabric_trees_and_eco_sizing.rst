@@ -66,7 +66,9 @@ estimates with clock slews of 0.11 ns at most (R47: 2.28 ns of slew behind
 the gates).
 
 R48B's global route database reads -0.719 ns (TNS -111.8 ns) and hold
-+0.023 ns at 70.8% utilization, 1,188 diodes and 426 antenna nets.
++0.023 ns at 70.8% utilization, 1,188 diodes and 426 antenna nets. Its
+detailed route (12 router threads on six cores) ends with 0 violations in
+145.3 minutes and 581 antenna nets; its ECO stage runs with ``6b331ae``.
 
 3. Detailed route and ECO
 =========================

@@ -74,7 +74,9 @@ skew (fails by 0.020 ns); the scan shift through all eight chains, the
 four-state reset and the floorplan and scan check pass. Its sign-off had
 not ended when this README was written.
 Revision B (R48B) runs the same flow from its placement of the current
-RTL: 70.8% utilization and -0.719 ns on its global routes. Its detailed route had not ended when this README was written.
+RTL: 70.8% utilization and -0.719 ns on its global routes. Its detailed route ends with 0 violations in 145.3 minutes (six cores)
+and 581 antenna nets; its ECO rounds had not ended when this README was
+written.
 Revision B starts at 59.4% against its 55% +/- 3, a miss listed in
 `signoff/pending`.
 A clock leaf balance on the global routes, meant to bring the skew under
