@@ -165,3 +165,36 @@ The function checks on the current sources, each with its own output folder
                     mutants all 93.3%, control 95.0%; survivors 10, 29, 104
    tsn_bridge_revb  PASS bench 16 of 16; coverage lines 99.6%, branches 98.8%;
                     mutants all 90.0%, control 95.0%; survivors 0, 11, 22, 104
+
+6. Sign-off
+===========
+
+``signoff run signoff/tsn_bridge.toml --out build/signoff/r48 --record -j 8``
+from the repository, on the build of sections 3 and 4 (about 58 minutes):
+
+.. code-block:: text
+
+   PASS lock, design, size, structure, equiv, crossings, coverage, bench, grid, parasitics,
+        corners, placement, lvs, power, drc, macros, gatesim, exceptions, clocks, constrained,
+        sdc, mutants, ir, routing, goals
+   OPEN  antenna      fail nets: 56 nets break an antenna rule (filter_release_count[2] on Metal4, ratio 335.26)
+   OPEN  electrical   fail capacitance/func/slow_1p08V_125C: 1 pins over; u_buffer.bank_data[457]$_DFF_P_/Q 305.1 fF (at most 300)
+   OPEN  slack        fail setup/func/slow_1p08V_125C: -0.28967 ns, admin_base_time[129]$_DFF_PN0_/Q to
+                      gen_port[2].u_scheduler.u_gate_engine.close_start[109]$_DFFE_PP_/D; 8 of 67857 endpoints miss
+                      fail hold/func/fast_1p32V_m40C: -0.018396 ns, ptp_time[61] to gen_port[5].u_scheduler.u_gate_engine.now[61]
+   FAIL  rtl          fail registers: 10691 of 31346 registers' next states differ from the RTL: cbs_credit[0], ...
+                      fail macros: 9 of 3666 macro inputs differ from the RTL: u_queues.u_desc.macro/B_ADDR[0], ...
+                      note: 136 registers of the RTL have no partner; 9 registers of the final netlist have no partner
+   SIGNOFF FAIL tsn_bridge (not signed off): 25 passed; failed: rtl; open: antenna, slack, electrical
+
+Sign-off's slack equals the finish stage's (-0.290 ns, -0.018 ns). The
+clocks check passes, with the fabric_clk port skew and clock slews of R47
+mended. The ``rtl`` check, run here for the first time since the clock
+gates of ``b1d5446``, fails: of the points it did not prove, 9,408 are
+registers whose next states differ, 21 undecided, 1,292 unmatched and 145
+registers found on one side only, the first of them ``cbs_credit``, whose
+registers sit behind a clock gate that synthesis infers. Its outputs,
+clocks and resets are proved equal, and ``equiv`` and ``gatesim`` (the
+bench on the synthesised and the final netlists) pass. The cause is not
+found; the failure is listed in ``signoff/pending``. The run's figures are
+in ``runs/signoff.csv``, which the sign-off wrote.

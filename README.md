@@ -71,8 +71,14 @@ corner, still through an `sg13g2_nand4_1` that has no stronger drive, hold
 capacitance limits, 56 antenna nets, 63.5% utilization. The project's
 clock script reads 2.803 ns of insertion delay (passes) and 0.620 ns of
 skew (fails by 0.020 ns); the scan shift through all eight chains, the
-four-state reset and the floorplan and scan check pass. Its sign-off had
-not ended when this README was written.
+four-state reset and the floorplan and scan check pass. Its sign-off
+(SIGNOFF FAIL, 25 checks passed) passes routing, drc, lvs, ir, clocks,
+gatesim, equiv and every function check, leaves open setup (8 endpoints),
+hold (1 endpoint), 56 antenna nets and one capacitance pin, and fails
+`rtl`: 9,408 registers' next states differ from the RTL, first those behind
+a clock gate that synthesis infers, while outputs, clocks and resets are
+proved equal and the bench passes on both netlists; the cause is not found
+(`signoff/pending`).
 Revision B (R48B) runs the same flow from its placement of the current
 RTL: 70.8% utilization and -0.719 ns on its global routes. Its detailed route ends with 0 violations in 145.3 minutes (six cores)
 and 581 antenna nets; its ECO rounds had not ended when this README was
