@@ -426,10 +426,10 @@ tree. A dash marks a figure that the run did not reach.
      - 0 (router, 68.1 minutes; ECO round 12.2 minutes); antenna nets 52
      - 3,078,688 (starting cells, 53.4%); 3,656,845 final (63.4%)
    * - :doc:`r48_fabric_trees_and_eco_sizing` (revision A, R47's placement, flow of ``decf072``)
-     - ECO (round 1 ended)
-     - +0.113 after the tree (0.6 ns margin); -0.002 on the global routes ahead of the antenna repair, -0.386 written; -0.228 extracted after the detailed route, -0.170 after round 1's sizing
-     - -3.682 on the global routes written
-     - -0.059 (global routes written); -0.384 extracted, 43 hold buffers in round 1
+     - sign-off (SIGNOFF FAIL, 25 passed; rtl failed; slack, antenna, electrical open)
+     - +0.113 after the tree (0.6 ns margin); -0.002 on the global routes ahead of the antenna repair, -0.386 written; -0.228 extracted after the detailed route; -0.290 final (sign-off, slow corner)
+     - -3.682 on the global routes written; -1.916 final (8 endpoints)
+     - -0.059 (global routes written); -0.384 extracted, 43 hold buffers in round 1; -0.018 final (one endpoint, fast corner)
      - 0 (first route)
-     - 0 (router, 77.7 minutes; ECO round 1 25.4 minutes); antenna nets 491, 56 after round 1
-     - 3,078,688 (starting cells, 53.4%); 3,654,862 after the route stage (63.4%)
+     - 0 (router, 77.7 minutes; ECO round 1 25.4 minutes; round 2 stopped on GRT-0116); antenna nets 491, 56 after round 1
+     - 3,078,688 (starting cells, 53.4%); 3,658,763 final (63.5%)
