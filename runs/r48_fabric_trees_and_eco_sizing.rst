@@ -68,7 +68,19 @@ the gates).
 R48B's global route database reads -0.719 ns (TNS -111.8 ns) and hold
 +0.023 ns at 70.8% utilization, 1,188 diodes and 426 antenna nets. Its
 detailed route (12 router threads on six cores) ends with 0 violations in
-145.3 minutes and 581 antenna nets; its ECO stage runs with ``6b331ae``.
+145.3 minutes and 581 antenna nets; its ECO stage runs with ``6b331ae``:
+
+.. code-block:: text
+
+   FLOW round 1: hold -0.361 ns, setup -0.449 ns, antenna nets 581 before
+   FLOW round 1 sizing pass 1: 139 cells, setup -0.273 ns
+   FLOW round 1 sizing pass 6: 1 cells, setup -0.122 ns
+   FLOW hold buffers 29
+   FLOW setup buffers 3
+   FLOW antenna diodes 640, at the gates of 581 nets
+
+Its round 1 route, the later rounds, its finish stage and its sign-off had
+not ended when this record was written.
 
 3. Detailed route and ECO
 =========================

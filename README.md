@@ -81,8 +81,12 @@ proved equal and the bench passes on both netlists; the cause is not found
 (`signoff/pending`).
 Revision B (R48B) runs the same flow from its placement of the current
 RTL: 70.8% utilization and -0.719 ns on its global routes. Its detailed route ends with 0 violations in 145.3 minutes (six cores)
-and 581 antenna nets; its ECO rounds had not ended when this README was
-written.
+and 581 antenna nets; its first ECO round reads setup -0.449 ns and hold -0.361
+ns on the extracted parasitics of the detailed route, sizes 149 cells in
+six passes (setup -0.449 to -0.122 ns on those wires), and puts in
+29 hold buffers, 3 setup buffers and 640 diodes; its route, the later
+rounds, the finish stage and revision B's sign-off had not ended when this
+README was written.
 Revision B starts at 59.4% against its 55% +/- 3, a miss listed in
 `signoff/pending`.
 A clock leaf balance on the global routes, meant to bring the skew under
