@@ -210,3 +210,14 @@ clocks and resets are proved equal, and ``equiv`` and ``gatesim`` (the
 bench on the synthesised and the final netlists) pass. The cause is not
 found; the failure is listed in ``signoff/pending``. The run's figures are
 in ``runs/signoff.csv``, which the sign-off wrote.
+
+Of the 9,408 differing registers, 5,568 sit behind a clock gate that
+synthesis inferred (of the 6,734 registers behind such gates in
+``synth.v``), 3,567 behind no inferred gate (the first of them the gate
+engines' ``change_done``, ``change_pending`` and ``oper_cycle_time``, which
+synthesis does not gate), and 273 could not be found by name in
+``synth.v``; a script outside the repository read the sign-off's list of
+unproved points and the synthesised netlist's clock nets for this count.
+The unmatched registers (1,292, among them ``enqueue_valid``,
+``filter_release_valid`` and ``fwd_req_valid``) feed many of the others, so
+the count does not yet say whether the netlist or the proof is at fault.
