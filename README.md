@@ -15,7 +15,13 @@ express queues in the same outline and pins.
 
 Nothing is signed off. The figures of this section come from the commit
 that carries this README (RTL of `81818ee`, revision B's patch of
-`cd079c1`, flow of `decf072`) unless named.
+`cd079c1`, flow of `6b331ae`, whose ECO stage differs from the `decf072`
+that R48 ran only in allowing congestion in its incremental global route)
+unless named. Open for both revisions: setup and hold closure, antenna
+nets, one capacitance pin and the `rtl` check (revision A's sign-off of
+R48), the core_clk skew (0.620 ns against 0.6 ns), revision B's layout
+and sign-off on the current RTL and its starting utilization, and the CI
+time.
 The RTL mends, in both revisions, the host port around a fabric reset (the
 first access after the release is performed, and a reset during a write
 no longer moves the write to the next address), receive ready after a core
