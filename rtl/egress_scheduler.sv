@@ -63,7 +63,7 @@ module egress_scheduler
   // Every port registers the gPTP time itself in its engine, so that the
   // time arithmetic starts next to it and not at the time pins across the die.
   logic [QUEUES-1:0][TTC_BITS-1:0] time_to_close;
-  logic                            close_unknown;
+  logic [QUEUES-1:0]               close_unknown;
   logic [QUEUES-1:0]               gate_open;
 
   gate_engine u_gate_engine (

@@ -29,7 +29,7 @@ module gate_engine
   output logic [QUEUES-1:0]                 gate_open,
   output logic                              hold_request,
   output logic [QUEUES-1:0][TTC_BITS-1:0]   time_to_close,
-  output logic                              close_unknown,
+  output logic [QUEUES-1:0]                 close_unknown,
 
   // List reads
   output logic                              list_read_valid,
@@ -589,30 +589,44 @@ module gate_engine
   // every queue so closed. The start of each slot read that keeps the queue
   // open stands in as its close, which can only read short, and the first
   // slot that closes it gives the close. A probe that passes the last slot
-  // with the queue open clears its close and leaves it to later pushes.
-  // While no probe runs, the probe reads the slot after the head, so that
-  // the new head is read in the cycle of the pop. A pop of a close
-  // during a probe starts it again from the new head, and a trim probes
-  // every queue again.
+  // with the queue open takes the later close that the scout found for it,
+  // or else clears its close and leaves it to later pushes. While no probe
+  // runs, the probe reads the slot after the head, so that the new head is
+  // read in the cycle of the pop. A trim probes every queue again.
+  //
+  // A pop of a close during a probe leaves that queue waiting, and a probe
+  // for the waiting queues starts from the head once the running one ends.
+  // Restarting instead would never finish while pops come faster than the
+  // ring is read. The waiting queue is closed by the popped entry, so the
+  // close it still holds, now passed, reads 0 while the gate is shut.
   //
   // Closes beyond the list end come from the close scout (below), for a
-  // queue that has none and no probe. An accepted change probes every queue
-  // again, which drops such closes, because they may lie past the change
-  // time.
+  // queue that has none and no probe. For a queue that has one or is under
+  // probe, the first close that the scout finds is kept as its later close,
+  // which the probe takes when it finds no close in the ring. An accepted
+  // change probes every queue again, which drops such closes, because they
+  // may lie past the change time.
   logic [QUEUES-1:0]                 close_found;
   logic [QUEUES-1:0]                 close_seek;
+  logic [QUEUES-1:0]                 close_wait;
+  logic [QUEUES-1:0]                 close_beyond;
   logic [QUEUES-1:0][START_BITS-1:0] close_start;
+  logic [QUEUES-1:0]                 later_found;
+  logic [QUEUES-1:0][START_BITS-1:0] later_start;
   logic [RING-1:0]                   probe;
   logic [RING-1:0]                   probe_slot;
   logic [QUEUES-1:0]                 probe_gates;
   logic                              probe_valid;
   logic                              probe_end;
   logic                              probe_busy;
-  logic                              probe_again;
+  logic                              probe_resume;
   logic [QUEUES-1:0]                 popped_close;
   logic [QUEUES-1:0]                 probed;
   logic [QUEUES-1:0]                 probed_open;
+  logic [QUEUES-1:0]                 later_taken;
+  logic [QUEUES-1:0]                 scout_taken;
   logic [QUEUES-1:0]                 push_close;
+  logic [QUEUES-1:0]                 entry_closes;
   logic [START_BITS-1:0]             record_start;
 
   // Close scout (last section)
@@ -625,9 +639,13 @@ module gate_engine
   scout_state_t              scout_state;
   logic                      scout_request;
   logic                      scout_return;
+  logic                      scout_load;
+  logic                      scout_off;
   logic [GCL_INDEX_BITS-1:0] scout_index;
   logic [SCOUT_BITS-1:0]     scout_start;
   logic [QUEUES-1:0]         scout_close;
+  logic [QUEUES-1:0]         scout_later;
+  logic                      fetch_split;
 
   always_comb begin
     probe_gates = '0;
@@ -639,49 +657,91 @@ module gate_engine
   end
 
   assign probe_busy   = |close_seek;
+  assign probe_resume = ~probe_busy & (|close_wait);
   assign probe_slot   = trim ? {tail_before[0], tail_before[RING-1:1]} : probe_busy ? probe : head_after;
   assign probe_valid  = |(probe_slot & slot_valid);
   assign probe_end    = ~probe_valid | (|(probe_slot & tail_before));
   assign popped_close = pop ? ~head_gates : '0;
-  assign probe_again  = probe_busy & (|popped_close);
-  assign probed       = probe_busy ? (probe_again ? '0 : close_seek) : popped_close;
+  assign probed       = probe_busy ? close_seek : popped_close;
   assign probed_open  = probed & {QUEUES{probe_end}} & (probe_gates | {QUEUES{~probe_valid}});
-  assign push_close   = {QUEUES{push}} & ~entry_gates & (probed_open | (~probed & ~close_seek & ~close_found));
+  assign later_taken  = probed_open & later_found;
+  assign scout_taken  = probed_open & ~later_found & scout_later;
+  assign entry_closes = {QUEUES{push & ~fetch_split}} & ~entry_gates;
+  assign push_close   = {QUEUES{push}} & ~entry_gates & ~close_wait
+                      & (probed_open | (~probed & ~close_seek & ~close_found));
   assign record_start = scout_return ? scout_start[START_BITS-1:0] : start_copy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      close_found <= '0;
-      close_seek  <= '0;
-      probe       <= RING'(1);
+      close_found  <= '0;
+      close_seek   <= '0;
+      close_wait   <= '0;
+      close_beyond <= '0;
+      later_found  <= '0;
+      probe        <= RING'(1);
     end else begin
-      if (trim || probe_again || change_accepted) begin
+      if (trim || probe_resume || change_accepted) begin
         probe <= pop ? head_after : head;
       end else begin
         probe <= {probe_slot[RING-2:0], probe_slot[RING-1]};
       end
       if (flush) begin
-        close_found <= '0;
-        close_seek  <= '0;
+        close_found  <= '0;
+        close_seek   <= '0;
+        close_wait   <= '0;
+        close_beyond <= '0;
+        later_found  <= '0;
       end else if (trim) begin
-        close_found <= '0;
-        close_seek  <= '1;
+        close_found  <= '0;
+        close_seek   <= '1;
+        close_wait   <= '0;
+        close_beyond <= '0;
+        later_found  <= '0;
       end else begin
         for (int q = 0; q < QUEUES; q++) begin
-          if (probe_again && popped_close[q]) begin
-            close_seek[q]  <= 1'b1;
-          end else if (push_close[q]) begin
-            close_found[q] <= 1'b1;
-            close_seek[q]  <= 1'b0;
-          end else if (probed[q]) begin
-            close_found[q] <= probe_valid & ~probed_open[q];
-            close_seek[q]  <= probe_valid & ~probe_end & probe_gates[q];
-          end else if (scout_close[q]) begin
-            close_found[q] <= 1'b1;
+          if (probe_busy && popped_close[q]) begin
+            close_wait[q] <= 1'b1;
           end
+          if (probe_resume && close_wait[q]) begin
+            close_seek[q] <= 1'b1;
+            close_wait[q] <= 1'b0;
+          end else if (push_close[q]) begin
+            close_found[q]  <= 1'b1;
+            close_seek[q]   <= 1'b0;
+            close_beyond[q] <= 1'b0;
+          end else if (probed[q]) begin
+            close_found[q]  <= (probe_valid & ~probed_open[q]) | later_taken[q] | scout_taken[q];
+            close_seek[q]   <= probe_valid & ~probe_end & probe_gates[q];
+            close_beyond[q] <= later_taken[q] | scout_taken[q];
+          end else if (scout_close[q]) begin
+            close_found[q]  <= 1'b1;
+            close_beyond[q] <= 1'b1;
+          end else if (entry_closes[q]) begin
+            close_beyond[q] <= 1'b0;
+          end
+
+          // Later close of the scout
+          if (later_taken[q] || (entry_closes[q] && !close_beyond[q])) begin
+            later_found[q] <= 1'b0;
+          end else if (scout_later[q] && !scout_taken[q]) begin
+            later_found[q] <= 1'b1;
+          end
+
+          // A reloaded scout finds closes beyond the list end again
+          if (scout_load) begin
+            later_found[q]  <= 1'b0;
+            close_beyond[q] <= 1'b0;
+            if (close_beyond[q] && !entry_closes[q] && !probed[q] && !push_close[q]) begin
+              close_found[q] <= 1'b0;
+            end
+          end
+        end
+        if (change_accepted || scout_off) begin
+          later_found <= '0;
         end
         if (change_accepted) begin
           close_seek <= '1;
+          close_wait <= '0;
         end
       end
     end
@@ -692,7 +752,12 @@ module gate_engine
       if (push_close[q] || scout_close[q]) begin
         close_start[q] <= record_start;
       end else if (probed[q]) begin
-        close_start[q] <= probe_start;
+        close_start[q] <= later_taken[q] ? later_start[q]
+                        : scout_taken[q] ? scout_start[START_BITS-1:0]
+                        : probe_start;
+      end
+      if (scout_later[q]) begin
+        later_start[q] <= scout_start[START_BITS-1:0];
       end
     end
   end
@@ -721,9 +786,9 @@ module gate_engine
     for (int q = 0; q < QUEUES; q++) begin
       if (close_held[q]) begin
         time_to_close[q] = clamped(close_distance[q]);
-      end else if (passed_held) begin
+      end else if (passed_held && (list_closes[q] || change_pending)) begin
         time_to_close[q] = '0;
-      end else if (covered[q] && scout_far) begin
+      end else if (covered[q] && !later_found[q] && scout_far) begin
         time_to_close[q] = TTC_BITS'(TTC_SATURATED);
       end else if (inside_held && (list_closes[q] || change_pending)) begin
         time_to_close[q] = tail_distance;
@@ -733,20 +798,24 @@ module gate_engine
     end
   end
 
-  // Nothing is trusted to fit while the list is behind now or found again
-  // after a step, or from a trim to the commit, while slots past the change
-  // time may still count. The flag goes to the fit test on its own, which
-  // reads it as a time to close of 0, so that the step compare does not
-  // drive every time to close bit.
+  // No queue that the list closes is trusted to fit while the list is
+  // behind now, found again after a step or landed ahead of now, or from a
+  // trim to the commit, while slots past the change time may still count.
+  // A queue that no entry closes keeps its time to close. The flags go to
+  // the fit test on their own, which reads them as a time to close of 0, so
+  // that the step compare does not drive every time to close bit.
+  logic landed_ahead;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_held    <= '0;
       behind        <= 1'b0;
-      close_unknown <= 1'b0;
+      close_unknown <= '0;
     end else begin
       close_held    <= close_found;
       behind        <= behind_next;
-      close_unknown <= behind_next | sync_busy | catch_up | trimmed;
+      close_unknown <= {QUEUES{behind_next | sync_busy | catch_up | trimmed | landed_ahead}}
+                     & (list_closes | {QUEUES{change_pending}});
     end
   end
 
@@ -760,9 +829,10 @@ module gate_engine
     FETCH_PUSH
   } fetch_state_t;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     SYNC_OFF,
     SYNC_LOW,
+    SYNC_LEAD,
     SYNC_HIGH,
     SYNC_CHECK,
     SYNC_DIVIDE,
@@ -877,6 +947,13 @@ module gate_engine
   assign push          = push_armed & ~ring_full & window_held & ~(change_pending & change_due);
   assign finish        = fetch_pushing & (~entry_present | (push & ~entry_long));
 
+  // The next read follows a finished entry at once while no change is
+  // checked or pending, so that an entry takes five cycles to fetch. With a
+  // change, the fetch passes through idle for the cut and the commit.
+  logic fetch_chain;
+
+  assign fetch_chain = finish & ~change_pending & ~change_checking;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_state <= FETCH_IDLE;
@@ -901,7 +978,7 @@ module gate_engine
         end
         default: begin
           if (walk_skip || abandon || finish) begin
-            fetch_state <= walk_skip ? FETCH_READ : FETCH_IDLE;
+            fetch_state <= (walk_skip || fetch_chain) ? FETCH_READ : FETCH_IDLE;
           end
         end
       endcase
@@ -966,23 +1043,27 @@ module gate_engine
   // ==========================================================================
   // Finding the list again after a forward step
   // ==========================================================================
-  // The cycle that holds the new time is found from the remainder of the
-  // time since the list base by the cycle time, one quotient bit a cycle.
-  // The list is then walked from entry 0 of that cycle without pushing,
-  // until an entry ends after now, and that entry is pushed from now. The
-  // walk compares with the running time, so entries that end while it reads
-  // are passed over as well. walk_offset holds the remainder, and then the
-  // remainder less the low time of the step and the entries passed, so that
-  // walk_lead is the time from the start of the entry under test to now.
-  // sync_word holds the now that it was formed from, which becomes the
-  // start of the pushed entry.
+  // The search lands at a fixed time, (OPER_LENGTH + LEAD_UNITS) x 64 ns
+  // after the now that it starts from, which the division and a walk of
+  // one whole cycle of the list always reach first. Walking towards the
+  // running time instead would never end with entries shorter than a read.
+  // The cycle that holds the landing time is found from the remainder of
+  // the time since the list base by the cycle time, one quotient bit a
+  // cycle. The list is then walked from entry 0 of that cycle without
+  // pushing, until an entry ends after the landing time, and that entry is
+  // pushed from there. walk_offset holds the remainder, less the entries
+  // passed, so that walk_lead is the time from the start of the entry under
+  // test to the landing time. sync_word then holds the landing time, which
+  // becomes the start of the pushed entry. Until that entry is popped, the
+  // gate states are those from before the search.
   //
   // A change time that the new time has passed commits the change as the
   // search starts, and the walk runs in the new list from its change time.
-  // A new time before the base of the running list (a change committed
-  // early and not yet in force) is left to the buffered entries, which are
-  // then taken in order (catch_up).
-  logic [31:0] step_time;
+  // A landing time before the change time of the running list (a change
+  // committed early and not yet in force) leaves the new time to the
+  // buffered entries, which are then taken in order (catch_up).
+  logic [63:0] step_time;
+  logic        step_carry;
   logic [63:0] sync_word;
   logic [31:0] walk_offset;
   logic [5:0]  sync_count;
@@ -1003,8 +1084,8 @@ module gate_engine
 
   assign sync_begin      = (sync_state == SYNC_OFF) & behind & ~catch_up & ~(|settle);
   assign minuend         = dividing   ? {walk_offset, sync_word[63]}
-                         : select_low ? {1'b0, now[31:0]}
-                         :              {1'b0, now_upper_held};
+                         : select_low ? {1'b0, step_time[31:0]}
+                         :              {1'b0, step_time[63:32]};
   assign subtrahend      = dividing   ? oper_cycle_time
                          : select_low ? oper_base[31:0]
                          :              oper_base[63:32];
@@ -1014,18 +1095,24 @@ module gate_engine
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sync_state  <= SYNC_OFF;
-      catch_up    <= 1'b0;
-      settle      <= '0;
-      landed      <= 1'b0;
+      sync_state   <= SYNC_OFF;
+      catch_up     <= 1'b0;
+      settle       <= '0;
+      landed       <= 1'b0;
+      landed_ahead <= 1'b0;
       select_low  <= 1'b0;
       select_high <= 1'b0;
       dividing    <= 1'b0;
     end else begin
       settle      <= {settle[1:0], walk_land};
       landed      <= walk_land;
-      select_low  <= sync_begin;
-      select_high <= sync_state == SYNC_LOW;
+      if (walk_land) begin
+        landed_ahead <= 1'b1;
+      end else if (pop) begin
+        landed_ahead <= 1'b0;
+      end
+      select_low  <= sync_state == SYNC_LOW;
+      select_high <= sync_state == SYNC_LEAD;
       dividing    <= ((sync_state == SYNC_CHECK) & ~sync_negative) | ((sync_state == SYNC_DIVIDE) & ~(&sync_count));
       if (catch_up && !behind_next && pop_enable && !pop) begin
         catch_up <= 1'b0;
@@ -1037,6 +1124,9 @@ module gate_engine
           end
         end
         SYNC_LOW: begin
+          sync_state <= SYNC_LEAD;
+        end
+        SYNC_LEAD: begin
           sync_state <= SYNC_HIGH;
         end
         SYNC_HIGH: begin
@@ -1072,15 +1162,25 @@ module gate_engine
     end
   end
 
-  // Time since the base, then its remainder by the cycle time, all through
-  // one subtractor. The upper half of the time is taken from the copy of
-  // the cycle before, so that both halves belong to the same now. The walk
-  // waits until no read is under way, and sync_word then follows now.
+  // Landing time, then its time since the base and the remainder of that
+  // by the cycle time, all through one subtractor. The upper half of now is
+  // taken from the copy of the cycle before, so that both halves belong to
+  // the same now. The walk waits until no read is under way, and sync_word
+  // then takes the landing time. A step during the search does not move it.
+  localparam int LEAD_UNITS = 12;
+
+  logic [12:0] oper_lead;
+
+  assign oper_lead = {oper_length + 7'(LEAD_UNITS), 6'd0};
+
   always_ff @(posedge clk) begin
     if (sync_state == SYNC_LOW) begin
-      step_time       <= now[31:0];
-      sync_word[31:0] <= difference[31:0];
-      sync_borrow     <= difference[32];
+      {step_carry, step_time[31:0]} <= {1'b0, now[31:0]} + 33'(oper_lead);
+    end
+    if (sync_state == SYNC_LEAD) begin
+      step_time[63:32] <= now_upper_held + 32'(step_carry);
+      sync_word[31:0]  <= difference[31:0];
+      sync_borrow      <= difference[32];
     end
     if (sync_state == SYNC_HIGH) begin
       sync_word[63:32] <= difference[31:0];
@@ -1093,8 +1193,8 @@ module gate_engine
       sync_word  <= {sync_word[62:0], 1'b0};
       sync_count <= sync_count + 1'b1;
     end
-    if (walking) begin
-      sync_word <= now;
+    if (sync_state == SYNC_START) begin
+      sync_word <= step_time;
     end
   end
 
@@ -1110,14 +1210,14 @@ module gate_engine
   assign walk_operation_next = ((entry_operation == OP_SET_HOLD) || (entry_operation == OP_SET_RELEASE))
                              ? entry_operation : walk_operation;
 
+  assign walk_lead = walk_offset;
+
   always_ff @(posedge clk) begin
-    walk_lead <= now[31:0] + walk_offset;
     if (sync_state == SYNC_CHECK) begin
       walk_offset <= '0;
     end else if (dividing) begin
       walk_offset <= difference[32] ? {walk_offset[30:0], sync_word[63]} : difference[31:0];
     end else if (sync_state == SYNC_START) begin
-      walk_offset    <= walk_offset - step_time;
       walk_operation <= OP_SET_GATES;
     end else if (walk_skip) begin
       walk_offset    <= walk_offset - entry_duration;
@@ -1382,11 +1482,8 @@ module gate_engine
   logic [SCOUT_BITS-1:0]     scout_lead;
   logic                      scout_passed;
   logic                      scout_lost;
-  logic                      scout_off;
-  logic                      scout_load;
   logic                      scout_park;
   logic                      scout_take;
-  logic                      fetch_split;
   logic                      cycle_far;
 
   assign scout_gap     = scout_start - now[SCOUT_BITS-1:0];
@@ -1459,7 +1556,8 @@ module gate_engine
   assign scout_duration = scout_to_end ? scout_remaining : scout_interval[SCOUT_BITS-1:0];
   assign scout_long     = scout_duration > SCOUT_BITS'(CHUNK_NS);
   assign scout_counts   = scout_take & ~scout_empty & ~scout_passed;
-  assign scout_close    = {QUEUES{scout_counts}} & ~scout_gates & covered & ~close_found & ~close_seek;
+  assign scout_close    = {QUEUES{scout_counts}} & ~scout_gates & covered & ~close_found & ~close_seek & ~close_wait;
+  assign scout_later    = {QUEUES{scout_counts}} & ~scout_gates & covered & ~scout_close & ~later_found;
   assign scout_lost     = (scout_passed & (scout_state == SCOUT_IDLE)) | (|(close_held & ~close_found & ~covered))
                         | (cycle_far & ~(|cycle_remaining[31:SCOUT_BITS]) & (&scout_remaining));
 
@@ -1492,7 +1590,7 @@ module gate_engine
         scout_reload <= 1'b1;
       end
       if (scout_counts) begin
-        covered <= covered & (scout_gates | scout_close);
+        covered <= covered & (scout_gates | scout_close | scout_later);
         if (scout_long) begin
           scout_parked <= 1'b1;
         end

@@ -12,7 +12,7 @@ module transmit_select
 
   input  logic [QUEUES-1:0]                   gate_states,
   input  logic [QUEUES-1:0][TTC_BITS-1:0]     time_to_close,
-  input  logic                                close_unknown,
+  input  logic [QUEUES-1:0]                   close_unknown,
   input  logic [QUEUES-1:0]                   credit_ok,
   input  logic [QUEUES-1:0]                   head_valid,
   input  logic [QUEUES-1:0][LEN_BITS-1:0]     head_length,
@@ -54,7 +54,7 @@ module transmit_select
               + (FIT_BITS + 1)'({time_to_close[q], 2'b00})
               - (FIT_BITS + 1)'({head_length[q], 4'b0000})
               - (FIT_BITS + 1)'(fit_constant);
-      fits[q] = ~margin[FIT_BITS] & ~close_unknown;
+      fits[q] = ~margin[FIT_BITS] & ~close_unknown[q];
     end
   end
 
