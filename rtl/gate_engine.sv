@@ -1494,8 +1494,14 @@ module gate_engine
   assign scout_request = ~scout_reload & ~scout_parked & scout_near & (scout_state == SCOUT_IDLE)
                        & (fetch_state != FETCH_READ) & (fetch_state != FETCH_WAIT);
   assign scout_return  = scout_state == SCOUT_RETURN;
-  assign scout_take    = scout_return & ~scout_reload & ~scout_off;
+  assign scout_take    = scout_return & ~scout_reload & ~scout_off & scout_near;
 
+  // A read issued in the cycle after a take was requested on the near flag
+  // of the position before that entry. Its entry can start more than
+  // 8,192 ns ahead, where the 14-bit starts would take its close for one
+  // that has passed, so it is taken only if the near flag formed during the
+  // read still holds, and is read again later otherwise.
+  //
   // A read is done two cycles after its grant. The fetch takes no done
   // that returns a read of the scout, and no push is armed for that cycle,
   // so that a close found by the scout takes the record path of the push.
