@@ -829,10 +829,9 @@ module gate_engine
     FETCH_PUSH
   } fetch_state_t;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     SYNC_OFF,
     SYNC_LOW,
-    SYNC_LEAD,
     SYNC_HIGH,
     SYNC_CHECK,
     SYNC_DIVIDE,
@@ -1111,8 +1110,8 @@ module gate_engine
       end else if (pop) begin
         landed_ahead <= 1'b0;
       end
-      select_low  <= sync_state == SYNC_LOW;
-      select_high <= sync_state == SYNC_LEAD;
+      select_low  <= sync_begin;
+      select_high <= sync_state == SYNC_LOW;
       dividing    <= ((sync_state == SYNC_CHECK) & ~sync_negative) | ((sync_state == SYNC_DIVIDE) & ~(&sync_count));
       if (catch_up && !behind_next && pop_enable && !pop) begin
         catch_up <= 1'b0;
@@ -1124,9 +1123,6 @@ module gate_engine
           end
         end
         SYNC_LOW: begin
-          sync_state <= SYNC_LEAD;
-        end
-        SYNC_LEAD: begin
           sync_state <= SYNC_HIGH;
         end
         SYNC_HIGH: begin
@@ -1174,10 +1170,10 @@ module gate_engine
   assign oper_lead = {oper_length + 7'(LEAD_UNITS), 6'd0};
 
   always_ff @(posedge clk) begin
-    if (sync_state == SYNC_LOW) begin
+    if (sync_begin) begin
       {step_carry, step_time[31:0]} <= {1'b0, now[31:0]} + 33'(oper_lead);
     end
-    if (sync_state == SYNC_LEAD) begin
+    if (sync_state == SYNC_LOW) begin
       step_time[63:32] <= now_upper_held + 32'(step_carry);
       sync_word[31:0]  <= difference[31:0];
       sync_borrow      <= difference[32];
