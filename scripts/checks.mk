@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan shift and four-state reset simulations
+# checks.mk : scan shift, four-state reset and gate engine unit bench
 # ============================================================================
 # make -f Makefile -f scripts/checks.mk scan-shift
 
@@ -15,7 +15,7 @@ export BUILD_DIR SDC_FUNC CHECK_THREADS
 
 comma := ,
 
-.PHONY: netlist scan-shift test-scan-shift reset-four-state test-reset-four-state
+.PHONY: netlist scan-shift test-scan-shift reset-four-state test-reset-four-state gate-engine-unit test-gate-engine-unit
 
 # ============================================================================
 # Netlist of a database
@@ -87,3 +87,27 @@ test-reset-four-state:
 	  grep -Eq "^irq +x .*FAIL$$" $(CHECK_DIR)/cases/reset_lost_irq.log || \
 	    { echo "FAIL irq was not reported unknown"; exit 1; }; \
 	  echo "PASS reset-four-state rejects tests/cases/reset_lost_irq.py"
+
+# ============================================================================
+# Gate engine unit bench
+# ============================================================================
+gate-engine-unit:
+	@scripts/gate_engine_unit.sh rtl $(CHECK_DIR)/gate_engine_unit
+
+# The bench must fail on an engine whose close scout takes a read on the
+# near flag of the entry before, which records closes more than 8,192 ns
+# ahead and reads them as passed.
+test-gate-engine-unit:
+	@rm -rf $(CHECK_DIR)/cases/gate_engine_far_take && mkdir -p $(CHECK_DIR)/cases/gate_engine_far_take/rtl
+	@cp rtl/*.sv $(CHECK_DIR)/cases/gate_engine_far_take/rtl/
+	@sed -i 's/^\(  assign scout_take *= scout_return & ~scout_reload & ~scout_off\) & scout_near;$$/\1;/' \
+	  $(CHECK_DIR)/cases/gate_engine_far_take/rtl/gate_engine.sv
+	@! cmp -s rtl/gate_engine.sv $(CHECK_DIR)/cases/gate_engine_far_take/rtl/gate_engine.sv || \
+	  { echo "FAIL case not made: the take of the scout was not found"; exit 1; }
+	@scripts/gate_engine_unit.sh $(CHECK_DIR)/cases/gate_engine_far_take/rtl $(CHECK_DIR)/cases/gate_engine_far_take/run 0 \
+	  > $(CHECK_DIR)/cases/gate_engine_far_take.log 2>&1; \
+	  status=$$?; cat $(CHECK_DIR)/cases/gate_engine_far_take.log; \
+	  if [ $$status -eq 0 ]; then echo "FAIL gate-engine-unit passed a scout that takes far reads"; exit 1; fi; \
+	  grep -Eq "^FAIL +\+min=200 \+max=3000" $(CHECK_DIR)/cases/gate_engine_far_take.log || \
+	    { echo "FAIL the run of 200 to 3,000 ns entries did not fail"; exit 1; }; \
+	  echo "PASS gate-engine-unit rejects a scout that takes far reads"
