@@ -672,41 +672,61 @@ time. In every other case it can read less than the time to the close, and
 never more. With entries shorter than 256 ns, where one queue closes in two
 entries less than 6,000 ns apart with more than 22 entries between them, the
 time to close of the other queues can read less for up to 30 core cycles
-after the first of the two takes effect. After a forward step it can read
-less for one core cycle after the list is back in step.
+after the first of the two takes effect. With entries shorter than 200 ns,
+the time to close of a queue can also read less for up to 48 core cycles
+after an entry that closes it takes effect, and a close that the engine has
+not yet read reads as the end of the entries read ahead, which lie at least
+22 entries ahead. After a forward step it can read less for one core cycle
+after the list is back in step.
 
 A queue whose gate no entry of the operational list closes reads 8,191 ns,
 whatever the lengths of the entries, so it never has a frame held back. This
 holds while no change is pending, from the time the engine has read the whole
-list after its commit, which is within the first cycle of the list.
+list after its commit, which takes one cycle of the list when its entries
+last 42 ns or more.
+
+The engine reads one entry of the list in five core cycles (42 ns), and in
+six while a change is pending or when the other users of the ``GCL`` macro
+of the port pair keep it busy. With entries shorter than that, the gate
+events fall behind ``ptp_time``. Once the next event is 512 ns or more in
+the past, the engine finds the list again as after a forward step (below)
+and lands ahead of ``ptp_time``, and it does so again each time it falls
+behind. While the list is behind or being found again, the gate states and
+``tx<p>_hold`` keep their values, and a queue that an entry of the list
+closes reads a time to close of 0. A change is still committed.
 
 ``ptp_time`` may step forward or back, as a servo does when it sets the clock.
 A forward step is recognised when ``ptp_time`` has passed the next gate event
 by 512 ns or more, and the events that the step passes over are never run.
 Within an entry longer than 8,192 ns, every 8,192 ns from its start counts as
 an event for this test.
-The engine finds the cycle ``T0 + N x CT`` that holds the new time, reads the
-list from entry 0 of that cycle, and makes current the entry that holds the
-running time when the reading reaches it. The gate states become those of
-that entry. The hold request takes the value set by the last set-and-hold or
-set-and-release entry from entry 0 of its cycle up to it, and keeps its value
-if there is none. The gate states and ``tx<p>_hold`` follow the list at the
-running time from at most ``100 + 8 x L`` core cycles after the first edge at
-which ``ptp_time`` shows the new time, where ``L`` is ``OPER_LENGTH``. The
-bound holds for any size of the step and any lengths of the entries passed
-over, provided that the entries from the new time on last at least 256 ns.
-Until the list is back in step, the gate states and the hold request keep
-their values, and the time to close reads 0 for every queue, so that no frame
-is started. A frame under way completes. A step that leaves ``ptp_time`` less
+The engine takes the landing time, ``(L + 12) x 64`` ns after the new time,
+where ``L`` is ``OPER_LENGTH``. It finds the cycle ``T0 + N x CT`` that holds
+the landing time, reads the list from entry 0 of that cycle, and makes the
+entry that holds the landing time current at the landing time. The gate
+states become those of that entry. The hold request takes the value set by
+the last set-and-hold or set-and-release entry from entry 0 of its cycle up
+to it, and keeps its value if there is none. The gate states and
+``tx<p>_hold`` follow the list at the running time from at most
+``100 + 8 x L`` core cycles after the first edge at which ``ptp_time`` shows
+the new time. The bound holds for any size of the step and any lengths of
+the entries passed over, provided that the entries from the landing time on
+last at least 50 ns. Until the list is back in step, the gate states and the
+hold request keep their values, and the time to close reads 0 for every
+queue that an entry of the list closes, so that no frame of such a queue is
+started. A queue that no entry closes keeps 8,191 ns. A frame under way
+completes. A step that leaves ``ptp_time`` less
 than 512 ns past the next event is taken as the time running on, and the
 events that fall due take effect in list order by the rules above.
 
-A step to a time before the change time of a change that is already
-committed (section 8.2) is handled apart, because the new list is not yet in
-force. The entries of the old list held in the look-ahead that the step has
-passed then take effect in list order, by the rules above, and the gate states
-and the hold request pass through them. The list is back in step within the
-same bound, and until then the time to close reads 0 for every queue.
+A step to a time more than ``(L + 12) x 64`` ns before the change time of a
+change that is already committed (section 8.2), where ``L`` is the length of
+the new list, is handled apart, because the new list is not yet in force. The
+entries of the old list held in the look-ahead that the step has passed then
+take effect in list order, by the rules above, and the gate states and the
+hold request pass through them. The list is back in step within the same
+bound, and until then the time to close reads 0 for every queue. A step to a
+later time lands in the new list as above.
 
 After a step back, the current entry stays in force until ``ptp_time`` again
 reaches the next event, and the list then continues in order, late by the size

@@ -316,8 +316,10 @@ reads the next entry and holds it until it starts within the window of
 5,628 ns (the horizon of 5,500 ns and a margin of 128 ns) and a slot is free.
 An entry longer than 8,192 ns is buffered as several slots with the same
 gates, so that the buffered starts fit 14 bits. The fetch reads one entry at a
-time, and the ``GCL`` macro serves the two engines of its pair and the
-register access in turn. The close scout (below) reads through the same port
+time, five cycles an entry, and the ``GCL`` macro serves the two engines of
+its pair and the register access in turn. While a change is checked or
+pending, the fetch passes through idle after each entry, for the cut and the
+commit, and takes six cycles. The close scout (below) reads through the same port
 of the engine in cycles in which the fetch does not read.
 
 The time to close of queue ``q`` is registered and saturates at 8191 ns. Each
@@ -326,10 +328,15 @@ queue that has none. When the head that closes a queue is popped, a probe
 reads the ring from the new head, one slot a cycle. Each slot read that keeps
 the queue open gives its start as a lower bound, and the slot that closes the
 queue gives the close. A probe that passes the last slot with the queue open
-leaves the queue to later pushes and to the close scout. The probe reads the slot after the head
-while it is idle, so that the new head is read in the cycle of the pop. A
-queue without a buffered close has the time to the list end while that lies
-within the window, and saturates otherwise.
+takes the later close that the scout found for the queue, if any, and
+otherwise leaves the queue to later pushes and to the close scout. The probe
+reads the slot after the head while it is idle, so that the new head is read
+in the cycle of the pop. A pop that closes a queue while a probe runs leaves
+the queue waiting, and the waiting queues are probed from the head once the
+running probe ends. Starting again at each pop would never end when entries
+are popped faster than the ring is read. A queue without a buffered close has
+the time to the list end while that lies within the window, and saturates
+otherwise.
 
 A close scout finds the closes beyond the list end. It reads the list on from
 the list end by the duration rules of the fetch, keeps its position and cycle
@@ -337,34 +344,47 @@ remainder in 15 bits, and reads while its position lies less than 6,000 ns
 ahead of ``now``. A queue is covered while no entry between the list end and
 the position closes it, apart from a close that the scout recorded. The first
 close found for a covered queue that has no close and no probe is recorded as
-its close through the record path of the push, and a covered queue without a
-close saturates while the position lies 5,500 ns or more ahead. An entry
+its close through the record path of the push. For a covered queue that has
+a close or a probe, the first close found is kept as its later close, with
+its start, until the probe takes it or the fetch buffers that entry. A
+covered queue without a close or a later close saturates while the position
+lies 5,500 ns or more ahead. A read is taken only if its entry started less
+than 6,000 ns ahead of ``now`` during the read, so that no recorded start
+lies 8,192 ns or more ahead. An entry
 longer than 8,192 ns stops the scout at its start, and the queues that it
 keeps open saturate. The scout starts again from the list end when the list
 end passes its position, when a probe clears the close of a queue that is not
-covered, and once a cycle in lists of 32,768 ns or more. It is off while a
-change is pending and during a search, and an accepted change probes every
-queue again, which drops closes found past the change time.
+covered, and once a cycle in lists of 32,768 ns or more. A start again drops
+the closes and later closes beyond the list end, which it finds again. It is
+off while a change is pending and during a search, and an accepted change
+probes every queue again, which drops closes found past the change time.
 
-A queue that no entry of the
-operational list closes saturates in any case while no change is pending. For
+A queue that no entry of the operational list closes saturates in any case
+while no change is pending, also while the list is behind or found again. For
 this, the gates of the entries read are gathered over each cycle of the list.
 The time to close is exact below 5,500 ns when the entries last at least
 200 ns, with the exceptions of the interface description, section 8.1, and
 otherwise it can only read less (section 8.4).
 
 A head entry that ``now`` has passed by 512 ns or more is taken as a forward
-step of the time. The engine then holds the pops, the gate states and the hold
-request, and the fit test passes nothing. A pending change whose time ``now``
-has passed is committed at once. The engine forms the remainder of the time
-since the base of the list by the cycle time, one quotient bit a cycle (64
-cycles), so that the cycle that holds the new time is known. It then reads
-the list from entry 0 of that cycle without buffering it, comparing the end
-of each entry with the running ``now``, and buffers the first entry that ends
-later, from ``now`` on, as the only one. That entry carries the last
-set-and-hold or set-and-release operation from entry 0 of its cycle. A new
-time before the base of the list (a change committed but not yet in force)
-leaves the buffered entries to be popped in order. The interface description,
+step of the time, and so is a list whose entries are shorter than the fetch
+reads them, once it has fallen that far behind. The engine then holds the
+pops, the gate states and the hold request, and the fit test passes no frame
+of a queue that the list closes. A pending change whose time ``now`` has
+passed is committed at once. The engine takes a landing time
+(``OPER_LENGTH`` + 12) x 64 ns ahead of ``now``, and forms the remainder of
+the time from the base of the list to the landing time by the cycle time,
+one quotient bit a cycle (64 cycles), so that the cycle that holds the
+landing time is known. It then reads the list from entry 0 of that cycle
+without buffering it, comparing the end of each entry with the landing time,
+and buffers the first entry that ends later, from the landing time on, as
+the only one. The reading takes at most six cycles an entry, so it always
+ends before the landing time, whatever the lengths of the entries. The
+buffered entry carries the last set-and-hold or set-and-release operation
+from entry 0 of its cycle, and it is popped at the landing time. Until then
+the fit test passes no frame of a queue that the list closes. A landing time
+before the base of the list (a change committed but not yet in force) leaves
+the buffered entries to be popped in order. The interface description,
 section 8.1, gives the bound, and section 8.4 derives it.
 
 Before any list is operational after reset, every gate is open, hold is
@@ -1060,12 +1080,19 @@ starts within the window of 5,628 ns, a few cycles before its start comes
 within the horizon. A read takes 4 cycles when the macro is free and at most 6
 (50 ns) when both other users of the macro request it in every cycle, far
 faster than entries of 256 ns are used up. A probe reads one slot a cycle and
-ends after at most 23 cycles (192 ns). The queue that it serves is closed by
-the popped entry for at least 200 ns (24 cycles), so its close is known
-before it opens again. With entries shorter than 256 ns the ring is full
-before it reaches the horizon, and the scout reads on. The fetch and the
-scout each need one read of at most 6 cycles an entry, which entries of
-200 ns leave time for.
+ends after at most 23 cycles (192 ns). With entries of 200 ns or more, no
+pop falls within a probe, and the queue that it serves is closed by the
+popped entry for at least 200 ns (24 cycles), so its close is known before
+it opens again. With shorter entries a queue can wait for the running probe
+and then be probed itself, at most 48 cycles after its close, and it can
+open again before that, with a time to close that reads short. With entries
+shorter than 256 ns the ring is full before it reaches the horizon, and the
+scout reads on. The fetch and the scout each need one read of five or six
+cycles an entry, so with entries shorter than about 100 ns the scout falls
+back towards the list end, and a close beyond its position reads as the
+list end. With entries shorter than the fetch's read (42 ns, or 50 ns while
+a change is pending) the list falls behind ``now`` and is found again as
+after a step.
 
 After a forward step the list is found again in the following cycles, counted
 from the first edge at which ``ptp_time`` shows the new time.
@@ -1074,19 +1101,24 @@ from the first edge at which ``ptp_time`` shows the new time.
 Cycles  Part
 ======  ===========================================================
 2       head against ``now``, registered, and the start of the search
-3       base difference
+1       landing time
+2       base difference
+1       sign check
 64      remainder by the cycle time
 2       wait for reads under way, walk set-up
 6 k     walk of ``k`` entries, at most 6 cycles each
-3       push, pop and the gate state register
+1       push
 ======  ===========================================================
 
-The walk passes the entries of the cycle that end before the new time, at
-most ``L - 1``, and those that end while it reads. The ``k``-th entry is tested
-at most (71 + 6 k) x 8.334 ns after the new time, and with entries of at least
-256 ns no more than that time over 256 ns have ended since, so
-k <= L + 2.32 + 0.196 k, or k <= 1.244 L + 2.89. The sum is then at most
-92 + 7.46 L cycles, within ``100 + 8 x L`` for every list length.
+The walk reads the entries of the cycle up to the one that holds the landing
+time, at most ``L``, so it ends at most 73 + 6 L cycles after the new time.
+The landing time lies (L + 12) x 64 ns = 92.2 + 7.68 L cycles after the
+``now`` of the search's third cycle, later than the end of the walk for
+every list length. The landed entry is popped at the second edge after
+``ptp_time`` reaches the landing time, and the gate state register is loaded
+there, at most 3 + 92.2 + 7.68 L + 2 = 97.2 + 7.68 L cycles after the new
+time, within ``100 + 8 x L``. From the landing on, the fetch keeps ahead of
+the list when its entries last 50 ns or more.
 
 A configuration change counts as an entry boundary in the look-ahead. Change
 times closer than the horizon are refused (interface description, section 8),
