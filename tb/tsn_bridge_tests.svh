@@ -1143,24 +1143,32 @@
   endtask
 
   // Port 2 holds through entry 0 and releases in entry 1, each of 4,194,303
-  // ns, with queue 6 open and express in both. Express frames for queue 6
-  // of port 2 queue up, and the time steps from about 4.5 us into entry 0
-  // to 3 us into entry 1. tx2_hold must stay high and fall once within the bound,
-  // and no frame may start after those under way at the step and before
-  // the fall.
+  // ns, and closes queue 6 in a short entry 2. Queues 5 and 6 are express.
+  // 64-byte frames for both queue up, queue 6 ahead by priority, and the
+  // time steps from about 4.5 us into entry 0 to 3 us into entry 1.
+  // tx2_hold must stay high and fall once within the bound, and no frame of
+  // queue 6 may start after those under way at the step and before the
+  // fall. No entry closes queue 5, so its time to close stays saturated
+  // through the search, and one of its frames must take the line as soon
+  // as the frame under way at the step ends. The frames are 64 bytes long,
+  // so that the one under way ends well inside the search.
+  localparam int BACK_TO_BACK_EDGES = 8;
+
   task automatic step_into_entry();
     gate_schedule s;
     frame_item frames[$];
-    longint t0, target, step_edge, fall_edge, latest;
-    int port, start, rises, early_starts;
+    frame_item order[$];
+    longint t0, target, step_edge, fall_edge, latest, line_free;
+    int port, start, rises, early_starts, under_way, waiting;
 
     port = 2;
-    set_port_ctrl(port, 8'h40, 0, 1);
+    set_port_ctrl(port, 8'h60, 0, 1);
     tx_mode[port] = TX_LINE;
     t0 = (time_now() / 1000 + 20) * 1000;
-    s = new_schedule(t0, 2 * 4194303);
+    s = new_schedule(t0, 2 * 4194303 + 1000);
     add_entry(s, 4194303, 8'hFF, OP_SET_HOLD);
     add_entry(s, 4194303, 8'hFF, OP_SET_RELEASE);
+    add_entry(s, 1000, 8'hBF);
     load_schedule(port, s);
     wait_commit(port);
     timelines[port] = new();
@@ -1169,10 +1177,11 @@
 
     wait_until_time(t0 + 1000);
     start = cycle + 10;
-    for (int k = 0; k < 8; k++) begin
-      frames.push_back(send_new(3, 200, unicast_address(port_bit(port), 160 + k), 1, 6, 1, 0, start));
-      frames.push_back(send_new(4, 200, unicast_address(port_bit(port), 170 + k), 1, 6, 1, 0, start));
+    for (int k = 0; k < 16; k++) begin
+      frames.push_back(send_new(3, 64, unicast_address(port_bit(port), 160 + k), 1, 6, 1, 0, start));
+      frames.push_back(send_new(4, 64, unicast_address(port_bit(port), 180 + k), 1, 6, 1, 0, start));
     end
+    for (int k = 0; k < 8; k++) frames.push_back(send_new(5, 64, unicast_address(port_bit(port), 200 + k), 1, 5, 1, 0, start));
     wait_until_time(t0 + 2000);
     wait_cycles(300);
     if (!tx_hold[port]) fail($sformatf("setup port %0d tx_hold low in its hold entry before the step", port));
@@ -1196,19 +1205,48 @@
                      port, (fall_edge < 0 ? 400 : fall_edge - step_edge), latest - step_edge));
     if (rises > 0) fail($sformatf("mismatch port %0d tx_hold rose again after a step forward into its release entry", port));
     if (fall_edge < 0) fall_edge = step_edge + 400;
-
     drain(20000);
-    early_starts = 0;
+
+    // Frames in order of their first beats
     foreach (frames[i]) begin
-      if (frames[i].first_edge[port] > step_edge + 16 && frames[i].first_edge[port] < fall_edge) begin
+      int at;
+      if (!frames[i].delivered[port]) continue;
+      at = order.size();
+      while (at > 0 && order[at - 1].first_edge[port] > frames[i].first_edge[port]) at--;
+      order.insert(at, frames[i]);
+    end
+
+    // Queue 6 waits for the list to be back in step
+    early_starts = 0;
+    under_way = -1;
+    waiting = 0;
+    foreach (order[i]) begin
+      if (order[i].first_edge[port] <= step_edge + 16) begin
+        under_way = i;
+      end else if (order[i].queue == 6 && order[i].first_edge[port] < fall_edge) begin
         if (early_starts == 0)
-          fail($sformatf("mismatch port %0d frame %0d started at edge %0d, %0d edges after a step forward and before the list was back in step at edge %0d",
-                         port, frames[i].id, frames[i].first_edge[port], frames[i].first_edge[port] - step_edge, fall_edge));
+          fail($sformatf("mismatch port %0d frame %0d of queue 6 started at edge %0d, %0d edges after a step forward and before the list was back in step at edge %0d",
+                         port, order[i].id, order[i].first_edge[port], order[i].first_edge[port] - step_edge, fall_edge));
         early_starts++;
       end
-      check_close_rule(frames[i], port);
+      if (order[i].queue == 5 && order[i].first_edge[port] > step_edge + 16) waiting++;
+      check_close_rule(order[i], port);
     end
     if (early_starts > 1) fail($sformatf("mismatch port %0d %0d frames started before the list was back in step", port, early_starts));
+
+    // Queue 5 takes the line once the frame under way ends
+    if (under_way < 0 || waiting == 0 || under_way + 1 >= order.size()) begin
+      fail($sformatf("setup port %0d no frame under way at the step, or no frame of queue 5 waiting behind it", port));
+    end else begin
+      line_free = order[under_way].last_edge[port];
+      if (line_free + BACK_TO_BACK_EDGES >= fall_edge)
+        fail($sformatf("setup port %0d frame under way at the step ends at edge %0d, too late for a start before the list is back in step at edge %0d",
+                       port, line_free, fall_edge));
+      else if (order[under_way + 1].first_edge[port] > line_free + BACK_TO_BACK_EDGES)
+        fail($sformatf("mismatch port %0d held back queue 5, which no entry closes, in the search after a step forward: line free %0d edges after the step, next frame of queue %0d at %0d, list back in step at %0d",
+                       port, line_free - step_edge, order[under_way + 1].queue, order[under_way + 1].first_edge[port] - step_edge,
+                       fall_edge - step_edge));
+    end
     set_port_ctrl(port, 0, 0, 1);
     tx_mode[port] = TX_ALWAYS;
     finish_traffic();
@@ -1223,8 +1261,6 @@
   // and tx4_hold follows one edge later. Express frames of queue 6 wait
   // through each step and must leave back to back, as the time to close
   // is held at 0 only after a step that passes an event by 512 ns.
-  localparam int BACK_TO_BACK_EDGES = 8;
-
   task automatic step_short_of_event();
     gate_schedule s;
     longint deltas[2] = '{700, 1000};
