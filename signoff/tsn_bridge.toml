@@ -154,4 +154,5 @@ reason = "resets the AHB slave alone, asserted at once and released straight fro
 top      = "tsn_bridge_tb"
 files    = ["model/bridge_model_pkg.sv", "tb/tsn_bridge_tb.sv"]
 inc      = ["tb"]
-plusargs = ["+test=express_start", "+test=preemptable_resume"]
+plusargs = ["+test=express_start", "+test=preemptable_resume", "+test=gcl_under_34ns", "+test=gcl_34_to_48ns",
+            "+test=gcl_100_to_199ns"]

@@ -162,4 +162,5 @@ reason = "resets the AHB slave alone, asserted at once and released straight fro
 top      = "tsn_bridge_tb"
 files    = ["build/tsn_bridge_revb/bench/model/bridge_model_pkg.sv", "build/tsn_bridge_revb/bench/tb/tsn_bridge_tb.sv"]
 inc      = ["build/tsn_bridge_revb/bench/tb"]
-plusargs = ["+test=express_start", "+test=preemptable_resume"]
+plusargs = ["+test=express_start", "+test=preemptable_resume", "+test=gcl_under_34ns", "+test=gcl_34_to_48ns",
+            "+test=gcl_100_to_199ns"]

@@ -1089,6 +1089,9 @@ module tsn_bridge_tb;
       "resets":             test_resets();
       "express_start":      test_express_start();
       "preemptable_resume": test_preemptable_resume();
+      "gcl_under_34ns":     test_gcl_under_34ns();
+      "gcl_34_to_48ns":     test_gcl_34_to_48ns();
+      "gcl_100_to_199ns":   test_gcl_100_to_199ns();
       default:              fail($sformatf("unknown test %s", test_name));
     endcase
 

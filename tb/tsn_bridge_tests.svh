@@ -3262,3 +3262,334 @@
     if (resumes < 600) fail($sformatf("setup only %0d express frames inside a preemptable frame", resumes));
     finish_traffic();
   endtask
+
+  // ==========================================================================
+  // Lists of short entries
+  // ==========================================================================
+  // Slack from the last beat received to the first beat at the pins: the
+  // filter decision, the enqueue and head load, and the read of two words
+  localparam int DEPARTURE_SLACK_EDGES  = 64;
+  localparam int DEPARTURE_LIMIT_CYCLES = 20000;
+
+  // First edge from ready on whose registered time finds the frame's gate
+  // open and the frame fitting before the next close. A close found at one
+  // edge holds for the later edges before it.
+  function automatic longint first_fit_edge(int port, frame_item frame, longint ready, longint limit);
+    longint close, now;
+    close = -1;
+    for (longint e = ready; e < limit; e++) begin
+      now = ptp_at(e);
+      if (!timelines[port].gate_open(frame.queue, now)) continue;
+      if (now >= close) close = timelines[port].next_close(frame.queue, now);
+      if (close - now >= HORIZON_NS || frame_fits(frame.length(), int'(close - now), mac_latency[port])) return e;
+    end
+    return -1;
+  endfunction
+
+  // Frames of one queue from one receiving port leave in the order sent.
+  // Each must start within margin list cycles of the first edge at which it
+  // could: received, the frame ahead gone, its gate open and the frame
+  // fitting before the close. The first beat comes 8 edges after the edge
+  // that registers the time.
+  task automatic check_departures(int port, frame_item frames[$], longint cycle_time, int margin, string list_name);
+    longint cycle_edges, ready, possible, latest, limit;
+    cycle_edges = (cycle_time * 1000 + period_ps - 1) / period_ps;
+    foreach (frames[k]) begin
+      frame_item frame;
+      frame = frames[k];
+      limit = cycle + DEPARTURE_LIMIT_CYCLES;
+      while (frame.rx_end_cycle < 0 && cycle < limit) @(negedge core_clk);
+      if (frame.rx_end_cycle < 0) begin
+        fail($sformatf("setup port %0d frame %0d not received in %0d cycles", port, frame.id, DEPARTURE_LIMIT_CYCLES));
+        return;
+      end
+
+      ready = frame.rx_end_cycle;
+      if (k > 0 && frames[k - 1].last_edge[port] > ready) ready = frames[k - 1].last_edge[port];
+      possible = first_fit_edge(port, frame, ready, ready + (margin + 2) * cycle_edges + 1000);
+      if (possible < 0) begin
+        fail($sformatf("setup port %0d frame %0d of %0d bytes in queue %0d fits nowhere in %s", port, frame.id,
+                       frame.length(), frame.queue, list_name));
+        return;
+      end
+      latest = possible + 8 + margin * cycle_edges + DEPARTURE_SLACK_EDGES;
+      limit = possible + DEPARTURE_LIMIT_CYCLES + longint'(wire_ns(frame.length()) * 1000.0) / period_ps;
+      while (!frame.delivered[port] && cycle < limit) @(negedge core_clk);
+
+      if (!frame.delivered[port]) begin
+        fail($sformatf("mismatch port %0d frame %0d of %0d bytes in queue %0d not started in %0d cycles after it could at edge %0d, latest %0d with %0d list cycles, %s",
+                       port, frame.id, frame.length(), frame.queue, DEPARTURE_LIMIT_CYCLES, possible + 8, latest, margin,
+                       list_name));
+        return;
+      end
+      if (frame.first_edge[port] > latest) begin
+        fail($sformatf("mismatch port %0d frame %0d of %0d bytes in queue %0d started at edge %0d, %0d edges after it could at edge %0d, latest %0d with %0d list cycles, %s",
+                       port, frame.id, frame.length(), frame.queue, frame.first_edge[port],
+                       frame.first_edge[port] - possible - 8, possible + 8, latest, margin, list_name));
+        return;
+      end
+      check_close_rule(frame, port);
+    end
+  endtask
+
+  // Lists written first and then requested in a row
+  task automatic start_lists(int ports[$], gate_schedule lists[PORTS]);
+    longint base;
+    logic [31:0] done_mask;
+    foreach (ports[i]) begin
+      int p;
+      p = ports[i];
+      for (int k = 0; k < lists[p].length; k++)
+        write_reg(gcl_admin(p, k), gcl_word(lists[p].interval[k], lists[p].gates[k], lists[p].operation[k]));
+    end
+
+    base = (time_now() / 1000 + 12) * 1000;
+    done_mask = 0;
+    foreach (ports[i]) begin
+      int p;
+      p = ports[i];
+      lists[p].base = base;
+      write_reg(port_reg(p, ADMIN_BASE_LO), base[31:0]);
+      write_reg(port_reg(p, ADMIN_BASE_HI), base[63:32]);
+      write_reg(port_reg(p, ADMIN_CYCLE), lists[p].cycle_time[31:0]);
+      write_reg(port_reg(p, ADMIN_LENGTH), lists[p].length);
+      write_reg(port_reg(p, GATE_CTRL), 32'h1);
+      done_mask[p] = 1'b1;
+    end
+    foreach (ports[i]) begin
+      wait_commit(ports[i], 4000);
+      timelines[ports[i]].add(lists[ports[i]]);
+    end
+    write_reg(REG_IRQ_STATUS, done_mask);
+  endtask
+
+  // One entry of 4 ms with every gate open, so that frames held back leave
+  // and the short entries stop taking reads of the list memories
+  task automatic open_gates(int ports[$]);
+    gate_schedule flush;
+    logic [31:0] done_mask;
+    flush = new_schedule((time_now() / 1000 + 14) * 1000, 4000000);
+    add_entry(flush, 4000000, 8'hFF);
+    done_mask = 0;
+    foreach (ports[i]) begin
+      load_schedule(ports[i], flush);
+      done_mask[ports[i]] = 1'b1;
+    end
+    foreach (ports[i]) begin
+      wait_commit(ports[i], 4000);
+      timelines[ports[i]].add(flush);
+    end
+    write_reg(REG_IRQ_STATUS, done_mask);
+  endtask
+
+  // Lists start together on the given ports. Frames for one queue of each
+  // port arrive on the next port up 3,000 cycles after the lists took over,
+  // and must leave within the port's margin of list cycles from the first
+  // edge they could.
+  task automatic frames_through_lists(int ports[$], gate_schedule lists[PORTS], int queues[PORTS],
+                                      int lengths[PORTS][3], int margins[PORTS], string names[PORTS]);
+    frame_list sent[PORTS];
+    start_lists(ports, lists);
+    foreach (ports[i]) begin
+      frame_list list;
+      int p, start;
+      p = ports[i];
+      list = new();
+      sent[p] = list;
+      start = int'(edge_reaching(lists[p].base)) + 3000;
+      for (int k = 0; k < 3; k++)
+        list.items.push_back(send_new((p + 1) % PORTS, lengths[p][k], unicast_address(port_bit(p), 120 + 4 * p + k), 1,
+                                      queues[p], 1, 0, start));
+    end
+    foreach (ports[i])
+      check_departures(ports[i], sent[ports[i]].items, lists[ports[i]].cycle_time, margins[ports[i]], names[ports[i]]);
+    open_gates(ports);
+  endtask
+
+  // Entries of the given length, with the gate of queue open in every entry
+  // but the last and the other gates changing, or every gate open for a
+  // queue below 0
+  function automatic gate_schedule uniform_list(int entries, int interval, int queue);
+    gate_schedule s;
+    s = new_schedule(0, longint'(entries) * interval);
+    for (int k = 0; k < entries; k++) begin
+      if (queue < 0) add_entry(s, interval, 8'hFF);
+      else add_entry(s, interval, ((k < entries - 1) ? (8'h1 << queue) : 8'h00) | (8'(37 * k + 11) & ~(8'h1 << queue)));
+    end
+    return s;
+  endfunction
+
+  // ==========================================================================
+  // Entries shorter than a list read
+  // ==========================================================================
+  // Port 4 runs 16 to 64 entries of 20 to 33 ns with every gate open, and
+  // three frames of 64 to 1,500 bytes for one of its queues must leave
+  // within a few list cycles. Port 1 then changes from a list of such
+  // entries to one of long entries.
+  task automatic test_gcl_under_34ns();
+    gate_schedule lists[PORTS];
+    int queues[PORTS];
+    int lengths[PORTS][3];
+    int margins[PORTS];
+    string names[PORTS];
+    int entries;
+
+    tx_all(TX_LINE);
+    entries = rng.range(16, 64);
+    lists[4] = new_schedule(0, 0);
+    for (int k = 0; k < entries; k++) begin
+      add_entry(lists[4], rng.range(20, 33), 8'hFF);
+      lists[4].cycle_time += lists[4].interval[k];
+    end
+    queues[4] = rng.range(0, QUEUES - 1);
+    for (int k = 0; k < 3; k++) lengths[4][k] = rng.range(64, 1500);
+    margins[4] = 3;
+    names[4] = $sformatf("%0d entries of 20 to 33 ns in %0d ns with every gate open", entries, lists[4].cycle_time);
+    frames_through_lists('{4}, lists, queues, lengths, margins, names);
+    change_after_short_entries(1);
+    finish_traffic();
+  endtask
+
+  // Port p runs 50 entries of 29 ns with queue 0 open in every one, queues
+  // 1 to 3 changing and queues 4 to 7 closed. 2,000 cycles after the list
+  // took over, a change to 3,000 ns with every gate open and 2,000 ns with
+  // gates 0x0F is requested 12,000 ns ahead. It must be committed by its
+  // change time, the gates must follow the new list, and two frames of
+  // queue 6 waiting for it must leave in its first entry, the first at the
+  // opening.
+  task automatic change_after_short_entries(int port);
+    gate_schedule lists[PORTS];
+    gate_schedule next;
+    frame_item frames[$];
+    longint change_time, opening_edge, committed;
+    logic [31:0] value;
+
+    lists[port] = new_schedule(0, 50 * 29);
+    for (int k = 0; k < 50; k++) add_entry(lists[port], 29, 8'h01 | (8'(37 * k + 11) & 8'h0E));
+    start_lists('{port}, lists);
+    wait_until_time(lists[port].base);
+    wait_cycles(2000);
+
+    // Request, accepted and pending
+    next = new_schedule(0, 5000);
+    add_entry(next, 3000, 8'hFF);
+    add_entry(next, 2000, 8'h0F);
+    for (int k = 0; k < next.length; k++)
+      write_reg(gcl_admin(port, k), gcl_word(next.interval[k], next.gates[k], next.operation[k]));
+    change_time = time_now() + 12000;
+    next.base = change_time;
+    write_reg(port_reg(port, ADMIN_BASE_LO), next.base[31:0]);
+    write_reg(port_reg(port, ADMIN_BASE_HI), next.base[63:32]);
+    write_reg(port_reg(port, ADMIN_CYCLE), next.cycle_time[31:0]);
+    write_reg(port_reg(port, ADMIN_LENGTH), next.length);
+    write_reg(port_reg(port, GATE_CTRL), 32'h1);
+    timelines[port].add(next);
+    read_reg(port_reg(port, GATE_CTRL), value);
+    if (!value[0]) fail($sformatf("mismatch port %0d GATE_CTRL.change not pending after the request", port));
+    expect_reg(REG_IRQ_STATUS, 0, 32'h1 << (IRQ_CHANGE_ERROR + port), "IRQ_STATUS change_error");
+    frames.push_back(send_new((port + 1) % PORTS, 200, unicast_address(port_bit(port), 110), 1, 6, 1));
+    frames.push_back(send_new((port + 1) % PORTS, 400, unicast_address(port_bit(port), 111), 1, 6, 1));
+
+    // Committed by the change time
+    wait_until_time(change_time + 50);
+    read_reg(port_reg(port, GATE_CTRL), value);
+    if (value[0]) begin
+      committed = -1;
+      while (committed < 0 && time_now() < change_time + 100000) begin
+        read_reg(port_reg(port, GATE_CTRL), value);
+        if (!value[0]) committed = time_now();
+      end
+      fail($sformatf("mismatch port %0d list change still pending 50 ns after its change time, with 50 entries of 29 ns running, %s",
+                     port, (committed < 0) ? "and 100 us after it"
+                                           : $sformatf("committed by %0d ns after it", committed - change_time)));
+      return;
+    end
+    check_gate_ctrl(port, "at the change time from 50 entries of 29 ns");
+    expect_reg(port_reg(port, OPER_CYCLE), 5000, 32'hFFFF_FFFF, "OPER_CYCLE");
+    expect_reg(port_reg(port, OPER_LENGTH), 2, 32'h7F, "OPER_LENGTH");
+    expect_reg(REG_IRQ_STATUS, 32'h1 << port, 32'h101 << port, "IRQ_STATUS change_done");
+    write_reg(REG_IRQ_STATUS, 32'h1 << port);
+
+    // Queue 6 opens at the change time
+    opening_edge = gate_edge(change_time);
+    wait_until_time(change_time + 3000);
+    if (!frames[0].delivered[port] || frames[0].first_edge[port] < opening_edge + 7
+        || frames[0].first_edge[port] > opening_edge + 7 + BANK_WAIT_EDGES)
+      fail($sformatf("mismatch port %0d frame waiting for the change from 50 entries of 29 ns started at edge %0d, expected %0d to %0d",
+                     port, frames[0].first_edge[port], opening_edge + 7, opening_edge + 7 + BANK_WAIT_EDGES));
+    if (!frames[1].delivered[port])
+      fail($sformatf("mismatch port %0d second frame of queue 6 not sent in the first entry after the change", port));
+    foreach (frames[k]) check_close_rule(frames[k], port);
+
+    // Gate states through the next cycle
+    wait_until_time(change_time + 4000);
+    check_gate_ctrl(port, "in entry 1 after the change from 50 entries of 29 ns");
+    wait_until_time(change_time + 6500);
+    check_gate_ctrl(port, "in entry 0 of the second cycle after the change");
+  endtask
+
+  // ==========================================================================
+  // Entries of 34 to 48 ns
+  // ==========================================================================
+  // 40 entries of 34, 36 and 38 ns on ports 0, 2 and 4, then of 44 and 48
+  // ns on ports 1 and 3, every gate open, with frames of 86, 1,168 and 458
+  // bytes. Port 5 runs 64 entries of 44 ns, queue 2 closed in the last, and
+  // three frames of 694 bytes for queue 2, each needing 2,560 ns of the
+  // 2,772 ns open, leave one a cycle.
+  task automatic test_gcl_34_to_48ns();
+    gate_schedule lists[PORTS];
+    int queues[PORTS];
+    int lengths[PORTS][3];
+    int margins[PORTS];
+    string names[PORTS];
+    int intervals[PORTS] = '{34, 44, 36, 48, 38, 44};
+
+    tx_all(TX_LINE);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == 5) begin
+        lists[p] = uniform_list(64, intervals[p], 2);
+        queues[p] = 2;
+        lengths[p] = '{694, 694, 694};
+        margins[p] = 1;
+        names[p] = "64 entries of 44 ns with queue 2 closed in the last";
+      end else begin
+        lists[p] = uniform_list(40, intervals[p], -1);
+        queues[p] = rng.range(0, QUEUES - 1);
+        lengths[p] = '{86, 1168, 458};
+        margins[p] = 3;
+        names[p] = $sformatf("40 entries of %0d ns with every gate open", intervals[p]);
+      end
+    end
+    frames_through_lists('{0, 2, 4}, lists, queues, lengths, margins, names);
+    frames_through_lists('{1, 3, 5}, lists, queues, lengths, margins, names);
+    finish_traffic();
+  endtask
+
+  // ==========================================================================
+  // Entries of 100 to 199 ns
+  // ==========================================================================
+  // 64 entries of 120, 164 and 172 ns on ports 0, 2 and 4, with queue 7
+  // closed in the last entry only. Three frames of 1,400 bytes for queue 7,
+  // each needing 4,819 ns before the close, must each leave within one list
+  // cycle of the first edge at which they fit.
+  task automatic test_gcl_100_to_199ns();
+    gate_schedule lists[PORTS];
+    int queues[PORTS];
+    int lengths[PORTS][3];
+    int margins[PORTS];
+    string names[PORTS];
+    int intervals[3] = '{120, 164, 172};
+
+    tx_all(TX_LINE);
+    foreach (intervals[i]) begin
+      int p;
+      p = 2 * i;
+      lists[p] = uniform_list(64, intervals[i], 7);
+      queues[p] = 7;
+      lengths[p] = '{1400, 1400, 1400};
+      margins[p] = 1;
+      names[p] = $sformatf("64 entries of %0d ns with queue 7 closed in the last", intervals[i]);
+    end
+    frames_through_lists('{0, 2, 4}, lists, queues, lengths, margins, names);
+    finish_traffic();
+  endtask
