@@ -54,12 +54,12 @@
                                   64'h72cad4a2_ee574b3d,
                                   64'h77363d12_81e6efbd}, port);
       "gates": return signatures('{
-                                  64'h887855d5_5abd1f9f,
-                                  64'h3b0a19ce_e909d99e,
-                                  64'hbf588a1c_e39e9481,
-                                  64'h93878eb3_369b925a,
-                                  64'h7544cb6e_661b7ac2,
-                                  64'h069fde92_fde4e5b0}, port);
+                                  64'h4814d6ab_ab19a60f,
+                                  64'hd635d2ca_61ca82b6,
+                                  64'hceccc3c0_7bf35e55,
+                                  64'h65cbd297_2f00d00a,
+                                  64'heb26cd62_54159232,
+                                  64'h470297a6_24952408}, port);
       "shaping": return signatures('{
                                   64'hb19a91b1_06fa1eb1,
                                   64'h1effb6f3_f6241fc5,
@@ -109,6 +109,27 @@
                                   64'h110dc229_4c7dec75,
                                   64'hb8eeffd3_fc48984f,
                                   64'h8f985a08_accf8c96}, port);
+      "gcl_under_34ns": return signatures('{
+                                  64'hcbf29ce4_84222325,
+                                  64'hcbf29ce4_84222325,
+                                  64'hcbf29ce4_84222325,
+                                  64'hcbf29ce4_84222325,
+                                  64'hcbf29ce4_84222325,
+                                  64'hcbf29ce4_84222325}, port);
+      "gcl_34_to_48ns": return signatures('{
+                                  64'hfec578ff_e9291aa9,
+                                  64'h075b3e2b_f1ba1b42,
+                                  64'h673efaa5_09f32fdc,
+                                  64'h49caa83c_d5bdff0a,
+                                  64'h683b91be_2fc6129c,
+                                  64'h60c75a0c_b9708400}, port);
+      "gcl_100_to_199ns": return signatures('{
+                                  64'h8417ae42_81c4fee0,
+                                  64'hcbf29ce4_84222325,
+                                  64'h57b12208_2b576fee,
+                                  64'hcbf29ce4_84222325,
+                                  64'h9e813348_366c6331,
+                                  64'hcbf29ce4_84222325}, port);
       default: return 64'h0;
     endcase
   endfunction
