@@ -906,9 +906,14 @@ module gate_engine
   end
 
   // The scout reads only while the fetch does not
-  assign list_read_valid = (fetch_state == FETCH_READ) | scout_request;
-  assign list_read_bank  = oper_bank;
-  assign list_read_index = (fetch_state == FETCH_READ) ? fetch_index : scout_index;
+  // The survey (below) reads the admin list, while a change is pending
+  logic                      survey_request;
+  logic                      survey_active;
+  logic [GCL_INDEX_BITS-1:0] survey_index;
+
+  assign list_read_valid = (fetch_state == FETCH_READ) | scout_request | survey_request;
+  assign list_read_bank  = oper_bank ^ ((fetch_state != FETCH_READ) & survey_active);
+  assign list_read_index = (fetch_state == FETCH_READ) ? fetch_index : survey_active ? survey_index : scout_index;
 
   // Entry from the list, cut at the cycle end or stretched to it when last
   logic [GCL_INTERVAL_BITS-1:0] read_interval;
@@ -1015,12 +1020,54 @@ module gate_engine
 
   // Queues that the list closes at all. The gates of every entry read are
   // gathered over each cycle of the list, from entry 0, and taken at its
-  // last entry. Until a whole cycle of a new list has been read, every
-  // queue counts as closing.
+  // last entry. A new list starts with the queues that the survey found
+  // closed in any of its entries, or with every queue when the survey has
+  // not ended by the commit.
+  //
+  // The survey reads each entry of the admin list once while the change is
+  // pending, in cycles that the fetch leaves free, through the read states
+  // of the close scout, which is off then. Entries that the cycle time cuts
+  // off count as well, which can only count a queue too many.
   logic [QUEUES-1:0] read_closes;
   logic [QUEUES-1:0] cycle_closes;
+  logic [QUEUES-1:0] survey_closes;
+  logic              survey_done;
+  logic              survey_owned;
+  logic              survey_return;
 
-  assign read_closes = cycle_closes | ~list_read_data[29:22];
+  assign read_closes    = cycle_closes | ~list_read_data[29:22];
+  assign survey_request = survey_active & ~scout_request & (scout_state == SCOUT_IDLE)
+                        & (fetch_state != FETCH_READ) & (fetch_state != FETCH_WAIT);
+  assign survey_return  = (scout_state == SCOUT_RETURN) & survey_owned & survey_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      survey_active <= 1'b0;
+      survey_done   <= 1'b0;
+      survey_owned  <= 1'b0;
+      survey_index  <= '0;
+      survey_closes <= '0;
+    end else begin
+      if (scout_state == SCOUT_IDLE) begin
+        survey_owned <= survey_request;
+      end
+      if (change_accepted) begin
+        survey_active <= 1'b1;
+        survey_done   <= 1'b0;
+        survey_index  <= '0;
+        survey_closes <= '0;
+      end else if (commit) begin
+        survey_active <= 1'b0;
+      end else if (survey_return) begin
+        survey_closes <= survey_closes | ~list_read_data[29:22];
+        survey_index  <= survey_index + 1'b1;
+        if ({1'b0, survey_index} == change_length - 7'd1) begin
+          survey_active <= 1'b0;
+          survey_done   <= 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1028,7 +1075,7 @@ module gate_engine
       list_closes  <= '1;
     end else if (commit) begin
       cycle_closes <= '0;
-      list_closes  <= '1;
+      list_closes  <= survey_done ? survey_closes : '1;
     end else if (sync_state == SYNC_START) begin
       cycle_closes <= '0;
     end else if (entry_capture) begin
@@ -1507,7 +1554,7 @@ module gate_engine
     end else begin
       case (scout_state)
         SCOUT_IDLE: begin
-          if (scout_request && list_read_ready) begin
+          if ((scout_request || survey_request) && list_read_ready) begin
             scout_state <= SCOUT_ISSUED;
           end
         end

@@ -20,9 +20,11 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   "$rtl/tsn_pkg.sv" "$rtl/gate_engine.sv" "$rtl/clock_gate.sv" scripts/scan_clock_gate.v \
   tb/unit/gate_engine_tb.sv > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "RESULT FAIL build"; exit 1; }
 
-# Fixed lists: entries shorter than a read, at the read pace, through the
-# probe, and long
+# Fixed lists: entries shorter than two cycles and than a read, at the read
+# pace, through the probe, and long
 runs=(
+  "+min=1 +max=16 +entries=64 +mode=1"
+  "+min=1 +max=20 +entries=50"
   "+min=29 +max=29 +entries=50"
   "+min=20 +max=33 +entries=64 +mode=1"
   "+min=34 +max=34 +entries=40 +mode=1"
