@@ -681,9 +681,14 @@ after the list is back in step.
 
 A queue whose gate no entry of the operational list closes reads 8,191 ns,
 whatever the lengths of the entries, so it never has a frame held back. This
-holds while no change is pending, from the time the engine has read the whole
-list after its commit, which takes one cycle of the list when its entries
-last 42 ns or more.
+holds while no change is pending, from the commit of the list. The engine
+reads every entry of the admin list while the change is pending, about five
+core cycles an entry, and commits the change when its look-ahead reaches the
+change time, up to 5,628 ns before it. A change requested less than
+5,628 ns plus five core cycles an entry of the admin list before its change
+time keeps every queue counted as closing until the engine has read a whole
+cycle of the new list. An entry that the cycle time
+cuts off counts as an entry of the list here.
 
 The engine reads one entry of the list in five core cycles (42 ns), and in
 six while a change is pending or when the other users of the ``GCL`` macro

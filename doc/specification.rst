@@ -362,6 +362,10 @@ probes every queue again, which drops closes found past the change time.
 A queue that no entry of the operational list closes saturates in any case
 while no change is pending, also while the list is behind or found again. For
 this, the gates of the entries read are gathered over each cycle of the list.
+A new list starts from a survey of the admin list, which reads each of its
+entries once while the change is pending, through the read states of the
+scout, and gathers the queues that any entry closes. A commit takes that set
+if the survey has ended, and counts every queue as closing otherwise.
 The time to close is exact below 5,500 ns when the entries last at least
 200 ns, with the exceptions of the interface description, section 8.1, and
 otherwise it can only read less (section 8.4).
@@ -1270,13 +1274,16 @@ resets        each reset alone in mid-traffic and both together at the minimum
               ``irq`` high before a fabric reset and back after it
 ============  ==================================================================
 
-Two directed runs of the same testbench stand in the sign-off configuration
-as a second bench (``[[extra_bench]]``), because the bench already has its
-twelve runs. The coverage and mutant checks run them, and the bench check
-does not. In both, port 0 and port 1 send every frame as broadcast, so that
-ports 2 to 5 read the same words from the same banks in step, and ports 2 to
-5 also receive 256-byte frames at line rate for ports 0 and 1. Queue 7 is
-express on every port. The runs are listed below.
+Five directed runs of the same testbench stand in the sign-off
+configuration as a second bench (``[[extra_bench]]``), because the bench
+already has its twelve runs. The coverage and mutant checks run them, and the
+bench check does not. In the first two, port 0 and port 1 send every frame as
+broadcast, so that ports 2 to 5 read the same words from the same banks in
+step, and ports 2 to 5 also receive 256-byte frames at line rate for ports 0
+and 1. Queue 7 is express on every port. The last three run gate control
+lists of entries shorter than the engine's reads, and a frame must start
+within a few cycles of the list once it could leave. The runs are listed
+below.
 
 ==================  ============================================================
 Run                 Coverage
@@ -1288,6 +1295,14 @@ express_start       48 express frames that just fit their window wait behind the
 preemptable_resume  twelve 1518-byte preemptable frames back to back, broken
                     into by 200 express frames of 64 to 72 bytes that arrive 37
                     to 67 cycles apart
+gcl_under_34ns      a change from a list of 50 entries of 29 ns commits at its
+                    change time, and frames of a queue open in 16 to 64 random
+                    entries of 20 to 33 ns leave
+gcl_34_to_48ns      frames through lists of 34 to 48 ns entries with every gate
+                    open, and 694-byte frames through 64 entries of 44 ns with
+                    their queue closed in the last
+gcl_100_to_199ns    1,400-byte frames of a queue closed only in the last of 64
+                    entries of 120, 164 and 172 ns
 ==================  ============================================================
 
 In ``express_start`` the first beat of every express frame must leave within

@@ -148,8 +148,8 @@ reason = "resets the AHB slave alone, asserted at once and released straight fro
 # Directed runs of the bench
 # ============================================================================
 # Express start and preemptable resume under bank contention (design
-# review R16). They share the bench's sources and stand apart from its
-# twelve runs.
+# review R16), and gate control lists of short entries. They share the
+# bench's sources and stand apart from its twelve runs.
 [[extra_bench]]
 top      = "tsn_bridge_tb"
 files    = ["model/bridge_model_pkg.sv", "tb/tsn_bridge_tb.sv"]

@@ -156,8 +156,9 @@ reason = "resets the AHB slave alone, asserted at once and released straight fro
 # ============================================================================
 # Directed runs of the bench
 # ============================================================================
-# Express start and preemptable resume under bank contention, from the
-# patched bench in the revision B folder
+# Express start and preemptable resume under bank contention, and gate
+# control lists of short entries, from the patched bench in the revision B
+# folder
 [[extra_bench]]
 top      = "tsn_bridge_tb"
 files    = ["build/tsn_bridge_revb/bench/model/bridge_model_pkg.sv", "build/tsn_bridge_revb/bench/tb/tsn_bridge_tb.sv"]
