@@ -95,19 +95,20 @@ setattr -set keep 1 w:* a:keep %i %ci1 t:*DFF* t:*dff* %u %i
 # flop. The gate engines keep their multiplexers, because their enables
 # come late in the cycle and a gate sees the clock ahead of its flops.
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size $clock_gate_min_flops * {gate_engine$*} %d
-setattr -set keep 1 $design/w:test_enable
 
 flatten
 opt -purge
 
-# The inferred gates take the block's test enable, so that the chains
-# shift through them.
+# The inferred gates open on scan_en, so that the chains shift through
+# them. Tied to the block's test enable they would also open whenever
+# test_mode is high, while the RTL's load enables still hold those
+# registers, and the netlist would no longer match the RTL.
 tee -q -o $build_dir/reports/synth_clock_gates.txt select -list t:sg13g2_slgcp_1 c:*clockgate* %i
 set file [open $build_dir/reports/synth_clock_gates.txt]
 set gates [split [string trim [read $file]] "\n"]
 close $file
 foreach gate $gates {
-  connect -port [lindex [split $gate /] end] SCE test_enable
+  connect -port [lindex [split $gate /] end] SCE scan_en
 }
 log "FLOW clock gates inferred: [llength $gates]"
 
