@@ -240,12 +240,15 @@ The findings are listed in the following table.
        3.1). Entries read ahead before a backward step of ``ptp_time`` that
        start after a later change time are trimmed before the cut
        (``5a2653c``). After a forward step the engine finds the entry that
-       holds the new time within 100 + 8 L cycles instead of running the
-       skipped entries.
+       holds a landing time (L + 12) x 64 ns ahead and is back in step
+       within 100 + 8 L cycles instead of running the skipped entries, and
+       a list of entries shorter than its reads is found again in the same
+       way (``2ed7400``).
      - test=gates (with a list change after a backward step, which fails
        with 4 mismatches on the RTL before ``5a2653c``, and forward steps
        over cycles and into a long entry); test=hold (a queue open through
-       short entries)
+       short entries); gcl_under_34ns, gcl_34_to_48ns and gcl_100_to_199ns
+       of the second bench, which fail on the RTL of ``a826530``
    * - R19
      - Descriptors can run out before cells, and a multicast frame enqueued to
        only some of its destinations leaks its cells.
