@@ -1,0 +1,76 @@
+=====================================================
+R49 Layout of the gate engine mends for short entries
+=====================================================
+
+1. Run
+======
+
+The gate engine of ``a826530`` could not follow lists whose entries are
+shorter than its own reads of the list. Three runs added to the bench's
+second set show it on that RTL, and pass on ``46a5d9a``:
+
+.. code-block:: text
+
+   gcl_under_34ns    mismatch port 1 list change still pending 50 ns after its change time, with 50 entries
+                     of 29 ns running, and 100 us after it
+   gcl_34_to_48ns    mismatch port 0 frame 1 of 86 bytes in queue 0 not started in 20000 cycles after it
+                     could at edge 7589, latest 8145 with 3 list cycles, 40 entries of 34 ns with every gate open
+   gcl_100_to_199ns  mismatch port 0 frame 1 of 1400 bytes in queue 7 not started in 20000 cycles after it
+                     could at edge 9814, latest 10800 with 1 list cycles, 64 entries of 120 ns with queue 7
+                     closed in the last
+
+The mends are in ``2ed7400``, ``0db93be``, ``3838d34`` and ``46a5d9a``
+(README, RTL freeze table). The engine grows by 145 flops a port, and the
+synthesized area from 2,619,438 to 2,702,133 um2.
+
+R49 lays out the RTL of ``3838d34``, which has every mend but the survey of
+the admin list of ``46a5d9a``, with the flow of ``a826530``, from
+synthesis: ``make gds DESIGN=tsn_bridge FLOW_THREADS=8`` on cores 0 to 7.
+R49B ran ``make gds DESIGN=tsn_bridge_revb FLOW_THREADS=5`` on the same
+RTL beside it and was stopped after its global placement, to free its cores
+for the function checks of both revisions. Two earlier starts of both, on
+``0db93be`` and ``2ed7400``, were stopped in placement when the RTL changed.
+
+2. Placement and starting utilization
+=====================================
+
+.. code-block:: text
+
+   FLOW scan flops 32487, plain flops left 0
+   FLOW clock gates inferred: 336
+   FAIL utilization 55.0% of the free core at the start (3174024 um2 cells), target 51% +/- 3; 58.1% at global_place
+   CHECK 8 passed, 1 failed
+   setup_wns_ns           -0.026      (placement)
+   setup_tns_ns           -0.087
+   FLOW trial global route overflow 1
+
+Revision B's global placement reads 61.2% at the start (3,528,649 um2 of
+cells) against its 55% +/- 3. On the RTL of ``81818ee`` the two were 53.4%
+and 59.4%. The flops that the mends add (the later closes of the scout, 112
+flops a port, are the largest part) cannot be taken out without losing a
+mend: with the scout's later closes tied off, the unit bench reads 2,526 ns
+for the 44-ns list of gcl_34_to_48ns, whose frames need 2,560 ns, and
+revision A would still start at about 54.2%. The miss stands in
+``signoff/pending``.
+
+3. Clock tree and global route
+==============================
+
+.. code-block:: text
+
+   FLOW clock balance: latest 3.263 ns, target for the earliest 2.863 ns
+   setup_wns_ns           0.034       (after the tree's repair)
+   hold_wns_ns            0.043
+   FLOW global route overflow 0
+   FLOW repair on the global routes 16.1 min, 435 cells added
+   FLOW timing ahead of the antenna repair: tns max -25.396, worst slack max -0.351, worst slack min 0.030
+   FLOW antenna diodes on the global routes 907, 1.8 min
+   FLOW antenna nets after the diodes on the global routes 390
+   setup_wns_ns           -0.426      (global route database written)
+   setup_tns_ns           -37.440
+   hold_wns_ns            -0.010
+   utilization            0.6552
+
+The tree's repair meets setup and hold, as in R48. The repair on the global
+routes ends at -0.351 ns (R48: -0.002 ns), and the antenna repair costs
+another 0.075 ns.

@@ -13,15 +13,19 @@ express queues in the same outline and pins.
 
 ## Status
 
-Nothing is signed off. The figures of this section come from the commit
-that carries this README (RTL of `81818ee`, revision B's patch of
-`cd079c1`, flow of `6b331ae`, whose ECO stage differs from the `decf072`
-that R48 ran only in allowing congestion in its incremental global route)
-unless named. Open for both revisions: setup and hold closure, antenna
-nets, one capacitance pin and the `rtl` check (revision A's sign-off of
-R48), the core_clk skew (0.620 ns against 0.6 ns), revision B's layout
-and sign-off on the current RTL and its starting utilization, and the CI
-time.
+Nothing is signed off. The RTL is that of `46a5d9a` (revision B's patch of
+the same commit), and no layout of it exists. The last finished layout is
+R48 (RTL of `81818ee`, flow of `decf072`; section below), and R49, a layout
+of the RTL of `3838d34` (the gate engine mends without the survey of the
+admin list of `46a5d9a`) with the flow of `a826530`, was under way when
+this README was written (`runs/r49_short_gate_entries.rst`). The figures
+of this section come from the commit that carries this README unless
+named. Open for both revisions: setup and hold closure, antenna nets, one
+capacitance pin and the `rtl` check (revision A's sign-off of R48), the
+core_clk skew (0.620 ns against 0.6 ns on R48), the starting utilization
+of both revisions (revision A 55.0% against 51% +/- 3 and revision B
+61.2% against 55% +/- 3 at the global placement of R49 and R49B, on the
+RTL of `3838d34`), revision B's layout and sign-off, and the CI time.
 The RTL mends, in both revisions, the host port around a fabric reset (the
 first access after the release is performed, and a reset during a write
 no longer moves the write to the next address), receive ready after a core
@@ -29,17 +33,32 @@ reset (no stall when all six ports start at line rate as receive opens),
 the gate control lists after a forward step of `ptp_time` (the list is
 back on its schedule within 100 + 8 L cycles, whatever the step, also for
 a step at the edge of a gate event and for a step to a time before a
-committed change), and the time to close through entries of any length
-(a close beyond the look-ahead ring is found by a second reader of the
-list), and drops the unused `port_select` (RTL freeze table below).
+committed change), closes beyond the look-ahead ring (a second reader of
+the list finds them), and lists of entries shorter than the engine's own
+reads: the search after a step always ends, so a change commits whatever
+the entries, a queue that no entry closes keeps its time to close while
+the list is behind or searched, and a probe of the ring no longer starts
+again at every pop, so long frames are started through entries of 100 to
+199 ns (`3838d34` and the two commits before it), and
+drops the unused `port_select` (RTL freeze table below). The time to
+close is not exact for every list: with entries shorter than 200 ns it
+can read less than the close (interface section 8.1), never more.
 Revision B also mends a cut-through frame that left cut off with bytes
 past its end when the next frame of its stream followed close behind
 (`cd079c1`). Each mend has a testbench check or a directed run that failed
-on the RTL before it. On the current sources the sign-off's function
-checks pass for revision A (bench 16 of 16, coverage 99.5% of lines and
-98.6% of branches, mutants 93.3% of all and 95.0% of control, survivors 10,
-29 and 104, `signoff run --only lock,design,bench,coverage,mutants`), and for revision B (bench 16 of 16, coverage 99.6% and 98.8%, mutants 90.0% and 95.0%, survivors 0, 11, 22 and 104),
-and `make revb-directed` passes.
+on the RTL before it. On the sources of `12a64a5` the sign-off's
+function checks pass for revision A (`signoff run --only
+lock,design,bench,coverage,mutants`: bench 16 of 16, coverage 99.4% of
+lines and 98.5% of branches, mutants 90.0% of all and 90.0% of control,
+survivors 0, 10, 29, 96 and 107; the bench's runs took 59 s against the
+40 s aim) and for revision B (bench 16 of 16, coverage 99.6% and 98.7%, mutants
+86.7% and 90.0%, survivors 0, 1, 11, 22, 96 and 107; its runs took
+100 s against 60 s). Survivor 96, new with the
+mends, keeps queue 1's close start of port 0's gate engine overwritten by
+the slot after the head, so a close in the next entry reads one entry
+late; no run yet has a frame of that queue that fits only before the
+later entry. `make revb-directed` passed on the RTL before the mends and
+has not been run since.
 
 R45 (`runs/r45_gate_engine_mapping.rst`) found why the mends left
 placement 4.7 ns short (R44): the ABC pass inside Yosys's `synth` script
@@ -58,6 +77,17 @@ host port's three clock gates on `fabric_clk`, which drove their 94
 registers without a tree (2.28 ns of clock slew, port skew 0.675 ns
 against 0.5 ns), and on one capacitance pin; the project's clock script
 reads 2.822 ns of insertion delay (passes) and 0.657 ns of skew (fails).
+
+R49 (`runs/r49_short_gate_entries.rst`) lays out the RTL of `3838d34`
+from synthesis with the flow of `a826530` (eight threads). Its placement
+reads -0.026 ns (TNS -0.087 ns), the tree's repair +0.034 ns with hold
++0.043 ns, and its global route overflows by 0 and writes -0.426 ns (TNS
+-37.4 ns) with hold -0.010 ns and 390 antenna nets at 65.5% utilization,
+against R48's -0.386 ns; it starts at 55.0% of the free core, over its
+51% +/- 3. Its detailed route, ECO rounds, finish stage and sign-off had
+not ended when this README was written. Revision B's R49B on the same RTL
+starts at 61.2% and was stopped after its global placement, to free its
+cores for the function checks.
 
 R48 (`runs/r48_fabric_trees_and_eco_sizing.rst`) takes R47's placement
 through the flow of `decf072`: the tree builder gets the nets behind the
@@ -378,45 +408,42 @@ Closed:
 Open:
 - layout of the current RTL (`81818ee`): no clock tree, route or sign-off
   yet, for either revision; revision A's placement figures are in R45
-- close scout (`81818ee`): exact only while every entry lasts 200 ns or
-  more (one read of at most 6 cycles an entry for the fetch and one for the
-  scout); with entries shorter than 256 ns, a queue that closes twice less
-  than 6,000 ns apart with more than 22 entries between makes the other
-  queues read short for up to 30 cycles, an accepted change request for up
-  to 23 cycles, and a forward step for one cycle (interface section 8.1).
-  That a scout record and a probe never meet on one queue in one cycle
-  rests on an argument, not a proof. The bench has no list of 32,768 ns or
-  more with short entries, so the scout's saturated remainder branch is not
-  covered. A list of 30 ns entries never lets a later change commit, in
-  this RTL and the one before (seen in a directed run outside the bench)
+- time to close with short entries (`3838d34`): exact only while every
+  entry lasts 200 ns or more. With shorter entries it can read less than
+  the close for up to 48 cycles after a close of the queue takes effect,
+  and a close beyond the entries read ahead reads as their end: on the
+  unit bench of the commit messages, with 64 entries of 44 ns and one
+  queue closed in the last of them, it reaches 2,608 ns where the close
+  lies 2,752 ns ahead, and 3,896 of 4,012 ns with entries of 64 ns. With
+  entries shorter than the fetch's read (42 ns, 50 ns while a change is
+  pending) the list falls behind and is found again as after a step, and
+  meanwhile the queues that the list closes start no frame and the gate
+  states lag by up to 512 ns plus a search. With entries shorter than
+  256 ns, a queue that closes twice less than 6,000 ns apart with more
+  than 22 entries between makes the other queues read short for up to 30
+  cycles, an accepted change request for up to 23 cycles, and a forward
+  step for one cycle (interface section 8.1). That a scout record and a
+  probe never meet on one queue in one cycle rests on an argument and on
+  the unit bench's random runs, not a proof. The bench has no list of
+  32,768 ns or more with short entries, so the scout's saturated
+  remainder branch is not covered
 - the gates run's checks of the close scout and of the two step faults
   cover one port, one queue and one frame length for the scout, two step
   sizes at one phase for the step at a gate event, and six step moments on
   ports that share list memories for the step before a committed change;
   the scout check's edges rest on the argument in its comment, not on a
   reference run
-- function checks of `81818ee` (`signoff run signoff/tsn_bridge.toml
-  --only lock,design,bench,coverage,mutants`, and the same for
-  `tsn_bridge_revb.toml`): revision A passes with coverage 99.5% of lines
-  and 98.6% of branches and mutants 26 of 30 and 17 of 20, revision B with
-  99.6%, 98.8%, 26 of 30 and 17 of 20. Three survivors of both revisions
-  sit in the close scout and are not yet caught by a test: bit 3 of
-  `covered` in the scout's loss test, `scout_reload` stuck at 1, and the
-  sign term of `scout_near` (`rtl/gate_engine.sv` lines 1463, 1492 and
-  1524). The others are revision A's read-word clock gate enable, the
-  core reset synchronizer's test mode, the interrupt synchronizer's reset
-  and an egress context's `cell_valid` reset, and revision B's header tag
-  bit of port 2's ingress and the transmit error count's reset. On
-  `cd079c1` revision B passes again with 99.61%, 98.79%, 26 of 30 and 17 of
-  20 and the same survivors; its runs took 68 to 76 s in all at a load
-  average of about 19, against the 60 s of its `design.json`. The gates
-  run's check closes_beyond_look_ahead (every port, queue 3 and a second
-  queue closing 4,800 to 6,000 ns after they open) and the reset run's
-  receive ready rise at 529 or 530 cycles catch survivors 0, 91, 93 and 20
-  when each survivor's run is repeated against the new bench; a whole
-  mutant check with the new bench has not been run yet. Revision A's runs
-  took 47 s together at a load of 11 to 13 (39.6 s before the new check),
-  against its 40 s
+- mutant survivors on `12a64a5` (`signoff run --only mutants`):
+  revision A's 0 (bit 3 of `covered` in the scout's loss test), 10 (the
+  read-word clock gate enable of port 2, proved to change no output), 29
+  (the interrupt synchronizer's reset, proved), 96 (queue 1's close start
+  write condition in port 0's gate engine stuck at 1: a close in the next
+  entry reads one entry late, which no run reaches yet) and 107 (an egress
+  context's `cell_valid` reset, proved), revision B's 0 (a header tag bit of port 2's ingress), 1 (as
+  revision A's 0), 11 and 22 (the transmit error count's reset), 96 and
+  107. The
+  bench's runs take 59 s (revision A) and 100 s (revision B) on a loaded
+  machine, against 40 and 60 s
 - revision B's directed cut-through run (`make revb-directed`) checks
   back-to-back express frames of one stream at the egress ports. It failed
   on the patch before `cd079c1` (seed 1: 15 misses, a frame that arrived
@@ -529,8 +556,9 @@ Open:
   1,969 without them), in the release fields while no release is
   requested, the register read data, the counter bank and one filter
   event bit, so only the simulation shows equal streams. Its stored revision A stream signatures
-  must be recorded again by hand whenever revision A's RTL or testbench
-  changes (done for the RTL and the bench of `81818ee`)
+  must be recorded again whenever revision A's RTL or testbench changes
+  (`scripts/revb_signatures.sh` prints them; done for the RTL and the
+  bench of `46a5d9a`)
 - revision B layout: R40's route stage over SRAM abstracts without their
   Metal4 bars writes its global route database (overflow 3, -4.225 ns,
   hold -0.064 ns, 70.3% utilization); no detailed route yet. Before it:
@@ -590,6 +618,9 @@ Changes after the freeze are listed in the following table.
 | `81818ee` | the forward step test compares against the new head in the cycle after a pop | check step_short_of_event of test=gates (`81818ee`), on the RTL before it: a step of 700 ns at the edge of a gate event moved `tx4_hold`'s fall from 38 to 84 edges after the event and held the time to close at 0 |
 | `81818ee` | no push is armed in the first cycle of a search after a step | check step_before_committed_change of test=gates (`81818ee`), on the RTL before it: after a step to 3,500 ns before a committed change, `tx2_hold` disagreed with the new list in 70 of 652 edges |
 | `81818ee` | a second reader of the list (the close scout) finds a queue's close beyond the look-ahead ring, so the time to close reaches it or saturates whatever the lengths of the entries; 53 flops a port | check long_frames_through_short_entries of test=gates (`81818ee`), on the RTL before it: three 1,400-byte frames of a queue closed only in entry 63 of 64 entries of 200 ns never left |
+| `2ed7400` | the search after a forward step lands at a fixed time, (L + 12) x 64 ns ahead, instead of chasing the running time; the fit test's unknown flag is kept for each queue, so a queue that no entry closes keeps its time to close while the list is behind or searched; the fetch reads the next entry straight after a push (5 cycles an entry); a pop of a close during a probe leaves the queue waiting instead of starting the probe again; the scout keeps a later close for a queue that has a close or a probe; 145 flops a port (31,617 to 32,487 flops in `make synth`) | the runs test=gcl_under_34ns, test=gcl_34_to_48ns and test=gcl_100_to_199ns on the RTL of `a826530`: a change to a list of 29-ns entries never committed, frames of a queue open in every 34-ns entry never left, and 1,400-byte frames through 164-ns entries were held |
+| `0db93be` | the close scout takes a read only if the near flag formed during the read holds | gate engine unit bench (`make -f Makefile -f scripts/checks.mk gate-engine-unit`) on `2ed7400` and `a826530`: with entries of 200 to 3,000 ns a queue's time to close read 0 for up to 1,004 cycles with its close 5,500 ns or more ahead |
+| `3838d34` | the landing time is registered as the search starts, and the search keeps its three-bit state | synthesised netlist of `0db93be`: the four-bit state decode made the worst gate engine path 2.4 ns longer before placement |
 | `cd079c1` | revision B: a cut-through frame's stored words count only below the base of its receiving port's next frame, so the last word waits for the end record (`eco/revb.patch`: `egress_context`, `port_egress`, `port_ingress`, `tsn_bridge`) | `make revb-directed` on the patch before it: frame 2028 (333 bytes, rx5 to tx1) left cut off with bytes past its end, 15 misses on seed 1, 24 and 22 on seeds 2 and 3 |
 
 ## Targets and results
@@ -603,7 +634,7 @@ the following table.
 | core clock, typical and fast corners | WNS >= 0 | +1.820 and +2.636 ns (finish stage), met | R48 |
 | hold, every corner | >= 0 | missed at one endpoint: +0.086, +0.055 and -0.018 ns at the slow, typical and fast corners (finish stage); R47 -0.125 ns at every corner, behind the fabric clock gates that had no tree | R48, R47 |
 | size | 153,000 cells planned, 306,000 ceiling | 150,192 cells (sign-off `size`, R19); 153,147 on the RTL of `a0c74c6` (sign-off `size`); 131,264 instances after scan insertion on the RTL of `81818ee` with the synthesis of `b1d5446` (31,617 scan flops, 675 clock gates), buffers removed; 134,757 on `eb8bc97`, 171,494 on `3dff25b` | R19, R24, R44, R45 |
-| starting utilization | 51% (revision A), 55% (revision B), +/- 3 in the floorplan check | revision A 53.4% at the start (power grid stage's cells) on the RTL of `81818ee`, floorplan and scan check 9 of 9 (R48); revision B missed: 59.4% on the same RTL | R48, R45 |
+| starting utilization | 51% (revision A), 55% (revision B), +/- 3 in the floorplan check | missed: revision A 55.0% at the start (power grid stage's cells) on the RTL of `3838d34`, floorplan and scan check 8 of 9 (R49; 53.4% and 9 of 9 on `81818ee`, R48); revision B 61.2% on `3838d34` (R49B; 59.4% on `81818ee`). The gate engine mends add 145 flops a port and 82,700 um2 of synthesized area (2,619,438 to 2,702,133 um2) | R49, R49B, R48 |
 | outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.497 mm2), frozen | R19 |
 | frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.49 cycles | test=workload, `903877d` |
 | gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `903877d` |
@@ -636,6 +667,8 @@ the following table.
 | `make clock-tree-report` | insertion delay and skew of `core_clk` over every sink, SRAMs included, at the slow corner |
 | `make -f Makefile -f scripts/checks.mk scan-shift` | shifts a pattern through each of the eight scan chains of the final netlist (`DESIGN=tsn_bridge_revb` for revision B's; the testbench instantiates the netlist's own top module) |
 | `make -f Makefile -f scripts/checks.mk reset-four-state` | four-state simulation (Icarus) of the synthesized netlist, of either revision as for the scan shift; no control output may be unknown after reset |
+| `make -f Makefile -f scripts/checks.mk gate-engine-unit` | the gate engine unit bench (`tb/unit/gate_engine_tb.sv`) on eleven fixed and 60 random lists: the time to close never above the close, a queue that no entry closes at 8,191 ns, the gate states against the list, every change committed, and the bound after a forward step; `test-gate-engine-unit` shows it failing on an engine whose scout takes far reads. It is not part of `make test` |
+| `scripts/revb_signatures.sh` (after `make revb-bench`) | revision A's stream signatures of every run, from revision B's testbench on `rtl/` with the top renamed and `+revision_a_part`, printed as the table in `eco/tb/tsn_bridge_revb_tests.svh`, which must be brought up to date whenever `rtl/` or the testbench changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make DESIGN=tsn_bridge_revb <stage>`, `FLOW_THREADS=4 make ...` | the layout stages of revision B from its own synthesis, with revision A's scripts, outline, pins, macros and grid, in `build/tsn_bridge_revb`; `FLOW_THREADS` sets OpenROAD's thread count |
 | `FIRST_DB=... SECOND_DB=... openroad -no_init -exit scripts/compare_floorplans.tcl` | compares two databases' die, rows, tracks, pins, macros, blockages and supply shapes, failing on the first difference in each group |
