@@ -426,7 +426,12 @@ Open:
   probe never meet on one queue in one cycle rests on an argument and on
   the unit bench's random runs, not a proof. The bench has no list of
   32,768 ns or more with short entries, so the scout's saturated
-  remainder branch is not covered
+  remainder branch is not covered. The interface description gives no
+  bound on how much less than the close it reads with entries shorter
+  than 200 ns, and the runs gcl_34_to_48ns and gcl_100_to_199ns check
+  that frames leave only for their own lists. No run of the top-level
+  bench has entries shorter than two core cycles (17 ns); the unit bench
+  has lists of 1 to 16 and 1 to 20 ns
 - the gates run's checks of the close scout and of the two step faults
   cover one port, one queue and one frame length for the scout, two step
   sizes at one phase for the step at a gate event, and six step moments on
