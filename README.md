@@ -57,8 +57,7 @@ survivors 0, 10, 29, 96 and 107; the bench's runs took 59 s against the
 mends, keeps queue 1's close start of port 0's gate engine overwritten by
 the slot after the head, so a close in the next entry reads one entry
 late; no run yet has a frame of that queue that fits only before the
-later entry. `make revb-directed` passed on the RTL before the mends and
-has not been run since.
+later entry. `make revb-directed` passes seed 1 on `12a64a5`.
 
 R45 (`runs/r45_gate_engine_mapping.rst`) found why the mends left
 placement 4.7 ns short (R44): the ABC pass inside Yosys's `synth` script
