@@ -783,6 +783,7 @@
     step_short_of_event();
     step_before_committed_change();
     closes_beyond_look_ahead();
+    close_in_next_entry();
   endtask
 
   // ==========================================================================
@@ -1641,6 +1642,69 @@
       write_reg(REG_IRQ_STATUS, 32'h3F);
     end
     drain();
+  endtask
+
+  // ==========================================================================
+  // Close in the next entry
+  // ==========================================================================
+  // Port 0 closes queue 1 for 5000 ns, opens it for 1000 ns, closes it for
+  // 3000 ns and opens it for 4000 ns. An 800-byte express frame received in
+  // the first closed entry needs 2624 ns of wire time, so it must not start
+  // in the 1000 ns entry, whose close is the very next entry, although it
+  // would fit before the end of the closed entry after it. It must start at
+  // the 4000 ns opening.
+  task automatic close_in_next_entry();
+    gate_schedule s, flush;
+    frame_item frame;
+    longint cycle_start, close_edge, opening_edge, earliest, latest;
+
+    set_port_ctrl(0, 8'h02, 0, 1);
+    tx_mode[0] = TX_ALWAYS;
+    mac_latency[0] = 0;
+    write_reg(port_reg(0, MAC_LATENCY), 0);
+
+    s = new_schedule((time_now() / 1000 + 10) * 1000, 13000);
+    add_entry(s, 5000, 8'hFD);
+    add_entry(s, 1000, 8'hFF);
+    add_entry(s, 3000, 8'hFD);
+    add_entry(s, 4000, 8'hFF);
+    load_schedule(0, s);
+    wait_commit(0);
+    timelines[0].add(s);
+    write_reg(REG_IRQ_STATUS, 32'h1);
+
+    // Frame queued in the first closed entry of cycle 1
+    cycle_start = s.base + 13000;
+    wait_until_time(cycle_start + 200);
+    frame = send_new(1, 800, unicast_address(port_bit(0), 250), 1, 1);
+    close_edge = gate_edge(cycle_start + 6000);
+    opening_edge = gate_edge(cycle_start + 9000);
+    earliest = opening_edge + 7;
+    latest = earliest + OPENING_SLACK_EDGES;
+    while (time_now() < cycle_start + 13000 && !frame.delivered[0]) @(negedge core_clk);
+
+    if (!frame.delivered[0])
+      fail($sformatf("mismatch port 0 800-byte frame %0d of queue 1 not sent in the 4000 ns opening from edge %0d",
+                     frame.id, opening_edge));
+    else if (frame.first_edge[0] < opening_edge)
+      fail($sformatf("mismatch port 0 800-byte frame %0d of queue 1 started at edge %0d, before its opening at edge %0d, with a 3000 ns close at edge %0d that it does not fit",
+                     frame.id, frame.first_edge[0], opening_edge, close_edge));
+    else if (frame.first_edge[0] < earliest || frame.first_edge[0] > latest)
+      fail($sformatf("mismatch port 0 800-byte frame %0d of queue 1 started at edge %0d expected %0d to %0d, after the 3000 ns close",
+                     frame.id, frame.first_edge[0], earliest, latest));
+    check_close_rule(frame, 0);
+
+    // Frame held back leaves in one long entry
+    if (!frame.delivered[0]) begin
+      flush = new_schedule((time_now() / 1000 + 8) * 1000, 4000000);
+      add_entry(flush, 4000000, 8'hFF);
+      load_schedule(0, flush);
+      wait_commit(0);
+      timelines[0].add(flush);
+      write_reg(REG_IRQ_STATUS, 32'h1);
+    end
+    drain();
+    set_port_ctrl(0, 0, 0, 1);
   endtask
 
   // ==========================================================================
