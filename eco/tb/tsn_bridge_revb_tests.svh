@@ -55,7 +55,7 @@
                                   64'h72cad4a2_ee574b3d,
                                   64'h77363d12_81e6efbd}, port);
       "gates": return signatures('{
-                                  64'h74601955_80cba70f,
+                                  64'h23e28a5a_bfba78e3,
                                   64'h0a74f5d2_81e871b6,
                                   64'hd9bf311e_eddb6aad,
                                   64'h43cbd14b_9c3ad00a,
