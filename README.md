@@ -56,8 +56,12 @@ survivors 0, 10, 29, 96 and 107; the bench's runs took 59 s against the
 100 s against 60 s). Survivor 96, new with the
 mends, keeps queue 1's close start of port 0's gate engine overwritten by
 the slot after the head, so a close in the next entry reads one entry
-late; no run yet has a frame of that queue that fits only before the
-later entry. `make revb-directed` passes seed 1 on `12a64a5`.
+late. From `87ced9e` the gates run holds a port 0 frame of queue 1 that
+fits only before the later entry (close_in_next_entry), which fails on a
+copy of the RTL with that condition stuck for queue 1 of every port ("800-byte
+frame 95 of queue 1 started at edge 90884, before its opening at edge
+91355") and passes on the RTL; the mutant check has not yet been run
+again with it. `make revb-directed` passes seed 1 on `12a64a5`.
 
 R45 (`runs/r45_gate_engine_mapping.rst`) found why the mends left
 placement 4.7 ns short (R44): the ABC pass inside Yosys's `synth` script
@@ -442,7 +446,9 @@ Open:
   read-word clock gate enable of port 2, proved to change no output), 29
   (the interrupt synchronizer's reset, proved), 96 (queue 1's close start
   write condition in port 0's gate engine stuck at 1: a close in the next
-  entry reads one entry late, which no run reaches yet) and 107 (an egress
+  entry reads one entry late; the gates run's close_in_next_entry of
+  `87ced9e` catches it on a copy of the RTL, and the mutant check has not
+  been run again with it) and 107 (an egress
   context's `cell_valid` reset, proved), revision B's 0 (a header tag bit of port 2's ingress), 1 (as
   revision A's 0), 11 and 22 (the transmit error count's reset), 96 and
   107. The
