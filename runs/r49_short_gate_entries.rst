@@ -74,3 +74,29 @@ revision A would still start at about 54.2%. The miss stands in
 The tree's repair meets setup and hold, as in R48. The repair on the global
 routes ends at -0.351 ns (R48: -0.002 ns), and the antenna repair costs
 another 0.075 ns.
+
+4. Detailed route
+=================
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 59990 violations.
+       Completing 100% with 31593 violations.      (1st)
+       Completing 100% with 30561 violations.      (2nd)
+       Completing 100% with 1006 violations.       (3rd)
+       Completing 100% with 15 violations.         (4th)
+       Completing 100% with 0 violations.          (5th, guides tiles)
+   FLOW detailed route 146.9 min
+   FLOW detailed route violations 0
+   FLOW antenna nets after the first detailed route 502
+
+The route ends clean, but in 146.9 minutes against R48's 77.7: its first
+two iterations left about 30,000 violations each, and only the third
+brought them down. The route ran twelve router threads on eight cores for
+its first 80 minutes and on twelve after that, beside the function checks
+of both revisions, so its time is not comparable with R48's. To reach the
+finish stage within the session, the make that ran the flow was stopped
+while the router ran on (the router writes its own database), and
+``make gds DESIGN=tsn_bridge FLOW_THREADS=8 ECO_ROUNDS=1`` took the flow on
+from the ECO stage with one round instead of three.

@@ -87,8 +87,9 @@ reads -0.026 ns (TNS -0.087 ns), the tree's repair +0.034 ns with hold
 +0.043 ns, and its global route overflows by 0 and writes -0.426 ns (TNS
 -37.4 ns) with hold -0.010 ns and 390 antenna nets at 65.5% utilization,
 against R48's -0.386 ns; it starts at 55.0% of the free core, over its
-51% +/- 3. Its detailed route, ECO rounds, finish stage and sign-off had
-not ended when this README was written. Revision B's R49B on the same RTL
+51% +/- 3. Its detailed route ends with 0 violations in 146.9 minutes
+and 502 antenna nets; its ECO stage (one round), finish stage and
+sign-off had not ended when this README was written. Revision B's R49B on the same RTL
 starts at 61.2% and was stopped after its global placement, to free its
 cores for the function checks.
 
