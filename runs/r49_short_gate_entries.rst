@@ -100,3 +100,23 @@ finish stage within the session, the make that ran the flow was stopped
 while the router ran on (the router writes its own database), and
 ``make gds DESIGN=tsn_bridge FLOW_THREADS=8 ECO_ROUNDS=1`` took the flow on
 from the ECO stage with one round instead of three.
+
+5. ECO round
+============
+
+.. code-block:: text
+
+   FLOW round 1: hold -0.221 ns, setup -0.435 ns, antenna nets 502 before
+   FLOW round 1 sizing pass 1: 35 cells, setup -0.028 ns
+   FLOW round 1 sizing pass 2: 0 cells, setup -0.028 ns
+   FLOW hold buffers 47
+   FLOW setup buffers 1
+   FLOW antenna diodes 563, at the gates of 502 nets
+   FLOW round 1 detailed route 40.5 min
+   FLOW round 1 route violations 0
+   FLOW round 1: antenna nets after 57
+
+On the extracted parasitics of the detailed route, sizing 35 cells takes
+setup from -0.435 to -0.028 ns (R48's round 1: -0.228 to -0.170 ns), and
+the round routes clean with 57 antenna nets left (R48: 56). The finish
+stage reads this round's database.

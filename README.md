@@ -88,8 +88,11 @@ reads -0.026 ns (TNS -0.087 ns), the tree's repair +0.034 ns with hold
 -37.4 ns) with hold -0.010 ns and 390 antenna nets at 65.5% utilization,
 against R48's -0.386 ns; it starts at 55.0% of the free core, over its
 51% +/- 3. Its detailed route ends with 0 violations in 146.9 minutes
-and 502 antenna nets; its ECO stage (one round), finish stage and
-sign-off had not ended when this README was written. Revision B's R49B on the same RTL
+and 502 antenna nets, and its ECO stage (one round, `ECO_ROUNDS=1`)
+sizes 35 cells (setup -0.435 to -0.028 ns on the extracted wires), puts
+in 47 hold buffers and 563 diodes, and routes clean with 57 antenna nets
+left. Its finish stage and sign-off had not ended when this README was
+written. Revision B's R49B on the same RTL
 starts at 61.2% and was stopped after its global placement, to free its
 cores for the function checks.
 
