@@ -434,13 +434,13 @@ tree. A dash marks a figure that the run did not reach.
      - 0 (router, 77.7 minutes; ECO round 1 25.4 minutes; round 2 stopped on GRT-0116); antenna nets 491, 56 after round 1
      - 3,078,688 (starting cells, 53.4%); 3,658,763 final (63.5%)
    * - :doc:`r49_short_gate_entries` (revision A, RTL of ``3838d34``, flow of ``a826530``, from synthesis, eight threads)
-     - ECO round 1 (of one); finish stage under way when recorded
-     - -0.026 placed; +0.034 after the tree; -0.351 on the global routes ahead of the antenna repair, -0.426 written
-     - -0.087 placed; -37.440 on the global routes written
-     - +0.043 after the tree; -0.010 (global routes written)
+     - GDS (one ECO round); no sign-off
+     - -0.026 placed; +0.034 after the tree; -0.351 on the global routes ahead of the antenna repair, -0.426 written; -0.006 final (finish stage, slow corner)
+     - -0.087 placed; -37.440 on the global routes written; -0.008 final
+     - +0.043 after the tree; -0.010 (global routes written); -0.004 final (fast corner)
      - 1 (trial); 0 (first route)
      - 0 (router, 146.9 minutes; ECO round 40.5 minutes); antenna nets 502, 57 after the round; setup -0.435 to -0.028 extracted by sizing 35 cells, hold -0.221 before 47 hold buffers
-     - 3,174,024 (starting cells, 55.0%, over 51% +/- 3); 65.5% after the route stage
+     - 3,174,024 (starting cells, 55.0%, over 51% +/- 3); 3,781,614 final (65.6%)
    * - :doc:`r49_short_gate_entries` (R49B, revision B, RTL of ``3838d34``, five threads)
      - global placement (stopped)
      - \-

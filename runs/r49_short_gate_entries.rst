@@ -120,3 +120,37 @@ On the extracted parasitics of the detailed route, sizing 35 cells takes
 setup from -0.435 to -0.028 ns (R48's round 1: -0.228 to -0.170 ns), and
 the round routes clean with 57 antenna nets left (R48: 56). The finish
 stage reads this round's database.
+
+6. Finish
+=========
+
+.. code-block:: text
+
+   mode   corner    setup_wns    setup_tns   hold_wns     hold_tns
+   func   slow         -0.006       -0.008      0.093        0.000
+   func   typical       1.850        0.000      0.044        0.000
+   func   fast          2.594        0.000     -0.004       -0.005
+   shift  slow         27.185        0.000      0.093        0.000
+   shift  typical      28.151        0.000      0.044        0.000
+   shift  fast         28.682        0.000     -0.004       -0.005
+   utilization            0.6559
+   instances              396020
+   gds build/tsn_bridge/final.gds with 555 cells
+
+At 65.6% utilization and 396,020 instances, setup misses by 0.006 ns (TNS
+-0.008 ns) at the slow corner and hold by 0.004 ns at the fast corner,
+against R48's -0.290 ns and -0.018 ns. Round 1 left 57 antenna nets.
+
+.. image:: r49_routed.png
+   :width: 100%
+
+7. Not run
+==========
+
+The full sign-off, the scan shift and the four-state reset of R49 were not
+run in the session. R49's RTL (``3838d34``) lacks the survey of the admin
+list of ``46a5d9a``, so its bench on the netlist would fail the gates run's
+check of a queue that no entry closes after a step in the first cycle of
+the list. Its netlist was synthesized with the flow of ``a826530``, so the
+``rtl`` check would still see the clock gates that ``194337e`` mends. R49B
+did not go past global placement.

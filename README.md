@@ -14,11 +14,12 @@ express queues in the same outline and pins.
 ## Status
 
 Nothing is signed off. The RTL is that of `46a5d9a` (revision B's patch of
-the same commit), and no layout of it exists. The last finished layout is
-R48 (RTL of `81818ee`, flow of `decf072`; section below), and R49, a layout
+the same commit), and no layout of it exists. The last signed-off layout
+is R48 (RTL of `81818ee`, flow of `decf072`; section below). R49, a layout
 of the RTL of `3838d34` (the gate engine mends without the survey of the
-admin list of `46a5d9a`) with the flow of `a826530`, was under way when
-this README was written (`runs/r49_short_gate_entries.rst`). The figures
+admin list of `46a5d9a`) with the flow of `a826530`, reached its GDS with
+setup -0.006 ns and hold -0.004 ns in its finish stage, and has not been
+signed off (`runs/r49_short_gate_entries.rst`). The figures
 of this section come from the commit that carries this README unless
 named. Open for both revisions: setup and hold closure, antenna nets, one
 capacitance pin and the `rtl` check (revision A's sign-off of R48), the
@@ -91,8 +92,10 @@ against R48's -0.386 ns; it starts at 55.0% of the free core, over its
 and 502 antenna nets, and its ECO stage (one round, `ECO_ROUNDS=1`)
 sizes 35 cells (setup -0.435 to -0.028 ns on the extracted wires), puts
 in 47 hold buffers and 563 diodes, and routes clean with 57 antenna nets
-left. Its finish stage and sign-off had not ended when this README was
-written. Revision B's R49B on the same RTL
+left. Its finish stage reads setup -0.006 ns (TNS -0.008 ns) at the slow
+corner and hold -0.004 ns at the fast corner (R48: -0.290 and -0.018 ns)
+at 65.6% utilization; its sign-off has not run (its RTL lacks the survey
+of `46a5d9a`, and its synthesis the clock gate mend of `194337e`). Revision B's R49B on the same RTL
 starts at 61.2% and was stopped after its global placement, to free its
 cores for the function checks.
 
