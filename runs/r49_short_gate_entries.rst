@@ -154,3 +154,20 @@ check of a queue that no entry closes after a step in the first cycle of
 the list. Its netlist was synthesized with the flow of ``a826530``, so the
 ``rtl`` check would still see the clock gates that ``194337e`` mends. R49B
 did not go past global placement.
+
+8. Checks on the final database
+===============================
+
+.. code-block:: text
+
+   CLOCK latest   2.843 ns at gen_port[0].u_ingress.refill_wait[3]$_DFF_PN1_/CLK
+   CLOCK earliest 2.221 ns at u_buffer.bank_data[55]$_DFF_P_/CLK
+   PASS insertion_delay 2.843 ns within 3.000 ns
+   FAIL skew 0.622 ns over 0.600 ns
+   OPEN  antenna      0 of 1 items passed, 298 s
+         fail nets: 57 nets break an antenna rule: net10440 on Metal3 at _173341_/A_N (ratio 237.05, at most 200.00), ...
+
+``make clock-tree-report`` and ``signoff run signoff/tsn_bridge.toml
+--only timing,antenna,routing`` were run from the checkout of ``3838d34``
+that built R49. The skew misses by 0.022 ns with the bank row's data
+registers earliest, as in R48 (0.620 ns).

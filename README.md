@@ -61,8 +61,10 @@ late. From `87ced9e` the gates run holds a port 0 frame of queue 1 that
 fits only before the later entry (close_in_next_entry), which fails on a
 copy of the RTL with that condition stuck for queue 1 of every port ("800-byte
 frame 95 of queue 1 started at edge 90884, before its opening at edge
-91355") and passes on the RTL; the mutant check has not yet been run
-again with it. `make revb-directed` passes seed 1 on `12a64a5`.
+91355") and passes on the RTL. With it revision A's mutants are 90.0% of
+all and 95.0% of control, survivors 0, 10, 29 and 107 (`signoff run
+--only bench,coverage,mutants` on `46698db`); revision B's mutant check
+has not been run again. `make revb-directed` passes seed 1 on `12a64a5`.
 
 R45 (`runs/r45_gate_engine_mapping.rst`) found why the mends left
 placement 4.7 ns short (R44): the ABC pass inside Yosys's `synth` script
@@ -94,8 +96,12 @@ sizes 35 cells (setup -0.435 to -0.028 ns on the extracted wires), puts
 in 47 hold buffers and 563 diodes, and routes clean with 57 antenna nets
 left. Its finish stage reads setup -0.006 ns (TNS -0.008 ns) at the slow
 corner and hold -0.004 ns at the fast corner (R48: -0.290 and -0.018 ns)
-at 65.6% utilization; its sign-off has not run (its RTL lacks the survey
-of `46a5d9a`, and its synthesis the clock gate mend of `194337e`). Revision B's R49B on the same RTL
+at 65.6% utilization. On its final database the project's clock script
+reads 2.843 ns of insertion delay (passes) and 0.622 ns of skew (fails
+by 0.022 ns), and the sign-off's antenna check alone finds the 57 nets
+(ratio up to 237 against 200). Its whole sign-off has not run (its RTL
+lacks the survey of `46a5d9a`, and its synthesis the clock gate mend of
+`194337e`). Revision B's R49B on the same RTL
 starts at 61.2% and was stopped after its global placement, to free its
 cores for the function checks.
 
@@ -453,9 +459,8 @@ Open:
   read-word clock gate enable of port 2, proved to change no output), 29
   (the interrupt synchronizer's reset, proved), 96 (queue 1's close start
   write condition in port 0's gate engine stuck at 1: a close in the next
-  entry reads one entry late; the gates run's close_in_next_entry of
-  `87ced9e` catches it on a copy of the RTL, and the mutant check has not
-  been run again with it) and 107 (an egress
+  entry reads one entry late; caught from `87ced9e` by the gates run's
+  close_in_next_entry in revision A's mutant check on `46698db`) and 107 (an egress
   context's `cell_valid` reset, proved), revision B's 0 (a header tag bit of port 2's ingress), 1 (as
   revision A's 0), 11 and 22 (the transmit error count's reset), 96 and
   107. The
