@@ -171,3 +171,23 @@ did not go past global placement.
 --only timing,antenna,routing`` were run from the checkout of ``3838d34``
 that built R49. The skew misses by 0.022 ns with the bank row's data
 registers earliest, as in R48 (0.620 ns).
+
+The same partial sign-off's timing groups, on its own extraction:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      12 of 12 items passed
+   OPEN  electrical   17 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place52762/X 314.4 fF (at most 300)
+   OPEN  slack        36 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.005835 ns, gen_port[2].u_ingress.word_pending[0]$_DFF_PN0_/Q to
+              u_buffer.gen_bank[7].u_station.grant_moved[5]$_DFF_PN0_/D; 3 of 69592 endpoints miss
+         fail hold/func/fast_1p32V_m40C: -0.004362 ns, gen_port[4].u_scheduler.u_gate_engine.sync_count[0] to
+              sync_count[1] (scan input); 2 of 69507 endpoints miss
+
+Sign-off's slack equals the finish stage's (-0.006 and -0.004 ns). The
+worst setup path is no longer in a gate engine but from port 2's ingress
+into bank 7's station, and the hold misses lie on a scan input inside port
+4's gate engine. The sdc, constrained, exceptions and clocks items of the
+timing group had not reported when this record was written.

@@ -98,8 +98,12 @@ left. Its finish stage reads setup -0.006 ns (TNS -0.008 ns) at the slow
 corner and hold -0.004 ns at the fast corner (R48: -0.290 and -0.018 ns)
 at 65.6% utilization. On its final database the project's clock script
 reads 2.843 ns of insertion delay (passes) and 0.622 ns of skew (fails
-by 0.022 ns), and the sign-off's antenna check alone finds the 57 nets
-(ratio up to 237 against 200). Its whole sign-off has not run (its RTL
+by 0.022 ns), and a partial sign-off (`--only timing,antenna,routing`)
+finds the 57 antenna nets (ratio up to 237 against 200), one pin over
+the capacitance limit (314.4 fF against 300 fF) and the same slack as
+the finish stage: setup -0.0058 ns at 3 endpoints (port 2's ingress into
+bank 7's station) and hold -0.0044 ns at 2 scan inputs in port 4's gate
+engine. Its whole sign-off has not run (its RTL
 lacks the survey of `46a5d9a`, and its synthesis the clock gate mend of
 `194337e`). Revision B's R49B on the same RTL
 starts at 61.2% and was stopped after its global placement, to free its
