@@ -90,11 +90,14 @@ close $file
 # otherwise join copies made on purpose in different units after flattening.
 setattr -set keep 1 w:* a:keep %i %ci1 t:*DFF* t:*dff* %u %i
 
-# Registers with a load enable outside the gate engines are clocked through
-# a clock gate for each enable, in place of a multiplexer ahead of every
-# flop. The gate engines keep their multiplexers, because their enables
-# come late in the cycle and a gate sees the clock ahead of its flops.
-clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size $clock_gate_min_flops * {gate_engine$*} %d
+# Registers with a load enable are clocked through a clock gate for each
+# enable, in place of a multiplexer ahead of every flop. The gate engines
+# were left out up to R49, because their enables come late in the cycle
+# and a gate sees the clock ahead of its flops; with the short entry mends
+# their multiplexers cost 69,000 um2 and the start of placement missed
+# its utilization (55.2% against 51% +/- 3), so they are gated too
+# (runs/r50_gate_engine_clock_gates.rst).
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size $clock_gate_min_flops *
 
 flatten
 opt -purge
@@ -134,6 +137,8 @@ set file [open $constraints w]
 puts $file "set_driving_cell $abc_driver"
 puts $file "set_load $abc_load_ff"
 close $file
+# abc_area.script maps with pin permutation (&nf -p), which finds more
+# matches: 4,700 um2 less than without it on the RTL of e3c4067.
 abc -script [file join [file dirname [info script]] abc_area.script] \
   -liberty $cell_lib(slow) {*}$dont_use_args -constr $constraints -D $abc_period_ps
 
