@@ -52,9 +52,31 @@ set setup_before [sta::worst_slack -max]
 unset_case_analysis [get_ports scan_en]
 set hold_before [sta::worst_slack -min]
 set antenna_before [check_antennas -report_file $build_dir/reports/eco_${round}_antennas_before.rpt]
-puts [format "FLOW round %d: hold %.3f ns, setup %.3f ns, antenna nets %d before" \
-  $round $hold_before $setup_before $antenna_before]
-if {$hold_before >= 0 && $antenna_before == 0 && $setup_before >= 0} {
+
+# Driver pins over their Liberty capacitance limit on the extracted wires,
+# read from the timer's report of violators. R48's and R49's sign-offs
+# each found one register output in the bank row over 300 fF (305.1 and
+# 314.4 fF), which the setup sizing below does not reach.
+proc capacitance_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_capacitance -violators
+  set log [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $log "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[regexp {VIOLATED} $line]} {
+      fail "unparsed line in the capacitance report: $line"
+    }
+  }
+  return $pins
+}
+set_case_analysis 0 [get_ports scan_en]
+set capacitance_before [capacitance_violators]
+unset_case_analysis [get_ports scan_en]
+puts [format "FLOW round %d: hold %.3f ns, setup %.3f ns, antenna nets %d, capacitance pins %d before" \
+  $round $hold_before $setup_before $antenna_before [llength $capacitance_before]]
+if {$hold_before >= 0 && $antenna_before == 0 && $setup_before >= 0 && ![llength $capacitance_before]} {
   write_db $build_dir/eco_$round.odb
   exit
 }
@@ -146,6 +168,27 @@ if {$setup_before < $eco_size_margin_ns} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# Each driver over its capacitance limit takes the next drive of its kind,
+# in place, like the setup sizing; one with none gets a buffer below.
+set capacitance_sized 0
+set capacitance_unsized {}
+foreach name $capacitance_before {
+  set pin [get_pins -quiet $name]
+  set iterm [expr {[llength $pin] ? [sta::sta_to_db_pin $pin] : "NULL"}]
+  if {$iterm eq "NULL"} {
+    fail "capacitance violator $name is not a pin of the database"
+  }
+  set inst [$iterm getInst]
+  set stronger [stronger_master [$inst getMaster]]
+  if {$stronger ne "" && ![[$inst getMaster] isBlock] && [$inst swapMaster $stronger]} {
+    incr capacitance_sized
+  } else {
+    lappend capacitance_unsized $iterm
+  }
+}
+incr sized $capacitance_sized
+puts "FLOW capacitance pins sized $capacitance_sized, left to buffer [llength $capacitance_unsized]"
+
 set hold_buffers 0
 if {$hold_before < 0 || $sized > 0} {
   set before [llength [$block getInsts]]
@@ -161,12 +204,14 @@ puts "FLOW hold buffers $hold_buffers"
 # an sg13g2_nand4_1 driving 0.077 pF with 1.389 ns of slew (1.220 ns).
 # The buffers are made in the database after the resizer's last command,
 # since the resizer stops on parasitics that such edits leave invalid.
+# A driver over its capacitance limit with no stronger drive of its kind
+# gets one too.
 set eco_buffer_slew_ns 0.5
 set eco_buffer_cell    sg13g2_buf_4
 set setup_buffers 0
+set buffer_master [[ord::get_db] findMaster $eco_buffer_cell]
+set targets [dict create]
 if {$setup_sized < 0} {
-  set buffer_master [[ord::get_db] findMaster $eco_buffer_cell]
-  set targets [dict create]
   foreach end [find_timing_paths -path_delay max -group_path_count $eco_size_paths \
                  -endpoint_path_count 1 -slack_max 0.0] {
     foreach pin [[$end path] pins] {
@@ -182,30 +227,33 @@ if {$setup_sized < 0} {
       dict set targets [$inst getName] $iterm
     }
   }
-  dict for {name iterm} $targets {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} {
-      continue
-    }
-    set loads {}
-    foreach load [$net getITerms] {
-      if {![$load isOutputSignal]} {
-        lappend loads $load
-      }
-    }
-    set buffer [odb::dbInst_create $block $buffer_master eco${round}_setup_buffer_$setup_buffers]
-    set branch [odb::dbNet_create $block eco${round}_setup_net_$setup_buffers]
-    foreach load $loads {
-      $load disconnect
-      $load connect $branch
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    lassign [[$iterm getInst] getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr setup_buffers
+}
+foreach iterm $capacitance_unsized {
+  dict set targets [[$iterm getInst] getName] $iterm
+}
+dict for {name iterm} $targets {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    continue
   }
+  set loads {}
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal]} {
+      lappend loads $load
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master eco${round}_setup_buffer_$setup_buffers]
+  set branch [odb::dbNet_create $block eco${round}_setup_net_$setup_buffers]
+  foreach load $loads {
+    $load disconnect
+    $load connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr setup_buffers
 }
 puts "FLOW setup buffers $setup_buffers"
 
@@ -340,5 +388,7 @@ puts $file [format "%-22s %.3f" setup_before_ns $setup_before]
 puts $file [format "%-22s %d" cells_sized $sized]
 puts $file [format "%-22s %.3f" setup_sized_ns $setup_sized]
 puts $file [format "%-22s %d" setup_buffers $setup_buffers]
+puts $file [format "%-22s %d" capacitance_pins_before [llength $capacitance_before]]
+puts $file [format "%-22s %d" capacitance_sized $capacitance_sized]
 close $file
 write_db $build_dir/eco_$round.odb
