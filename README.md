@@ -647,6 +647,7 @@ Changes after the freeze are listed in the following table.
 | `2ed7400` | the search after a forward step lands at a fixed time, (L + 12) x 64 ns ahead, instead of chasing the running time; the fit test's unknown flag is kept for each queue, so a queue that no entry closes keeps its time to close while the list is behind or searched; the fetch reads the next entry straight after a push (5 cycles an entry); a pop of a close during a probe leaves the queue waiting instead of starting the probe again; the scout keeps a later close for a queue that has a close or a probe; 145 flops a port (31,617 to 32,487 flops in `make synth`) | the runs test=gcl_under_34ns, test=gcl_34_to_48ns and test=gcl_100_to_199ns on the RTL of `a826530`: a change to a list of 29-ns entries never committed, frames of a queue open in every 34-ns entry never left, and 1,400-byte frames through 164-ns entries were held |
 | `0db93be` | the close scout takes a read only if the near flag formed during the read holds | gate engine unit bench (`make -f Makefile -f scripts/checks.mk gate-engine-unit`) on `2ed7400` and `a826530`: with entries of 200 to 3,000 ns a queue's time to close read 0 for up to 1,004 cycles with its close 5,500 ns or more ahead |
 | `3838d34` | the landing time is registered as the search starts, and the search keeps its three-bit state | synthesised netlist of `0db93be`: the four-bit state decode made the worst gate engine path 2.4 ns longer before placement |
+| `46a5d9a` | the engine reads each entry of the admin list once while a change is pending, in cycles that the fetch leaves free, and a commit takes the queues that any entry closes from it; 17 flops a port | check step_into_entry of test=gates, adapted so that queue 5, which no entry of the new list closes, must take the line during the search after a forward step in the list's first cycle: on `3838d34` it failed with "held back queue 5, which no entry closes, in the search after a step forward" |
 | `cd079c1` | revision B: a cut-through frame's stored words count only below the base of its receiving port's next frame, so the last word waits for the end record (`eco/revb.patch`: `egress_context`, `port_egress`, `port_ingress`, `tsn_bridge`) | `make revb-directed` on the patch before it: frame 2028 (333 bytes, rx5 to tx1) left cut off with bytes past its end, 15 misses on seed 1, 24 and 22 on seeds 2 and 3 |
 
 ## Targets and results
