@@ -14,19 +14,25 @@ express queues in the same outline and pins.
 ## Status
 
 Nothing is signed off. The RTL is that of `46a5d9a` (revision B's patch of
-the same commit), and no layout of it exists. The last signed-off layout
-is R48 (RTL of `81818ee`, flow of `decf072`; section below). R49, a layout
+the same commit). R50 (`runs/r50_gate_engine_clock_gates.rst`) lays it
+out from synthesis with the flow of `7eecae4`, whose synthesis puts the
+gate engines' enable registers behind clock gates too, so that revision A
+starts at 54.0% of the free core, within its 51% +/- 3 at the edge of the
+band (55.2% before, which failed CI's floorplan and scan check); R50 has
+reached its detailed route (section below), and its ECO stage is to run
+with the capacitance repair of `f84900e`. The last signed-off layout is
+R48 (RTL of `81818ee`, flow of `decf072`; section below). R49, a layout
 of the RTL of `3838d34` (the gate engine mends without the survey of the
 admin list of `46a5d9a`) with the flow of `a826530`, reached its GDS with
 setup -0.006 ns and hold -0.004 ns in its finish stage, and has not been
 signed off (`runs/r49_short_gate_entries.rst`). The figures
 of this section come from the commit that carries this README unless
 named. Open for both revisions: setup and hold closure, antenna nets, one
-capacitance pin and the `rtl` check (revision A's sign-off of R48), the
-core_clk skew (0.620 ns against 0.6 ns on R48), the starting utilization
-of both revisions (revision A 55.0% against 51% +/- 3 and revision B
-61.2% against 55% +/- 3 at the global placement of R49 and R49B, on the
-RTL of `3838d34`), revision B's layout and sign-off, and the CI time.
+capacitance pin and the `rtl` check (revision A's sign-off of R48; 6,388
+of 32,258 registers differ on R50's floorplan database), the core_clk
+skew (0.620 ns against 0.6 ns on R48), revision B's starting utilization
+(60.3% against 55% +/- 3 at the start of R50B), revision B's layout and
+sign-off, and the CI time.
 The RTL mends, in both revisions, the host port around a fabric reset (the
 first access after the release is performed, and a reset during a write
 no longer moves the write to the next address), receive ready after a core
@@ -63,8 +69,11 @@ copy of the RTL with that condition stuck for queue 1 of every port ("800-byte
 frame 95 of queue 1 started at edge 90884, before its opening at edge
 91355") and passes on the RTL. With it revision A's mutants are 90.0% of
 all and 95.0% of control, survivors 0, 10, 29 and 107 (`signoff run
---only bench,coverage,mutants` on `46698db`); revision B's mutant check
-has not been run again. `make revb-directed` passes seed 1 on `12a64a5`.
+--only bench,coverage,mutants` on `46698db`), and revision B's 86.7% of
+all and 95.0% of control, survivors 0, 1, 11, 22 and 107, with bench 16
+of 16 and coverage 99.6% and 98.7% (`make ci-function-revb` on the
+sources of `7eecae4`, RTL of `46a5d9a`, bench of `87ced9e` with the signatures of `6ffc35e`; its
+runs took 108 s against 60 s). `make revb-directed` passes seed 1 on `12a64a5`.
 
 R45 (`runs/r45_gate_engine_mapping.rst`) found why the mends left
 placement 4.7 ns short (R44): the ABC pass inside Yosys's `synth` script
