@@ -93,6 +93,27 @@ registers without a tree (2.28 ns of clock slew, port skew 0.675 ns
 against 0.5 ns), and on one capacitance pin; the project's clock script
 reads 2.822 ns of insertion delay (passes) and 0.657 ns of skew (fails).
 
+R50 (`runs/r50_gate_engine_clock_gates.rst`) first looks for area in
+synthesis: ABC's mapping options move it by under 0.4%, while clock gates
+for the gate engines' enable registers, which hold a third of the block's
+flops, take 69,000 um2 (570 gates instead of 336), so `7eecae4` gates them
+and maps with pin permutation: 2,639,010 um2 at synthesis against
+2,711,712. Revision A's floorplan and scan check then passes 9 of 9 at
+54.0% (3,112,378 um2 of cells at the start). On the floorplan database
+the sign-off's `gatesim` passes (24 of 24, both netlists) and its `rtl`
+check reads 6,388 differing registers of 32,258 (4,671 points in the gate
+engines, 1,411 only behind registers without a partner). The layout
+(`make detail_route DESIGN=tsn_bridge FLOW_THREADS=8`, cores 0 to 7, the
+detailed route on 0 to 11) places at -0.089 ns (TNS -0.619 ns; R49
+-0.026 ns), ends the tree's repair at -0.073 ns with hold +0.044 ns, and
+its global route overflows by 0 and writes -1.006 ns (TNS -9.76 ns; R49
+-0.426 and -37.4 ns) with hold -0.090 ns and 387 antenna nets at 64.5%
+utilization, its worst path into port 4's `change_due` through an
+`sg13g2_o21ai_1`, which has no stronger drive, taking 1.9 ns. Revision B
+(R50B, seven threads on cores 8 to 14) starts at 60.3%, places at
+-0.087 ns and was stopped after its global route, to give revision A's
+detailed route the cores.
+
 R49 (`runs/r49_short_gate_entries.rst`) lays out the RTL of `3838d34`
 from synthesis with the flow of `a826530` (eight threads). Its placement
 reads -0.026 ns (TNS -0.087 ns), the tree's repair +0.034 ns with hold
@@ -670,7 +691,7 @@ the following table.
 | core clock, typical and fast corners | WNS >= 0 | +1.820 and +2.636 ns (finish stage), met | R48 |
 | hold, every corner | >= 0 | missed at one endpoint: +0.086, +0.055 and -0.018 ns at the slow, typical and fast corners (finish stage); R47 -0.125 ns at every corner, behind the fabric clock gates that had no tree | R48, R47 |
 | size | 153,000 cells planned, 306,000 ceiling | 150,192 cells (sign-off `size`, R19); 153,147 on the RTL of `a0c74c6` (sign-off `size`); 131,264 instances after scan insertion on the RTL of `81818ee` with the synthesis of `b1d5446` (31,617 scan flops, 675 clock gates), buffers removed; 134,757 on `eb8bc97`, 171,494 on `3dff25b` | R19, R24, R44, R45 |
-| starting utilization | 51% (revision A), 55% (revision B), +/- 3 in the floorplan check | missed: revision A 55.0% at the start (power grid stage's cells) on the RTL of `3838d34`, floorplan and scan check 8 of 9 (R49; 53.4% and 9 of 9 on `81818ee`, R48); revision B 61.2% on `3838d34` (R49B; 59.4% on `81818ee`). The gate engine mends add 145 flops a port and 82,700 um2 of synthesized area (2,619,438 to 2,702,133 um2) | R49, R49B, R48 |
+| starting utilization | 51% (revision A), 55% (revision B), +/- 3 in the floorplan check | revision A 54.0% (53.98%) at the start (power grid stage's cells) on the RTL of `46a5d9a` with the synthesis of `7eecae4`, floorplan and scan check 9 of 9, at the edge of the band (R50; 55.0% and 8 of 9 on `3838d34`, R49; 53.4% on `81818ee`, R48); revision B missed: 60.3% on `46a5d9a` (R50B; 61.2% on `3838d34`, 59.4% on `81818ee`). The gate engine mends add 145 flops a port and 82,700 um2 of synthesized area, the gate engines' clock gates take 69,000 um2 | R50, R50B, R49, R48 |
 | outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.497 mm2), frozen | R19 |
 | frame interval, 64-byte frames on six ports | <= 32.0 cycles | 28.49 cycles | test=workload, `903877d` |
 | gate opening to first egress word | <= 7 cycles | 7 cycles | test=latency, `903877d` |
