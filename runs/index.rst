@@ -449,3 +449,11 @@ tree. A dash marks a figure that the run did not reach.
      - \-
      - \-
      - 3,528,649 (starting cells, 61.2%, over 55% +/- 3)
+   * - :doc:`r50_gate_engine_clock_gates` (revision A, RTL of ``46a5d9a``, flow of ``7eecae4``, from synthesis, eight threads)
+     - detailed route (under way)
+     - -0.089 placed; -0.073 after the tree; -0.656 on the global routes ahead of the antenna repair, -1.006 written
+     - -0.619 placed; -0.422 after the tree; -9.763 on the global routes written
+     - +0.044 after the tree; -0.090 (global routes written)
+     - 3 (trial); 0 (first route)
+     - \-
+     - 3,112,378 (starting cells, 54.0%)

@@ -456,8 +456,9 @@ Closed:
   trunk step of 800 um and the region inverter on the clock-gate level
 
 Open:
-- layout of the current RTL (`81818ee`): no clock tree, route or sign-off
-  yet, for either revision; revision A's placement figures are in R45
+- layout of the current RTL (`46a5d9a`): R50 (revision A) is under way
+  (status above); revision B's R50B was stopped after its global route,
+  and neither revision of this RTL has been signed off
 - time to close with short entries (`3838d34`): exact only while every
   entry lasts 200 ns or more. With shorter entries it can read less than
   the close for up to 48 cycles after a close of the queue takes effect,
@@ -497,9 +498,10 @@ Open:
   close_in_next_entry in revision A's mutant check on `46698db`) and 107 (an egress
   context's `cell_valid` reset, proved), revision B's 0 (a header tag bit of port 2's ingress), 1 (as
   revision A's 0), 11 and 22 (the transmit error count's reset), 96 and
-  107. The
-  bench's runs take 59 s (revision A) and 100 s (revision B) on a loaded
-  machine, against 40 and 60 s
+  107; revision B's 96 is caught by close_in_next_entry too (mutant check
+  on the sources of `7eecae4`: survivors 0, 1, 11, 22 and 107). The
+  bench's runs take 59 s (revision A) and 100 to 108 s (revision B) on a
+  loaded machine, against 40 and 60 s
 - revision B's directed cut-through run (`make revb-directed`) checks
   back-to-back express frames of one stream at the egress ports. It failed
   on the patch before `cd079c1` (seed 1: 15 misses, a frame that arrived
