@@ -457,3 +457,11 @@ tree. A dash marks a figure that the run did not reach.
      - 3 (trial); 0 (first route)
      - \-
      - 3,112,378 (starting cells, 54.0%)
+   * - :doc:`r50_gate_engine_clock_gates` (R50B, revision B, RTL of ``46a5d9a``, flow of ``7eecae4``, seven threads)
+     - global route (stopped)
+     - -0.087 placed; -0.493 after the tree; -1.854 on the global routes ahead of the antenna repair, -1.480 written
+     - -0.806 placed; -1.320 after the tree; -388.804 on the global routes written
+     - +0.024 after the tree; +0.006 (global routes written)
+     - 8 (trial); 0 (first route)
+     - \-
+     - 3,475,079 (starting cells, 60.3%, over 55% +/- 3)

@@ -166,3 +166,21 @@ which has no stronger drive; the next four (-0.827 to -0.798 ns) run from
 port 0's ``select_low`` into ``sync_word`` and ``walk_lead``. The ECO stage
 buffers such a driver when its slew is over 0.5 ns. The antenna repair
 costs 0.35 ns here (-0.656 to -1.006 ns), as on R48.
+
+Revision B (R50B) on the same flow, seven threads on cores 8 to 14:
+
+.. code-block:: text
+
+   scan stage            cell_area_um2 3475078.6, utilization 0.6027      (R49B: 0.612)
+   place                 setup_wns_ns -0.087, setup_tns_ns -0.806, trial overflow 8, utilization 0.6766
+   cts_repair            setup_wns_ns -0.493, setup_tns_ns -1.320, hold_wns_ns 0.024
+   FLOW global route overflow 0
+   FLOW repair on the global routes 48.8 min, 565 cells added
+   FLOW timing ahead of the antenna repair: tns max -522.321, worst slack max -1.854, worst slack min 0.030
+   FLOW antenna nets after the diodes on the global routes 387
+   global_route          setup_wns_ns -1.480, setup_tns_ns -388.804, hold_wns_ns 0.006, utilization 0.7231
+
+Its worst path on the global routes runs from list memory 2's read data
+register into port 4's ``close_start``. R50B was stopped there (19:00
+UTC), so that revision A's detailed route could take cores 0 to 11; its
+detailed route and sign-off have not run.

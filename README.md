@@ -111,8 +111,10 @@ its global route overflows by 0 and writes -1.006 ns (TNS -9.76 ns; R49
 utilization, its worst path into port 4's `change_due` through an
 `sg13g2_o21ai_1`, which has no stronger drive, taking 1.9 ns. Revision B
 (R50B, seven threads on cores 8 to 14) starts at 60.3%, places at
--0.087 ns and was stopped after its global route, to give revision A's
-detailed route the cores.
+-0.087 ns, and its global route overflows by 0 and writes -1.480 ns (TNS
+-388.8 ns) with hold +0.006 ns and 387 antenna nets at 72.3%
+utilization; it was stopped there, to give revision A's detailed route
+the cores.
 
 R49 (`runs/r49_short_gate_entries.rst`) lays out the RTL of `3838d34`
 from synthesis with the flow of `a826530` (eight threads). Its placement
