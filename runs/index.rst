@@ -450,13 +450,13 @@ tree. A dash marks a figure that the run did not reach.
      - \-
      - 3,528,649 (starting cells, 61.2%, over 55% +/- 3)
    * - :doc:`r50_gate_engine_clock_gates` (revision A, RTL of ``46a5d9a``, flow of ``7eecae4``, from synthesis, eight threads)
-     - detailed route (under way)
-     - -0.089 placed; -0.073 after the tree; -0.656 on the global routes ahead of the antenna repair, -1.006 written
-     - -0.619 placed; -0.422 after the tree; -9.763 on the global routes written
-     - +0.044 after the tree; -0.090 (global routes written)
+     - GDS (one ECO round); partial sign-off only
+     - -0.089 placed; -0.073 after the tree; -0.656 on the global routes ahead of the antenna repair, -1.006 written; -1.350 extracted after the detailed route; -0.144 final (finish stage, slow corner, a clock gate's enable)
+     - -0.619 placed; -0.422 after the tree; -9.763 on the global routes written; -0.574 final
+     - +0.044 after the tree; -0.090 (global routes written); -0.333 extracted, 42 hold buffers; -0.008 final (fast corner)
      - 3 (trial); 0 (first route)
-     - \-
-     - 3,112,378 (starting cells, 54.0%)
+     - 0 (router, 111.5 minutes; ECO round 1 route 30.9 minutes); antenna nets 521, 53 after the round
+     - 3,112,378 (starting cells, 54.0%); 3,724,332 final (64.6%)
    * - :doc:`r50_gate_engine_clock_gates` (R50B, revision B, RTL of ``46a5d9a``, flow of ``7eecae4``, seven threads)
      - global route (stopped)
      - -0.087 placed; -0.493 after the tree; -1.854 on the global routes ahead of the antenna repair, -1.480 written

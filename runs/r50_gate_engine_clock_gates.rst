@@ -184,3 +184,91 @@ Its worst path on the global routes runs from list memory 2's read data
 register into port 4's ``close_start``. R50B was stopped there (19:00
 UTC), so that revision A's detailed route could take cores 0 to 11; its
 detailed route and sign-off have not run.
+
+5. Detailed route
+=================
+
+Revision A's detailed route (twelve route threads, moved to cores 0 to 11
+once R50B had stopped) ends clean:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 91029.      (0th iteration; R49 96,080)
+   [INFO DRT-0199]   Number of violations = 30449.      (1st)
+   [INFO DRT-0199]   Number of violations = 28224.      (2nd)
+   FLOW detailed route 111.5 min
+   FLOW detailed route violations 0
+   FLOW antenna nets after the first detailed route 521
+
+R49 took 146.9 minutes on eight cores with the same twelve threads.
+
+6. ECO round
+============
+
+One ECO round (``make gds DESIGN=tsn_bridge FLOW_THREADS=8 ECO_ROUNDS=1``
+with the flow of ``96679b7``, whose ECO stage sizes drivers over their
+capacitance limit since ``f84900e``), on the extracted wires of the
+detailed route:
+
+.. code-block:: text
+
+   FLOW round 1: hold -0.333 ns, setup -1.350 ns, antenna nets 521, capacitance pins 1 before
+   FLOW round 1 sizing pass 1: 32 cells, setup -1.252 ns
+   FLOW round 1 sizing pass 6: 1 cells, setup -1.065 ns
+   FLOW capacitance pins sized 1, left to buffer 0
+   FLOW hold buffers 42
+   FLOW setup buffers 2
+   FLOW antenna diodes 583, at the gates of 521 nets
+   FLOW round 1 detailed route 30.9 min
+   FLOW round 1 route violations 0
+   FLOW round 1: antenna nets after 53
+
+The extracted wires read 0.34 ns worse than the global routes (R49: 0.01
+ns). Six sizing passes, 40 cells in all, recover 0.285 ns, and the rest
+is left on paths whose cells have no stronger drive or a slew under
+0.25 ns. The capacitance repair was tried first on R49's detailed route
+database, in a copy of the stage that stops before its route: it read one
+pin (on R49's final database ``place52762/X``, an ``sg13g2_buf_1``) and
+sized its driver. On R50 it sizes the one driver over its limit.
+
+7. Finish stage and the project's checks
+========================================
+
+.. code-block:: text
+
+   stage final: utilization 0.6459, instances 390264 (fill included)
+   wns_func_slow_ns  -0.144   tns_func_slow_ns -0.574   hold_func_slow_ns  0.122
+   wns_func_typical_ns 1.631                            hold_func_typical_ns 0.040
+   wns_func_fast_ns  2.506                              hold_func_fast_ns -0.008
+   wns_shift_slow_ns 26.864 (shift mode, every corner met in setup; hold as in func)
+   Startpoint: gen_port[4].u_scheduler.u_gate_engine.sync_state[0]$_DFFE_PN0P_
+   Endpoint: _191916__region_7_4_0   (rising clock gating-check end-point clocked by core_clk)   -0.144
+   Endpoint: _191916_                                                                           -0.099
+   Endpoint: _191916__region_6_4_1                                                              -0.095
+
+The worst setup paths are clock gating checks at one of the gate engine
+clock gates that ``7eecae4`` adds (port 4, enabled from the search's
+``sync_state``) and at two of the tree's clones of it: the enable arrives
+late in the cycle, as R45 foresaw, and the gate takes its clock ahead of
+the flops. This is the timing cost of the 69,000 um2 of section 2. The
+ECO stage does not size the enable paths of clock gates, since it takes
+only the worst path to each endpoint whose cells have a slew over 0.25 ns.
+
+On the final database, from the project's own scripts:
+
+.. code-block:: text
+
+   CLOCK latest   2.909 ns at default_vid[38]$_DFF_PN0_/CLK
+   CLOCK earliest 2.270 ns at u_buffer.bank_data[262]$_DFF_P_/CLK
+   PASS insertion_delay 2.909 ns within 3.000 ns
+   FAIL skew 0.639 ns over 0.600 ns                 (R49: 0.622 ns)
+   SCAN flops 32589, on chains 32589, on none 0     (scan trace of the scan shift check)
+   TRACE PASS 0 errors
+
+A partial sign-off (``signoff run signoff/tsn_bridge.toml --only
+timing,antenna,routing -j 12``) was started on the final database:
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed, 231 s
+           fail nets: 53 nets break an antenna rule: gen_list[0].u_list.access_write_data[13] on Metal4 ...

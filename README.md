@@ -9,7 +9,7 @@ preemptable marking. Configuration is over AHB-Lite on a 60 MHz fabric clock.
 Revision A (`tsn_bridge`) stores and forwards; revision B adds cut-through on
 express queues in the same outline and pins.
 
-![Routed layout of revision A (R48, RTL of 81818ee): eight banks turned in pairs along the south edge, list memories in the north band, logic in the pockets beside the bank row](runs/r48_routed.png)
+![Routed layout of revision A (R50, RTL of 46a5d9a): eight banks turned in pairs along the south edge, list memories in the north band, logic in the pockets beside the bank row](runs/r50_routed.png)
 
 ## Status
 
@@ -18,9 +18,12 @@ the same commit). R50 (`runs/r50_gate_engine_clock_gates.rst`) lays it
 out from synthesis with the flow of `7eecae4`, whose synthesis puts the
 gate engines' enable registers behind clock gates too, so that revision A
 starts at 54.0% of the free core, within its 51% +/- 3 at the edge of the
-band (55.2% before, which failed CI's floorplan and scan check); R50 has
-reached its detailed route (section below), and its ECO stage is to run
-with the capacitance repair of `f84900e`. The last signed-off layout is
+band (55.2% before, which failed CI's floorplan and scan check); R50 reaches its
+GDS with one ECO round (the capacitance repair of `f84900e` included):
+setup -0.144 ns (TNS -0.574 ns) at the slow corner, at the enable of a
+gate engine clock gate that `7eecae4` adds, hold -0.008 ns at the fast
+corner, 53 antenna nets, core_clk skew 0.639 ns (section below); it has
+not been signed off. The last signed-off layout is
 R48 (RTL of `81818ee`, flow of `decf072`; section below). R49, a layout
 of the RTL of `3838d34` (the gate engine mends without the survey of the
 admin list of `46a5d9a`) with the flow of `a826530`, reached its GDS with
@@ -115,6 +118,20 @@ utilization, its worst path into port 4's `change_due` through an
 -388.8 ns) with hold +0.006 ns and 387 antenna nets at 72.3%
 utilization; it was stopped there, to give revision A's detailed route
 the cores.
+Revision A's detailed route ends with 0 violations in 111.5 minutes and
+521 antenna nets; its ECO round reads setup -1.350 ns and hold -0.333 ns
+on the extracted wires, sizes 40 cells (to -1.065 ns) and the one driver
+over its capacitance limit, puts in 42 hold buffers, 2 setup buffers and
+583 diodes, and routes clean in 30.9 minutes with 53 antenna nets left.
+Its finish stage reads setup -0.144 ns (TNS -0.574 ns) at the slow corner,
+the three worst endpoints being clock gating checks at port 4's gate
+engine gate enabled from its `sync_state`, and hold -0.008 ns at the fast
+corner, at 64.6% utilization. On the final database the project's clock
+script reads 2.909 ns of insertion delay (passes) and 0.639 ns of skew
+(fails), the scan trace finds all 32,589 flops on the eight chains, and
+a partial sign-off (`--only timing,antenna,routing`) finds the 53
+antenna nets; its other checks and the whole sign-off had not ended
+when this README was written.
 
 R49 (`runs/r49_short_gate_entries.rst`) lays out the RTL of `3838d34`
 from synthesis with the flow of `a826530` (eight threads). Its placement
@@ -458,9 +475,12 @@ Closed:
   trunk step of 800 um and the region inverter on the clock-gate level
 
 Open:
-- layout of the current RTL (`46a5d9a`): R50 (revision A) is under way
-  (status above); revision B's R50B was stopped after its global route,
-  and neither revision of this RTL has been signed off
+- layout of the current RTL (`46a5d9a`): R50 (revision A) reached its
+  GDS with setup -0.144 ns, hold -0.008 ns, 53 antenna nets and 0.639 ns
+  of skew, and has not been signed off; revision B's R50B was stopped
+  after its global route (-1.480 ns). The gate engine clock gates of
+  `7eecae4` put the worst setup paths at a gate's enable, which the ECO
+  stage does not repair
 - time to close with short entries (`3838d34`): exact only while every
   entry lasts 200 ns or more. With shorter entries it can read less than
   the close for up to 48 cycles after a close of the queue takes effect,
@@ -691,9 +711,9 @@ the following table.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns, WNS >= 0 | missed: WNS -0.290 ns, TNS -1.916 ns on R48's final database (finish stage, RTL of `81818ee`), port 2's gate engine through an `sg13g2_nand4_1` on 0.077 pF; R47 -0.317 ns | R48, R47 |
+| core clock, slow corner | 8.333 ns, WNS >= 0 | missed: WNS -0.144 ns, TNS -0.574 ns on R50's final database (finish stage, RTL of `46a5d9a`, not signed off), at the enable of a gate engine clock gate; R48 -0.290 ns (RTL of `81818ee`), R47 -0.317 ns | R50, R48, R47 |
 | core clock, typical and fast corners | WNS >= 0 | +1.820 and +2.636 ns (finish stage), met | R48 |
-| hold, every corner | >= 0 | missed at one endpoint: +0.086, +0.055 and -0.018 ns at the slow, typical and fast corners (finish stage); R47 -0.125 ns at every corner, behind the fabric clock gates that had no tree | R48, R47 |
+| hold, every corner | >= 0 | missed: +0.122, +0.040 and -0.008 ns at the slow, typical and fast corners (R50's finish stage); R48 -0.018 ns at one fast-corner endpoint; R47 -0.125 ns at every corner, behind the fabric clock gates that had no tree | R50, R48, R47 |
 | size | 153,000 cells planned, 306,000 ceiling | 150,192 cells (sign-off `size`, R19); 153,147 on the RTL of `a0c74c6` (sign-off `size`); 131,264 instances after scan insertion on the RTL of `81818ee` with the synthesis of `b1d5446` (31,617 scan flops, 675 clock gates), buffers removed; 134,757 on `eb8bc97`, 171,494 on `3dff25b` | R19, R24, R44, R45 |
 | starting utilization | 51% (revision A), 55% (revision B), +/- 3 in the floorplan check | revision A 54.0% (53.98%) at the start (power grid stage's cells) on the RTL of `46a5d9a` with the synthesis of `7eecae4`, floorplan and scan check 9 of 9, at the edge of the band (R50; 55.0% and 8 of 9 on `3838d34`, R49; 53.4% on `81818ee`, R48); revision B missed: 60.3% on `46a5d9a` (R50B; 61.2% on `3838d34`, 59.4% on `81818ee`). The gate engine mends add 145 flops a port and 82,700 um2 of synthesized area, the gate engines' clock gates take 69,000 um2 | R50, R50B, R49, R48 |
 | outline | about 2:1 | core 3,873.60 x 1,935.36 um (7.497 mm2), frozen | R19 |
@@ -702,9 +722,9 @@ the following table.
 | cut-through start, revision B | a frame may be chosen once its first cell (8 words) is stored | missed: a frame is chosen only with 12 words (96 bytes) stored (`CUT_MIN_WORDS`, specification section 5.3), which adds about 12.3 cycles (102 ns) on the express path at line rate; kept for the margin that design review B1 asks for, since a frame chosen earlier can run dry inside its burst | specification 5.3, design review B1 |
 | die area | <= 7,624,200 um2 | 7,624,138 um2 | R19 |
 | global route overflow | 0 | 0 on the first route (R48); revision B 0 (R48B) | R48 |
-| detailed route violations | 0 | 0 inside the stage (77.7 minutes) and after ECO round 1 | R48 |
-| antenna | 0 nets | missed: 56 nets after one ECO round (491 after the detailed route); R47 52 | R48, R47 |
-| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 2.803 ns (passes) and 0.620 ns (misses) on extracted parasitics (`scripts/clock_tree_report.tcl` on R48's final database); R47 2.822 and 0.657 ns | R48, R47 |
+| detailed route violations | 0 | 0 inside the stage (111.5 minutes) and after ECO round 1 (R50); R48 0 in 77.7 minutes | R50, R48 |
+| antenna | 0 nets | missed: 53 nets after one ECO round (521 after the detailed route, sign-off antenna check on R50); R48 56, R47 52 | R50, R48, R47 |
+| clock insertion delay, skew | <= 3.0 ns, <= 0.6 ns | 2.909 ns (passes) and 0.639 ns (misses) on extracted parasitics (`scripts/clock_tree_report.tcl` on R50's final database); R48 2.803 and 0.620 ns, R47 2.822 and 0.657 ns | R50, R48, R47 |
 | power on the workload | none set | 207.4 mW (typical corner, sign-off `power`) | R42 |
 | CI time | about 20 minutes | missed: 1,768 s (29.5 minutes) for the CI run of the last landing, with both revisions' function checks; the timing-driven global placement of `7c7e237` is in CI's flow steps and its time there is not measured apart | CI of the last landing |
 | static IR drop | <= 2% per rail | passes (sign-off `ir`, each rail fed over its 339 TopMetal1 pin shapes); 0.248% and 0.242% on R33 | R39, R33 |
